@@ -1,0 +1,382 @@
+Margay-PQE interface
+====================
+
+This is what the block shows at its ports and registers. The function of
+the datapath is defined in the specification (``specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - control clock, 1,882 ps, divided from ``clk`` by 2 outside the block,
+       rising edges aligned with every other rising edge of ``clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - control reset, active low
+   * - ``pix_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a pixel is present
+   * - ``pix_in_sof``
+     - in
+     - 1
+     - ``clk``
+     - first pixel of a frame, qualified by valid
+   * - ``pix_in_eol``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a line, qualified by valid
+   * - ``pix_in_data``
+     - in
+     - 60
+     - ``clk``
+     - R in 59:40, G in 39:20, B in 19:0, unsigned
+   * - ``pix_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a code triplet is present
+   * - ``pix_out_sof``, ``pix_out_eol``
+     - out
+     - 1 each
+     - ``clk``
+     - the input flags, delayed with the pixel
+   * - ``pix_out_data``
+     - out
+     - 36
+     - ``clk``
+     - R code in 35:24, G in 23:12, B in 11:0
+   * - ``map_valid``
+     - in
+     - 1
+     - ``clk``
+     - a map beat is present
+   * - ``map_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block accepts a beat
+   * - ``map_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a map
+   * - ``map_data``
+     - in
+     - 64
+     - ``clk``
+     - four 16-bit entries, entry 0 in 15:0
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[15:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``axi_clk``
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``axi_clk``
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[15:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``axi_clk``
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - 9 each
+     - ``clk`` (0 to 7), ``axi_clk`` (8)
+     - scan chains, used in shift mode only
+
+Every input is captured in a register next to its pin, and every output
+leaves from a register, so each port has one cycle of its clock to the
+neighbouring block's register, less the budgets in the plan.
+
+Pixel streams
+-------------
+
+A pixel is transferred in each ``clk`` cycle in which ``pix_in_valid`` is 1.
+There is no back-pressure. The code triplet of each pixel leaves on
+``pix_out_*`` exactly LATENCY cycles after the pixel was captured in the
+pixel-in register, that is LATENCY + 1 cycles after it was at the pins, with
+the same sof and eol. ``pix_out_valid`` is 0 in every other cycle, and
+``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` are then unspecified.
+
+Map stream
+----------
+
+A beat is transferred at a rising edge of ``clk`` at which ``map_valid`` and
+``map_ready`` are both 1. ``map_ready`` is 1 only in vertical blanking and
+only while the two-entry beat buffer has room, and it leaves a register.
+It may fall in the cycle after a beat was accepted. The source must keep
+``map_valid``, ``map_last`` and ``map_data`` steady until the transfer, as
+AXI streams do.
+
+Every beat transferred before or in the cycle in which the first pixel of a
+frame is captured is written into the banks before that pixel reads them. A
+beat is never lost once transferred, except by a core reset.
+
+Control registers
+-----------------
+
+AXI4-Lite on ``axi_clk``, 32-bit data, byte addresses of 16 bits, no
+protection bits. Only aligned 32-bit accesses are supported: ``s_axi_wstrb``
+is ignored and every write writes all four bytes. Addresses that are not in
+the table read as 0 and ignore writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4D50_5145
+     - block identification
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0x0000_0001
+     - bit 0 ADAPT_EN
+   * - 0x08
+     - FRAME_WIDTH
+     - RW
+     - 3840
+     - bits 12:0, pixels per line, 2 to 8191
+   * - 0x0C
+     - FRAME_HEIGHT
+     - RW
+     - 2160
+     - bits 12:0, lines per frame, 1 to 8191
+   * - 0x10
+     - BAND_OFFSET
+     - RW
+     - 0
+     - bits 15:0, Q5.11
+   * - 0x14
+     - BAND_SCALE
+     - RW
+     - 0x100
+     - bits 11:0, Q4.8
+   * - 0x18
+     - MAP_GEOMETRY
+     - RO
+     - from the reset geometry
+     - bits 6:0 cols, 14:8 rows, 20:16 beats per row, computed from
+       FRAME_WIDTH and FRAME_HEIGHT
+   * - 0x20
+     - STATUS
+     - RO, W1C
+     - 0x0000_0001
+     - bit 0 VBLANK (RO); sticky bits 8 MAP_CUT, 9 SHORT_FRAME,
+       10 LONG_FRAME, 11 MAP_LENGTH, 12 TABLE_BLANK (write 1 to clear)
+   * - 0x24
+     - FRAME_COUNT
+     - RO
+     - 0
+     - bits 15:0, sof pixels captured
+   * - 0x28
+     - TABLE_SELECT
+     - RW
+     - 0
+     - bits 7:0 INDEX, bits 11:8 TABLE
+   * - 0x2C
+     - TABLE_DATA_LO
+     - RW
+     - 0
+     - bits 31:0 of a table word
+   * - 0x30
+     - TABLE_DATA_HI
+     - RW
+     - 0
+     - bits 63:32 of a table word
+
+STATUS and FRAME_COUNT live in the core domain and are reached through the
+core access path described below, like the tables. Every other register is
+in the AXI domain.
+
+Tables
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - TABLE
+     - Memory
+     - Words
+     - Bits
+     - AXI access
+   * - 0
+     - curve, even bands
+     - 256
+     - 64
+     - read and write, in vertical blanking
+   * - 1
+     - curve, odd bands
+     - 256
+     - 64
+     - read and write, in vertical blanking
+   * - 2, 3, 4
+     - PQ table for R, G, B
+     - 32
+     - 46
+     - read and write, in vertical blanking
+   * - 8, 9, 10, 11
+     - map bank (row parity, column parity) = (0,0), (0,1), (1,0), (1,1)
+     - 256
+     - 32
+     - read only, in vertical blanking
+
+A table word is written in two steps. A write to TABLE_DATA_LO only loads
+the low half of the staging register (response OKAY at once). A write to
+TABLE_DATA_HI loads the high half and writes the whole staging register into
+word INDEX of table TABLE. Bits above the table's width are ignored.
+
+A table word is read by reading TABLE_DATA_LO, which reads word INDEX of
+table TABLE, returns bits 31:0 and keeps bits 63:32 in the read-back
+register. A later read of TABLE_DATA_HI returns the read-back register and
+has no other effect. Bits above the table's width read as 0.
+
+INDEX increments by one (modulo 256) after each table write or read that
+completes with OKAY, so a table is loaded by one TABLE_SELECT write and then
+pairs of data writes.
+
+A table write or read completes with SLVERR, changes no table word and
+leaves INDEX unchanged when
+
+- the core is not in vertical blanking (and TABLE_BLANK is set),
+- TABLE is not in the list, INDEX is 32 or more for a PQ table, or the
+  access is a write to a map bank,
+- the core is in reset, or enters reset before the access is made.
+
+SLVERR means that no table word changed, and OKAY that the word was
+written (or read) exactly once. The response is decided by one flag in the
+core that is set at the clock edge that writes the memory, so the two can
+never disagree, whichever reset comes in between. A refused read returns 0.
+
+Core access path
+~~~~~~~~~~~~~~~~
+
+Table accesses, STATUS and FRAME_COUNT are reached through a level
+handshake from the AXI domain into the core: the AXI side holds a request
+with its command until the core raises a done level with the result, and the
+core lowers done after the request falls. Every signal from the core to the
+AXI domain is a level that stays steady for at least two ``clk`` cycles, so
+nothing depends on which ``clk`` edge an ``axi_clk`` edge coincides with.
+
+A core access takes at most 8 ``axi_clk`` cycles from the handshake of the
+AXI address (and data) to the response, and a table load of one word (two
+writes) at most 12 with a bus that answers at once. A full load of 608
+words therefore takes at most 7,296 ``axi_clk`` cycles, or 14,592 ``clk``
+cycles, within the minimum vertical blanking.
+
+A map bank read waits until the beat buffer is empty, because beats come
+first. If vertical blanking ends while it waits, the read completes with
+SLVERR.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write and a read arrive in the same ``axi_clk`` cycle
+     - the write is done first, then the read, so a read of the same
+       register returns the new value
+   * - a second request while a core access is pending
+     - not accepted until the first response has been taken (one access at a
+       time), so the staging register cannot change under a pending write
+   * - a map bank: pixel read, buffered beat and AXI read in one cycle
+     - the pixel reads, the beat waits, the AXI read waits
+   * - a map bank: beat and AXI read-back in one cycle
+     - the beat is written first, and the read returns the new word
+   * - curve or PQ table: pixel read and AXI access
+     - cannot meet, because AXI accesses them only in vertical blanking
+   * - STATUS write (W1C) in the same cycle as an event that sets a bit
+     - the bit stays set
+   * - a sof in each cycle around a map beat
+     - every beat transferred up to the sof cycle is written first
+   * - CONTROL, geometry or band registers written during a frame
+     - take effect at the next sof
+
+Resets
+------
+
+Each reset is synchronized, asserted and released, at its own clock. The
+domain is in reset from the second rising edge of its clock after the reset
+input falls to the second rising edge after it rises, and the minimum
+lengths are in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pixel ports
+     - Map port
+     - AXI port
+   * - ``rst_n`` alone
+     - pixels at the input in reset are dropped; ``pix_out_valid`` is 0 from
+       the first cycle in reset until the first captured pixel comes out
+     - ``map_ready`` is 0; beats accepted and not yet written are
+       discarded; the next beat starts a new map
+     - stays live; table, STATUS and FRAME_COUNT accesses complete with
+       SLVERR, other registers as usual
+   * - ``axi_rst_n`` alone
+     - stay live
+     - stays live
+     - no channel is ready; a transaction in progress is dropped without a
+       response; registers return to their reset values, which the core
+       takes at the next sof; a table write that the core had already taken
+       is either made whole or not at all
+   * - both
+     - as ``rst_n`` alone
+     - as ``rst_n`` alone
+     - as ``axi_rst_n`` alone
+
+The first access after a reset ends, in the first cycle of its clock, is
+served normally.
