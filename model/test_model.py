@@ -1,0 +1,527 @@
+# Reference model properties
+
+import filecmp
+import math
+import os
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import margay_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "model")
+WIDTHS = (14, 15, 16, 17, 18)
+FULL = model.COMPONENT_MAX
+
+
+# Checks
+
+def check_luma_weights(weights):
+    assert sum(weights) == 65535, f"weights add up to {sum(weights)}"
+    for weight, coefficient in zip(weights, (0.2627, 0.6780, 0.0593)):
+        assert weight == math.floor(coefficient * 65536 + 0.5), f"weight {weight} is not {coefficient} * 2^16"
+
+
+def check_luma_range(luminance):
+    Y = luminance(FULL, FULL, FULL)
+    assert 0 <= Y < 1 << 20, f"Y = {Y} at full scale"
+
+
+def check_monotonic(values, name):
+    for index in range(1, len(values)):
+        assert values[index] >= values[index - 1], \
+            f"{name} falls from {values[index - 1]} to {values[index]} at index {index}"
+
+
+def check_log2_powers(log2_luma, arg_width):
+    for e in range(20):
+        Lp = log2_luma(1 << e, arg_width)
+        assert Lp == 2048 * e, f"Lp(2^{e}) = {Lp}"
+
+
+def check_constant_rule(c0s, c1s, c2s, function, scale):
+    for s in range(16):
+        ends = [scale * function((s + u) / 16) for u in (0, 0.5, 1)]
+        c0, c1, c2 = c0s[s], c1s[s], c2s[s]
+        assert c0 == math.floor(ends[0] + 0.5), f"segment {s}: c0 = {c0}, start {ends[0]:.2f}"
+        assert abs(c0 + c1 / 2 + c2 / 4 - ends[1]) <= 1, f"segment {s}: middle is off"
+        assert abs(c0 + c1 + c2 - ends[2]) <= 1, f"segment {s}: end is off"
+
+
+def check_band_select(band_select):
+    assert band_select(0, 0, 0x100)[:2] == (0, 0)
+    assert band_select(0, 0x1000, 0xFFF)[:2] == (0, 0)
+    assert band_select(0xFFFF, 0, 0xFFF)[:2] == (30, 256)
+    assert band_select(0xFFFF, 0, 0x100)[:2] == (30, 256)
+
+    # Each band edge and the code just below it, at scale 1.0
+    for k in range(1, 32):
+        below = band_select(2048 * k - 5, 0, 0x100)[:2]
+        edge = band_select(2048 * k, 0, 0x100)[:2]
+        assert below == (k - 1, 255), f"below edge {k}: {below}"
+        assert edge == ((k, 0) if k < 31 else (30, 256)), f"edge {k}: {edge}"
+
+    # Every La at a spread of settings stays inside the tables
+    for offset, scale in ((0, 0x100), (0x0800, 0x1A0), (0, 0xFFF), (0x8000, 0x001), (0xFFFF, 0xFFF)):
+        for La in range(0, 1 << 16):
+            b, w, _ = band_select(La, offset, scale)
+            assert 0 <= b <= 30 and 0 <= w <= 256, f"La {La:#x}: b = {b}, w = {w}"
+            assert w < 256 or b == 30, f"La {La:#x}: w = 256 at band {b}"
+            assert (((b + 1) >> 1) * 16 + 15) < model.CURVE_WORDS, f"La {La:#x}: band {b + 1} wraps"
+
+
+def check_exp2(exp2_gain, arg_width):
+    gains = []
+    for n in range(-16, 4):
+        for f in range(0, 65536):
+            gain = exp2_gain(n * 65536 + f, arg_width)
+            assert 0 < gain < 1 << 20, f"G = {n * 65536 + f}: gain {gain}"
+            gains.append(gain)
+    check_monotonic(gains, "gain")
+    assert exp2_gain(0, arg_width) == model.GAIN_ONE, "2^0 is not 1.0"
+    assert exp2_gain(model.G_MIN, arg_width) == 1, "2^-16 is not one LSB"
+    for n in range(-13, 4):
+        assert exp2_gain(n * 65536, arg_width) == 1 << (16 + n), f"2^{n} is not exact"
+
+
+def check_exp2_mantissa(arg_width):
+    for s in range(16):
+        for f in range(s << 12, (s + 1) << 12):
+            t = model.fit(f % 4096, 12, arg_width)
+            m = model.quadratic(model.EXP2_C0[s], model.EXP2_C1[s], model.EXP2_C2[s], t, arg_width)
+            assert 1 << 19 <= m < 1 << 20, f"f = {f}: m = {m} before the clamp"
+
+
+def check_pq_segments(pq_segment, arg_width):
+    previous = -1
+    for v in range(FULL + 1):
+        seg, t = pq_segment(v, arg_width)
+        assert 0 <= seg < 32 and 0 <= t < 1 << arg_width, f"v = {v}: seg {seg}, t {t}"
+        if seg != previous:
+            assert seg == previous + 1, f"v = {v}: segment {previous} to {seg}"
+            assert t == 0, f"v = {v} starts segment {seg} at t = {t}"
+            previous = seg
+    assert previous == 31, f"last segment is {previous}"
+    for seg, start in ((0, 0), (1, 16), (2, 32), (3, 48), (4, 64), (30, 1 << 19), (31, 3 << 18)):
+        assert pq_segment(start, arg_width)[0] == seg, f"segment {seg} does not start at {start}"
+
+
+def check_pq_range(tables, arg_width):
+    for component in range(3):
+        for v in list(range(0, 4096)) + list(range(4096, FULL + 1, 97)) + [FULL]:
+            code = model.pq_encode(tables, component, v, arg_width)
+            assert 0 <= code <= model.CODE_MAX, f"v = {v}: code {code}"
+
+
+def check_round_half_up(round_shift):
+    assert round_shift(1, 1) == 1
+    assert round_shift(3, 1) == 2
+    assert round_shift(-1, 1) == 0
+    assert round_shift(-3, 1) == -1
+    assert round_shift(5, 0) == 5
+    assert round_shift(0x18, 4) == 2
+    assert round_shift(-8, 4) == 0
+
+
+def check_rounding_points(arg_width):
+    # Y: 17216 * 512 is 134.5 * 2^16
+    assert model.luminance(512, 0, 0) == 135, "Y does not round half up"
+
+    # y of a quadratic: c1 * t is exactly half an LSB
+    half = 1 << (arg_width - 1)
+    assert model.quadratic(0, 1, 0, half, arg_width) == 1, "y does not round half up"
+    assert model.quadratic(0, -1, 0, half, arg_width) == 0, "negative y does not round half up"
+
+    # top, bot and La at fx = 64 between 0 and 1
+    corners = [[0, 1, 0], [0, 1, 0]]
+    store = model.MapStore()
+    for last, data in model.map_stream(corners, 256, 2):
+        store.write_beat(last, data, 256, 2)
+    assert model.interpolate(store, 64, 0, 256, 2) == 1, "top does not round half up"
+    assert model.interpolate(store, 192, 0, 256, 2) == 1, "top does not round half up past a corner"
+
+    # pos at d * BAND_SCALE = 1024
+    assert model.band_select(4, 0, 0x100)[2] == 1, "pos does not round half up"
+
+    # G blend of -1 and 0 at w = 128 is -0.5
+    tables = constant_tables(curve={0: (-1, 0, 0), 1: (0, 0, 0)})
+    assert model.local_curve(tables, 0, 0, 128, arg_width) == 0, "G does not round half up"
+
+    # R' at exactly half an LSB
+    assert model.apply_gain(1, 32768) == 1, "R' does not round half up"
+    assert model.apply_gain(3, 32768) == 2, "R' does not round half up"
+
+    # code at 1.5 and -0.5 codes
+    tables = constant_tables(pq={0: (24, 0, 0), 1: (0, -8, 0)})
+    assert model.pq_encode(tables, 0, 0, arg_width) == 2, "code does not round half up"
+    assert model.pq_encode(tables, 0, 16, arg_width) == 0, "code does not clamp at 0"
+
+
+def constant_tables(curve=None, pq=None):
+    even = [0] * model.CURVE_WORDS
+    odd = [0] * model.CURVE_WORDS
+    for band, coefficients in (curve or {}).items():
+        bank = even if band % 2 == 0 else odd
+        for s in range(16):
+            bank[(band >> 1) * 16 + s] = model.pack_curve_word(*coefficients)
+    table = [0] * model.PQ_WORDS
+    for seg, coefficients in (pq or {}).items():
+        table[seg] = model.pack_pq_word(*coefficients)
+    return model.Tables(even, odd, table, table, table)
+
+
+def check_map_storage(width, height, store_class=model.MapStore):
+    cols, rows = model.map_grid(width, height)
+    places = {}
+    for r in range(rows):
+        for c in range(cols):
+            place = model.corner_location(r, c, cols)
+            assert place[1] < model.BANK_WORDS, f"corner ({r}, {c}) at word {place[1]}"
+            assert place not in places, f"corners {places[place]} and ({r}, {c}) share {place}"
+            places[place] = (r, c)
+
+    corners = [[(r * 131 + c * 17 + 5) & 0xFFFF for c in range(cols)] for r in range(rows)]
+    store = store_class()
+    for last, data in model.map_stream(corners, width, height, lambda r, c: 0xDEAD):
+        assert store.write_beat(last, data, width, height) == 0, "a correct map sets MAP_LENGTH"
+    for r in range(rows):
+        for c in range(cols):
+            assert store.corner(r, c, cols) == corners[r][c], f"corner ({r}, {c}) reads back wrong"
+
+
+def check_interpolation(interpolate):
+    width, height = 300, 200
+    cols, rows = model.map_grid(width, height)
+    corners = [[(r * 9973 + c * 15013) % 65536 for c in range(cols)] for r in range(rows)]
+    store = model.MapStore()
+    for last, data in model.map_stream(corners, width, height):
+        store.write_beat(last, data, width, height)
+    for y in range(0, height, 7):
+        for x in range(0, width, 5):
+            La = interpolate(store, x, y, width, height)
+            tx, ty = x >> 7, y >> 7
+            around = [corners[ty + i][tx + j] for i in (0, 1) for j in (0, 1)]
+            assert min(around) <= La <= max(around), f"La at ({x}, {y}) is outside its corners"
+            if x % 128 == 0 and y % 128 == 0:
+                assert La == corners[ty][tx], f"La at corner ({x}, {y}) is {La}"
+
+    # Pixels past the frame take the last column and line
+    assert interpolate(store, width + 40, 0, width, height) == interpolate(store, width - 1, 0, width, height)
+    assert interpolate(store, 0, height + 3, width, height) == interpolate(store, 0, height - 1, width, height)
+
+
+def check_status(tracker_class):
+    def frame(tracker, lines, width=4, height=3):
+        for y in range(lines):
+            for x in range(width):
+                tracker.pixel(int(x == 0 and y == 0), int(x == width - 1), height)
+
+    tracker = tracker_class()
+    frame(tracker, 3)
+    frame(tracker, 3)
+    assert tracker.status == 0, f"normal frames set {tracker.status:#x}"
+    assert tracker.frame_count == 2
+
+    frame(tracker, 2)
+    assert tracker.status == 0, "a short frame shows before the next sof"
+    frame(tracker, 3)
+    assert tracker.status == model.STATUS_SHORT_FRAME, f"short frame gives {tracker.status:#x}"
+
+    tracker.clear(0x1F00)
+    frame(tracker, 4)
+    assert tracker.status == model.STATUS_LONG_FRAME, f"long frame gives {tracker.status:#x}"
+
+    # A map cut by sof, then a map that ends early
+    tracker = tracker_class()
+    beats = model.map_stream([[0] * 3] * 3, 256, 130)
+    tracker.map_beat(*beats[0], 256, 130)
+    frame(tracker, 3)
+    assert tracker.status == model.STATUS_MAP_CUT, f"cut map gives {tracker.status:#x}"
+    tracker.clear(0x1F00)
+    tracker.map_beat(True, 0, 256, 130)
+    assert tracker.status == model.STATUS_MAP_LENGTH, f"early map_last gives {tracker.status:#x}"
+
+    # A pixel without sof after reset
+    tracker = tracker_class()
+    tracker.pixel(0, 0, 3)
+    assert tracker.status == model.STATUS_LONG_FRAME, "a pixel before the first sof is not LONG_FRAME"
+
+    # The frame counter wraps at 2^16
+    tracker = tracker_class()
+    tracker.frame_count = 65535
+    frame(tracker, 3)
+    assert tracker.frame_count == 0, f"frame counter reads {tracker.frame_count}"
+
+
+def check_adapt_off(run_frame, tables):
+    settings = model.Settings(8, 1, 0x0800, 0x1A0, 0)
+    store = model.MapStore()
+    pixels = [(int(x == 0), int(x == 7), v, v // 3, FULL - v) for x, v in
+              enumerate((0, 1, 15, 16, 31, 32, 70000, FULL))]
+    for (_, _, r, g, b), (_, _, rc, gc, bc) in zip(pixels, run_frame(pixels, settings, store, tables)):
+        for v, code in ((r, rc), (g, gc), (b, bc)):
+            assert code == model.pq_encode(tables, 0, v), f"component {v} is not passed at unity gain"
+
+
+# Tests
+
+def realistic_like_tables():
+    even = [model.pack_curve_word(65536 * ((word % 16) - 8) // 4, -30000, 2000) for word in range(256)]
+    odd = [model.pack_curve_word(-65536 * ((word % 16) - 8) // 5, 20000, -1000) for word in range(256)]
+    pq = [model.pack_pq_word(min(0xFFFF, 2048 * seg), 2000, -300) for seg in range(32)]
+    return model.Tables(even, odd, pq, pq, pq)
+
+
+def test_luma_weights():
+    print("luminance weights")
+    check_luma_weights(model.LUMA_WEIGHTS)
+    with pytest.raises(AssertionError):
+        check_luma_weights((17216, 44433, 3887))
+
+
+def test_luma_range(monkeypatch):
+    check_luma_range(model.luminance)
+    monkeypatch.setattr(model, "LUMA_WEIGHTS", (17216, 44435, 3886))
+    with pytest.raises(AssertionError):
+        check_luma_range(model.luminance)
+
+
+@pytest.mark.parametrize("arg_width", WIDTHS)
+def test_log2_monotonic(arg_width):
+    print(f"Lp over every Y at P = {arg_width}")
+    check_monotonic([model.log2_luma(Y, arg_width) for Y in range(1 << 20)], "Lp")
+
+
+def test_log2_monotonic_fails_on_swapped_segments(monkeypatch):
+    table = list(model.LOG2_C0)
+    table[4], table[5] = table[5], table[4]
+    monkeypatch.setattr(model, "LOG2_C0", table)
+    with pytest.raises(AssertionError):
+        check_monotonic([model.log2_luma(Y) for Y in range(1 << 12)], "Lp")
+
+
+@pytest.mark.parametrize("arg_width", WIDTHS)
+def test_log2_powers_of_two(arg_width):
+    check_log2_powers(model.log2_luma, arg_width)
+
+
+def test_log2_powers_fail_on_wrong_table(monkeypatch):
+    monkeypatch.setattr(model, "LOG2_C0", [16] + list(model.LOG2_C0[1:]))
+    with pytest.raises(AssertionError):
+        check_log2_powers(model.log2_luma, 16)
+
+
+def test_constant_rule():
+    check_constant_rule(model.LOG2_C0, model.LOG2_C1, model.LOG2_C2, lambda x: math.log2(1 + x), 1 << 16)
+    check_constant_rule(model.EXP2_C0, model.EXP2_C1, model.EXP2_C2, lambda x: 2 ** x, 1 << 19)
+    wrong = list(model.EXP2_C1)
+    wrong[7] += 3
+    with pytest.raises(AssertionError):
+        check_constant_rule(model.EXP2_C0, wrong, model.EXP2_C2, lambda x: 2 ** x, 1 << 19)
+
+
+def test_band_select():
+    print("band select over every La")
+    check_band_select(model.band_select)
+
+
+def test_band_select_fails_without_clamp():
+    def unclamped(La, offset, scale):
+        d = La - offset
+        pos = 0 if d <= 0 else model.round_shift(d * scale, 11)
+        return pos >> 8, pos % 256, pos
+
+    with pytest.raises(AssertionError):
+        check_band_select(unclamped)
+
+
+@pytest.mark.parametrize("arg_width", WIDTHS)
+def test_exp2(arg_width):
+    print(f"gain over every G at P = {arg_width}")
+    check_exp2(model.exp2_gain, arg_width)
+    check_exp2_mantissa(arg_width)
+
+
+def test_exp2_fails_on_wrong_table(monkeypatch):
+    table = list(model.EXP2_C0)
+    table[9] += 4000
+    monkeypatch.setattr(model, "EXP2_C0", table)
+    with pytest.raises(AssertionError):
+        check_exp2(model.exp2_gain, 16)
+
+
+@pytest.mark.parametrize("arg_width", WIDTHS)
+def test_pq_segments(arg_width):
+    print(f"PQ segments over every v at P = {arg_width}")
+    check_pq_segments(model.pq_segment, arg_width)
+
+
+def test_pq_segments_fail_without_half_octave():
+    def octaves_only(v, arg_width):
+        seg, t = model.pq_segment(v, arg_width)
+        return seg & ~1 if v >= 32 else seg, t
+
+    with pytest.raises(AssertionError):
+        check_pq_segments(octaves_only, 16)
+
+
+def test_pq_range():
+    edge_high = model.pack_pq_word(0xFFFF, 0x7FFF, 0x1FFF)
+    edge_low = model.pack_pq_word(0, -0x8000, -0x2000)
+    mixed = [edge_high, edge_low] * 16
+    for tables in (realistic_like_tables(), model.Tables([0] * 256, [0] * 256, mixed, mixed[::-1], mixed)):
+        check_pq_range(tables, 16)
+
+
+def test_pq_range_fails_without_clamp(monkeypatch):
+    monkeypatch.setattr(model, "clamp", lambda value, low, high: value)
+    edge_high = model.pack_pq_word(0xFFFF, 0x7FFF, 0x1FFF)
+    with pytest.raises(AssertionError):
+        check_pq_range(model.Tables([0] * 256, [0] * 256, [edge_high] * 32, [edge_high] * 32,
+                                    [edge_high] * 32), 16)
+
+
+def test_round_half_up():
+    check_round_half_up(model.round_shift)
+    with pytest.raises(AssertionError):
+        check_round_half_up(lambda v, n: v >> n)
+    with pytest.raises(AssertionError):
+        check_round_half_up(lambda v, n: int(round(v / 2 ** n)))
+
+
+@pytest.mark.parametrize("arg_width", WIDTHS)
+def test_rounding_points(arg_width):
+    check_rounding_points(arg_width)
+
+
+def test_rounding_points_fail_on_truncation(monkeypatch):
+    monkeypatch.setattr(model, "round_shift", lambda v, n: v >> n)
+    with pytest.raises(AssertionError):
+        check_rounding_points(16)
+
+
+@pytest.mark.parametrize("geometry", [(3840, 4320), (3840, 2160), (7680, 2160), (256, 130), (2, 1)])
+def test_map_storage(geometry):
+    check_map_storage(*geometry)
+
+
+def check_map_sizes(sizes):
+    for (width, height), (cols, rows, beats, words) in sizes.items():
+        assert model.map_grid(width, height) == (cols, rows), f"{width} x {height}: grid"
+        assert model.map_beats(width, height) == beats, f"{width} x {height}: beats"
+        assert model.words_per_bank(width, height) == words, f"{width} x {height}: words"
+        assert model.map_fits(width, height) == (words <= 256), f"{width} x {height}: fit"
+
+
+def test_map_sizes():
+    check_map_sizes({(3840, 4320): (31, 35, 280, 144), (3840, 2160): (31, 18, 144, 72),
+                     (7680, 2160): (61, 18, 288, 144)})
+    assert model.map_geometry_register(3840, 2160) == 31 | (18 << 8) | (8 << 16)
+    with pytest.raises(AssertionError):
+        check_map_sizes({(3840, 4320): (31, 35, 280, 72)})
+
+
+@pytest.mark.xfail(strict=True, reason="the specification's table gives 65 x 32 corners and 544 beats for "
+                   "8191 x 3840, where its formulas give 65 x 31 and 527")
+def test_map_size_of_largest_frame():
+    check_map_sizes({(8191, 3840): (65, 32, 544, 272)})
+
+
+def test_map_storage_fails_on_wrong_half():
+    class WrongHalf(model.MapStore):
+        def corner(self, row, col, cols):
+            bank, word, half = model.corner_location(row, col, cols)
+            return (self.banks[bank][word] >> (16 * (1 - half))) & 0xFFFF
+
+    with pytest.raises(AssertionError):
+        check_map_storage(3840, 4320, WrongHalf)
+    with pytest.raises(AssertionError):
+        check_map_storage(8191, 3840)
+
+
+def test_interpolation():
+    check_interpolation(model.interpolate)
+    with pytest.raises(AssertionError):
+        check_interpolation(lambda store, x, y, width, height: model.interpolate(store, x + 1, y, width, height))
+
+
+def test_status():
+    check_status(model.CoreTracker)
+
+    class NoShortFrame(model.CoreTracker):
+        def pixel(self, sof, eol, height):
+            super().pixel(sof, eol, height)
+            self.status &= ~model.STATUS_SHORT_FRAME
+
+    with pytest.raises(AssertionError):
+        check_status(NoShortFrame)
+
+
+def test_adapt_off():
+    tables = realistic_like_tables()
+    check_adapt_off(model.run_frame, tables)
+
+    def always_on(pixels, settings, store, tables):
+        settings.control = 1
+        return model.run_frame(pixels, settings, store, tables)
+
+    with pytest.raises(AssertionError):
+        check_adapt_off(always_on, tables)
+
+
+def test_positions():
+    pixels = [(1, 0), (0, 0), (0, 1), (0, 0), (0, 1), (1, 1)]
+    positions = model.pixel_positions([p + (0, 0, 0) for p in pixels])
+    assert positions == [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (0, 0)]
+
+
+def compare_trees(expected, actual):
+    names = sorted(os.listdir(expected))
+    assert names == sorted(os.listdir(actual)), f"files differ in {expected}"
+    for name in names:
+        left, right = os.path.join(expected, name), os.path.join(actual, name)
+        if os.path.isdir(left):
+            compare_trees(left, right)
+        else:
+            assert filecmp.cmp(left, right, shallow=False), f"{right} differs from {left}"
+
+
+@pytest.fixture
+def work_dir(request):
+    path = os.path.join(BUILD, request.node.name)
+    shutil.rmtree(path, ignore_errors=True)
+    os.makedirs(path)
+    return path
+
+
+def test_committed_cases_are_current(work_dir):
+    print("regenerating the testbench vectors")
+    subprocess.run([sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), "--out", str(work_dir)],
+                   check=True, stdout=subprocess.DEVNULL)
+    committed = os.path.join(ROOT, "tests", "cases")
+    generated = [name for name in os.listdir(work_dir)]
+    for name in generated:
+        compare_trees(os.path.join(committed, name), os.path.join(work_dir, name))
+
+    # Change one expected code and see the comparison fail
+    path = os.path.join(work_dir, "smoke", "frame0_exp.hex")
+    with open(path) as handle:
+        lines = handle.readlines()
+    lines[5] = f"{int(lines[5], 16) ^ 1:010X}\n"
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+    with pytest.raises(AssertionError):
+        compare_trees(os.path.join(committed, "smoke"), os.path.join(work_dir, "smoke"))
+
+
+def test_committed_tables_are_current(work_dir):
+    package = os.path.join(work_dir, "margay_tables_pkg.sv")
+    document = os.path.join(work_dir, "constant_tables.rst")
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_tables.py"),
+                    "--package", str(package), "--doc", str(document)], check=True, stdout=subprocess.DEVNULL)
+    assert filecmp.cmp(package, os.path.join(ROOT, "rtl", "margay_tables_pkg.sv"), shallow=False)
+    assert filecmp.cmp(document, os.path.join(ROOT, "doc", "constant_tables.rst"), shallow=False)
