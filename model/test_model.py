@@ -13,6 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import margay_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+import gen_cases
+
 BUILD = os.path.join(ROOT, "build", "model")
 WIDTHS = (14, 15, 16, 17, 18)
 FULL = model.COMPONENT_MAX
@@ -525,3 +528,16 @@ def test_committed_tables_are_current(work_dir):
                     "--package", str(package), "--doc", str(document)], check=True, stdout=subprocess.DEVNULL)
     assert filecmp.cmp(package, os.path.join(ROOT, "rtl", "margay_tables_pkg.sv"), shallow=False)
     assert filecmp.cmp(document, os.path.join(ROOT, "doc", "constant_tables.rst"), shallow=False)
+
+
+def test_generator_checks_fail_on_weak_tables(work_dir):
+    print("extremes case with realistic tables in place of the edge tables")
+    realistic = gen_cases.realistic_tables(gen_cases.TONE_A, gen_cases.fit_pq_least_squares)
+    with pytest.raises(SystemExit, match="misses: G low, G high"):
+        gen_cases.build_case(gen_cases.case_extremes([realistic] * 3), work_dir, 16)
+    with pytest.raises(SystemExit, match="PQ table error"):
+        gen_cases.report_pq_accuracy(realistic, 16, 0.5)
+    shifted = model.Tables(realistic.curve_even, realistic.curve_odd,
+                           realistic.pq[0][1:] + realistic.pq[0][:1], realistic.pq[1], realistic.pq[2])
+    with pytest.raises(SystemExit, match="PQ table error"):
+        gen_cases.report_pq_accuracy(shifted, 16, 4.0)

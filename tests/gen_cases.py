@@ -409,6 +409,8 @@ def build_case(case, out_dir, arg_width):
             for last, data in frame.beats[:frame.alternate_beats]:
                 store.write_beat(last, data, settings.width, settings.height)
             alternate = model.run_frame(frame.pixels, settings, store, current, arg_width)
+            if alternate == expected:
+                raise SystemExit(f"case {case.name} frame {number}: the cut map changes no code")
             write_hex(prefix + "_exp_cut.hex",
                       f"expected codes when only the first {frame.alternate_beats} beats precede sof",
                       hex_lines([code_word(*c) for c in alternate], 10))
