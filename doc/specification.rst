@@ -95,7 +95,8 @@ evaluation. The argument t is an unsigned P-bit fraction of its segment.
    y   = round_shift(acc, P)
 
 An argument is formed from a k-bit field r as ``fit(r, k) = r << (P - k)``
-when k <= P, and ``r >> (k - P)`` when k > P (the low bits are dropped).
+when k <= P, and ``r >> (k - P)`` when k > P (the low bits are truncated,
+not rounded).
 
 Luminance
 ---------
@@ -190,8 +191,8 @@ defined only for a geometry that fits.
      - 288
      - 144
    * - 8191 x 3840
-     - 65 x 32
-     - 544
+     - 65 x 31
+     - 527
      - 272, does not fit
 
 Map stream
@@ -207,7 +208,8 @@ One beat writes one word in each of the two banks of its row parity: entries
 Padding entries land in half-words that no pixel reads.
 
 The map writer takes its own copy of the geometry from FRAME_WIDTH and
-FRAME_HEIGHT at the first beat of each map, so a map is stored with the
+FRAME_HEIGHT at the first beat of each map, and counts rows, beats and the
+expected ``map_last`` from that copy, so a map is stored with the
 geometry of the frame that it is loaded for, while the pixel path still uses
 the shadow copy of the frame in progress.
 
@@ -218,11 +220,12 @@ Band select
 
    d   = La - BAND_OFFSET
    pos = 0                                   when d <= 0
-   pos = round_shift(d * BAND_SCALE, 11)     otherwise (Q5.8)
+   pos = round_shift(d * BAND_SCALE, 11)     otherwise (unsigned, LSB 2^-8)
    b, w = 30, 256                            when pos >= 31 * 256
    b, w = pos >> 8, pos mod 256              otherwise
 
-The band is therefore 0 to 30 and the weight 0 to 256 inclusive. Band 31 is
+pos can reach 17 bits before the comparison. The band is therefore 0 to 30
+and the weight 0 to 256 inclusive. Band 31 is
 reached as b = 30 with w = 256, and the curve tables are never addressed past
 band 31.
 
@@ -230,7 +233,9 @@ Local curve
 -----------
 
 Each of the 32 bands has 16 segments, selected by the top four bits of Lp,
-and each segment holds one quadratic of the log2 gain over its part of Lp:
+and each segment holds one quadratic of the log2 gain over its part of Lp.
+Since Lp is at most 40960, segments 11 to 15 of each band are never read,
+and firmware may leave them at any value.
 
 ::
 
@@ -339,7 +344,11 @@ Frames and blanking
 -------------------
 
 A frame starts with a valid pixel whose ``pix_in_sof`` is 1. Each line ends
-with a valid pixel whose ``pix_in_eol`` is 1. A configured frame has
+with a valid pixel whose ``pix_in_eol`` is 1. The pixel position (x, y) is
+(0, 0) at a sof pixel, x counts valid pixels within a line and restarts at 0
+after each eol pixel, and y counts eol pixels since the sof. Pixels before the
+first sof after a core reset take the position that the counters hold after
+reset, (0, 0) and onward. A configured frame has
 FRAME_HEIGHT lines. Pixels are counted only when ``pix_in_valid`` is 1, so
 horizontal blanking can be any number of cycles, zero included.
 
@@ -347,7 +356,9 @@ The core is in *vertical blanking* (STATUS.VBLANK) when the last line of the
 configured frame has been captured (its eol pixel has entered stage 0) and no
 valid pixel is left in any stage from the pixel-in register up to the last
 PQ table read. Vertical blanking ends when a valid pixel is captured, whether
-it starts a frame or not. After a core reset the core is in vertical blanking
+it starts a frame or not. After lines past the configured last one it starts
+again once they have drained, since the last configured line stays captured
+until the next sof. After a core reset the core is in vertical blanking
 until the first valid pixel.
 
 In vertical blanking, and only then, the map stream is accepted
@@ -389,14 +400,15 @@ stay set until firmware clears them or the core is reset.
        ``map_last`` yet)
    * - SHORT_FRAME
      - a pixel with sof is captured before the last line of the previous
-       configured frame has been captured
+       configured frame has been captured (never for the first sof after a
+       core reset)
    * - LONG_FRAME
      - a valid pixel without sof is captured after the last configured line,
        or before the first sof after a core reset
    * - MAP_LENGTH
-     - ``map_last`` comes on another beat than beat ``rows * bpr - 1``, or a
-       beat arrives after that beat without ``map_last``. Beats past the
-       geometry are accepted and not written.
+     - ``map_last`` comes on another beat than beat ``rows * bpr - 1`` of the
+       map writer's geometry copy, or a beat arrives after that beat without
+       ``map_last``. Beats past the geometry are accepted and not written.
    * - TABLE_BLANK
      - an AXI access to a curve, PQ or map table was refused because the
        core was not in vertical blanking
