@@ -428,10 +428,10 @@ def test_map_sizes():
         check_map_sizes({(3840, 4320): (31, 35, 280, 72)})
 
 
-@pytest.mark.xfail(strict=True, reason="the specification's table gives 65 x 32 corners and 544 beats for "
-                   "8191 x 3840, where its formulas give 65 x 31 and 527")
 def test_map_size_of_largest_frame():
-    check_map_sizes({(8191, 3840): (65, 32, 544, 272)})
+    check_map_sizes({(8191, 3840): (65, 31, 527, 272)})
+    with pytest.raises(AssertionError):
+        check_map_sizes({(8191, 3840): (65, 32, 544, 272)})
 
 
 def test_map_storage_fails_on_wrong_half():
