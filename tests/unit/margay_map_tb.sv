@@ -159,9 +159,9 @@ module margay_map_tb;
         end
       end
     end
-    if (!rst && map_ready === 1'bx) begin
+    if (!rst && $isunknown({map_ready, tbl_fire, ev_map_cut, ev_map_length})) begin
       errors++;
-      $display("- cycle %0d: map_ready unknown", cycle);
+      $display("- cycle %0d: a control output is unknown after reset", cycle);
     end
     if (tbl_fire && (tbl_fire_last || !tbl_req)) begin
       errors++;
