@@ -1,0 +1,85 @@
+# Detailed placement of margay_pqe
+
+source flow/settings.tcl
+load_stage scan_stitch
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, load and fanout, which gives scan_en
+# its tree
+buffer_ports -inputs -outputs
+repair_design
+estimate_parasitics -placement
+
+# Repair setup at the slow corner
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slack by clock, from the endpoints of its path group
+proc group_slack {group} {
+  utl::redirectStringBegin
+  report_checks -path_group $group -path_delay max -group_path_count 100000 -format end
+  set text [utl::redirectStringEnd]
+  set worst ""
+  set total 0.0
+  set ends 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+ \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> required arrival slack]} {
+      incr ends
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  if {$ends == 0} {
+    error "Placement: no endpoint reported for $group"
+  }
+  return [list $worst $total $ends]
+}
+
+set handle [open $build_dir/place_report.txt w]
+foreach clock {clk axi_clk} {
+  lassign [group_slack $clock] worst total ends
+  puts $handle [format "%s wns %.1f tns %.1f endpoints %d" $clock $worst $total $ends]
+  puts [format "Placement: %s WNS %.1f ps, TNS %.1f ps over %d endpoints" $clock $worst $total $ends]
+}
+
+# Count what is placed
+set counts [dict create macro 0 tap 0 cell 0 flop 0]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr counts macro
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    dict incr counts tap
+  } else {
+    dict incr counts cell
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+      dict incr counts flop
+    }
+  }
+}
+dict for {kind count} $counts {
+  puts $handle "$kind $count"
+}
+puts $handle [format "cell_area %.1f" $cell_area]
+puts "Placement: [dict get $counts cell] cells ([dict get $counts flop] flops), [dict get $counts tap] taps, [dict get $counts macro] macros"
+report_design_area
+close $handle
+
+# Keep the worst paths for the run record
+report_checks -path_group clk -group_path_count 20 -format end > $build_dir/place_ends.txt
+report_checks -path_group axi_clk -group_path_count 5 -format end >> $build_dir/place_ends.txt
+report_checks -path_group clk -group_path_count 3 -fields {fanout capacitance slew} > $build_dir/place_paths.txt
+report_checks -path_delay min -group_path_count 5 -format end > $build_dir/place_hold.txt
+
+save_stage placed

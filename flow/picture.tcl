@@ -1,0 +1,24 @@
+# Pictures of the placed margay_pqe
+
+set platform /opt/orfs/flow/platforms/asap7
+set build_dir [file normalize $::env(FLOW_DIR)]
+set out_dir [file normalize $::env(PICTURE_DIR)]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram7_256x32 fakeram_256x64 fakeram_32x46} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $build_dir/placed.def
+
+# Draw cells and macros without the power grid
+save_image -resolution 0.25 -display_option {Layers/* false} $out_dir/placement.png
+
+# Route globally for the usage table, and draw the cell density, since the
+# congestion heat map stays empty without the GUI
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -allow_congestion -congestion_report_file $build_dir/congestion.rpt
+save_image -resolution 0.25 -display_option {Layers/* false} -display_option {{Heat Maps/Placement Density} true} $out_dir/density.png
+write_guides $build_dir/route.guide

@@ -1,0 +1,429 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed margay_pqe DEF."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+PLATFORM = "/opt/orfs/flow/platforms/asap7"
+ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
+                "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+PIN_SIDES = [
+    (r"pix_in_", "west"),
+    (r"pix_out_", "east"),
+    (r"map_", "north"),
+    (r"s_axi_", "north"),
+    (r"axi_clk$", "north"),
+    (r"axi_rst_n$", "north"),
+    (r"clk$", "south"),
+    (r"rst_n$", "south"),
+    (r"scan_", "south"),
+]
+SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, ok, text):
+        if not ok:
+            self.items.append(text)
+            print(f"FAIL {text}")
+        return ok
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set (\w+) (.+)$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_lefs(paths):
+    """Size and pin directions of every master."""
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "outputs": set()}
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return masters
+
+
+def statements(lines):
+    """Split a DEF section into statements that start with '-'."""
+    current = []
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "-" and current:
+            yield current
+            current = []
+        current.extend(words)
+    if current:
+        yield current
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": 0}
+    sections = {}
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
+                design["die"] = numbers
+            elif stripped.startswith("UNITS DISTANCE MICRONS"):
+                design["units"] = int(stripped.split()[3])
+            elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) \d+", stripped):
+                section = stripped.split()[0]
+                sections[section] = []
+            elif section and stripped == f"END {section}":
+                section = None
+            elif section:
+                sections[section].append(stripped)
+    if "die" not in design or "units" not in design:
+        raise ValueError(f"{path}: no DIEAREA or UNITS")
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in sections:
+            raise ValueError(f"{path}: no {name} section")
+    scale = design["units"]
+
+    for words in statements(sections["COMPONENTS"]):
+        name, master = words[1], words[2]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (int(words[at + 2]) / scale, int(words[at + 3]) / scale, words[at + 5], status)
+        design["components"][name] = {"master": master, "place": place}
+
+    for words in statements(sections["PINS"]):
+        name = words[1]
+        pin = {"layers": [], "place": None, "special": "SPECIAL" in words}
+        for at, word in enumerate(words):
+            if word == "LAYER":
+                pin["layers"].append(words[at + 1])
+            elif word in ("PLACED", "FIXED"):
+                pin["place"] = (int(words[at + 2]) / scale, int(words[at + 3]) / scale)
+        design["pins"][name] = pin
+
+    for words in statements(sections["NETS"]):
+        name = words[1]
+        terms = []
+        layers = set()
+        at = 2
+        while at < len(words) and words[at] == "(":
+            terms.append((words[at + 1], words[at + 2]))
+            at += 4
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW") and position + 1 < len(words):
+                layers.add(words[position + 1])
+        design["nets"][name] = {"terms": terms, "layers": layers}
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def check_outline(design, settings, masters, start, failures):
+    x0, y0, x1, y1 = [v / design["units"] for v in design["die"]]
+    width, height = x1 - x0, y1 - y0
+    print(f"outline {width:.3f} x {height:.3f} um")
+    aspect = float(settings["aspect_ratio"])
+    failures.check(abs(height / width - aspect) < 0.01, f"outline {width:.2f} x {height:.2f} is not {aspect} high to wide")
+    target = float(settings["target_utilization"])
+    for label, data in (("start", start), ("placed", design)):
+        if data is None:
+            continue
+        area = 0.0
+        for comp in data["components"].values():
+            size = masters.get(comp["master"])
+            failures.check(size is not None, f"{label}: no LEF for {comp['master']}")
+            if size:
+                area += size["size"][0] * size["size"][1]
+        utilization = area / (width * height)
+        print(f"{label} utilization {100 * utilization:.1f}% (cells, taps and macros)")
+        if label == "start":
+            failures.check(abs(utilization - target) <= 0.015,
+                           f"starting utilization {100 * utilization:.1f}% is not {100 * target:.0f}% within 1.5%")
+        else:
+            failures.check(utilization <= target + 0.08,
+                           f"placed utilization {100 * utilization:.1f}% is more than 8% over the start")
+    return width, height
+
+
+def check_macros(design, settings, masters, width, height, failures):
+    halo = float(settings["macro_halo"])
+    channel = float(settings["channel_rows"]) + 2 * halo
+    macros = []
+    for name, comp in design["components"].items():
+        master = masters.get(comp["master"])
+        if not master or comp["master"] not in settings["macro_masters"].split():
+            continue
+        if not failures.check(comp["place"] is not None, f"macro {unescape(name)} is not placed"):
+            continue
+        x, y, orient, status = comp["place"]
+        w, h = master["size"]
+        macros.append((unescape(name), x, y, x + w, y + h))
+        failures.check(ORIENT_NAMES.get(orient) in ("R0", "MY"),
+                       f"macro {unescape(name)} is in {ORIENT_NAMES.get(orient, orient)}, not R0 or MY")
+        failures.check(status == "FIXED", f"macro {unescape(name)} is {status}, not fixed")
+        failures.check(x >= -1e-6 and x + w <= width + 1e-6 and y >= -1e-6 and y + h <= height + 1e-6,
+                       f"macro {unescape(name)} leaves the core")
+        edge_channel = channel - halo
+        for gap, edge in ((x, "west"), (width - x - w, "east")):
+            failures.check(gap < 0.05 or gap >= edge_channel - 0.01,
+                           f"macro {unescape(name)} leaves {gap:.2f} um to the {edge} edge, under {edge_channel:.0f} um")
+    print(f"{len(macros)} macros")
+    failures.check(len(macros) == 9, f"{len(macros)} macros placed, not 9")
+
+    # Flush with the north or south edge, or stacked on one that is
+    anchored = {m[0] for m in macros if abs(m[2]) < 0.05 or abs(m[4] - height) < 0.05}
+    for _ in macros:
+        for a in macros:
+            for b in macros:
+                if b[0] in anchored and a[1] < b[3] and b[1] < a[3] and \
+                   (abs(a[4] - b[2]) < 0.05 or abs(b[4] - a[2]) < 0.05):
+                    anchored.add(a[0])
+    for macro in macros:
+        failures.check(macro[0] in anchored, f"macro {macro[0]} is not flush with the north or south edge")
+
+    north = [m for m in macros if m[2] + m[4] > height]
+    south = [m for m in macros if m[2] + m[4] <= height]
+    for a in north:
+        for b in south:
+            failures.check(a[3] <= b[1] or b[3] <= a[1], f"{a[0]} and {b[0]} share an x range at both edges")
+    for a in macros:
+        for b in macros:
+            if a[0] >= b[0]:
+                continue
+            overlap_y = a[2] < b[4] and b[2] < a[4]
+            overlap_x = a[1] < b[3] and b[1] < a[3]
+            failures.check(not (overlap_x and overlap_y), f"{a[0]} overlaps {b[0]}")
+            if overlap_y and not overlap_x:
+                gap = max(b[1] - a[3], a[1] - b[3])
+                failures.check(gap < 0.05 or gap >= channel - 0.01,
+                               f"{a[0]} and {b[0]} leave a {gap:.2f} um channel, under {channel:.0f} um")
+
+    # Keep-outs: no cell inside a macro's halo
+    intruders = 0
+    for name, comp in design["components"].items():
+        master = masters.get(comp["master"])
+        if not master or comp["master"] in settings["macro_masters"].split() or comp["place"] is None:
+            continue
+        x, y = comp["place"][0], comp["place"][1]
+        w, h = master["size"]
+        for macro in macros:
+            if x < macro[3] + halo - 1e-3 and x + w > macro[1] - halo + 1e-3 and \
+               y < macro[4] + halo - 1e-3 and y + h > macro[2] - halo + 1e-3:
+                intruders += 1
+                if intruders <= 5:
+                    print(f"  {unescape(name)} lies in the halo of {macro[0]}")
+    failures.check(intruders == 0, f"{intruders} cells inside macro halos")
+
+
+def check_pins(design, width, height, failures):
+    placed = 0
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        plain = unescape(name)
+        if not failures.check(pin["place"] is not None, f"pin {plain} is not placed"):
+            continue
+        placed += 1
+        x, y = pin["place"]
+        edges = {"west": abs(x) < 0.5, "east": abs(x - width) < 0.5,
+                 "south": abs(y) < 0.5, "north": abs(y - height) < 0.5}
+        side = next((side for pattern, side in PIN_SIDES if re.match(pattern, plain)), None)
+        if failures.check(side is not None, f"pin {plain} has no side"):
+            failures.check(edges[side], f"pin {plain} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
+        for layer in pin["layers"]:
+            failures.check(layer in SIGNAL_LAYERS, f"pin {plain} is on {layer}")
+    print(f"{placed} signal pins")
+
+
+def check_layers(design, settings, failures):
+    for key in ("signal_layers", "clock_layers"):
+        low, high = settings[key].split("-")
+        failures.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"{key} {settings[key]} leaves M1 to M7")
+    routed = 0
+    for name, net in design["nets"].items():
+        routed += bool(net["layers"])
+        outside = net["layers"] - SIGNAL_LAYERS - {"V1", "V2", "V3", "V4", "V5", "V6"}
+        outside = {layer for layer in outside if not layer.startswith("VIA") and "_" not in layer}
+        failures.check(not outside, f"net {unescape(name)} is routed on {sorted(outside)}")
+    print(f"{routed} routed signal nets")
+
+
+def check_chains(design, settings, masters, failures):
+    components = design["components"]
+    loads = {}
+    driver_of = {}
+    net_of = {}
+    for name, net in design["nets"].items():
+        for comp, pin in net["terms"]:
+            net_of[(comp, pin)] = name
+            if comp == "PIN":
+                if design["pins"].get(pin, {}).get("place") is not None and pin.startswith(("clk", "axi_clk", "scan_in")):
+                    driver_of[name] = ("PIN", pin)
+                continue
+            master = masters.get(components.get(comp, {}).get("master"), {"outputs": set()})
+            if pin in master["outputs"]:
+                driver_of[name] = (comp, pin)
+            else:
+                loads.setdefault(name, []).append((comp, pin))
+    for name, net in design["nets"].items():
+        for comp, pin in net["terms"]:
+            if comp == "PIN" and name not in driver_of and pin in design["pins"]:
+                driver_of[name] = ("PIN", pin)
+
+    def output_net(comp):
+        master = masters[components[comp]["master"]]
+        for pin in master["outputs"]:
+            if (comp, pin) in net_of:
+                return net_of[(comp, pin)]
+        return None
+
+    def clock_root(comp):
+        net = net_of.get((comp, "CLK"))
+        for _ in range(32):
+            if net is None or net not in driver_of:
+                return None
+            source, pin = driver_of[net]
+            if source == "PIN":
+                return unescape(pin)
+            master = components[source]["master"]
+            net = net_of.get((source, "CLK")) or net_of.get((source, "A"))
+        return None
+
+    def next_links(net, depth=0):
+        """Scan inputs and scan outputs that a net reaches through buffers and inverters."""
+        found = []
+        for comp, pin in loads.get(net, []):
+            master = components[comp]["master"]
+            if master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", comp))
+            elif PASS_THROUGH.match(master) and depth < 8:
+                following = output_net(comp)
+                if following:
+                    found.extend(next_links(following, depth + 1))
+        for comp, pin in design["nets"][net]["terms"]:
+            if comp == "PIN" and unescape(pin).startswith("scan_out"):
+                found.append(("port", unescape(pin)))
+        return found
+
+    flops = {name for name, comp in components.items() if comp["master"].startswith("SDFH")}
+    plain = [name for name, comp in components.items() if comp["master"].startswith("DFF")]
+    pattern = settings["synchronizer_pattern"].replace("*", ".*")
+    for name in plain:
+        failures.check(re.fullmatch(pattern, unescape(name)) is not None, f"plain flop {unescape(name)} is not a synchronizer")
+    failures.check(len(plain) == int(settings["synchronizer_count"]),
+                   f"{len(plain)} plain flops, not {settings['synchronizer_count']} synchronizer stages")
+
+    expected = int(settings["core_chains"]) + int(settings["axi_chains"])
+    seen = set()
+    lengths = []
+    for index in range(expected):
+        port = f"scan_in[{index}]"
+        net = next((n for n, d in driver_of.items() if d == ("PIN", port) or d == ("PIN", port.replace("[", "\\[").replace("]", "\\]"))), None)
+        if not failures.check(net is not None, f"{port} drives nothing"):
+            continue
+        clock = "clk" if index < int(settings["core_chains"]) else "axi_clk"
+        count = 0
+        while True:
+            links = next_links(net)
+            if not failures.check(len(links) == 1, f"chain {index}: a link reaches {len(links)} scan inputs or outputs"):
+                break
+            kind, target = links[0]
+            if kind == "port":
+                failures.check(target == f"scan_out[{index}]", f"chain {index} ends on {target}")
+                break
+            if not failures.check(target not in seen, f"chain {index}: {unescape(target)} is in two chains or a loop"):
+                break
+            seen.add(target)
+            count += 1
+            root = clock_root(target)
+            failures.check(root == clock, f"chain {index}: {unescape(target)} is clocked from {root}, not {clock}")
+            net = net_of.get((target, "QN"))
+            if not failures.check(net is not None, f"chain {index}: {unescape(target)} drives nothing"):
+                break
+        lengths.append(count)
+        print(f"chain {index} on {clock}: {count} flops")
+    failures.check(len(seen) == len(flops), f"{len(flops) - len(seen)} scan flops are in no chain")
+    if lengths:
+        core = lengths[:int(settings["core_chains"])]
+        failures.check(max(core) - min(core) <= 1, f"core chains differ in length: {core}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
+    parser.add_argument("--start", help="DEF after the scan swap, for the starting utilization")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args()
+
+    for path in (args.def_path, args.settings) + ((args.start,) if args.start else ()):
+        if not os.path.isfile(path):
+            print(f"FAIL {path} is missing")
+            return 1
+    settings = read_settings(args.settings)
+    needed = ("target_utilization", "aspect_ratio", "macro_halo", "channel_rows", "macro_masters",
+              "signal_layers", "clock_layers", "core_chains", "axi_chains", "synchronizer_pattern", "synchronizer_count")
+    missing = [key for key in needed if key not in settings]
+    if missing:
+        print(f"FAIL {args.settings} lacks {', '.join(missing)}")
+        return 1
+
+    lefs = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
+    lefs += [f"{PLATFORM}/lef/{name}.lef" for name in settings["macro_masters"].split()]
+    masters = read_lefs(lefs)
+    print(f"reading {args.def_path}")
+    design = read_def(args.def_path)
+    start = read_def(args.start) if args.start else None
+
+    failures = Failures()
+    print("== outline and utilization")
+    width, height = check_outline(design, settings, masters, start, failures)
+    print("== macros and keep-outs")
+    check_macros(design, settings, masters, width, height, failures)
+    print("== pins")
+    check_pins(design, width, height, failures)
+    print("== routing layers")
+    check_layers(design, settings, failures)
+    print("== scan chains")
+    check_chains(design, settings, masters, failures)
+
+    if failures.items:
+        print(f"floorplan check: {len(failures.items)} failed")
+        return 1
+    print("floorplan check: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
