@@ -1,0 +1,114 @@
+# Tool commands of the margay_pqe flow
+
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 4
+POLY_ARG_WIDTH ?=
+SYNTHESIS = gatesyn
+ROUTER = laypnr -threads $(FLOW_THREADS) -no_splash -exit
+EQUIVALENCE = eqcheck
+
+# RTL in reading order, from design.json once it names the files
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+  echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
+
+.PHONY: synth floorplan place ci-flow eqcheck pictures feed-points flow-clean FORCE
+
+# Write the sums of the inputs, touching the file only when they change
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/synth.sha: FORCE
+	$(call hash_inputs,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),width=$(POLY_ARG_WIDTH))
+
+$(FLOW_DIR)/synth/margay_pqe.v: $(FLOW_DIR)/synth.sha
+	@echo "== synthesis"
+	@mkdir -p $(FLOW_DIR)/synth
+	@$(SYNTHESIS) tools/synth.tcl $(FLOW_DIR)/synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(FLOW_DIR)/synth/synth.log
+
+synth: $(FLOW_DIR)/synth/margay_pqe.v
+
+# Layout stages, each from the one before
+LAYOUT_COMMON = flow/settings.tcl $(SDC_FILES)
+
+define layout_stage
+$(FLOW_DIR)/$(1).sha: $(FLOW_DIR)/$(2) FORCE
+	$$(call hash_inputs,$(FLOW_DIR)/$(3) flow/$(4).tcl $(LAYOUT_COMMON),$(1))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
+	@echo "== $(1)"
+	@FLOW_DIR=$(FLOW_DIR) $(ROUTER) -log $(FLOW_DIR)/$(1).log flow/$(4).tcl > /dev/null || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,synth/margay_pqe.v,synth.sha,floorplan))
+$(eval $(call layout_stage,pdn,floorplan.odb,floorplan.sha,pdn))
+$(eval $(call layout_stage,scan_swap,pdn.odb,pdn.sha,scan_swap))
+$(eval $(call layout_stage,global_place,scan_swap.odb,scan_swap.sha,place))
+$(eval $(call layout_stage,scan_stitch,global_place.odb,global_place.sha,scan_stitch))
+$(eval $(call layout_stage,placed,scan_stitch.odb,scan_stitch.sha,detail))
+
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/placed.odb
+
+# Placement checks in both modes
+$(FLOW_DIR)/checks.done: $(FLOW_DIR)/placed.odb flow/checks.tcl
+	@echo "== placement checks"
+	@for mode in func shift; do \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$$mode $(ROUTER) -log $(FLOW_DIR)/checks_$$mode.log flow/checks.tcl > /dev/null || { grep "Checks:" $(FLOW_DIR)/checks_$$mode.log; exit 1; }; \
+	  grep "Checks:" $(FLOW_DIR)/checks_$$mode.log; \
+	done
+	@touch $@
+
+# Netlists of the placed design
+$(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb flow/netlist.tcl
+	@echo "== netlists"
+	@FLOW_DIR=$(FLOW_DIR) $(ROUTER) -log $(FLOW_DIR)/netlist.log flow/netlist.tcl > /dev/null || { tail -20 $(FLOW_DIR)/netlist.log; exit 1; }
+
+# Equivalence of the placed netlist and the RTL. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down.
+EQ_LIBERTY = $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+  $(addprefix /opt/orfs/flow/platforms/asap7/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib fakeram_32x46.lib)
+EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+
+$(FLOW_DIR)/eqcheck/pass: $(FLOW_DIR)/placed.v tools/eqcheck.yaml
+	@echo "== equivalence check"
+	@rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/ref.v* $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log $@
+	@mkdir -p $(EQ_DIR)/in
+	@cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
+	@$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
+	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_DIR)/eqcheck_ref.log; exit 1; }
+	@sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence check: exit $$status, no pass"; exit 1; fi
+	@touch $@
+
+eqcheck: $(FLOW_DIR)/eqcheck/pass
+
+# Floorplan and scan targets
+$(FLOW_DIR)/floorplan_check.done: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py
+	@echo "== floorplan check"
+	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
+	@touch $@
+
+# Placement picture and congestion map, drawn by the open tools
+pictures: $(FLOW_DIR)/placed.odb flow/picture.tcl flow/congestion_map.py
+	@mkdir -p $(FLOW_DIR)/pictures
+	@QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PICTURE_DIR=$(FLOW_DIR)/pictures openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@python3 flow/congestion_map.py --guides $(FLOW_DIR)/route.guide --def $(FLOW_DIR)/placed.def --png $(FLOW_DIR)/pictures/congestion.png
+
+# Supply feed points for the sign-off configuration, from the power grid
+feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
+	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
+	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
+
+ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/eqcheck/pass $(FLOW_DIR)/floorplan_check.done
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
