@@ -145,15 +145,18 @@ Map stream
 ----------
 
 A beat is transferred at a rising edge of ``clk`` at which ``map_valid`` and
-``map_ready`` are both 1. ``map_ready`` is 1 only in vertical blanking and
-only while the two-entry beat buffer has room, and it leaves a register.
-It may fall in the cycle after a beat was accepted. The source must keep
-``map_valid``, ``map_last`` and ``map_data`` steady until the transfer, as
-AXI streams do.
+``map_ready`` are both 1. ``map_ready`` leaves a register, so it follows
+vertical blanking one cycle late. It rises in the cycle after vertical
+blanking starts, and it falls at the edge after the one that captures a valid
+pixel into the pixel-in register. A beat can therefore be transferred at that
+later edge too. ``map_ready`` is also 0 while the two-entry beat buffer is
+full, which does not happen in vertical blanking because a beat is written
+in the cycle after it arrives. The source must keep ``map_valid``,
+``map_last`` and ``map_data`` steady until the transfer, as AXI streams do.
 
-Every beat transferred before or in the cycle in which the first pixel of a
-frame is captured is written into the banks before that pixel reads them. A
-beat is never lost once transferred, except by a core reset.
+Every beat transferred up to and including the edge at which ``map_ready``
+falls for a frame's first pixel is written into the banks before that pixel
+reads them. A beat is never lost once transferred, except by a core reset.
 
 Control registers
 -----------------

@@ -361,8 +361,10 @@ again once they have drained, since the last configured line stays captured
 until the next sof. After a core reset the core is in vertical blanking
 until the first valid pixel.
 
-In vertical blanking, and only then, the map stream is accepted
-(``map_ready``) and the curve and PQ tables can be accessed over AXI.
+In vertical blanking, and only then, the curve and PQ tables can be accessed
+over AXI. The map stream is accepted in vertical blanking too, with
+``map_ready`` following it from a register one cycle late, as the interface
+description states.
 Because no pixel can reach a table read within 9 cycles of its capture, a
 table access that starts in vertical blanking always ends before the next
 pixel reads that table.

@@ -1,0 +1,56 @@
+# Margay-PQE sign-off configuration
+include = "signoff/margay_pqe.limits.toml"
+design = "design.json"
+
+# axi_clk is divided from clk outside the block with aligned rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth/margay_pqe.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/margay_pqe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/margay_pqe_shift.sdc"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset input feeds only the first stage of its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops are kept out of the scan chains, so shift mode sees the same two-flop chains"
+
+# Memories, with models that write plainly
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/models/fakeram_32x46.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after placement"
+
+[power]
+workload = "test=workload"
