@@ -298,7 +298,8 @@ leaves INDEX unchanged when
 SLVERR means that no table word changed, and OKAY that the word was
 written (or read) exactly once. The response is decided by one flag in the
 core that is set at the clock edge that writes the memory, so the two can
-never disagree, whichever reset comes in between. A refused read returns 0.
+never disagree, whichever reset comes in between. A refused read returns 0
+and clears the read-back register.
 
 Core access path
 ~~~~~~~~~~~~~~~~
@@ -351,9 +352,13 @@ Resets
 ------
 
 Each reset is synchronized, asserted and released, at its own clock. The
-domain is in reset from the second rising edge of its clock after the reset
-input falls to the second rising edge after it rises, and the minimum
-lengths are in the specification.
+synchronizer's output rises at the second rising edge of the domain's clock
+after the reset input falls and falls at the second rising edge after it
+rises. The domain is *in reset* while that output is high: its flip-flops are
+cleared at every edge that samples it, the first being the third edge after
+the input falls, and its inputs are ignored at those edges. The first edge of
+normal operation is the third after the input rises. The minimum lengths are
+in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +369,7 @@ lengths are in the specification.
      - AXI port
    * - ``rst_n`` alone
      - pixels at the input in reset are dropped; ``pix_out_valid`` is 0 from
-       the first cycle in reset until the first captured pixel comes out
+       the first edge in reset until the first captured pixel comes out
      - ``map_ready`` is 0; beats accepted and not yet written are
        discarded; the next beat starts a new map
      - stays live; table, STATUS and FRAME_COUNT accesses complete with
