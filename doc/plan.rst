@@ -1,0 +1,525 @@
+Margay-PQE implementation plan
+==============================
+
+Margay-PQE is hardened as one flat ASAP7 block, ``margay_pqe``, with nine
+SRAM macros and a datapath that runs at 941 ps at the SS corner (0.63 V,
+100 C). This plan gives the stage schedule, the clocks and constraints, the
+outline and floorplan, the power grid and the scan chains, and tells you how
+to run the layout flow. The function is defined in the specification and
+the ports in the interface description.
+
+Figures marked with a run number come from that run's record in ``runs/``.
+Timing at this stage rests on the memories' typical-only views, so every
+slack through a macro is an estimate.
+
+Stage schedule
+--------------
+
+A pixel moves one stage per ``clk`` cycle. The package ``margay_pkg`` holds
+these numbers, and the RTL uses them by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Name in ``margay_pkg``
+     - Register
+   * - 0
+     - ``S_IN``
+     - pixel-in register
+   * - 3
+     - ``S_MAP_ADDR``
+     - map bank address
+   * - 7
+     - ``S_LP``
+     - log2 of the pixel luminance
+   * - 9
+     - ``S_LA``
+     - log2 of the adaptation luminance
+   * - 11
+     - ``S_CURVE_ADDR``
+     - curve bank address
+   * - 17
+     - ``S_G``
+     - log2 of the gain
+   * - 21
+     - ``S_GAIN``
+     - linear gain
+   * - 23
+     - ``S_RGB_GAINED``
+     - R, G and B after the gain
+   * - 24
+     - ``S_PQ_ADDR``
+     - PQ table address
+   * - 29
+     - ``S_CODE``
+     - code-out register
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (``func``)
+     - Period (``shift``)
+     - Waveform
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 5,000 ps
+     - rises at 0
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1,882 ps
+     - 5,000 ps
+     - rises at 0, with every other rise of ``clk``
+
+``axi_clk`` is divided from ``clk`` outside the block, so the two clocks are
+related. Every path between them is timed as a synchronous path, with no
+clock groups and no false paths, and the sign-off configuration declares
+them related.
+
+Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cells and nets
+have derates of 5% early and late, and the memories 10%, because their views
+are typical only.
+
+The top may deliver ``axi_clk`` with some skew against ``clk``. Paths
+between the two clocks get a pin-skew allowance of 20 ps on top of their own
+uncertainty, in both directions, which gives 48 ps of setup and 28 ps of
+hold uncertainty on them. The allowance is the sum of two parts. The top's
+clock tree is expected to balance the two pins within 10 ps, as for any
+pair of block clock pins. The divider's clock-to-output delay (about 45 ps
+at SS and 25 ps at FF for an ASAP7 flop) tracks the buffers of the ``clk``
+branch only in part, which leaves up to 10 ps that a balance at one corner
+cannot remove. The integration notes state the 20 ps as a limit on the top.
+
+The two modes differ only in their clocks and in ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - ``scan_en``
+   * - ``func``
+     - ``constraints/margay_pqe_func.sdc``
+     - 0 by case analysis
+   * - ``shift``
+     - ``constraints/margay_pqe_shift.sdc``
+     - 1 by case analysis
+
+Both source ``constraints/margay_pqe_ports.sdc``, which holds the margins,
+derates, port budgets, drivers, loads and the reset exceptions. The layout
+flow reads the functional SDC with the case analysis on ``scan_en`` undone,
+so that shift paths are timed and repaired for hold as well. After the clock
+tree the flow sets ``::clock_tree_built`` and reads the SDC again, so that
+the port budgets count from the mean clock arrival at the registers.
+
+The datapath registers are clocked through four clock gates (``G1`` to
+``G4``, wrappers around the kit's ICG cell), with ``scan_en`` as their test
+enable. The clock tree is to balance ``clk`` and ``axi_clk`` to a common
+insertion delay, with the SRAM clock pins on the register tree and clock
+wires estimated on M5.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axi_rst_n`` are asynchronous. Each feeds only the first
+stage of its own two-flop synchronizer. The SDC bounds the path from each
+reset pin to that flop with ``set_max_delay -ignore_clock_latency 300`` and
+removes its hold check with ``set_false_path -hold``, because the
+synchronizer takes any arrival. The bound keeps the flop near its pin.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Every input is captured in a register next to its pin, and every output
+leaves from one, so the budget outside the block leaves the rest of the
+cycle for the wire and buffers inside it. Delays count from the mean clock
+arrival at the registers of the port's clock, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Left inside at ``func`` (ps)
+   * - ``pix_in_*``
+     - west
+     - ``clk``
+     - 425
+     -
+     - 488
+   * - ``pix_out_*``
+     - east
+     - ``clk``
+     -
+     - 375
+     - 538
+   * - ``map_valid``, ``map_last``, ``map_data``
+     - north
+     - ``clk``
+     - 470
+     -
+     - 443
+   * - ``map_ready``
+     - north
+     - ``clk``
+     -
+     - 470
+     - 443
+   * - ``s_axi_*``
+     - north
+     - ``axi_clk``
+     - 940
+     - 940
+     - 914
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - ``clk``
+     - 470
+     - 470
+     - 443
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - south
+     - ``axi_clk``
+     - 470
+     - 470
+     - 1,384
+   * - ``rst_n``, ``axi_rst_n``
+     - south, north
+     - none
+     - bounded at 300
+     -
+     -
+
+The scan ports have no budget of their own in the requirements. They get
+the map stream's 470 ps, which is far more than a shift at 5 ns needs and
+still leaves ``scan_en`` time for its buffer tree in the flow, where it is
+timed at 941 ps.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and both clocks by
+``BUFx8_ASAP7_75t_L``. The top is expected to buffer each block pin within
+20 um, and a BUFx4 drives that wire and one buffer input with a slew of a
+few tens of ps at SS. The clocks come from the last stage of the top's
+tree, which is taken as a BUFx8, the strongest that the limits allow.
+
+Every output drives 5 fF. That is 20 um of M4 or M5 wire at about 0.19 fF
+per um (3.8 fF), one buffer input of the top (0.53 fF for a BUFx4), and some
+margin.
+
+Outline
+-------
+
+The outline is a 2:1 rectangle, long axis east-west, and the core fills the
+die. It is sized so that the cells of the synthesized netlist, with every
+flop counted as its scan twin, the taps and the macros fill 53% of the core.
+``flow/floorplan.tcl`` computes it from the netlist each time, and the
+outline is frozen with the RTL. These are the figures of run 002:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um²)
+   * - Cells of the netlist
+     - 3,797.4
+   * - Scan flops (4,717 flops, 0.0729 um² more each)
+     - 343.9
+   * - Taps and end caps (2,372 of 0.0292 um²)
+     - 69.2
+   * - Macros
+     - 3,013.2
+   * - Total
+     - 7,223.7
+   * - Core at 53%
+     - 13,630
+   * - Core, rounded to rows and sites
+     - 165.24 x 82.62 um
+
+The floorplan stage estimates the taps before it makes the rows, so its
+utilization (53.0%) is slightly above what the taps it then places give
+(52.9%).
+
+Floorplan
+---------
+
+Data flows from west to east. The pixel inputs enter on the west edge, the
+luminance and the map interpolator sit in the west half, the curve, exp2
+and gain stages follow, and the three PQ encoders and the code-out
+registers sit in the east, next to the pixel outputs.
+
+The core is only about twice a macro's height, so a macro on each of the
+north and south edges would leave no band clear from west to east between
+them (run 001). Every macro therefore stands on the north edge, west to
+east in the order of the data flow, and the south half of the core is free
+for the datapath. The earlier estimate of a 98 um core, with the curve banks
+on the south edge, did not survive the real netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - x (um)
+     - Orientation
+     - Pins face
+   * - ``u_map.u_map_ee.u_macro``
+     - ``fakeram7_256x32``
+     - 16.00
+     - MY
+     - east
+   * - ``u_map.u_map_eo.u_macro``
+     - ``fakeram7_256x32``
+     - 42.36
+     - R0
+     - west
+   * - ``u_map.u_map_oe.u_macro``
+     - ``fakeram7_256x32``
+     - 50.72
+     - MY
+     - east
+   * - ``u_map.u_map_oo.u_macro``
+     - ``fakeram7_256x32``
+     - 77.08
+     - R0
+     - west
+   * - ``u_curve.u_curve_even.u_macro``
+     - ``fakeram_256x64``
+     - 85.44
+     - MY
+     - east
+   * - ``u_curve.u_curve_odd.u_macro``
+     - ``fakeram_256x64``
+     - 120.16
+     - R0
+     - west
+   * - ``u_pq_b.u_table.u_macro``, ``u_pq_g``, ``u_pq_r``
+     - ``fakeram_32x46``
+     - 136.88
+     - MY
+     - east
+
+The macros are found by master name and placed in name order, so the
+script needs no instance list. These rules hold, and ``scripts/check_floorplan.py``
+checks them on every placed DEF:
+
+- Macros are R0 or MY only, so their M4 pins stay on a vertical edge and
+  are reached along horizontal M4 tracks.
+- Each macro is flush with the north edge, or stacked on one that is. A
+  macro's y is rounded down to the M4 pitch (0.048 um) so that its pins sit
+  on tracks, which leaves it up to one pitch below the edge.
+- Each facing pair shares a pin channel of 18 um, which is 14 um of rows
+  inside two halos of 2 um. Backs without pins abut. The west edge leaves
+  16 um (14 um of rows and one halo) before the first map bank, and the PQ
+  tables leave 22 um to the east edge.
+- No cell lies inside a 2 um halo, and the rows under the halos are cut
+  before the taps go in, so that every short row beside a macro still gets
+  its taps.
+- No x range has macros at both edges, which holds because all stand on the
+  north edge.
+
+The PQ tables stand one above the other against the back of the odd curve
+bank, with their pins facing east into the rows where their evaluators and
+the code-out registers are placed.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - west
+     - M4
+     - ``pix_in_*``
+   * - east
+     - M4
+     - ``pix_out_*``
+   * - north, above the map banks (x 16 to 85 um)
+     - M5
+     - ``map_*``
+   * - north, east of the map banks
+     - M5
+     - ``s_axi_*``, ``axi_clk``, ``axi_rst_n``
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``scan_*``
+
+The pins are placed after a first global placement, within their edge, so
+that each lands near the cells it serves. Pins above a macro reach the
+rows on M5 and above, which the macros leave free.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 (``signal_layers`` in ``flow/settings.tcl``), and
+clock nets on M4 to M7. M8 and M9 carry only the power grid.
+
+Power grid
+----------
+
+The block draws about 33 mW at TT, 17 mW of it in the SRAMs (3.0 mW for
+each 256x64, 2.0 mW for each 256x32 and 1.0 mW for each 32x46), which is
+about 2.4 W/mm² over this core. The static drop must stay within 3% of the
+supply on each rail. The grid shares it out as 1% in the M8 and M9 mesh, 1%
+in the M5 and M6 straps and 0.5% in the rails and vias, which leaves 0.5%
+of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each rail (um)
+     - Role
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - cell rails, along the rows
+   * - M5
+     - vertical
+     - 0.216
+     - 5.4
+     - straps, wider than the kit's 0.12 um
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 12
+     - joins M6 to M8, since both run the same way
+   * - M8
+     - horizontal
+     - 1.6
+     - 12
+     - mesh, straps no more than 30 um apart
+   * - M9
+     - vertical
+     - 1.6
+     - 12
+     - mesh and block supply pins
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, because the default arrays break the V6 spacing rule and
+the GDS wire check. The memories' M4 supply pins join the M5 straps that
+cross them.
+
+The grid is fed at the processor's bumps, not along every top strap. The
+plan assumes each rail's bumps 60 um apart in both directions, with the two
+rails interleaved along x: VDD bumps at x = 23 + 60 i, y = 11.5 + 60 j and
+VSS bumps at x = 53 + 60 i, y = 11.5 + 60 j (in um from the block's lower
+left corner). Each bump is a 16 um pad that feeds the M9 straps of its rail
+under it, every 4 um along each strap. ``make feed-points`` writes these
+points from the built grid into ``flow/power_sources.toml``, a ``[power]``
+table that the sign-off configuration includes as its ``sources``. The
+integration notes state the bump assumption.
+
+Scan
+----
+
+Every flop is a scan flop except the four stages of the two reset
+synchronizers, which stay plain. After the floorplan, ``flow/scan_swap.tcl``
+replaces each ``DFFHQNxN`` with the ``SDFHxN`` of the same drive and Vt, and
+ties its scan enable to ``scan_en``. After the first global placement,
+``flow/scan_stitch.tcl`` sorts the scan flops by the clock port that they
+trace back to, cuts each clock's flops into chains of equal length by x,
+and links each chain in bands running east and west by turns, so that it
+ends near its ``scan_out`` pin on the south edge. The RTL ties ``scan_out``
+low, and the stitch removes those ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each (run 002)
+   * - 0 to 7
+     - ``clk``
+     - 555 or 556
+   * - 8
+     - ``axi_clk``
+     - 271
+
+``SDFHx1`` has only an inverted output, and each flop feeds the next one's
+scan input from it, so the data inverts at every link. A bit shifted into a
+chain of an odd number of flops leaves ``scan_out`` inverted, and one of an
+even number leaves it as it went in. The stitch writes the order of every
+chain into ``build/flow/scan_chains.txt`` for the scan shift simulation.
+``scan_en`` reaches 4,713 flops and the four clock gates, and gets its
+buffer tree from the design repair after the stitch.
+
+Running the flow
+----------------
+
+The top Makefile includes ``tools/flow.mk``, and ``tools/README.rst`` names
+the tool behind each target. You run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis into ``build/flow/synth``
+   * - ``make floorplan``
+     - outline, macros, taps and power grid
+   * - ``make place``
+     - scan swap, global placement, scan stitch, design repair and detailed
+       placement, with ``build/flow/place_report.txt``
+   * - ``make ci-flow``
+     - all of the above, then the placement checks in both modes, the
+       equivalence check of the placed netlist against the RTL and the
+       floorplan check
+   * - ``make pictures``
+     - the placement picture and the congestion map in
+       ``build/flow/pictures``
+   * - ``make feed-points``
+     - ``flow/power_sources.toml`` from the built grid
+
+A stage is redone only when the content of its inputs changes. Add
+``POLY_ARG_WIDTH=N`` to try another polynomial argument width without
+changing the RTL's default. ``make ci-flow`` took 89 s on four threads in
+run 002.
+
+The placement checks fail on a warning while the constraints are read
+(such as a name that matches nothing), on any problem that ``check_setup``
+reports (such as an unconstrained endpoint), on a macro that is not fixed,
+not R0 or MY, outside the core or on another macro, on an illegal cell
+placement, and on a supply pin off its net. Each of these was seen to fail
+on a bad input (run 003).
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - State
+   * - synthesis, floorplan, power grid, scan swap and stitch, placement
+     - run on the RTL of commit 27e2386 (run 002)
+   * - placement checks, equivalence, floorplan check
+     - passed (run 002), and failed on bad inputs (run 003)
+   * - global route for the congestion map
+     - run, no overflow (run 002)
+   * - early sign-off run (lock, taps, constraints, exceptions)
+     - passed on the placed DEF with port entries for drivers, loads, scan
+       ports and the shift mode that the sign-off configuration must carry
+   * - clock tree, hold repair, detailed route, GDS
+     - not run yet
+   * - static IR drop with the feed points
+     - not run yet

@@ -1,0 +1,5 @@
+run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,note
+001-plan-floorplan,working copy before 6c1b747,16,floorplan (failed),,,,,,,,,macros of the earlier estimate do not fit a 168 x 84 um core
+002-first-placement,27e2386,16,detailed placement,33.1,0.0,144.6,not timed,0,not run,4257.5,53.8,ideal clocks at SS with 5% derates
+003-check-failures,27e2386,16,checks on bad inputs,,,,,,,,,every check failed as it should
+004-width-trials,27e2386,14 16 18,synthesis,,,,,,,,,"24,949 / 26,299 / 27,394 synthesized cells"
