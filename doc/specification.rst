@@ -50,7 +50,7 @@ works beside the luminance unit, from the pixel's position alone.
      - 12-bit codes
 
 The sizing parameter ``POLY_ARG_WIDTH`` (written P below) sets the width of
-the argument of every quadratic. It is 16 in this release. Every figure in
+the argument of every quadratic. It is 18 in this release. Every figure in
 this document holds for any P from 14 to 18, and the reference model takes P
 as an argument.
 

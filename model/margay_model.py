@@ -2,7 +2,7 @@
 
 import math
 
-POLY_ARG_WIDTH = 16
+POLY_ARG_WIDTH = 18
 
 LUMA_WEIGHTS = (17216, 44433, 3886)
 

@@ -1,6 +1,6 @@
 // Local curve
 module margay_curve #(
-  parameter int POLY_ARG_WIDTH = 16
+  parameter int POLY_ARG_WIDTH = 18
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -2,7 +2,7 @@
 module margay_exp2
   import margay_tables_pkg::*;
 #(
-  parameter int POLY_ARG_WIDTH = 16
+  parameter int POLY_ARG_WIDTH = 18
 ) (
   input  logic               gclk,
   input  logic signed [20:0] g_s17,

@@ -2,7 +2,7 @@
 module margay_luma
   import margay_tables_pkg::*;
 #(
-  parameter int POLY_ARG_WIDTH = 16
+  parameter int POLY_ARG_WIDTH = 18
 ) (
   input  logic        gclk,
   input  logic [59:0] rgb_s0,

@@ -1,6 +1,6 @@
 // PQ encoder for one component
 module margay_pq #(
-  parameter int POLY_ARG_WIDTH = 16
+  parameter int POLY_ARG_WIDTH = 18
 ) (
   input  logic        clk,
   input  logic        rst,

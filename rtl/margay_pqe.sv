@@ -2,7 +2,7 @@
 module margay_pqe
   import margay_pkg::*;
 #(
-  parameter int POLY_ARG_WIDTH = 16
+  parameter int POLY_ARG_WIDTH = 18
 ) (
   // Clocks and resets
   input  logic        clk,
