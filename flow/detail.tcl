@@ -19,37 +19,8 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report slack by clock, from the endpoints of its path group
-proc group_slack {group} {
-  utl::redirectStringBegin
-  report_checks -path_group $group -path_delay max -group_path_count 100000 -format end
-  set text [utl::redirectStringEnd]
-  set worst ""
-  set total 0.0
-  set ends 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+ \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> required arrival slack]} {
-      incr ends
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-      }
-    }
-  }
-  if {$ends == 0} {
-    error "Placement: no endpoint reported for $group"
-  }
-  return [list $worst $total $ends]
-}
-
 set handle [open $build_dir/place_report.txt w]
-foreach clock {clk axi_clk} {
-  lassign [group_slack $clock] worst total ends
-  puts $handle [format "%s wns %.1f tns %.1f endpoints %d" $clock $worst $total $ends]
-  puts [format "Placement: %s WNS %.1f ps, TNS %.1f ps over %d endpoints" $clock $worst $total $ends]
-}
+report_clock_slack $handle Placement max
 
 # Count what is placed
 set counts [dict create macro 0 tap 0 cell 0 flop 0]

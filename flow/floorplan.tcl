@@ -114,10 +114,12 @@ set x [expr {$x + [width_of $left] + $channel}]
 put_macro $right $x [expr {$core_height - [height_of $right]}] west
 set x [expr {$x + [width_of $right]}]
 
-# PQ tables stacked against the back of the odd curve bank, pins east
-set y $core_height
+# PQ tables stacked against the back of the odd curve bank, pins east,
+# with a small gap because their edge supply shapes on M4 break the
+# spacing rule when they abut
+set y [expr {$core_height + $macro_stack_gap}]
 foreach table $pq_tables {
-  set y [expr {floor(($y - [height_of $table]) / $m4_pitch + 1e-6) * $m4_pitch}]
+  set y [expr {floor(($y - $macro_stack_gap - [height_of $table]) / $m4_pitch + 1e-6) * $m4_pitch}]
   put_macro $table $x $y east
 }
 set pq_x1 [expr {$x + [width_of [lindex $pq_tables 0]]}]

@@ -16,9 +16,8 @@ read_def $build_dir/placed.def
 # Draw cells and macros without the power grid
 save_image -resolution 0.25 -display_option {Layers/* false} $out_dir/placement.png
 
-# Route globally for the usage table, and draw the cell density, since the
-# congestion heat map stays empty without the GUI
+# Route globally for the congestion map, which is drawn from the guides
+# because the heat maps stay empty without a display
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -congestion_report_file $build_dir/congestion.rpt
-save_image -resolution 0.25 -display_option {Layers/* false} -display_option {{Heat Maps/Placement Density} true} $out_dir/density.png
+global_route -allow_congestion -verbose
 write_guides $build_dir/route.guide

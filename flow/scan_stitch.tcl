@@ -92,8 +92,9 @@ proc drive_port {port net} {
 }
 
 # Cut each clock's flops into chains of near equal length by x, then link
-# them from scan_in to scan_out
+# them from scan_in to scan_out, and list the order for the shift test
 set chain 0
+set listing [open $build_dir/scan_chains.txt w]
 foreach {clock count} [list clk $core_chains axi_clk $axi_chains] {
   set group [lsort -real -index 1 [dict get $flops $clock]]
   set total [llength $group]
@@ -116,9 +117,11 @@ foreach {clock count} [list clk $core_chains axi_clk $axi_chains] {
     }
     drive_port "scan_out\[$chain\]" $previous
     puts "Scan stitch: chain $chain on $clock, [llength $order] flops"
+    puts $listing "chain $chain $clock [llength $order] [lmap flop $order {[lindex $flop 0] getName}]"
     incr chain
   }
 }
+close $listing
 
 # Check that every scan input is wired
 foreach inst [$block getInsts] {

@@ -18,6 +18,7 @@ set row_height 0.270
 set site_width 0.054
 set macro_halo 2.0
 set channel_rows 14.0
+set macro_stack_gap 0.2
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -25,9 +26,17 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Routing
+# Routing. Signals may use M1, but the router starts at M2 as the kit's
+# pins need.
 set signal_layers M1-M7
+set route_layers M2-M7
 set clock_layers M4-M7
+set fill_cells {}
+foreach vt $library_vts {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}
 
 # Scan
 set core_chains 8
@@ -38,18 +47,32 @@ set synchronizer_count 4
 # Placement
 set place_density 0.62
 
-# Read the kit's views for one corner (SS, TT or FF)
-proc read_libraries {corner} {
+# Clock tree and repair
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 5
+
+# Read the kit's views for one corner (SS, TT or FF), into a named corner
+# of several when one is given. The memories have one typical view for all.
+proc read_libraries {corner {scene ""}} {
   global lib_dir macro_masters library_vts
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $library_vts {
     foreach file [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*] {
-      if {[string match *DFFHQN* $file]} continue
-      read_liberty $file
+      if {[string match *DFFHQN* $file] || [string match *250407* $file]} continue
+      read_liberty {*}$option $file
     }
   }
   foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+    read_liberty {*}$option $lib_dir/$master.lib
   }
+}
+
+proc read_corners {} {
+  define_corners SS FF
+  read_libraries SS SS
+  read_libraries FF FF
 }
 
 # Close timing with LVT and SLVT. RVT stays for the instantiated clock gates
@@ -90,4 +113,35 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+}
+
+# Report the worst and total slack of each clock's endpoints, at each
+# corner that is loaded
+proc report_clock_slack {handle label side} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach clock {clk axi_clk} {
+      utl::redirectStringBegin
+      report_checks -corner $corner -path_group $clock -path_delay $side -group_path_count 100000 -format end
+      set text [utl::redirectStringEnd]
+      set worst ""
+      set total 0.0
+      set ends 0
+      foreach line [split $text "\n"] {
+        if {[regexp {^\S+ \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> required arrival slack]} {
+          incr ends
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+          }
+        }
+      }
+      if {$ends == 0} {
+        error "$label: no $side endpoint reported for $clock at $corner"
+      }
+      puts $handle [format "%s %s %s wns %.1f tns %.1f endpoints %d" $corner $clock $side $worst $total $ends]
+      puts [format "%s: %s %s %s WNS %.1f ps, TNS %.1f ps over %d endpoints" $label $corner $clock $side $worst $total $ends]
+    }
+  }
 }

@@ -203,12 +203,13 @@ def check_macros(design, settings, masters, width, height, failures):
     failures.check(len(macros) == 9, f"{len(macros)} macros placed, not 9")
 
     # Flush with the north or south edge, or stacked on one that is
+    stack = float(settings["macro_stack_gap"]) + 0.05
     anchored = {m[0] for m in macros if abs(m[2]) < 0.05 or abs(m[4] - height) < 0.05}
     for _ in macros:
         for a in macros:
             for b in macros:
                 if b[0] in anchored and a[1] < b[3] and b[1] < a[3] and \
-                   (abs(a[4] - b[2]) < 0.05 or abs(b[4] - a[2]) < 0.05):
+                   (abs(a[4] - b[2]) < stack or abs(b[4] - a[2]) < stack):
                     anchored.add(a[0])
     for macro in macros:
         failures.check(macro[0] in anchored, f"macro {macro[0]} is not flush with the north or south edge")
@@ -392,7 +393,7 @@ def main():
             print(f"FAIL {path} is missing")
             return 1
     settings = read_settings(args.settings)
-    needed = ("target_utilization", "aspect_ratio", "macro_halo", "channel_rows", "macro_masters",
+    needed = ("target_utilization", "aspect_ratio", "macro_halo", "channel_rows", "macro_stack_gap", "macro_masters",
               "signal_layers", "clock_layers", "core_chains", "axi_chains", "synchronizer_pattern", "synchronizer_count")
     missing = [key for key in needed if key not in settings]
     if missing:
