@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: synth floorplan place ci-flow eqcheck pictures feed-points flow-clean FORCE
+.PHONY: synth floorplan place cts route gds ci-flow eqcheck pictures feed-points flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
 define hash_inputs
@@ -51,9 +51,26 @@ $(eval $(call layout_stage,scan_swap,pdn.odb,pdn.sha,scan_swap))
 $(eval $(call layout_stage,global_place,scan_swap.odb,scan_swap.sha,place))
 $(eval $(call layout_stage,scan_stitch,global_place.odb,global_place.sha,scan_stitch))
 $(eval $(call layout_stage,placed,scan_stitch.odb,scan_stitch.sha,detail))
+$(eval $(call layout_stage,cts,placed.odb,placed.sha,cts))
+
+# Routing runs on twice the threads, as the one long step of the flow
+$(eval $(call layout_stage,final,cts.odb,cts.sha,route))
+$(FLOW_DIR)/final.odb: FLOW_THREADS = 8
+
+# Every layout stage writes its DEF beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
+	@test -f $@
+
+# GDS with the kit's cell layouts, merged by KLayout
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py
+	@echo "== gds"
+	@python3 flow/gds_merge.py --def $(FLOW_DIR)/final.def --gds $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # Placement checks in both modes
 $(FLOW_DIR)/checks.done: $(FLOW_DIR)/placed.odb flow/checks.tcl
