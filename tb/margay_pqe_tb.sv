@@ -351,6 +351,9 @@ module margay_pqe_tb;
     frame_cfg.pixels = int'(cfg_mem[5][31:0]);
     frame_cfg.beats = int'(cfg_mem[6][31:0]);
     frame_cfg.table_set = int'(cfg_mem[7][31:0]);
+    if (frame_cfg.width < 2 || frame_cfg.width > 8191 || frame_cfg.height < 1 || frame_cfg.height > 8191
+        || frame_cfg.band_offset > 16'hFFFF || frame_cfg.band_scale > 12'hFFF || frame_cfg.control > 1)
+      fail($sformatf("%s: setting out of its field", path));
     if (frame_cfg.pixels < 1 || frame_cfg.pixels > MAX_PIXELS - 1) begin
       fail($sformatf("%s: pixel count %0d out of range", path, frame_cfg.pixels));
       frame_cfg.pixels = 1;
@@ -2124,6 +2127,7 @@ module margay_pqe_tb;
           send_beats(next_beat, 2 - next_beat);
       join
       drain("mapsof frame 1");
+      note($sformatf("sof offset %0d: %0d codes differ so far", offset, data_mismatches));
       check_status($sformatf("after frame 1 with sof offset %0d", offset));
 
       // Frame 2 keeps the whole of frame 1's map
@@ -2327,8 +2331,7 @@ module margay_pqe_tb;
     else if (word !== old_word && word !== new_word)
       fail($sformatf("reset %0d at offset %0d: word %h is neither %h nor %h", which, offset, word, old_word, new_word));
     table_model[TBL_PQ_R][index] = word;
-    if (offset % 5 == 0)
-      note($sformatf("reset %0d at offset %0d: response %s, word %s", which, offset,
+    note($sformatf("reset %0d at offset %0d: response %s, word %s", which, offset,
                      response_seen ? (write_response === OKAY ? "OKAY" : "SLVERR") : "dropped",
                      word === new_word ? "written" : "unchanged"));
   endtask

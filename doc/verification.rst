@@ -1,0 +1,335 @@
+Margay-PQE verification plan
+============================
+
+The top-level testbench ``margay_pqe_tb`` (``tb/margay_pqe_tb.sv``) drives
+``margay_pqe`` through its ports only, as the processor does, and checks
+every output in every cycle against the Margay-PQE specification and the
+Margay-PQE interface description. It was written from those two documents.
+Expected codes come from the reference model, through the vector files in
+``tests/cases`` (their format is described in ``tests/cases/README.rst``).
+The bench needs no parameter override, DPI call, file write or reference into
+the design, so it runs unchanged on the RTL and on netlists.
+
+Running the bench
+-----------------
+
+You run all runs, or some of them by name, with the quick-run script. It
+builds the bench in Verilator under ``build/tb`` and prints one line per run
+with its time and figures.
+
+::
+
+   scripts/run_bench.sh                 # every run
+   scripts/run_bench.sh smoke resets    # two runs
+
+The same runs are judged by sign-off with
+``signoff run signoff/margay_pqe.toml --only design,bench``. The bench also
+runs in the four-state simulator, and ``tools/`` holds the script for it
+(see ``tools/README.rst``). Each run ends with ``BENCH PASS``, or prints
+``BENCH FAIL`` lines and ends with ``$error``. A watchdog stops a run after
+two million ``clk`` cycles.
+
+The bench takes ``+period_ns`` for ``clk`` and generates ``axi_clk`` at twice
+the period from the same process, so that every other rising edge of ``clk``
+coincides with a rising edge of ``axi_clk``. Inputs change at the falling
+edge of ``clk`` and outputs are sampled there, so no check depends on the
+order of events at a rising edge.
+
+What is checked in every cycle
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Check
+   * - ``pix_out_valid``
+     - Never unknown after reset. 1 exactly once for every pixel that was
+       captured, LATENCY + 1 = 30 cycles after the pixel was at the pins, and
+       0 in every other cycle. A pixel with no pixel in flight, a missing
+       pixel and any other latency fail.
+   * - ``pix_out_sof``, ``pix_out_eol``
+     - Equal to the pixel's input flags whenever ``pix_out_valid`` is 1.
+   * - ``pix_out_data``
+     - Bit-exact against the expected codes whenever ``pix_out_valid`` is 1
+       and the tables and map hold what the vectors assume.
+   * - ``map_ready``
+     - Never unknown after reset, 0 in every cycle in reset, and 0 in every
+       cycle in which the bench knows that the core is not in vertical
+       blanking (a frame open, or a pixel captured within the last 9
+       cycles). Beats offered in vertical blanking must be taken at one beat
+       per two cycles or faster.
+   * - AXI channels
+     - No channel ready and no response valid in reset; ``bvalid`` and
+       ``rvalid`` held with steady response and data until taken; responses
+       OKAY or SLVERR only; no response without an open request; refused
+       reads return 0; no new request accepted while the response of a core
+       access is pending.
+
+The bench keeps its own model of the register file, the table contents, the
+map banks (from the beats it sent and the map writer's geometry copy) and the
+sticky status bits. Every STATUS read is compared with that model. VBLANK is
+compared wherever the whole access lies in a stretch of cycles that is
+certainly active or certainly blank. Core accesses must answer within 8
+``axi_clk`` cycles, and a full table load of 608 words within 12 ``axi_clk``
+cycles per word.
+
+Latency is measured from the pins and reported as cycles from the pixel-in
+register. Every run prints ``FIGURE latency_cycles``,
+``FIGURE min_latency_cycles`` and ``FIGURE max_latency_cycles``, and the
+workload run prints ``FIGURE mpix_per_s``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 48 26
+
+   * - Run (plusargs)
+     - Cases
+     - What it does
+     - Covers
+   * - ``+test=smoke``
+     - smoke
+     - Register reset values, a full table load in one blanking, map, one
+       256 x 130 frame with lines followed by 1, 2, 40 and 0 idle cycles,
+       3,000 cycles of vertical blanking, the frame again with no blanking,
+       FRAME_COUNT.
+     - R1, R6 (full load)
+   * - ``+test=extremes``
+     - extremes
+     - Pixels 0, 1 and full scale, La = 0 and 0xFFFF, every band edge,
+       weights 0 and 256, saturation, every log2, exp2 and PQ segment, edge
+       tables.
+     - R5
+   * - ``+test=twomaps +seed=2``
+     - twomaps
+     - Two maps of different geometry and both table sets, idle cycles inside
+       lines, gaps in the map stream, frame 1's geometry written during
+       frame 0, read-back of the banks and of all 608 table words, a curve
+       word and a PQ word rewritten and read back.
+     - R1, R3, S3
+   * - ``+test=bigmap``
+     - bigmap
+     - The inverted 31 x 35 map, then the real one with 24 map-bank reads
+       during the load, read-back of every word, the two lines as a short
+       frame (VBLANK stays 0, tables refused), then as a complete frame.
+     - R4, R7 (read-back during a load, short frame)
+   * - ``+test=widemap +seed=3``
+     - widemap, maplength
+     - The 61 x 18 map and its read-back, then maps of 4, 3 and 5 beats with
+       gaps, MAP_LENGTH and the read-back of the words that a short map
+       leaves and a long map does not write.
+     - R4
+   * - ``+test=adapt_off``
+     - adapt_off
+     - ADAPT_EN 0 and 1, with CONTROL, band and geometry registers written
+       during each frame, and the frame again after they are written back.
+     - settings take effect at the next sof
+   * - ``+test=workload``
+     - workload
+     - Three 160 x 64 frames at one pixel per cycle, each map sent as soon as
+       the core opens the blanking window, so blanking is only the pipeline
+       drain and the map. Prints ``FIGURE mpix_per_s``.
+     - throughput
+   * - ``+test=blanking``
+     - smoke, shortlong
+     - Table write and read during a frame (SLVERR, unchanged, INDEX kept,
+       TABLE_BLANK), a table write as soon as STATUS shows blanking, a line
+       past the configured frame that closes the window again, a stray pixel
+       and a sof after a short frame in both phases of the clock ratio, a
+       load cut by a sof, then frames one line short and one line long and
+       lines of other widths.
+     - R6, R7 (long and short frames), R12, S1
+   * - ``+test=mapsync``
+     - mapsof
+     - Fourteen trials: the last two beats of a map offered back to back and
+       the sof placed 3 cycles before to 3 cycles after, in both phases of
+       the clock ratio. The codes of the frame are checked against the full
+       map or the cut map, whichever the beat's transfer cycle calls for, and
+       the next frame against the full map.
+     - R7 (sof around a beat), MAP_CUT
+   * - ``+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5``
+     - twomaps
+     - Random start state and both resets at their minimum length; no output
+       before the first input; core reset alone in mid-frame with AXI busy;
+       a pixel and a core access in the first cycle after the core reset;
+       core reset in the middle of a map; AXI reset alone in mid-frame
+       (pixels go on, registers return to reset values); a write in the
+       first cycle after the AXI reset; core, AXI and both resets in each of
+       26 cycles of a table write, and a core reset in each of 20 cycles of a
+       table read, each followed by a read-back.
+     - R2, R11, S2, S5
+   * - ``+test=axi +seed=7``
+     - adapt_off
+     - Field widths, MAP_GEOMETRY for eight geometries, read-only registers,
+       unmapped addresses, ignored strobes, a write and a read in one cycle,
+       random handshake delays, refused tables and indexes, bits above a
+       table's width, INDEX increment and wrap, requests that wait for a
+       pending core access, a slow response ready, then one frame.
+     - AXI rules
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Each case of the table "Requests that meet" in the interface description
+(section Core access path) is covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Run and check
+   * - a write and a read in the same cycle
+     - ``axi``: BAND_SCALE and STATUS read back the new value
+   * - a second request while a core access is pending
+     - ``axi``, and the channel check in every run
+   * - pixel read, buffered beat and AXI read on a map bank
+     - ``bigmap``: reads during the load, codes of the frame
+   * - beat and AXI read-back in one cycle
+     - ``bigmap``: a read that starts after a beat returns the new word
+   * - curve or PQ table: pixel read and AXI access
+     - ``blanking``: accesses during a frame are refused
+   * - STATUS write in the same cycle as an event
+     - ``blanking``, ``mapsync``: events after the write stay set (see
+       below for what is not told apart)
+   * - a sof in each cycle around a map beat
+     - ``mapsync``
+   * - registers written during a frame
+     - ``adapt_off``, ``twomaps``
+
+Readings of the documents
+-------------------------
+
+Where the documents leave a cycle open, the bench takes one reading and
+accepts only the outcomes listed here.
+
+* The reset synchronizer acts at the second rising edge after the reset
+  input changes, so flip-flops are cleared from the third edge. In the one
+  cycle between, ``pix_out_valid`` may still show the pixel that was due or
+  already be 0, because the interface says it is 0 "from the first cycle in
+  reset".
+* A sof captured at the same edge as the beat with ``map_last`` may or may
+  not set MAP_CUT, because "no ``map_last`` yet" does not settle that edge.
+* After a map cut by a sof, the next beat continues the same map, as the
+  vectors of the ``mapsof`` case assume.
+* A pixel or access in "the first cycle after a reset ends" is one that the
+  design samples at the first rising edge after the synchronizer releases.
+  The bench requires that it is served, and allows ``map_ready`` and the
+  AXI ready signals to rise later.
+
+Checks seen to fail
+-------------------
+
+Each check below was run once on a bad input and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Result
+   * - no ``tests/cases`` folder
+     - ``BENCH FAIL ... missing vector file``, run stops
+   * - one expected code changed in ``smoke``
+     - ``BENCH FAIL ... frame 0 pixel 4998 codes ...`` in both frames
+   * - ``smoke`` pixel file cut after 20,000 lines
+     - ``BENCH FAIL ... line 19999 missing or malformed``
+   * - the RTL of this revision (``map_ready`` one cycle late)
+     - every run fails, see below
+
+Results
+-------
+
+On the RTL as of this plan, every run checks every pixel bit-exact with
+latency 29 and no mismatch, except as noted, and fails on ``map_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 62
+
+   * - Run
+     - Result
+     - Time (s)
+     - Cause
+   * - smoke
+     - FAIL
+     - 0.4
+     - ``map_ready`` is 1 in the cycle after a sof is captured (2 cycles)
+   * - extremes
+     - FAIL
+     - 0.1
+     - same (3 cycles)
+   * - twomaps
+     - FAIL
+     - 0.2
+     - same (4 cycles)
+   * - bigmap
+     - FAIL
+     - 0.2
+     - same (1 cycle)
+   * - widemap
+     - FAIL
+     - 0.3
+     - same (4 cycles)
+   * - adapt_off
+     - FAIL
+     - 0.1
+     - same (3 cycles)
+   * - workload
+     - FAIL
+     - 0.3
+     - same (3 cycles); 30,720 pixels in 30,776 cycles, 1,060.8 Mpix/s
+   * - blanking
+     - FAIL
+     - 1.4
+     - same (13 cycles)
+   * - mapsync
+     - FAIL
+     - 0.1
+     - same (29 cycles); with the sof one cycle before the last beat, the
+       beat is taken in that cycle and written during the frame, so pixels 2
+       onward read the new corners (2,026 code mismatches in two trials)
+   * - resets
+     - FAIL
+     - 0.2
+     - same (6 cycles)
+   * - axi
+     - FAIL
+     - 0.1
+     - same (1 cycle)
+
+In the ``resets`` run, a core reset started 0 to 4 cycles into the high half
+of a table write gave SLVERR with the word unchanged, and from 5 cycles on
+OKAY with the word written, so the sweep crosses the write's memory edge. The
+``blanking`` run's cut load wrote 99 of 256 words before the sof.
+
+The times are those of the quick-run script on one core, build excluded. The
+whole bench took 59 s in sign-off, build included. The open items are listed
+in ``tb/pending``.
+
+What is not covered
+-------------------
+
+* ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` are not checked when
+  ``pix_out_valid`` is 0, because the interface leaves them unspecified.
+  A fault that shows only there is not caught.
+* The exact cycle in which vertical blanking starts is not pinned down, only
+  that it is not early by more than the bench's window (no pixel captured in
+  the last 9 cycles) and not later than LATENCY + 2 cycles after the last
+  pixel. A table access placed in between is not judged.
+* A STATUS clear in the same cycle as an event cannot be told apart from a
+  clear one cycle earlier from the ports, so a design that loses that one
+  event is not caught.
+* TABLE_BLANK is raised by AXI accesses, whose phase against ``clk`` is
+  fixed, so it is seen in one phase only.
+* Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised, and the
+  frame counter is not run past 2\ :sup:`16` frames.
+* Frames larger than 256 x 130 are streamed only as their first lines, so
+  the interpolation of rows beyond 2 is checked only through the bank
+  read-back of the ``bigmap`` and ``widemap`` maps.
+* Coverage and mutants have not been measured, because no run passes on the
+  present RTL.
