@@ -1,0 +1,17 @@
+# Leakage at the typical corner
+set netlist $::env(NETLIST)
+set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+# Read every flavour at TT and the memories' typical views
+foreach lib [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_TT_nldm_2*.lib*] {
+  read_liberty $lib
+}
+foreach memory {fakeram7_256x32 fakeram_256x64 fakeram_32x46} {
+  read_liberty $lib_dir/$memory.lib
+}
+read_verilog $netlist
+link_design margay_pqe
+
+# Report power; only its leakage column is read
+create_clock -name clk -period 941 [get_ports clk]
+report_power -digits 6
