@@ -91,19 +91,18 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb flow/netlist.tcl
 # with its inputs one level down.
 EQ_LIBERTY = $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
   $(addprefix /opt/orfs/flow/platforms/asap7/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib fakeram_32x46.lib)
-EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
-
 $(FLOW_DIR)/eqcheck/pass: $(FLOW_DIR)/placed.v tools/eqcheck.yaml
 	@echo "== equivalence check"
-	@rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/ref.v* $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log $@
-	@mkdir -p $(EQ_DIR)/in
-	@cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
-	@$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
-	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
-	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_DIR)/eqcheck_ref.log; exit 1; }
-	@sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	@cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence check: exit $$status, no pass"; exit 1; fi
+	@mkdir -p $(FLOW_DIR)/eqcheck/in
+	@set -e; dir=$$(realpath $(FLOW_DIR))/eqcheck; \
+	rm -rf $$dir/in/stages $$dir/in/ref.v* $$dir/report.json $$dir/eqcheck.log $@; \
+	cp -r $(FLOW_DIR)/synth/stages $$dir/in/stages; \
+	$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
+	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --findings $$dir/in/ref.findings \
+	  -o $$dir/in/ref.v $(RTL_FILES) > $(FLOW_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_DIR)/eqcheck_ref.log; exit 1; }; \
+	sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck.yaml > $$dir/job.yaml; \
+	cd $$dir; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence check: exit $$status, no pass"; exit 1; fi
 	@touch $@
 
 eqcheck: $(FLOW_DIR)/eqcheck/pass
