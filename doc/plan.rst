@@ -120,9 +120,12 @@ the port budgets count from the mean clock arrival at the registers.
 
 The datapath registers are clocked through four clock gates (``G1`` to
 ``G4``, wrappers around the kit's ICG cell), with ``scan_en`` as their test
-enable. The clock tree is to balance ``clk`` and ``axi_clk`` to a common
-insertion delay, with the SRAM clock pins on the register tree and clock
-wires estimated on M5.
+enable. Both trees are built from BUFx4, BUFx6f and BUFx8 under a BUFx12f
+root, with clock wires estimated on M5 and the skew bounded at 30 ps. They
+are meant to reach a common insertion delay. In run 005 the ``clk`` tree
+reached its registers 201 to 219 ps after the pin and the ``axi_clk`` tree
+172 ps after it, so that gap is still open, as is moving the SRAM clock
+pins onto the register tree.
 
 Resets
 ~~~~~~
@@ -221,7 +224,8 @@ The outline is a 2:1 rectangle, long axis east-west, and the core fills the
 die. It is sized so that the cells of the synthesized netlist, with every
 flop counted as its scan twin, the taps and the macros fill 53% of the core.
 ``flow/floorplan.tcl`` computes it from the netlist each time, and the
-outline is frozen with the RTL. These are the figures of run 002:
+outline is frozen with the RTL. These are the figures of run 005, at
+``POLY_ARG_WIDTH`` 18:
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +233,23 @@ outline is frozen with the RTL. These are the figures of run 002:
    * - Part
      - Area (um²)
    * - Cells of the netlist
-     - 3,797.4
-   * - Scan flops (4,717 flops, 0.0729 um² more each)
-     - 343.9
-   * - Taps and end caps (2,372 of 0.0292 um²)
-     - 69.2
+     - 3,962.1
+   * - Scan flops (4,783 flops, 0.0729 um² more each)
+     - 348.7
+   * - Taps and end caps (2,392 of 0.0292 um²)
+     - 69.8
    * - Macros
      - 3,013.2
    * - Total
-     - 7,223.7
+     - 7,393.8
    * - Core at 53%
-     - 13,630
+     - 13,950
    * - Core, rounded to rows and sites
-     - 165.24 x 82.62 um
+     - 167.40 x 83.70 um
 
 The floorplan stage estimates the taps before it makes the rows, so its
-utilization (53.0%) is slightly above what the taps it then places give
-(52.9%).
+utilization (52.9%) is slightly above what the taps it then places give
+(52.8%).
 
 Floorplan
 ---------
@@ -318,7 +322,7 @@ checks them on every placed DEF:
 - Each facing pair shares a pin channel of 18 um, which is 14 um of rows
   inside two halos of 2 um. Backs without pins abut. The west edge leaves
   16 um (14 um of rows and one halo) before the first map bank, and the PQ
-  tables leave 22 um to the east edge.
+  tables leave 24 um to the east edge.
 - No cell lies inside a 2 um halo, and the rows under the halos are cut
   before the taps go in, so that every short row beside a macro still gets
   its taps.
@@ -326,8 +330,9 @@ checks them on every placed DEF:
   north edge.
 
 The PQ tables stand one above the other against the back of the odd curve
-bank, with their pins facing east into the rows where their evaluators and
-the code-out registers are placed.
+bank, 0.2 um apart, with their pins facing east into the rows where their
+evaluators and the code-out registers are placed. Abutted, their edge
+supply shapes on M4 broke the spacing rule (four router markers).
 
 Pins
 ~~~~
@@ -446,10 +451,10 @@ low, and the stitch removes those ties.
 
    * - Chains
      - Clock
-     - Flops each (run 002)
+     - Flops each (run 005)
    * - 0 to 7
      - ``clk``
-     - 555 or 556
+     - 563 or 564
    * - 8
      - ``axi_clk``
      - 271
@@ -459,7 +464,7 @@ scan input from it, so the data inverts at every link. A bit shifted into a
 chain of an odd number of flops leaves ``scan_out`` inverted, and one of an
 even number leaves it as it went in. The stitch writes the order of every
 chain into ``build/flow/scan_chains.txt`` for the scan shift simulation.
-``scan_en`` reaches 4,713 flops and the four clock gates, and gets its
+``scan_en`` reaches 4,779 flops and the four clock gates, and gets its
 buffer tree from the design repair after the stitch.
 
 Running the flow
@@ -484,6 +489,9 @@ the tool behind each target. You run:
      - all of the above, then the placement checks in both modes, the
        equivalence check of the placed netlist against the RTL and the
        floorplan check
+   * - ``make cts``, ``make route``, ``make gds``
+     - clock tree with setup and hold repair, routing with fill and
+       extraction, and the GDS with the kit's cells
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
@@ -492,8 +500,8 @@ the tool behind each target. You run:
 
 A stage is redone only when the content of its inputs changes. Add
 ``POLY_ARG_WIDTH=N`` to try another polynomial argument width without
-changing the RTL's default. ``make ci-flow`` took 89 s on four threads in
-run 002.
+changing the RTL's default. In run 005, ``make ci-flow gds`` took 2 min
+47 s, with four threads for each stage and eight for routing.
 
 The placement checks fail on a warning while the constraints are read
 (such as a name that matches nothing), on any problem that ``check_setup``
@@ -511,15 +519,16 @@ What was run
    * - Step
      - State
    * - synthesis, floorplan, power grid, scan swap and stitch, placement
-     - run on the RTL of commit 27e2386 (run 002)
+     - run on the RTL of commit ac31f07 (run 005)
    * - placement checks, equivalence, floorplan check
-     - passed (run 002), and failed on bad inputs (run 003)
-   * - global route for the congestion map
-     - run, no overflow (run 002)
+     - passed (run 005), and failed on bad inputs (run 003)
+   * - clock tree, hold repair, detailed route, GDS
+     - run, setup and hold met at SS and FF on the extracted wires, no
+       router violations (run 005)
+   * - sign-off timing group on the routed DEF
+     - passed, with 29.9 ps of setup and 6.9 ps of hold slack (run 005)
    * - early sign-off run (lock, taps, constraints, exceptions)
      - passed on the placed DEF with port entries for drivers, loads, scan
        ports and the shift mode that the sign-off configuration must carry
-   * - clock tree, hold repair, detailed route, GDS
-     - not run yet
-   * - static IR drop with the feed points
+   * - static IR drop with the feed points, power, DRC, LVS
      - not run yet

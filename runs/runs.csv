@@ -3,3 +3,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 002-first-placement,27e2386,16,detailed placement,33.1,0.0,144.6,not timed,0,not run,4257.5,53.8,ideal clocks at SS with 5% derates
 003-check-failures,27e2386,16,checks on bad inputs,,,,,,,,,every check failed as it should
 004-width-trials,27e2386,14 16 18,synthesis,,,,,,,,,"24,949 / 26,299 / 27,394 synthesized cells"
+005-first-route,ac31f07,18,GDS,24.6,0.0,96.4,6.7,0,0,4762,55,"extracted at SS and FF, sign-off timing group passed (setup 29.9 ps, hold 6.9 ps)"
