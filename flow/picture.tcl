@@ -14,7 +14,7 @@ foreach master {fakeram7_256x32 fakeram_256x64 fakeram_32x46} {
 read_def $build_dir/placed.def
 
 # Draw cells and macros without the power grid
-save_image -resolution 0.25 -display_option {Layers/* false} $out_dir/placement.png
+save_image -resolution 0.27 -display_option {Layers/* false} $out_dir/placement.png
 
 # Route globally for the congestion map, which is drawn from the guides
 # because the heat maps stay empty without a display
