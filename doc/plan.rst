@@ -527,6 +527,8 @@ What was run
        router violations (run 005)
    * - sign-off timing group on the routed DEF
      - passed, with 29.9 ps of setup and 6.9 ps of hold slack (run 005)
+   * - sign-off placement, macros, grid and routing checks
+     - passed (run 005)
    * - early sign-off run (lock, taps, constraints, exceptions)
      - passed on the placed DEF with port entries for drivers, loads, scan
        ports and the shift mode that the sign-off configuration must carry

@@ -83,7 +83,10 @@ sdc. It read the slack on its own extraction as::
   figures: period_ns=0.941 setup_slack_ns=0.029928 hold_slack_ns=0.006868
 
 Its paths through the memories are estimates, because their views are
-typical only.
+typical only. The placement, macros, grid and routing checks passed too,
+and the antenna check does not apply to this kit::
+
+  figures: die_area_um2=14011 core_area_um2=14011 cell_area_um2=4691.8 wire_length_um=1.613e+05
 
 Open points
 -----------
@@ -97,4 +100,7 @@ The memories' clock pins are on the ``clk`` tree as the builder placed them,
 not moved onto the register tree.
 
 The memories have no layout in the kit, so the GDS holds them as empty
-cells. DRC, LVS, static IR drop and power were not run.
+cells. DRC, LVS, static IR drop with the feed points and power were not
+run, nor the function, equivalence and crossing checks of the sign-off
+command. The placed cell count, 31,360 without taps and fill, is far from
+the 50,000 that the size target names, at the widest allowed argument.
