@@ -1,5 +1,5 @@
 # Margay-PQE sign-off configuration
-include = "signoff/margay_pqe.limits.toml"
+include = ["signoff/margay_pqe.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 # axi_clk is divided from clk outside the block with aligned rising edges
@@ -44,6 +44,47 @@ model = ["sim/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_32x46"
 model = ["sim/models/fakeram_32x46.v"]
+
+# Drivers and loads of the ports, and the budgets again for shift mode
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 # Scan
 [[inserted]]
