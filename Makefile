@@ -3,7 +3,7 @@
 CONFIG := signoff/margay_pqe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test model-test cases bench function xprop early signoff clean
+.PHONY: all test model-test cases bench function xprop scan-shift vt-mix leakage early signoff own-checks clean
 
 all: test
 
@@ -27,9 +27,34 @@ function:
 xprop:
 	tools/xprop.sh
 
+# Scan shift through every chain of the final netlist
+scan-shift:
+	tools/scan_shift.sh $(FLOW_DIR)/final.v
+
+# Vt mix and typical leakage of the final layout
+vt-mix:
+	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
+
+leakage:
+	python3 scripts/leakage.py $(FLOW_DIR)/closed.v --label leakage_before_recovery
+	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery
+
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_OUT)/early
+
+# The whole sign-off: layout from a clean checkout, the command, then the
+# project's own checks of what the command does not measure
+signoff: layout
+	signoff run $(CONFIG) -j 8
+	$(MAKE) own-checks
+
+own-checks:
+	tools/xprop.sh
+	tools/scan_shift.sh $(FLOW_DIR)/final.v
+	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
+	python3 scripts/leakage.py $(FLOW_DIR)/closed.v --label leakage_before_recovery
+	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery
 
 # Every check that CI runs, with a closing count
 test:
