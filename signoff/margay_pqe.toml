@@ -95,3 +95,9 @@ reason = "the scan flops are swapped in and the chains stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# Ports that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "only aligned 32-bit accesses are supported, so the byte strobes and the two low address bits are ignored"
