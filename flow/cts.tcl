@@ -12,16 +12,107 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Take the memories off the clock before the tree is built. The builder
+# would otherwise give them a macro tree of their own, clocked well ahead
+# of the registers that they talk to.
+set memories {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[[$pin getNet] getName] ne "clk"} {
+    error "Clock tree: [$inst getName] is clocked by [[$pin getNet] getName], not clk"
+  }
+  lappend memories $inst
+  $pin disconnect
+}
+puts "Clock tree: [llength $memories] memories taken off clk"
+
 # Build both trees from the same buffers, bounded in skew so that the
 # builder does not trade skew for slack
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# Find the leaf nets of the ungated tree of a clock port, whose drivers
+# reach the port through buffers alone
+proc ungated_leaf_nets {port} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} continue
+    set driver $inst
+    while {1} {
+      set up [[$driver findITerm A] getNet]
+      if {[llength [$up getBTerms]] > 0} {
+        if {[[lindex [$up getBTerms] 0] getName] eq $port} {
+          lappend leaves $net
+        }
+        break
+      }
+      set source [$up getFirstOutput]
+      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+      set driver [$source getInst]
+    }
+  }
+  return $leaves
+}
+
+# Hang each memory on the nearest leaf net of the ungated register tree
+set leaves [ungated_leaf_nets clk]
+puts "Clock tree: [llength $leaves] ungated leaf nets of clk"
+foreach inst $memories {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach net $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "Clock tree: %s on %s, driver %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
 
 # Read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Delay the axi_clk tree at its root until its registers' mean arrival
+# meets that of clk, because the synchronous paths between the two clocks
+# need small skew for hold. Each step adds one buffer after the port.
+set clk_mean [mean_clock_arrival clk SS]
+set axi_mean [mean_clock_arrival axi_clk SS]
+puts [format "Clock tree: mean arrival at SS, clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
+set root_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+set step_delay $clock_delay_estimate
+set step 0
+while {$clk_mean - $axi_mean > $step_delay / 2 && $step < 12} {
+  incr step
+  insert_buffer -buffer_cell $clock_delay_buffer -net [$root_net getName] \
+    -buffer_name axi_clk_delay_$step -net_name axi_clk_delay_$step
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival axi_clk SS]
+  set step_delay [expr {$mean - $axi_mean}]
+  if {$step_delay <= 0} {
+    error "Clock tree: a delay buffer on axi_clk made it no later"
+  }
+  set axi_mean $mean
+  puts [format "Clock tree: %d delay buffers on axi_clk, mean arrival %.1f ps" $step $axi_mean]
+}
+read_constraints
 estimate_parasitics -placement
 
 # Report the trees before repair

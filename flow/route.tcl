@@ -28,9 +28,14 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Save the routed database before extraction, which drops the router's
+# patches
+save_stage closed
+write_verilog $build_dir/closed.v
+
 # Time on the extracted wires at both corners
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 # Report slack by clock and corner, and what was placed
 set handle [open $build_dir/route_report.txt w]
 report_clock_slack $handle Routing max
@@ -40,4 +45,3 @@ report_checks -path_delay max -group_path_count 20 -format end > $build_dir/rout
 report_checks -path_delay min -group_path_count 20 -format end > $build_dir/route_hold.txt
 report_design_area
 report_cell_usage > $build_dir/route_cells.txt
-save_stage final

@@ -51,7 +51,25 @@ set place_density 0.62
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 30
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_estimate 15
 set hold_margin 5
+
+# Vt recovery. A cell moves to RVT only with this much setup slack beyond
+# the margin, so that one round cannot spend a path's slack many times over.
+set vt_rvt_goal 40
+set vt_setup_margin 10
+set vt_hold_margin 5
+set vt_cell_reserve 15
+set vt_round_size 3000
+set vt_rounds 12
+
+# The kit's RVT views of these cells at FF lack an arc that the SS views
+# have, so the timer would skip it at FF. They stay in LVT or SLVT.
+set vt_kept_cells {XOR2x1 XOR2x2 XNOR2x1 XNOR2x2}
+
+# ECO
+set eco_setup_margin 5
 
 # Read the kit's views for one corner (SS, TT or FF), into a named corner
 # of several when one is given. The memories have one typical view for all.
