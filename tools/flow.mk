@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: synth floorplan place cts route gds ci-flow eqcheck pictures feed-points flow-clean FORCE
+.PHONY: synth floorplan place cts route vt-recovery eco final gds ci-flow eqcheck pictures layout-picture handoff layout feed-points flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
 define hash_inputs
@@ -38,7 +38,7 @@ LAYOUT_COMMON = flow/settings.tcl $(SDC_FILES)
 
 define layout_stage
 $(FLOW_DIR)/$(1).sha: $(FLOW_DIR)/$(2) FORCE
-	$$(call hash_inputs,$(FLOW_DIR)/$(3) flow/$(4).tcl $(LAYOUT_COMMON),$(1))
+	$$(call hash_inputs,$(FLOW_DIR)/$(3) flow/$(4).tcl $(LAYOUT_COMMON) $(5),$(1))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@echo "== $(1)"
@@ -53,12 +53,22 @@ $(eval $(call layout_stage,scan_stitch,global_place.odb,global_place.sha,scan_st
 $(eval $(call layout_stage,placed,scan_stitch.odb,scan_stitch.sha,detail))
 $(eval $(call layout_stage,cts,placed.odb,placed.sha,cts))
 
-# Routing runs on twice the threads, as the one long step of the flow
-$(eval $(call layout_stage,final,cts.odb,cts.sha,route))
-$(FLOW_DIR)/final.odb: FLOW_THREADS = 8
+# Routing and the ECO run on twice the threads, as the long steps of the
+# flow. The ECO reads sign-off parasitics from ECO_PARASITICS when given.
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+$(eval $(call layout_stage,closed,cts.odb,cts.sha,route))
+$(eval $(call layout_stage,recovered,closed.odb,closed.sha,vt_recovery))
+$(eval $(call layout_stage,final,recovered.odb,recovered.sha,eco,$(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)))
+$(FLOW_DIR)/closed.odb $(FLOW_DIR)/final.odb: FLOW_THREADS = 8
 
-# Every layout stage writes its DEF beside its database
+# Every layout stage writes its DEF beside its database, and routing and
+# the ECO their netlists
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
+	@test -f $@
+$(FLOW_DIR)/closed.v: $(FLOW_DIR)/closed.odb
+	@test -f $@
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 	@test -f $@
 
 # GDS with the kit's cell layouts, merged by KLayout
@@ -69,7 +79,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
-route: $(FLOW_DIR)/final.odb
+route: $(FLOW_DIR)/closed.odb
+vt-recovery: $(FLOW_DIR)/recovered.odb
+eco: $(FLOW_DIR)/final.odb
+final: $(FLOW_DIR)/final.v
 gds: $(FLOW_DIR)/final.gds
 
 # Placement checks in both modes
@@ -123,6 +136,50 @@ pictures: $(FLOW_DIR)/placed.odb flow/picture.tcl flow/congestion_map.py
 feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
+
+# Picture of the routed design for the README, drawn by the open tools
+layout-picture: $(FLOW_DIR)/final.def flow/layout_picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_RESOLUTION=0.32 PICTURE_FILE=doc/layout.png \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_picture.log; exit 1; }
+	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; [ $$size -lt 300000 ]
+
+# Hand-off views: each timing view in a session with its corner alone,
+# reports at SS and FF in both modes, and the Vt mix and leakage before and
+# after the recovery
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
+  margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc
+$(HANDOFF_DIR)/done: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/closed.v $(FLOW_DIR)/closed.def \
+    flow/timing_view.tcl flow/timing_reports.tcl $(LAYOUT_COMMON)
+	@echo "== hand-off views"
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs
+	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/margay_pqe.gds
+	@cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/margay_pqe.v
+	@for corner in SS TT FF; do \
+	  echo "timing view at $$corner"; \
+	  FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(ROUTER) -log $(HANDOFF_DIR)/logs/view_$$corner.log \
+	    flow/timing_view.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/view_$$corner.log; exit 1; }; \
+	done
+	@for corner in SS FF; do for mode in func shift; do \
+	  echo "timing reports of $$mode at $$corner"; \
+	  FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) REPORT_CORNER=$$corner REPORT_MODE=$$mode $(ROUTER) \
+	    -log $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log flow/timing_reports.tcl > /dev/null || \
+	    { tail -20 $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@echo "Vt mix and leakage before and after the recovery"
+	@{ python3 scripts/vt_mix.py $(FLOW_DIR)/closed.def || true; } > $(HANDOFF_DIR)/reports/vt_mix_before.txt
+	@grep -q "^FIGURE vt_rvt_pct" $(HANDOFF_DIR)/reports/vt_mix_before.txt
+	@python3 scripts/vt_mix.py $(FLOW_DIR)/final.def > $(HANDOFF_DIR)/reports/vt_mix_after.txt || { cat $(HANDOFF_DIR)/reports/vt_mix_after.txt; exit 1; }
+	@python3 scripts/leakage.py --label leakage_before $(FLOW_DIR)/closed.v > $(HANDOFF_DIR)/reports/leakage_before.txt
+	@python3 scripts/leakage.py --label leakage_after $(FLOW_DIR)/final.v > $(HANDOFF_DIR)/reports/leakage_after.txt
+	@cat $(HANDOFF_DIR)/reports/vt_mix_before.txt $(HANDOFF_DIR)/reports/vt_mix_after.txt $(HANDOFF_DIR)/reports/leakage_*.txt | grep FIGURE
+	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do [ -s $$view ] || { echo "hand-off: no $$view"; exit 1; }; done
+	@touch $@
+
+handoff: $(HANDOFF_DIR)/done
+
+# Everything from synthesis to the hand-off views
+layout: ci-flow handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/eqcheck/pass $(FLOW_DIR)/floorplan_check.done
 
