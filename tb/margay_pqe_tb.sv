@@ -3,7 +3,6 @@ module margay_pqe_tb;
 
   // Design constants
   localparam int LATENCY = 29;
-  localparam int MAX_LATENCY = 40;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int CORE_ACCESS_LIMIT = 8;
@@ -739,18 +738,18 @@ module margay_pqe_tb;
       fail("pix_out_valid or map_ready unknown");
       return;
     end
-    if (map_ready === 1'b1 && vblank_history[cycle % 4096] == 0) begin
+
+    // Follow vertical blanking one cycle late
+    if (map_ready === 1'b1 && vblank_history[(cycle - 1) % 4096] == 0) begin
       ready_violations++;
       if (ready_violations <= 3)
-        note($sformatf("map_ready is 1 in cycle %0d outside vertical blanking (last pixel captured at %0d)",
+        note($sformatf("map_ready is 1 in cycle %0d after a cycle outside vertical blanking (last pixel captured at %0d)",
                        cycle, capture_at(cycle)));
     end
-
-    // Allow either outcome in the cycle before the reset acts
-    if (!core_sync[1] && pix_out_valid === 1'b0 && expected_queue.size() > 0
-        && cycle - expected_queue[0].drive_cycle - 1 >= LATENCY) begin
-      void'(expected_queue.pop_front());
-      return;
+    if (map_ready === 1'b0 && vblank_history[(cycle - 1) % 4096] == 1) begin
+      ready_violations++;
+      if (ready_violations <= 3)
+        note($sformatf("map_ready is 0 in cycle %0d after a cycle of vertical blanking", cycle));
     end
 
     if (pix_out_valid === 1'b1) begin
@@ -785,9 +784,9 @@ module margay_pqe_tb;
       if (first_out_cycle < 0)
         first_out_cycle = cycle;
       last_out_cycle = cycle;
-    end else if (expected_queue.size() > 0 && cycle - expected_queue[0].drive_cycle - 1 > MAX_LATENCY + 5) begin
+    end else if (expected_queue.size() > 0 && cycle - expected_queue[0].drive_cycle - 1 >= LATENCY) begin
       head = expected_queue.pop_front();
-      fail($sformatf("frame %0d pixel %0d never came out", head.frame, head.index));
+      fail($sformatf("frame %0d pixel %0d did not come out after %0d cycles", head.frame, head.index, LATENCY));
     end
   endtask
 
@@ -796,6 +795,7 @@ module margay_pqe_tb;
   // ------------------------------------------------------------------
 
   int axi_jitter = 0;
+  int address_lag = -1;
   int ready_delay = -1;
   bit axi_aborted = 1'b0;
   longint axi_handshake_cycle = 0;
@@ -869,6 +869,10 @@ module margay_pqe_tb;
     bit b_now;
     aw_wait = jitter();
     w_wait = jitter();
+    if (address_lag >= 0) begin
+      aw_wait = address_lag;
+      w_wait = 0;
+    end
     b_wait = response_wait();
     aw_done = 1'b0;
     w_done = 1'b0;
@@ -1082,6 +1086,18 @@ module margay_pqe_tb;
       default: ;
     endcase
   endtask
+
+  function automatic logic [31:0] model_register(input logic [15:0] address);
+    case (address)
+      REG_CONTROL: return reg_control;
+      REG_FRAME_WIDTH: return reg_width;
+      REG_FRAME_HEIGHT: return reg_height;
+      REG_BAND_OFFSET: return reg_band_offset;
+      REG_BAND_SCALE: return reg_band_scale;
+      REG_TABLE_SELECT: return {20'd0, reg_table_select[11:8], 8'(table_index)};
+      default: return 32'h0;
+    endcase
+  endfunction
 
   task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
     logic [1:0] response;
@@ -1855,6 +1871,17 @@ module margay_pqe_tb;
     for (int f = 0; f < case_frames; f++)
       run_frame(f, 1'b1);
     map_gap_percent = 0;
+
+    // Send two beats past the end of the last map before its map_last
+    wait_vblank("map two beats long");
+    clear_status();
+    send_beats(0, frame_cfg.beats, 1'b0, 1'b1);
+    send_beats(frame_cfg.beats - 1, 1, 1'b1);
+    verify_banks("map two beats long", 256);
+    check_status("after a map two beats long");
+    stream_pixels(case_frames - 1, 0, frame_cfg.pixels, data_checkable());
+    drain("frame after a map two beats long");
+    check_status("after the frame");
   endtask
 
   // Adaptation off, and settings written during a frame
@@ -1872,7 +1899,7 @@ module margay_pqe_tb;
           write_reg(REG_CONTROL, ~frame_cfg.control & 1);
           write_reg(REG_BAND_OFFSET, frame_cfg.band_offset ^ 16'h1234);
           write_reg(REG_BAND_SCALE, frame_cfg.band_scale ^ 12'h0F0);
-          write_reg(REG_FRAME_WIDTH, frame_cfg.width + 128);
+          write_reg(REG_FRAME_WIDTH, frame_cfg.width / 2);
           write_reg(REG_FRAME_HEIGHT, frame_cfg.height + 1);
         end
       join
@@ -2050,7 +2077,6 @@ module margay_pqe_tb;
   // A sof in each cycle around the last beat of a map
   task automatic test_mapsync();
     logic [67:0] first_map [0:1];
-    logic [39:0] expected_word;
     longint base;
     bit beat_done [0:1];
     int next_beat;
@@ -2059,8 +2085,9 @@ module margay_pqe_tb;
     run_frame(0);
     first_map[0] = map_mem[0];
     first_map[1] = map_mem[1];
-    for (int trial = 0; trial < 14; trial++) begin
+    for (int trial = 0; trial < 21; trial++) begin
       int offset;
+      longint offer [0:1];
       offset = trial % 7 - 3;
 
       // Restore frame 0's map
@@ -2077,17 +2104,19 @@ module margay_pqe_tb;
       repeat (6)
         @(negedge clk);
       axi_step();
-      repeat (trial / 7)
+      repeat ((trial / 7) % 2)
         @(negedge clk);
 
-      // Present both beats from base - 1 on and drive the sof at base + offset
+      // Offer the beats back to back from base - 1, or the first one early, and drive the sof at base + offset
       base = cycle + 4;
+      offer[0] = trial < 14 ? base - 1 : base - 4;
+      offer[1] = trial < 14 ? base - 1 : base;
       beat_done[0] = 1'b0;
       beat_done[1] = 1'b0;
       next_beat = 0;
       cut = 1'b0;
-      while (cycle < base + offset || next_beat < 2 && cycle < base + 1) begin
-        if (next_beat < 2 && cycle >= base - 1) begin
+      while (cycle <= base + offset || next_beat < 2 && cycle < base + 1) begin
+        if (next_beat < 2 && cycle >= offer[next_beat]) begin
           map_valid = 1'b1;
           map_last = map_mem[next_beat][64];
           map_data = map_mem[next_beat][63:0];
@@ -2097,13 +2126,8 @@ module margay_pqe_tb;
             beat_done[next_beat] = 1'b1;
           end
         end
-        if (cycle == base + offset) begin
-          cut = !beat_done[1];
-          expected_word = cut ? exp_cut_mem[0] : exp_mem[0];
-          if (beat_done[1] && beat_edge[1] == cycle + 1)
-            sticky_either[ST_MAP_CUT] = 1'b1;
-          drive_pixel(pix_mem[0], expected_word, 1'b1, 1, 0);
-        end
+        if (cycle == base + offset)
+          drive_pixel(pix_mem[0], exp_mem[0], 1'b1, 1, 0);
         @(negedge clk);
         if (cycle > base + offset)
           idle_pixel();
@@ -2114,13 +2138,22 @@ module margay_pqe_tb;
       end
       if (!cut_present)
         fail("mapsof frame 1 has no codes for a cut map");
-      note($sformatf("sof offset %0d: sof captured at %0d, last beat %s", offset, base + offset + 1,
-                     beat_done[1] ? $sformatf("at %0d", beat_edge[1]) : "after the frame"));
+      if (frames_captured != 2 + 2 * trial)
+        fail($sformatf("sof of trial %0d was not driven", trial));
 
-      // Rest of frame 1, and the last beat if the sof cut the map
+      // Expect the cut map unless the last beat came by the edge after the capture
+      cut = !beat_done[1] || beat_edge[1] > base + offset + 2;
       if (cut)
         for (int i = 0; i < frame_cfg.pixels; i++)
           exp_mem[i] = exp_cut_mem[i];
+      foreach (expected_queue[k])
+        if (expected_queue[k].frame == 1 && expected_queue[k].index == 0)
+          expected_queue[k].code = exp_mem[0][35:0];
+      note($sformatf("sof offset %0d: sof captured at %0d, last beat %s, %s map expected", offset,
+                     base + offset + 1, beat_done[1] ? $sformatf("at %0d", beat_edge[1]) : "after the frame",
+                     cut ? "cut" : "whole"));
+
+      // Rest of frame 1, and the last beat if the sof cut the map
       fork
         stream_pixels(1, 1, frame_cfg.pixels - 1, 1'b1);
         if (next_beat < 2)
@@ -2137,6 +2170,23 @@ module margay_pqe_tb;
       drain("mapsof frame 2");
       check_status_file("after mapsof frame 2");
     end
+
+    // Repeat the two corner rows below themselves and stream the frame three times as one of 384 lines.
+    // Lines 256 to 383 then read rows 2 and 3, which hold rows 0 and 1, so they expect the codes of lines 0 to 127.
+    wait_vblank("tall frame");
+    write_reg(REG_FRAME_HEIGHT, 3 * frame_cfg.height);
+    clear_status();
+    send_beats(0, 2, 1'b0, 1'b1);
+    send_beats(0, 2);
+    verify_banks("map of the tall frame", 4);
+    stream_pixels(2, 0, frame_cfg.pixels, 1'b1);
+    pix_mem[0][61] = 1'b0;
+    stream_pixels(2, 0, frame_cfg.pixels, 1'b0);
+    stream_pixels(2, 0, frame_cfg.pixels, 1'b1);
+    pix_mem[0][61] = 1'b1;
+    drain("tall frame");
+    wait_vblank("after the tall frame");
+    check_status("after the tall frame");
   endtask
 
   // Resets alone and together, in traffic and around table accesses
@@ -2344,6 +2394,7 @@ module margay_pqe_tb;
     logic [1:0] read_response;
     logic [63:0] word;
     logic [15:0] unmapped [0:5];
+    logic [15:0] writable [0:5];
     int refused_tables [0:6];
     check_reset_values();
 
@@ -2413,6 +2464,7 @@ module margay_pqe_tb;
     join
     if (read_data !== 32'h0ABC)
       fail($sformatf("read in the cycle of a write returns %h, expected the new value", read_data));
+    reg_band_scale = 32'h0ABC;
     fork
       axi_write(REG_STATUS, STICKY_MASK, response);
       axi_read(REG_STATUS, read_data, read_response);
@@ -2428,6 +2480,17 @@ module margay_pqe_tb;
       expect_reg(REG_BAND_OFFSET, {16'd0, data[15:0]}, "BAND_OFFSET with delays");
     end
     axi_jitter = 0;
+
+    // Write data three cycles ahead of its address: only the addressed register changes
+    writable = '{REG_CONTROL, REG_FRAME_WIDTH, REG_FRAME_HEIGHT, REG_BAND_OFFSET, REG_BAND_SCALE, REG_TABLE_SELECT};
+    for (int k = 0; k < 6; k++) begin
+      write_reg(writable[k], next_random() | 32'h2);
+      address_lag = 3;
+      write_reg(writable[(k + 1) % 6], next_random() | 32'h2);
+      address_lag = -1;
+      foreach (writable[j])
+        expect_reg(writable[j], model_register(writable[j]), "register after a write with early data");
+    end
 
     // Table numbers and indexes that are refused
     load_case("adapt_off");
