@@ -55,10 +55,14 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_estimate 15
 set hold_margin 5
 
-# Vt recovery. A cell moves to RVT only with this much setup slack beyond
-# the margin, so that one round cannot spend a path's slack many times over.
+# Vt recovery. The goal lies five points above the product's RVT floor,
+# because later rounds and the ECO may put some cells back. A cell moves
+# only with a reserve of slack beyond the margin, so that one round cannot
+# spend a path's slack many times over.
+set vt_rvt_floor 35
+set vt_slvt_ceiling 32
 set vt_rvt_goal 40
-set vt_setup_margin 10
+set vt_setup_margin 15
 set vt_hold_margin 5
 set vt_cell_reserve 15
 set vt_round_size 3000

@@ -64,45 +64,54 @@ proc restore_paths {side floor} {
   return $restored
 }
 
-# Move the cells with most setup slack first, in rounds, and put back those
-# on paths that fall under the floor. Slack is read again each round,
-# because cells that share a path spend the same slack.
+# Move cells of the given flavours with most setup slack first, in rounds,
+# until the target flavour reaches its goal, and put back those on paths
+# that fall under the floor. Slack is read again each round, because cells
+# that share a path spend the same slack.
+proc recover {from to goal} {
+  global candidates moved barred vt_setup_margin vt_cell_reserve vt_round_size vt_rounds setup_floor
+  for {set round 1} {$round <= $vt_rounds} {incr round} {
+    set needed [expr {$goal - [count_flavour $to]}]
+    if {$needed <= 0} break
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate cell base vt outputs
+      if {[dict exists $moved $cell] || [dict exists $barred $cell]} continue
+      if {[dict get $::flavour $cell] ni $from} continue
+      set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+      if {$slack > $vt_setup_margin + $vt_cell_reserve} {
+        lappend ranked [list $slack $cell $base $vt]
+      }
+    }
+    if {[llength $ranked] == 0} {
+      puts "Vt recovery: no cell of [join $from {, }] has slack to spare"
+      break
+    }
+    set chosen [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {min($needed, $vt_round_size) - 1}]]
+    foreach item $chosen {
+      lassign $item slack cell base vt
+      swap_cell $cell $base $to
+      dict set moved $cell [list $base $vt]
+    }
+    set restored 0
+    for {set pass 0} {$pass < 50 && [worst_slack -max] < $setup_floor} {incr pass} {
+      set count [restore_paths max $setup_floor]
+      if {$count == 0} {
+        error "Vt recovery: setup is under [format %.1f $setup_floor] ps on paths with no moved cell"
+      }
+      incr restored $count
+    }
+    puts [format "Vt recovery: %s to %s, round %d moved %d cells, put back %d, %s %d, setup %.1f ps" \
+      [join $from /] $to $round [llength $chosen] $restored $to [count_flavour $to] [worst_slack -max]]
+  }
+}
+
+# Reach the RVT goal from LVT and SLVT, then move what slack is left in
+# SLVT to LVT, where each cell leaks several times less
 set moved {}
 set barred {}
-set goal [expr {int(ceil($vt_rvt_goal / 100.0 * $logic_cells))}]
-for {set round 1} {$round <= $vt_rounds} {incr round} {
-  set needed [expr {$goal - [count_flavour R]}]
-  if {$needed <= 0} break
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate cell base vt outputs
-    if {[dict exists $moved $cell] || [dict exists $barred $cell]} continue
-    set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
-    if {$slack > $vt_setup_margin + $vt_cell_reserve} {
-      lappend ranked [list $slack $cell $base $vt]
-    }
-  }
-  if {[llength $ranked] == 0} {
-    puts "Vt recovery: round $round found no cell with slack to spare"
-    break
-  }
-  set chosen [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {min($needed, $vt_round_size) - 1}]]
-  foreach item $chosen {
-    lassign $item slack cell base vt
-    swap_cell $cell $base R
-    dict set moved $cell [list $base $vt]
-  }
-  set restored 0
-  for {set pass 0} {$pass < 50 && [worst_slack -max] < $setup_floor} {incr pass} {
-    set count [restore_paths max $setup_floor]
-    if {$count == 0} {
-      error "Vt recovery: setup is under [format %.1f $setup_floor] ps on paths with no moved cell"
-    }
-    incr restored $count
-  }
-  puts [format "Vt recovery: round %d moved %d cells, put back %d, RVT %d of %d, setup %.1f ps" \
-    $round [llength $chosen] $restored [count_flavour R] $logic_cells [worst_slack -max]]
-}
+recover {L SL} R [expr {int(ceil($vt_rvt_goal / 100.0 * $logic_cells))}]
+recover {SL} L $logic_cells
 
 # Hold can only gain from slower cells, but check it at both corners
 for {set pass 0} {$pass < 20 && [worst_slack -min] < $hold_floor} {incr pass} {
@@ -126,8 +135,8 @@ foreach vt {SL L R} {
 report_clock_slack $handle "Vt recovery" max
 report_clock_slack $handle "Vt recovery" min
 close $handle
-if {[count_flavour R] < $goal} {
-  puts "Vt recovery: RVT stays under the goal of $goal cells"
+if {[count_flavour R] < $vt_rvt_floor / 100.0 * $logic_cells || [count_flavour SL] > $vt_slvt_ceiling / 100.0 * $logic_cells} {
+  error "Vt recovery: the mix misses RVT $vt_rvt_floor% or SLVT $vt_slvt_ceiling%"
 }
 
 save_stage recovered
