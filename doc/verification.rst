@@ -327,7 +327,12 @@ workload run moves 30,720 pixels in 30,776 cycles (1,060.8 Mpix/s at
      -
 
 The times are those of the quick-run script on one core, build excluded (all
-runs 3.0 s). Sign-off builds and runs the bench in about a minute.
+runs 3.0 s). Sign-off builds and runs the bench in about a minute. Its
+gate-level check passed every run on the synthesized netlist and on the
+routed netlist of the present flow build, each from three random start
+states and from all ones (2 minutes 20 seconds with ``-j 8``). All 11 runs
+also pass in the four-state simulator, the ``resets`` run from a random
+start state.
 
 Coverage and mutants
 --------------------
@@ -400,4 +405,3 @@ What is not covered
 * Frames larger than 256 x 130 are streamed only as their first lines. Rows
   of map corners beyond 3 are checked only through the bank read-back of
   the ``bigmap`` and ``widemap`` maps.
-* The gate-level runs were not made for this revision of the bench.
