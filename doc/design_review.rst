@@ -3,7 +3,8 @@ Design review record
 
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it and worked concrete cases through it. A second
-reading of the plan added the cases S1 to S5. Each finding below was fixed in
+reading of the plan added the cases S1 to S5, and a review of the changed
+floorplan added F1 and F2. Each finding below was fixed in
 the specification or the plan, and each names the bench run or flow run that
 covers it. The bench runs are described in the verification plan
 (``verification.rst``).
@@ -23,22 +24,24 @@ covers it. The bench runs are described in the verification plan
      - critical
      - Valid, sof and eol flip-flops are never gated. A group's gate is
        enabled by the OR of the valid bits that feed its stages.
-     - bench ``blanking``: lines followed by 1, 2 and 40 idle cycles, long
-       vertical blanking, output count and latency of every pixel
+     - bench ``smoke`` (lines followed by 1, 2 and 40 idle cycles, output
+       count and latency of every pixel), ``extremes``, ``adapt_off``,
+       ``twomaps``
    * - R2
      - Valid bits behind closed gates get no reset edge, so pixels leave with
        no input after reset or scan.
      - critical
      - Valid bits ungated and reset; the synchronized reset is ORed into every
        gate enable; minimum reset lengths specified.
-     - bench ``reset`` from a random start state; four-state run of the
-       control outputs after reset
+     - bench ``resets`` from a random start state; gate-level runs from
+       random and all-ones starts; the four-state reset check
    * - R3
      - The kit's memory models OR a write into the word, so a second map
        reads as the OR of both.
      - high
      - Own memory models with a plain write, used in every simulation.
-     - bench ``twomaps`` and table rewrite with read-back
+     - bench ``twomaps`` (two maps, table rewrite and read-back) and
+       ``bigmap``
    * - R4
      - Packed beats split a 31-corner row, so one beat needs two words of one
        bank.
@@ -57,22 +60,28 @@ covers it. The bench runs are described in the verification plan
      - high
      - Curve and PQ tables open to AXI only in vertical blanking; SLVERR and
        TABLE_BLANK outside it.
-     - bench ``tables``: write in active video refused and unchanged, full
-       load in one blanking, load cut by sof
+     - bench ``blanking`` (write in active video refused and unchanged, load
+       cut by sof) and ``smoke`` (full load in one blanking)
    * - R7
      - Three users of the map banks collide (beat at sof, long frame, AXI
        read-back).
      - high
      - Two-entry beat buffer, fixed priority pixel, beat, AXI; pixel address
        register at stage 3; sticky MAP_CUT, SHORT_FRAME, LONG_FRAME.
-     - bench ``mapstream``: sof in each cycle around a beat, frames one line
-       longer and shorter, read-back during a load
+     - bench ``mapsync`` (sof in each cycle around a beat), ``blanking``
+       (frames one line longer and shorter), ``bigmap`` (read-back during a
+       load)
    * - R8
      - Map and curve macros overlap in x and leave no room for the datapath.
      - high
-     - Map banks at x 20 to 82 um, curve pair at 86 to 134 um, PQ tables
-       east; channels of 14 um or more.
-     - flow run of the first placement (picture, congestion map, density)
+     - The first synthesis gave about 31,000 cells, so the 53% outline is only
+       84 um tall, twice a macro's height, and banks on both edges would block
+       the west-east band. All nine macros therefore stand on the north edge
+       in data-flow order, facing pairs share 18 um pin channels, and the
+       south half is left to the datapath. This change was reviewed again
+       (F1 and F2).
+     - flow run 001 (the macros of the first plan do not fit) and the first
+       placement and route (picture, congestion, density)
    * - R9
      - The outline was sized before scan flops and taps.
      - medium
@@ -96,14 +105,15 @@ covers it. The bench runs are described in the verification plan
      - low
      - Sticky bits in the core domain; every core-to-AXI signal is a level
        held for two cycles or more.
-     - bench ``status``: events in both phases of the clock ratio
+     - bench ``blanking`` and ``mapsync``: events in both phases of the clock
+       ratio
    * - S1
      - Curve and PQ tables open while the last pixels of a frame still read
        them, so a retried PQ write corrupts a pixel or is lost.
      - high
      - Vertical blanking starts only when no valid pixel is left up to the
        last PQ read, and any valid pixel ends it.
-     - bench ``tables``: write right after blanking starts, and in lines
+     - bench ``blanking``: write right after blanking starts, and in lines
        past the configured last one
    * - S2
      - Asynchronous reset assertion reaches synchronous logic at any time,
@@ -130,3 +140,19 @@ covers it. The bench runs are described in the verification plan
      - Same fix as R11: flag and done outside the core reset, cleared when
        the request falls.
      - bench ``resets``: core reset in each cycle of a table write
+   * - F1
+     - The kit's memory views carry clock-pin power (about 2.9 mW a macro),
+       and sign-off adds the stated memory power on top, so it counts about
+       60 mW where the plan counted 33 mW, and VSS drops 7.2%.
+     - high
+     - The grid is made stronger for the measured power. The difference
+       between the requirement's statement that the memory models carry no
+       power and the kit's views is listed as an open item.
+     - sign-off ``power`` and ``ir``
+   * - F2
+     - The smaller outline leaves VSS with two bump columns, so the east
+       46 um (the PQ tables and the output logic) has no VSS feed.
+     - medium
+     - The bump pattern is placed so that each rail has three columns, and the
+       integration notes state it.
+     - sign-off ``ir`` with the stated feed points

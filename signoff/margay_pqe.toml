@@ -101,3 +101,14 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "only aligned 32-bit accesses are supported, so the byte strobes and the two low address bits are ignored"
+
+# Coverage that no input can reach
+[[coverage.exclude]]
+module = "margay_core_ctrl"
+text = ["default: state_next = ENGINE_IDLE;"]
+reason = "the engine's state register never holds the fourth code of its two bits"
+
+[[coverage.exclude]]
+module = "margay_map_writer"
+text = ["if (fill != 2'd2) begin"]
+reason = "the beat buffer never fills: beats arrive only in vertical blanking or at the edge after a capture, and each is written in the next cycle"
