@@ -37,7 +37,7 @@ mkdir -p build/ci
 check model python3 -m pytest -q model
 check xprop tools/xprop.sh
 check function signoff_check build/ci/function.log signoff/margay_pqe.toml \
-  --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci-function
+  --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 check flow make ci-flow
 check early signoff_check build/ci/early.log signoff/margay_pqe.toml \
   --early build/flow/placed.def --out build/signoff/ci-early
