@@ -63,7 +63,10 @@ proc ungated_leaf_nets {port} {
   return $leaves
 }
 
-# Hang each memory on the nearest leaf net of the ungated register tree
+# Give each memory a buffer of its own beside the nearest leaf buffer of
+# the ungated register tree, fed from the same net. Hung on the leaf net
+# itself, a memory's large clock pin slows the registers there past the
+# clock slew limit.
 set leaves [ungated_leaf_nets clk]
 puts "Clock tree: [llength $leaves] ungated leaf nets of clk"
 foreach inst $memories {
@@ -80,8 +83,13 @@ foreach inst $memories {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "Clock tree: %s on %s, driver %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  $pin connect $parent
+  set name [string map {. _} [$inst getName]]
+  insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list [$inst getName]/clk] \
+    -buffer_name ${name}_clk -net_name ${name}_clk
+  puts [format "Clock tree: %s beside %s, %.1f um away" [$inst getName] [$leaf_driver getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Read the constraints again, so that port budgets follow the tree
