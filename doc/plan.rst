@@ -372,12 +372,22 @@ clock nets on M4 to M7. M8 and M9 carry only the power grid.
 Power grid
 ----------
 
-The block draws about 33 mW at TT, 17 mW of it in the SRAMs (3.0 mW for
-each 256x64, 2.0 mW for each 256x32 and 1.0 mW for each 32x46), which is
-about 2.4 W/mm² over this core. The static drop must stay within 3% of the
-supply on each rail. The grid shares it out as 1% in the M8 and M9 mesh, 1%
-in the M5 and M6 straps and 0.5% in the rails and vias, which leaves 0.5%
-of margin.
+The block draws 57.6 mW at TT on the workload (run 008), 43.9 mW of it in
+the nine SRAMs. Of that, 17 mW is the memories' own power (3.0 mW for each
+256x64, 2.0 mW for each 256x32 and 1.0 mW for each 32x46), and the rest is
+the clock-pin power of the kit's Liberty views, about 2.9 mW a macro, which
+the sign-off command counts too. The static drop must stay within 3% of the
+0.7 V supply (21 mV) on each rail at that power.
+
+The three PQ tables set the grid. Each is only 6.08 um wide and draws about
+4 mW, so 5.7 mA on each rail enters through its M4 pins, and the three stand
+in one column at x = 137 to 143 um. At a pitch of 5.4 um exactly one M5
+strap of each rail crosses a table, and its V4 and V5 cuts carry the whole
+table. The M5 straps are therefore 0.504 um wide, which gives each M5 to M6
+via nine cuts in place of four. The mesh above is dense, because M8 and M9
+carry no signals. Their straps are 1.8 um wide, just under the deck's 2 um
+limit, and stand every 6 um for each rail, as do the M7 straps between M6
+and M8.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +404,9 @@ of margin.
      - cell rails, along the rows
    * - M5
      - vertical
-     - 0.216
+     - 0.504
      - 5.4
-     - straps, wider than the kit's 0.12 um
+     - straps, and the memories' M4 pins below them
    * - M6
      - horizontal
      - 0.288
@@ -405,33 +415,76 @@ of margin.
    * - M7
      - vertical
      - 0.544
-     - 12
+     - 6
      - joins M6 to M8, since both run the same way
    * - M8
      - horizontal
-     - 1.6
-     - 12
-     - mesh, straps no more than 30 um apart
+     - 1.8
+     - 6
+     - mesh
    * - M9
      - vertical
-     - 1.6
-     - 12
-     - mesh and block supply pins
+     - 1.8
+     - 6
+     - mesh and block supply pins, VDD at x = 1.2 + 6 i and VSS 3 um east
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 0.114 um, because the default arrays break the V6 spacing rule and
-the GDS wire check. The memories' M4 supply pins join the M5 straps that
-cross them.
+the GDS wire check.
 
-The grid is fed at the processor's bumps, not along every top strap. The
-plan assumes each rail's bumps 60 um apart in both directions, with the two
-rails interleaved along x: VDD bumps at x = 23 + 60 i, y = 11.5 + 60 j and
-VSS bumps at x = 53 + 60 i, y = 11.5 + 60 j (in um from the block's lower
-left corner). Each bump is a 16 um pad that feeds the M9 straps of its rail
-under it, every 4 um along each strap. ``make feed-points`` writes these
-points from the built grid into ``flow/power_sources.toml``, a ``[power]``
-table that the sign-off configuration includes as its ``sources``. The
-integration notes state the bump assumption.
+The grid is fed at the processor's bumps, not along every top strap. Each
+rail's bumps stand 60 um apart in both directions, with the two rails
+interleaved along x, and each bump is a 16 um pad that feeds the M9 straps
+of its rail under it, every 4 um along each strap. The pattern is centered
+on the block in both directions (in um from the block's lower left corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+     - Bumps on the block
+   * - VDD
+     - 8.7 + 60 i
+     - 11.85 + 60 j
+     - 3 columns, 2 rows
+   * - VSS
+     - 38.7 + 60 i
+     - 11.85 + 60 j
+     - 3 columns, 2 rows
+
+Centered, the VSS bumps are the mirror image of the VDD bumps about the
+block's vertical center line, so both rails get three columns and the same
+distance to the east and west edges, and neither rail leaves the PQ tables
+or the output logic without a near bump. Each bump's center lies 1.5 um
+from an M9 strap of its rail, so three straps of its rail run under every
+pad. ``make feed-points`` writes these points from the built grid into
+``flow/power_sources.toml``, a ``[power]`` table that the sign-off
+configuration includes as its ``sources``. The integration notes must state
+the same bump pattern for the top level.
+
+Run 008 measured this drop with the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Worst standard cell
+   * - VDD
+     - 2.22% (15.5 mV)
+     - ``u_pq_g`` table
+     - 7.6 mV
+   * - VSS
+     - 1.66% (11.6 mV)
+     - ``u_pq_g`` table
+     - 5.9 mV
+
+Most of the worst drop lies between the M6 straps and the PQ tables' pins.
+If the tables' power rises, you should widen M6 or add M5 straps over the
+tables first.
 
 Scan
 ----
