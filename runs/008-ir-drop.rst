@@ -63,8 +63,7 @@ dropped. M5 straps of a macro grid over the memories ended short of the
 tables' edges, met fewer M6 straps and read worse than none.
 
 The layout was built in ``build/pdn/f_v3p`` from the floorplan of
-``build/flow``, with the flow scripts of commit e12b93a and a working-copy
-change of ``flow/cts.tcl``. The sign-off command judged it with a private
+``build/flow``, with the flow scripts of commit e4dd2cb. The sign-off command judged it with a private
 copy of the configuration that pointed ``[files]`` at that DEF and GDS and
 included the new feed points (``--only power,ir,grid,drc``, output in
 ``build/pdn/so_v3p``).
