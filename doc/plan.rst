@@ -121,11 +121,59 @@ the port budgets count from the mean clock arrival at the registers.
 The datapath registers are clocked through four clock gates (``G1`` to
 ``G4``, wrappers around the kit's ICG cell), with ``scan_en`` as their test
 enable. Both trees are built from BUFx4, BUFx6f and BUFx8 under a BUFx12f
-root, with clock wires estimated on M5 and the skew bounded at 30 ps. They
-are meant to reach a common insertion delay. In run 005 the ``clk`` tree
-reached its registers 201 to 219 ps after the pin and the ``axi_clk`` tree
-172 ps after it, so that gap is still open, as is moving the SRAM clock
-pins onto the register tree.
+root, with clock wires estimated on M5 and the skew bounded at 30 ps.
+
+Clock trees
+~~~~~~~~~~~
+
+The paths between ``clk`` and ``axi_clk`` are synchronous, so the two trees
+must reach their registers at the same time for hold. The clock tree stage
+(``flow/cts.tcl``) builds both trees, then measures the mean arrival of
+each clock at its registers at SS. While ``axi_clk`` arrives earlier by
+more than half a buffer delay, one BUFx4 is added after the ``axi_clk``
+port. A delay at the root of the smaller tree scales with the corner as the
+trees themselves do, so the balance holds at FF too.
+
+The memories run on the ungated ``clk``. The tree builder would give them
+a macro tree of their own, so their clock pins are taken off ``clk`` before
+the tree is built. After it, each memory gets a buffer of its own, of the
+same master as the nearest leaf buffer of the register tree and fed from
+the same net, where that leaf's driver reaches the ``clk`` port through
+buffers alone, never through a clock gate. A memory hung straight on a leaf
+net slowed the registers there past the clock slew limit (run 007). The
+memories are clocked 15 to 27 ps after the mean of the registers at SS,
+which gives their inputs some of the hold time that they need.
+
+The balance is struck on the placement's wire estimates. On the routed
+wires ``clk`` comes out about 10 ps faster than estimated and ``axi_clk``
+does not, so ``axi_clk`` ends 10 to 14 ps late, which is still inside the
+20 ps pin-skew allowance of the constraints. These are the arrivals on the
+routed and extracted layout of run 007, with the derates of the
+constraints, taken midway between early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Mean at SS (ps)
+     - Range at SS (ps)
+     - Mean at FF (ps)
+     - Range at FF (ps)
+   * - ``clk`` registers and memories (4,519)
+     - 186.6
+     - 181.7 to 213.6
+     - 107.2
+     - 99.3 to 125.5
+   * - ``clk`` memories alone (9)
+     -
+     - 201.8 to 213.6
+     -
+     -
+   * - ``axi_clk`` registers (273)
+     - 200.7
+     - 199.6 to 201.6
+     - 117.0
+     - 115.9 to 118.3
 
 Resets
 ~~~~~~
@@ -520,6 +568,66 @@ chain into ``build/flow/scan_chains.txt`` for the scan shift simulation.
 ``scan_en`` reaches 4,779 flops and the four clock gates, and gets its
 buffer tree from the design repair after the stitch.
 
+Vt recovery
+-----------
+
+Synthesis and every repair up to routing use LVT and SLVT only, with RVT
+barred except for the clock gates. The routed database is then saved as
+``closed`` (``closed.odb``, ``closed.def``, ``closed.v``), and the Vt
+recovery (``flow/vt_recovery.tcl``) works on a copy of it with extracted
+parasitics at SS and FF. It swaps masters between flavours of the same
+cell, which keep the footprint and the pins, so no wire changes.
+
+The recovery never touches the clock network, so that the trees keep
+their balance. It works in rounds of at most 3,000 cells:
+
+1. The setup slack of every cell that may move is read at its output, and
+   the cells with the most slack are moved first. A cell moves only with
+   15 ps of slack beyond the margin, because cells on one path spend the
+   same slack.
+2. After each round the timing is read again. Every moved cell on a path
+   under the floor is put back and is not tried again. The floor is the
+   setup margin of 15 ps, or the slack before recovery if that was less.
+3. LVT and SLVT cells move to RVT until RVT holds 40% of the cells, five
+   points above the product's floor of 35%, so that later rounds and the
+   ECO have room. Then SLVT cells with slack move to LVT, where they leak
+   several times less.
+
+Hold gains from slower cells, but it is checked at both corners, and
+cells on a path under the hold margin of 5 ps would be put back too. The
+kit's RVT views of XOR2 and XNOR2 at FF lack an arc that their SS views
+have, so those cells stay in LVT or SLVT. The stage fails if the mix ends
+with less than 35% RVT or more than 32% SLVT.
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``) takes the recovered database and writes
+the final one (``final.odb``, ``final.def``, ``final.v``). It reads the
+sign-off parasitics of SS and FF when you give their folder
+(``make eco ECO_PARASITICS=build/flow2/signoff/parasitics``), and extracts
+its own otherwise. Every net must be annotated, so a file of an older
+layout is refused. It repairs only what fails: slew, capacitance and fanout
+by ``repair_design``, setup under 5 ps by sizing and buffering, and hold
+under 5 ps by hold buffers, so that met paths keep their Vt. The fillers
+are removed first, the touched nets are routed again incrementally, and
+the fill goes back in. The stage runs even when nothing fails, and
+``build/flow/eco_report.txt`` records what it found, what it changed and
+the timing after it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that the integration notes list into
+``build/handoff``. Each timing view is written in a session with its corner
+alone, from a copy of the functional constraints without the
+``set_driving_cell`` lines. The kit has one set of extraction rules, so
+one SPEF serves every corner. The constraints of each mode are written as
+the timer holds them on the final layout, with the port budgets resolved
+against its clock arrival. ``reports/`` holds the setup and hold reports of
+both modes at SS and FF, the clock latency and skew, and the Vt mix and
+typical leakage before and after the recovery.
+
 Running the flow
 ----------------
 
@@ -542,9 +650,21 @@ the tool behind each target. You run:
      - all of the above, then the placement checks in both modes, the
        equivalence check of the placed netlist against the RTL and the
        floorplan check
-   * - ``make cts``, ``make route``, ``make gds``
-     - clock tree with setup and hold repair, routing with fill and
-       extraction, and the GDS with the kit's cells
+   * - ``make cts``, ``make route``
+     - clock trees with their balance and the memories on the register
+       tree, then setup and hold repair, routing and fill into ``closed``
+   * - ``make vt-recovery``, ``make eco``, ``make final``
+     - the Vt recovery, then the ECO, which writes ``final.odb``,
+       ``final.def`` and ``final.v``
+   * - ``make gds``
+     - the GDS with the kit's cells
+   * - ``make handoff``
+     - the hand-off views and reports in ``build/handoff``
+   * - ``make layout``
+     - ``ci-flow`` and ``handoff``, which is everything from a clean
+       checkout
+   * - ``make layout-picture``
+     - ``doc/layout.png``, the routed design without its supply grid
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
@@ -553,8 +673,9 @@ the tool behind each target. You run:
 
 A stage is redone only when the content of its inputs changes. Add
 ``POLY_ARG_WIDTH=N`` to try another polynomial argument width without
-changing the RTL's default. In run 005, ``make ci-flow gds`` took 2 min
-47 s, with four threads for each stage and eight for routing.
+changing the RTL's default. In run 007, ``make layout`` took 4 min 41 s
+from a clean build folder, with four threads for each stage and eight for
+routing and the ECO.
 
 The placement checks fail on a warning while the constraints are read
 (such as a name that matches nothing), on any problem that ``check_setup``
@@ -572,18 +693,20 @@ What was run
    * - Step
      - State
    * - synthesis, floorplan, power grid, scan swap and stitch, placement
-     - run on the RTL of commit ac31f07 (run 005)
+     - run on the RTL of commit ac31f07 (runs 005 to 008)
    * - placement checks, equivalence, floorplan check
-     - passed (run 005), and failed on bad inputs (run 003)
-   * - clock tree, hold repair, detailed route, GDS
-     - run, setup and hold met at SS and FF on the extracted wires, no
-       router violations (run 005)
-   * - sign-off timing group on the routed DEF
-     - passed, with 29.9 ps of setup and 6.9 ps of hold slack (run 005)
-   * - sign-off placement, macros, grid and routing checks
-     - passed (run 005)
-   * - early sign-off run (lock, taps, constraints, exceptions)
-     - passed on the placed DEF with port entries for drivers, loads, scan
-       ports and the shift mode that the sign-off configuration must carry
-   * - static IR drop with the feed points, power, DRC, LVS
-     - not run yet
+     - passed (run 007), and failed on bad inputs (run 003)
+   * - clock trees, routing, Vt recovery, ECO, GDS, hand-off views
+     - run with ``make layout``, setup and hold met at SS and FF on the
+       extracted wires, no router violations (run 007)
+   * - sign-off timing and layout groups on the final DEF
+     - passed, with 21.2 ps of setup and 6.6 ps of hold slack, 2.22% of
+       static drop and 17.9 ps of clock skew (run 007)
+   * - Vt mix and typical leakage
+     - 39.2% RVT and 7.3% SLVT, cell leakage 41.7 uW from 84.6 uW (run 007)
+   * - scan shift simulation of the final netlist
+     - passed (run 007)
+   * - DRC
+     - clean on the grid of run 008, not run on the final layout of run 007
+   * - function, equivalence of the final netlist, crossings, LVS
+     - not run in this flow's records
