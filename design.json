@@ -55,7 +55,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/margay_pqe_func.sdc", "constraints/margay_pqe_shift.sdc"]
+    "sdc": ["constraints/margay_pqe_func.sdc"]
   },
   "goal": {"figure": "bench_mpix_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
