@@ -1,0 +1,97 @@
+# Margay-PQE
+
+Margay-PQE is a PQ HDR encoder with local tone adaptation for a cinema camera
+processor. It turns merged scene-linear RGB (20 bits a component) into 12-bit
+SMPTE ST 2084 codes at one pixel per cycle, with a gain per pixel taken from
+a bilinearly interpolated adaptation map and a set of firmware-loaded local
+curves. The block `margay_pqe` is hardened as one flat ASAP7 macro at
+1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
+
+![Routed layout](doc/layout.png)
+
+## Targets and results
+
+Figures of the whole sign-off run 009 (commit cc7ee2b, layout of runs 007
+and 008, RTL of commit ac31f07 with `POLY_ARG_WIDTH` 18), unless the row
+names another run. Power, IR drop and memory paths rest on the memories'
+typical-only views and stated power, so they are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, 1.0625 GHz | slack >= 0 | +21.2 ps (`func`), +212.6 ps (`shift`) | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +21.1 ps (SS), +6.6 ps (FF) | sign-off `slack` |
+| Latency, pixel-in to code-out | constant, <= 40 cycles | 29 cycles, spread 0 | bench, sign-off `goals` |
+| Throughput | >= 995 Mpix/s | 1,060.8 Mpix/s | bench `workload` |
+| Static IR drop per rail | <= 3% | VDD 2.22%, VSS 1.66% | sign-off `ir` |
+| SLVT share of cells | <= 32% | 7.26% | `scripts/vt_mix.py` on the final DEF |
+| RVT share of cells | >= 35% | 39.24% | `scripts/vt_mix.py` on the final DEF |
+| TT leakage, standard cells | report before and after recovery | 84.6 uW before, 41.7 uW after (memories 1.16 mW) | `scripts/leakage.py`, run 007 |
+| Starting utilization | 53% | 52.9% at the floorplan, 55.7% routed | run 005, sign-off `placement` |
+| Outline | 2:1, long axis east-west | 167.40 x 83.70 um (14,011 um2), die = core | sign-off `placement` |
+| Memories | nine, 3,013 um2 | nine, 3,013.2 um2 | sign-off `goals` |
+| Size | about 50,000 cells (estimate) | 27,385 synthesized, 31,407 placed | sign-off `size`, `placement` |
+| Coverage | 90% of lines and branches | 100% and 100% (two unreachable branches excluded) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| DRC, LVS, routing | clean | clean (DRC on 36 of 153 windows) | sign-off `drc`, `lvs`, `routing` |
+| Power at TT on the workload | | 57.6 mW | sign-off `power` |
+| Scan | full scan, 9 chains | 4,779 flops, 9 chains, shift passes | `tools/scan_shift.sh`, run 006 |
+
+## Status
+
+The whole sign-off run 009 gave SIGNOFF PASS at the final Vt mix, and the
+project's own checks (Vt mix, leakage, scan shift, four-state reset check,
+floorplan and scan targets) pass on the same layout. No sign-off item is
+pending, and `tb/pending` lists the known weaknesses of the testbench.
+
+The RTL is frozen at commit ac31f07, with `POLY_ARG_WIDTH` 18. The outline
+that 53% starting utilization fixes is 167.40 x 83.70 um for both die and
+core (14,011 um2). Later RTL changes need a reason from a report, a review
+or a failing test.
+
+Open, and not hidden by the figures above:
+- The design is smaller than planned. At the largest allowed argument width
+  it places 31,407 cells against the estimate of about 50,000, so the
+  planned size is corrected to about 31,000 placed cells. Nothing was added
+  to reach the estimate.
+- The kit's memory views carry clock-pin power (about 2.9 mW a macro), and
+  the sign-off command adds the stated memory power on top, so power and IR
+  drop count the memories at about 44 mW where the requirement states
+  17 mW. The grid was sized for the larger figure.
+- Two clock-gate mutants survive (`tb/pending`): each only keeps a clock
+  running, which changes power and the unspecified data while
+  `pix_out_valid` is 0.
+- The DRC deck samples 36 of the die's 153 windows, and the memories have
+  no layout in the kit, so the GDS holds them as empty cells.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make test` | what CI runs: the model's properties, the four-state reset check, the testbench and mutants through the sign-off command, the flow through placement with equivalence and the floorplan check, and the early sign-off of the placed design |
+| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, Vt recovery and ECO, GDS |
+| `make signoff` | the layout from a clean checkout, the whole sign-off run, then the project's own checks |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, reports) in `build/handoff/` |
+| `make bench` | the testbench alone, through the sign-off command |
+
+CI runs `.ci/run`, which installs what it needs and calls `make test`.
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. Every file that names those tools or holds their commands
+is in `tools/`. Verilator, Yosys, OpenROAD, OpenSTA and KLayout serve the
+rest, and Python 3 runs the reference model.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, implementation plan, integration notes, verification plan, design review record |
+| `rtl/` | the SystemVerilog of the block, one module per file |
+| `model/` | the bit-exact reference model and the generator of the constant tables |
+| `tb/`, `tests/` | the top-level testbench, unit benches, vectors (`tests/cases/`, generated by `tests/gen_cases.py`), the four-state and scan shift benches |
+| `constraints/` | SDC by mode |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, Vt recovery, ECO and GDS stages |
+| `signoff/` | the sign-off configuration, its locked limits and the open items |
+| `scripts/` | the project's own checks: Vt mix, leakage, floorplan, scan chains |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
