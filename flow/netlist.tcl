@@ -15,5 +15,5 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-file mkdir $build_dir/eqcheck/in
-write_verilog -remove_cells $tap_master $build_dir/eqcheck/in/placed.v
+file mkdir $build_dir/equivalence/in
+write_verilog -remove_cells $tap_master $build_dir/equivalence/in/placed.v
