@@ -104,10 +104,10 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb flow/netlist.tcl
 # with its inputs one level down.
 EQ_LIBERTY = $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
   $(addprefix /opt/orfs/flow/platforms/asap7/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib fakeram_32x46.lib)
-$(FLOW_DIR)/eqcheck/pass: $(FLOW_DIR)/placed.v tools/eqcheck.yaml
+$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/placed.v tools/eqcheck.yaml
 	@echo "== equivalence check"
-	@mkdir -p $(FLOW_DIR)/eqcheck/in
-	@set -e; dir=$$(realpath $(FLOW_DIR))/eqcheck; \
+	@mkdir -p $(FLOW_DIR)/equivalence/in
+	@set -e; dir=$$(realpath $(FLOW_DIR))/equivalence; \
 	rm -rf $$dir/in/stages $$dir/in/ref.v* $$dir/report.json $$dir/eqcheck.log $@; \
 	cp -r $(FLOW_DIR)/synth/stages $$dir/in/stages; \
 	$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
@@ -118,7 +118,7 @@ $(FLOW_DIR)/eqcheck/pass: $(FLOW_DIR)/placed.v tools/eqcheck.yaml
 	if [ $$status -ne 0 ]; then echo "equivalence check: exit $$status, no pass"; exit 1; fi
 	@touch $@
 
-eqcheck: $(FLOW_DIR)/eqcheck/pass
+eqcheck: $(FLOW_DIR)/equivalence/pass
 
 # Floorplan and scan targets
 $(FLOW_DIR)/floorplan_check.done: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py
@@ -181,7 +181,7 @@ handoff: $(HANDOFF_DIR)/done
 # Everything from synthesis to the hand-off views
 layout: ci-flow handoff
 
-ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/eqcheck/pass $(FLOW_DIR)/floorplan_check.done
+ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
