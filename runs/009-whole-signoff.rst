@@ -70,3 +70,15 @@ the stated memory power, so they are estimates. The deck ran on 36 of the
 die's 153 windows. The project's own checks were run on the same layout:
 the Vt mix (SLVT 7.26%, RVT 39.24%), the scan shift through all nine
 chains, and the four-state reset check all passed.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit f3577ae was rebuilt with ``make signoff``: the
+layout from synthesis to the hand-off views, the whole sign-off run, then
+the project's own checks. The run gave ``SIGNOFF PASS margay_pqe: 29
+passed``, with the ``record`` check now comparing every main figure with
+``runs/signoff.csv`` (21 of 21 within 2%). The own checks repeated the same
+figures: SLVT 7.26%, RVT 39.24%, cell leakage 84.6 uW before and 41.7 uW
+after the recovery, all nine scan chains passing, and no control output
+unknown after reset.

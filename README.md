@@ -40,7 +40,9 @@ typical-only views and stated power, so they are estimates.
 
 The whole sign-off run 009 gave SIGNOFF PASS at the final Vt mix, and the
 project's own checks (Vt mix, leakage, scan shift, four-state reset check,
-floorplan and scan targets) pass on the same layout. No sign-off item is
+floorplan and scan targets) pass on the same layout. A clean checkout of
+commit f3577ae rebuilt with `make signoff` passed again, with every main
+figure within 2% of `runs/signoff.csv` (run 009). No sign-off item is
 pending, and `tb/pending` lists the known weaknesses of the testbench.
 
 The RTL is frozen at commit ac31f07, with `POLY_ARG_WIDTH` 18. The outline
