@@ -400,8 +400,11 @@ What is not covered
   event is not caught.
 * TABLE_BLANK is raised by AXI accesses, whose phase against ``clk`` is
   fixed, so it is seen in one phase only.
-* Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised, and the
-  frame counter is not run past 2\ :sup:`16` frames.
+* Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this
+  bench, because the chains exist only in the layout. The scan shift bench
+  (``tools/scan_shift.sh``, run 006) shifts a pattern through every chain
+  of the final netlist. The frame counter is not run past 2\ :sup:`16`
+  frames.
 * Frames larger than 256 x 130 are streamed only as their first lines. Rows
   of map corners beyond 3 are checked only through the bank read-back of
   the ``bigmap`` and ``widemap`` maps.
