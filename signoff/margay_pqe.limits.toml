@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is a ceiling at twice that
+# The requirement estimates about 50,000 cells; this ceiling is twice that
 cells = 100000
 
 [limits]
@@ -57,6 +57,11 @@ name = "s_axi_*"
 modes = ["func"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
+
+# Outline fixed at RTL freeze by 53% starting utilization, 167.40 x 83.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 14012.0
 
 # Nine SRAM macros at their full size
 [[goal]]
