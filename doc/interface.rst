@@ -348,6 +348,55 @@ Requests that meet
    * - CONTROL, geometry or band registers written during a frame
      - take effect at the next sof
 
+Cycles of vertical blanking
+---------------------------
+
+The core's timing is fixed, so the start and the end of vertical blanking
+can be given to the cycle. Count the rising ``clk`` edges from edge 0, the
+edge that captures the last valid pixel into the pixel-in register, and call
+the cycle that follows edge k cycle k. The last valid pixel is either the eol
+pixel of the configured last line or any valid pixel captured after it
+(a pixel beyond the configured last line). Both give the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle or edge
+   * - STATUS.VBLANK, as the core samples it, rises
+     - cycle 25
+   * - ``map_ready`` rises
+     - cycle 26, so the first beat can be transferred at edge 27
+   * - a curve or PQ access is served (OKAY)
+     - decided in cycle 25 or later
+   * - a curve or PQ access is refused (SLVERR, TABLE_BLANK set)
+     - decided in cycle 24 or earlier
+
+A core access (a table access, a STATUS read or write, a FRAME_COUNT read)
+is decided in the cycle that follows the second ``clk`` edge after its AXI
+handshake, when no earlier response is waiting. The handshake of a write is
+the later of its AW and W handshakes, and that of a read is its AR
+handshake. A TABLE_DATA_HI write whose handshake is at edge 23 or later is
+therefore written, and one whose handshake is at edge 22 or earlier is
+refused. Because ``axi_clk`` rises at every other ``clk`` edge, which of
+these edges an AXI handshake can use depends on the phase of the last
+capture. A table write decided in cycle d changes its word at edge d + 3,
+and a table read decided in cycle d returns the word held at that edge.
+
+Vertical blanking ends in the cycle that follows the edge c which captures
+a valid pixel. STATUS.VBLANK is 0 from cycle c, ``map_ready`` is 0 from
+cycle c + 1, and a beat can still be transferred at edge c + 1. A curve or
+PQ access decided in cycle c - 1 or later is refused, and one decided in
+cycle c - 2 or earlier is completed (OKAY) with its word written at edge
+c + 1 at the latest, before that pixel reads any table.
+
+A STATUS write decided in cycle d clears the bits that it names at edge
+d + 1. An event in cycle d sets its bit at that same edge, so the bit stays
+set, and an event in cycle d - 1 or earlier is cleared. SHORT_FRAME and
+LONG_FRAME are events of the cycle c that follows the capture of the sof or
+extra pixel, MAP_CUT of cycle c + 1, and TABLE_BLANK of the cycle in which
+the access is refused.
+
 Resets
 ------
 

@@ -463,3 +463,71 @@ class CoreTracker:
     def vblank_after_drain(self):
         """True when the pipeline, once empty, will be in vertical blanking."""
         return not self.seen_sof or self.lines >= self.height
+
+
+# Blanking and core access timing
+# Cycle k is the clk cycle after rising edge k. A pixel captured at edge c is
+# in stage 0 in cycle c.
+
+VBLANK_DELAY = 25
+MAP_READY_DELAY = VBLANK_DELAY + 1
+ACCESS_DECISION_DELAY = 2
+TABLE_WRITE_DELAY = 3
+
+
+class BlankingTimeline:
+    """VBLANK, map_ready and core access outcomes from the captured pixels."""
+
+    def __init__(self, height):
+        self.height = height
+        self.captures = {}
+
+    def capture(self, edge, sof=False, eol=False):
+        self.captures[edge] = (sof, eol)
+
+    def _frame_closed(self, cycle):
+        """True when the last configured line has been captured by cycle."""
+        closed = True
+        lines = 0
+        for edge in sorted(self.captures):
+            if edge > cycle:
+                break
+            sof, eol = self.captures[edge]
+            if sof:
+                closed = False
+                lines = 0
+            if eol and not closed:
+                lines += 1
+                closed = lines >= self.height
+        return closed
+
+    def vblank(self, cycle):
+        earlier = [edge for edge in self.captures if edge <= cycle]
+        if earlier and cycle - max(earlier) < VBLANK_DELAY:
+            return False
+        return self._frame_closed(cycle)
+
+    def map_ready(self, cycle):
+        return self.vblank(cycle - 1) and (cycle not in self.captures)
+
+    def beat_edge(self, first_edge):
+        """Edge at which a beat offered from first_edge on is transferred."""
+        edge = first_edge
+        while not self.map_ready(edge - 1):
+            edge += 1
+        return edge
+
+    def table_access(self, handshake_edge):
+        """Response of a curve or PQ access whose AXI handshake is at this edge."""
+        decision = handshake_edge + ACCESS_DECISION_DELAY
+        if self.vblank(decision) and self.vblank(decision + 1):
+            return "OKAY"
+        return "SLVERR"
+
+    def table_write_edge(self, handshake_edge):
+        return handshake_edge + ACCESS_DECISION_DELAY + TABLE_WRITE_DELAY
+
+
+def status_clear_keeps(event_cycle, handshake_edge):
+    """True when a STATUS write-1-to-clear leaves the bit of this event set."""
+    return event_cycle >= handshake_edge + ACCESS_DECISION_DELAY

@@ -541,3 +541,67 @@ def test_generator_checks_fail_on_weak_tables(work_dir):
                            realistic.pq[0][1:] + realistic.pq[0][:1], realistic.pq[1], realistic.pq[2])
     with pytest.raises(SystemExit, match="PQ table error"):
         gen_cases.report_pq_accuracy(shifted, 16, 4.0)
+
+
+# Blanking and core access timing
+
+def last_frame(height=2, width=3, start=100):
+    timeline = model.BlankingTimeline(height)
+    edge = start
+    for line in range(height):
+        for x in range(width):
+            timeline.capture(edge, sof=(line == 0 and x == 0), eol=(x == width - 1))
+            edge += 1
+    return timeline, edge - 1
+
+
+def test_vblank_starts_25_cycles_after_the_last_capture():
+    timeline, last = last_frame()
+    levels = [timeline.vblank(last + k) for k in range(40)]
+    assert levels.index(True) == model.VBLANK_DELAY
+    assert all(levels[model.VBLANK_DELAY:])
+
+
+def test_vblank_after_an_extra_line():
+    timeline, last = last_frame()
+    extra = last + 100
+    timeline.capture(extra, eol=True)
+    assert timeline.vblank(extra - 1)
+    assert not timeline.vblank(extra)
+    assert not timeline.vblank(extra + model.VBLANK_DELAY - 1)
+    assert timeline.vblank(extra + model.VBLANK_DELAY)
+
+
+def test_no_vblank_inside_a_frame():
+    timeline, last = last_frame(height=3)
+    timeline.captures.pop(last)
+    assert not any(timeline.vblank(last + k) for k in range(100))
+
+
+def test_map_ready_follows_one_cycle_late():
+    timeline, last = last_frame()
+    assert not timeline.map_ready(last + model.MAP_READY_DELAY - 1)
+    assert timeline.map_ready(last + model.MAP_READY_DELAY)
+    assert timeline.beat_edge(last) == last + model.MAP_READY_DELAY + 1
+    assert timeline.beat_edge(last + 40) == last + 40
+
+
+def test_table_access_window():
+    timeline, last = last_frame()
+    first_open = model.VBLANK_DELAY - model.ACCESS_DECISION_DELAY
+    assert timeline.table_access(last + first_open - 1) == "SLVERR"
+    assert timeline.table_access(last + first_open) == "OKAY"
+    assert timeline.table_write_edge(last + first_open) == last + 28
+
+
+def test_table_access_at_the_end_of_blanking():
+    timeline, last = last_frame()
+    sof = last + 200
+    timeline.capture(sof, sof=True)
+    decided = [timeline.table_access(sof - model.ACCESS_DECISION_DELAY - k) for k in range(4)]
+    assert decided == ["SLVERR", "SLVERR", "OKAY", "OKAY"]
+
+
+def test_status_clear_meets_an_event():
+    assert model.status_clear_keeps(12, 10)
+    assert not model.status_clear_keeps(11, 10)
