@@ -36,8 +36,8 @@ vt-mix:
 	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
 
 leakage:
-	python3 scripts/leakage.py $(FLOW_DIR)/closed.v --label leakage_before_recovery
-	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery
+	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
+	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
@@ -53,8 +53,8 @@ own-checks:
 	tools/xprop.sh
 	tools/scan_shift.sh $(FLOW_DIR)/final.v
 	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
-	python3 scripts/leakage.py $(FLOW_DIR)/closed.v --label leakage_before_recovery
-	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery
+	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
+	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
 
 # Every check that CI runs, with a closing count
 test:

@@ -8,18 +8,15 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--label", default="leakage")
-    args = parser.parse_args()
-    if not os.path.isfile(args.netlist):
-        raise SystemExit(f"leakage: no netlist {args.netlist}")
+def measure(netlist):
+    """Leakage groups of one netlist, in uW."""
+    if not os.path.isfile(netlist):
+        raise SystemExit(f"leakage: no netlist {netlist}")
 
     # Run the timer's power report on the netlist
-    print(f"leakage: reading {args.netlist} at TT")
+    print(f"leakage: reading {netlist} at TT")
     result = subprocess.run(["sta", "-no_splash", "-exit", os.path.join(HERE, "leakage.tcl")],
-                            env=dict(os.environ, NETLIST=args.netlist),
+                            env=dict(os.environ, NETLIST=netlist),
                             capture_output=True, text=True, timeout=900)
     if result.returncode != 0:
         print(result.stdout[-2000:], result.stderr[-2000:])
@@ -34,11 +31,43 @@ def main():
     missing = {"Sequential", "Combinational", "Clock", "Macro", "Total"} - set(groups)
     if missing:
         raise SystemExit(f"leakage: no {', '.join(sorted(missing))} row in the power report")
+    groups["cells"] = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
+    return groups
 
-    cells = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
-    print(f"FIGURE {args.label}_cells_mw {cells:.4f}")
-    print(f"FIGURE {args.label}_macros_mw {groups['Macro']:.4f}")
-    print(f"FIGURE {args.label}_total_mw {groups['Total']:.4f}")
+
+def report(label, groups):
+    print(f"FIGURE {label}_cells_mw {groups['cells']:.4f}")
+    print(f"FIGURE {label}_macros_mw {groups['Macro']:.4f}")
+    print(f"FIGURE {label}_total_mw {groups['Total']:.4f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--label", default="leakage")
+    parser.add_argument("--before", help="netlist before the Vt recovery, which must leak more")
+    parser.add_argument("--before-label", default="leakage_before")
+    args = parser.parse_args()
+
+    after = measure(args.netlist)
+    if args.before is None:
+        report(args.label, after)
+        return 0
+
+    before = measure(args.before)
+    report(args.before_label, before)
+    report(args.label, after)
+
+    # Demand a saving from the recovery
+    if after["cells"] <= 0.0 or before["cells"] <= 0.0:
+        print("leakage: FAIL a netlist shows no cell leakage")
+        return 1
+    if after["cells"] >= before["cells"]:
+        print(f"leakage: FAIL the recovery did not lower the cell leakage "
+              f"({1e3 * before['cells']:.1f} uW before, {1e3 * after['cells']:.1f} uW after)")
+        return 1
+    print(f"leakage: cell leakage {1e3 * before['cells']:.1f} uW before the recovery, "
+          f"{1e3 * after['cells']:.1f} uW after: pass")
     return 0
 
 

@@ -112,3 +112,38 @@ reason = "the engine's state register never holds the fourth code of its two bit
 module = "margay_map_writer"
 text = ["if (fill != 2'd2) begin"]
 reason = "the beat buffer never fills: beats arrive only in vertical blanking or at the edge after a capture, and each is written in the next cycle"
+
+# Faults that the project's own checks must catch
+[[fault]]
+name = "vt_mix_all_slvt"
+build = "bash tests/faults/retype_rvt_cells.sh build/flow/final.def"
+command = "python3 scripts/vt_mix.py build/flow/final.def"
+says = "(at least 35.0): FAIL"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "leakage_no_recovery"
+build = "bash tests/faults/skip_vt_recovery.sh build/flow"
+command = "python3 scripts/leakage.py build/flow/final.v --before build/flow/closed.v"
+says = "the recovery did not lower the cell leakage"
+needs = ["build/flow/final.v", "build/flow/closed.v"]
+
+[[fault]]
+name = "scan_falling_edge_flop"
+build = "python3 tests/faults/falling_edge_flop.py build/flow/final.v"
+command = "tools/scan_shift.sh build/flow/final.v"
+says = "mixes clocks"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "xprop_unreset_map_ready"
+build = "bash tests/faults/unreset_map_ready.sh rtl/margay_map_writer.sv"
+command = "tools/xprop.sh"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "floorplan_turned_macro"
+build = "python3 tests/faults/turn_macro.py build/flow/placed.def"
+command = "python3 scripts/check_floorplan.py --def build/flow/placed.def --start build/flow/scan_swap.def --settings flow/settings.tcl"
+says = "is in R180, not R0 or MY"
+needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
