@@ -1,0 +1,146 @@
+#!/usr/bin/env bash
+# Clock gate activity check in Poppy
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+mode=${1:-}
+limit=${GATING_TIME_LIMIT:-300}
+period=${PERIOD_NS:-0.941}
+rtl_root=${RTL_ROOT:-.}
+build=${BUILD_DIR:-build/gating}
+bench=${GATING_BENCH:-tests/gating/margay_gating_tb.sv}
+kit_seq=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+fail() {
+  echo "gating: FAIL $*"
+  exit 1
+}
+
+# Simulate the bench once and keep its log
+simulate() {
+  local work=$1
+  shift
+  local status=0
+  echo "gating: simulating in $work, at most $limit s"
+  local start=$SECONDS
+  timeout "$limit" poppy sim -f "$work/files.f" --timescale 1ns/1ps --top margay_gating_tb -nospecify \
+    --threads 4 --cache "$build/cache_$label" +period_ns="$period" "$@" > "$work/sim.log" 2>&1 || status=$?
+  grep '^gating: \|^GATING ' "$work/sim.log" || true
+  echo "gating: simulation took $((SECONDS - start)) s"
+  if [ $status -eq 124 ]; then
+    fail "the simulation did not finish in $limit s ($work/sim.log)"
+  fi
+  return $status
+}
+
+# Demand the pass line and every count line
+judge() {
+  local work=$1
+  local status=$2
+  local log=$work/sim.log
+  if grep -q '^GATING FAIL' "$log"; then
+    fail "$(grep -m 1 '^GATING FAIL' "$log" | sed 's/^GATING FAIL: //') ($log)"
+  fi
+  if [ "$status" -ne 0 ]; then
+    grep -m 5 -i 'error' "$log" | sed 's/^/    /' || true
+    fail "the simulator exited with $status ($log)"
+  fi
+  for gate in 1 2 3 4; do
+    grep -q "^gating: g$gate due [0-9]* pulsed_at_due [0-9]* drained_pulses [0-9]* pulses [0-9]* extra [0-9]*$" "$log" \
+      || fail "no count line for g$gate ($log)"
+  done
+  [ "$(grep -c '^GATING PASS$' "$log")" -eq 1 ] || fail "no pass line ($log)"
+}
+
+case "$mode" in
+  rtl)
+    label=rtl
+    [ "$rtl_root" = . ] || label=rtl-$(basename "$rtl_root")
+    label=${LABEL:-$label}
+    work=$build/$label
+    mkdir -p "$work"
+
+    # List the design from its description, then the memory models and the bench
+    python3 -c 'import json,sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' \
+      "$rtl_root" > "$work/files.f"
+    for file in $(cat "$work/files.f"); do
+      [ -f "$file" ] || fail "no design file $file"
+    done
+    ls sim/models/*.v >> "$work/files.f"
+    echo "-v $kit_seq" >> "$work/files.f"
+    echo "$bench" >> "$work/files.f"
+    echo "gating: RTL from $rtl_root"
+
+    status=0
+    simulate "$work" || status=$?
+    judge "$work" $status
+    echo "gating: PASS on the RTL in $rtl_root"
+    ;;
+
+  netlist|power)
+    netlist=${2:-build/flow/final.v}
+    [ -f "$netlist" ] || fail "no netlist $netlist"
+    label=${LABEL:-$mode-$(basename "$netlist" .v)}
+    work=$build/$label
+    mkdir -p "$work"
+    echo "gating: netlist $netlist"
+
+    # Count the flops behind each gate and write the cell models
+    rm -f "$work/cells.v"
+    if ! python3 scripts/gating_flops.py "$netlist" --cells "$work/cells.v" | tee "$work/flops.txt"; then
+      fail "the flops behind the gates could not be counted"
+    fi
+    {
+      echo "$work/cells.v"
+      ls sim/models/*.v
+      echo "$netlist"
+      echo "$bench"
+    } > "$work/files.f"
+
+    if [ "$mode" = netlist ]; then
+      status=0
+      simulate "$work" +define+GATE_NETLIST || status=$?
+      judge "$work" $status
+      echo "gating: PASS on $netlist"
+      exit 0
+    fi
+
+    # Dump a window of full-rate lines and one of drained blanking
+    # The timer's clocks are those of the constraints, so the windows run
+    # at 941 ps whatever PERIOD_NS says.
+    period=0.941
+    spef=${SPEF:-build/handoff/margay_pqe.spef}
+    [ -f "$spef" ] || fail "no parasitics $spef"
+    # The frame of 256 x 4 has the map geometry of the workload case, so its
+    # map and table set serve as they are.
+    case_dir=tests/cases/workload
+    for window in active blank; do
+      status=0
+      simulate "$work" +define+GATE_NETLIST +window=$window +width=256 +window_cycles=400 \
+        +tables=$case_dir/tables0.hex +map=$case_dir/frame0_map.hex +vcd="$work/$window.vcd" || status=$?
+      cp "$work/sim.log" "$work/sim_$window.log"
+      [ $status -eq 0 ] || fail "the $window window run exited with $status ($work/sim_$window.log)"
+      grep -q '^GATING WINDOW DONE$' "$work/sim.log" || fail "the $window window was not written ($work/sim_$window.log)"
+      if grep -q 'gating: error' "$work/sim.log"; then
+        fail "the $window window run reported errors ($work/sim_$window.log)"
+      fi
+      codes=$(sed -n 's/^gating: window of [0-9]* cycles written, \([0-9]*\) codes out, \([0-9]*\) of them unknown$/\1 \2/p' "$work/sim.log")
+      [ -n "$codes" ] || fail "no window line in $work/sim_$window.log"
+      read -r codes_out codes_unknown <<< "$codes"
+      if [ "$window" = active ] && { [ "$codes_out" -eq 0 ] || [ "$codes_unknown" -ne 0 ]; }; then
+        fail "the active window had $codes_out codes out, $codes_unknown of them unknown"
+      fi
+      if [ "$window" = blank ] && [ "$codes_out" -ne 0 ]; then
+        fail "the blank window had $codes_out codes out"
+      fi
+    done
+    python3 scripts/gating_power.py --netlist "$netlist" --spef "$spef" --scope margay_gating_tb/dut \
+      --active "$work/active.vcd" --blank "$work/blank.vcd" --out "$work" || fail "the power estimate failed"
+    ;;
+
+  *)
+    echo "usage: tools/gating_check.sh rtl | netlist [FILE] | power [FILE]"
+    fail "no mode given"
+    ;;
+esac
