@@ -3,7 +3,7 @@
 CONFIG := signoff/margay_pqe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test model-test cases bench function xprop scan-shift vt-mix leakage early signoff own-checks clean
+.PHONY: all test model-test cases bench function xprop scan-shift gating gating-power vt-mix leakage early signoff own-checks clean
 
 all: test
 
@@ -31,6 +31,14 @@ xprop:
 scan-shift:
 	tools/scan_shift.sh $(FLOW_DIR)/final.v
 
+# Clock gating on the RTL and the final netlist, and its power estimate
+gating:
+	tools/gating_check.sh rtl
+	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
+
+gating-power:
+	tools/gating_check.sh power $(FLOW_DIR)/final.v
+
 # Vt mix and typical leakage of the final layout
 vt-mix:
 	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
@@ -52,6 +60,9 @@ signoff: layout
 own-checks:
 	tools/xprop.sh
 	tools/scan_shift.sh $(FLOW_DIR)/final.v
+	tools/gating_check.sh rtl
+	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
 	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
 	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery

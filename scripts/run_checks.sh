@@ -41,6 +41,9 @@ check function signoff_check build/ci/function.log signoff/margay_pqe.toml \
 check flow make ci-flow
 check early signoff_check build/ci/early.log signoff/margay_pqe.toml \
   --early build/flow/placed.def --out build/signoff/ci-early
+check layout make layout
+check gating-rtl tools/gating_check.sh rtl
+check gating-netlist tools/gating_check.sh netlist build/flow/final.v
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -147,3 +147,16 @@ build = "python3 tests/faults/turn_macro.py build/flow/placed.def"
 command = "python3 scripts/check_floorplan.py --def build/flow/placed.def --start build/flow/scan_swap.def --settings flow/settings.tcl"
 says = "is in R180, not R0 or MY"
 needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
+
+[[fault]]
+name = "gating_rtl_gate_open"
+build = "bash tests/faults/open_clock_gate.sh rtl"
+command = "tools/gating_check.sh rtl"
+says = "g3 pulsed with the pipeline drained"
+
+[[fault]]
+name = "gating_netlist_gate_open"
+build = "bash tests/faults/open_clock_gate.sh build/flow/final.v"
+command = "tools/gating_check.sh netlist build/flow/final.v"
+says = "g3 pulsed with the pipeline drained"
+needs = ["build/flow/final.v"]
