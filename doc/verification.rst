@@ -374,22 +374,46 @@ the first measurement got sharper tests.
    * - 110, ``write_go`` inverted for BAND_SCALE
      - Caught by ``axi``, which now sends write data ahead of its address.
    * - 8, SE of the stage group 3 clock gate inverted
-     - Survives. The group's clock runs in every cycle, which changes only
-       power and the unspecified ``pix_out_data`` while ``pix_out_valid`` is
-       0. Listed in ``tb/pending``.
+     - Survives the bench. The group's clock runs in every cycle, which
+       changes only power and the unspecified ``pix_out_data`` while
+       ``pix_out_valid`` is 0. The clock gating check below fails on it.
+       Listed in ``tb/pending``.
    * - 105, the enable of the stage group 2 clock gate stuck at 1
-     - Survives for the same reason. Listed in ``tb/pending``.
+     - Survives the bench for the same reason, and the clock gating check
+       fails on it. Listed in ``tb/pending``.
 
 The bench's open items, these two survivors among them, are listed in
 ``tb/pending``.
+
+Clock gating check
+------------------
+
+The four datapath clock gates must stop their groups in vertical blanking,
+which the bench above cannot see from the ports. The clock gating bench
+``tests/gating/margay_gating_tb.sv`` therefore probes each gate's output
+(``make gating`` runs it on the RTL and on the final netlist). A pixel
+captured in the pixel-in register at edge E must clock group 1 at edges
+E+1 to E+9, group 2 at E+10 to E+17, group 3 at E+18 to E+23 and group 4 at
+E+24 to E+28, and no group may pulse once every pixel has come out, until
+the next pixel is captured. The bench samples each gate output in the
+middle of the high phase of ``clk`` from the third edge after reset, and
+ends with ``GATING PASS``.
+
+In run 010 every due pulse was seen on the RTL and on the final netlist,
+with none while the pipeline was drained, and 74.5% of the flops sit behind
+a gate. Copies with one enable tied high, and copies carrying mutants 8 and
+105, failed with ``GATING FAIL: g3 pulsed with the pipeline drained`` (or
+g2). ``make gating-power`` estimates 48.4 mW at TT for full-rate lines and
+29.3 mW for drained blanking, of which 26.9 mW is the memories' clock-pin
+power in both.
 
 What is not covered
 -------------------
 
 * ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` are not checked when
   ``pix_out_valid`` is 0, because the interface leaves them unspecified.
-  A fault that shows only there is not caught, such as a clock gate that
-  never closes.
+  A fault that shows only there is not caught by this bench. A clock gate
+  that never closes is caught by the clock gating check.
 * The exact cycle in which vertical blanking starts is not pinned down, only
   that it is not early by more than the bench's window (no pixel captured in
   the last 9 cycles) and not later than LATENCY + 2 cycles after the last

@@ -7,3 +7,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 007-trees-recovery-eco,ac31f07,18,hand-off (after Vt recovery and ECO),15.2,0.0,95.4,6.7,0,0,4715.1,55.7,"trees balanced (axi_clk +14 ps at SS), memories on register leaves; RVT 39.2%, SLVT 7.3%, cell leakage 84.6 to 41.7 uW; sign-off timing and layout groups passed (setup 21.2 ps, hold 6.6 ps, IR 2.22%)"
 008-ir-drop,ac31f07,18,GDS,15.2,0.0,95.4,6.7,0,0,4785,56,"grid and bumps for IR drop: sign-off drop at 57.6 mW VDD 2.22%, VSS 1.66% (was 2.55%, 6.38%)"
 009-whole-signoff,ac31f07,18,sign-off (whole),21.2,0.0,,6.6,0,0,4715.1,55.7,"SIGNOFF PASS at commit cc7ee2b; IR VDD 2.22%, VSS 1.66%; power 57.6 mW"
+010-clock-gating,ac31f07,18,gating check (RTL and final netlist),,,,,,,,,"every due pulse seen, none drained; 74.5% of flops behind a gate; power 48.4 mW lines vs 29.3 mW blanking at TT (estimate)"
