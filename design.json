@@ -46,7 +46,8 @@
       "+test=blanking",
       "+test=mapsync",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=axi +seed=7"
+      "+test=axi +seed=7",
+      "+test=blankcycles"
     ]
   },
   "spec": "doc/specification.rst",

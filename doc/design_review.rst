@@ -6,8 +6,8 @@ readers who had no part in it and worked concrete cases through it. A second
 reading of the plan added the cases S1 to S5, and a review of the changed
 floorplan added F1 and F2. Each finding below was fixed in
 the specification or the plan, and each names the bench run or flow run that
-covers it. The bench runs are described in the verification plan
-(``verification.rst``).
+covers it. The bench runs are described in the Margay-PQE verification
+plan, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,8 @@ covers it. The bench runs are described in the verification plan
      - Vertical blanking starts only when no valid pixel is left up to the
        last PQ read, and any valid pixel ends it.
      - bench ``blanking``: write right after blanking starts, and in lines
-       past the configured last one
+       past the configured last one; ``blankcycles``: a curve and each PQ
+       write in every cycle from the last capture to 40 after it
    * - S2
      - Asynchronous reset assertion reaches synchronous logic at any time,
        so state bits in the live domain disagree.

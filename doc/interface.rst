@@ -2,7 +2,7 @@ Margay-PQE interface
 ====================
 
 This is what the block shows at its ports and registers. The function of
-the datapath is defined in the specification (``specification.rst``).
+the datapath is defined in the Margay-PQE specification.
 
 Ports
 -----
@@ -155,8 +155,8 @@ in the cycle after it arrives. The source must keep ``map_valid``,
 ``map_last`` and ``map_data`` steady until the transfer, as AXI streams do.
 
 Every beat transferred up to and including the edge at which ``map_ready``
-falls for a frame's first pixel is written into the banks before that pixel
-reads them. A beat is never lost once transferred, except by a core reset.
+falls for a valid pixel (a frame's first pixel or any other) is written
+into the banks before that pixel reads them. A beat is never lost once transferred, except by a core reset.
 
 Control registers
 -----------------
@@ -374,7 +374,9 @@ pixel of the configured last line or any valid pixel captured after it
 
 A core access (a table access, a STATUS read or write, a FRAME_COUNT read)
 is decided in the cycle that follows the second ``clk`` edge after its AXI
-handshake, when no earlier response is waiting. The handshake of a write is
+handshake, when no earlier response is waiting. A STATUS read returns the
+VBLANK of its decision cycle and the sticky bits of the events up to the
+cycle before it. The handshake of a write is
 the later of its AW and W handshakes, and that of a read is its AR
 handshake. A TABLE_DATA_HI write whose handshake is at edge 23 or later is
 therefore written, and one whose handshake is at edge 22 or earlier is

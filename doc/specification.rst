@@ -11,9 +11,9 @@ macro. Two copies serve one camera processor, and each must sustain
 
 This document defines the function bit-exactly. The Python reference model
 in ``model/`` implements it, and every rounding point below appears there
-under the same name. The ports and registers are defined in the interface
-description (``interface.rst``), the floorplan and clocking in the
-implementation plan (``plan.rst``).
+under the same name. The ports and registers are defined in the Margay-PQE
+interface description, the floorplan and clocking in the Margay-PQE
+implementation plan.
 
 Data flow
 ---------

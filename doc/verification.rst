@@ -57,12 +57,10 @@ What is checked in every cycle
        and the tables and map hold what the vectors assume.
    * - ``map_ready``
      - Never unknown after reset and 0 in every cycle in reset. Outside
-       reset it follows vertical blanking one cycle late. It must be 0 in a
-       cycle that follows one in which the bench knows that the core is not
-       in vertical blanking (a frame open, or a pixel captured within the
-       last 9 cycles), and 1 in a cycle that follows one in which the bench
-       knows that it is (no frame open and no pixel captured within the last
-       31 cycles).
+       reset it follows vertical blanking one cycle late in every cycle.
+       Blanking starts in cycle 25 after the last capture, as the interface
+       description states (section Cycles of vertical blanking), and ends in
+       the cycle after a capture.
    * - AXI channels
      - No channel ready and no response valid in reset; ``bvalid`` and
        ``rvalid`` held with steady response and data until taken; responses
@@ -72,9 +70,12 @@ What is checked in every cycle
 
 The bench keeps its own model of the register file, the table contents, the
 map banks (from the beats it sent and the map writer's geometry copy) and the
-sticky status bits. Every STATUS read is compared with that model. VBLANK is
-compared wherever the whole access lies in a stretch of cycles that is
-certainly active or certainly blank. Core accesses must answer within 8
+sticky status bits. Every STATUS read is compared with that model. VBLANK of every STATUS read,
+polls included, is compared with blanking in the cycle that follows the
+second ``clk`` edge after the read's handshake, and a read that arrives
+together with a write is compared only across a steady stretch. Every curve
+or PQ access in every run must answer OKAY or SLVERR as that rule gives
+it. Core accesses must answer within 8
 ``axi_clk`` cycles, and a full table load of 608 words within 12 ``axi_clk``
 cycles per word.
 
@@ -170,6 +171,18 @@ Runs
        26 cycles of a table write, and a core reset in each of 20 cycles of a
        table read, each followed by a read-back.
      - R2, R11, S2, S5
+   * - ``+test=blankcycles``
+     - blankcycles
+     - One curve word, one word of each PQ table and a two-beat map, each
+       started in every cycle from 0 to 40 after the capture of the last
+       line's eol pixel, and from -4 (tables) or 0 (map) to 40 after one
+       pixel past the last line. The last capture is moved by one cycle to
+       cover both phases of ``axi_clk``, and a STATUS read is placed at each
+       offset. Each response, the word read back and every code of the
+       ending and the next frame are checked. Then a STATUS clear against
+       LONG_FRAME, SHORT_FRAME and MAP_CUT with the event at d-2 to d+2 of
+       the clear's decision cycle d.
+     - the cycles of vertical blanking, STATUS write against an event, S1
    * - ``+test=axi +seed=7``
      - adapt_off
      - Field widths, MAP_GEOMETRY for eight geometries, read-only registers,
@@ -203,8 +216,8 @@ Each case of the table "Requests that meet" in the interface description
    * - curve or PQ table: pixel read and AXI access
      - ``blanking``: accesses during a frame are refused
    * - STATUS write in the same cycle as an event
-     - ``blanking``, ``mapsync``: events after the write stay set (see
-       below for what is not told apart)
+     - ``blankcycles``: LONG_FRAME, SHORT_FRAME and MAP_CUT at d-2 and d-1
+       are cleared, at d, d+1 and d+2 they stay set
    * - a sof in each cycle around a map beat
      - ``mapsync``
    * - registers written during a frame
@@ -228,6 +241,8 @@ accepts only the outcomes listed here.
   edge completes the map and does not.
 * After a map cut by a sof, the next beat continues the same map, as the
   vectors of the ``mapsof`` case assume.
+* TABLE_BLANK cannot meet a STATUS write, since both are core accesses and
+  are served one at a time.
 * A pixel or access in "the first cycle after a reset ends" is one that the
   design samples at the first normal edge. The bench requires that it is
   served. It allows the AXI ready signals to rise later, and holds
@@ -263,6 +278,19 @@ bad designs were copies of the RTL in a build folder, never the RTL itself.
    * - ``mapsync`` before its fix, sof offsets 1 to 3
      - the sof was never driven. The run now fails if a trial captures no
        sof.
+   * - ``blankcycles`` with blanking taken to start one cycle late
+     - 133 errors, such as ``last line, table write from +23: ... handshake
+       at +23 answered OKAY, expected SLVERR`` and ``map from 0: beats at
+       +27 and +28, expected +28 and +29``
+   * - the same, one cycle early
+     - 129 errors, such as ``... from +22 ... answered SLVERR, expected
+       OKAY``
+   * - the bench made to expect a STATUS clear to win over an event in its
+       decision cycle
+     - ``STATUS clear against LONG_FRAME at d: STATUS sticky bits 00000400,
+       expected 00000000``, and the same for SHORT_FRAME and MAP_CUT
+   * - the next frame expecting the old word after OKAY
+     - ``frame 0 pixel 0 codes 77e 716 68d, expected 80a 79f 712``
 
 Results
 -------
@@ -325,6 +353,10 @@ workload run moves 30,720 pixels in 30,776 cycles (1,060.8 Mpix/s at
      - PASS
      - 0.1
      -
+   * - blankcycles
+     - PASS
+     - 0.6
+     - 508 sweep points and 15 STATUS clear points, each as the rule gives
 
 The times are those of the quick-run script on one core, build excluded (all
 runs 3.0 s). Sign-off builds and runs the bench in about a minute. Its
@@ -414,14 +446,8 @@ What is not covered
   ``pix_out_valid`` is 0, because the interface leaves them unspecified.
   A fault that shows only there is not caught by this bench. A clock gate
   that never closes is caught by the clock gating check.
-* The exact cycle in which vertical blanking starts is not pinned down, only
-  that it is not early by more than the bench's window (no pixel captured in
-  the last 9 cycles) and not later than LATENCY + 2 cycles after the last
-  pixel. A table access or a ``map_ready`` edge placed in between is not
-  judged.
-* A STATUS clear in the same cycle as an event cannot be told apart from a
-  clear one cycle earlier from the ports, so a design that loses that one
-  event is not caught.
+* A STATUS clear meeting MAP_LENGTH is not tested, because the interface
+  description gives no cycle for that event.
 * TABLE_BLANK is raised by AXI accesses, whose phase against ``clk`` is
   fixed, so it is seen in one phase only.
 * Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this

@@ -508,7 +508,8 @@ class BlankingTimeline:
         return self._frame_closed(cycle)
 
     def map_ready(self, cycle):
-        return self.vblank(cycle - 1) and (cycle not in self.captures)
+        # map_ready leaves a register, so a capture at edge c clears it from cycle c + 1
+        return self.vblank(cycle - 1)
 
     def beat_edge(self, first_edge):
         """Edge at which a beat offered from first_edge on is transferred."""

@@ -605,3 +605,13 @@ def test_table_access_at_the_end_of_blanking():
 def test_status_clear_meets_an_event():
     assert model.status_clear_keeps(12, 10)
     assert not model.status_clear_keeps(11, 10)
+
+
+def test_map_ready_falls_one_cycle_after_a_capture():
+    timeline, last = last_frame()
+    extra = last + 100
+    timeline.capture(extra, eol=True)
+    assert timeline.map_ready(extra)
+    assert not timeline.map_ready(extra + 1)
+    assert timeline.beat_edge(extra + 1) == extra + 1
+    assert timeline.beat_edge(extra + 2) == extra + model.MAP_READY_DELAY + 1

@@ -20,6 +20,7 @@ runs=(
   "+test=mapsync"
   "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
   "+test=axi +seed=7"
+  "+test=blankcycles"
 )
 
 # Pick runs by test name, for example: scripts/run_bench.sh smoke resets

@@ -7,7 +7,8 @@ module margay_pqe_tb;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int CORE_ACCESS_LIMIT = 8;
   localparam int TABLE_WORD_LIMIT = 12;
-  localparam int TABLE_READ_STAGE = 9;
+  localparam int VBLANK_START = 25;
+  localparam int DECISION_DELAY = 2;
   localparam int MIN_VBLANK = 16384;
   localparam logic [31:0] ID_VALUE = 32'h4D50_5145;
 
@@ -49,6 +50,8 @@ module margay_pqe_tb;
   localparam int MAX_PIXELS = 1 << 16;
   localparam int MAX_BEATS = 512;
   localparam int TABLE_LINES = 608;
+  localparam int MAX_SWEEP_WORDS = 4;
+  localparam int MAX_SWEEP_PIXELS = 64;
 
   // Clocks, resets and ports
   logic clk = 1'b0;
@@ -226,8 +229,13 @@ module margay_pqe_tb;
   logic [39:0] exp_cut_mem [0:MAX_PIXELS];
   logic [32:0] banks_mem [0:1024];
   logic [32:0] written_mem [0:1024];
+  logic [75:0] sweep_mem [0:MAX_SWEEP_WORDS];
+  logic [39:0] swept_file [0:MAX_SWEEP_PIXELS];
+  logic [39:0] swept_mem [0:MAX_SWEEP_WORDS - 1][0:MAX_SWEEP_PIXELS - 1];
   bit banks_present = 1'b0;
   bit cut_present = 1'b0;
+  bit swept_present = 1'b0;
+  int sweep_words = 0;
   logic [31:0] status_expected = '0;
 
   string case_name = "";
@@ -325,7 +333,24 @@ module margay_pqe_tb;
           fail($sformatf("%s line %0d wider than 46 bits", path, i));
       end
     end
-    note($sformatf("case %s: %0d frames, %0d table sets", name, case_frames, case_table_sets));
+
+    // Swept table words {table, index, word}
+    path = $sformatf("tests/cases/%s/sweep.hex", name);
+    sweep_words = 0;
+    if (file_exists(path)) begin
+      foreach (sweep_mem[i])
+        sweep_mem[i] = {4'hF, 72'hFF_FFFF_FFFF_FFFF_FFFF};
+      $readmemh(path, sweep_mem);
+      while (sweep_words < MAX_SWEEP_WORDS && sweep_mem[sweep_words][75:72] != 4'hF)
+        sweep_words++;
+      if (sweep_words == 0 || sweep_mem[sweep_words][75:72] != 4'hF)
+        fail($sformatf("%s holds no word or more than %0d", path, MAX_SWEEP_WORDS));
+      for (int k = 0; k < sweep_words; k++)
+        if (sweep_mem[k][75:72] > TBL_PQ_B || sweep_mem[k][71:64] >= table_words(int'(sweep_mem[k][75:72])))
+          fail($sformatf("%s line %0d names no curve or PQ word", path, k));
+    end
+    note($sformatf("case %s: %0d frames, %0d table sets, %0d swept words", name, case_frames, case_table_sets,
+                   sweep_words));
   endtask
 
   task automatic read_frame(input int frame);
@@ -398,6 +423,27 @@ module margay_pqe_tb;
       for (int i = 0; i < frame_cfg.pixels; i++)
         if (exp_cut_mem[i][39:38] != 2'b00)
           fail($sformatf("%s_exp_cut.hex line %0d missing or malformed", base, i));
+    end
+
+    // Codes with each swept word in place
+    swept_present = sweep_words > 0 && file_exists($sformatf("%s_exp_table%0d.hex", base, sweep_mem[0][75:72]));
+    if (swept_present) begin
+      if (frame_cfg.pixels > MAX_SWEEP_PIXELS - 1)
+        fail($sformatf("%s: %0d pixels, too many for a swept frame", base, frame_cfg.pixels));
+      for (int k = 0; k < sweep_words; k++) begin
+        path = $sformatf("%s_exp_table%0d.hex", base, sweep_mem[k][75:72]);
+        require_file(path);
+        foreach (swept_file[i])
+          swept_file[i] = 40'hFF_FFFF_FFFF;
+        $readmemh(path, swept_file);
+        for (int i = 0; i < MAX_SWEEP_PIXELS; i++)
+          swept_mem[k][i] = swept_file[i];
+        for (int i = 0; i < frame_cfg.pixels; i++)
+          if (swept_file[i][39:38] != 2'b00 || swept_file[i][37:36] != exp_mem[i][37:36])
+            fail($sformatf("%s line %0d missing or malformed", path, i));
+        if (swept_file[frame_cfg.pixels][39:38] != 2'b11)
+          fail($sformatf("%s longer than %0d lines", path, frame_cfg.pixels));
+      end
     end
 
     // Map beats
@@ -616,7 +662,7 @@ module margay_pqe_tb;
   longint capture_before = -100000;
   int frames_captured = 0;
 
-  // Vertical blanking per cycle: 0 certainly active, 1 certainly blank, 2 not known
+  // Vertical blanking per cycle: 0 active, 1 blank, 2 in core reset, where the blanking rule does not apply
   byte vblank_history [0:4095];
 
   function automatic bit frame_open_at(input longint at);
@@ -630,11 +676,9 @@ module margay_pqe_tb;
   function automatic byte vblank_state(input longint at);
     if (!core_sync[1] || core_reset_edge)
       return 2;
-    if (frame_open_at(at) || capture_at(at) >= at - TABLE_READ_STAGE)
+    if (frame_open_at(at) || capture_at(at) > at - VBLANK_START)
       return 0;
-    if (capture_at(at) <= at - (LATENCY + 2))
-      return 1;
-    return 2;
+    return 1;
   endfunction
 
   function automatic bit window_is(input longint first, input longint last, input byte state);
@@ -749,7 +793,8 @@ module margay_pqe_tb;
     if (map_ready === 1'b0 && vblank_history[(cycle - 1) % 4096] == 1) begin
       ready_violations++;
       if (ready_violations <= 3)
-        note($sformatf("map_ready is 0 in cycle %0d after a cycle of vertical blanking", cycle));
+        note($sformatf("map_ready is 0 in cycle %0d after a cycle of vertical blanking (last pixel captured at %0d)",
+                       cycle, capture_at(cycle)));
     end
 
     if (pix_out_valid === 1'b1) begin
@@ -796,18 +841,29 @@ module margay_pqe_tb;
 
   int axi_jitter = 0;
   int address_lag = -1;
+  longint write_edge = -1;
+  longint read_edge = -1;
   int ready_delay = -1;
   bit axi_aborted = 1'b0;
   longint axi_handshake_cycle = 0;
   longint axi_response_cycle = 0;
   int axi_response_cycles = 0;
   int axi_worst_cycles = 0;
+  bit read_behind_write = 1'b0;
 
   // Advance to the falling clk edge before the next rising axi_clk edge
   task automatic axi_step();
     do
       @(negedge clk);
     while (axi_clk !== 1'b0);
+  endtask
+
+  // Advance to the falling clk edge before a given rising edge of clk, which must also be one of axi_clk
+  task automatic step_to_edge(input longint edge_number);
+    while (cycle < edge_number - 1)
+      @(negedge clk);
+    if (cycle != edge_number - 1 || axi_clk !== 1'b0)
+      fail($sformatf("edge %0d is past or not a rising edge of axi_clk", edge_number));
   endtask
 
   function automatic int jitter();
@@ -879,7 +935,14 @@ module margay_pqe_tb;
     waited = 0;
     response = 2'b11;
     axi_aborted = 1'b0;
-    axi_step();
+
+    // A timed write has its later handshake at write_edge
+    if (write_edge >= 0) begin
+      step_to_edge(write_edge - 2 * (aw_wait > w_wait ? aw_wait : w_wait));
+      write_edge = -1;
+    end else begin
+      axi_step();
+    end
 
     // Address and data
     while (!(aw_done && w_done)) begin
@@ -988,7 +1051,12 @@ module margay_pqe_tb;
     response = 2'b11;
     data = 32'hDEAD_BEEF;
     axi_aborted = 1'b0;
-    axi_step();
+    if (read_edge >= 0) begin
+      step_to_edge(read_edge - 2 * ar_wait);
+      read_edge = -1;
+    end else begin
+      axi_step();
+    end
 
     // Address
     forever begin
@@ -1115,6 +1183,26 @@ module margay_pqe_tb;
       fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
   endtask
 
+  // Compare VBLANK with the cycle in which the STATUS read was decided
+  task automatic check_vblank_bit(input string what, input logic value);
+    longint decided;
+    byte state;
+    decided = axi_handshake_cycle + DECISION_DELAY;
+
+    // A read that arrived with a write waits for it, so only a steady stretch decides it
+    if (read_behind_write) begin
+      if (window_is(decided, axi_response_cycle, 1) && value !== 1'b1)
+        fail($sformatf("%s: VBLANK is 0 in vertical blanking", what));
+      if (window_is(decided, axi_response_cycle, 0) && value !== 1'b0)
+        fail($sformatf("%s: VBLANK is 1 during a frame", what));
+      return;
+    end
+    state = vblank_history[decided % 4096];
+    if (state != 2 && value !== (state == 1))
+      fail($sformatf("%s: VBLANK %b in a STATUS read decided in cycle %0d, expected %0d (last pixel captured at %0d)",
+                     what, value, decided, state, capture_at(decided)));
+  endtask
+
   // Read STATUS and compare with the sticky model and the blanking history
   task automatic check_status(input string what);
     logic [31:0] data;
@@ -1131,10 +1219,7 @@ module margay_pqe_tb;
       fail($sformatf("%s: STATUS sticky bits %h, expected %h", what, data & STICKY_MASK, sticky_model));
     if (data[31:13] != 0 || data[7:1] != 0)
       fail($sformatf("%s: STATUS reserved bits set in %h", what, data));
-    if (window_is(axi_handshake_cycle - 2, axi_response_cycle, 1) && data[ST_VBLANK] !== 1'b1)
-      fail($sformatf("%s: VBLANK is 0 in vertical blanking", what));
-    if (window_is(axi_handshake_cycle - 2, axi_response_cycle, 0) && data[ST_VBLANK] !== 1'b0)
-      fail($sformatf("%s: VBLANK is 1 during a frame", what));
+    check_vblank_bit(what, data[ST_VBLANK]);
     sticky_model = (sticky_model & ~sticky_either) | (data & sticky_either);
     sticky_either = '0;
   endtask
@@ -1217,6 +1302,8 @@ module margay_pqe_tb;
     end else begin
       writes_open <= writes_open + (aw_hs ? 1 : 0) - (b_hs ? 1 : 0);
       reads_open <= reads_open + (ar_hs ? 1 : 0) - (r_hs ? 1 : 0);
+      if (ar_hs)
+        read_behind_write <= aw_hs || s_axi_awvalid || s_axi_wvalid || writes_open != 0;
       if (ar_hs && core_read_address(s_axi_araddr))
         core_read_open <= 1'b1;
       else if (r_hs)
@@ -1236,6 +1323,32 @@ module margay_pqe_tb;
   // ------------------------------------------------------------------
   // Table access
   // ------------------------------------------------------------------
+
+  // Response that the blanking rule gives a curve or PQ access, 2'b11 where a core reset leaves it open
+  function automatic logic [1:0] blanking_response(input longint handshake, input longint response_cycle);
+    longint decided;
+    decided = handshake + DECISION_DELAY;
+    if (response_cycle - handshake > 4000)
+      return 2'b11;
+    for (longint c = handshake; c <= response_cycle; c++)
+      if (vblank_history[c % 4096] == 2)
+        return 2'b11;
+    if (vblank_history[decided % 4096] == 1 && vblank_history[(decided + 1) % 4096] == 1)
+      return OKAY;
+    return SLVERR;
+  endfunction
+
+  task automatic check_blanking_response(input string what, input int table_number, input int index,
+                                         input logic [1:0] response);
+    logic [1:0] expected;
+    if (table_number > TBL_PQ_B || index >= table_words(table_number))
+      return;
+    expected = blanking_response(axi_handshake_cycle, axi_response_cycle);
+    if (expected !== 2'b11 && response !== expected)
+      fail($sformatf("%s of table %0d word %0d with its handshake at edge %0d answered %b, expected %b (last pixel captured at %0d)",
+                     what, table_number, index, axi_handshake_cycle, response, expected,
+                     capture_at(axi_handshake_cycle + DECISION_DELAY)));
+  endtask
 
   task automatic select_table(input int table_number, input int index);
     write_reg(REG_TABLE_SELECT, {20'd0, 4'(table_number), 8'(index)});
@@ -1257,6 +1370,7 @@ module margay_pqe_tb;
     if (axi_aborted)
       return;
     check_access_time("table write");
+    check_blanking_response("write", table_number, table_index, response);
     if (response === OKAY) begin
       if (table_number <= TBL_PQ_B && table_index < table_words(table_number)) begin
         table_model[table_number][table_index] = word & table_mask(table_number);
@@ -1280,8 +1394,10 @@ module margay_pqe_tb;
     axi_read(REG_TABLE_DATA_LO, low, response);
     if (axi_aborted)
       return;
-    if (table_number < TBL_MAP_EE)
+    if (table_number < TBL_MAP_EE) begin
       check_access_time("table read");
+      check_blanking_response("read", table_number, table_index, response);
+    end
     high_word = 32'h0;
     if (high) begin
       axi_read(REG_TABLE_DATA_HI, high_word, high_response);
@@ -1567,6 +1683,8 @@ module margay_pqe_tb;
     polls = 0;
     do begin
       axi_read(REG_STATUS, data, response);
+      if (response === OKAY)
+        check_vblank_bit(what, data[ST_VBLANK]);
       polls++;
       if (polls > 20000) begin
         fail($sformatf("%s: no vertical blanking", what));
@@ -2572,6 +2690,378 @@ module margay_pqe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Cycles of vertical blanking
+  // ------------------------------------------------------------------
+
+  // Kinds of sweep point: the swept words 0 to 3, then the map
+  localparam int SWEEP_MAP = MAX_SWEEP_WORDS;
+  localparam int CODES_BASE = 0;
+  localparam int CODES_SECOND_MAP = MAX_SWEEP_WORDS + 1;
+  localparam int CODES_FIRST_BEAT = MAX_SWEEP_WORDS + 2;
+  localparam int EXTRA_GAP = 40;
+
+  logic [39:0] sweep_codes [0:CODES_FIRST_BEAT][0:MAX_SWEEP_PIXELS - 1];
+  logic [63:0] sweep_pixel_words [0:MAX_SWEEP_PIXELS - 1];
+  logic [67:0] sweep_maps [0:1][0:1];
+  int sweep_pixels = 0;
+  longint axi_edge_reference = 0;
+  longint sweep_last = 0;
+  bit sweep_open_before = 1'b0;
+
+  function automatic string relative(input longint value);
+    if (value > 0)
+      return $sformatf("+%0d", value);
+    return $sformatf("%0d", value);
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    if (response === OKAY)
+      return "OKAY";
+    if (response === SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  function automatic bit is_axi_edge(input longint edge_number);
+    return (edge_number - axi_edge_reference) % 2 == 0;
+  endfunction
+
+  // Blanking in cycle m, with the last valid pixel captured at edge sweep_last
+  function automatic bit rule_vblank(input longint m);
+    if (m < sweep_last)
+      return sweep_open_before;
+    return m >= sweep_last + VBLANK_START;
+  endfunction
+
+  // A curve or PQ access is served when blanking holds in its decision cycle and the next one
+  function automatic logic [1:0] rule_table_response(input longint handshake);
+    longint decided;
+    decided = handshake + DECISION_DELAY;
+    return rule_vblank(decided) && rule_vblank(decided + 1) ? OKAY : SLVERR;
+  endfunction
+
+  // A beat offered from cycle `offered` moves at the first edge after a cycle with map_ready,
+  // and map_ready follows blanking one cycle late
+  function automatic longint rule_beat_edge(input longint offered);
+    longint edge_number;
+    edge_number = offered + 1;
+    while (!rule_vblank(edge_number - 2))
+      edge_number++;
+    return edge_number;
+  endfunction
+
+  task automatic use_codes(input int variant);
+    for (int i = 0; i <= sweep_pixels; i++)
+      exp_mem[i] = sweep_codes[variant][i];
+  endtask
+
+  task automatic send_sweep_map(input int number, input int first, input int count);
+    map_mem[0] = sweep_maps[number][0];
+    map_mem[1] = sweep_maps[number][1];
+    send_beats(first, count);
+  endtask
+
+  // Stream the configured frame from cycle `start` on, and the pixel past its last line at edge sweep_last
+  task automatic stream_sweep_frame(input longint start, input bit extra, input logic [39:0] extra_code);
+    while (cycle < start)
+      @(negedge clk);
+    stream_pixels(0, 0, sweep_pixels, 1'b1);
+    if (extra) begin
+      while (cycle < sweep_last - 1)
+        @(negedge clk);
+      drive_pixel(pix_mem[sweep_pixels], extra_code, 1'b1, 0, sweep_pixels);
+      @(negedge clk);
+      idle_pixel();
+    end
+  endtask
+
+  // One sweep point: a table write or a map that starts `offset` cycles after the last capture
+  task automatic sweep_point(input int kind, input int offset, input bit extra, input int phase);
+    int table_number;
+    int index;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [1:0] response;
+    logic [1:0] expected;
+    logic [1:0] restore_response;
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [39:0] extra_code;
+    longint start;
+    longint status_edge;
+    longint first_edge;
+    longint second_edge;
+    string label;
+    label = "last line";
+    if (extra)
+      label = "pixel past the last line";
+    if (kind < SWEEP_MAP)
+      label = {label, ", table write from ", relative(offset)};
+    else
+      label = {label, ", map from ", relative(offset)};
+
+    // Load the low half first, so that one write makes the access
+    if (kind < SWEEP_MAP) begin
+      table_number = int'(sweep_mem[kind][75:72]);
+      index = int'(sweep_mem[kind][71:64]);
+      old_word = table_model[table_number][index];
+      new_word = sweep_mem[kind][63:0];
+      select_table(table_number, index);
+      write_reg(REG_TABLE_DATA_LO, new_word[31:0]);
+    end
+
+    // Move the last capture by one cycle where the handshake or the map's phase needs it
+    start = cycle + 4;
+    sweep_last = start + sweep_pixels + (extra ? EXTRA_GAP : 0);
+    if (kind < SWEEP_MAP ? !is_axi_edge(sweep_last + offset) : is_axi_edge(sweep_last) != (phase == 0)) begin
+      start++;
+      sweep_last++;
+    end
+    sweep_open_before = extra;
+    status_edge = is_axi_edge(sweep_last + offset) ? sweep_last + offset : sweep_last + offset + 1;
+
+    // A word written by edge sweep_last + 1 reaches the pixel past the last line, and so does a beat
+    // transferred at that edge.
+    use_codes(CODES_BASE);
+    extra_code = sweep_codes[CODES_BASE][sweep_pixels];
+    if (kind < SWEEP_MAP) begin
+      expected = rule_table_response(sweep_last + offset);
+      if (expected === OKAY && sweep_last + offset + DECISION_DELAY <= sweep_last - 2)
+        extra_code = sweep_codes[1 + kind][sweep_pixels];
+    end else if (rule_beat_edge(sweep_last + offset) <= sweep_last + 1) begin
+      extra_code = sweep_codes[CODES_FIRST_BEAT][sweep_pixels];
+    end
+
+    fork
+      stream_sweep_frame(start, extra, extra_code);
+      if (kind < SWEEP_MAP) begin
+        // Send the data one axi_clk cycle ahead after an extra pixel, so that the address completes the handshake
+        address_lag = extra ? 1 : -1;
+        write_edge = sweep_last + offset;
+        axi_write(REG_TABLE_DATA_HI, new_word[63:32], response);
+        address_lag = -1;
+      end else begin
+        fork
+          begin
+            while (cycle < sweep_last + offset)
+              @(negedge clk);
+            send_sweep_map(1, 0, 2);
+          end
+          begin
+            read_edge = status_edge;
+            axi_read(REG_STATUS, data, read_response);
+          end
+        join
+      end
+    join
+    if (capture_latest != sweep_last)
+      fail($sformatf("%s: last pixel captured at edge %0d, planned %0d", label, capture_latest, sweep_last));
+
+    // Judge the response, or the beats and VBLANK, by the rule
+    if (kind < SWEEP_MAP) begin
+      if (axi_handshake_cycle != sweep_last + offset)
+        fail($sformatf("%s: handshake at edge %0d, planned %0d", label, axi_handshake_cycle, sweep_last + offset));
+      check_blanking_response("swept write", table_number, index, response);
+      if (response !== expected)
+        fail($sformatf("%s: table %0d word %0d written with its handshake at %s answered %s, expected %s",
+                       label, table_number, index, relative(axi_handshake_cycle - sweep_last),
+                       response_name(response), response_name(expected)));
+      note($sformatf("sweep, %s: table %0d handshake %s decided %s %s", label, table_number,
+                     relative(axi_handshake_cycle - sweep_last),
+                     relative(axi_handshake_cycle + DECISION_DELAY - sweep_last), response_name(response)));
+      if (response === OKAY) begin
+        table_model[table_number][index] = new_word & table_mask(table_number);
+        table_index = (index + 1) % 256;
+      end else begin
+        sticky_model[ST_TABLE_BLANK] = 1'b1;
+      end
+      expect_reg(REG_TABLE_SELECT, {20'd0, 4'(table_number), 8'(table_index)}, $sformatf("%s: INDEX", label));
+    end else begin
+      first_edge = rule_beat_edge(sweep_last + offset);
+      second_edge = rule_beat_edge(first_edge);
+      if (beat_edge[0] != first_edge || beat_edge[1] != second_edge)
+        fail($sformatf("%s: beats at %s and %s, expected %s and %s", label, relative(beat_edge[0] - sweep_last),
+                       relative(beat_edge[1] - sweep_last), relative(first_edge - sweep_last),
+                       relative(second_edge - sweep_last)));
+      if (read_response !== OKAY || data[ST_VBLANK] !== rule_vblank(status_edge + DECISION_DELAY))
+        fail($sformatf("%s: STATUS read at %s answered %b with VBLANK %b, expected %b", label,
+                       relative(status_edge - sweep_last), read_response, data[ST_VBLANK],
+                       rule_vblank(status_edge + DECISION_DELAY)));
+      check_vblank_bit(label, data[ST_VBLANK]);
+      note($sformatf("sweep, %s: beats at %s and %s, STATUS read %s VBLANK %b", label,
+                     relative(beat_edge[0] - sweep_last), relative(beat_edge[1] - sweep_last),
+                     relative(status_edge - sweep_last),
+                     data[ST_VBLANK]));
+    end
+    drain(label);
+
+    // Read the word back and stream the next frame
+    if (kind < SWEEP_MAP) begin
+      table_check(table_number, index, label);
+      use_codes(response === OKAY ? 1 + kind : CODES_BASE);
+    end else begin
+      use_codes(CODES_SECOND_MAP);
+    end
+    stream_pixels(0, 0, sweep_pixels, 1'b1);
+    drain($sformatf("frame after %s", label));
+
+    // Put the word or the map back
+    if (kind < SWEEP_MAP && response === OKAY) begin
+      table_write(table_number, index, old_word, restore_response);
+      if (restore_response !== OKAY)
+        fail($sformatf("%s: restore write answered %b", label, restore_response));
+    end
+    if (kind == SWEEP_MAP)
+      send_sweep_map(0, 0, 2);
+    check_status(label);
+    clear_status();
+  endtask
+
+  // A STATUS write that clears one sticky bit, decided in cycle d, against its event in cycle d + shift
+  task automatic status_clear_point(input int bit_number, input int shift);
+    longint handshake;
+    longint event_cycle;
+    longint capture;
+    logic [1:0] response;
+    string label;
+    string event_name;
+    event_name = "MAP_CUT";
+    if (bit_number == ST_LONG_FRAME)
+      event_name = "LONG_FRAME";
+    else if (bit_number == ST_SHORT_FRAME)
+      event_name = "SHORT_FRAME";
+    label = $sformatf("STATUS clear against %s at d", event_name);
+    if (shift != 0)
+      label = {label, relative(shift)};
+
+    // Open a frame of two lines, or a map of two beats, or close a frame
+    use_codes(CODES_BASE);
+    if (bit_number == ST_SHORT_FRAME)
+      stream_pixels(0, 0, frame_cfg.width, 1'b1);
+    else if (bit_number == ST_MAP_CUT)
+      send_sweep_map(1, 0, 1);
+    else
+      stream_pixels(0, 0, sweep_pixels, 1'b1);
+
+    // MAP_CUT is an event of the cycle after the sof's capture, the others of the capture's own cycle
+    handshake = cycle + 8;
+    if (!is_axi_edge(handshake))
+      handshake++;
+    event_cycle = handshake + DECISION_DELAY + shift;
+    capture = bit_number == ST_MAP_CUT ? event_cycle - 1 : event_cycle;
+    if (bit_number == ST_MAP_CUT)
+      use_codes(CODES_FIRST_BEAT);
+    fork
+      begin
+        write_edge = handshake;
+        axi_write(REG_STATUS, 32'd1 << bit_number, response);
+      end
+      if (bit_number == ST_LONG_FRAME) begin
+        while (cycle < capture - 1)
+          @(negedge clk);
+        drive_pixel(pix_mem[sweep_pixels], sweep_codes[CODES_BASE][sweep_pixels], 1'b1, 0, sweep_pixels);
+        @(negedge clk);
+        idle_pixel();
+      end else begin
+        while (cycle < capture - 1)
+          @(negedge clk);
+        stream_pixels(0, 0, sweep_pixels, 1'b1);
+      end
+    join
+    if (axi_handshake_cycle != handshake || response !== OKAY)
+      fail($sformatf("%s: STATUS write with its handshake at %0d answered %b, planned at %0d", label,
+                     axi_handshake_cycle, response, handshake));
+    if (capture_latest != capture + (bit_number == ST_LONG_FRAME ? 0 : sweep_pixels - 1))
+      fail($sformatf("%s: event pixel not captured at edge %0d", label, capture));
+    drain(label);
+
+    // Finish the cut map, then restore the first one
+    if (bit_number == ST_MAP_CUT) begin
+      send_sweep_map(1, 1, 1);
+      send_sweep_map(0, 0, 2);
+    end
+
+    // The clear wins only over an event before its decision cycle
+    sticky_model[bit_number] = shift >= 0;
+    check_status(label);
+    if (shift >= 0)
+      note($sformatf("%s: bit set", label));
+    else
+      note($sformatf("%s: bit cleared", label));
+    clear_status();
+  endtask
+
+  // Table writes, map beats and STATUS around the start and the end of vertical blanking
+  task automatic test_blankcycles();
+    int points;
+    load_case("blankcycles");
+    line_blanking = '{0, 0, 0, 0};
+    run_frame(0);
+
+    // Keep the frame's pixels and codes, the two maps and the codes with each swept word
+    if (!swept_present || sweep_words != MAX_SWEEP_WORDS)
+      fail("blankcycles needs codes for four swept words");
+    sweep_pixels = frame_cfg.width * frame_cfg.height;
+    if (frame_cfg.pixels != sweep_pixels + 1 || file_lines() != frame_cfg.height + 1 || frame_cfg.beats != 2)
+      fail("blankcycles frame 0 must hold one frame of two map beats and one pixel past its last line");
+    for (int i = 0; i <= sweep_pixels; i++) begin
+      sweep_pixel_words[i] = pix_mem[i];
+      sweep_codes[CODES_BASE][i] = exp_mem[i];
+      for (int k = 0; k < MAX_SWEEP_WORDS; k++)
+        sweep_codes[1 + k][i] = swept_mem[k][i];
+    end
+    sweep_maps[0][0] = map_mem[0];
+    sweep_maps[0][1] = map_mem[1];
+    load_frame(1);
+    if (!cut_present || frame_cfg.beats != 2 || frame_cfg.pixels != sweep_pixels + 1)
+      fail("blankcycles frame 1 must hold the same frame with a second map and its first-beat codes");
+    for (int i = 0; i <= sweep_pixels; i++) begin
+      if (pix_mem[i] !== sweep_pixel_words[i])
+        fail($sformatf("blankcycles frame 1 pixel %0d differs from frame 0", i));
+      sweep_codes[CODES_SECOND_MAP][i] = exp_mem[i];
+      sweep_codes[CODES_FIRST_BEAT][i] = exp_cut_mem[i];
+    end
+    sweep_maps[1][0] = map_mem[0];
+    sweep_maps[1][1] = map_mem[1];
+    axi_step();
+    axi_edge_reference = cycle + 1;
+    clear_status();
+
+    // Start of blanking after the last line of a frame
+    points = 0;
+    for (int kind = 0; kind < SWEEP_MAP; kind++)
+      for (int offset = 0; offset <= 40; offset++) begin
+        sweep_point(kind, offset, 1'b0, 0);
+        points++;
+      end
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset <= 40; offset++) begin
+        sweep_point(SWEEP_MAP, offset, 1'b0, phase);
+        points++;
+      end
+
+    // End and restart of blanking around a pixel past the last line
+    for (int kind = 0; kind < SWEEP_MAP; kind++)
+      for (int offset = -4; offset <= 40; offset++) begin
+        sweep_point(kind, offset, 1'b1, 0);
+        points++;
+      end
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset <= 40; offset++) begin
+        sweep_point(SWEEP_MAP, offset, 1'b1, phase);
+        points++;
+      end
+    note($sformatf("%0d sweep points", points));
+
+    // A STATUS clear against each event from two cycles before its decision to two after
+    for (int shift = -2; shift <= 2; shift++) begin
+      status_clear_point(ST_LONG_FRAME, shift);
+      status_clear_point(ST_SHORT_FRAME, shift);
+      status_clear_point(ST_MAP_CUT, shift);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2603,6 +3093,7 @@ module margay_pqe_tb;
       "mapsync": test_mapsync();
       "resets": test_resets();
       "axi": test_axi();
+      "blankcycles": test_blankcycles();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
@@ -2622,7 +3113,7 @@ module margay_pqe_tb;
     if (data_checked == 0)
       fail("no pixel was checked bit-exact");
     if (ready_violations > 0)
-      fail($sformatf("map_ready was 1 outside vertical blanking in %0d cycles", ready_violations));
+      fail($sformatf("map_ready did not follow vertical blanking in %0d cycles", ready_violations));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -305,21 +305,23 @@ def extreme_line(width, seed):
 # Cases
 
 class Frame:
-    def __init__(self, settings, pixels, beats=(), table_set=None, alternate_beats=None):
+    def __init__(self, settings, pixels, beats=(), table_set=None, alternate_beats=None, swept=False):
         self.settings = settings
         self.pixels = pixels
         self.beats = list(beats)
         self.table_set = table_set
         self.alternate_beats = alternate_beats
+        self.swept = swept
 
 
 class Case:
-    def __init__(self, name, tables, frames, banks=False, coverage=None):
+    def __init__(self, name, tables, frames, banks=False, coverage=None, sweep=()):
         self.name = name
         self.tables = tables
         self.frames = frames
         self.banks = banks
         self.coverage = coverage
+        self.sweep = list(sweep)
 
 
 def hex_lines(values, digits):
@@ -349,6 +351,13 @@ def written_lines(store):
     return [str(int(flag)) for bank in store.written for flag in bank]
 
 
+def replace_word(tables, table, index, word):
+    words = [tables.curve_even, tables.curve_odd] + tables.pq
+    words = [list(w) for w in words]
+    words[table][index] = word
+    return model.Tables(*words)
+
+
 def build_case(case, out_dir, arg_width):
     case_dir = os.path.join(out_dir, case.name)
     os.makedirs(case_dir)
@@ -361,6 +370,10 @@ def build_case(case, out_dir, arg_width):
         lines += hex_lines(tables.pq[0] + tables.pq[1] + tables.pq[2], 12)
         write_hex(os.path.join(case_dir, f"tables{index}.hex"),
                   f"table set {index}: curve even, curve odd, PQ R, G, B", lines)
+
+    if case.sweep:
+        write_hex(os.path.join(case_dir, "sweep.hex"), "swept table words {table, index, word}",
+                  [f"{table:X}{index:02X}{word:016X}" for table, index, word in case.sweep])
 
     tracker = model.CoreTracker()
     current = None
@@ -402,6 +415,19 @@ def build_case(case, out_dir, arg_width):
                       bank_lines(tracker.store))
             write_hex(prefix + "_written.hex", "1 where a map beat of this case wrote the word",
                       written_lines(tracker.store))
+
+        # Codes with each swept word in place of the loaded one
+        if frame.swept:
+            for table, index, word in case.sweep:
+                swept = model.run_frame(frame.pixels, settings, tracker.store,
+                                        replace_word(current, table, index, word), arg_width)
+                changed = sum(a != b for a, b in zip(swept, expected))
+                if changed < len(expected):
+                    raise SystemExit(f"case {case.name} frame {number}: table {table} word {index} "
+                                     f"changes {changed} of {len(expected)} pixels")
+                write_hex(prefix + f"_exp_table{table}.hex",
+                          f"expected codes with table {table} word {index} = {word:X}",
+                          hex_lines([code_word(*c) for c in swept], 10))
 
         # Expect the older words where the last beat misses the frame
         if frame.alternate_beats is not None:
@@ -600,6 +626,76 @@ def case_mapsof(tables):
     return Case("mapsof", [tables[0]], frames, banks=True)
 
 
+def most_read_words(pixels, settings, beats, tables):
+    """The curve word and the PQ words that most pixels of a frame read."""
+    store = model.MapStore()
+    for last, data in beats:
+        store.write_beat(last, data, settings.width, settings.height)
+    traces = []
+    model.run_frame(pixels, settings, store, tables, traces=traces)
+    curve = {}
+    pq = [{} for _ in range(3)]
+    for t in traces:
+        segment = t["Lp"] >> 12
+        for band, weight in ((t["b"], 256 - t["w"]), (t["b"] + 1, t["w"])):
+            if weight:
+                key = (band % 2, (band >> 1) * 16 + segment)
+                curve[key] = curve.get(key, 0) + 1
+        for k in range(3):
+            seg = model.pq_segment(t["gained"][k])[0]
+            pq[k][seg] = pq[k].get(seg, 0) + 1
+    words = [max(sorted(curve), key=curve.get)]
+    words += [(2 + k, max(sorted(pq[k]), key=pq[k].get)) for k in range(3)]
+    return words
+
+
+def case_blankcycles(tables):
+    rng = random.Random(1201)
+    width, height = 16, 2
+    settings = model.Settings(width, height, BAND_OFFSET, BAND_SCALE, 1)
+
+    # One level with a fixed tint, so that every pixel reads the same curve and PQ words
+    pixels = []
+    for y in range(height + 1):
+        length = width if y < height else 1
+        for x in range(length):
+            level = 2600 * (1 + rng.uniform(-0.04, 0.04))
+            r, g, b = (int(level * tint) for tint in (1.3, 1.0, 0.7))
+            pixels.append((int(x == 0 and y == 0), int(x == length - 1), r, g, b))
+
+    # The second map moves the first corner row by four stops and the second by more
+    first = model.map_stream([[9 * 2048, 10 * 2048], [8 * 2048, 12 * 2048]], width, height)
+    second = model.map_stream([[13 * 2048, 6 * 2048], [0, 0xFFFF]], width, height)
+
+    # Check that the second map moves the codes of every pixel
+    current = tables[0]
+    codes = []
+    for beats in (first, second):
+        store = model.MapStore()
+        for last, data in beats:
+            store.write_beat(last, data, width, height)
+        codes.append(model.run_frame(pixels, settings, store, current))
+    if any(a == b for a, b in zip(*codes)):
+        raise SystemExit("case blankcycles: the second map leaves a pixel's codes unchanged")
+
+    # Shift each swept word by half a stop of gain or 32 codes
+    sweep = []
+    for table, index in most_read_words(pixels, settings, first, current):
+        if table < 2:
+            c0, c1, c2 = model.unpack_curve_word((current.curve_even, current.curve_odd)[table][index])
+            word = model.pack_curve_word(c0 - 0x8000 if c0 >= 0 else c0 + 0x8000, c1, c2)
+        else:
+            c0, c1, c2 = model.unpack_pq_word(current.pq[table - 2][index])
+            word = model.pack_pq_word(c0 - 0x200 if c0 >= 0x8000 else c0 + 0x200, c1, c2)
+        sweep.append((table, index, word))
+
+    frames = [
+        Frame(settings, pixels, first, 0, swept=True),
+        Frame(settings, pixels, second, alternate_beats=1),
+    ]
+    return Case("blankcycles", [current], frames, sweep=sweep)
+
+
 def all_cases(tables):
     return {
         "smoke": lambda: case_smoke(tables),
@@ -612,6 +708,7 @@ def all_cases(tables):
         "shortlong": lambda: case_shortlong(tables),
         "maplength": lambda: case_maplength(tables),
         "mapsof": lambda: case_mapsof(tables),
+        "blankcycles": lambda: case_blankcycles(tables),
     }
 
 
