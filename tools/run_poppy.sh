@@ -20,6 +20,7 @@ runs=(
   "+test=mapsync"
   "+test=resets +seed=5"
   "+test=axi +seed=7"
+  "+test=blankcycles"
 )
 if [ $# -gt 0 ]; then
   chosen=()
