@@ -355,14 +355,14 @@ workload run moves 30,720 pixels in 30,776 cycles (1,060.8 Mpix/s at
      -
    * - blankcycles
      - PASS
-     - 0.6
+     - 0.3
      - 508 sweep points and 15 STATUS clear points, each as the rule gives
 
 The times are those of the quick-run script on one core, build excluded (all
-runs 3.0 s). Sign-off builds and runs the bench in about a minute. Its
+runs 2.8 s). Sign-off builds and runs the bench in about a minute. Its
 gate-level check passed every run on the synthesized netlist and on the
 routed netlist of the present flow build, each from three random start
-states and from all ones (2 minutes 20 seconds with ``-j 8``). All 11 runs
+states and from all ones (2 minutes 20 seconds with ``-j 8``). All 12 runs
 also pass in the four-state simulator, the ``resets`` run from a random
 start state.
 

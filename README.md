@@ -11,7 +11,7 @@ curves. The block `margay_pqe` is hardened as one flat ASAP7 macro at
 
 ## Targets and results
 
-Figures of the whole sign-off run 009 (commit cc7ee2b, layout of runs 007
+Figures of the whole sign-off run 011 (commit 0113a27, layout of runs 007
 and 008, RTL of commit ac31f07 with `POLY_ARG_WIDTH` 18), unless the row
 names another run. Power, IR drop and memory paths rest on the memories'
 typical-only views and stated power, so they are estimates.
@@ -27,22 +27,27 @@ typical-only views and stated power, so they are estimates.
 | RVT share of cells | >= 35% | 39.24% | `scripts/vt_mix.py` on the final DEF |
 | TT leakage, standard cells | report before and after recovery | 84.6 uW before, 41.7 uW after (memories 1.16 mW) | `scripts/leakage.py`, run 007 |
 | Starting utilization | 53% | 52.9% at the floorplan, 55.7% routed | run 005, sign-off `placement` |
-| Outline | 2:1, long axis east-west | 167.40 x 83.70 um (14,011 um2), die = core | sign-off `placement` |
+| Outline | 2:1, long axis east-west | 167.40 x 83.70 um, die = core | sign-off `placement` |
+| Die area, fixed at RTL freeze | <= 14,012 um2 | 14,011 um2 | sign-off `goals` |
 | Memories | nine, 3,013 um2 | nine, 3,013.2 um2 | sign-off `goals` |
 | Size | about 50,000 cells (estimate) | 27,385 synthesized, 31,407 placed | sign-off `size`, `placement` |
 | Coverage | 90% of lines and branches | 100% and 100% (two unreachable branches excluded) | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS, routing | clean | clean (DRC on 36 of 153 windows) | sign-off `drc`, `lvs`, `routing` |
 | Power at TT on the workload | | 57.6 mW | sign-off `power` |
-| Scan | full scan, 9 chains | 4,779 flops, 9 chains, shift passes | `tools/scan_shift.sh`, run 006 |
+| Scan | full scan, 9 chains | 4,779 flops, 9 chains, shift passes | `tools/scan_shift.sh`, runs 006 and 011 |
+| Clock gates idle the datapath in blanking | no gated pulse once drained | every due pulse seen, none while drained, 74.5% of flops behind a gate | `make gating`, run 010 |
+| Power, drained blanking against full-rate lines, TT | | 29.3 mW against 48.4 mW (memories 26.9 mW in both) | `make gating-power`, run 010 |
+| Own checks planted with faults | each caught | 7 of 7 | sign-off `faults`, run 011 |
 
 ## Status
 
-The whole sign-off run 009 gave SIGNOFF PASS at the final Vt mix, and the
-project's own checks (Vt mix, leakage, scan shift, four-state reset check,
-floorplan and scan targets) pass on the same layout. A clean checkout of
-commit f3577ae rebuilt with `make signoff` passed again, with every main
-figure within 2% of `runs/signoff.csv` (run 009). No sign-off item is
+The whole sign-off run 011 gave SIGNOFF PASS at the final Vt mix under the
+locked limits with the outline goal, and caught a fault planted in each of
+the project's own checks. Those checks (Vt mix, leakage, scan shift,
+four-state reset check, clock gating, floorplan and scan targets) pass on
+the same layout. Its figures equal those of run 009, which a clean checkout
+of commit f3577ae had reproduced with `make signoff`. No sign-off item is
 pending, and `tb/pending` lists the known weaknesses of the testbench.
 
 The RTL is frozen at commit ac31f07, with `POLY_ARG_WIDTH` 18. The outline
@@ -59,9 +64,10 @@ Open, and not hidden by the figures above:
   the sign-off command adds the stated memory power on top, so power and IR
   drop count the memories at about 44 mW where the requirement states
   17 mW. The grid was sized for the larger figure.
-- Two clock-gate mutants survive (`tb/pending`): each only keeps a clock
-  running, which changes power and the unspecified data while
-  `pix_out_valid` is 0.
+- Two clock-gate mutants survive the testbench (`tb/pending`), because
+  each only keeps a clock running. The clock gating check fails on both.
+- A STATUS clear meeting a MAP_LENGTH event in the same cycle is not
+  tested, because the interface gives no cycle for that event.
 - The DRC deck samples 36 of the die's 153 windows, and the memories have
   no layout in the kit, so the GDS holds them as empty cells.
 
@@ -69,11 +75,13 @@ Open, and not hidden by the figures above:
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the model's properties, the four-state reset check, the testbench and mutants through the sign-off command, the flow through placement with equivalence and the floorplan check, and the early sign-off of the placed design |
+| `make test` | what CI runs: the model's properties, the four-state reset check, the testbench, coverage and mutants through the sign-off command, the flow through placement with equivalence and the floorplan check, the early sign-off of the placed design, then the whole layout and the clock gating check on the RTL and the final netlist |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, Vt recovery and ECO, GDS |
 | `make signoff` | the layout from a clean checkout, the whole sign-off run, then the project's own checks |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, reports) in `build/handoff/` |
 | `make bench` | the testbench alone, through the sign-off command |
+| `make own-checks` | the project's own checks on the built layout |
+| `make gating`, `make gating-power` | the clock gating check, and the power estimate of blanking against active lines |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
@@ -90,10 +98,10 @@ rest, and Python 3 runs the reference model.
 | `doc/` | specification, interface, implementation plan, integration notes, verification plan, design review record |
 | `rtl/` | the SystemVerilog of the block, one module per file |
 | `model/` | the bit-exact reference model and the generator of the constant tables |
-| `tb/`, `tests/` | the top-level testbench, unit benches, vectors (`tests/cases/`, generated by `tests/gen_cases.py`), the four-state and scan shift benches |
+| `tb/`, `tests/` | the top-level testbench, unit benches, vectors (`tests/cases/`, generated by `tests/gen_cases.py`), the four-state, scan shift and clock gating benches, and the faults planted in the own checks (`tests/faults/`) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, Vt recovery, ECO and GDS stages |
 | `signoff/` | the sign-off configuration, its locked limits and the open items |
-| `scripts/` | the project's own checks: Vt mix, leakage, floorplan, scan chains |
+| `scripts/` | the project's own checks: Vt mix, leakage, floorplan, scan chains, flops behind the clock gates, gating power |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
