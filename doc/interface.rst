@@ -397,7 +397,10 @@ d + 1. An event in cycle d sets its bit at that same edge, so the bit stays
 set, and an event in cycle d - 1 or earlier is cleared. SHORT_FRAME and
 LONG_FRAME are events of the cycle c that follows the capture of the sof or
 extra pixel, MAP_CUT of cycle c + 1, and TABLE_BLANK of the cycle in which
-the access is refused.
+the access is refused. MAP_LENGTH is an event of cycle t + 1 for a beat
+transferred at edge t in vertical blanking that ends its map early
+(``map_last`` before the map's last beat) or comes after the map's last
+beat.
 
 Resets
 ------
