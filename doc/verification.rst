@@ -180,8 +180,11 @@ Runs
        cover both phases of ``axi_clk``, and a STATUS read is placed at each
        offset. Each response, the word read back and every code of the
        ending and the next frame are checked. Then a STATUS clear against
-       LONG_FRAME, SHORT_FRAME and MAP_CUT with the event at d-2 to d+2 of
-       the clear's decision cycle d.
+       LONG_FRAME, SHORT_FRAME, MAP_CUT and MAP_LENGTH with the event at d-2
+       to d+2 of the clear's decision cycle d. MAP_LENGTH comes from a
+       one-beat map with ``map_last`` and from an inverted beat past the end
+       of a whole map, and each of these points reads back the first eight
+       words of every bank and streams a frame.
      - the cycles of vertical blanking, STATUS write against an event, S1
    * - ``+test=axi +seed=7``
      - adapt_off
@@ -216,8 +219,9 @@ Each case of the table "Requests that meet" in the interface description
    * - curve or PQ table: pixel read and AXI access
      - ``blanking``: accesses during a frame are refused
    * - STATUS write in the same cycle as an event
-     - ``blankcycles``: LONG_FRAME, SHORT_FRAME and MAP_CUT at d-2 and d-1
-       are cleared, at d, d+1 and d+2 they stay set
+     - ``blankcycles``: LONG_FRAME, SHORT_FRAME, MAP_CUT and MAP_LENGTH
+       (from an early ``map_last`` and from a beat past the end) at d-2 and
+       d-1 are cleared, at d, d+1 and d+2 they stay set
    * - a sof in each cycle around a map beat
      - ``mapsync``
    * - registers written during a frame
@@ -291,6 +295,16 @@ bad designs were copies of the RTL in a build folder, never the RTL itself.
        expected 00000000``, and the same for SHORT_FRAME and MAP_CUT
    * - the next frame expecting the old word after OKAY
      - ``frame 0 pixel 0 codes 77e 716 68d, expected 80a 79f 712``
+   * - the bench made to expect a STATUS clear to win over MAP_LENGTH in its
+       decision cycle
+     - ``STATUS clear against MAP_LENGTH from an early map_last at d:
+       STATUS sticky bits 00000800, expected 00000000``, and the same for a
+       beat past the end
+   * - RTL copies with the MAP_LENGTH event one cycle late, or one cycle
+       early
+     - fail at d-1, or at d
+   * - an RTL copy that writes beats past the end of a map
+     - ``map bank 0 word 1 reads 00000000ffffffff (00), expected ...``
 
 Results
 -------
@@ -356,7 +370,7 @@ workload run moves 30,720 pixels in 30,776 cycles (1,060.8 Mpix/s at
    * - blankcycles
      - PASS
      - 0.3
-     - 508 sweep points and 15 STATUS clear points, each as the rule gives
+     - 508 sweep points and 25 STATUS clear points, each as the rule gives
 
 The times are those of the quick-run script on one core, build excluded (all
 runs 2.8 s). Sign-off builds and runs the bench in about a minute. Its
@@ -446,8 +460,9 @@ What is not covered
   ``pix_out_valid`` is 0, because the interface leaves them unspecified.
   A fault that shows only there is not caught by this bench. A clock gate
   that never closes is caught by the clock gating check.
-* A STATUS clear meeting MAP_LENGTH is not tested, because the interface
-  description gives no cycle for that event.
+* A STATUS clear is placed against MAP_LENGTH only for beats in vertical
+  blanking, where the interface description gives the event's cycle. A beat
+  transferred at the edge after a capture is not tested against a clear.
 * TABLE_BLANK is raised by AXI accesses, whose phase against ``clk`` is
   fixed, so it is seen in one phase only.
 * Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this

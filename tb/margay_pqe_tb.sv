@@ -2714,6 +2714,12 @@ module margay_pqe_tb;
     return $sformatf("%0d", value);
   endfunction
 
+  function automatic string from_decision(input longint value);
+    if (value == 0)
+      return "d";
+    return {"d", relative(value)};
+  endfunction
+
   function automatic string response_name(input logic [1:0] response);
     if (response === OKAY)
       return "OKAY";
@@ -2755,10 +2761,11 @@ module margay_pqe_tb;
       exp_mem[i] = sweep_codes[variant][i];
   endtask
 
-  task automatic send_sweep_map(input int number, input int first, input int count);
+  task automatic send_sweep_map(input int number, input int first, input int count, input bit force_last = 1'b0,
+                                input bit clear_last = 1'b0);
     map_mem[0] = sweep_maps[number][0];
     map_mem[1] = sweep_maps[number][1];
-    send_beats(first, count);
+    send_beats(first, count, force_last, clear_last);
   endtask
 
   // Stream the configured frame from cycle `start` on, and the pixel past its last line at edge sweep_last
@@ -2991,9 +2998,78 @@ module margay_pqe_tb;
     clear_status();
   endtask
 
+  // Bank words read back around a STATUS clear against MAP_LENGTH
+  localparam int LENGTH_WORDS = 8;
+
+  // A STATUS write that clears MAP_LENGTH, decided in cycle d, against a beat whose event is in cycle d + shift
+  task automatic map_length_clear_point(input bit overlong, input int shift);
+    longint handshake;
+    longint transfer;
+    int beat;
+    logic [1:0] response;
+    string label;
+    if (overlong)
+      label = {"STATUS clear against MAP_LENGTH from a beat past the end at ", from_decision(shift)};
+    else
+      label = {"STATUS clear against MAP_LENGTH from an early map_last at ", from_decision(shift)};
+
+    // Send the whole second map without map_last, so that the next beat runs past its end
+    if (overlong)
+      send_sweep_map(1, 0, 2, 1'b0, 1'b1);
+
+    // MAP_LENGTH is an event of the cycle after the beat's transfer edge
+    handshake = cycle + 8;
+    if (!is_axi_edge(handshake))
+      handshake++;
+    transfer = handshake + DECISION_DELAY + shift - 1;
+    beat = overlong ? 1 : 0;
+    fork
+      begin
+        write_edge = handshake;
+        axi_write(REG_STATUS, 32'd1 << ST_MAP_LENGTH, response);
+      end
+      begin
+        while (cycle < transfer - 1)
+          @(negedge clk);
+
+        // Invert the beat past the end, so that a write of it changes the banks
+        if (overlong)
+          send_beats(1, 1, 1'b1, 1'b0, 64'hFFFF_FFFF_FFFF_FFFF);
+        else
+          send_sweep_map(1, 0, 1, 1'b1);
+      end
+    join
+    if (axi_handshake_cycle != handshake || response !== OKAY)
+      fail($sformatf("%s: STATUS write with its handshake at %0d answered %b, planned at %0d", label,
+                     axi_handshake_cycle, response, handshake));
+    if (beat_edge[beat] != transfer)
+      fail($sformatf("%s: beat transferred at edge %0d, planned %0d", label, beat_edge[beat], transfer));
+
+    // The clear wins only over an event before its decision cycle
+    sticky_model[ST_MAP_LENGTH] = shift >= 0;
+    check_status(label);
+    if (shift >= 0)
+      note($sformatf("%s: beat at edge %s, bit set", label,
+                     from_decision(beat_edge[beat] - handshake - DECISION_DELAY)));
+    else
+      note($sformatf("%s: beat at edge %s, bit cleared", label,
+                     from_decision(beat_edge[beat] - handshake - DECISION_DELAY)));
+
+    // An early map_last leaves the first map's second row, and a beat past the end writes nothing
+    verify_banks(label, LENGTH_WORDS);
+    use_codes(overlong ? CODES_SECOND_MAP : CODES_FIRST_BEAT);
+    stream_pixels(0, 0, sweep_pixels, 1'b1);
+    drain($sformatf("frame after %s", label));
+    send_sweep_map(0, 0, 2);
+    check_status(label);
+    clear_status();
+  endtask
+
   // Table writes, map beats and STATUS around the start and the end of vertical blanking
   task automatic test_blankcycles();
     int points;
+    logic [63:0] word;
+    logic [1:0] response;
     load_case("blankcycles");
     line_blanking = '{0, 0, 0, 0};
     run_frame(0);
@@ -3058,6 +3134,26 @@ module margay_pqe_tb;
       status_clear_point(ST_LONG_FRAME, shift);
       status_clear_point(ST_SHORT_FRAME, shift);
       status_clear_point(ST_MAP_CUT, shift);
+    end
+
+    // Take the first words of every bank into the model, so that a stray beat write shows in the read-back
+    wait_vblank("bank words before the MAP_LENGTH clears");
+    for (int b = 0; b < 4; b++) begin
+      select_table(TBL_MAP_EE + b, 0);
+      for (int i = 0; i < LENGTH_WORDS; i++) begin
+        table_read(TBL_MAP_EE + b, i, word, response, 1'b0, 1'b0);
+        if (response !== OKAY || bank_known[b][i] && word[31:0] !== bank_model[b][i])
+          fail($sformatf("map bank %0d word %0d reads %h (%b) before the MAP_LENGTH clears, expected %h", b, i,
+                         word[31:0], response, bank_model[b][i]));
+        bank_model[b][i] = word[31:0];
+        bank_known[b][i] = 1'b1;
+      end
+    end
+
+    // A STATUS clear against MAP_LENGTH of a map cut short and of a beat past its end
+    for (int shift = -2; shift <= 2; shift++) begin
+      map_length_clear_point(1'b0, shift);
+      map_length_clear_point(1'b1, shift);
     end
   endtask
 

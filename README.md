@@ -66,8 +66,6 @@ Open, and not hidden by the figures above:
   17 mW. The grid was sized for the larger figure.
 - Two clock-gate mutants survive the testbench (`tb/pending`), because
   each only keeps a clock running. The clock gating check fails on both.
-- A STATUS clear meeting a MAP_LENGTH event in the same cycle is not
-  tested, because the interface gives no cycle for that event.
 - The DRC deck samples 36 of the die's 153 windows, and the memories have
   no layout in the kit, so the GDS holds them as empty cells.
 
