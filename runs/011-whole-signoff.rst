@@ -200,6 +200,18 @@ If the margin were needed
   a hold margin of their own in the ECO. Every one of the five is a scan
   link, so no functional path would change.
 
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit b17680d, which adds the STATUS clear against
+MAP_LENGTH to the bench, was rebuilt with ``make signoff``: the layout
+from synthesis to the hand-off views, the whole sign-off run and the own
+checks, in 19 minutes. The final DEF came out with the same SHA-256 as the
+layout judged above. The run gave ``SIGNOFF PASS margay_pqe: 30 passed``,
+with the seven faults caught and ``record`` finding 21 of 21 figures within
+2% of ``runs/signoff.csv``, and every own check passed with the figures
+above.
+
 Not run
 -------
 

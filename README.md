@@ -46,8 +46,9 @@ The whole sign-off run 011 gave SIGNOFF PASS at the final Vt mix under the
 locked limits with the outline goal, and caught a fault planted in each of
 the project's own checks. Those checks (Vt mix, leakage, scan shift,
 four-state reset check, clock gating, floorplan and scan targets) pass on
-the same layout. Its figures equal those of run 009, which a clean checkout
-of commit f3577ae had reproduced with `make signoff`. No sign-off item is
+the same layout. A clean checkout of commit b17680d rebuilt with `make signoff`
+passed again (30 checks, every main figure within 2% of
+`runs/signoff.csv`), and its own checks passed too. No sign-off item is
 pending, and `tb/pending` lists the known weaknesses of the testbench.
 
 The RTL is frozen at commit ac31f07, with `POLY_ARG_WIDTH` 18. The outline
