@@ -7,9 +7,12 @@ set out_dir $::env(HANDOFF_DIR)
 read_libraries $corner
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
+
+# Extract ahead of the constraints, so that the port budgets count from the
+# mean clock arrival with wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc constraints/margay_pqe_$mode.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Report both checks, the worst paths in full and every clock's tree
 set prefix $out_dir/reports/timing_${mode}_$corner
@@ -24,9 +27,3 @@ foreach side {max min} name {setup hold} {
 }
 report_clock_latency > ${prefix}_clocks.txt
 report_clock_skew >> ${prefix}_clocks.txt
-
-# Write the constraints of the mode as the timer holds them, with the port
-# budgets resolved against this layout's clock arrival
-if {$corner eq "SS"} {
-  write_sdc -no_timestamp $out_dir/${design}_$mode.sdc
-}

@@ -32,7 +32,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Extract and write the view
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name margay_pqe_$corner -cell_name $design $out_dir/${design}_$corner.lib
 
 # Write the parasitics and the abstract once, from the slow session. The
