@@ -150,7 +150,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc
 $(HANDOFF_DIR)/done: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/closed.v $(FLOW_DIR)/closed.def \
-    flow/timing_view.tcl flow/timing_reports.tcl $(LAYOUT_COMMON)
+    flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py $(LAYOUT_COMMON)
 	@echo "== hand-off views"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs
 	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/margay_pqe.gds
@@ -159,6 +159,12 @@ $(HANDOFF_DIR)/done: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/close
 	  echo "timing view at $$corner"; \
 	  FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(ROUTER) -log $(HANDOFF_DIR)/logs/view_$$corner.log \
 	    flow/timing_view.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/view_$$corner.log; exit 1; }; \
+	done
+	@python3 flow/abstract_supply.py $(HANDOFF_DIR)/margay_pqe.lef --layer M9
+	@for mode in func shift; do \
+	  echo "constraints of $$mode"; \
+	  FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) REPORT_MODE=$$mode $(ROUTER) -log $(HANDOFF_DIR)/logs/sdc_$$mode.log \
+	    flow/handoff_sdc.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
 	done
 	@for corner in SS FF; do for mode in func shift; do \
 	  echo "timing reports of $$mode at $$corner"; \
