@@ -1,9 +1,15 @@
 # Margay-PQE build
 
+# Kit location
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
 CONFIG := signoff/margay_pqe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test model-test cases bench function xprop scan-shift gating gating-power vt-mix leakage early signoff own-checks clean
+.PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
+  floorplan-check vt-mix leakage early signoff own-checks clean
 
 all: test
 
@@ -20,6 +26,10 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# Testbench runs in Verilator, all or those named in RUNS
+bench-runs:
+	scripts/run_bench.sh $(RUNS)
+
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
@@ -32,12 +42,20 @@ scan-shift:
 	tools/scan_shift.sh $(FLOW_DIR)/final.v
 
 # Clock gating on the RTL and the final netlist, and its power estimate
-gating:
+gating: gating-rtl gating-netlist
+
+gating-rtl:
 	tools/gating_check.sh rtl
+
+gating-netlist:
 	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
 
 gating-power:
 	tools/gating_check.sh power $(FLOW_DIR)/final.v
+
+# Floorplan and scan targets of the placed design, without rebuilding it
+floorplan-check:
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
 
 # Vt mix and typical leakage of the final layout
 vt-mix:

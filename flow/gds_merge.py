@@ -3,11 +3,16 @@
 
 import argparse
 import glob
+import os
 import sys
 
 import klayout.db as db
 
-PLATFORM = "/opt/orfs/flow/platforms/asap7"
+# Kit location, from the Makefile
+PLATFORM = os.environ.get("PLATFORM_DIR", "")
+if not PLATFORM:
+    sys.exit("gds merge: PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder.")
+
 MEMORIES = ("fakeram7_256x32", "fakeram_256x64", "fakeram_32x46")
 
 

@@ -1,6 +1,11 @@
 # Picture of the routed margay_pqe
 
-set platform /opt/orfs/flow/platforms/asap7
+# Kit location, from the Makefile
+if {![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq ""} {
+  error "PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder."
+}
+set platform $::env(PLATFORM_DIR)
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -1,6 +1,11 @@
 # Pictures of the placed margay_pqe
 
-set platform /opt/orfs/flow/platforms/asap7
+# Kit location, from the Makefile
+if {![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq ""} {
+  error "PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder."
+}
+set platform $::env(PLATFORM_DIR)
+
 set build_dir [file normalize $::env(FLOW_DIR)]
 set out_dir [file normalize $::env(PICTURE_DIR)]
 

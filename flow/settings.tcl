@@ -1,8 +1,13 @@
 # Flow settings for margay_pqe
 
 set design margay_pqe
-set platform /opt/orfs/flow/platforms/asap7
 set build_dir $::env(FLOW_DIR)
+
+# Kit location, from the Makefile
+if {![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq ""} {
+  error "PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder."
+}
+set platform $::env(PLATFORM_DIR)
 
 # Libraries
 set lib_dir $platform/lib/NLDM

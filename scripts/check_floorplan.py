@@ -7,7 +7,11 @@ import os
 import re
 import sys
 
-PLATFORM = "/opt/orfs/flow/platforms/asap7"
+# Kit location, from the Makefile
+PLATFORM = os.environ.get("PLATFORM_DIR", "")
+if not PLATFORM:
+    sys.exit("floorplan check: PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder.")
+
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PIN_SIDES = [

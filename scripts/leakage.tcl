@@ -1,6 +1,11 @@
 # Leakage at the typical corner
 set netlist $::env(NETLIST)
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+# Kit location, from the Makefile
+if {![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq ""} {
+  error "PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder."
+}
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # Read every flavour at TT and the memories' typical views
 foreach lib [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_TT_nldm_2*.lib*] {

@@ -2,6 +2,9 @@
 # Build the top-level testbench in Verilator and run some or all of its runs
 set -euo pipefail
 
+# Kit location, from the Makefile
+: "${PLATFORM_DIR:?is not set. Run through make or point it at the ASAP7 platform folder.}"
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
 period=${PERIOD_NS:-0.941}
@@ -39,7 +42,7 @@ cd "$root"
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 files=(sim/models/*.v "${files[@]}")
 
-cells=${CELL_MODELS:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+cells=${CELL_MODELS:-$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 echo "building the testbench in $build"
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

@@ -35,15 +35,15 @@ signoff_check() {
 mkdir -p build/ci
 
 check model python3 -m pytest -q model
-check xprop tools/xprop.sh
+check xprop make xprop
 check function signoff_check build/ci/function.log signoff/margay_pqe.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 check flow make ci-flow
 check early signoff_check build/ci/early.log signoff/margay_pqe.toml \
   --early build/flow/placed.def --out build/signoff/ci-early
 check layout make layout
-check gating-rtl tools/gating_check.sh rtl
-check gating-netlist tools/gating_check.sh netlist build/flow/final.v
+check gating-rtl make gating-rtl
+check gating-netlist make gating-netlist
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -6,7 +6,12 @@ import os
 import re
 import sys
 
-CELL_MODELS = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
+# Kit location, from the Makefile
+PLATFORM = os.environ.get("PLATFORM_DIR", "")
+if not PLATFORM:
+    sys.exit("scan trace: PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder.")
+CELL_MODELS = f"{PLATFORM}/verilog/stdcell"
+
 STATED_CLOCKS = ["clk"] * 8 + ["axi_clk"]
 SCAN_ENABLE = "scan_en"
 
