@@ -12,7 +12,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: synth floorplan place cts route vt-recovery eco final gds ci-flow eqcheck pictures layout-picture handoff layout feed-points flow-clean FORCE
+.PHONY: synth floorplan place cts route vt-recovery eco final gds ci-flow eqcheck pictures layout-picture handoff layout feed-points \
+  bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
 define hash_inputs
@@ -102,8 +103,8 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb flow/netlist.tcl
 # Equivalence of the placed netlist and the RTL. The checker refuses paths
 # through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level down.
-EQ_LIBERTY = $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
-  $(addprefix /opt/orfs/flow/platforms/asap7/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib fakeram_32x46.lib)
+EQ_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x32.lib fakeram_256x64.lib fakeram_32x46.lib)
 $(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/placed.v tools/eqcheck.yaml
 	@echo "== equivalence check"
 	@mkdir -p $(FLOW_DIR)/equivalence/in
@@ -188,6 +189,10 @@ handoff: $(HANDOFF_DIR)/done
 layout: ci-flow handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
+
+# Testbench runs in Poppy, four-state, all or those named in RUNS
+bench-four-state:
+	tools/run_poppy.sh $(RUNS)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -2,6 +2,9 @@
 # Clock gate activity check in Poppy
 set -euo pipefail
 
+# Kit location, from the Makefile
+: "${PLATFORM_DIR:?is not set. Run through make or point it at the ASAP7 platform folder.}"
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 mode=${1:-}
@@ -10,7 +13,7 @@ period=${PERIOD_NS:-0.941}
 rtl_root=${RTL_ROOT:-.}
 build=${BUILD_DIR:-build/gating}
 bench=${GATING_BENCH:-tests/gating/margay_gating_tb.sv}
-kit_seq=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_seq=$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 fail() {
   echo "gating: FAIL $*"

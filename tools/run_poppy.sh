@@ -2,10 +2,13 @@
 # Run the top-level testbench in Poppy, four-state
 set -euo pipefail
 
+# Kit location, from the Makefile
+: "${PLATFORM_DIR:?is not set. Run through make or point it at the ASAP7 platform folder.}"
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb/poppy}
 period=${PERIOD_NS:-0.941}
-cells=${CELL_MODELS:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+cells=${CELL_MODELS:-$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 
 # The resets run also starts the design from a random state
 runs=(

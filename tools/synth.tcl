@@ -6,7 +6,12 @@ set out_dir [lindex $argv 0]
 set poly_width [lindex $argv 1]
 set threads [lindex $argv 2]
 set rtl_files [lrange $argv 3 end]
-set platform /opt/orfs/flow/platforms/asap7
+
+# Kit location, from the Makefile
+if {![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq ""} {
+  error "PLATFORM_DIR is not set. Run through make or point it at the ASAP7 platform folder."
+}
+set platform $::env(PLATFORM_DIR)
 set libs $platform/lib/NLDM
 
 # Read the slow corner, macros last for their units. RVT is read for the

@@ -2,10 +2,13 @@
 # Four-state reset check in Poppy
 set -euo pipefail
 
+# Kit location, from the Makefile
+: "${PLATFORM_DIR:?is not set. Run through make or point it at the ASAP7 platform folder.}"
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/xprop}
 rtl_root=${RTL_ROOT:-$root}
-cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # List the design from its description, then the memory models and the bench
 mkdir -p "$build"
