@@ -124,39 +124,39 @@ needs = ["build/flow/final.def"]
 [[fault]]
 name = "leakage_no_recovery"
 build = "bash tests/faults/skip_vt_recovery.sh build/flow"
-command = "python3 scripts/leakage.py build/flow/final.v --before build/flow/closed.v"
+command = "make -s leakage"
 says = "the recovery did not lower the cell leakage"
 needs = ["build/flow/final.v", "build/flow/closed.v"]
 
 [[fault]]
 name = "scan_falling_edge_flop"
 build = "python3 tests/faults/falling_edge_flop.py build/flow/final.v"
-command = "tools/scan_shift.sh build/flow/final.v"
+command = "make -s scan-shift"
 says = "mixes clocks"
 needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "xprop_unreset_map_ready"
 build = "bash tests/faults/unreset_map_ready.sh rtl/margay_map_writer.sv"
-command = "tools/xprop.sh"
+command = "make -s xprop"
 says = "XPROP FAIL"
 
 [[fault]]
 name = "floorplan_turned_macro"
 build = "python3 tests/faults/turn_macro.py build/flow/placed.def"
-command = "python3 scripts/check_floorplan.py --def build/flow/placed.def --start build/flow/scan_swap.def --settings flow/settings.tcl"
+command = "make -s floorplan-check"
 says = "is in R180, not R0 or MY"
 needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
 
 [[fault]]
 name = "gating_rtl_gate_open"
 build = "bash tests/faults/open_clock_gate.sh rtl"
-command = "tools/gating_check.sh rtl"
+command = "make -s gating-rtl"
 says = "g3 pulsed with the pipeline drained"
 
 [[fault]]
 name = "gating_netlist_gate_open"
 build = "bash tests/faults/open_clock_gate.sh build/flow/final.v"
-command = "tools/gating_check.sh netlist build/flow/final.v"
+command = "make -s gating-netlist"
 says = "g3 pulsed with the pipeline drained"
 needs = ["build/flow/final.v"]
