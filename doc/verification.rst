@@ -13,20 +13,23 @@ the design, so it runs unchanged on the RTL and on netlists.
 Running the bench
 -----------------
 
-You run all runs, or some of them by name, with the quick-run script. It
-builds the bench in Verilator under ``build/tb`` (or ``$BUILD_DIR``) and
-prints one line per run with its time and figures.
+You run all runs, or some of them by name, with the quick-run script
+``scripts/run_bench.sh``. It builds the bench in Verilator under
+``build/tb`` (or ``$BUILD_DIR``) and prints one line per run with its time
+and figures. Start it through make, which gives it the kit's location
+(``PLATFORM_DIR``), or set that variable yourself.
 
 ::
 
-   scripts/run_bench.sh                 # every run
-   scripts/run_bench.sh smoke resets    # two runs
+   make bench-runs                        # every run
+   make bench-runs RUNS="smoke resets"    # two runs
 
 The same runs are judged by sign-off with
 ``signoff run signoff/margay_pqe.toml --only lock,design,bench``. You
 measure coverage and mutants by adding ``coverage,mutants`` to the list and
 ``-j 8`` (about two minutes). The bench also runs in the four-state
-simulator, and ``tools/`` holds the script for it (see ``tools/README.rst``). Each run ends with ``BENCH PASS``, or prints
+simulator (``make bench-four-state``), and ``tools/`` holds the script for it
+(see ``tools/README.rst``). Each run ends with ``BENCH PASS``, or prints
 ``BENCH FAIL`` lines and ends with ``$error``. A watchdog stops a run after
 two million ``clk`` cycles.
 

@@ -79,10 +79,17 @@ Open, and not hidden by the figures above:
 | `make signoff` | the layout from a clean checkout, the whole sign-off run, then the project's own checks |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, reports) in `build/handoff/` |
 | `make bench` | the testbench alone, through the sign-off command |
+| `make bench-runs` | the testbench runs in Verilator, or those named in `RUNS` (for example `RUNS="smoke resets"`) |
 | `make own-checks` | the project's own checks on the built layout |
 | `make gating`, `make gating-power` | the clock gating check, and the power estimate of blanking against active lines |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
+
+The ASAP7 kit is the platform of the installed flow. The Makefile sets its
+location once, as `PLATFORM_DIR`, and passes it to every script, so you
+start the scripts through their make targets. You move the kit with
+`make PLATFORM_DIR=...` or by setting `FLOW_HOME`, as `tools/README.rst`
+describes.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
