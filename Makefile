@@ -9,7 +9,7 @@ CONFIG := signoff/margay_pqe.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage early signoff own-checks clean
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks clean
 
 all: test
 
@@ -65,6 +65,11 @@ leakage:
 	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
 
+# Hand-off views as the integrator reads them, against the layout and the
+# parasitics of the last whole sign-off run
+handoff-check:
+	scripts/check_handoff.sh
+
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_OUT)/early
@@ -84,6 +89,7 @@ own-checks:
 	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
 	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+	scripts/check_handoff.sh
 
 # Every check that CI runs, with a closing count
 test:
