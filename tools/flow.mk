@@ -6,6 +6,7 @@ POLY_ARG_WIDTH ?=
 SYNTHESIS = gatesyn
 ROUTER = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 EQUIVALENCE = eqcheck
+TIMER = sta -no_init -exit
 
 # RTL in reading order, from design.json once it names the files
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
@@ -150,8 +151,13 @@ layout-picture: $(FLOW_DIR)/final.def flow/layout_picture.tcl
 HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc
-$(HANDOFF_DIR)/done: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/closed.v $(FLOW_DIR)/closed.def \
-    flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py $(LAYOUT_COMMON)
+HANDOFF_INPUTS = $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/closed.v $(FLOW_DIR)/closed.def \
+  flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py \
+  scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/handoff.sha: $(FLOW_DIR)/final.gds FORCE
+	$(call hash_inputs,$(HANDOFF_INPUTS),handoff)
+
+$(HANDOFF_DIR)/done: $(FLOW_DIR)/handoff.sha
 	@echo "== hand-off views"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs
 	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/margay_pqe.gds
@@ -169,9 +175,12 @@ $(HANDOFF_DIR)/done: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/close
 	done
 	@for corner in SS FF; do for mode in func shift; do \
 	  echo "timing reports of $$mode at $$corner"; \
-	  FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) REPORT_CORNER=$$corner REPORT_MODE=$$mode $(ROUTER) \
-	    -log $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log flow/timing_reports.tcl > /dev/null || \
-	    { tail -20 $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log; exit 1; }; \
+	  FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) REPORT_CORNER=$$corner REPORT_MODE=$$mode $(TIMER) \
+	    flow/timing_reports.tcl > $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log 2>&1; \
+	  for name in setup hold; do \
+	    grep -q "^worst slack" $(HANDOFF_DIR)/reports/timing_$${mode}_$${corner}_$$name.txt 2> /dev/null || \
+	      { grep -v "^Warning" $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log | tail -20; exit 1; }; \
+	  done; \
 	done; done
 	@echo "Vt mix and leakage before and after the recovery"
 	@{ python3 scripts/vt_mix.py $(FLOW_DIR)/closed.def || true; } > $(HANDOFF_DIR)/reports/vt_mix_before.txt
