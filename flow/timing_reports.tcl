@@ -4,26 +4,58 @@ source flow/settings.tcl
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
 set out_dir $::env(HANDOFF_DIR)
-read_libraries $corner
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
 
-# Extract ahead of the constraints, so that the port budgets count from the
-# mean clock arrival with wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Read the kit's views of the corner. In shift mode the clock gates' SE is
+# 1, and the timer then passes no rising edge through the kit's ICG view,
+# whose clock arc carries a when condition, so that every gated register
+# would go untimed. Shift mode reads run-time copies of the sequential views
+# without that condition on the gate's clock arc.
+set copy_dir $build_dir/shift_views
+file mkdir $copy_dir
+foreach vt $library_vts {
+  foreach file [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*] {
+    if {[string match *DFFHQN* $file] || [string match *250407* $file]} continue
+    if {$mode eq "shift" && [string match *_SEQ_* $file]} {
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {!$count} {
+        error "no clock gate condition in $file"
+      }
+      set file $copy_dir/[file tail $file]
+      set handle [open $file w]
+      puts -nonewline $handle $text
+      close $handle
+    }
+    read_liberty $file
+  }
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+# Time the hand-off netlist on the hand-off parasitics. The router's own
+# timer, given scan_en by case analysis, put 53 ps more on the full-adder
+# chains of the curve stage than OpenSTA and sign-off, so the reports come
+# from OpenSTA.
+read_verilog $out_dir/$design.v
+link_design $design
+set ::clock_tree_built 1
 read_sdc constraints/margay_pqe_$mode.sdc
-set_propagated_clock [all_clocks]
+read_spef $out_dir/$design.spef
 
 # Report both checks, the worst paths in full and every clock's tree
 set prefix $out_dir/reports/timing_${mode}_$corner
 foreach side {max min} name {setup hold} {
-  set handle [open ${prefix}_$name.txt w]
-  puts $handle "$design, mode $mode, corner $corner, $name, extracted parasitics"
-  close $handle
-  report_worst_slack -$side >> ${prefix}_$name.txt
-  report_tns -$side >> ${prefix}_$name.txt
-  report_checks -path_delay $side -group_path_count 50 -format end >> ${prefix}_$name.txt
-  report_checks -path_delay $side -group_path_count 3 -fields {slew capacitance fanout} >> ${prefix}_$name.txt
+  sta::redirect_file_begin ${prefix}_$name.txt
+  puts "$design, mode $mode, corner $corner, $name, hand-off netlist and parasitics"
+  report_worst_slack -$side
+  report_tns -$side
+  report_checks -path_delay $side -group_path_count 50 -format end
+  report_checks -path_delay $side -group_path_count 3 -fields {slew capacitance fanout}
+  sta::redirect_file_end
 }
-report_clock_latency > ${prefix}_clocks.txt
-report_clock_skew >> ${prefix}_clocks.txt
+sta::redirect_file_begin ${prefix}_clocks.txt
+report_clock_latency
+report_clock_skew
+sta::redirect_file_end
