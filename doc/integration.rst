@@ -54,6 +54,7 @@ clock-to-output times the hand-off extraction gives later (up to 11.3 ps
 late and 8.5 ps early at SS, 4.6 and 3.8 ps at FF). That is pessimistic
 for setup and optimistic by the same amount for hold at the next register,
 so keep 4 ps of hold margin on those paths at FF.
+
 The two resets are bounded inside the block by a 300 ps maximum delay that
 ignores clock latency, so the view's setup arcs on them are not comparable
 and your reset tree needs its own bound.
@@ -64,8 +65,9 @@ whose arrival lies within 0.2 ps of the mean register arrival at SS, TT and
 FF (``-reference_pin``), so one file serves every corner. In shift mode,
 OpenSTA with the kit's clock gate view passes no rising edge through a gate
 whose ``SE`` is 1, so the ``clk`` reference register and every gated
-register lose their clock there. Time shift mode with a copy of the ICG
-view whose clock arc has no ``when`` condition.
+register lose their clock there. Time shift mode with a copy of the
+sequential view whose ICG clock arc has no ``when`` condition, as the
+hand-off's shift reports are made.
 
 Abstract
 --------

@@ -39,6 +39,7 @@ typical-only views and stated power, so they are estimates.
 | Clock gates idle the datapath in blanking | no gated pulse once drained | every due pulse seen, none while drained, 74.5% of flops behind a gate | `make gating`, run 010 |
 | Power, drained blanking against full-rate lines, TT | | 29.3 mW against 48.4 mW (memories 26.9 mW in both) | `make gating-power`, run 010 |
 | Own checks planted with faults | each caught | 7 of 7 | sign-off `faults`, run 011 |
+| Hand-off views read back | Liberty within a few ps of the layout | 0.6 ps on the hand-off parasitics (three AXI hold arcs up to 6.3 ps pessimistic), 4.6 ps (FF) to 11.3 ps (SS) on the sign-off parasitics; abstract and constraints pass | `make handoff-check`, run 012 |
 
 ## Status
 
@@ -61,10 +62,15 @@ Open, and not hidden by the figures above:
   it places 31,407 cells against the estimate of about 50,000, so the
   planned size is corrected to about 31,000 placed cells. Nothing was added
   to reach the estimate.
-- The kit's memory views carry clock-pin power (about 2.9 mW a macro), and
-  the sign-off command adds the stated memory power on top, so power and IR
-  drop count the memories at about 44 mW where the requirement states
-  17 mW. The grid was sized for the larger figure.
+- The kit's memory views carry clock-pin power (26.9 mW for the nine at TT
+  on the workload, about 3.0 mW each), and the sign-off command adds the
+  specification's estimates (17.0 mW) on top, so power and IR drop count
+  the memories at 43.9 mW and the block at 57.6 mW, where the
+  specification says the memory models carry no power. The grid was sized
+  for the larger figure.
+- The hand-off parasitics come from the layout flow's extraction, which
+  gives up to 11.3 ps later clock-to-output times at SS (4.6 ps at FF) than
+  the sign-off's own extraction. The integration notes give the margin.
 - Two clock-gate mutants survive the testbench (`tb/pending`), because
   each only keeps a clock running. The clock gating check fails on both.
 - The DRC deck samples 36 of the die's 153 windows, and the memories have
@@ -78,6 +84,7 @@ Open, and not hidden by the figures above:
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, Vt recovery and ECO, GDS |
 | `make signoff` | the layout from a clean checkout, the whole sign-off run, then the project's own checks |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, reports) in `build/handoff/` |
+| `make handoff-check` | the hand-off views read back as the integrator reads them, against the layout and the last sign-off run's parasitics |
 | `make bench` | the testbench alone, through the sign-off command |
 | `make bench-runs` | the testbench runs in Verilator, or those named in `RUNS` (for example `RUNS="smoke resets"`) |
 | `make own-checks` | the project's own checks on the built layout |
