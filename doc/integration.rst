@@ -41,7 +41,7 @@ The views' clock-to-output arcs and clock tree paths are nominal, while
 their setup and hold arcs already hold the block's 5% derates. Derate the
 block's instance as you derate your own cells (5% early and late on cell
 delays, which a global ``set_timing_derate`` does). With that, ``make
-handoff-check`` finds every port of the view within 0.6 ps of the netlist
+handoff-check`` finds every port of the view within 1.3 ps of the netlist
 timed flat on the hand-off parasitics, at SS, TT and FF. The hold arcs of
 ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` are the exception,
 2.4 to 6.3 ps more demanding than the flat paths, which is on the safe side.
@@ -51,9 +51,10 @@ sign-off command extracts afresh with its own. Against the netlist timed on
 the sign-off parasitics, the view lies within 4.6 ps at FF, 6.9 ps at TT
 and 11.3 ps at SS. The largest gaps are the AXI read data outputs, whose
 clock-to-output times the hand-off extraction gives later (up to 11.3 ps
-late and 8.5 ps early at SS, 4.6 and 3.8 ps at FF). That is pessimistic
-for setup and optimistic by the same amount for hold at the next register,
-so keep 4 ps of hold margin on those paths at FF.
+late and 8.5 ps early at SS, 4.6 and 3.8 ps at FF), and ``scan_in``, which
+the view lets change up to 8.4 ps earlier at SS and 3.6 ps at FF. That is
+pessimistic for setup and optimistic by the same amount for hold, so keep
+4 ps of hold margin at FF on the block's outputs and on ``scan_in``.
 
 The two resets are bounded inside the block by a 300 ps maximum delay that
 ignores clock latency, so the view's setup arcs on them are not comparable

@@ -74,7 +74,7 @@ Figures
 
 The block's figures are in the README's targets table, each with the run
 that made it. The views were read back in run 012: the Liberty views lie
-within 0.6 ps of the netlist timed flat on the hand-off parasitics, except
+within 1.3 ps of the netlist timed flat on the hand-off parasitics, except
 three AXI hold arcs that are up to 6.3 ps pessimistic, and within 4.6 ps
 (FF) to 11.3 ps (SS) of the netlist on the sign-off parasitics, which is the
 difference between the two extractions.

@@ -81,19 +81,19 @@ depend on how a budget is referenced.
      - On the sign-off parasitics
      - Figures over 5 ps from sign-off
    * - SS
-     - 6.3 (``s_axi_arvalid`` earliest, pessimistic), else 0.6
+     - 6.3 (``s_axi_arvalid`` earliest, pessimistic), else 1.0
      - 11.3 (``s_axi_rdata[28]`` late)
      - 85
    * - TT
-     - 4.2 (``s_axi_awvalid`` earliest, pessimistic), else 0.6
+     - 4.2 (``s_axi_awvalid`` earliest, pessimistic), else 1.3
      - 6.9 (``s_axi_rdata[28]`` late)
      - 11
    * - FF
-     - 2.9 (``s_axi_arvalid`` earliest, pessimistic), else 0.4
+     - 2.9 (``s_axi_arvalid`` earliest, pessimistic), else 1.0
      - 4.6 (``s_axi_rdata[28]`` late)
      - 0
 
-On the same parasitics the view is exact to 0.6 ps on every port but the
+On the same parasitics the view agrees to 1.3 ps on every port but the
 three AXI valid inputs, whose hold arcs are 2.4 to 6.3 ps more demanding
 than the flat paths. Those inputs fan out through one AND gate to about 40
 address and data registers. The cause inside the view writer was not
@@ -110,7 +110,8 @@ for ``s_axi_rdata[28]`` at SS::
 
 The hand-off extraction gives these outputs later clock-to-output times,
 which is pessimistic for setup at the next register and optimistic for its
-hold, by at most 3.8 ps at FF. Both extractions use the kit's rules and the
+hold, by at most 3.8 ps at FF. It also lets ``scan_in`` change up to 8.4 ps
+earlier at SS and 3.6 ps at FF than the sign-off parasitics do. Both extractions use the kit's rules and the
 same via resistances (the SS view step was also run with the sign-off's
 cut resistances set by hand, and its view and SPEF came out byte for byte
 the same), so the gap lies in the extractors themselves. The resets are not

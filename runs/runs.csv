@@ -9,4 +9,5 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 009-whole-signoff,ac31f07,18,sign-off (whole),21.2,0.0,,6.6,0,0,4715.1,55.7,"SIGNOFF PASS at commit cc7ee2b; IR VDD 2.22%, VSS 1.66%; power 57.6 mW"
 010-clock-gating,ac31f07,18,gating check (RTL and final netlist),,,,,,,,,"every due pulse seen, none drained; 74.5% of flops behind a gate; power 48.4 mW lines vs 29.3 mW blanking at TT (estimate)"
 011-whole-signoff,ac31f07,18,sign-off (whole),21.2,0.0,219.3,6.6,0,0,4715.1,55.7,"SIGNOFF PASS at commit 0113a27 under the outline goal (die 14,011 um2, at most 14,012); 7 planted faults caught; record unchanged; clean-checkout make signoff of b17680d passed, 30 checks"
-012-handoff-views,ac31f07,18,hand-off views checked,,,,,,,,,"views within 0.6 ps of the flat netlist on the same parasitics (AXI valid hold arcs up to 6.3 ps pessimistic), 4.6 ps (FF) to 11.3 ps (SS) of the sign-off parasitics; abstract, constraints and reference registers pass; old views fail with 1,628 findings"
+012-handoff-views,ac31f07,18,hand-off views checked,,,,,,,,,"views within 1.3 ps of the flat netlist on the same parasitics (AXI valid hold arcs up to 6.3 ps pessimistic), 4.6 ps (FF) to 11.3 ps (SS) of the sign-off parasitics; abstract, constraints and reference registers pass; old views fail with 1,628 findings"
+013-release,ac31f07,18,release run and clean-checkout rebuild,21.2,0.0,219.3,6.6,0,0,4715.1,55.7,"release 1.0 at commit a126cda: signoff --release PASS, 30 checks, nothing open; clean clone make signoff PASS (final DEF unchanged), own checks incl. hand-off check pass, make handoff up to date"

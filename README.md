@@ -12,8 +12,9 @@ curves. The block `margay_pqe` is hardened as one flat ASAP7 macro at
 ## Targets and results
 
 Figures of the whole sign-off run 011 (commit 0113a27, layout of runs 007
-and 008, RTL of commit ac31f07 with `POLY_ARG_WIDTH` 18), unless the row
-names another run. Power, IR drop and memory paths rest on the memories'
+and 008, RTL of commit ac31f07 with `POLY_ARG_WIDTH` 18), read again off the
+clean-checkout rebuild of release 1.0 (run 013, commit a126cda), unless the
+row names another run. Power, IR drop and memory paths rest on the memories'
 typical-only views and stated power, so they are estimates.
 
 | Target | Limit | Measured | Source |
@@ -39,18 +40,22 @@ typical-only views and stated power, so they are estimates.
 | Clock gates idle the datapath in blanking | no gated pulse once drained | every due pulse seen, none while drained, 74.5% of flops behind a gate | `make gating`, run 010 |
 | Power, drained blanking against full-rate lines, TT | | 29.3 mW against 48.4 mW (memories 26.9 mW in both) | `make gating-power`, run 010 |
 | Own checks planted with faults | each caught | 7 of 7 | sign-off `faults`, run 011 |
-| Hand-off views read back | Liberty within a few ps of the layout | 0.6 ps on the hand-off parasitics (three AXI hold arcs up to 6.3 ps pessimistic), 4.6 ps (FF) to 11.3 ps (SS) on the sign-off parasitics; abstract and constraints pass | `make handoff-check`, run 012 |
+| Hand-off views read back | Liberty within a few ps of the layout | 1.3 ps on the hand-off parasitics (three AXI hold arcs up to 6.3 ps pessimistic), 4.6 ps (FF) to 11.3 ps (SS) on the sign-off parasitics; abstract and constraints pass | `make handoff-check`, run 012 |
 
 ## Status
 
-The whole sign-off run 011 gave SIGNOFF PASS at the final Vt mix under the
-locked limits with the outline goal, and caught a fault planted in each of
-the project's own checks. Those checks (Vt mix, leakage, scan shift,
-four-state reset check, clock gating, floorplan and scan targets) pass on
-the same layout. A clean checkout of commit b17680d rebuilt with `make signoff`
-passed again (30 checks, every main figure within 2% of
-`runs/signoff.csv`), and its own checks passed too. No sign-off item is
-pending, and `tb/pending` lists the known weaknesses of the testbench.
+Release 1.0, commit a126cda, is signed off. `signoff run --release` on
+that commit gave SIGNOFF PASS with nothing open (30 checks passed, the
+seven faults planted in the project's own checks caught), and a fresh clone
+of it rebuilt with `make signoff` and `make handoff` gave the same layout
+(final DEF SHA-256 364a01a1), SIGNOFF PASS again, and every own check
+passing: Vt mix, leakage, scan shift, four-state reset check, clock gating,
+floorplan and scan targets, and the hand-off views read back (run 013).
+CI (`.ci/run` with an empty HOME) passed on a clean clone of a126cda,
+8 checks in 12 minutes.
+The figures above are those of run 011 and were read again off that clean
+run. No sign-off item is pending, and `tb/pending` lists the known
+weaknesses of the testbench.
 
 The RTL is frozen at commit ac31f07, with `POLY_ARG_WIDTH` 18. The outline
 that 53% starting utilization fixes is 167.40 x 83.70 um for both die and
@@ -75,6 +80,28 @@ Open, and not hidden by the figures above:
   each only keeps a clock running. The clock gating check fails on both.
 - The DRC deck samples 36 of the die's 153 windows, and the memories have
   no layout in the kit, so the GDS holds them as empty cells.
+
+## Releases
+
+| Release | Commit | Signed off | Runs |
+|---|---|---|---|
+| 1.0 | a126cda | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce the figures above | 011, 012, 013 |
+
+Release 1.0 hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
+netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
+Vt mix and leakage before and after the recovery, all from `make handoff`.
+`doc/integration.rst` tells the top level how to place, power, clock and
+time two copies, and `doc/release_notes.rst` lists the views, how each was
+made and checked, and the known limits. What stays open in it:
+- the three rows of `tb/pending`: outputs not checked while
+  `pix_out_valid` is 0, and two clock-gate mutants that only the clock
+  gating check catches;
+- the DRC deck's sample of 36 of the die's 153 windows;
+- the memories' typical-only views, whose timing is derated and whose
+  power is an estimate counted twice over, and which have no layout;
+- the cell count, 31,407 placed against the estimate of about 50,000;
+- the hand-off extraction's gap to the sign-off extraction, up to 11.3 ps
+  at SS and 4.6 ps at FF on the block's outputs.
 
 ## Using the repository
 
