@@ -3,10 +3,13 @@
 set -euo pipefail
 target=${1:-rtl}
 
-# Tie the enable high in the RTL or in a netlist
-if [ "$target" = rtl ]; then
-  grep -q '\.ENA(gate_enable\[2\])' rtl/margay_pqe.sv
-  sed -i 's/\.ENA(gate_enable\[2\])/.ENA(1'"'"'b1)/' rtl/margay_pqe.sv
+# Tie the enable high in the RTL (rtl, or a copy's margay_pqe.sv) or in a
+# netlist
+if [ "$target" = rtl ] || [[ "$target" == *.sv ]]; then
+  file=$target
+  [ "$file" = rtl ] && file=rtl/margay_pqe.sv
+  grep -q '\.ENA(gate_enable\[2\])' "$file"
+  sed -i 's/\.ENA(gate_enable\[2\])/.ENA(1'"'"'b1)/' "$file"
 else
   grep -q 'u_clock_gate_g3\.u_icg  *(\.ENA([^)]*)' "$target"
   sed -i 's/\(u_clock_gate_g3\.u_icg  *(\.ENA(\)[^)]*)/\11'"'"'b1)/' "$target"
