@@ -14,7 +14,7 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/margay_pqe_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model doc/interface.rst
+ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases doc/interface.rst doc/constant_tables.rst
 
 .PHONY: all test model-test eco-sources eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist \
   eco-floorplan-check eco-vt-mix eco-leakage eco-own-checks cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
@@ -30,8 +30,8 @@ $(ECO_DIR)/src.sha: FORCE
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha
 	@echo "== release 1.1 sources"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/doc
-	@cp -r $(filter-out doc/%,$(ECO_COPIED)) $(ECO_SRC)/ && cp doc/interface.rst $(ECO_SRC)/doc/
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	@rm -rf $(ECO_SRC)/model/__pycache__ $(ECO_SRC)/model/.pytest_cache
 	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
