@@ -16,7 +16,7 @@ ECO_CONFIG := signoff/margay_pqe_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases doc/interface.rst doc/constant_tables.rst
 
-.PHONY: all test model-test eco-sources eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist \
+.PHONY: all test model-test eco-sources eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-gating-power \
   eco-floorplan-check eco-vt-mix eco-leakage eco-own-checks cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check handoff-check-1.0 early signoff own-checks clean
 
@@ -74,7 +74,7 @@ gating-netlist:
 	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
 
 gating-power:
-	tools/gating_check.sh power $(FLOW_DIR)/final.v
+	SPEF=build/handoff-1.0/margay_pqe.spef tools/gating_check.sh power $(FLOW_DIR)/final.v
 
 # Floorplan and scan targets of the placed design, without rebuilding it
 floorplan-check:
@@ -133,6 +133,9 @@ eco-gating-rtl:
 
 eco-gating-netlist:
 	LABEL=netlist-eco tools/gating_check.sh netlist $(ECO_DIR)/final.v
+
+eco-gating-power:
+	SPEF=build/handoff/margay_pqe.spef LABEL=power-eco tools/gating_check.sh power $(ECO_DIR)/final.v
 
 eco-floorplan-check:
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
