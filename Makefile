@@ -16,7 +16,7 @@ ECO_CONFIG := signoff/margay_pqe_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases doc/interface.rst doc/constant_tables.rst
 
-.PHONY: all test model-test eco-sources eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-gating-power \
+.PHONY: all test model-test eco-sources eco-picture eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-gating-power \
   eco-floorplan-check eco-vt-mix eco-leakage eco-own-checks cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check handoff-check-1.0 early signoff own-checks clean
 
@@ -133,6 +133,11 @@ eco-gating-rtl:
 
 eco-gating-netlist:
 	LABEL=netlist-eco tools/gating_check.sh netlist $(ECO_DIR)/final.v
+
+# Picture of the cells that the ECO added and removed, drawn by KLayout
+eco-picture:
+	python3 flow/eco_picture.py --start $(FLOW_DIR)/final.def --final $(ECO_DIR)/final.def --registers eco/registers.txt \
+	  --png runs/014-eco-cells.png
 
 eco-gating-power:
 	SPEF=build/handoff/margay_pqe.spef LABEL=power-eco tools/gating_check.sh power $(ECO_DIR)/final.v

@@ -9,7 +9,11 @@ budgets in the implementation plan.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/``:
+``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
+and ``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0/``.
+Release 1.1 is an ECO on release 1.0's layout, so its abstract, pins,
+clock tree and power grid are release 1.0's, and its views differ only in
+the 38 output and flag registers' input logic:
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +46,9 @@ their setup and hold arcs already hold the block's 5% derates. Derate the
 block's instance as you derate your own cells (5% early and late on cell
 delays, which a global ``set_timing_derate`` does). With that, ``make
 handoff-check`` finds every port of the view within 1.3 ps of the netlist
-timed flat on the hand-off parasitics, at SS, TT and FF. The hold arcs of
+timed flat on the hand-off parasitics, at SS, TT and FF, in both releases
+(runs 012 and 014), and release 1.1's figures lie within 0.15 ps of release
+1.0's. The hold arcs of
 ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` are the exception,
 2.4 to 6.3 ps more demanding than the flat paths, which is on the safe side.
 
@@ -125,7 +131,7 @@ to the insertion delay of each clock pin. The mean register arrival is the
 figure that the port budgets count from. The timing views give the nominal
 range over all registers and memories as their clock tree paths.
 
-.. list-table:: Clock insertion from the pin (whole sign-off run 011, and the hand-off views at a 10 ps input transition)
+.. list-table:: Clock insertion from the pin (whole sign-off runs 011 and 014, the same in both releases, and the hand-off views at a 10 ps input transition)
    :header-rows: 1
 
    * - Clock
@@ -167,6 +173,20 @@ range over all registers and memories as their clock tree paths.
 The same run reports a clock skew of 17.9 ps, and the registers next to the
 ports lie within 6.4 ps (SS) to 8.3 ps (FF) of their clock's mean.
 
+Pixel outputs
+-------------
+
+Every pixel output leaves from a register on ``clk``, with the budget of
+375 ps to your register. In release 1.1 ``pix_out_data``, ``pix_out_sof``
+and ``pix_out_eol`` are 0 in every cycle in which ``pix_out_valid`` is 0,
+from the third rising edge of ``clk`` after ``rst_n`` falls, so you can
+register the whole bus in every cycle, and a bus that is steady in blanking
+stops your input registers toggling there. Release 1.0 leaves them
+unspecified in those cycles. The change altered only the logic in front of
+the output registers: the pixel outputs keep 369.4 ps of setup slack at SS
+and 58.0 ps of hold slack at FF inside the budgets, within 0.3 ps of
+release 1.0 (run 014).
+
 Resets
 ------
 
@@ -203,13 +223,14 @@ again, and the drop of the top level's own grid adds to it.
 
 The specification states that the SRAM models carry no power and gives an
 estimate for each memory: 3.0 mW for each 256x64 bank, 2.0 mW for each
-256x32 bank and 1.0 mW for each 32x46 table, 17.0 mW for the nine. The
-kit's memory views used here do carry clock-pin power, 26.9 mW for the nine
-on the workload at TT (about 3.0 mW each), and sign-off adds the stated
-estimates on top. The power and drop analysis therefore count the memories
-at 43.9 mW and the block at 57.6 mW at TT on the workload (whole sign-off
-run 011), which gives 2.22% of drop on VDD and 1.66% on VSS. Both memory
-figures are estimates, and counting them together is on the safe side.
+256x32 bank and 1.0 mW for each 32x46 table, 17.0 mW for the nine. The kit's
+memory views used here do carry clock-pin power, 26.9 mW for the nine on the
+workload at TT (about 3.0 mW each), and sign-off adds the stated estimates
+on top. The power and drop analysis therefore count the memories at 43.9 mW
+and the block at 57.6 mW at TT on the workload (whole sign-off runs 011 and
+014, one for each release), which gives 2.22% of drop on VDD and 1.66% on
+VSS. Both memory figures are estimates, and counting them together is on the
+safe side.
 
 Scan
 ----

@@ -456,13 +456,58 @@ g2). ``make gating-power`` estimates 48.4 mW at TT for full-rate lines and
 29.3 mW for drained blanking, of which 26.9 mW is the memories' clock-pin
 power in both.
 
+Release 1.1
+-----------
+
+Release 1.1 drives ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` to
+0 in every cycle in which ``pix_out_valid`` is 0, from the first edge in
+reset on (interface description, section Pixel streams). Its bench is this
+bench with ``eco/bench.patch`` applied, and its model carries the rule in
+``output_bus`` (``eco/model.patch``). ``make eco-sources`` applies the
+patches to a copy of the sources in ``build/eco/src``, and
+``signoff/margay_pqe_eco.toml`` runs the patched bench. The patch changes
+the bench in two places:
+
+* The monitor starts at the first edge in reset, the third rising edge of
+  ``clk`` after power-up, and from there demands the three outputs at
+  exactly 0 (an unknown fails) in every cycle in core reset and in every
+  cycle with ``pix_out_valid`` at 0. Each run prints how many such cycles it
+  checked and fails if there were none.
+* In cycles without a pixel, the source drives ``pix_in_sof`` and
+  ``pix_in_eol`` from random bits, which the interface allows because
+  ``pix_in_valid`` qualifies them. With the flags held at 0 there, the half
+  of the change that clears the last flag stage could not be seen.
+
+Each run checks between 12,395 (``workload``) and 100,679
+(``blankcycles``) idle cycles, 20 of them in core reset, and ``resets``
+checks 1,223 in core reset. The twelve runs take 3.1 s in Verilator, against
+2.7 s for release 1.0's bench.
+
+On the release 1.0 RTL every run fails on the new check alone; ``resets``
+fails first at the first edge in reset (``pix_out_data`` 924ef5000 in core
+reset). An RTL that clears only the data fails every run on the flags.
+The sign-off configuration plants the same fault (``bench_change_reverted``
+takes the RTL change back in a copy), and its bench must fail.
+
+On the release 1.1 RTL the mutants reach 30 of 30, and 20 of 20 in control
+logic. Mutants 8 and 105 of release 1.0 are now proved equivalent by the
+sign-off command, since the extra clock pulses that they cause no longer
+reach a pin, and the two mutants drawn in their place are caught. Coverage
+stays at 100% of lines and branches, and the clock gating check still fails
+on copies that carry mutant 8 or 105. Release 1.1's ``tb/pending`` is
+therefore empty.
+
 What is not covered
 -------------------
 
-* ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` are not checked when
-  ``pix_out_valid`` is 0, because the interface leaves them unspecified.
-  A fault that shows only there is not caught by this bench. A clock gate
-  that never closes is caught by the clock gating check.
+* In release 1.0, ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol``
+  are not checked when ``pix_out_valid`` is 0, because its interface leaves
+  them unspecified. A fault that shows only there is not caught by release
+  1.0's bench. A clock gate that never closes is caught by the clock gating
+  check. Release 1.1's bench checks them in every cycle.
+* The bench runs on netlists (sign-off ``gatesim``) only as each release's
+  sign-off configuration pairs them: the release 1.1 bench fails on release
+  1.0's netlists by design.
 * A STATUS clear is placed against MAP_LENGTH only for beats in vertical
   blanking, where the interface description gives the event's cycle. A beat
   transferred at the edge after a capture is not tested against a clear.
