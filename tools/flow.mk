@@ -201,9 +201,9 @@ handoff: $(HANDOFF_DIR)/done
 handoff-1.0:
 	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff-1.0 HANDOFF_LAYOUT=$(FLOW_DIR)
 
-# Everything from synthesis to both releases' layouts and release 1.1's
-# hand-off views
-layout: ci-flow eco-layout handoff
+# Everything from synthesis to both releases' layouts and GDS, and release
+# 1.1's hand-off views
+layout: ci-flow gds eco-layout handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
 
