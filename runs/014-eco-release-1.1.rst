@@ -14,11 +14,11 @@ before it holds no pixel, and ANDs the last ``sof_pipe`` and ``eol_pipe``
 stage with the valid bit of the stage before. That changes the next state of
 38 registers (``eco/registers.txt``), all on the ungated ``clk``, so no
 output register moves behind a stage group's gate. Synthesis of the patched
-RTL gave 27,547 cells against release 1.0's 27,385. The two netlists differ
-in 2,006 registers' cones by structure, although the RTL changed only 38,
-so the ECO takes cones from the new netlist for the 38 named registers
-alone, and the sign-off ``equiv`` check proves every register of the result
-against the new netlist.
+RTL gave 27,538 cells by the sign-off command's count, against release 1.0's
+27,385. The two netlists differ in 2,006 registers' cones by structure,
+although the RTL changed only 38, so the ECO takes cones from the new
+netlist for the 38 named registers alone, and the sign-off ``equiv`` check
+proves every register of the result against the new netlist.
 
 Estimate before the run
 -----------------------
@@ -36,10 +36,10 @@ ECO run
 ``make eco-layout`` (``flow/eco_cones.py``, ``flow/eco_patch.tcl``) took
 28 seconds on eight threads, the detailed route of the touched nets under
 one second with no violation. The ECO found 96 cells in the release's cones
-and swept the 91 that only those cones used. The other five are buffers of
-the reset and valid trees that still drive other loads, and the new cones
-load the same buffers. The inputs of the new cones were mapped to the
-buffer of each register's tree that had fed the old cones.
+and swept the 91 that only those cones used. The other five still drive
+loads outside the cones and stay. Each input of the new cones was mapped to
+the buffer of its register's tree that had fed the old cones, so the new
+cells load the same branches.
 
 ::
 

@@ -12,3 +12,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 012-handoff-views,ac31f07,18,hand-off views checked,,,,,,,,,"views within 1.3 ps of the flat netlist on the same parasitics (AXI valid hold arcs up to 6.3 ps pessimistic), 4.6 ps (FF) to 11.3 ps (SS) of the sign-off parasitics; abstract, constraints and reference registers pass; old views fail with 1,628 findings"
 013-release,ac31f07,18,release run and clean-checkout rebuild,21.2,0.0,219.3,6.6,0,0,4715.1,55.7,"release 1.0 at commit a126cda: signoff --release PASS, 30 checks, nothing open; clean clone make signoff PASS (final DEF unchanged), own checks incl. hand-off check pass, make handoff up to date"
 014-eco-release-1.1,ac31f07 + eco/,18,functional ECO and sign-off (release 1.1),21.2,0.0,219.3,6.6,0,0,4711.8,55.6,"SIGNOFF PASS margay_pqe_eco at commit bc67ea7, 30 checks, 8 faults caught; 47 cells added, 91 removed, 0 moved, 188 nets rerouted; changed registers hold FF 31.2 -> 15.0 ps; release 1.0 configuration passes on the same commit"
+015-release-1.1,ac31f07 + eco/,18,release run and clean-checkout rebuild (release 1.1),21.2,0.0,219.3,6.6,0,0,4711.8,55.6,"release 1.1 at commit 6f05d28: signoff --release PASS, 31 checks, nothing open; clean clone make signoff PASS for both releases with both layouts bit for bit, every own check of both, make handoff up to date; first clean clone of 9b2883d failed release 1.0 drc and lvs for want of its GDS, fixed in 6f05d28"

@@ -48,15 +48,20 @@ estimates.
 
 ## Status
 
-Release 1.1 is an ECO on release 1.0's routed database: `pix_out_data`,
-`pix_out_sof` and `pix_out_eol` are now 0 in every cycle in which
-`pix_out_valid` is 0. Release 1.0 has no spare cells, so the ECO is an
-all-layer ECO. It added 47 cells, removed 91, moved none, and left the
-ports, pins, outline and clock tree as they were (run 014). Its sign-off
-configuration `signoff/margay_pqe_eco.toml` passed the whole run with 30
-checks and eight planted faults caught, and release 1.0's configuration
-still passes on the same commit. `make signoff` rebuilds and signs off both
-releases, and `make handoff` writes release 1.1's views.
+Release 1.1, commit 6f05d28, is signed off. It is an ECO on release 1.0's
+routed database: `pix_out_data`, `pix_out_sof` and `pix_out_eol` are now 0
+in every cycle in which `pix_out_valid` is 0. Release 1.0 has no spare
+cells, so the ECO is an all-layer ECO. It added 47 cells, removed 91, moved
+none, and left the ports, pins, outline and clock tree as they were (run
+014). Its sign-off configuration `signoff/margay_pqe_eco.toml` passed the
+whole run with 30 checks and eight planted faults caught, and release 1.0's
+configuration still passes on the same commit. `signoff run --release` on
+commit 6f05d28 gave SIGNOFF PASS with nothing open (31 checks), and a fresh
+clone of it rebuilt with `make signoff` and `make handoff` gave both
+layouts bit for bit (release 1.1's final DEF SHA-256 f453c8fa), SIGNOFF
+PASS for both releases and every own check of both passing (run 015). CI
+(`.ci/run` with an empty HOME) passed on a clean clone, 15 checks in 17
+minutes.
 
 Release 1.0, commit a126cda, is signed off. `signoff run --release` on
 that commit gave SIGNOFF PASS with nothing open, and a fresh clone of it
@@ -98,7 +103,7 @@ Open, and not hidden by the figures above:
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
 | 1.0 | a126cda | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures | 011, 012, 013 |
-| 1.1 | this commit | SIGNOFF PASS on the whole run (run 014) | 014 |
+| 1.1 | 6f05d28 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce the figures above and release 1.0's | 014, 015 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
