@@ -60,8 +60,8 @@ commit 6f05d28 gave SIGNOFF PASS with nothing open (31 checks), and a fresh
 clone of it rebuilt with `make signoff` and `make handoff` gave both
 layouts bit for bit (release 1.1's final DEF SHA-256 f453c8fa), SIGNOFF
 PASS for both releases and every own check of both passing (run 015). CI
-(`.ci/run` with an empty HOME) passed on a clean clone, 15 checks in 17
-minutes.
+(`.ci/run` with an empty HOME) passed on a clean clone of 6f05d28, 15
+checks in 19 minutes.
 
 Release 1.0, commit a126cda, is signed off. `signoff run --release` on
 that commit gave SIGNOFF PASS with nothing open, and a fresh clone of it
