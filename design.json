@@ -23,8 +23,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "axi_clk", "period_ns": 1.882, "target_ns": 1.882}
+    {"port": "clk", "period_ns": 0.800, "target_ns": 0.800},
+    {"port": "axi_clk", "period_ns": 1.600, "target_ns": 1.600}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -421,6 +421,20 @@ def run_frame(pixels, settings, store, tables, arg_width=POLY_ARG_WIDTH, traces=
     return out
 
 
+# Output port
+
+def output_bus(pixel):
+    """pix_out_valid, pix_out_sof, pix_out_eol and pix_out_data in one cycle.
+
+    pixel is the (sof, eol, Rcode, Gcode, Bcode) that leaves in the cycle, or
+    None for a cycle without a pixel, in reset too.
+    """
+    if pixel is None:
+        return 0, 0, 0, 0
+    sof, eol, r, g, b = pixel
+    return 1, sof, eol, (r << 24) | (g << 12) | b
+
+
 # Status events
 
 class CoreTracker:

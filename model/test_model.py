@@ -270,6 +270,28 @@ def check_adapt_off(run_frame, tables):
             assert code == model.pq_encode(tables, 0, v), f"component {v} is not passed at unity gain"
 
 
+def check_output_bus(output_bus):
+    assert output_bus(None) == (0, 0, 0, 0), f"a cycle without a pixel drives {output_bus(None)}"
+    assert output_bus((1, 0, 0xABC, 0x123, 0x456)) == (1, 1, 0, 0xABC123456), "codes are not R, G, B from bit 35 down"
+
+    # Two lines, each followed by three blanking cycles
+    pixels = [(int(x == 0 and y == 0), int(x == 3), 4000 * x + 7, 90000 * y + 5, FULL - x)
+              for y in range(2) for x in range(4)]
+    cycles = []
+    for pixel in model.run_frame(pixels, model.Settings(4, 2), model.MapStore(), realistic_like_tables()):
+        cycles.append(pixel)
+        if pixel[1]:
+            cycles += [None] * 3
+    for cycle, pixel in enumerate(cycles):
+        valid, sof, eol, data = output_bus(pixel)
+        if pixel is None:
+            assert (valid, sof, eol, data) == (0, 0, 0, 0), \
+                f"cycle {cycle} without a pixel drives sof {sof}, eol {eol}, data {data:09X}"
+        else:
+            assert (valid, sof, eol) == (1, pixel[0], pixel[1]), f"cycle {cycle}: valid {valid}, sof {sof}, eol {eol}"
+            assert (data >> 24, (data >> 12) & 0xFFF, data & 0xFFF) == pixel[2:], f"cycle {cycle}: data {data:09X}"
+
+
 # Tests
 
 def realistic_like_tables():
@@ -480,6 +502,27 @@ def test_positions():
     pixels = [(1, 0), (0, 0), (0, 1), (0, 0), (0, 1), (1, 1)]
     positions = model.pixel_positions([p + (0, 0, 0) for p in pixels])
     assert positions == [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (0, 0)]
+
+
+def test_output_bus():
+    print("output bus in pixel and blanking cycles")
+    check_output_bus(model.output_bus)
+
+    # A code register that keeps the last pixel's codes through blanking
+    def keeps_codes():
+        data = 0
+
+        def bus(pixel):
+            nonlocal data
+            if pixel is None:
+                return 0, 0, 0, data
+            data = model.output_bus(pixel)[3]
+            return model.output_bus(pixel)
+
+        return bus
+
+    with pytest.raises(AssertionError, match="without a pixel drives sof 0, eol 0, data [0-9A-F]*[1-9A-F]"):
+        check_output_bus(keeps_codes())
 
 
 def compare_trees(expected, actual):

@@ -18,8 +18,8 @@ link_design margay_pqe
 read_spef $::env(SPEF)
 
 # Clocks at the period the bench ran
-create_clock -name clk -period 941 [get_ports clk]
-create_clock -name axi_clk -period 1882 [get_ports axi_clk]
+create_clock -name clk -period 800 [get_ports clk]
+create_clock -name axi_clk -period 1600 [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 
 # Report each window in turn

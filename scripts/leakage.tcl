@@ -18,5 +18,5 @@ read_verilog $netlist
 link_design margay_pqe
 
 # Report power; only its leakage column is read
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 report_power -digits 6

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
-period=${PERIOD_NS:-0.941}
+period=${PERIOD_NS:-0.800}
 threads=${THREADS:-4}
 
 # Runs as in design.json: one line of plusargs each

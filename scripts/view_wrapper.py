@@ -82,8 +82,8 @@ def main():
     # count from and which the view folds into its arcs
     lines = [
         "# Timing wrapper constraints (written by scripts/view_wrapper.py)",
-        "create_clock -name clk -period 941 [get_ports clk]",
-        "create_clock -name axi_clk -period 1882 -waveform {0 941} [get_ports axi_clk]",
+        "create_clock -name clk -period 800 [get_ports clk]",
+        "create_clock -name axi_clk -period 1600 -waveform {0 800} [get_ports axi_clk]",
         "set_propagated_clock [all_clocks]",
         "set_clock_uncertainty -setup 28 [all_clocks]",
         "set_clock_uncertainty -hold 8 [all_clocks]",

@@ -1,4 +1,4 @@
-# Margay-PQE sign-off limits
+# Margay-PQE sign-off limits, 1.25 GHz grade (release 2.0)
 
 kind = "block"
 kit = "asap7"
@@ -9,8 +9,9 @@ cells = 100000
 [limits]
 ir_drop_pct = 3
 
+# Stated memory power at 1.0625 GHz (3.0, 2.0 and 1.0 mW) scaled to 1.25 GHz, rounded up
 [power]
-macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 2.0, fakeram_32x46 = 1.0 }
+macro_mw = { fakeram_256x64 = 3.53, fakeram7_256x32 = 2.36, fakeram_32x46 = 1.18 }
 
 [routing]
 top_layer = "M7"
@@ -20,13 +21,13 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 1.882
+period_ns = 1.600
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -35,7 +36,7 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
 
-# Port budgets outside the block
+# Port budgets outside the block, the same in ps as at 1.0625 GHz
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
@@ -58,7 +59,7 @@ modes = ["func"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
 
-# Outline fixed at RTL freeze by 53% starting utilization, 167.40 x 83.70 um
+# Outline of releases 1.0 and 1.1, 167.40 x 83.70 um, kept for a drop-in replacement
 [[goal]]
 figure = "die_area_um2"
 max = 14012.0
@@ -68,15 +69,19 @@ max = 14012.0
 figure = "macro_area_um2"
 min = 3013.0
 
-# Sustained throughput of the workload run
+# Sustained throughput of the workload run: half of 8K at 72 frames per second
 [[goal]]
 figure = "bench_mpix_per_s"
-min = 995.0
+min = 1195.0
 
-# Constant latency of at most 40 cycles
+# Latency of releases 1.0 and 1.1, which the neighbors' metadata delay matches
 [[goal]]
 figure = "bench_max_latency_cycles"
-max = 40
+max = 29
+
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 29
 
 [[goal]]
 figure = "latency_spread_cycles"

@@ -121,7 +121,7 @@ module margay_gating_tb;
   // Run both clocks from one process so that their rising edges coincide
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.941;
+      period_ns = 0.800;
     half_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     half_low_ns = period_ns - half_high_ns;
     forever begin
