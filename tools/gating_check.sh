@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 mode=${1:-}
 limit=${GATING_TIME_LIMIT:-300}
-period=${PERIOD_NS:-0.941}
+period=${PERIOD_NS:-0.800}
 rtl_root=${RTL_ROOT:-.}
 build=${BUILD_DIR:-build/gating}
 bench=${GATING_BENCH:-tests/gating/margay_gating_tb.sv}
@@ -111,8 +111,8 @@ case "$mode" in
 
     # Dump a window of full-rate lines and one of drained blanking
     # The timer's clocks are those of the constraints, so the windows run
-    # at 941 ps whatever PERIOD_NS says.
-    period=0.941
+    # at 800 ps whatever PERIOD_NS says.
+    period=0.800
     spef=${SPEF:-build/handoff/margay_pqe.spef}
     [ -f "$spef" ] || fail "no parasitics $spef"
     # The frame of 256 x 4 has the map geometry of the workload case, so its

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb/poppy}
-period=${PERIOD_NS:-0.941}
+period=${PERIOD_NS:-0.800}
 cells=${CELL_MODELS:-$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 
 # The resets run also starts the design from a random state
