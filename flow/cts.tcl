@@ -131,7 +131,7 @@ report_clock_skew > $build_dir/cts_skew.txt
 
 # Repair setup at SS, then hold at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

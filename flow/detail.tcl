@@ -13,7 +13,7 @@ repair_design
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,21 +33,18 @@ set scan_delta [expr {([$scan_master getWidth] - [$flop_master getWidth]) * [$sc
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
 
-# Solve for the core height, since the tap count follows the rows. Each row
-# gets a tap every two tap distances and an end cap at each end, and rows
-# beside the macros are cut about four times more.
-set height 100.0
-for {set i 0} {$i < 20} {incr i} {
-  set rows [expr {$height / $row_height}]
-  set taps [expr {$rows * ($height / $aspect_ratio / (2 * $tap_distance) + 2) + 42.0 / $row_height * 8}]
-  set total [expr {$cell_area + $flops * $scan_delta + $taps * $tap_area + $macro_area}]
-  set height [expr {sqrt($total / $target_utilization * $aspect_ratio)}]
-}
-set core_height [expr {round($height / $row_height) * $row_height}]
-set core_width [expr {round($core_height / $aspect_ratio / $site_width) * $site_width}]
+# The outline is fixed, since release 2.0 takes release 1.1's place on the
+# die. Starting utilization is a result, reported against the 53% that set
+# the outline.
+set core_width $die_width
+set core_height $die_height
+set rows [expr {$core_height / $row_height}]
+set taps [expr {$rows * ($core_width / (2 * $tap_distance) + 2) + 42.0 / $row_height * 8}]
+set total [expr {$cell_area + $flops * $scan_delta + $taps * $tap_area + $macro_area}]
 puts [format "Floorplan: cells %.1f um2, %d flops (+%.1f um2 as scan), about %.0f taps, macros %.1f um2" \
   $cell_area $flops [expr {$flops * $scan_delta}] $taps $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um at %.1f%%" $core_width $core_height [expr {100.0 * $total / ($core_width * $core_height)}]]
+puts [format "Floorplan: core %.3f x %.3f um at %.1f%%, against the %.0f%% that set the outline" \
+  $core_width $core_height [expr {100.0 * $total / ($core_width * $core_height)}] [expr {100.0 * $target_utilization}]]
 
 # Make the die, with the core at its edge
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height]

@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 global_route -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

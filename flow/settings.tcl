@@ -15,9 +15,11 @@ set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_32x46}
 set library_vts {L SL R}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* ICG* DHL* DLL*}
 
-# Floorplan
+# Floorplan. The outline is release 1.1's, which 53% starting utilization
+# fixed at release 1.0's RTL freeze.
+set die_width 167.400
+set die_height 83.700
 set target_utilization 0.53
-set aspect_ratio 0.5
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -59,6 +61,11 @@ set clock_max_skew 30
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_estimate 15
 set hold_margin 5
+
+# Setup repair aims above zero, so that the sign-off extraction, which reads
+# up to 11 ps later at SS, and the Vt recovery, which spends down to its own
+# margin, still leave the paths met.
+set setup_margin 25
 
 # Vt recovery. The goal lies five points above the product's RVT floor,
 # because later rounds and the ECO may put some cells back. A cell moves
@@ -125,6 +132,11 @@ proc read_physical {} {
 proc read_constraints {} {
   read_sdc constraints/margay_pqe_func.sdc
   unset_case_analysis [get_ports scan_en]
+  # With scan_en free, its setup paths would be timed at the functional
+  # period, where no mode has them: the functional mode holds scan_en at 0
+  # and the shift mode times it at 5 ns. Left in, the path into the first
+  # clock gate's test enable is the worst end and stops setup repair.
+  set_false_path -setup -from [get_ports scan_en]
   source $::platform/setRC.tcl
 }
 

@@ -51,13 +51,23 @@ proc restore_paths {side floor} {
   set restored 0
   foreach path [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max $floor] {
     foreach point [get_property $path points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
-      if {[dict exists $::moved $cell]} {
-        lassign [dict get $::moved $cell] base vt
-        swap_cell $cell $base $vt
-        dict unset ::moved $cell
-        dict set ::barred $cell 1
-        incr restored
+      set pin [get_property $point pin]
+      set cells [get_cells -of_objects $pin]
+      # A moved cell off the path can still slow it through the load that
+      # its input puts on a net of the path
+      if {[get_property $pin direction] eq "output"} {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          lappend cells [get_cells -of_objects $load]
+        }
+      }
+      foreach cell $cells {
+        if {[dict exists $::moved $cell]} {
+          lassign [dict get $::moved $cell] base vt
+          swap_cell $cell $base $vt
+          dict unset ::moved $cell
+          dict set ::barred $cell 1
+          incr restored
+        }
       }
     }
   }
