@@ -50,7 +50,7 @@ endef
 $(eval $(call layout_stage,floorplan,synth/margay_pqe.v,synth.sha,floorplan))
 $(eval $(call layout_stage,pdn,floorplan.odb,floorplan.sha,pdn))
 $(eval $(call layout_stage,scan_swap,pdn.odb,pdn.sha,scan_swap))
-$(eval $(call layout_stage,global_place,scan_swap.odb,scan_swap.sha,place))
+$(eval $(call layout_stage,global_place,scan_swap.odb,scan_swap.sha,place,flow/pins.tcl))
 $(eval $(call layout_stage,scan_stitch,global_place.odb,global_place.sha,scan_stitch))
 $(eval $(call layout_stage,placed,scan_stitch.odb,scan_stitch.sha,detail))
 $(eval $(call layout_stage,cts,placed.odb,placed.sha,cts))

@@ -47,6 +47,12 @@ if {$poly_width ne ""} {
 }
 read_sdc -read_dir /opt/signoff constraints/margay_pqe_func.sdc
 
+# Build against a late derate 5% above the layout's, so that the placed
+# netlist keeps room for the repair margin, the sign-off extraction and
+# the Vt recovery
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # Build, keeping the stages for the equivalence check
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
