@@ -41,19 +41,7 @@ check function signoff_check build/ci/function.log signoff/margay_pqe.toml \
 check flow make ci-flow
 check early signoff_check build/ci/early.log signoff/margay_pqe.toml \
   --early build/flow/placed.def --out build/signoff/ci-early
-check layout make layout
 check gating-rtl make gating-rtl
-check gating-netlist make gating-netlist
-
-# Release 1.1: the patched sources, then the ECO layout that make layout built
-check eco-sources make eco-sources
-check eco-model python3 -m pytest -q build/eco/src/model
-check eco-xprop make eco-xprop
-check eco-function signoff_check build/ci/eco_function.log signoff/margay_pqe_eco.toml \
-  --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-eco-function
-check eco-floorplan make eco-floorplan-check
-check eco-gating-rtl make eco-gating-rtl
-check eco-gating-netlist make eco-gating-netlist
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

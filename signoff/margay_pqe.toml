@@ -10,6 +10,15 @@ synth = "build/flow/synth/margay_pqe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Release 2.0 takes release 1.1's place on the die. The pin comparison
+# leaves out the supply pins, so the M9 layer, which holds the supply
+# straps and their pins, is compared as well.
+[frozen]
+start = "build/release-1.1/src/build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "release 2.0 is a drop-in replacement of release 1.1: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
+
 # Modes
 [[mode]]
 name = "func"
