@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: eco-synth eco-layout eco-timing synth floorplan place cts route vt-recovery eco final gds ci-flow eqcheck pictures layout-picture handoff handoff-1.0 layout feed-points \
+.PHONY: synth floorplan place cts route vt-recovery eco final gds ci-flow eqcheck pictures layout-picture handoff layout feed-points \
   bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
@@ -147,10 +147,9 @@ layout-picture: $(FLOW_DIR)/final.def flow/layout_picture.tcl
 
 # Hand-off views: each timing view in a session with its corner alone,
 # reports at SS and FF in both modes, and the Vt mix and leakage before and
-# after the recovery. They come from release 1.1's layout unless
-# HANDOFF_LAYOUT names another.
+# after the recovery.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(ECO_DIR)
+HANDOFF_LAYOUT ?= $(FLOW_DIR)
 HANDOFF_BEFORE ?= $(FLOW_DIR)
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc
@@ -197,72 +196,10 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 
 handoff: $(HANDOFF_DIR)/done
 
-# Release 1.0's views, from its own layout
-handoff-1.0:
-	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff-1.0 HANDOFF_LAYOUT=$(FLOW_DIR)
-
-# Everything from synthesis to both releases' layouts and GDS, and release
-# 1.1's hand-off views
-layout: ci-flow gds eco-layout handoff
+# Everything from synthesis to the layout, GDS and hand-off views
+layout: ci-flow gds handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
-
-# Release 1.1: synthesis of the patched RTL, the fan-in cones of the changed
-# registers, and the ECO on release 1.0's routed database
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_DIR)/synth.sha: $(ECO_DIR)/design.json FORCE
-	$(call hash_inputs,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES),width=$(POLY_ARG_WIDTH))
-
-$(ECO_DIR)/synth/margay_pqe.v: $(ECO_DIR)/synth.sha
-	@echo "== synthesis of release 1.1"
-	@mkdir -p $(ECO_DIR)/synth
-	@$(SYNTHESIS) tools/synth.tcl $(ECO_DIR)/synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_DIR)/synth/synth.log
-
-$(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth/margay_pqe.v eco/registers.txt flow/eco_cones.py
-	@python3 flow/eco_cones.py $(ECO_DIR)/synth/margay_pqe.v --registers eco/registers.txt --tcl $@
-
-$(ECO_DIR)/final.sha: $(FLOW_DIR)/final.odb $(ECO_DIR)/cones.tcl FORCE
-	$(call hash_inputs,$(FLOW_DIR)/final.sha $(ECO_DIR)/cones.tcl flow/eco_patch.tcl $(LAYOUT_COMMON),eco)
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
-	@echo "== ECO of release 1.1"
-	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(ROUTER) -log $(ECO_DIR)/final.log flow/eco_patch.tcl > /dev/null || { tail -20 $(ECO_DIR)/final.log; exit 1; }
-	@grep "^ECO:" $(ECO_DIR)/final.log
-
-$(ECO_DIR)/final.odb: FLOW_THREADS = 8
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
-	@test -f $@
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds_merge.py
-	@echo "== gds of release 1.1"
-	@python3 flow/gds_merge.py --def $(ECO_DIR)/final.def --gds $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
-
-eco-synth: $(ECO_DIR)/synth/margay_pqe.v
-eco-layout: $(ECO_DIR)/final.gds
-
-# Timing of the changed registers and the pixel outputs in both releases, on
-# the parasitics of each release's last whole sign-off run
-ECO_TIMING_DIR = $(ECO_DIR)/timing
-eco-timing:
-	@rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
-	@for release in 1.0 1.1; do \
-	  netlist=$(FLOW_DIR)/final.v; spef=$(SIGNOFF_OUT)/margay_pqe/parasitics; \
-	  if [ $$release = 1.1 ]; then netlist=$(ECO_DIR)/final.v; spef=$(SIGNOFF_OUT)/margay_pqe_eco/parasitics; fi; \
-	  for mode in func shift; do for corner in SS FF; do \
-	    name=$${release}_$${mode}_$$corner; \
-	    [ -s $$spef/$$corner.spef ] || { echo "eco timing: no $$spef/$$corner.spef"; exit 1; }; \
-	    echo "timing of release $$release, $$mode at $$corner"; \
-	    FLOW_DIR=$(FLOW_DIR) REPORT_NETLIST=$$netlist REPORT_SPEF=$$spef/$$corner.spef REPORT_FILE=$(ECO_TIMING_DIR)/$$name.txt \
-	      REPORT_CORNER=$$corner REPORT_MODE=$$mode $(TIMER) flow/eco_timing.tcl > $(ECO_TIMING_DIR)/$$name.log 2>&1 & \
-	  done; done; \
-	done; wait
-	@for name in $(foreach release,1.0 1.1,$(foreach mode,func shift,$(foreach corner,SS FF,$(release)_$(mode)_$(corner)))); do \
-	  grep -q "^worst slack min" $(ECO_TIMING_DIR)/$$name.txt 2> /dev/null || \
-	    { grep -v "^Warning" $(ECO_TIMING_DIR)/$$name.log | tail -20; exit 1; }; \
-	done
-	@python3 scripts/eco_timing_table.py $(ECO_TIMING_DIR) | tee $(ECO_TIMING_DIR)/table.txt
 
 # Testbench runs in Poppy, four-state, all or those named in RUNS
 bench-four-state:
