@@ -28,6 +28,21 @@ PIN_SIDES = [
 SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
+# The specification's outline is 2:1 with the long axis east-west
+OUTLINE_RATIO = 2.0
+
+# The router's global route of run 016 (55.2% placed) stays free of overflow
+# with 24% of the track capacity taken away. Since run 005 the track demand
+# grew 8% for 4% more cell area, so the cells can grow by 15% and the final
+# layout still routes at 60%.
+ROUTABLE_LIMIT = 0.60
+
+# Release 1.1 grew 2.8 points from its start to its final layout
+START_LIMIT = ROUTABLE_LIMIT - 0.028
+
+# Run 016's placement added 1.2 points to its start
+PLACED_LIMIT = START_LIMIT + 0.012
+
 
 class Failures:
     def __init__(self):
@@ -91,7 +106,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": 0}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
     sections = {}
     section = None
     with open(path) as handle:
@@ -100,6 +115,10 @@ def read_def(path):
             if stripped.startswith("DIEAREA"):
                 numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
                 design["die"] = numbers
+            elif stripped.startswith("ROW ") and not section:
+                words = stripped.split()
+                design["rows"].append({"x": int(words[3]), "y": int(words[4]), "columns": int(words[7]),
+                                       "lines": int(words[9]), "step": int(words[11])})
             elif stripped.startswith("UNITS DISTANCE MICRONS"):
                 design["units"] = int(stripped.split()[3])
             elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) \d+", stripped):
@@ -154,31 +173,67 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def check_outline(design, settings, masters, start, failures):
-    x0, y0, x1, y1 = [v / design["units"] for v in design["die"]]
-    width, height = x1 - x0, y1 - y0
-    print(f"outline {width:.3f} x {height:.3f} um")
-    aspect = float(settings["aspect_ratio"])
-    failures.check(abs(height / width - aspect) < 0.01, f"outline {width:.2f} x {height:.2f} is not {aspect} high to wide")
-    target = float(settings["target_utilization"])
-    for label, data in (("start", start), ("placed", design)):
-        if data is None:
+def check_outline(design, settings, failures):
+    scale = design["units"]
+    die = design["die"]
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    print(f"settings outline {width:.3f} x {height:.3f} um")
+    failures.check(abs(width - OUTLINE_RATIO * height) < 1e-6,
+                   f"die_width x die_height {width:.3f} x {height:.3f} um is not {OUTLINE_RATIO:.0f}:1 east-west")
+
+    # Compare in database units, since the outline must match exactly
+    if not failures.check(len(die) == 4, f"DIEAREA has {len(die) // 2} points, not a rectangle"):
+        return None
+    x0, y0, x1, y1 = die
+    print(f"die ({x0 / scale:.3f}, {y0 / scale:.3f}) to ({x1 / scale:.3f}, {y1 / scale:.3f}) um")
+    failures.check([x0, y0, x1, y1] == [0, 0, round(width * scale), round(height * scale)],
+                   f"outline {(x1 - x0) / scale:.3f} x {(y1 - y0) / scale:.3f} um"
+                   f" at ({x0 / scale:.3f}, {y0 / scale:.3f})"
+                   f" differs from die_width x die_height {width:.3f} x {height:.3f} um at the origin")
+
+    # Check that the rows fill the die, which makes the core the die
+    rows = design["rows"]
+    if not failures.check(bool(rows), "the DEF has no rows"):
+        return None
+    row_height = round(float(settings["row_height"]) * scale)
+    core = [min(row["x"] for row in rows), min(row["y"] for row in rows),
+            max(row["x"] + row["columns"] * row["step"] for row in rows),
+            max(row["y"] + row["lines"] * row_height for row in rows)]
+    print(f"{len(rows)} rows over ({core[0] / scale:.3f}, {core[1] / scale:.3f})"
+          f" to ({core[2] / scale:.3f}, {core[3] / scale:.3f}) um")
+    failures.check(core == [x0, y0, x1, y1], "the rows do not fill the die, so the core is not the die")
+    return (x1 - x0) / scale, (y1 - y0) / scale
+
+
+def measure_area(data, settings, masters, label, failures):
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    for comp in data["components"].values():
+        size = masters.get(comp["master"])
+        if not failures.check(size is not None, f"{label}: no LEF for {comp['master']}"):
             continue
-        area = 0.0
-        for comp in data["components"].values():
-            size = masters.get(comp["master"])
-            failures.check(size is not None, f"{label}: no LEF for {comp['master']}")
-            if size:
-                area += size["size"][0] * size["size"][1]
-        utilization = area / (width * height)
-        print(f"{label} utilization {100 * utilization:.1f}% (cells, taps and macros)")
-        if label == "start":
-            failures.check(abs(utilization - target) <= 0.015,
-                           f"starting utilization {100 * utilization:.1f}% is not {100 * target:.0f}% within 1.5%")
+        if comp["master"] in settings["macro_masters"].split():
+            kind = "macros"
+        elif comp["master"] == settings["tap_master"]:
+            kind = "taps"
         else:
-            failures.check(utilization <= target + 0.08,
-                           f"placed utilization {100 * utilization:.1f}% is more than 8% over the start")
-    return width, height
+            kind = "cells"
+        areas[kind] += size["size"][0] * size["size"][1]
+    return areas
+
+
+def check_utilization(design, start, settings, masters, width, height, failures):
+    target = float(settings["target_utilization"])
+    for label, data, limit in (("start", start, START_LIMIT), ("placed", design, PLACED_LIMIT)):
+        areas = measure_area(data, settings, masters, label, failures)
+        utilization = sum(areas.values()) / (width * height)
+        print(f"{label} utilization {100 * utilization:.1f}% (cells {areas['cells']:.1f}, taps {areas['taps']:.1f},"
+              f" macros {areas['macros']:.1f} um2), at most {100 * limit:.1f}%")
+        if label == "start":
+            print(f"start utilization against the {100 * target:.0f}% that set the outline:"
+                  f" {100 * (utilization - target):+.1f} points")
+        failures.check(utilization <= limit + 1e-9,
+                       f"{label} utilization {100 * utilization:.1f}% is over {100 * limit:.1f}%")
 
 
 def check_macros(design, settings, masters, width, height, failures):
@@ -388,17 +443,18 @@ def check_chains(design, settings, masters, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
-    parser.add_argument("--start", help="DEF after the scan swap, for the starting utilization")
+    parser.add_argument("--start", required=True, help="DEF after the scan swap, for the starting utilization")
     parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
 
-    for path in (args.def_path, args.settings) + ((args.start,) if args.start else ()):
+    for path in (args.def_path, args.start, args.settings):
         if not os.path.isfile(path):
             print(f"FAIL {path} is missing")
             return 1
     settings = read_settings(args.settings)
-    needed = ("target_utilization", "aspect_ratio", "macro_halo", "channel_rows", "macro_stack_gap", "macro_masters",
-              "signal_layers", "clock_layers", "core_chains", "axi_chains", "synchronizer_pattern", "synchronizer_count")
+    needed = ("target_utilization", "die_width", "die_height", "row_height", "tap_master", "macro_halo", "channel_rows",
+              "macro_stack_gap", "macro_masters", "signal_layers", "clock_layers", "core_chains", "axi_chains",
+              "synchronizer_pattern", "synchronizer_count")
     missing = [key for key in needed if key not in settings]
     if missing:
         print(f"FAIL {args.settings} lacks {', '.join(missing)}")
@@ -409,11 +465,18 @@ def main():
     masters = read_lefs(lefs)
     print(f"reading {args.def_path}")
     design = read_def(args.def_path)
-    start = read_def(args.start) if args.start else None
+    print(f"reading {args.start}")
+    start = read_def(args.start)
 
     failures = Failures()
-    print("== outline and utilization")
-    width, height = check_outline(design, settings, masters, start, failures)
+    print("== outline")
+    outline = check_outline(design, settings, failures)
+    if outline is None:
+        print(f"floorplan check: {len(failures.items)} failed, the rest not run without an outline")
+        return 1
+    width, height = outline
+    print("== utilization")
+    check_utilization(design, start, settings, masters, width, height, failures)
     print("== macros and keep-outs")
     check_macros(design, settings, masters, width, height, failures)
     print("== pins")
