@@ -49,9 +49,25 @@ judge() {
     grep -m 5 -i 'error' "$log" | sed 's/^/    /' || true
     fail "the simulator exited with $status ($log)"
   fi
+  local judged
+  judged=$(sed -n 's/^gating: \([0-9]*\) rises judged from rise [0-9]*, [0-9]* in reset, [0-9]* with .*drained$/\1/p' "$log")
+  [ -n "$judged" ] || fail "no line of judged rises ($log)"
+  local number='\([0-9]*\)'
   for gate in 1 2 3 4; do
-    grep -q "^gating: g$gate due [0-9]* pulsed_at_due [0-9]* drained_pulses [0-9]* pulses [0-9]* extra [0-9]*$" "$log" \
-      || fail "no count line for g$gate ($log)"
+    local counts
+    counts=$(sed -n "s/^gating: g$gate due $number pulsed_at_due $number not_due $number busy_not_due $number \
+pulsed_not_due $number drained_pulses $number$/\1 \2 \3 \4 \5 \6/p" "$log")
+    [ -n "$counts" ] || fail "no count line for g$gate ($log)"
+    read -r due pulsed_at_due not_due busy_not_due pulsed_not_due drained_pulses <<< "$counts"
+
+    # Hold the counts to the rule as well as the verdict
+    [ $((due + not_due)) -eq "$judged" ] || fail "g$gate has $due due and $not_due not due of $judged rises ($log)"
+    [ "$pulsed_at_due" -eq "$due" ] || fail "g$gate missed $((due - pulsed_at_due)) of $due due pulses ($log)"
+    [ "$pulsed_not_due" -eq 0 ] || fail "g$gate pulsed in $pulsed_not_due of $not_due rises with its enable 0 ($log)"
+    [ "$drained_pulses" -eq 0 ] || fail "g$gate pulsed in $drained_pulses rises with the pipeline drained ($log)"
+    [ "$busy_not_due" -gt 0 ] || fail "g$gate was never due to close with pixels in the pipeline ($log)"
+    echo "gating: g$gate pulsed in $pulsed_at_due of $due rises with its enable 1 and in none of $not_due with it 0" \
+      "($busy_not_due of them with pixels in the pipeline)"
   done
   [ "$(grep -c '^GATING PASS$' "$log")" -eq 1 ] || fail "no pass line ($log)"
 }
