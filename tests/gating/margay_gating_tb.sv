@@ -3,12 +3,12 @@
 module margay_gating_tb;
 
   // Stage schedule of the implementation plan
+  localparam int S_IN = 0;
   localparam int S_LA = 9;
   localparam int S_G = 17;
   localparam int S_RGB_GAINED = 23;
   localparam int S_CODE = 29;
   localparam int GATES = 4;
-  localparam int RING = 64;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -90,13 +90,22 @@ module margay_gating_tb;
   int captures = 0;
   int outputs = 0;
   int drained_edges = 0;
+  int reset_edges = 0;
+  int judged_edges = 0;
   int first_drained = 0;
-  bit [GATES:1] due_ring [RING];
+  logic reset_meta = 1'bx;
+  logic reset_model = 1'bx;
+  logic [S_CODE:0] valid_model = 'x;
+  logic [GATES:1] enable_next = 'x;
   int due [GATES:1];
   int hit [GATES:1];
+  int not_due [GATES:1];
+  int busy_not_due [GATES:1];
+  int stray [GATES:1];
   int drained_pulses [GATES:1];
   int pulses [GATES:1];
   int gclk_rises [GATES:1];
+  int pipe_mismatches = 0;
   int errors = 0;
   string first_error [$];
 
@@ -108,14 +117,29 @@ module margay_gating_tb;
     end
   endfunction
 
-  function automatic int group_of(input int stage);
-    if (stage <= S_LA)
-      return 1;
-    if (stage <= S_G)
-      return 2;
-    if (stage <= S_RGB_GAINED)
-      return 3;
-    return 4;
+  // Stages clocked by each gate
+  function automatic int last_stage(input int gate);
+    case (gate)
+      1: return S_LA;
+      2: return S_G;
+      3: return S_RGB_GAINED;
+      default: return S_CODE - 1;
+    endcase
+  endfunction
+
+  function automatic int first_stage(input int gate);
+    return gate == 1 ? S_IN + 1 : last_stage(gate - 1) + 1;
+  endfunction
+
+  // Enable of a gate for the next edge
+  // A gate opens in reset and whenever a valid pixel is about to enter one
+  // of its stages, that is, while the stage before one of them holds one.
+  function automatic logic gate_enable(input int gate);
+    logic open;
+    open = reset_model;
+    for (int stage = first_stage(gate); stage <= last_stage(gate); stage++)
+      open = open | valid_model[stage-1];
+    return open;
   endfunction
 
   // Run both clocks from one process so that their rising edges coincide
@@ -137,20 +161,38 @@ module margay_gating_tb;
   // Judge each rise in the middle of the high phase
   // Sampling there, not at the edge, keeps the result free of the order of
   // events at the edge and of the delta cycles behind the clock buffers.
+  // The ports are read at the edge itself, where they are stable.
   always @(posedge clk) begin
     int rise;
     bit drained;
-    bit [GATES:1] due_now;
+    logic [GATES:1] enable_now;
     rise = rise_count;
-    #(half_high_ns / 2.0);
+    enable_now = enable_next;
 
+    // Advance the model of the reset synchronizer and the valid pipeline
+    valid_model = reset_model ? '0 : {valid_model[S_CODE-1:0], pix_in_valid};
+    reset_model = reset_meta;
+    reset_meta = !rst_n;
+    for (int gate = 1; gate <= GATES; gate++)
+      enable_next[gate] = gate_enable(gate);
+    if (judge_from == 0 && !$isunknown(enable_next))
+      judge_from = rise + 1;
+
+    #(half_high_ns / 2.0);
     drained = (outputs == captures);
-    due_now = due_ring[rise % RING];
-    due_ring[rise % RING] = '0;
 
     if (judge_from != 0 && rise >= judge_from) begin
+      judged_edges++;
       if (drained)
         drained_edges++;
+      if (reset_model === 1'b1)
+        reset_edges++;
+      if (pix_out_valid !== valid_model[S_CODE]) begin
+        pipe_mismatches++;
+        if (pipe_mismatches == 1)
+          fail($sformatf("pix_out_valid is %b where the model of the valid pipeline holds %b", pix_out_valid,
+                         valid_model[S_CODE]));
+      end
       for (int gate = 1; gate <= GATES; gate++) begin
         if ($isunknown(gclk[gate])) begin
           fail($sformatf("GCLK of g%0d is unknown in the high phase", gate));
@@ -158,29 +200,34 @@ module margay_gating_tb;
         end
         if (gclk[gate])
           pulses[gate]++;
-        if (due_now[gate]) begin
+        if (enable_now[gate]) begin
           due[gate]++;
           if (gclk[gate])
             hit[gate]++;
-          else
-            fail($sformatf("g%0d did not pulse, a valid pixel entered its stages", gate));
-        end
-        if (drained && gclk[gate]) begin
-          drained_pulses[gate]++;
-          if (drained_pulses[gate] == 1)
-            fail($sformatf("g%0d pulsed with the pipeline drained", gate));
+          else if (due[gate] - hit[gate] == 1)
+            fail($sformatf("g%0d did not pulse, %s", gate,
+                           reset_model === 1'b1 ? "the core is in reset" : "a valid pixel entered its stages"));
+        end else begin
+          not_due[gate]++;
+          if (!drained)
+            busy_not_due[gate]++;
+          if (gclk[gate]) begin
+            stray[gate]++;
+            if (drained)
+              drained_pulses[gate]++;
+            if (drained && drained_pulses[gate] == 1)
+              fail($sformatf("g%0d pulsed with the pipeline drained", gate));
+            else if (!drained && stray[gate] - drained_pulses[gate] == 1)
+              fail($sformatf("g%0d pulsed with no valid pixel entering its stages %0d to %0d", gate,
+                             first_stage(gate), last_stage(gate)));
+          end
         end
       end
-    end else if (due_now != '0) begin
-      fail("a pixel is due at a gate before the reset has ended");
     end
 
-    // Record a capture into the pixel-in register
-    if (pix_in_valid === 1'b1) begin
+    // Count a capture into the pixel-in register
+    if (pix_in_valid === 1'b1)
       captures++;
-      for (int stage = 1; stage < S_CODE; stage++)
-        due_ring[(rise + stage) % RING][group_of(stage)] = 1'b1;
-    end
   end
 
   // Check the low phase and count the pixels out
@@ -234,6 +281,21 @@ module margay_gating_tb;
       pix_in_data = random_word[59:0];
       if (open_window && x == S_CODE + 1)
         ->window_start;
+    end
+  endtask
+
+  // Send a line with 0 to 11 idle cycles after each pixel
+  task automatic send_sparse_line();
+    logic [63:0] random_word;
+    for (int x = 0; x < width; x++) begin
+      @(negedge clk);
+      pix_in_valid = 1'b1;
+      pix_in_sof = 1'b0;
+      pix_in_eol = x == width - 1;
+      random_word = {$urandom(), $urandom()};
+      pix_in_data = random_word[59:0];
+      if (x < width - 1)
+        idle($urandom_range(11, 0));
     end
   endtask
 
@@ -420,7 +482,8 @@ module margay_gating_tb;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    judge_from = rise_count + 3;
+    if (judge_from == 0)
+      fail("the modelled gate enables are still unknown at the end of reset");
     $display("gating: resets released after clk rise %0d, judging from rise %0d", rise_count, judge_from);
 
     // Set the frame size
@@ -468,13 +531,17 @@ module margay_gating_tb;
     if (first_drained == 0)
       fail("the pipeline did not drain in the vertical blanking");
 
-    // Start the next frame with its first two lines
+    // Start the next frame with a full line, a sparse line and a full line
+    // The sparse line and the gap after it close each gate while pixels are
+    // still in the pipeline.
     $display("gating: frame 1 starts at clk rise %0d", rise_count + 2);
     send_line(1'b1, 1'b0);
     idle(2);
+    send_sparse_line();
+    idle(20);
     send_line(1'b0, 1'b0);
     idle(S_CODE + 40);
-    $display("gating: frame 1 lines 0 and 1 sent, %0d pixels captured, %0d out", captures, outputs);
+    $display("gating: frame 1 lines 0 to 2 sent, %0d pixels captured, %0d out", captures, outputs);
 
     report();
     $finish;
@@ -484,21 +551,27 @@ module margay_gating_tb;
   task automatic report();
     int minimum_drained;
     for (int gate = 1; gate <= GATES; gate++)
-      $display("gating: g%0d due %0d pulsed_at_due %0d drained_pulses %0d pulses %0d extra %0d", gate, due[gate],
-               hit[gate], drained_pulses[gate], pulses[gate], pulses[gate] - hit[gate]);
-    $display("gating: %0d rises judged, %0d of them with the pipeline drained, %0d pixels in, %0d out",
-             rise_count - judge_from + 1, drained_edges, captures, outputs);
+      $display("gating: g%0d due %0d pulsed_at_due %0d not_due %0d busy_not_due %0d pulsed_not_due %0d drained_pulses %0d",
+               gate, due[gate], hit[gate], not_due[gate], busy_not_due[gate], stray[gate], drained_pulses[gate]);
+    $display("gating: %0d rises judged from rise %0d, %0d in reset, %0d with the pipeline drained", judged_edges,
+             judge_from, reset_edges, drained_edges);
+    $display("gating: %0d pixels in, %0d out", captures, outputs);
 
-    // A run that never drains or never sends a pixel has judged nothing
+    // A run that never drains, never sends a pixel or never closes a gate
+    // has judged nothing
     minimum_drained = vblank_cycles - S_CODE - 2;
     if (captures != outputs)
       fail($sformatf("%0d pixels captured, %0d came out", captures, outputs));
     if (drained_edges < minimum_drained)
       fail($sformatf("only %0d rises judged with the pipeline drained, at least %0d expected", drained_edges,
                      minimum_drained));
+    if (reset_edges == 0)
+      fail("no rise was judged in reset");
     for (int gate = 1; gate <= GATES; gate++) begin
-      if (due[gate] == 0)
-        fail($sformatf("no pulse was due at g%0d", gate));
+      if (due[gate] == reset_edges)
+        fail($sformatf("no pixel was due at g%0d", gate));
+      if (busy_not_due[gate] == 0)
+        fail($sformatf("g%0d was never due to close with pixels in the pipeline", gate));
       if (gclk_rises[gate] != pulses[gate])
         fail($sformatf("g%0d rose %0d times, %0d in the high phase of clk", gate, gclk_rises[gate], pulses[gate]));
     end
