@@ -7,9 +7,16 @@ if {[info exists ::env(ENDPOINT_SPEF)]} {
   read_spef $::env(ENDPOINT_SPEF)
 } elseif {$stage in {floorplan pdn scan_swap global_place scan_stitch placed}} {
   estimate_parasitics -placement
-} else {
+} elseif {$stage eq "cts"} {
+  set ::clock_tree_built 1
+  read_constraints
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 
 # Group the paths by where they start and end. Port paths come first, so

@@ -169,3 +169,23 @@ build = "bash tests/faults/open_clock_gate.sh build/flow/final.v"
 command = "make -s gating-netlist"
 says = "g3 pulsed with the pipeline drained"
 needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "floorplan_changed_outline"
+build = "python3 tests/faults/change_outline.py build/flow/placed.def"
+command = "make -s floorplan-check"
+says = "differs from die_width x die_height"
+needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
+
+[[fault]]
+name = "gating_rtl_gate_widened"
+build = "bash tests/faults/widen_gate_enable.sh rtl"
+command = "make -s gating-rtl"
+says = "g3 pulsed with no valid pixel entering its stages"
+
+[[fault]]
+name = "gating_netlist_gate_widened"
+build = "bash tests/faults/widen_gate_enable.sh build/flow/final.v"
+command = "make -s gating-netlist"
+says = "g3 pulsed with no valid pixel entering its stages"
+needs = ["build/flow/final.v"]
