@@ -154,7 +154,7 @@ HANDOFF_BEFORE ?= $(FLOW_DIR)
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc
 HANDOFF_INPUTS = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_BEFORE)/closed.v $(HANDOFF_BEFORE)/closed.def \
-  flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py \
+  tools/timing_view.tcl flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py \
   scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl $(LAYOUT_COMMON)
 $(HANDOFF_LAYOUT)/handoff.sha: $(HANDOFF_LAYOUT)/final.gds FORCE
 	$(call hash_inputs,$(HANDOFF_INPUTS),handoff)
@@ -167,7 +167,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 	@for corner in SS TT FF; do \
 	  echo "timing view at $$corner"; \
 	  FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(ROUTER) -log $(HANDOFF_DIR)/logs/view_$$corner.log \
-	    flow/timing_view.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/view_$$corner.log; exit 1; }; \
+	    tools/timing_view.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/view_$$corner.log; exit 1; }; \
 	done
 	@python3 flow/abstract_supply.py $(HANDOFF_DIR)/margay_pqe.lef --layer M9
 	@for mode in func shift; do \
