@@ -40,8 +40,12 @@ done
 # List the flat runs: the netlist on both extractions, and on the hand-off
 # constraints against the project's
 runs=()
+# The runs on the sign-off parasitics read the constraints as the sign-off
+# resolved them at that corner, so that they time against the same
+# reference pins and repeat its slack.
 for corner in SS TT FF; do
-  runs+=("flat $corner $root/$signoff/parasitics/$corner.spef constraints/margay_pqe_func.sdc flat_signoff_$corner .")
+  [ -s "$signoff/timing/func/$corner/effective.sdc" ] || { echo "handoff check: no $signoff/timing/func/$corner/effective.sdc"; exit 1; }
+  runs+=("flat $corner $root/$signoff/parasitics/$corner.spef $root/$signoff/timing/func/$corner/effective.sdc flat_signoff_$corner .")
   runs+=("flat $corner $root/$handoff/margay_pqe.spef constraints/margay_pqe_func.sdc flat_handoff_$corner .")
 done
 runs+=("flat SS $root/$handoff/margay_pqe.spef constraints/margay_pqe_shift.sdc flat_handoff_shift_SS .")
@@ -56,7 +60,9 @@ printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -L 1 bash -c '
   netlist=$(realpath '"$handoff"'/margay_pqe.v)
   [ "$side" = sdc ] && netlist=margay_pqe.v
   cd "$place"
-  VIEW_SIDE=$side VIEW_CORNER=$corner VIEW_NETLIST=$netlist VIEW_SPEF=$spef VIEW_SDC=$sdc \
+  units=()
+  case $sdc in *effective.sdc) units=(VIEW_SDC_UNITS=ns) ;; esac
+  env "${units[@]}" VIEW_SIDE=$side VIEW_CORNER=$corner VIEW_NETLIST=$netlist VIEW_SPEF=$spef VIEW_SDC=$sdc \
     VIEW_OUT='"$root/$work"'/$name.tsv sta -no_init -exit '"$root"'/scripts/view_timing.tcl > '"$root/$work"'/$name.log 2>&1
   if grep -E "^Error|^Warning.*\.sdc" '"$root/$work"'/$name.log || ! grep -q "ports written" '"$root/$work"'/$name.log; then
     echo "handoff check: $name failed"; exit 1

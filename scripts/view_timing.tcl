@@ -21,7 +21,20 @@ if {$side ne "model"} {
   read_verilog $::env(VIEW_NETLIST)
   link_design margay_pqe
   if {$side eq "flat"} { set ::clock_tree_built 1 }
-  read_sdc $::env(VIEW_SDC)
+
+  # Read the parasitics before the constraints, so that a mean clock
+  # arrival that places the port budgets is taken on the extracted clock
+  # tree, and again after, for the loads they set
+  read_spef $::env(VIEW_SPEF)
+  if {[info exists ::env(VIEW_SDC_UNITS)]} {
+    # The sign-off writes its constraints as read in ns and fF
+    set_cmd_units -time $::env(VIEW_SDC_UNITS) -capacitance fF
+    read_sdc $::env(VIEW_SDC)
+    set_cmd_units -time ps -capacitance fF
+    source /opt/signoff/sdc.tcl
+  } else {
+    read_sdc $::env(VIEW_SDC)
+  }
   read_spef $::env(VIEW_SPEF)
 } else {
   read_liberty $::env(VIEW_LIB)
