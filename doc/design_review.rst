@@ -157,3 +157,130 @@ plan, section Runs.
      - The bump pattern is placed so that each rail has three columns, and the
        integration notes state it.
      - sign-off ``ir`` with the stated feed points
+
+Release 2.0 at 800 ps
+---------------------
+
+The speed-grade plan of release 2.0 was reviewed against the requirements
+and the landed design by a reader with no part in it, who found G1 to G5.
+The stage schedule of release 2.0 and its budgets at 800 ps (Margay-PQE
+implementation plan, section Stage budget at 800 ps) then went to another
+reader, who had only the requirements and the plan, and found V1 to V8.
+No target was eased. The runs are described in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Paths from ``axi_clk`` to ``clk`` start at registers that software
+       writes, so lookahead cannot help. Timed over one ``clk`` period with
+       48 ps between the clocks, ``frame_width`` to ``reg_row_beats`` would
+       go from +73 to -68 ps at 800 ps, ``core_req`` to ``core_rdata`` to
+       -25 ps.
+     - critical
+     - Every endpoint is listed by clock pair at the first 800 ps placement.
+       Synthesized against 800 ps, these paths are shallower and met with
+       105 ps or more at placement and 30 ps or more routed, so no
+       exception was needed and no interface cycle moved.
+     - run 016 (endpoints by clock pair), run 020 (routed table and
+       sign-off ``slack``), the locked bench's ``axi``, ``mapsync`` and
+       ``resets`` runs
+   * - G2
+     - The old budget of 690 ps of logic assumed 45 ps clock-to-output and
+       10 ps setup. The scan flops as placed take 70 to 115 ps and 19 to
+       35 ps, which leaves about 600 ps.
+     - high
+     - The budget is about 600 ps of logic a stage, and the flow repairs
+       setup to 25 ps on its own extraction.
+     - plan, section Stage budget at 800 ps; run 020 (placed and routed
+       slack per unit)
+   * - G3
+     - The floorplan check demanded 53% plus or minus 1.5% starting
+       utilization under a fixed outline.
+     - high
+     - The outline is fixed at 167.40 x 83.70 um and checked exactly.
+       Utilization is reported against the 53% that set it and bounded by
+       figures taken from the first 800 ps placement's congestion.
+     - floorplan check in CI, with the planted fault ``floorplan_changed_outline``;
+       run 016 (congestion map)
+   * - G4
+     - ``[frozen]`` pins leave out the supply pins, and pins placed after a
+       first global placement move with a new netlist.
+     - high
+     - Every signal pin is placed from ``flow/pins.tcl``, which
+       ``flow/pin_file.py`` generates from release 1.1's final DEF, and
+       ``[frozen]`` keeps ports, pins, pin order, outline and the M9 layer.
+     - sign-off ``frozen`` against release 1.1's final DEF (run 020)
+   * - G5
+     - The map interpolator has five long stages in a row, and retiming
+       alone could not serve them at 800 ps.
+     - high
+     - At 800 ps synthesis builds each product and square as a compressor
+       tree with a parallel-prefix adder, and every stage met at placement.
+       Hand-written Booth and Dadda products were tried against it (run
+       019).
+     - run 016, run 019, equivalence of the placed netlist in CI, the
+       locked bench
+   * - V1
+     - The stage slacks of the first placement were taken with ideal clocks,
+       and ten stages were under the 25 ps aim, so skew and the sign-off
+       extraction could make them fail.
+     - critical
+     - Synthesis builds against a late derate 5% above the layout's, and
+       repair aims at 25 ps after the clock tree and at global routing.
+       Routed and extracted with propagated clocks, the worst stage kept
+       28.9 ps before and 15.4 ps after the Vt recovery.
+     - run 020 (routed table per unit, sign-off ``slack``)
+   * - V2
+     - A stage launched by a loaded or RVT flop has about 561 ps of logic,
+       not 600, and ``gain_s21`` drives three 20 x 20 products.
+     - medium
+     - The placed and routed repair sizes and buffers such launches, and the
+       Vt recovery keeps every cell that it moves 30 ps inside the slack.
+     - run 020 (``u_gain.scaled_s22`` routed at 15.7 ps)
+   * - V3
+     - The plan's clock and port tables still gave 941 and 1,882 ps, and
+       the time left inside the block at those periods.
+     - high
+     - The tables give 800 and 1,600 ps and the time left at those periods.
+     - sign-off ``sdc`` and ``slack`` in both modes
+   * - V4
+     - The plan still sized the outline from the netlist, which a 0.44%
+       larger netlist would have grown.
+     - high
+     - Same fix as G3.
+     - sign-off ``frozen`` (outline), floorplan check
+   * - V5
+     - Pins placed after the first global placement move with the netlist.
+     - high
+     - Same fix as G4.
+     - sign-off ``frozen`` (pins, pin order)
+   * - V6
+     - A clock gate's clock pin comes before its registers' clock pins, so
+       its enable loses that time after the clock tree.
+     - high
+     - Each enable is the OR of the valid bits of its stages' inputs, one
+       register level from the gate. Routed with propagated clocks the
+       four enables kept 168 ps or more, so no lookahead was needed and no
+       cycle moved.
+     - run 020 (routed table), clock gating check on the RTL and the final
+       netlist
+   * - V7
+     - The plan's power grid figures were still at 1.0625 GHz.
+     - medium
+     - The plan gives the power and drop at 1.25 GHz with the memories at
+       3.53, 2.36 and 1.18 mW.
+     - sign-off ``power`` and ``ir`` (run 020)
+   * - V8
+     - The plan said that clocking the memories late helps their input
+       hold. A late capture clock makes hold worse.
+     - low
+     - The plan's text is corrected. Hold repair buffers the memory inputs,
+       and their setup is timed after it.
+     - sign-off ``slack`` (hold at FF, setup at SS on the memory pins)
