@@ -16,7 +16,11 @@ foreach vt {L SL R} {
 foreach master {fakeram7_256x32 fakeram_256x64 fakeram_32x46} {
   read_lef $platform/lef/$master.lef
 }
-read_def $build_dir/placed.def
+set def_file $build_dir/placed.def
+if {[info exists ::env(PICTURE_DEF)]} {
+  set def_file $::env(PICTURE_DEF)
+}
+read_def $def_file
 
 # Draw cells and macros without the power grid
 save_image -resolution 0.27 -display_option {Layers/* false} $out_dir/placement.png
@@ -24,5 +28,14 @@ save_image -resolution 0.27 -display_option {Layers/* false} $out_dir/placement.
 # Route globally for the congestion map, which is drawn from the guides
 # because the heat maps stay empty without a display
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Take the wires off a routed layout, whose nets the global router would
+# otherwise pass over
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -allow_congestion -verbose
 write_guides $build_dir/route.guide

@@ -13,3 +13,5 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 013-release,ac31f07,18,release run and clean-checkout rebuild,21.2,0.0,219.3,6.6,0,0,4715.1,55.7,"release 1.0 at commit a126cda: signoff --release PASS, 30 checks, nothing open; clean clone make signoff PASS (final DEF unchanged), own checks incl. hand-off check pass, make handoff up to date"
 014-eco-release-1.1,ac31f07 + eco/,18,functional ECO and sign-off (release 1.1),21.2,0.0,219.3,6.6,0,0,4711.8,55.6,"SIGNOFF PASS margay_pqe_eco at commit bc67ea7, 30 checks, 8 faults caught; 47 cells added, 91 removed, 0 moved, 188 nets rerouted; changed registers hold FF 31.2 -> 15.0 ps; release 1.0 configuration passes on the same commit"
 015-release-1.1,ac31f07 + eco/,18,release run and clean-checkout rebuild (release 1.1),21.2,0.0,219.3,6.6,0,0,4711.8,55.6,"release 1.1 at commit 6f05d28: signoff --release PASS, 31 checks, nothing open; clean clone make signoff PASS for both releases with both layouts bit for bit, every own check of both, make handoff up to date; first clean clone of 9b2883d failed release 1.0 drc and lvs for want of its GDS, fixed in 6f05d28"
+016-first-800ps,1acfa5a,18,placement at 800 ps; routing; Vt recovery (failed),3.7,0.0,17.4,5.5,0,not run,4655.6,54.2,"first synthesis and layout at 800 ps: placement WNS +12.7 ps with ideal clocks, routed +3.7 ps at SS; the Vt recovery stopped for want of margin"
+020-closure-signoff,1acfa5a,18,sign-off (whole),21.4,0.0,109.7,6.3,0,0,4979.4,57.5,"release 2.0 layout with synthesis derate and 25 ps repair margin: routed +28.9 ps, +15.4 ps after Vt recovery on the flow's extraction; sign-off 30 passed, record failed on release 1.1's figures; frozen against release 1.1's final DEF passes; own checks pass after ed8d478"
