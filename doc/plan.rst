@@ -2,15 +2,19 @@ Margay-PQE implementation plan
 ==============================
 
 Margay-PQE is hardened as one flat ASAP7 block, ``margay_pqe``, with nine
-SRAM macros and a datapath that runs at 941 ps at the SS corner (0.63 V,
-100 C). This plan gives the stage schedule, the clocks and constraints, the
+SRAM macros and a datapath that runs at 800 ps (1.25 GHz) at the SS corner
+(0.63 V, 100 C). This is release 2.0, which takes release 1.1's place on the
+die with the same outline, pins, supply pins, latency and function. Releases
+1.0 and 1.1 ran at 941 ps and stay as they were, rebuilt from their own
+commits. This plan gives the stage schedule, the clocks and constraints, the
 outline and floorplan, the power grid and the scan chains, and tells you how
 to run the layout flow. The function is defined in the specification and
 the ports in the interface description.
 
-Figures marked with a run number come from that run's record in ``runs/``.
-Timing at this stage rests on the memories' typical-only views, so every
-slack through a macro is an estimate.
+Figures marked with a run number come from that run. Runs 016 and 020 are
+release 2.0's, and the earlier runs are those of releases 1.0 and 1.1.
+Timing rests on the memories' typical-only views, so every slack through a
+macro is an estimate.
 
 Stage schedule
 --------------
@@ -55,6 +59,143 @@ these numbers, and the RTL uses them by name.
      - ``S_CODE``
      - code-out register
 
+Stage budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps every stage of this schedule, so the latency stays at 29
+cycles and every cycle seen at the ports and registers stays as in release
+1.1. No stage is added and none moves.
+
+A stage has about 600 ps for its logic at SS. The rest of the 800 ps goes to
+the launching scan flop (70 ps lightly loaded, up to about 115 ps at a
+fanout of ten or in RVT), its capturing setup time (19 to 35 ps), 28 ps of
+setup uncertainty, the 5% late derate on cells and wires, and up to about
+30 ps of launch-to-capture skew between the gated and ungated trees. The
+flow repairs setup to 25 ps on its own wire estimate after placement, the
+clock tree and global routing, because the sign-off extraction read up to
+11 ps later than the flow's at SS in release 1.1 (runs 012 and 014) and the
+Vt recovery spends slack down to 15 ps. Synthesis builds against a late
+derate of 10% on cells and wires, 5% above the layout's, so that the placed
+netlist has room for that margin.
+
+Releases 1.0 and 1.1 were synthesized against 941 ps. Synthesis shapes
+each sum and product to the time it is given, so at 941 ps it built
+products and squares with 23 to 25 full-adder levels and a ripple-like
+final adder, which would miss 800 ps by up to 116 ps. Against 800 ps the
+same RTL is built with radix-4 or AND-row partial products, a compressor
+tree and a parallel-prefix final adder sized to the stage, and the first
+placement at 800 ps (run 016) met every stage with ideal clocks. The
+longest stages of each chain are these, with their arithmetic and their
+placed slack in run 016 (scan flops, clock gates, 5% derates and
+uncertainty in, ideal clocks). P is the polynomial argument width, 18 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and register
+     - Logic in the stage
+     - Placed slack, run 016 (ps)
+   * - 1, ``u_luma.y_s1``
+     - BT.2020 weighted sum of three 20-bit components by constants
+     - +12.7
+   * - 5, ``u_luma.c1t_s5``
+     - 13 x P-bit product of the log2 slope and the argument
+     - +18.8
+   * - 6, ``u_map.u_interp.prod_*_s6``
+     - four 16 x 8-bit corner products
+     - +30.4
+   * - 7, ``u_map.u_interp.row_*_s7``
+     - two 23-bit sums with rounding
+     - +42
+   * - 8, ``u_map.u_interp.prod_*_s8``
+     - two 16 x 8-bit row products
+     - +30.8
+   * - 9, ``u_map.u_interp.la_s9``
+     - 23-bit sum with rounding
+     - +25.9
+   * - 10, ``u_curve.position_s10``
+     - 17-bit difference, floor at 0, 16 x 12-bit product with rounding
+     - +23.2
+   * - 12, ``u_curve.sq_s12``
+     - P x P-bit square of the curve argument
+     - +17.4
+   * - 14, ``u_curve.c1t_*_s14``, ``c2sq_*_s14``
+     - signed 20 x P-bit products of each bank's coefficients
+     - +18.8
+   * - 15, ``u_curve.q_*_s15``
+     - three-term signed sum of each evaluation
+     - +24.7
+   * - 16, ``u_curve.blend_s16``
+     - two signed 25 x 9-bit products and their sum
+     - +14.1
+   * - 19, ``u_exp2.c2sq_s19``, ``c1t_s19``
+     - 10 x P and 16 x P-bit products
+     - +16.1
+   * - 20, ``u_exp2.mantissa_s20``
+     - three-term sum with rounding
+     - +40
+   * - 22, ``u_gain.scaled_s22``
+     - three 20 x 20-bit products with rounding
+     - +14.9
+   * - 26, ``u_pq_*.sq_s26``
+     - P x P-bit square of the PQ argument
+     - +31.7
+   * - 27, ``u_pq_*.c2sq_s27``, ``c1t_s27``
+     - products of the segment's coefficients
+     - +15.9
+   * - 28, ``u_pq_*.code_s28``
+     - three-term sum, rounding and clamp to 12 bits
+     - +39
+
+Stages that start at a macro output (the map corners at stage 5, the curve
+words at stage 13 and the PQ words at stage 26) keep about 400 ps after the
+macro's access time and its 10% derate, and hold only a select or a
+register, so they have 250 ps or more to spare. The control paths and the
+paths between ``clk`` and ``axi_clk`` met with 38.3 ps or more at the same
+placement. Run 016 did not report the input ports by themselves.
+
+Release 2.0's layout (run 020) was synthesized against the larger derate,
+and at placement every ``clk`` endpoint, the ports among them, met with
+38.5 ps or more. Run 020 reports slack by clock, not by unit, so the table
+above keeps run 016's figures for each stage. Through the rest of the flow
+the worst slack on the flow's own extraction, with propagated clocks from
+the clock tree on, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup at SS, ``clk`` (ps)
+     - Setup at SS, ``axi_clk`` (ps)
+     - Hold at FF, ``clk`` (ps)
+     - Hold at FF, ``axi_clk`` (ps)
+   * - placement, ideal clocks
+     - 38.5
+     - 340.1
+     - not reported
+     - not reported
+   * - clock tree, placement wires
+     - 31.0
+     - 224.7
+     - 5.4
+     - 5.4
+   * - routing, extracted
+     - 28.9
+     - 213.9
+     - 5.9
+     - 6.5
+   * - Vt recovery and ECO, extracted
+     - 15.4
+     - 109.7
+     - 6.4
+     - 13.4
+
+The sign-off's own extraction of the final layout gave 21.4 ps of setup at
+SS in ``func`` (224.7 ps in ``shift``) and 6.3 ps of hold at FF (run 020).
+On the same netlist the flow's parasitics give 15.7 ps at SS (hand-off
+check, run 020), so at release 2.0's worst path the sign-off extraction
+gives 5.7 ps more slack than the flow's, not less.
+
 Clocks
 ------
 
@@ -68,19 +209,20 @@ Clocks
      - Waveform
    * - ``clk``
      - ``clk``
-     - 941 ps
+     - 800 ps
      - 5,000 ps
      - rises at 0
    * - ``axi_clk``
      - ``axi_clk``
-     - 1,882 ps
+     - 1,600 ps
      - 5,000 ps
      - rises at 0, with every other rise of ``clk``
 
-``axi_clk`` is divided from ``clk`` outside the block, so the two clocks are
-related. Every path between them is timed as a synchronous path, with no
-clock groups and no false paths, and the sign-off configuration declares
-them related.
+Releases 1.0 and 1.1 ran ``clk`` at 941 ps and ``axi_clk`` at 1,882 ps,
+with the same shift clocks. ``axi_clk`` is divided from ``clk`` outside the
+block, so the two clocks are related. Every path between them is timed as a
+synchronous path, with no clock groups and no false paths, and the sign-off
+configuration declares them related.
 
 Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cells and nets
 have derates of 5% early and late, and the memories 10%, because their views
@@ -114,7 +256,13 @@ The two modes differ only in their clocks and in ``scan_en``:
 Both source ``constraints/margay_pqe_ports.sdc``, which holds the margins,
 derates, port budgets, drivers, loads and the reset exceptions. The layout
 flow reads the functional SDC with the case analysis on ``scan_en`` undone,
-so that shift paths are timed and repaired for hold as well. After the clock
+so that shift paths are timed and repaired for hold as well. It then cuts
+the setup paths from ``scan_en`` (``read_constraints`` in
+``flow/settings.tcl``), because no mode times them at 800 ps. The
+functional mode holds ``scan_en`` at 0, and the shift mode times it at
+5,000 ps. Left in, the path into the first clock gate's test enable was the
+worst end of the block and stopped setup repair with the datapath at a few
+ps (run 016). Its hold paths are still timed and repaired. After the clock
 tree the flow sets ``::clock_tree_built`` and reads the SDC again, so that
 the port budgets count from the mean clock arrival at the registers.
 
@@ -140,40 +288,49 @@ the tree is built. After it, each memory gets a buffer of its own, of the
 same master as the nearest leaf buffer of the register tree and fed from
 the same net, where that leaf's driver reaches the ``clk`` port through
 buffers alone, never through a clock gate. A memory hung straight on a leaf
-net slowed the registers there past the clock slew limit (run 007). The
-memories are clocked 15 to 27 ps after the mean of the registers at SS,
-which gives their inputs some of the hold time that they need.
+net slowed the registers there past the clock slew limit (run 007). In run
+020 each memory's clock pin lies 3.9 to 10.0 um from the leaf buffer that
+its own buffer copies.
+
+In run 007 (release 1.0) the memories were clocked 15 to 27 ps after the
+mean of the registers at SS. Run 020's figures give no arrival for the
+memories alone. A late memory clock gives the paths into a
+memory that much more setup time and takes it from the stages that start
+at a memory output, which have about 400 ps to spare. It makes hold at the
+memory inputs harder, not easier, because data launched at the registers'
+edge reaches a pin whose capture edge comes later. The hold repair covers
+those inputs like any other endpoint, and their setup is timed after it.
 
 The balance is struck on the placement's wire estimates. On the routed
 wires ``clk`` comes out about 10 ps faster than estimated and ``axi_clk``
-does not, so ``axi_clk`` ends 10 to 14 ps late, which is still inside the
-20 ps pin-skew allowance of the constraints. These are the arrivals on the
-routed and extracted layout of run 007, with the derates of the
-constraints, taken midway between early and late:
+does not, which left ``axi_clk`` 10 to 14 ps late in release 1.0 (run
+007). In release 2.0 the stage found ``axi_clk`` already later than ``clk``
+(222.7 against 206.0 ps at SS), so it added no buffer, since it can only
+delay ``axi_clk``. Routed, ``axi_clk`` reaches its registers 25.1 ps after
+``clk`` at SS, 20.8 ps at TT and 17.9 ps at FF. Every path between the two
+clocks is timed with these arrivals and the 20 ps pin-skew allowance on top,
+and met (see Stage budget at 800 ps). These are the mean arrivals at the
+registers of each clock on the routed and extracted layout of run 020, as
+the sign-off command gives them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock pins
+   * - Clock
      - Mean at SS (ps)
-     - Range at SS (ps)
+     - Mean at TT (ps)
      - Mean at FF (ps)
-     - Range at FF (ps)
-   * - ``clk`` registers and memories (4,519)
-     - 186.6
-     - 181.7 to 213.6
-     - 107.2
-     - 99.3 to 125.5
-   * - ``clk`` memories alone (9)
-     -
-     - 201.8 to 213.6
-     -
-     -
-   * - ``axi_clk`` registers (273)
-     - 200.7
-     - 199.6 to 201.6
-     - 117.0
-     - 115.9 to 118.3
+   * - ``clk``
+     - 197.0
+     - 142.3
+     - 111.5
+   * - ``axi_clk``
+     - 222.1
+     - 163.1
+     - 129.4
+
+The same run measured 15.8 ps of clock skew, 9.4 ps of skew at the port
+registers and a worst clock-pin slew of 22.3 ps.
 
 Resets
 ~~~~~~
@@ -200,49 +357,49 @@ arrival at the registers of the port's clock, and every minimum delay is 0.
      - Clock
      - Input delay (ps)
      - Output delay (ps)
-     - Left inside at ``func`` (ps)
+     - Left inside at 800 and 1,600 ps (ps)
    * - ``pix_in_*``
      - west
      - ``clk``
      - 425
      -
-     - 488
+     - 375
    * - ``pix_out_*``
      - east
      - ``clk``
      -
      - 375
-     - 538
+     - 425
    * - ``map_valid``, ``map_last``, ``map_data``
      - north
      - ``clk``
      - 470
      -
-     - 443
+     - 330
    * - ``map_ready``
      - north
      - ``clk``
      -
      - 470
-     - 443
+     - 330
    * - ``s_axi_*``
      - north
      - ``axi_clk``
      - 940
      - 940
-     - 914
+     - 660
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - ``clk``
      - 470
      - 470
-     - 443
+     - 330
    * - ``scan_in[8]``, ``scan_out[8]``
      - south
      - ``axi_clk``
      - 470
      - 470
-     - 1,384
+     - 1,130
    * - ``rst_n``, ``axi_rst_n``
      - south, north
      - none
@@ -250,10 +407,17 @@ arrival at the registers of the port's clock, and every minimum delay is 0.
      -
      -
 
-The scan ports have no budget of their own in the requirements. They get
-the map stream's 470 ps, which is far more than a shift at 5 ns needs and
-still leaves ``scan_en`` time for its buffer tree in the flow, where it is
-timed at 941 ps.
+The time left inside is the period of the port's clock less the outside
+delay, and the setup uncertainty, the derates and the capturing register's
+setup time come out of it. The budgets outside stay the same in ps as in
+releases 1.0 and 1.1, because the neighbors do not get faster with this
+block. At 941 and 1,882 ps every port therefore had 141 ps more inside on
+``clk`` and 282 ps more on ``axi_clk``.
+
+The scan ports have no budget of their own. They get the map stream's
+470 ps, which is far more than a shift at 5,000 ps needs. In sign-off
+``scan_en`` is timed only in the shift mode, and in the layout flow only
+for hold (see Clocks).
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and both clocks by
 ``BUFx8_ASAP7_75t_L``. The top is expected to buffer each block pin within
@@ -269,11 +433,12 @@ Outline
 -------
 
 The outline is a 2:1 rectangle, long axis east-west, and the core fills the
-die. It is sized so that the cells of the synthesized netlist, with every
-flop counted as its scan twin, the taps and the macros fill 53% of the core.
-``flow/floorplan.tcl`` computes it from the netlist each time, and the
-outline is frozen with the RTL. These are the figures of run 005, at
-``POLY_ARG_WIDTH`` 18:
+die. It is fixed at 167.40 x 83.70 um (``die_width`` and ``die_height`` in
+``flow/settings.tcl``), because release 2.0 takes release 1.1's place on
+the die, and it is no longer derived from the netlist. Release 1.0 sized it
+at its RTL freeze so that the cells of the synthesized netlist, with every
+flop counted as its scan twin, the taps and the macros filled 53% of the
+core. These are the figures of run 005, at ``POLY_ARG_WIDTH`` 18:
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +460,23 @@ outline is frozen with the RTL. These are the figures of run 005, at
    * - Core, rounded to rows and sites
      - 167.40 x 83.70 um
 
-The floorplan stage estimates the taps before it makes the rows, so its
-utilization (52.9%) is slightly above what the taps it then places give
-(52.8%).
+Release 2.0's starting utilization is a result, reported against the 53%
+that set the outline. The floorplan stage of run 020 estimates 54.6%
+(4,209.0 um² of cells, 348.7 um² more for the scan flops, about 2,902 taps
+and 3,013.2 um² of macros), because the netlist synthesized at 800 ps is
+larger (29,889 cells against release 1.1's 27,538). The stage counts its
+taps before it makes the rows, and 2,392 are placed, so the start is about
+54.5%. The routed layout fills 57.5% (sign-off ``placement``, run 020).
+
+The floorplan check (``scripts/check_floorplan.py``) holds the die to
+``die_width`` by ``die_height`` exactly, at the origin, with the rows
+filling it. It bounds utilization at 57.2% at the start and 58.4% placed,
+in place of release 1.0's 53% plus or minus 1.5% and 61%. Run 016's global
+route stayed free of overflow with 24% of the track capacity taken away,
+so a final layout of up to 60% still routes. Release 1.1 grew
+2.8 points from its start to its final layout, which gives 57.2%, and run
+016's placement added 1.2 points to its start, which gives 58.4%. The check
+passed in run 020.
 
 Floorplan
 ---------
@@ -407,9 +586,20 @@ Pins
      - M5
      - ``clk``, ``rst_n``, ``scan_*``
 
-The pins are placed after a first global placement, within their edge, so
-that each lands near the cells it serves. Pins above a macro reach the
-rows on M5 and above, which the macros leave free.
+Every signal pin stands where release 1.1's final DEF (SHA-256 f453c8fa)
+has it, because the top level routes to those places. ``flow/pin_file.py``
+read that DEF once and wrote ``flow/pins.tcl``, one placement command for
+each of the 306 signal pins, and placement sources that file before global
+placement, so a new netlist moves no pin. In releases 1.0 and 1.1 the pins
+were placed after a first global placement, within their edge, near the
+cells that each serves, which is why a new netlist would have moved them.
+Pins above a macro reach the rows on M5 and above, which the macros leave
+free.
+
+The sign-off's ``[frozen]`` table compares ports, pins, pin order and the
+outline with release 1.1's final DEF, which ``make signoff`` builds first.
+It compares the M9 layer as well, because the pin comparison leaves out the
+supply pins. All five of its items passed in run 020.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -420,18 +610,27 @@ clock nets on M4 to M7. M8 and M9 carry only the power grid.
 Power grid
 ----------
 
-The block draws 57.6 mW at TT on the workload (run 008), 43.9 mW of it in
-the nine SRAMs. Of that, 17 mW is the memories' own power (3.0 mW for each
-256x64, 2.0 mW for each 256x32 and 1.0 mW for each 32x46), and the rest is
-the clock-pin power of the kit's Liberty views, about 2.9 mW a macro, which
-the sign-off command counts too. The static drop must stay within 3% of the
-0.7 V supply (21 mV) on each rail at that power.
+At 1.25 GHz the block draws 68.5 mW at TT on the workload (run 020),
+51.5 mW of it in the nine SRAMs. Of that, 20.0 mW is the memories' stated
+power (3.53 mW for each 256x64, 2.36 mW for each 256x32 and 1.18 mW for
+each 32x46), and the rest comes from the kit's Liberty views, mostly as
+clock-pin power, which the sign-off command counts too. Both rest on the
+memories' typical-only views and stated power, so they are estimates. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. Releases 1.0 and 1.1 drew 57.6 mW, 43.9 mW of it in the SRAMs,
+with the stated power at 3.0, 2.0 and 1.0 mW (runs 008 and 014). The
+static drop must stay within 3% of the 0.7 V supply (21 mV) on each rail.
 
-The three PQ tables set the grid. Each is only 6.08 um wide and draws about
-4 mW, so 5.7 mA on each rail enters through its M4 pins, and the three stand
-in one column at x = 137 to 143 um. At a pitch of 5.4 um exactly one M5
-strap of each rail crosses a table, and its V4 and V5 cuts carry the whole
-table. The M5 straps are therefore 0.504 um wide, which gives each M5 to M6
+The grid, its straps and the bump feed points are those of releases 1.0 and
+1.1, unchanged. The sign-off's ``[frozen]`` table compares the M9 layer,
+which holds the supply straps and pins, with release 1.1's final DEF.
+
+The three PQ tables set the grid. Each is only 6.08 um wide and drew about
+4 mW at 1.0625 GHz, so 5.7 mA on each rail entered through its M4 pins,
+and the clock ratio adds about 18% at 1.25 GHz. The three stand in one
+column at x = 137 to 143 um. At a pitch of 5.4 um exactly one M5 strap of
+each rail crosses a table, and its V4 and V5 cuts carry the whole table.
+The M5 straps are therefore 0.504 um wide, which gives each M5 to M6
 via nine cuts in place of four. The mesh above is dense, because M8 and M9
 carry no signals. Their straps are 1.8 um wide, just under the deck's 2 um
 limit, and stand every 6 um for each rail, as do the M7 straps between M6
@@ -512,27 +711,32 @@ pad. ``make feed-points`` writes these points from the built grid into
 configuration includes as its ``sources``. The integration notes must state
 the same bump pattern for the top level.
 
-Run 008 measured this drop with the sign-off command:
+The sign-off command measured this drop:
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Worst drop
-     - Where
-     - Worst standard cell
-   * - VDD
-     - 2.22% (15.5 mV)
-     - ``u_pq_g`` table
-     - 7.6 mV
-   * - VSS
-     - 1.66% (11.6 mV)
-     - ``u_pq_g`` table
-     - 5.9 mV
+   * - Figure
+     - Releases 1.0 and 1.1 (run 008)
+     - Release 2.0 (run 020)
+   * - Power at TT on the workload
+     - 57.6 mW
+     - 68.5 mW
+   * - Of it in the memories
+     - 43.9 mW
+     - 51.5 mW
+   * - Worst drop
+     - 2.22% (15.5 mV), VDD at the ``u_pq_g`` table
+     - 2.61% (18.3 mV)
+   * - Drop on the other rail
+     - 1.66% (11.6 mV), VSS
+     - not reported
 
-Most of the worst drop lies between the M6 straps and the PQ tables' pins.
-If the tables' power rises, you should widen M6 or add M5 straps over the
-tables first.
+Run 020 reports only the worst rail's drop, 0.39 points under the 3% limit.
+In run 008 most of the worst drop lay between the M6 straps and the PQ
+tables' pins. If the tables' power rises further, you should widen M6 or add
+M5 straps over the tables first. The grid below M8 can change inside the
+block without moving the M9 supply pins.
 
 Scan
 ----
@@ -552,7 +756,7 @@ low, and the stitch removes those ties.
 
    * - Chains
      - Clock
-     - Flops each (run 005)
+     - Flops each (runs 005 and 020)
    * - 0 to 7
      - ``clk``
      - 563 or 564
@@ -586,8 +790,9 @@ their balance. It works in rounds of at most 3,000 cells:
    15 ps of slack beyond the margin, because cells on one path spend the
    same slack.
 2. After each round the timing is read again. Every moved cell on a path
-   under the floor is put back and is not tried again. The floor is the
-   setup margin of 15 ps, or the slack before recovery if that was less.
+   under the floor, or on a net of such a path through the load of its
+   input, is put back and is not tried again. The floor is the setup margin
+   of 15 ps, or the slack before recovery if that was less.
 3. LVT and SLVT cells move to RVT until RVT holds 40% of the cells, five
    points above the product's floor of 35%, so that later rounds and the
    ECO have room. Then SLVT cells with slack move to LVT, where they leak
@@ -598,6 +803,33 @@ cells on a path under the hold margin of 5 ps would be put back too. The
 kit's RVT views of XOR2 and XNOR2 at FF lack an arc that their SS views
 have, so those cells stay in LVT or SLVT. The stage fails if the mix ends
 with less than 35% RVT or more than 32% SLVT.
+
+In release 2.0 (run 020) the recovery moved 15,926 cells and ended with
+setup 0.4 ps above its 15 ps floor and RVT at 37.08%, short of its 40% goal
+and above the product's 35%. Timing is the flow's own extraction, and
+leakage is that of the standard cells at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before recovery
+     - After recovery
+   * - Worst setup at SS
+     - 28.9 ps
+     - 15.4 ps
+   * - Worst hold at FF
+     - 5.9 ps
+     - 6.4 ps
+   * - Cell leakage at TT
+     - 106.7 uW
+     - 72.1 uW
+
+The final mix of the 33,964 cells is 17.78% SLVT (6,040), 45.14% LVT
+(15,331) and 37.08% RVT (12,593). The memories add 1.16 mW of leakage at TT
+before and after, from their typical-only views, so that figure is an
+estimate. Release 1.1 ended at 39.00% RVT and 7.27% SLVT, with its cell
+leakage lowered from 84.6 to 41.7 uW (runs 007 and 014).
 
 ECO
 ---
@@ -613,20 +845,28 @@ under 5 ps by hold buffers, so that met paths keep their Vt. The fillers
 are removed first, the touched nets are routed again incrementally, and
 the fill goes back in. The stage runs even when nothing fails, and
 ``build/flow/eco_report.txt`` records what it found, what it changed and
-the timing after it.
+the timing after it. In run 020 it extracted its own parasitics and found
+nothing to repair, with setup at 15.4 ps and hold at 6.4 ps and no slew,
+capacitance or fanout violation, so it added, removed and changed no cell.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views that the integration notes list into
-``build/handoff``. Each timing view is written in a session with its corner
-alone, from a copy of the functional constraints without the
-``set_driving_cell`` lines. The kit has one set of extraction rules, so
-one SPEF serves every corner. The constraints of each mode are written as
-the timer holds them on the final layout, with the port budgets resolved
-against its clock arrival. ``reports/`` holds the setup and hold reports of
-both modes at SS and FF, the clock latency and skew, and the Vt mix and
-typical leakage before and after the recovery.
+``make handoff`` writes release 2.0's views that the integration notes list
+into ``build/handoff``. Each timing view is written in a session with its
+corner alone, from a copy of the functional constraints without the
+``set_driving_cell`` lines, and with every input of a gate timed alone.
+The router's default takes two inputs that carry one signal and its
+inverse as switching together, which made three AXI valid hold arcs up to
+6.3 ps too demanding in the views of releases 1.0 and 1.1 (run 018). The
+kit has one set of extraction rules, so one SPEF serves every corner. The
+constraints of each mode are written as the timer holds them on the final
+layout, with the port budgets resolved against its clock arrival.
+``reports/`` holds the setup and hold reports of both modes at SS and FF,
+the clock latency and skew, and the Vt mix and typical leakage before and
+after the recovery. In run 020 the hand-off check passed, and the netlist
+timed flat on the sign-off parasitics repeated the sign-off's worst setup
+and hold at SS, TT and FF to 0.01 ps.
 
 Running the flow
 ----------------
@@ -640,12 +880,14 @@ the tool behind each target. You run:
    * - Target
      - What it does
    * - ``make synth``
-     - synthesis into ``build/flow/synth``
+     - synthesis into ``build/flow/synth``, against 800 ps with the late
+       derate of 10%
    * - ``make floorplan``
      - outline, macros, taps and power grid
    * - ``make place``
-     - scan swap, global placement, scan stitch, design repair and detailed
-       placement, with ``build/flow/place_report.txt``
+     - scan swap, the pins of ``flow/pins.tcl``, global placement, scan
+       stitch, design repair and detailed placement, with
+       ``build/flow/place_report.txt``
    * - ``make ci-flow``
      - all of the above, then the placement checks in both modes, the
        equivalence check of the placed netlist against the RTL and the
@@ -659,10 +901,26 @@ the tool behind each target. You run:
    * - ``make gds``
      - the GDS with the kit's cells
    * - ``make handoff``
-     - the hand-off views and reports in ``build/handoff``
+     - release 2.0's hand-off views and reports in ``build/handoff``
    * - ``make layout``
-     - ``ci-flow`` and ``handoff``, which is everything from a clean
-       checkout
+     - ``ci-flow``, ``gds`` and ``handoff``, which is everything from a
+       clean checkout
+   * - ``make signoff``
+     - release 1.1's final DEF for the drop-in check, release 2.0's layout,
+       the whole sign-off run, then ``make own-checks``
+   * - ``make own-checks``
+     - the four-state reset check, the scan shift, the clock gating check on
+       the RTL and the final netlist, the floorplan check, the Vt mix, the
+       leakage before and after the recovery, and the hand-off check
+   * - ``make release-1.1-layout``
+     - release 1.1's layout alone, rebuilt from its commit 6f05d28, with
+       its final DEF in ``build/release-1.1/src/build/eco``
+   * - ``make release-1.0``, ``make release-1.1``
+     - release 1.0 or 1.1 extracted from its commit (a126cda, 6f05d28) into
+       ``build/release-1.0/src`` or ``build/release-1.1/src``, where its own
+       ``make signoff`` and ``make handoff`` run, and its final DEF compared
+       with the release's recorded SHA-256 (364a01a1, f453c8fa). It fails
+       plainly when the commit is not in the checkout.
    * - ``make layout-picture``
      - ``doc/layout.png``, the routed design without its supply grid
    * - ``make pictures``
@@ -671,11 +929,12 @@ the tool behind each target. You run:
    * - ``make feed-points``
      - ``flow/power_sources.toml`` from the built grid
 
-A stage is redone only when the content of its inputs changes. Add
+A stage is redone only when the content of its inputs changes, and
+placement is redone when ``flow/pins.tcl`` changes. Add
 ``POLY_ARG_WIDTH=N`` to try another polynomial argument width without
-changing the RTL's default. In run 007, ``make layout`` took 4 min 41 s
-from a clean build folder, with four threads for each stage and eight for
-routing and the ECO.
+changing the RTL's default. In run 007 (release 1.0), ``make layout`` took
+4 min 41 s from a clean build folder, with four threads for each stage and
+eight for routing and the ECO.
 
 The placement checks fail on a warning while the constraints are read
 (such as a name that matches nothing), on any problem that ``check_setup``
@@ -687,26 +946,46 @@ on a bad input (run 003).
 What was run
 ------------
 
+Release 2.0's figures come from run 020, a whole sign-off run of the
+layout that this flow built.
+
 .. list-table::
    :header-rows: 1
 
    * - Step
      - State
-   * - synthesis, floorplan, power grid, scan swap and stitch, placement
-     - run on the RTL of commit ac31f07 (runs 005 to 008)
-   * - placement checks, equivalence, floorplan check
-     - passed (run 007), and failed on bad inputs (run 003)
-   * - clock trees, routing, Vt recovery, ECO, GDS, hand-off views
-     - run with ``make layout``, setup and hold met at SS and FF on the
-       extracted wires, no router violations (run 007)
-   * - sign-off timing and layout groups on the final DEF
-     - passed, with 21.2 ps of setup and 6.6 ps of hold slack, 2.22% of
-       static drop and 17.9 ps of clock skew (run 007)
-   * - Vt mix and typical leakage
-     - 39.2% RVT and 7.3% SLVT, cell leakage 41.7 uW from 84.6 uW (run 007)
-   * - scan shift simulation of the final netlist
-     - passed (run 007)
-   * - DRC
-     - clean on the grid of run 008, not run on the final layout of run 007
-   * - function, equivalence of the final netlist, crossings, LVS
-     - not run in this flow's records
+   * - synthesis and layout of release 1.1's RTL at 800 ps, with setup
+       repaired to 0 ps
+     - routed with 3.7 ps of setup, then the Vt recovery stopped for want of
+       margin (run 016)
+   * - synthesis, floorplan, power grid, scan, placement, clock trees,
+       routing, Vt recovery, ECO, GDS, hand-off views
+     - run, with no router violations, 15.4 ps of setup and 6.4 ps of hold
+       on the flow's extraction, and nothing for the ECO to repair (run 020)
+   * - whole sign-off of the final layout
+     - 30 checks passed, among them timing (21.4 ps of setup at SS, 6.3 ps
+       of hold at FF), ``frozen``, ``ir`` (2.61%), ``drc``, ``lvs``,
+       ``bench`` (1,247.7 Mpix/s, 29 cycles), coverage and mutants (100%).
+       The ``record`` check failed, because six recorded figures (period,
+       throughput, power, cell area, synthesized cells and wire length) are
+       still those of releases 1.0 and 1.1, so the verdict was SIGNOFF FAIL
+       and release 2.0 is not signed off until the record is brought up to
+       date (run 020)
+   * - own checks (four-state reset, scan shift, clock gating on the RTL
+       and the final netlist, floorplan check, Vt mix, leakage, hand-off
+       check)
+     - passed (run 020)
+   * - equivalence
+     - the netlists and the RTL compared with ``scan_en`` at 0 and the scan
+       outputs left out, and 810 of the 14,914 compare points against the
+       RTL rest on 20,000 random cycles, not on a proof (run 020)
+   * - DRC and LVS
+     - DRC ran on 36 of the die's 153 windows with no violation, and its
+       82,575 markers in 15 rules that stock blocks break too are not
+       judged. The kit has no LVS deck, so the GDS's metal and vias were
+       traced to the cells' pins and no device was extracted (run 020)
+   * - placement checks and equivalence of the placed netlist
+     - part of ``make ci-flow``, not in run 020's figures
+   * - releases 1.0 and 1.1 rebuilt from their commits
+     - not in run 020's figures. Run 013 rebuilt release 1.0 and run 015
+       both releases from clean checkouts, and each passed its sign-off

@@ -4,10 +4,16 @@ Margay-PQE specification
 Margay-PQE converts merged scene-linear RGB into 12-bit SMPTE ST 2084 (PQ)
 codes, with a local tone adaptation that is driven by a downsampled map of
 log2 adaptation luminance. It accepts one pixel per cycle of ``clk``
-(1.0625 GHz at the SS corner) and delivers one code triplet per cycle after
+(1.25 GHz at the SS corner) and delivers one code triplet per cycle after
 a fixed latency. The block ``margay_pqe`` is hardened as one flat ASAP7
-macro. Two copies serve one camera processor, and each must sustain
-995 Mpix/s.
+macro. Two copies serve one camera processor, and each takes half of a
+7680 x 4320 frame at 72 frames per second, so it must sustain at least
+1,195 Mpix/s.
+
+The figures here are those of release 2.0. Releases 1.0 and 1.1 run at
+1.0625 GHz for 995 Mpix/s, with the same function, latency and ports,
+except that release 1.0 leaves the pixel outputs unspecified while
+``pix_out_valid`` is 0.
 
 This document defines the function bit-exactly. The Python reference model
 in ``model/`` implements it, and every rounding point below appears there
@@ -337,8 +343,46 @@ data, the blanking, the table accesses or the map stream.
    * - from the code-out register to the pins
      - 0 cycles (the register drives the pins)
 
-The stage schedule is in the implementation plan. A pixel never waits: the
-pipeline has no stall, and a table or map access never delays a pixel.
+LATENCY is exactly 29 cycles in release 2.0, as in releases 1.0 and 1.1,
+because the top level delays the frame metadata by that count. The stage
+schedule is in the implementation plan. A pixel never waits: the pipeline
+has no stall, and a table or map access never delays a pixel.
+
+In every cycle in which ``pix_out_valid`` is 0, ``pix_out_data``,
+``pix_out_sof`` and ``pix_out_eol`` are 0 as well, as the interface
+description gives it in detail (section Pixel streams). This is release
+1.1's function, and release 2.0 keeps it bit for bit against the reference
+model.
+
+Clocks and throughput
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0, at SS (0.63 V, 100 C)
+     - Releases 1.0 and 1.1
+   * - ``clk``
+     - 1.25 GHz, 800 ps
+     - 1.0625 GHz, 941 ps
+   * - ``axi_clk``
+     - 625 MHz, 1,600 ps, ``clk`` divided by 2 outside the block, rising
+       edges aligned
+     - 531.25 MHz, 1,882 ps
+   * - both, in scan shift
+     - 200 MHz, 5,000 ps
+     - the same
+
+The testbench's workload run must measure at least 1,195 Mpix/s at 800 ps
+(995 Mpix/s at 941 ps in releases 1.0 and 1.1). Release 2.0 measured
+1,247.7 Mpix/s (run 020).
+
+Power and IR drop analysis adds a stated power for each memory to what the
+kit's typical-only memory views give. It scales with the clock, and at
+1.25 GHz it is 3.53 mW for each 256x64, 2.36 mW for each 256x32 and
+1.18 mW for each 32x46 (3.0, 2.0 and 1.0 mW at 1.0625 GHz). These figures,
+and every result that rests on them, are estimates.
 
 Frames and blanking
 -------------------
@@ -444,6 +488,7 @@ running.
        request to the core
    * - both
      - the longer of the two
+     - what each clears alone
 
 A reset leaves the contents of every table and map bank unchanged. Its
 effect on each interface is given in the interface description.
