@@ -156,10 +156,8 @@ placement. Run 016 did not report the input ports by themselves.
 
 Release 2.0's layout (run 020) was synthesized against the larger derate,
 and at placement every ``clk`` endpoint, the ports among them, met with
-38.5 ps or more. Run 020 reports slack by clock, not by unit, so the table
-above keeps run 016's figures for each stage. Through the rest of the flow
-the worst slack on the flow's own extraction, with propagated clocks from
-the clock tree on, was:
+38.5 ps or more. Through the rest of the flow the worst slack on the flow's
+own extraction, with propagated clocks from the clock tree on, was:
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +187,52 @@ the clock tree on, was:
      - 109.7
      - 6.4
      - 13.4
+
+On the final layout, routed and extracted by the flow with propagated
+clocks, each unit kept this much setup slack at SS (run 020):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pair
+     - Unit
+     - Worst setup slack (ps)
+   * - ``clk`` to ``clk``
+     - ``u_curve``
+     - 15.4
+   * - ``clk`` to ``clk``
+     - ``u_pq_b``, ``u_pq_g``, ``u_pq_r``
+     - 15.6, 16.5, 17.0
+   * - ``clk`` to ``clk``
+     - ``u_gain``
+     - 15.7
+   * - ``clk`` to ``clk``
+     - ``u_luma``
+     - 17.4
+   * - ``clk`` to ``clk``
+     - ``u_map``
+     - 18.4
+   * - ``clk`` to ``clk``
+     - ``u_exp2``
+     - 18.9
+   * - ``clk`` to ``clk``
+     - ``u_core_ctrl``
+     - 26.8
+   * - ``axi_clk`` to ``clk``
+     - ``u_core_ctrl``, ``u_map``
+     - 30.0, 84.6
+   * - inputs to ``clk``
+     - ``u_map`` (map stream)
+     - 65.3
+   * - ``clk`` to outputs
+     - top level
+     - 83.8
+   * - ``clk`` to ``axi_clk``
+     - ``u_axi``
+     - 109.7
+   * - ``clk`` to ``clk``
+     - clock gate enables ``g1`` to ``g4``
+     - 168.6 to 191.4
 
 The sign-off's own extraction of the final layout gave 21.4 ps of setup at
 SS in ``func`` (224.7 ps in ``shift``) and 6.3 ps of hold at FF (run 020).
@@ -461,12 +505,13 @@ core. These are the figures of run 005, at ``POLY_ARG_WIDTH`` 18:
      - 167.40 x 83.70 um
 
 Release 2.0's starting utilization is a result, reported against the 53%
-that set the outline. The floorplan stage of run 020 estimates 54.6%
+that set the outline. In run 020 the floorplan stage estimates 54.6%
 (4,209.0 um² of cells, 348.7 um² more for the scan flops, about 2,902 taps
 and 3,013.2 um² of macros), because the netlist synthesized at 800 ps is
 larger (29,889 cells against release 1.1's 27,538). The stage counts its
-taps before it makes the rows, and 2,392 are placed, so the start is about
-54.5%. The routed layout fills 57.5% (sign-off ``placement``, run 020).
+taps before it makes the rows, and only 2,392 are placed, so the floorplan
+check puts the start at 54.5%. Placement ends at 55.2%, and the routed
+layout fills 57.5% (sign-off ``placement``).
 
 The floorplan check (``scripts/check_floorplan.py``) holds the die to
 ``die_width`` by ``die_height`` exactly, at the origin, with the rows
@@ -538,8 +583,8 @@ on the south edge, did not survive the real netlist.
      - east
 
 The macros are found by master name and placed in name order, so the
-script needs no instance list. These rules hold, and ``scripts/check_floorplan.py``
-checks them on every placed DEF:
+script needs no instance list. These rules hold, and
+``scripts/check_floorplan.py`` checks them on every placed DEF:
 
 - Macros are R0 or MY only, so their M4 pins stay on a vertical edge and
   are reached along horizontal M4 tracks.
@@ -946,8 +991,8 @@ on a bad input (run 003).
 What was run
 ------------
 
-Release 2.0's figures come from run 020, a whole sign-off run of the
-layout that this flow built.
+Release 2.0's figures come from run 020, which rebuilt the layout from
+synthesis to GDS and ran the whole sign-off on it.
 
 .. list-table::
    :header-rows: 1
@@ -974,7 +1019,9 @@ layout that this flow built.
    * - own checks (four-state reset, scan shift, clock gating on the RTL
        and the final netlist, floorplan check, Vt mix, leakage, hand-off
        check)
-     - passed (run 020)
+     - passed (run 020). The hand-off check first failed by 0.9 and 1.4 ps
+       at TT and FF, and passed once its flat runs read the constraints as
+       the sign-off resolved them
    * - equivalence
      - the netlists and the RTL compared with ``scan_en`` at 0 and the scan
        outputs left out, and 810 of the 14,914 compare points against the
@@ -985,7 +1032,12 @@ layout that this flow built.
        judged. The kit has no LVS deck, so the GDS's metal and vias were
        traced to the cells' pins and no device was extracted (run 020)
    * - placement checks and equivalence of the placed netlist
-     - part of ``make ci-flow``, not in run 020's figures
+     - part of ``make ci-flow``, not in run 020's record
+   * - clean-checkout rebuild and release bars of release 2.0
+     - not run (run 020)
    * - releases 1.0 and 1.1 rebuilt from their commits
-     - not in run 020's figures. Run 013 rebuilt release 1.0 and run 015
-       both releases from clean checkouts, and each passed its sign-off
+     - release 1.1's layout rebuilt from 6f05d28 for the drop-in check, with
+       its final DEF's SHA-256 f453c8fa (run 020). ``make release-1.0`` and
+       ``make release-1.1`` are not in run 020's record. Run 013 rebuilt
+       release 1.0 and run 015 both releases from clean checkouts, and each
+       passed its sign-off
