@@ -141,8 +141,8 @@ checks and failed one::
           fail period_ns: 0.8, recorded as 0.941 (within 0.0188)
   SIGNOFF FAIL margay_pqe (not signed off): 30 passed; failed: record
 
-The record still held release 1.1's figures, which a run at 800 ps cannot
-repeat. The figures of this run:
+The record still held release 1.0's figures under the configuration's
+name, which a run at 800 ps cannot repeat. The figures of this run:
 
 .. list-table::
    :header-rows: 1
