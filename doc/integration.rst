@@ -4,16 +4,61 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan.
+budgets in the implementation plan. The notes describe release 2.0, the
+1.25 GHz grade. Where releases 1.0 and 1.1 differ, the text says so.
+
+Release 2.0 in place of release 1.1
+-----------------------------------
+
+Release 2.0 drops into release 1.1's place on the die. It was laid out
+again inside the same outline, with every signal pin where release 1.1 has
+it, and the sign-off compared its final layout with release 1.1's and found
+the ports, pins, pin order, outline and M9 layer unchanged (run 020). The
+top level changes its clocks, the timing views that it reads, and its power
+and drop budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - ``clk`` at SS
+     - 941 ps (1.0625 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``axi_clk`` at SS
+     - 1,882 ps
+     - 1,600 ps
+   * - Timing views at SS, TT and FF
+     - written with two gate inputs that carry a signal and its inverse
+       timed as switching together
+     - written from the new layout with every gate input timed alone
+       (run 018)
+   * - Power at TT on the workload (estimate)
+     - 57.6 mW (runs 011 and 014)
+     - 68.5 mW (run 020), with the memories' stated power scaled to the
+       clock (section Power)
+   * - Static IR drop on VDD (estimate)
+     - 2.22% (runs 011 and 014)
+     - 2.61%, 18.3 mV (run 020)
+
+Everything else stays as release 1.1 has it:
+
+- the signal pins, their order and layers, and the outline of
+  167.40 x 83.70 um
+- the VDD and VSS pins on M9, the bump pattern and the feed points of the
+  drop analysis
+- the latency of 29 cycles from the pixel-in register to the code-out
+  register, so your metadata delay stays at 29 cycles
+- the function, with the pixel outputs at 0 whenever ``pix_out_valid`` is 0
+- the 20 ps allowed between the ``clk`` and ``axi_clk`` pins
+- the port budgets, in ps
+- the nine scan chains and the 5 ns shift clock
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
-and ``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0/``.
-Release 1.1 is an ECO on release 1.0's layout, so its abstract, pins,
-clock tree and power grid are release 1.0's, and its views differ only in
-the 38 output and flag registers' input logic:
+``make handoff`` writes every view of release 2.0 into ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -35,32 +80,61 @@ the 38 output and flag registers' input logic:
    * - Timing reports at SS and FF, leakage before and after the Vt recovery
      - ``reports/``
 
+Releases 1.0 and 1.1 are rebuilt from their own commits. ``make
+release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28
+into ``build/release-1.0/src`` or ``build/release-1.1/src``, run that
+commit's own ``make signoff`` and ``make handoff`` there, and leave its
+views in the ``build/handoff/`` folder of that tree.
+
 The kit has one set of extraction rules, so one SPEF file serves every
 corner. Each timing view is written in a session of its own with one corner
 loaded, with the extracted wires, and from constraints without the driving
 cells, so that a fast view never carries the slow corner's clock-to-output
-delays.
+delays. Every input of a gate is timed alone, as flat timing and the
+sign-off time it.
 
 The views' clock-to-output arcs and clock tree paths are nominal, while
 their setup and hold arcs already hold the block's 5% derates. Derate the
 block's instance as you derate your own cells (5% early and late on cell
-delays, which a global ``set_timing_derate`` does). With that, ``make
-handoff-check`` finds every port of the view within 1.3 ps of the netlist
-timed flat on the hand-off parasitics, at SS, TT and FF, in both releases
-(runs 012 and 014), and release 1.1's figures lie within 0.15 ps of release
-1.0's. The hold arcs of
-``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` are the exception,
-2.4 to 6.3 ps more demanding than the flat paths, which is on the safe side.
+delays, which a global ``set_timing_derate`` does).
 
-The hand-off parasitics come from the layout flow's extraction, and the
-sign-off command extracts afresh with its own. Against the netlist timed on
-the sign-off parasitics, the view lies within 4.6 ps at FF, 6.9 ps at TT
-and 11.3 ps at SS. The largest gaps are the AXI read data outputs, whose
-clock-to-output times the hand-off extraction gives later (up to 11.3 ps
-late and 8.5 ps early at SS, 4.6 and 3.8 ps at FF), and ``scan_in``, which
-the view lets change up to 8.4 ps earlier at SS and 3.6 ps at FF. That is
-pessimistic for setup and optimistic by the same amount for hold, so keep
-4 ps of hold margin at FF on the block's outputs and on ``scan_in``.
+``make handoff-check`` reads the views back as you would and times the
+netlist flat on the hand-off parasitics and on the sign-off's own
+extraction. In run 020 the flat runs on the sign-off parasitics repeated
+the sign-off's worst slacks at every corner, and every port of each view
+lay within the check's 2 ps of the netlist timed flat on the hand-off
+parasitics. The two extractions give the netlist these worst slacks:
+
+.. list-table:: Worst slack of the netlist timed flat, in ps (run 020)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, sign-off parasitics
+     - Setup, hand-off parasitics
+     - Hold, sign-off parasitics
+     - Hold, hand-off parasitics
+   * - SS
+     - 21.36
+     - 15.71
+     - 17.79
+     - 18.04
+   * - TT
+     - 143.73
+     - 137.81
+     - 10.06
+     - 10.14
+   * - FF
+     - 179.57
+     - 178.16
+     - 6.27
+     - 6.38
+
+The hand-off extraction is the more pessimistic for setup and up to
+0.25 ps optimistic for hold. Run 020 did not record the difference port by
+port. The two extractions are the same as in releases 1.0 and 1.1, whose
+outputs and ``scan_in`` were up to 3.8 ps optimistic for hold at FF on the
+hand-off parasitics (see below), so keep 4 ps of hold margin at FF on the
+block's outputs and on ``scan_in`` in every release.
 
 The two resets are bounded inside the block by a 300 ps maximum delay that
 ignores clock latency, so the view's setup arcs on them are not comparable
@@ -68,13 +142,40 @@ and your reset tree needs its own bound.
 
 The constraints of each mode are plain SDC that reads without this project
 or its tools. Their port budgets count from one register of each clock
-whose arrival lies within 0.2 ps of the mean register arrival at SS, TT and
-FF (``-reference_pin``), so one file serves every corner. In shift mode,
-OpenSTA with the kit's clock gate view passes no rising edge through a gate
-whose ``SE`` is 1, so the ``clk`` reference register and every gated
-register lose their clock there. Time shift mode with a copy of the
-sequential view whose ICG clock arc has no ``when`` condition, as the
-hand-off's shift reports are made.
+whose arrival lies near the mean register arrival at SS, TT and FF
+(``-reference_pin``), so one file serves every corner, and the hand-off
+check holds that register within 2 ps of the mean. In shift mode, OpenSTA
+with the kit's clock gate view passes no rising edge through a gate whose
+``SE`` is 1, so the ``clk`` reference register and every gated register
+lose their clock there. Time shift mode with a copy of the sequential view
+whose ICG clock arc has no ``when`` condition, as the hand-off's shift
+reports are made.
+
+Views of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These views stay as they were released. On the hand-off parasitics every
+port lies within 1.3 ps of the netlist timed flat, at SS, TT and FF, in
+both releases (runs 012 and 014), and release 1.1's figures lie within
+0.15 ps of release 1.0's, with one exception. The hold arcs of
+``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` are 2.4 to
+6.3 ps more demanding than flat timing. The timer that wrote the views took
+the enable and its inverse at the AXI capture multiplexers as switching
+together, and so shortened their early delay by about 5.7 ps. That is on
+the safe side for your hold checks. For the same reason the SS views of
+these releases give ``clk`` a minimum period of 978.2 ps, where the flat
+netlist needs 925.1 ps. A minimum-period check on the block's ``clk`` pin
+at SS therefore reports a false violation of 37.2 ps against 941 ps, which
+you can waive (run 018).
+
+Against the netlist timed on the sign-off parasitics, these views lie
+within 4.6 ps at FF, 6.9 ps at TT and 11.3 ps at SS. The largest gaps are
+the AXI read data outputs, whose clock-to-output times the hand-off
+extraction gives later (up to 11.3 ps late and 8.5 ps early at SS, 4.6 and
+3.8 ps at FF), and ``scan_in``, which the view lets change up to 8.4 ps
+earlier at SS and 3.6 ps at FF. That is pessimistic for setup and
+optimistic by the same amount for hold, which the 4 ps of hold margin above
+covers.
 
 Abstract
 --------
@@ -115,7 +216,7 @@ must not abut.
 Clocks
 ------
 
-``clk`` (941 ps) enters on the south edge and ``axi_clk`` (1,882 ps) on the
+``clk`` (800 ps) enters on the south edge and ``axi_clk`` (1,600 ps) on the
 north edge. ``axi_clk`` must be divided from ``clk`` by two with its rising
 edges aligned to every other rising edge of ``clk``, because the paths
 between the two are timed as synchronous paths and carry no synchronizer.
@@ -131,61 +232,53 @@ to the insertion delay of each clock pin. The mean register arrival is the
 figure that the port budgets count from. The timing views give the nominal
 range over all registers and memories as their clock tree paths.
 
-.. list-table:: Clock insertion from the pin (whole sign-off runs 011 and 014, the same in both releases, and the hand-off views at a 10 ps input transition)
+.. list-table:: Mean register arrival from the clock pin, in ps
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean register arrival
-     - View, min to max
-     - Skew limit between the pins
+     - Release 2.0 (run 020)
+     - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
-     - 185.3 ps
-     - 169.8 to 212.0 ps
-     - 20 ps
+     - 197.0
+     - 185.3
    * - ``clk``
      - TT
-     - 134.8 ps
-     - 121.9 to 156.8 ps
-     - 20 ps
+     - 142.3
+     - 134.8
    * - ``clk``
      - FF
-     - 106.7 ps
-     - 94.7 to 125.8 ps
-     - 20 ps
+     - 111.5
+     - 106.7
    * - ``axi_clk``
      - SS
-     - 199.2 ps
-     - 194.4 to 205.6 ps
-     - 20 ps
+     - 222.1
+     - 199.2
    * - ``axi_clk``
      - TT
-     - 146.5 ps
-     - 143.9 to 152.1 ps
-     - 20 ps
+     - 163.1
+     - 146.5
    * - ``axi_clk``
      - FF
-     - 116.3 ps
-     - 114.8 to 121.2 ps
-     - 20 ps
+     - 129.4
+     - 116.3
 
-The same run reports a clock skew of 17.9 ps, and the registers next to the
-ports lie within 6.4 ps (SS) to 8.3 ps (FF) of their clock's mean.
+Release 2.0's sign-off reports a clock skew of 15.8 ps and a skew of 9.4 ps
+at the port registers (run 020). In releases 1.0 and 1.1 the clock skew was
+17.9 ps, and the registers next to the ports lay within 6.4 ps (SS) to
+8.3 ps (FF) of their clock's mean.
 
 Pixel outputs
 -------------
 
 Every pixel output leaves from a register on ``clk``, with the budget of
-375 ps to your register. In release 1.1 ``pix_out_data``, ``pix_out_sof``
-and ``pix_out_eol`` are 0 in every cycle in which ``pix_out_valid`` is 0,
-from the third rising edge of ``clk`` after ``rst_n`` falls, so you can
-register the whole bus in every cycle, and a bus that is steady in blanking
-stops your input registers toggling there. Release 1.0 leaves them
-unspecified in those cycles. The change altered only the logic in front of
-the output registers: the pixel outputs keep 369.4 ps of setup slack at SS
-and 58.0 ps of hold slack at FF inside the budgets, within 0.3 ps of
-release 1.0 (run 014).
+375 ps to your register. ``pix_out_data``, ``pix_out_sof`` and
+``pix_out_eol`` are 0 in every cycle in which ``pix_out_valid`` is 0, from
+the third rising edge of ``clk`` after ``rst_n`` falls, so you can register
+the whole bus in every cycle, and a bus that is steady in blanking stops
+your input registers toggling there. Release 1.0 leaves them unspecified in
+those cycles.
 
 Resets
 ------
@@ -205,6 +298,12 @@ trees is in the timing views. Every input is captured in a register near its
 pin and every output leaves from a register, so the block adds no
 combinational path between ports.
 
+The budgets outside the block are the same in ps in every release: 425 ps
+on the pixel inputs, 375 ps on the pixel outputs, 470 ps on the map stream
+and 940 ps on AXI4-Lite. Your side of each port keeps the time that it had
+with release 1.1, and the faster clock shortens only the time inside the
+block.
+
 Power
 -----
 
@@ -217,20 +316,23 @@ y = 11.85 + 60 j, so each rail has three columns and two rows over the
 block. The drop analysis feeds each rail at its own M9 straps under each
 pad, at points 4 um apart along each strap within 8 um of the bump's
 center (90 points for each rail). Place the block so that the processor's
-bumps fall there. The static drop limit of 3% is the block's own share, measured from
-those pads. A different bump pattern needs the drop analysis to be run
-again, and the drop of the top level's own grid adds to it.
+bumps fall there. The static drop limit of 3% is the block's own share,
+measured from those pads. A different bump pattern needs the drop analysis
+to be run again, and the drop of the top level's own grid adds to it.
 
-The specification states that the SRAM models carry no power and gives an
-estimate for each memory: 3.0 mW for each 256x64 bank, 2.0 mW for each
-256x32 bank and 1.0 mW for each 32x46 table, 17.0 mW for the nine. The kit's
-memory views used here do carry clock-pin power, 26.9 mW for the nine on the
-workload at TT (about 3.0 mW each), and sign-off adds the stated estimates
-on top. The power and drop analysis therefore count the memories at 43.9 mW
-and the block at 57.6 mW at TT on the workload (whole sign-off runs 011 and
-014, one for each release), which gives 2.22% of drop on VDD and 1.66% on
-VSS. Both memory figures are estimates, and counting them together is on the
-safe side.
+The specification states a power for each memory, which scales with the
+clock. At 1.25 GHz it is 3.53 mW for each 256x64 bank, 2.36 mW for each
+256x32 bank and 1.18 mW for each 32x46 table, 20.0 mW for the nine (3.0,
+2.0 and 1.0 mW at 1.0625 GHz). The kit's memory views used here carry
+clock-pin power of their own, and sign-off adds the stated figures on top.
+In run 020 the power and drop analysis count the memories at 51.5 mW and
+the block at 68.5 mW at TT on the workload, which gives 2.61% (18.3 mV) of
+drop on VDD, the worse rail. Both memory figures are estimates, and
+counting them together is on the safe side.
+
+Releases 1.0 and 1.1 count the memories at 43.9 mW (26.9 mW of clock-pin
+power and 17.0 mW stated) and the block at 57.6 mW, with 2.22% of drop on
+VDD and 1.66% on VSS (runs 011 and 014).
 
 Scan
 ----
@@ -239,9 +341,10 @@ Nine chains are stitched in the layout. ``scan_en`` is 1 in shift mode,
 where both clocks run at 5 ns. Each ASAP7 scan flop drives its next stage
 from QN, so a chain with an odd number of flops delivers its pattern
 inverted at ``scan_out``. ``make scan-shift`` shifts a pattern through
-every chain of the final netlist and prints the same table.
+every chain of the final netlist and prints the same table. The chains are
+alike in every release.
 
-.. list-table:: Scan chains of the final netlist
+.. list-table:: Scan chains of the final netlist (run 020)
    :header-rows: 1
 
    * - Chain

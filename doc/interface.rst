@@ -2,7 +2,11 @@ Margay-PQE interface
 ====================
 
 This is what the block shows at its ports and registers. The function of
-the datapath is defined in the Margay-PQE specification.
+the datapath is defined in the Margay-PQE specification. Releases 1.1 and
+2.0 behave alike at every port and register in every cycle, and differ in
+their clock periods alone. Release 1.0 differs from release 1.1 only in
+leaving ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` unspecified
+while ``pix_out_valid`` is 0.
 
 Ports
 -----
@@ -19,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 941 ps
+     - core clock, 800 ps (941 ps in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1
@@ -29,8 +33,9 @@ Ports
      - in
      - 1
      -
-     - control clock, 1,882 ps, divided from ``clk`` by 2 outside the block,
-       rising edges aligned with every other rising edge of ``clk``
+     - control clock, 1,600 ps (1,882 ps in releases 1.0 and 1.1),
+       divided from ``clk`` by 2 outside the block, rising edges aligned
+       with every other rising edge of ``clk``
    * - ``axi_rst_n``
      - in
      - 1

@@ -1,6 +1,209 @@
 Margay-PQE release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of ``margay_pqe``, with ``clk`` at 800 ps
+and ``axi_clk`` at 1,600 ps at SS, 0.63 V, 100 C. It replaces release 1.1
+in the same place on the die. Release 1.1's change, which stood as patches
+beside its sources, is merged into the RTL, the reference model, the
+testbench and the interface description. Every valid pixel therefore leaves
+with the same codes after the same 29 cycles as in release 1.1, and the
+pixel outputs are 0 whenever ``pix_out_valid`` is 0. The ports, pins, pin
+order, outline (167.40 x 83.70 um) and M9 supply pins are release 1.1's.
+The timing views, the power and the cells inside the outline change. The
+integration notes say what the top level changes.
+
+The RTL is release 1.1's. Synthesis now builds it against 800 ps, with a
+late derate 5% above the layout's, and gives every product and square a
+compressor tree with a parallel-prefix final adder, so no stage was added
+(runs 016 and 020). The layout is new. The memories keep their
+places, and every signal pin is placed from a pin file that
+``flow/pin_file.py`` writes from release 1.1's final DEF. Setup repair aims
+at 25 ps, so that the sign-off extraction and the Vt recovery leave every
+path met. The sign-off compares the final layout with release 1.1's and
+requires the ports, pins, pin order, outline and M9 layer unchanged.
+
+Release 2.0 writes its timing views with every input of a gate timed alone,
+as flat timing and the sign-off time them. On release 1.1's layout this
+brings the three AXI valid hold arcs within 0.06 ps of flat timing and
+every other port within 0.83 ps, and it lowers the SS view's ``clk``
+minimum period from 978.2 to 925.1 ps (run 018).
+
+Run 020 is release 2.0's whole sign-off. It passed 30 checks and failed the
+record check alone, because the sign-off record still held release 1.0's
+period, throughput, power, cell area, synthesized cells and wire length
+under the configuration's name, which a new layout at 800 ps cannot
+repeat. Its verdict is therefore SIGNOFF FAIL,
+and release 2.0 is signed off once the record holds its own figures and a
+whole run passes. The project's own checks passed on the same layout (the
+hand-off check after commit ed8d478). A clean-checkout rebuild and the
+release bars (``signoff run --release``) have not been run for release 2.0.
+
+Views
+~~~~~
+
+``make handoff`` writes the views into ``build/handoff/``, and ``make
+signoff`` builds them as part of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+     - Checked by
+   * - Layout
+     - ``margay_pqe.gds``
+     - the GDS merge of the routed DEF with the kit's cell layouts
+     - sign-off ``drc`` and ``lvs``
+   * - Abstract
+     - ``margay_pqe.lef``
+     - the router's abstract writer, supply pins kept on M9
+       (``flow/timing_view.tcl``, ``flow/abstract_supply.py``)
+     - ``scripts/check_lef.py`` in ``make handoff-check``, and sign-off
+       ``frozen`` for the layout's pins and M9 against release 1.1
+   * - Timing, per corner
+     - ``margay_pqe_SS.lib``, ``margay_pqe_TT.lib``, ``margay_pqe_FF.lib``
+     - the router's timing model writer, one session a corner, with the
+       extracted wires and every gate input timed alone
+       (``tools/timing_view.tcl``, ``flow/timing_view.tcl``)
+     - OpenSTA in a wrapper against the netlist timed flat on both
+       extractions, in ``make handoff-check``
+   * - Netlist
+     - ``margay_pqe.v``
+     - the routed and recovered design after the timing ECO
+     - sign-off ``equiv``, ``rtl``, ``gatesim`` and ``lvs``,
+       ``make scan-shift``, ``make gating-netlist``
+   * - Parasitics
+     - ``margay_pqe.spef``
+     - the router's extraction with the kit's rules, one file for every
+       corner
+     - OpenSTA with the netlist, against the sign-off's own extraction, in
+       ``make handoff-check``
+   * - Constraints, per mode
+     - ``margay_pqe_func.sdc``, ``margay_pqe_shift.sdc``
+     - the timer, from the project's constraints with SS, TT and FF loaded
+       (``flow/handoff_sdc.tcl``)
+     - read from a folder of their own, reference registers against the
+       mean clock arrival, in ``make handoff-check``
+   * - Timing reports
+     - ``reports/timing_MODE_CORNER_{setup,hold,clocks}.txt``, SS and FF,
+       both modes
+     - OpenSTA on the hand-off netlist and parasitics
+       (``flow/timing_reports.tcl``)
+     - sign-off ``slack`` judges the same layout
+   * - Vt mix and leakage
+     - ``reports/vt_mix_{before,after}.txt``,
+       ``reports/leakage_{before,after}.txt``
+     - ``scripts/vt_mix.py`` and ``scripts/leakage.py`` on the design
+       before and after the Vt recovery
+     - the same scripts in the own checks
+
+In run 020 the hand-off check timed the netlist flat on the sign-off's
+parasitics with the constraints as the sign-off resolved them, and
+repeated its worst setup and hold at SS, TT and FF. Every port of each
+view lay within the check's 2 ps of the netlist timed flat on the hand-off
+parasitics. The hand-off extraction gives the worst setup at SS 5.7 ps
+less slack than the sign-off's (15.71 against 21.36 ps) and the worst hold
+at FF 0.11 ps more (6.38 against 6.27 ps).
+
+Figures
+~~~~~~~
+
+All from the whole sign-off run 020 and the own checks on its layout.
+Power, IR drop and the paths through the memories rest on the memories'
+typical-only views and stated power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.0
+   * - Setup at SS, 800 ps
+     - slack >= 0
+     - +21.4 ps (``func``), +224.7 ps (``shift``)
+   * - Hold at SS and FF
+     - slack >= 0
+     - +17.8 ps (SS), +6.3 ps (FF)
+   * - Latency, pixel-in to code-out
+     - 29 cycles exactly
+     - 29 cycles, spread 0
+   * - Throughput of the workload run
+     - >= 1,195 Mpix/s
+     - 1,247.7 Mpix/s
+   * - Static IR drop per rail (estimate)
+     - <= 3%
+     - 2.61% (18.3 mV) on VDD
+   * - SLVT and RVT share of cells
+     - SLVT <= 32%, RVT >= 35%
+     - SLVT 17.78%, LVT 45.14%, RVT 37.08% of 33,964 cells
+   * - TT leakage
+     - report before and after recovery
+     - cells 106.7 uW before, 72.1 uW after, memories 1.16 mW
+   * - Outline and pins
+     - release 1.1's
+     - 167.40 x 83.70 um, die = core, with ports, pins, pin order, outline
+       and M9 unchanged
+   * - Utilization
+     - reported against the 53% that set the outline
+     - 54.5% at the start, 57.5% routed
+   * - Size
+     - about 50,000 cells (estimate)
+     - 29,889 synthesized, 33,964 placed
+   * - Power at TT on the workload (estimate)
+     -
+     - 68.5 mW, the memories 51.5 mW of it
+   * - Coverage of lines and branches
+     - 90%
+     - 100% and 100%
+   * - Mutants caught, all and in control logic
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+   * - DRC, LVS, routing
+     - clean
+     - clean (DRC on 36 of 153 windows)
+   * - Scan
+     - full scan, 9 chains
+     - 4,779 flops in 9 chains, shift passes
+   * - Clock gating
+     - each gate pulses exactly when its enable is 1
+     - passes on the RTL and the final netlist
+   * - Own checks planted with faults
+     - each caught
+     - 7 of 7
+   * - Hand-off views read back
+     - views within 2 ps of flat timing
+     - pass
+
+Known limits
+~~~~~~~~~~~~
+
+- The memories have only typical views. Their timing carries a 10% derate
+  at every corner, so the paths through them are estimates, and power and
+  IR drop are estimates as well.
+- Power and drop count the memories twice. The kit's views carry clock-pin
+  power, and sign-off adds the stated 3.53, 2.36 and 1.18 mW a memory on
+  top, 51.5 mW for the nine in all.
+- The DRC deck samples 36 of the die's 153 windows.
+- The kit gives the memories no layout, so the GDS holds them as empty
+  cells.
+- Sign-off proves the final netlist equal to the synthesized one. Against
+  the RTL, 810 of 14,914 compare points (bits of ``u_curve.blend_s16``
+  among them) rest on 20,000 random cycles, not on a proof.
+- The three planted faults added for release 2.0 (the changed outline, and
+  the widened clock gate enable in the RTL and in the netlist) joined the
+  sign-off configuration after run 020, which planted the other seven. No
+  whole run has planted them yet.
+- The design places 33,964 cells against the estimate of about 50,000.
+  Nothing was added to reach the estimate.
+- The Liberty views hold the functional mode, with nominal clock-to-output
+  arcs. Derate the instance as the integration notes say. In shift mode,
+  OpenSTA with the kit's ICG view leaves gated registers without a clock,
+  so time shift mode with the ICG view's ``when`` condition removed.
+
 Release 1.1
 -----------
 
@@ -19,9 +222,9 @@ Release 1.1 is an ECO on release 1.0's routed database, not a new layout
 (run 014). Release 1.0 has no spare cells, so this is an all-layer ECO: its
 new cells are placed in free sites of the base layers and their nets are
 routed on any signal layer, so every mask can change. No cell of release 1.0
-moved, and the ports, pins, outline and clock tree are unchanged. Release
-1.0's RTL and scripts are unchanged as well, so ``make`` still rebuilds its
-database bit for bit.
+moved, and the ports, pins, outline and clock tree are unchanged. At commit
+6f05d28 release 1.0's RTL and scripts were unchanged as well, so that
+commit's ``make`` rebuilt release 1.0's database bit for bit (run 015).
 
 .. list-table::
    :header-rows: 1
@@ -42,98 +245,56 @@ database bit for bit.
      - 188 as the sign-off command counts them: 97 routed again (47 new,
        50 whose loads changed) and 91 removed
 
-The change stands in ``eco/`` as patches to the RTL, the reference model,
-the testbench and the interface description, which ``make`` applies to a
-copy of the sources in ``build/eco/src``. ``signoff/margay_pqe_eco.toml``
-signs off release 1.1 with the same limits as release 1.0, a ``[frozen]``
-table that starts from release 1.0's final layout, and goals that bound the
-ECO. ``make handoff`` writes release 1.1's views into ``build/handoff/``,
-and ``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0/``.
+At commit 6f05d28 the change stood as patches to the RTL, the reference
+model, the testbench and the interface description, which that commit's
+``make`` applied to a copy of the sources. A sign-off configuration of its
+own signed off release 1.1 with the same limits as release 1.0, a
+``[frozen]`` table that started from release 1.0's final layout, and goals
+that bound the ECO. Release 2.0 merged the change into the sources, so the
+patches, the ECO targets and that configuration are no longer in this tree.
+
+``make release-1.1`` extracts commit 6f05d28 into ``build/release-1.1/src``,
+runs that commit's own ``make signoff`` and ``make handoff`` there, which
+rebuild release 1.0's database, the ECO and release 1.1's views in
+``build/release-1.1/src/build/handoff/``, and compares the final DEF with
+run 015's (SHA-256 f453c8fa). ``make release-1.1-layout`` builds that final
+DEF alone, for the drop-in check of release 2.0.
 
 Release 1.0
 -----------
 
-Release 1.0 is ``margay_pqe`` as the processor's top level receives it: the
-RTL frozen at commit ac31f07 with ``POLY_ARG_WIDTH`` 18, hardened as one flat
-ASAP7 block of 167.40 x 83.70 um with nine SRAM macros at 1.0625 GHz. The
-README's Releases section names the commit of the release and the run that
-rebuilt it from a clean checkout. The integration notes tell you how to
-place, power, clock and time the two copies.
+Release 1.0 is ``margay_pqe`` as the processor's top level first received
+it: the RTL frozen at commit ac31f07 with ``POLY_ARG_WIDTH`` 18, hardened as
+one flat ASAP7 block of 167.40 x 83.70 um with nine SRAM macros at
+1.0625 GHz. The README's Releases section names the commit of the release
+and the run that rebuilt it from a clean checkout. ``make release-1.0``
+extracts commit a126cda into ``build/release-1.0/src``, runs its own ``make
+signoff`` and ``make handoff`` there, which leave its views in
+``build/release-1.0/src/build/handoff/``, and compares the final DEF with
+run 013's (SHA-256 364a01a1).
 
-Views
------
+Views of releases 1.0 and 1.1
+-----------------------------
 
-``make signoff`` rebuilds both releases' layouts from a clean checkout and
-writes release 1.1's views into ``build/handoff/`` and release 1.0's into
-``build/handoff-1.0/``. ``make handoff`` and ``make handoff-1.0`` write them
-again from a built layout. Every view is made the same way for both
-releases.
+Releases 1.0 and 1.1 hand over the same views as release 2.0, made in the
+same way, with two differences. Release 1.1's netlist comes after the
+functional ECO. Their timing views were written with the router's default,
+which times two inputs of a gate that carry one signal and its inverse as
+switching together.
 
-.. list-table::
-   :header-rows: 1
+Release 1.0's views were read back in run 012. The Liberty views lie within
+1.3 ps of the netlist timed flat on the hand-off parasitics, except three
+AXI hold arcs that are up to 6.3 ps pessimistic, and within 4.6 ps (FF) to
+11.3 ps (SS) of the netlist on the sign-off parasitics, which is the
+difference between the two extractions. Release 1.1's views, read back in
+run 014, lie within 0.15 ps of release 1.0's at every port. Run 018 traced
+the three AXI hold arcs to the router's default, which also gives both
+releases' SS views a ``clk`` minimum period of 978.2 ps, where the flat
+netlist needs 925.1 ps. The integration notes say what that means for your
+checks.
 
-   * - View
-     - File
-     - Written by
-     - Checked by
-   * - Layout
-     - ``margay_pqe.gds``
-     - the GDS merge of the routed DEF with the kit's cell layouts
-     - sign-off ``drc`` and ``lvs``
-   * - Abstract
-     - ``margay_pqe.lef``
-     - the router's abstract writer, supply pins kept on M9
-       (``flow/timing_view.tcl``, ``flow/abstract_supply.py``)
-     - ``scripts/check_lef.py`` in ``make handoff-check``
-   * - Timing, per corner
-     - ``margay_pqe_SS.lib``, ``margay_pqe_TT.lib``, ``margay_pqe_FF.lib``
-     - the router's timing model writer, one session a corner, with the
-       extracted wires (``flow/timing_view.tcl``)
-     - OpenSTA in a wrapper against the flat netlist, in
-       ``make handoff-check``
-   * - Netlist
-     - ``margay_pqe.v``
-     - the routed and recovered design after the timing ECO, and in
-       release 1.1 after the functional ECO
-     - sign-off ``equiv``, ``gatesim`` and ``lvs``, ``make scan-shift``,
-       ``make gating-netlist``
-   * - Parasitics
-     - ``margay_pqe.spef``
-     - the router's extraction with the kit's rules, one file for every
-       corner
-     - OpenSTA with the netlist, in ``make handoff-check``
-   * - Constraints, per mode
-     - ``margay_pqe_func.sdc``, ``margay_pqe_shift.sdc``
-     - the timer, from the project's constraints with SS, TT and FF loaded
-       (``flow/handoff_sdc.tcl``)
-     - read from a folder of their own, reference registers against the
-       mean clock arrival, in ``make handoff-check``
-   * - Timing reports
-     - ``reports/timing_MODE_CORNER_{setup,hold,clocks}.txt``, SS and FF,
-       both modes
-     - OpenSTA on the hand-off netlist and parasitics
-       (``flow/timing_reports.tcl``)
-     - sign-off ``slack`` judges the same layout
-   * - Vt mix and leakage
-     - ``reports/vt_mix_{before,after}.txt``,
-       ``reports/leakage_{before,after}.txt``
-     - ``scripts/vt_mix.py`` and ``scripts/leakage.py`` on the design
-       before and after the Vt recovery
-     - the same scripts in the own checks
-
-Figures
--------
-
-The block's figures are in the README's targets table, each with the run
-that made it. Release 1.1's views, read back in run 014, lie within 0.15 ps
-of release 1.0's at every port. Release 1.0's were read back in run 012: the Liberty views lie
-within 1.3 ps of the netlist timed flat on the hand-off parasitics, except
-three AXI hold arcs that are up to 6.3 ps pessimistic, and within 4.6 ps
-(FF) to 11.3 ps (SS) of the netlist on the sign-off parasitics, which is the
-difference between the two extractions.
-
-Known limits
-------------
+Known limits of releases 1.0 and 1.1
+------------------------------------
 
 - Release 1.0's testbench does not check ``pix_out_data``, ``pix_out_sof``
   and ``pix_out_eol`` while ``pix_out_valid`` is 0, and two clock-gate
@@ -145,18 +306,12 @@ Known limits
   against 31.2 ps in release 1.0, because the release's hold buffers on
   those paths went with the old cones. The block's worst hold slack, 6.6 ps
   at FF, lies elsewhere and is unchanged.
-- The DRC deck samples 36 of the die's 153 windows.
-- The memories have only typical views. Their timing carries a 10% derate
-  at every corner, their power is an estimate, and the kit gives them no
-  layout, so the GDS holds them as empty cells.
-- Power and drop count the memories twice: the kit's views carry clock-pin
-  power (26.9 mW for the nine at TT), and sign-off adds the specification's
-  estimates (17.0 mW) on top.
-- The design places 31,407 cells against the estimate of about 50,000, at
-  the largest allowed argument width. Nothing was added to reach the
-  estimate.
-- The Liberty views hold the functional mode, with nominal clock-to-output
-  arcs. Derate the instance as the integration notes say.
-- In shift mode, OpenSTA with the kit's ICG view leaves gated registers
-  without a clock, so time shift mode with the ICG view's ``when``
-  condition removed, as the integration notes say.
+- A minimum-period check on ``clk`` at SS reports a false violation of
+  37.2 ps on both releases' SS views (run 018).
+- Release 1.0 places 31,407 cells and release 1.1 31,363, against the
+  estimate of about 50,000, at the largest allowed argument width. Nothing
+  was added to reach the estimate.
+- The limits of release 2.0 on the memories' views, the DRC windows, the
+  memories' missing layout and shift-mode timing hold for both. Their power
+  and drop count the memories at 26.9 mW of clock-pin power plus the
+  specification's 17.0 mW at TT.

@@ -6,9 +6,14 @@ The top-level testbench ``margay_pqe_tb`` (``tb/margay_pqe_tb.sv``) drives
 every output in every cycle against the Margay-PQE specification and the
 Margay-PQE interface description. It was written from those two documents.
 Expected codes come from the reference model, through the vector files in
-``tests/cases`` (their format is described in ``tests/cases/README.rst``).
+``tests/cases``, whose format is described in Testbench vectors.
 The bench needs no parameter override, DPI call, file write or reference into
 the design, so it runs unchanged on the RTL and on netlists.
+
+Release 2.0 runs release 1.1's bench unchanged, and the bench and its
+``tb/pending`` are locked for this release. Release 1.1's bench is release
+1.0's with the check of idle pixel outputs added (section Releases 1.0 and
+1.1).
 
 Running the bench
 -----------------
@@ -27,17 +32,20 @@ and figures. Start it through make, which gives it the kit's location
 The same runs are judged by sign-off with
 ``signoff run signoff/margay_pqe.toml --only lock,design,bench``. You
 measure coverage and mutants by adding ``coverage,mutants`` to the list and
-``-j 8`` (about two minutes). The bench also runs in the four-state
-simulator (``make bench-four-state``), and ``tools/`` holds the script for it
-(see ``tools/README.rst``). Each run ends with ``BENCH PASS``, or prints
-``BENCH FAIL`` lines and ends with ``$error``. A watchdog stops a run after
-two million ``clk`` cycles.
+``-j 8``. The bench also runs in the four-state simulator (``make
+bench-four-state``), whose script is in ``tools/`` (Tools, section Steps).
+Each run ends with ``BENCH PASS``, or prints ``BENCH FAIL`` lines and ends
+with ``$error``. A watchdog stops a run after two million ``clk`` cycles.
 
 The bench takes ``+period_ns`` for ``clk`` and generates ``axi_clk`` at twice
 the period from the same process, so that every other rising edge of ``clk``
-coincides with a rising edge of ``axi_clk``. Inputs change at the falling
-edge of ``clk`` and outputs are sampled there, so no check depends on the
-order of events at a rising edge.
+coincides with a rising edge of ``axi_clk``. Without it the bench runs at
+941 ps, release 1.1's period. The quick-run script and the four-state script
+pass 800 ps unless ``PERIOD_NS`` says otherwise, and sign-off passes the
+period of the clocks in ``design.json`` (0.800 ns), so the workload run
+measures throughput at 800 ps. Inputs change at the falling edge of ``clk``
+and outputs are sampled there, so no check depends on the order of events
+at a rising edge.
 
 What is checked in every cycle
 ------------------------------
@@ -54,10 +62,12 @@ What is checked in every cycle
        0 in every other cycle. A pixel with no pixel in flight, a pixel that
        is not there in its cycle and any other latency fail.
    * - ``pix_out_sof``, ``pix_out_eol``
-     - Equal to the pixel's input flags whenever ``pix_out_valid`` is 1.
+     - Equal to the pixel's input flags whenever ``pix_out_valid`` is 1, and
+       exactly 0 (an unknown fails) whenever it is 0.
    * - ``pix_out_data``
      - Bit-exact against the expected codes whenever ``pix_out_valid`` is 1
-       and the tables and map hold what the vectors assume.
+       and the tables and map hold what the vectors assume, and exactly 0
+       whenever it is 0.
    * - ``map_ready``
      - Never unknown after reset and 0 in every cycle in reset. Outside
        reset it follows vertical blanking one cycle late in every cycle.
@@ -70,6 +80,14 @@ What is checked in every cycle
        OKAY or SLVERR only; no response without an open request; refused
        reads return 0; no new request accepted while the response of a core
        access is pending.
+
+The pixel output monitor starts at the first edge in reset, the third rising
+edge of ``clk`` after power-up, and so also covers every cycle in core
+reset. Each run prints how many idle cycles it checked and fails if there
+were none. In cycles without a pixel, the source drives ``pix_in_sof`` and
+``pix_in_eol`` from random bits, which the interface allows because
+``pix_in_valid`` qualifies them. With the flags held at 0 there, a design
+that failed to clear the last flag stage could not be seen.
 
 The bench keeps its own model of the register file, the table contents, the
 map banks (from the beats it sent and the map writer's geometry copy) and the
@@ -258,8 +276,10 @@ accepts only the outcomes listed here.
 Checks seen to fail
 -------------------
 
-Each check below was run once on a bad input and failed as it should. The
-bad designs were copies of the RTL in a build folder, never the RTL itself.
+Each check below was run once on a bad input and failed as it should, while
+the bench was written on release 1.0's RTL and while release 1.1's idle check
+was added. The bad designs were copies of the RTL in a build folder, never
+the RTL itself.
 
 .. list-table::
    :header-rows: 1
@@ -308,94 +328,88 @@ bad designs were copies of the RTL in a build folder, never the RTL itself.
      - fail at d-1, or at d
    * - an RTL copy that writes beats past the end of a map
      - ``map bank 0 word 1 reads 00000000ffffffff (00), expected ...``
+   * - release 1.0's RTL, which keeps the last codes on the bus in blanking
+     - every run fails on the idle check alone, ``resets`` first at the
+       first edge in reset (``pix_out_data`` 924ef5000 in core reset)
+   * - an RTL copy that clears only ``pix_out_data``
+     - every run fails on the flags
 
 Results
 -------
 
-Every run passes on the present RTL. Each checks every pixel's codes
-bit-exact, with a latency of 29 cycles from the pixel-in register, and the
-workload run moves 30,720 pixels in 30,776 cycles (1,060.8 Mpix/s at
-941 ps).
+Every run passes on the present RTL at 800 ps in the sign-off's bench check
+of run 020. Each checks every pixel's codes bit-exact, with a latency of 29
+cycles from the pixel-in register, and the workload run measures
+1,247.7 Mpix/s (run 020), against the 1,195 Mpix/s that the sign-off
+requires. The notes below are those that each run printed when the bench
+was written, on release 1.0's RTL, and the idle-cycle counts those of
+release 1.1's bench (run 014).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 30 12 58
 
    * - Run
      - Result
-     - Time (s)
      - Notes
    * - smoke
      - PASS
-     - 0.4
      - 66,560 pixels
    * - extremes
      - PASS
-     - 0.1
      -
    * - twomaps, seed 2
      - PASS
-     - 0.2
      -
    * - bigmap
      - PASS
-     - 0.2
      -
    * - widemap, seed 3
      - PASS
-     - 0.2
      - MAP_LENGTH for a map two beats long, nothing written past the end
    * - adapt_off
      - PASS
-     - 0.1
      -
    * - workload
      - PASS
-     - 0.2
-     - 1,060.8 Mpix/s
+     - 30,720 pixels, 12,395 idle cycles checked
    * - blanking
      - PASS
-     - 0.9
      - the cut load wrote 99 of 256 words
    * - mapsync
      - PASS
-     - 0.1
      - whole map for sof offsets -1 to 3, cut map for -3 and -2
    * - resets, seed 5
      - PASS
-     - 0.2
      - SLVERR and word unchanged for a core reset 0 to 4 cycles into a table
-       write, OKAY and written from 5 on
+       write, OKAY and written from 5 on, 1,223 idle cycles in core reset
    * - axi, seed 7
      - PASS
-     - 0.1
      -
    * - blankcycles
      - PASS
-     - 0.3
-     - 508 sweep points and 25 STATUS clear points, each as the rule gives
+     - 508 sweep points and 25 STATUS clear points, each as the rule gives,
+       100,679 idle cycles checked
 
-The times are those of the quick-run script on one core, build excluded (all
-runs 2.8 s). Sign-off builds and runs the bench in about a minute. Its
-gate-level check passed every run on the synthesized netlist and on the
-routed netlist of the present flow build, each from three random start
-states and from all ones (2 minutes 20 seconds with ``-j 8``). All 12 runs
-also pass in the four-state simulator, the ``resets`` run from a random
-start state.
+The sign-off's gate-level check passed every run on the synthesized netlist
+and on the final netlist, each from three random start states and from all
+ones (24 of 24 items, run 020). ``make bench-four-state`` runs the twelve
+runs in the four-state simulator. All of them passed there on release 1.0's
+bench, the ``resets`` run from a random start state. No run record gives
+that result for the present bench at 800 ps.
 
 Coverage and mutants
 --------------------
 
-All runs together cover 702 of 703 lines (99.9%) and 239 of 241 branches
-(99.2%) of the RTL. The two branches left cannot be reached, and the table
-gives the reason for each. They are not excluded in the sign-off
-configuration yet.
+All runs together cover 100% of the lines and 100% of the branches of the
+RTL (run 020). Two branches cannot be reached, and the sign-off
+configuration excludes them with these reasons:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Not covered
+   * - Excluded
      - Reason
    * - ``margay_core_ctrl``, ``default: state_next = ENGINE_IDLE``
      - The engine's state register never holds the fourth code of its two
@@ -404,10 +418,10 @@ configuration yet.
      - The beat buffer never fills. Beats arrive only in vertical blanking
        or at the edge after a capture, and each is written in the next cycle.
 
-The mutants check catches 29 of the 30 mutants drawn over all modules (bar
-26) and 19 of 20 in control logic (bar 14). One more was set aside by
-sign-off, and one control mutant was proved equivalent. Three survivors of
-the first measurement got sharper tests.
+The mutants check catches 30 of the 30 mutants drawn over all modules (bar
+26) and 20 of 20 in control logic (bar 14), and set none aside without
+proof (run 020). Three survivors of release 1.0's first measurement got
+sharper tests:
 
 .. list-table::
    :header-rows: 1
@@ -422,101 +436,234 @@ the first measurement got sharper tests.
      - Caught by ``adapt_off``, which now halves FRAME_WIDTH during a frame.
    * - 110, ``write_go`` inverted for BAND_SCALE
      - Caught by ``axi``, which now sends write data ahead of its address.
-   * - 8, SE of the stage group 3 clock gate inverted
-     - Survives the bench. The group's clock runs in every cycle, which
-       changes only power and the unspecified ``pix_out_data`` while
-       ``pix_out_valid`` is 0. The clock gating check below fails on it.
-       Listed in ``tb/pending``.
-   * - 105, the enable of the stage group 2 clock gate stuck at 1
-     - Survives the bench for the same reason, and the clock gating check
-       fails on it. Listed in ``tb/pending``.
-
-The bench's open items, these two survivors among them, are listed in
-``tb/pending``.
 
 Clock gating check
 ------------------
 
-The four datapath clock gates must stop their groups in vertical blanking,
-which the bench above cannot see from the ports. The clock gating bench
-``tests/gating/margay_gating_tb.sv`` therefore probes each gate's output
-(``make gating`` runs it on the RTL and on the final netlist). A pixel
-captured in the pixel-in register at edge E must clock group 1 at edges
-E+1 to E+9, group 2 at E+10 to E+17, group 3 at E+18 to E+23 and group 4 at
-E+24 to E+28, and no group may pulse once every pixel has come out, until
-the next pixel is captured. The bench samples each gate output in the
-middle of the high phase of ``clk`` from the third edge after reset, and
-ends with ``GATING PASS``.
+The four datapath clock gates must stop their groups whenever no valid pixel
+is about to enter them, which the bench above cannot see from the ports.
+The clock gating bench ``tests/gating/margay_gating_tb.sv`` therefore probes
+each gate's output. ``make gating`` runs it on the RTL and on the final
+netlist, and ``make gating-rtl`` on the RTL alone.
 
-In run 010 every due pulse was seen on the RTL and on the final netlist,
-with none while the pipeline was drained, and 74.5% of the flops sit behind
-a gate. Copies with one enable tied high, and copies carrying mutants 8 and
-105, failed with ``GATING FAIL: g3 pulsed with the pipeline drained`` (or
-g2). ``make gating-power`` estimates 48.4 mW at TT for full-rate lines and
-29.3 mW for drained blanking, of which 26.9 mW is the memories' clock-pin
-power in both.
+The bench models the core reset synchronizer and the valid pipeline from
+the ports, and from them computes each gate's exact enable for every edge.
+A gate is open in core reset and whenever the stage before one of its
+stages holds a valid pixel. Group 1 clocks stages 1 to 9, group 2 stages 10
+to 17, group 3 stages 18 to 23 and group 4 stages 24 to 28. From the third
+rising edge of ``clk`` in reset on, the bench samples each gate output in
+the middle of every high phase of ``clk`` and requires a pulse where the
+enable is 1 and none where it is 0, in reset, with pixels in flight and
+once drained. The output must be low in every low phase, and the model's
+valid pipeline must match ``pix_out_valid``. Frame 1 holds a sparse line
+and a gap of 20 cycles, so that every gate closes while pixels are still in
+flight. ``tools/gating_check.sh`` then holds the printed counts to the same
+rule: no due pulse missed, no pulse with the enable at 0, and each gate due
+to close at least once with pixels in the pipeline.
 
-Release 1.1
------------
+``make gating-rtl`` on the RTL of commit 83951c9 printed ``GATING PASS``
+with these counts, over 1,373 rising edges (15 in reset, 491 with the
+pipeline drained) and 448 pixels:
 
-Release 1.1 drives ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` to
-0 in every cycle in which ``pix_out_valid`` is 0, from the first edge in
-reset on (interface description, section Pixel streams). Its bench is this
-bench with ``eco/bench.patch`` applied, and its model carries the rule in
-``output_bus`` (``eco/model.patch``). ``make eco-sources`` applies the
-patches to a copy of the sources in ``build/eco/src``, and
-``signoff/margay_pqe_eco.toml`` runs the patched bench. The patch changes
-the bench in two places:
+.. list-table::
+   :header-rows: 1
 
-* The monitor starts at the first edge in reset, the third rising edge of
-  ``clk`` after power-up, and from there demands the three outputs at
-  exactly 0 (an unknown fails) in every cycle in core reset and in every
-  cycle with ``pix_out_valid`` at 0. Each run prints how many such cycles it
-  checked and fails if there were none.
-* In cycles without a pixel, the source drives ``pix_in_sof`` and
-  ``pix_in_eol`` from random bits, which the interface allows because
-  ``pix_in_valid`` qualifies them. With the flags held at 0 there, the half
-  of the change that clears the last flag stage could not be seen.
+   * - Gate
+     - Stages
+     - Edges with the enable at 1, all pulsed
+     - Edges with the enable at 0, none pulsed
+     - Of these, with pixels in the pipeline
+   * - ``g1``
+     - 1 to 9
+     - 816
+     - 557
+     - 82
+   * - ``g2``
+     - 10 to 17
+     - 796
+     - 577
+     - 102
+   * - ``g3``
+     - 18 to 23
+     - 738
+     - 635
+     - 160
+   * - ``g4``
+     - 24 to 28
+     - 697
+     - 676
+     - 201
 
-Each run checks between 12,395 (``workload``) and 100,679
-(``blankcycles``) idle cycles, 20 of them in core reset, and ``resets``
-checks 1,223 in core reset. The twelve runs take 3.1 s in Verilator, against
-2.7 s for release 1.0's bench.
+In run 020 the check passed on the RTL and on the final netlist. A copy with
+the group 3 enable tied high fails with ``g3 pulsed with the pipeline
+drained``, in the RTL and in the netlist (planted faults of run 020). An
+RTL copy whose group 3 enable is widened by one stage fails with ``g3
+pulsed with no valid pixel entering its stages 18 to 23`` (``make
+gating-rtl`` at commit 83951c9, 32 such pulses). The fault joined the
+sign-off configuration, in the RTL and in the netlist, after run 020, so no
+whole run has planted it yet.
+The earlier rule, no pulse once drained, passed such a widened enable,
+because its extra pulses come while pixels are still in the pipeline.
 
-On the release 1.0 RTL every run fails on the new check alone; ``resets``
-fails first at the first edge in reset (``pix_out_data`` 924ef5000 in core
-reset). An RTL that clears only the data fails every run on the flags.
-The sign-off configuration plants the same fault (``bench_change_reverted``
-takes the RTL change back in a copy), and its bench must fail.
+``make gating-power`` estimates the power of full-rate lines against
+drained blanking. Its last figures, 48.4 mW against 29.3 mW at TT (26.9 mW
+of it the memories' clock-pin power in both), are release 1.0's at 941 ps
+(run 010), and it has not been run at 800 ps.
 
-On the release 1.1 RTL the mutants reach 30 of 30, and 20 of 20 in control
-logic. Mutants 8 and 105 of release 1.0 are now proved equivalent by the
-sign-off command, since the extra clock pulses that they cause no longer
-reach a pin, and the two mutants drawn in their place are caught. Coverage
-stays at 100% of lines and branches, and the clock gating check still fails
-on copies that carry mutant 8 or 105. Release 1.1's ``tb/pending`` is
-therefore empty.
+Other own checks
+----------------
+
+The project's own scripts cover what the sign-off command does not
+measure. ``make own-checks`` runs them all on the final layout, and every
+one passed in run 020.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it does, and its result in run 020
+   * - four-state reset (``make xprop``)
+     - Simulates the RTL from an unknown state through a reset in the
+       four-state simulator and requires that no control output is unknown
+       after it. ``XPROP PASS``.
+   * - scan shift (``make scan-shift``)
+     - Shifts a pattern through every chain of the final netlist at 5 ns
+       and reads every flop back. 9 chains, 4,779 flops, 1,144 shifts,
+       nothing wrong or unknown.
+   * - clock gating (``make gating``)
+     - As above. ``GATING PASS`` on the RTL and on the final netlist.
+   * - floorplan and scan targets (``make floorplan-check``)
+     - Holds the placed design and the flow's settings to the outline
+       exactly (``die_width`` x ``die_height`` at the origin, rows filling
+       the die, 2:1 east-west), starting utilization at most 57.2% and
+       placed at most 58.4% (derived from run 016's congestion), keep-outs,
+       pin sides, macro orientation, nine chains and routing layers.
+       54.5% at the start and 55.2% placed.
+   * - Vt mix (``make vt-mix``)
+     - SLVT at most 32% and RVT at least 35% of cells in the final DEF.
+       SLVT 17.78%, RVT 37.08%.
+   * - leakage (``make leakage``)
+     - TT cell leakage before and after the Vt recovery, which must fall.
+       106.7 uW before, 72.1 uW after.
+   * - hand-off views (``make handoff-check``)
+     - Reads the views back as the integrator does, checks the abstract
+       against the layout and the constraints from a folder of their own,
+       and compares each timing view with the netlist timed flat on the
+       hand-off parasitics and on the sign-off's. The flat runs on the
+       sign-off parasitics read the constraints as the sign-off resolved
+       them, and must repeat its worst slacks. Passed once that was in
+       (commit ed8d478).
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The sign-off configuration plants a fault for each own check and requires
+the check to fail with a given line. The scripts are in ``tests/faults/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - Check
+     - Planted in run 020
+   * - every RVT cell of the final DEF made SLVT
+     - Vt mix
+     - caught
+   * - the netlist before the Vt recovery taken as the final one
+     - leakage
+     - caught
+   * - one scan flop made a falling-edge flop
+     - scan shift
+     - caught
+   * - the reset of ``map_ready`` removed
+     - four-state reset
+     - caught
+   * - one curve bank turned R180
+     - floorplan
+     - caught
+   * - group 3 clock gate enable tied high, RTL and netlist
+     - clock gating
+     - caught (two faults)
+   * - the east edge of the outline moved out by one site
+     - floorplan
+     - added after run 020
+   * - group 3 clock gate enable widened by one stage, RTL and netlist
+     - clock gating
+     - added after run 020 (two faults)
+
+A die one site wider keeps every pin and macro within the other checks'
+tolerance and the shape 2:1 within a thousandth, so only the exact outline
+check can catch it.
+
+CI and sign-off
+---------------
+
+CI runs ``.ci/run``, which calls ``make test`` and so
+``scripts/run_checks.sh``. It runs, and counts, the reference model's
+tests, the four-state reset check, the sign-off command's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` groups, the flow
+through placement with the placement checks in both modes, the equivalence
+check of the placed netlist against the RTL and the floorplan check, the
+early sign-off of the placed design, and the clock gating check on the RTL.
+
+``make signoff`` builds release 1.1's final DEF for the drop-in comparison
+(``make release-1.1-layout``), then release 2.0's layout to GDS with its
+hand-off views, then runs the whole sign-off
+(``signoff run signoff/margay_pqe.toml -j 8``) and ``make own-checks``. Run
+020 is such a run. It passed 30 checks and failed the record check alone,
+whose recorded figures were still release 1.0's, so its verdict is SIGNOFF
+FAIL.
+
+Releases 1.0 and 1.1 are no longer built from this tree's sources. ``make
+release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28
+into ``build/release-1.0/src`` or ``build/release-1.1/src``, run that
+commit's own ``make signoff`` and ``make handoff``, and compare the final
+DEF with the one recorded in run 013 or 015. Each fails plainly when its
+commit is not in the checkout.
+
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0's bench (commit a126cda) is this bench without the idle check.
+It leaves ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` unchecked
+while ``pix_out_valid`` is 0, holds the input flags at 0 in cycles without
+a pixel, and runs at 941 ps. On release 1.0's RTL it caught 29 of 30
+mutants and 19 of 20 in control logic. Two clock-gate mutants survived it,
+because the extra pulses that they cause changed only power and the then
+unspecified idle outputs: 8 (SE of the stage group 3 clock gate inverted)
+and 105 (the stage group 2 enable stuck at 1). The clock gating check fails
+on both. They stand in release 1.0's ``tb/pending``. In release 1.1 they
+were proved equivalent by the sign-off command, since their pulses no
+longer reach a pin, and its ``tb/pending`` was empty.
+
+At commit 6f05d28, release 1.1's RTL, model, bench and interface
+description stood as patches in ``eco/``. That commit's ``make
+eco-sources`` applied them to a copy of the sources in ``build/eco/src``,
+its ``make eco-layout`` made the ECO on release 1.0's database, and its
+configuration ``signoff/margay_pqe_eco.toml`` signed release 1.1 off and
+planted a copy of the RTL with the change taken back, on which the bench
+had to fail. Those targets and files are release 1.1's and are no longer in
+this tree. ``make release-1.1`` rebuilds them from that commit.
 
 What is not covered
 -------------------
 
-* In release 1.0, ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol``
-  are not checked when ``pix_out_valid`` is 0, because its interface leaves
-  them unspecified. A fault that shows only there is not caught by release
-  1.0's bench. A clock gate that never closes is caught by the clock gating
-  check. Release 1.1's bench checks them in every cycle.
-* The bench runs on netlists (sign-off ``gatesim``) only as each release's
-  sign-off configuration pairs them: the release 1.1 bench fails on release
-  1.0's netlists by design.
+* Release 1.0's bench does not check the idle pixel outputs, so a fault
+  that shows only there is not caught on release 1.0. A clock gate that
+  never closes is caught by the clock gating check.
+* The present bench fails on release 1.0's netlists by design, so those are
+  run only with release 1.0's own bench, from its commit.
 * A STATUS clear is placed against MAP_LENGTH only for beats in vertical
   blanking, where the interface description gives the event's cycle. A beat
   transferred at the edge after a capture is not tested against a clear.
 * TABLE_BLANK is raised by AXI accesses, whose phase against ``clk`` is
   fixed, so it is seen in one phase only.
 * Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this
-  bench, because the chains exist only in the layout. The scan shift bench
-  (``tools/scan_shift.sh``, run 006) shifts a pattern through every chain
-  of the final netlist. The frame counter is not run past 2\ :sup:`16`
+  bench, because the chains exist only in the layout. The scan shift check
+  (``make scan-shift``, runs 006 and 020) shifts a pattern through every
+  chain of the final netlist. The frame counter is not run past 2\ :sup:`16`
   frames.
 * Frames larger than 256 x 130 are streamed only as their first lines. Rows
   of map corners beyond 3 are checked only through the bank read-back of
