@@ -8,6 +8,8 @@
     "rtl/margay_sram_256x32.sv",
     "rtl/margay_sram_256x64.sv",
     "rtl/margay_sram_32x46.sv",
+    "rtl/margay_prefix_adder.sv",
+    "rtl/margay_booth_mult.sv",
     "rtl/margay_luma.sv",
     "rtl/margay_map_position.sv",
     "rtl/margay_map_writer.sv",
