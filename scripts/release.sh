@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Rebuild of an earlier release
+set -uo pipefail
+
+if [ $# -ne 2 ]; then
+  echo "usage: scripts/release.sh RELEASE COMMIT (for example 1.1 6f05d28)" >&2
+  exit 2
+fi
+release=$1
+commit=$2
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+# Look up the release's final layout and its sum.
+# Runs 013 and 015 give the first eight digits, run 017 the whole sums.
+case $release in
+  1.0)
+    final_def=build/flow/final.def
+    recorded=364a01a1920a44e784d2258191b91c018f5992dbd064e49ff25794372fd2369d
+    record=013
+    ;;
+  1.1)
+    final_def=build/eco/final.def
+    recorded=f453c8fa8a2c7d2f2a2c68100358d293977569fe57a7e887f21962d9115b06c1
+    record=015
+    ;;
+  *)
+    echo "release $release: no recorded layout, only 1.0 and 1.1 have one" >&2
+    exit 2
+    ;;
+esac
+
+# Demand the commit
+if ! git -C "$root" cat-file -e "$commit^{commit}" 2> /dev/null; then
+  echo "release $release: commit $commit is not in this checkout ($root), so nothing was built" >&2
+  exit 1
+fi
+full_commit=$(git -C "$root" rev-parse "$commit^{commit}")
+echo "== release $release from commit $full_commit"
+
+# Extract a fresh tree
+release_dir=$root/build/release-$release
+tree=$release_dir/src
+rm -rf "$tree"
+mkdir -p "$tree"
+git -C "$root" archive "$full_commit" | tar -x -C "$tree" || { echo "release $release: extraction failed" >&2; exit 1; }
+echo "extracted into $tree ($(find "$tree" -type f | wc -l) files)"
+
+# Give the tree the lock that sits beside this checkout.
+# The sign-off run looks for it beside the tree's own root, which here is
+# the release folder, so each folder with a lock beside the checkout is
+# linked there under its own name.
+locks=0
+for lock in "$root"/../*/lock; do
+  [ -d "$lock" ] || continue
+  holder=$(cd "$lock/.." && pwd -P)
+  [ "$holder" = "$(cd "$root" && pwd -P)" ] && continue
+  ln -sfn "$holder" "$release_dir/$(basename "$holder")"
+  echo "lock: $release_dir/$(basename "$holder") -> $holder"
+  locks=$((locks + 1))
+done
+if [ $locks -eq 0 ]; then
+  echo "lock: none beside the checkout, so the sign-off run will report its lock check as not applicable"
+fi
+
+# Keep the outer make's flags and jobs out of the old tree's build.
+# Threads go through the environment, so that the old routing stages keep
+# their own eight.
+unset MAKEFLAGS MFLAGS MAKELEVEL
+export FLOW_THREADS=${FLOW_THREADS:-4}
+cd "$tree"
+failed=()
+
+# Run the release's own sign-off
+echo "== release $release: make signoff (FLOW_THREADS $FLOW_THREADS)"
+start=$SECONDS
+make signoff
+status=$?
+echo "== release $release: make signoff exit $status after $(( (SECONDS - start) / 60 )) min"
+[ $status -eq 0 ] || failed+=("make signoff")
+
+# Build its hand-off views
+echo "== release $release: make handoff"
+start=$SECONDS
+make handoff
+status=$?
+echo "== release $release: make handoff exit $status after $(( (SECONDS - start) / 60 )) min"
+[ $status -eq 0 ] || failed+=("make handoff")
+
+# Compare the final layout with the record
+echo "== release $release: final DEF"
+if [ -f "$final_def" ]; then
+  built=$(sha256sum "$final_def" | cut -d' ' -f1)
+  echo "built    $built  $final_def"
+  echo "recorded $recorded  run $record"
+  if [ "$built" = "$recorded" ]; then
+    echo "final DEF: same as run $record"
+  else
+    echo "final DEF: differs from run $record"
+    failed+=("final DEF")
+  fi
+else
+  echo "final DEF: there is no $final_def"
+  failed+=("final DEF")
+fi
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "RELEASE $release FAIL: $(IFS=,; echo "${failed[*]}" | sed 's/,/, /g')"
+  exit 1
+fi
+echo "RELEASE $release PASS: make signoff, make handoff and the final DEF of run $record"
