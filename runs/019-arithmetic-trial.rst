@@ -165,8 +165,10 @@ Outcome
 -------
 
 The modules, their testbenches and proofs are kept in ``rtl/`` and
-``tests/unit/``. The map interpolator's carry-save form, with the order of
-the two new files in ``design.json``, is available as a patch for
-integration. The gain stage's hand-written form gains no slack, costs
-cells, and is not proposed. Its patch stays in the build folder
+``tests/unit/``, and the map interpolator's carry-save form went into the
+RTL at commit b5f8a44. Through the whole layout it gave the routed block
+33.3 ps of setup slack before the Vt recovery, against 28.9 ps with
+synthesis's own products (run 020), and the bench, coverage and mutants
+passed on it. The gain stage's hand-written form gains no slack, costs
+cells, and was not taken. Its patch stays in the build folder
 (``build/h-arith``, not committed) with the rest of the trial.

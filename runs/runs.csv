@@ -15,3 +15,7 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 015-release-1.1,ac31f07 + eco/,18,release run and clean-checkout rebuild (release 1.1),21.2,0.0,219.3,6.6,0,0,4711.8,55.6,"release 1.1 at commit 6f05d28: signoff --release PASS, 31 checks, nothing open; clean clone make signoff PASS for both releases with both layouts bit for bit, every own check of both, make handoff up to date; first clean clone of 9b2883d failed release 1.0 drc and lvs for want of its GDS, fixed in 6f05d28"
 016-first-800ps,1acfa5a,18,placement at 800 ps; routing; Vt recovery (failed),3.7,0.0,17.4,5.5,0,not run,4655.6,54.2,"first synthesis and layout at 800 ps: placement WNS +12.7 ps with ideal clocks, routed +3.7 ps at SS; the Vt recovery stopped for want of margin"
 020-closure-signoff,1acfa5a,18,sign-off (whole),21.4,0.0,109.7,6.3,0,0,4979.4,57.5,"release 2.0 layout with synthesis derate and 25 ps repair margin: routed +28.9 ps, +15.4 ps after Vt recovery on the flow's extraction; sign-off 30 passed, record failed on release 1.1's figures; frozen against release 1.1's final DEF passes; own checks pass after ed8d478"
+017-release-1.0,ac31f07,18,rebuild of a126cda from the checkout (release 1.0),21.2,0.0,,6.6,,0,4715.1,55.7,"scripts/release.sh 1.0 a126cda: final DEF 364a01a1 as run 013; SIGNOFF FAIL on lock alone (the lock holds release 2.0's files), 29 passed, record 21 of 21, faults 7 of 7; own checks pass"
+017-release-1.1,ac31f07 + eco/,18,rebuild of 6f05d28 from the checkout (release 1.1),21.2,0.0,,6.6,,0,4711.8,55.6,"scripts/release.sh 1.1 6f05d28: final DEFs 364a01a1 and f453c8fa as run 015; SIGNOFF FAIL on lock alone for both configurations (29 and 30 passed), faults 7 of 7 and 8 of 8; own checks of both pass"
+018-axi-hold-arcs,ac31f07 + eco/,18,timing views of release 1.1 remade,,,,,,,,,"three AXI valid hold arcs 5.7 to 6.3 ps pessimistic traced to the router's joint-input timing; with every gate input timed alone they come within 0.06 ps of flat timing and the SS view's clk minimum period falls from 978.2 to 925.1 ps"
+019-arithmetic-trial,0047061 + copy,18,placement of two RTL copies,35.1,0.0,320.6,not timed,,not run,4794.5,55.8,"hand-written Booth and Dadda products with carry-save registers gained 33 to 71 ps on the map interpolator's stages and nothing on u_gain; the map form went into the RTL at b5f8a44"

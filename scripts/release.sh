@@ -2,12 +2,13 @@
 # Rebuild of an earlier release
 set -uo pipefail
 
-if [ $# -ne 2 ]; then
-  echo "usage: scripts/release.sh RELEASE COMMIT (for example 1.1 6f05d28)" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ] || { [ $# -eq 3 ] && [ "$3" != layout ]; }; then
+  echo "usage: scripts/release.sh RELEASE COMMIT [layout] (for example 1.1 6f05d28)" >&2
   exit 2
 fi
 release=$1
 commit=$2
+scope=${3:-all}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 # Look up the release's final layout and its sum.
@@ -70,21 +71,42 @@ export FLOW_THREADS=${FLOW_THREADS:-4}
 cd "$tree"
 failed=()
 
-# Run the release's own sign-off
-echo "== release $release: make signoff (FLOW_THREADS $FLOW_THREADS)"
-start=$SECONDS
-make signoff
-status=$?
-echo "== release $release: make signoff exit $status after $(( (SECONDS - start) / 60 )) min"
-[ $status -eq 0 ] || failed+=("make signoff")
+# Build only the final layout, for the drop-in check of a later release
+if [ "$scope" = layout ]; then
+  target=layout
+  [ "$release" = 1.1 ] && target=eco-layout
+  echo "== release $release: make $target (FLOW_THREADS $FLOW_THREADS)"
+  make "$target" || failed+=("make $target")
+fi
 
-# Build its hand-off views
-echo "== release $release: make handoff"
-start=$SECONDS
-make handoff
-status=$?
-echo "== release $release: make handoff exit $status after $(( (SECONDS - start) / 60 )) min"
-[ $status -eq 0 ] || failed+=("make handoff")
+# Run the release's own sign-off. Every line of its recipe runs, so that a
+# failing check leaves the others judged, and the verdicts are read after.
+if [ "$scope" = all ]; then
+  echo "== release $release: make signoff (FLOW_THREADS $FLOW_THREADS)"
+  start=$SECONDS
+  make -i signoff 2>&1 | tee "$release_dir/signoff.log"
+  echo "== release $release: make signoff took $(( (SECONDS - start) / 60 )) min"
+  ignored=$(grep -Ec '^make(\[[0-9]+\])?: \[.*\] Error [0-9]+ \(ignored\)' "$release_dir/signoff.log" || true)
+  runs=$(grep -c '^SIGNOFF ' "$release_dir/signoff.log" || true)
+  others=$(grep -E '^FAIL +[a-z]' "$release_dir/signoff.log" | grep -vc '^FAIL +lock ' || true)
+  lock_fails=$(grep -c '^FAIL +lock ' "$release_dir/signoff.log" || true)
+  echo "make signoff: $runs sign-off runs, $ignored failed recipe lines, $lock_fails lock checks failed, $others other checks failed"
+  if [ "$runs" -eq 0 ] || [ "$others" -gt 0 ] || [ "$ignored" -gt "$lock_fails" ]; then
+    failed+=("make signoff")
+  elif [ "$lock_fails" -gt 0 ]; then
+    # The lock beside the checkout holds the locked files of the release in
+    # force, not this one's, so this check cannot pass from here.
+    failed+=("lock, against the locked files of the release in force")
+  fi
+
+  # Build its hand-off views
+  echo "== release $release: make handoff"
+  start=$SECONDS
+  make handoff
+  status=$?
+  echo "== release $release: make handoff exit $status after $(( (SECONDS - start) / 60 )) min"
+  [ $status -eq 0 ] || failed+=("make handoff")
+fi
 
 # Compare the final layout with the record
 echo "== release $release: final DEF"
@@ -107,4 +129,8 @@ if [ ${#failed[@]} -gt 0 ]; then
   echo "RELEASE $release FAIL: $(IFS=,; echo "${failed[*]}" | sed 's/,/, /g')"
   exit 1
 fi
-echo "RELEASE $release PASS: make signoff, make handoff and the final DEF of run $record"
+if [ "$scope" = layout ]; then
+  echo "RELEASE $release PASS: the final DEF of run $record"
+else
+  echo "RELEASE $release PASS: make signoff, make handoff and the final DEF of run $record"
+fi

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Prove the prefix adder and the Booth multiplier equal to the plain sum and
-# product at the widths that the datapath uses.
-# Usage: tests/unit/prove_arith.sh   with OUT and RTL (the source folder) in the environment
+# Booth multiplier and prefix adder proofs
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

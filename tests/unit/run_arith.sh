@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Run the Booth multiplier and prefix adder testbenches: every pair at small
-# widths, and corners with random pairs at the widths that the datapath uses.
-# Usage: tests/unit/run_arith.sh   with OUT and RTL (the source folder) in the environment
+# Booth multiplier and prefix adder benches
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
