@@ -19,3 +19,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 017-release-1.1,ac31f07 + eco/,18,rebuild of 6f05d28 from the checkout (release 1.1),21.2,0.0,,6.6,,0,4711.8,55.6,"scripts/release.sh 1.1 6f05d28: final DEFs 364a01a1 and f453c8fa as run 015; SIGNOFF FAIL on lock alone for both configurations (29 and 30 passed), faults 7 of 7 and 8 of 8; own checks of both pass"
 018-axi-hold-arcs,ac31f07 + eco/,18,timing views of release 1.1 remade,,,,,,,,,"three AXI valid hold arcs 5.7 to 6.3 ps pessimistic traced to the router's joint-input timing; with every gate input timed alone they come within 0.06 ps of flat timing and the SS view's clk minimum period falls from 978.2 to 925.1 ps"
 019-arithmetic-trial,0047061 + copy,18,placement of two RTL copies,35.1,0.0,320.6,not timed,,not run,4794.5,55.8,"hand-written Booth and Dadda products with carry-save registers gained 33 to 71 ps on the map interpolator's stages and nothing on u_gain; the map form went into the RTL at b5f8a44"
+021-map-products-signoff,b5f8a44,18,sign-off (whole) with --record,21.5,0.0,93.2,5.9,0,0,5020.3,57.8,"RTL freeze of release 2.0: hand-written Booth and Dadda map products; routed +33.3 ps before and +15.2 ps after the Vt recovery on the flow's extraction; SIGNOFF PASS, 30 checks, 10 planted faults caught, record written; own checks pass"
