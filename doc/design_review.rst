@@ -186,9 +186,9 @@ No target was eased. The runs are described in ``runs/``.
      - critical
      - Every endpoint is listed by clock pair at the first 800 ps placement.
        Synthesized against 800 ps, these paths are shallower and met with
-       105 ps or more at placement and 30 ps or more routed, so no
-       exception was needed and no interface cycle moved.
-     - run 016 (endpoints by clock pair), run 020 (routed table and
+       105 ps or more at placement (run 016) and 47 ps or more routed
+       (run 021), so no exception was needed and no interface cycle moved.
+     - run 016 (endpoints by clock pair), run 021 (routed table and
        sign-off ``slack``), the locked bench's ``axi``, ``mapsync`` and
        ``resets`` runs
    * - G2
@@ -198,7 +198,7 @@ No target was eased. The runs are described in ``runs/``.
      - high
      - The budget is about 600 ps of logic a stage, and the flow repairs
        setup to 25 ps on its own extraction.
-     - plan, section Stage budget at 800 ps; run 020 (placed and routed
+     - plan, section Stage budget at 800 ps; run 021 (placed and routed
        slack per unit)
    * - G3
      - The floorplan check demanded 53% plus or minus 1.5% starting
@@ -216,17 +216,22 @@ No target was eased. The runs are described in ``runs/``.
      - Every signal pin is placed from ``flow/pins.tcl``, which
        ``flow/pin_file.py`` generates from release 1.1's final DEF, and
        ``[frozen]`` keeps ports, pins, pin order, outline and the M9 layer.
-     - sign-off ``frozen`` against release 1.1's final DEF (run 020)
+     - sign-off ``frozen`` against release 1.1's final DEF (run 021)
    * - G5
      - The map interpolator has five long stages in a row, and retiming
        alone could not serve them at 800 ps.
      - high
      - At 800 ps synthesis builds each product and square as a compressor
-       tree with a parallel-prefix adder, and every stage met at placement.
-       Hand-written Booth and Dadda products were tried against it (run
-       019).
-     - run 016, run 019, equivalence of the placed netlist in CI, the
-       locked bench
+       tree with a parallel-prefix adder, and every stage met at placement
+       (run 016). Hand-written Booth and Dadda products with carry-save
+       registers then went into the map interpolator (commit b5f8a44),
+       which moved the carry-propagate adds of stages 6 and 8 into
+       Kogge-Stone adders in stages 7 and 9 and gained 33 to 71 ps at
+       placement on those stages (run 019). The same form in the gain
+       stage gained nothing and was not taken.
+     - run 016, run 019, run 021 (routed ``u_map`` at 17.0 ps), the
+       arithmetic modules' own benches and proofs, equivalence of the
+       placed netlist in CI, the locked bench
    * - V1
      - The stage slacks of the first placement were taken with ideal clocks,
        and ten stages were under the 25 ps aim, so skew and the sign-off
@@ -235,15 +240,15 @@ No target was eased. The runs are described in ``runs/``.
      - Synthesis builds against a late derate 5% above the layout's, and
        repair aims at 25 ps after the clock tree and at global routing.
        Routed and extracted with propagated clocks, the worst stage kept
-       28.9 ps before and 15.4 ps after the Vt recovery.
-     - run 020 (routed table per unit, sign-off ``slack``)
+       33.3 ps before and 15.2 ps after the Vt recovery (run 021).
+     - run 021 (routed table per unit, sign-off ``slack``)
    * - V2
      - A stage launched by a loaded or RVT flop has about 561 ps of logic,
        not 600, and ``gain_s21`` drives three 20 x 20 products.
      - medium
      - The placed and routed repair sizes and buffers such launches, and the
        Vt recovery keeps every cell that it moves 30 ps inside the slack.
-     - run 020 (``u_gain.scaled_s22`` routed at 15.7 ps)
+     - run 021 (``u_gain.scaled_s22`` routed at 16.5 ps)
    * - V3
      - The plan's clock and port tables still gave 941 and 1,882 ps, and
        the time left inside the block at those periods.
@@ -267,16 +272,16 @@ No target was eased. The runs are described in ``runs/``.
      - high
      - Each enable is the OR of the valid bits of its stages' inputs, one
        register level from the gate. Routed with propagated clocks the
-       four enables kept 168 ps or more, so no lookahead was needed and no
-       cycle moved.
-     - run 020 (routed table), clock gating check on the RTL and the final
+       four enables kept 114 ps or more (run 021), so no lookahead was
+       needed and no cycle moved.
+     - run 021 (routed table), clock gating check on the RTL and the final
        netlist
    * - V7
      - The plan's power grid figures were still at 1.0625 GHz.
      - medium
      - The plan gives the power and drop at 1.25 GHz with the memories at
        3.53, 2.36 and 1.18 mW.
-     - sign-off ``power`` and ``ir`` (run 020)
+     - sign-off ``power`` and ``ir`` (run 021)
    * - V8
      - The plan said that clocking the memories late helps their input
        hold. A late capture clock makes hold worse.

@@ -13,7 +13,7 @@ Release 2.0 in place of release 1.1
 Release 2.0 drops into release 1.1's place on the die. It was laid out
 again inside the same outline, with every signal pin where release 1.1 has
 it, and the sign-off compared its final layout with release 1.1's and found
-the ports, pins, pin order, outline and M9 layer unchanged (run 020). The
+the ports, pins, pin order, outline and M9 layer unchanged (run 021). The
 top level changes its clocks, the timing views that it reads, and its power
 and drop budget:
 
@@ -36,11 +36,11 @@ and drop budget:
        (run 018)
    * - Power at TT on the workload (estimate)
      - 57.6 mW (runs 011 and 014)
-     - 68.5 mW (run 020), with the memories' stated power scaled to the
+     - 68.7 mW (run 021), with the memories' stated power scaled to the
        clock (section Power)
    * - Static IR drop on VDD (estimate)
      - 2.22% (runs 011 and 014)
-     - 2.61%, 18.3 mV (run 020)
+     - 2.61%, 18.3 mV (run 021)
 
 Everything else stays as release 1.1 has it:
 
@@ -100,12 +100,13 @@ delays, which a global ``set_timing_derate`` does).
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
-extraction. In run 020 the flat runs on the sign-off parasitics repeated
+extraction. In run 021 the flat runs on the sign-off parasitics repeated
 the sign-off's worst slacks at every corner, and every port of each view
-lay within the check's 2 ps of the netlist timed flat on the hand-off
-parasitics. The two extractions give the netlist these worst slacks:
+lay within 1.32 ps of the netlist timed flat on the hand-off parasitics,
+inside the check's 2 ps. The two extractions give the netlist these worst
+slacks:
 
-.. list-table:: Worst slack of the netlist timed flat, in ps (run 020)
+.. list-table:: Worst slack of the netlist timed flat, in ps (run 021)
    :header-rows: 1
 
    * - Corner
@@ -114,27 +115,35 @@ parasitics. The two extractions give the netlist these worst slacks:
      - Hold, sign-off parasitics
      - Hold, hand-off parasitics
    * - SS
-     - 21.36
-     - 15.71
-     - 17.79
-     - 18.04
+     - 21.46
+     - 15.35
+     - 19.70
+     - 20.13
    * - TT
-     - 143.73
-     - 137.81
-     - 10.06
-     - 10.14
+     - 142.01
+     - 142.16
+     - 11.01
+     - 11.21
    * - FF
-     - 179.57
-     - 178.16
-     - 6.27
-     - 6.38
+     - 179.20
+     - 179.30
+     - 5.88
+     - 5.99
 
-The hand-off extraction is the more pessimistic for setup and up to
-0.25 ps optimistic for hold. Run 020 did not record the difference port by
-port. The two extractions are the same as in releases 1.0 and 1.1, whose
-outputs and ``scan_in`` were up to 3.8 ps optimistic for hold at FF on the
-hand-off parasitics (see below), so keep 4 ps of hold margin at FF on the
-block's outputs and on ``scan_in`` in every release.
+At SS the hand-off extraction gives 6.1 ps less setup slack than the
+sign-off's. At TT and FF the two lie within 0.15 ps, and for hold the
+hand-off extraction is up to 0.43 ps optimistic.
+
+Run 021 also compared every port. Against the netlist timed on the
+sign-off parasitics, the views lie within 10.2 ps at SS, 6.4 ps at TT and
+4.7 ps at FF. The largest gaps are the AXI read outputs and ``scan_out``,
+whose clock-to-output times the hand-off extraction gives later (up to
+10.2 ps late and 8.3 ps early at SS, 4.7 and 4.1 ps at FF), and
+``scan_in``, which the view lets change up to 8.0 ps earlier at SS. That is
+pessimistic for setup and optimistic by the same amount for hold. The two
+extractions are the same as in releases 1.0 and 1.1, which show the same
+pattern (see below), so keep 5 ps of hold margin at FF on the block's
+outputs and on ``scan_in`` in every release.
 
 The two resets are bounded inside the block by a 300 ps maximum delay that
 ignores clock latency, so the view's setup arcs on them are not comparable
@@ -174,7 +183,7 @@ the AXI read data outputs, whose clock-to-output times the hand-off
 extraction gives later (up to 11.3 ps late and 8.5 ps early at SS, 4.6 and
 3.8 ps at FF), and ``scan_in``, which the view lets change up to 8.4 ps
 earlier at SS and 3.6 ps at FF. That is pessimistic for setup and
-optimistic by the same amount for hold, which the 4 ps of hold margin above
+optimistic by the same amount for hold, which the 5 ps of hold margin above
 covers.
 
 Abstract
@@ -237,35 +246,35 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
-     - Release 2.0 (run 020)
+     - Release 2.0 (run 021)
      - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
-     - 197.0
+     - 199.0
      - 185.3
    * - ``clk``
      - TT
-     - 142.3
+     - 144.0
      - 134.8
    * - ``clk``
      - FF
-     - 111.5
+     - 113.3
      - 106.7
    * - ``axi_clk``
      - SS
-     - 222.1
+     - 208.7
      - 199.2
    * - ``axi_clk``
      - TT
-     - 163.1
+     - 153.1
      - 146.5
    * - ``axi_clk``
      - FF
-     - 129.4
+     - 121.4
      - 116.3
 
-Release 2.0's sign-off reports a clock skew of 15.8 ps and a skew of 9.4 ps
-at the port registers (run 020). In releases 1.0 and 1.1 the clock skew was
+Release 2.0's sign-off reports a clock skew of 14.0 ps and a skew of 9.2 ps
+at the port registers (run 021). In releases 1.0 and 1.1 the clock skew was
 17.9 ps, and the registers next to the ports lay within 6.4 ps (SS) to
 8.3 ps (FF) of their clock's mean.
 
@@ -325,10 +334,10 @@ clock. At 1.25 GHz it is 3.53 mW for each 256x64 bank, 2.36 mW for each
 256x32 bank and 1.18 mW for each 32x46 table, 20.0 mW for the nine (3.0,
 2.0 and 1.0 mW at 1.0625 GHz). The kit's memory views used here carry
 clock-pin power of their own, and sign-off adds the stated figures on top.
-In run 020 the power and drop analysis count the memories at 51.5 mW and
-the block at 68.5 mW at TT on the workload, which gives 2.61% (18.3 mV) of
-drop on VDD, the worse rail. Both memory figures are estimates, and
-counting them together is on the safe side.
+In run 021 the power and drop analysis count the memories at 51.5 mW and
+the block at 68.7 mW at TT on the workload, which gives 2.61% (18.3 mV) of
+drop on VDD, the worse rail, and 1.94% (13.6 mV) on VSS. Both memory
+figures are estimates, and counting them together is on the safe side.
 
 Releases 1.0 and 1.1 count the memories at 43.9 mW (26.9 mW of clock-pin
 power and 17.0 mW stated) and the block at 57.6 mW, with 2.22% of drop on
@@ -344,7 +353,7 @@ inverted at ``scan_out``. ``make scan-shift`` shifts a pattern through
 every chain of the final netlist and prints the same table. The chains are
 alike in every release.
 
-.. list-table:: Scan chains of the final netlist (run 020)
+.. list-table:: Scan chains of the final netlist (run 021)
    :header-rows: 1
 
    * - Chain

@@ -11,8 +11,10 @@ outline and floorplan, the power grid and the scan chains, and tells you how
 to run the layout flow. The function is defined in the specification and
 the ports in the interface description.
 
-Figures marked with a run number come from that run. Runs 016 and 020 are
-release 2.0's, and the earlier runs are those of releases 1.0 and 1.1.
+Figures marked with a run number come from that run. Runs 016 and 019 to
+021 are release 2.0's, and the earlier runs are those of releases 1.0 and
+1.1. Run 021 is release 2.0's RTL freeze, and its figures are the
+release's.
 Timing rests on the memories' typical-only views, so every slack through a
 macro is an estimate.
 
@@ -154,10 +156,29 @@ register, so they have 250 ps or more to spare. The control paths and the
 paths between ``clk`` and ``axi_clk`` met with 38.3 ps or more at the same
 placement. Run 016 did not report the input ports by themselves.
 
-Release 2.0's layout (run 020) was synthesized against the larger derate,
-and at placement every ``clk`` endpoint, the ports among them, met with
-38.5 ps or more. Through the rest of the flow the worst slack on the flow's
-own extraction, with propagated clocks from the clock tree on, was:
+The map interpolator's products are no longer left to synthesis. Since
+commit b5f8a44 each row sum leaves stage 6 as a carry-save pair
+(``row_even_sum_s6`` and ``row_even_carry_s6``, and the odd pair), built
+from two radix-4 Booth trees with Dadda reduction and one 4:2 compression,
+with the rounding constant placed in the tree. Stage 7 adds each pair with
+a 23-bit Kogge-Stone adder. Stages 8 and 9 do the same for La
+(``la_sum_s8`` and ``la_carry_s8``). Synthesis cannot hand a carry-save
+pair across a register, so this form needs the hand-written trees
+(``margay_booth_mult`` and ``margay_prefix_adder``). The slack comes from
+where the carry-propagate adds happen, not from faster trees. Stages 6 and
+8 no longer end in a final adder, and stages 7 and 9 hold a two-input
+prefix adder in place of a three-input add. Every stage keeps its cycle
+and its register count, and the rows of stages 6 to 9 above give run 016's
+registers. In a trial on a copy of the RTL (run 019) the four stages gained
+33 to 71 ps at placement. The same trees in the gain stage gained nothing
+and cost cells, so ``u_gain`` keeps synthesis's products. The map unit was
+never the block's worst, so the block's slack does not show the gain.
+
+Release 2.0's layout (run 021) was built from that RTL and synthesized
+against the larger derate, and at placement every ``clk`` endpoint, the
+ports among them, met with 40.3 ps or more. Through the rest of the flow
+the worst slack on the flow's own extraction, with propagated clocks from
+the clock tree on, was:
 
 .. list-table::
    :header-rows: 1
@@ -168,28 +189,34 @@ own extraction, with propagated clocks from the clock tree on, was:
      - Hold at FF, ``clk`` (ps)
      - Hold at FF, ``axi_clk`` (ps)
    * - placement, ideal clocks
-     - 38.5
-     - 340.1
+     - 40.3
+     - 302.2
      - not reported
      - not reported
    * - clock tree, placement wires
-     - 31.0
-     - 224.7
+     - 15.0
+     - 301.6
      - 5.4
-     - 5.4
+     - 5.5
    * - routing, extracted
-     - 28.9
-     - 213.9
-     - 5.9
-     - 6.5
+     - 33.3
+     - 278.1
+     - 6.0
+     - 6.8
    * - Vt recovery and ECO, extracted
-     - 15.4
-     - 109.7
-     - 6.4
-     - 13.4
+     - 15.2
+     - 93.2
+     - 6.0
+     - 12.5
+
+The clock tree stage repairs setup before hold. In run 021 its hold repair
+added 2,572 buffers after that, and the stage ended at 15.0 ps on the
+placement wires, under the 25 ps aim. The repair at global routing found
+eight endpoints under the aim and repaired them before detailed routing.
 
 On the final layout, routed and extracted by the flow with propagated
-clocks, each unit kept this much setup slack at SS (run 020):
+clocks, each unit kept this much setup slack at SS (run 021, from
+``python3 scripts/endpoint_table.py`` on the endpoints of the final stage):
 
 .. list-table::
    :header-rows: 1
@@ -198,47 +225,47 @@ clocks, each unit kept this much setup slack at SS (run 020):
      - Unit
      - Worst setup slack (ps)
    * - ``clk`` to ``clk``
-     - ``u_curve``
-     - 15.4
-   * - ``clk`` to ``clk``
      - ``u_pq_b``, ``u_pq_g``, ``u_pq_r``
-     - 15.6, 16.5, 17.0
+     - 17.6, 15.2, 16.4
    * - ``clk`` to ``clk``
-     - ``u_gain``
-     - 15.7
-   * - ``clk`` to ``clk``
-     - ``u_luma``
-     - 17.4
-   * - ``clk`` to ``clk``
-     - ``u_map``
-     - 18.4
+     - ``u_curve``
+     - 15.3
    * - ``clk`` to ``clk``
      - ``u_exp2``
-     - 18.9
+     - 16.3
    * - ``clk`` to ``clk``
-     - ``u_core_ctrl``
-     - 26.8
+     - ``u_gain``
+     - 16.5
+   * - ``clk`` to ``clk``
+     - ``u_luma``
+     - 16.8
+   * - ``clk`` to ``clk``
+     - ``u_map``
+     - 17.0
    * - ``axi_clk`` to ``clk``
-     - ``u_core_ctrl``, ``u_map``
-     - 30.0, 84.6
+     - ``u_map``, ``u_core_ctrl``
+     - 47.3, 48.9
    * - inputs to ``clk``
      - ``u_map`` (map stream)
-     - 65.3
+     - 68.6
    * - ``clk`` to outputs
      - top level
-     - 83.8
+     - 89.3
    * - ``clk`` to ``axi_clk``
      - ``u_axi``
-     - 109.7
+     - 93.2
+   * - ``clk`` to ``clk``
+     - ``u_core_ctrl``
+     - 94.2
    * - ``clk`` to ``clk``
      - clock gate enables ``g1`` to ``g4``
-     - 168.6 to 191.4
+     - 114.4 to 254.9
 
-The sign-off's own extraction of the final layout gave 21.4 ps of setup at
-SS in ``func`` (224.7 ps in ``shift``) and 6.3 ps of hold at FF (run 020).
-On the same netlist the flow's parasitics give 15.7 ps at SS (hand-off
-check, run 020), so at release 2.0's worst path the sign-off extraction
-gives 5.7 ps more slack than the flow's, not less.
+The sign-off's own extraction of the final layout gave 21.5 ps of setup at
+SS in ``func`` (222.7 ps in ``shift``) and 5.9 ps of hold at FF (run 021).
+On the same netlist the flow's parasitics give 15.4 ps at SS (hand-off
+check, run 021), so at release 2.0's worst path the sign-off extraction
+gives 6.1 ps more slack than the flow's, not less.
 
 Clocks
 ------
@@ -333,11 +360,11 @@ same master as the nearest leaf buffer of the register tree and fed from
 the same net, where that leaf's driver reaches the ``clk`` port through
 buffers alone, never through a clock gate. A memory hung straight on a leaf
 net slowed the registers there past the clock slew limit (run 007). In run
-020 each memory's clock pin lies 3.9 to 10.0 um from the leaf buffer that
+021 each memory's clock pin lies 3.5 to 10.6 um from the leaf buffer that
 its own buffer copies.
 
 In run 007 (release 1.0) the memories were clocked 15 to 27 ps after the
-mean of the registers at SS. Run 020's figures give no arrival for the
+mean of the registers at SS. Run 021's figures give no arrival for the
 memories alone. A late memory clock gives the paths into a
 memory that much more setup time and takes it from the stages that start
 at a memory output, which have about 400 ps to spare. It makes hold at the
@@ -348,14 +375,14 @@ those inputs like any other endpoint, and their setup is timed after it.
 The balance is struck on the placement's wire estimates. On the routed
 wires ``clk`` comes out about 10 ps faster than estimated and ``axi_clk``
 does not, which left ``axi_clk`` 10 to 14 ps late in release 1.0 (run
-007). In release 2.0 the stage found ``axi_clk`` already later than ``clk``
-(222.7 against 206.0 ps at SS), so it added no buffer, since it can only
-delay ``axi_clk``. Routed, ``axi_clk`` reaches its registers 25.1 ps after
-``clk`` at SS, 20.8 ps at TT and 17.9 ps at FF. Every path between the two
-clocks is timed with these arrivals and the 20 ps pin-skew allowance on top,
-and met (see Stage budget at 800 ps). These are the mean arrivals at the
-registers of each clock on the routed and extracted layout of run 020, as
-the sign-off command gives them:
+007). In release 2.0 (run 021) the stage found ``axi_clk`` already later
+than ``clk`` (209.9 against 209.1 ps at SS), so it added no buffer, since it
+can only delay ``axi_clk``. Routed, ``axi_clk`` reaches its registers
+9.8 ps after ``clk`` at SS, 9.1 ps at TT and 8.2 ps at FF. Every path
+between the two clocks is timed with these arrivals and the 20 ps pin-skew
+allowance on top, and met (see Stage budget at 800 ps). These are the mean
+arrivals at the registers of each clock on the routed and extracted layout
+of run 021, as the sign-off command gives them:
 
 .. list-table::
    :header-rows: 1
@@ -365,16 +392,16 @@ the sign-off command gives them:
      - Mean at TT (ps)
      - Mean at FF (ps)
    * - ``clk``
-     - 197.0
-     - 142.3
-     - 111.5
+     - 199.0
+     - 144.0
+     - 113.3
    * - ``axi_clk``
-     - 222.1
-     - 163.1
-     - 129.4
+     - 208.7
+     - 153.1
+     - 121.4
 
-The same run measured 15.8 ps of clock skew, 9.4 ps of skew at the port
-registers and a worst clock-pin slew of 22.3 ps.
+The same run measured 14.0 ps of clock skew, 9.2 ps of skew at the port
+registers and a worst clock-pin slew of 22.0 ps.
 
 Resets
 ~~~~~~
@@ -505,13 +532,13 @@ core. These are the figures of run 005, at ``POLY_ARG_WIDTH`` 18:
      - 167.40 x 83.70 um
 
 Release 2.0's starting utilization is a result, reported against the 53%
-that set the outline. In run 020 the floorplan stage estimates 54.6%
-(4,209.0 um² of cells, 348.7 um² more for the scan flops, about 2,902 taps
+that set the outline. In run 021 the floorplan stage estimates 55.0%
+(4,256.5 um² of cells, 348.7 um² more for the scan flops, about 2,902 taps
 and 3,013.2 um² of macros), because the netlist synthesized at 800 ps is
-larger (29,889 cells against release 1.1's 27,538). The stage counts its
+larger (30,215 cells against release 1.1's 27,538). The stage counts its
 taps before it makes the rows, and only 2,392 are placed, so the floorplan
-check puts the start at 54.5%. Placement ends at 55.2%, and the routed
-layout fills 57.5% (sign-off ``placement``).
+check puts the start at 54.9%. Placement ends at 55.6%, and the routed
+layout fills 57.8% (sign-off ``placement``).
 
 The floorplan check (``scripts/check_floorplan.py``) holds the die to
 ``die_width`` by ``die_height`` exactly, at the origin, with the rows
@@ -521,7 +548,7 @@ route stayed free of overflow with 24% of the track capacity taken away,
 so a final layout of up to 60% still routes. Release 1.1 grew
 2.8 points from its start to its final layout, which gives 57.2%, and run
 016's placement added 1.2 points to its start, which gives 58.4%. The check
-passed in run 020.
+passed in run 021.
 
 Floorplan
 ---------
@@ -644,7 +671,7 @@ free.
 The sign-off's ``[frozen]`` table compares ports, pins, pin order and the
 outline with release 1.1's final DEF, which ``make signoff`` builds first.
 It compares the M9 layer as well, because the pin comparison leaves out the
-supply pins. All five of its items passed in run 020.
+supply pins. All five of its items passed in run 021.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -655,7 +682,7 @@ clock nets on M4 to M7. M8 and M9 carry only the power grid.
 Power grid
 ----------
 
-At 1.25 GHz the block draws 68.5 mW at TT on the workload (run 020),
+At 1.25 GHz the block draws 68.7 mW at TT on the workload (run 021),
 51.5 mW of it in the nine SRAMs. Of that, 20.0 mW is the memories' stated
 power (3.53 mW for each 256x64, 2.36 mW for each 256x32 and 1.18 mW for
 each 32x46), and the rest comes from the kit's Liberty views, mostly as
@@ -763,21 +790,21 @@ The sign-off command measured this drop:
 
    * - Figure
      - Releases 1.0 and 1.1 (run 008)
-     - Release 2.0 (run 020)
+     - Release 2.0 (run 021)
    * - Power at TT on the workload
      - 57.6 mW
-     - 68.5 mW
+     - 68.7 mW
    * - Of it in the memories
      - 43.9 mW
      - 51.5 mW
    * - Worst drop
      - 2.22% (15.5 mV), VDD at the ``u_pq_g`` table
-     - 2.61% (18.3 mV)
+     - 2.61% (18.3 mV), VDD at the ``u_pq_g`` table
    * - Drop on the other rail
      - 1.66% (11.6 mV), VSS
-     - not reported
+     - 1.94% (13.6 mV), VSS
 
-Run 020 reports only the worst rail's drop, 0.39 points under the 3% limit.
+Release 2.0's worst drop stays 0.39 points under the 3% limit.
 In run 008 most of the worst drop lay between the M6 straps and the PQ
 tables' pins. If the tables' power rises further, you should widen M6 or add
 M5 straps over the tables first. The grid below M8 can change inside the
@@ -801,7 +828,7 @@ low, and the stitch removes those ties.
 
    * - Chains
      - Clock
-     - Flops each (runs 005 and 020)
+     - Flops each (runs 005 and 021)
    * - 0 to 7
      - ``clk``
      - 563 or 564
@@ -849,8 +876,8 @@ kit's RVT views of XOR2 and XNOR2 at FF lack an arc that their SS views
 have, so those cells stay in LVT or SLVT. The stage fails if the mix ends
 with less than 35% RVT or more than 32% SLVT.
 
-In release 2.0 (run 020) the recovery moved 15,926 cells and ended with
-setup 0.4 ps above its 15 ps floor and RVT at 37.08%, short of its 40% goal
+In release 2.0 (run 021) the recovery moved 16,241 cells and ended with
+setup 0.2 ps above its 15 ps floor and RVT at 36.95%, short of its 40% goal
 and above the product's 35%. Timing is the flow's own extraction, and
 leakage is that of the standard cells at TT:
 
@@ -861,20 +888,24 @@ leakage is that of the standard cells at TT:
      - Before recovery
      - After recovery
    * - Worst setup at SS
-     - 28.9 ps
-     - 15.4 ps
+     - 33.3 ps
+     - 15.2 ps
    * - Worst hold at FF
-     - 5.9 ps
-     - 6.4 ps
+     - 6.0 ps
+     - 6.0 ps
    * - Cell leakage at TT
-     - 106.7 uW
-     - 72.1 uW
+     - 123.9 uW
+     - 83.5 uW
 
-The final mix of the 33,964 cells is 17.78% SLVT (6,040), 45.14% LVT
-(15,331) and 37.08% RVT (12,593). The memories add 1.16 mW of leakage at TT
+The final mix of the 34,420 cells is 20.12% SLVT (6,926), 42.93% LVT
+(14,775) and 36.95% RVT (12,719). The memories add 1.16 mW of leakage at TT
 before and after, from their typical-only views, so that figure is an
-estimate. Release 1.1 ended at 39.00% RVT and 7.27% SLVT, with its cell
-leakage lowered from 84.6 to 41.7 uW (runs 007 and 014).
+estimate. Run 020, with synthesis's own map products, ended at 72.1 uW of
+cell leakage and 17.78% SLVT. Run 021 has 326 more cells after synthesis
+and a placement in which more paths stayed fast, so it keeps more SLVT
+cells and ends 11.4 uW higher. Release 1.1 ended at 39.00% RVT and 7.27%
+SLVT, with its cell leakage lowered from 84.6 to 41.7 uW (runs 007 and
+014).
 
 ECO
 ---
@@ -890,8 +921,8 @@ under 5 ps by hold buffers, so that met paths keep their Vt. The fillers
 are removed first, the touched nets are routed again incrementally, and
 the fill goes back in. The stage runs even when nothing fails, and
 ``build/flow/eco_report.txt`` records what it found, what it changed and
-the timing after it. In run 020 it extracted its own parasitics and found
-nothing to repair, with setup at 15.4 ps and hold at 6.4 ps and no slew,
+the timing after it. In run 021 it extracted its own parasitics and found
+nothing to repair, with setup at 15.2 ps and hold at 6.0 ps and no slew,
 capacitance or fanout violation, so it added, removed and changed no cell.
 
 Hand-off views
@@ -909,9 +940,10 @@ constraints of each mode are written as the timer holds them on the final
 layout, with the port budgets resolved against its clock arrival.
 ``reports/`` holds the setup and hold reports of both modes at SS and FF,
 the clock latency and skew, and the Vt mix and typical leakage before and
-after the recovery. In run 020 the hand-off check passed, and the netlist
-timed flat on the sign-off parasitics repeated the sign-off's worst setup
-and hold at SS, TT and FF to 0.01 ps.
+after the recovery. In run 021 the hand-off check passed. Every view came
+within 1.32 ps of the netlist timed flat on the hand-off parasitics, and
+the netlist timed flat on the sign-off parasitics repeated the sign-off's
+worst setup and hold at SS, TT and FF to 0.01 ps.
 
 Running the flow
 ----------------
@@ -991,8 +1023,9 @@ on a bad input (run 003).
 What was run
 ------------
 
-Release 2.0's figures come from run 020, which rebuilt the layout from
-synthesis to GDS and ran the whole sign-off on it.
+Release 2.0's figures come from run 021, which built the layout of the RTL
+freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
+it with the record written.
 
 .. list-table::
    :header-rows: 1
@@ -1003,41 +1036,49 @@ synthesis to GDS and ran the whole sign-off on it.
        repaired to 0 ps
      - routed with 3.7 ps of setup, then the Vt recovery stopped for want of
        margin (run 016)
+   * - hand-written Booth and Dadda products in a copy of the RTL, placed
+       against synthesis's own
+     - the map interpolator's stages gained 33 to 71 ps and the gain stage
+       nothing, so the map form went into the RTL (run 019)
    * - synthesis, floorplan, power grid, scan, placement, clock trees,
        routing, Vt recovery, ECO, GDS, hand-off views
-     - run, with no router violations, 15.4 ps of setup and 6.4 ps of hold
-       on the flow's extraction, and nothing for the ECO to repair (run 020)
-   * - whole sign-off of the final layout
-     - 30 checks passed, among them timing (21.4 ps of setup at SS, 6.3 ps
-       of hold at FF), ``frozen``, ``ir`` (2.61%), ``drc``, ``lvs``,
-       ``bench`` (1,247.7 Mpix/s, 29 cycles), coverage and mutants (100%).
-       The ``record`` check failed, because six recorded figures (period,
-       throughput, power, cell area, synthesized cells and wire length) are
-       still those of releases 1.0 and 1.1, so the verdict was SIGNOFF FAIL
-       and release 2.0 is not signed off until the record is brought up to
-       date (run 020)
+     - run, with no router violations, 15.2 ps of setup and 6.0 ps of hold
+       on the flow's extraction, and nothing for the ECO to repair (run 021)
+   * - whole sign-off of the final layout, with ``--record``
+     - SIGNOFF PASS with the record written (run 021). 30 checks passed,
+       among them timing (21.5 ps of setup at SS, 5.9 ps of hold at FF),
+       ``frozen``, ``ir`` (2.61%), ``drc``, ``lvs``, ``bench``
+       (1,247.7 Mpix/s, 29 cycles), coverage and mutants (100%), and
+       ``faults`` (10 of 10 planted faults caught). Run 020, on synthesis's
+       own map products, passed the same 30 checks and failed ``record``
+       alone, because the record still held release 1.0's figures
    * - own checks (four-state reset, scan shift, clock gating on the RTL
        and the final netlist, floorplan check, Vt mix, leakage, hand-off
        check)
-     - passed (run 020). The hand-off check first failed by 0.9 and 1.4 ps
-       at TT and FF, and passed once its flat runs read the constraints as
-       the sign-off resolved them
+     - passed (run 021). In run 020 the hand-off check first failed by 0.9
+       and 1.4 ps at TT and FF, and passed once its flat runs read the
+       constraints as the sign-off resolved them
    * - equivalence
-     - the netlists and the RTL compared with ``scan_en`` at 0 and the scan
-       outputs left out, and 810 of the 14,914 compare points against the
-       RTL rest on 20,000 random cycles, not on a proof (run 020)
+     - the sign-off compares the netlists and the RTL with ``scan_en`` at 0
+       and the scan outputs left out. Against the RTL, 690 of the 14,914
+       compare points rest on 20,000 random cycles, not on a proof
+       (run 021). The equivalence check of the placed netlist in CI, a full
+       proof, passed on the same RTL
    * - DRC and LVS
      - DRC ran on 36 of the die's 153 windows with no violation, and its
-       82,575 markers in 15 rules that stock blocks break too are not
+       83,142 markers in 15 rules that stock blocks break too are not
        judged. The kit has no LVS deck, so the GDS's metal and vias were
-       traced to the cells' pins and no device was extracted (run 020)
-   * - placement checks and equivalence of the placed netlist
-     - part of ``make ci-flow``, not in run 020's record
+       traced to the cells' pins and no device was extracted (run 021)
+   * - placement checks
+     - part of ``make ci-flow``, not in run 021's record
    * - clean-checkout rebuild and release bars of release 2.0
-     - not run (run 020)
+     - not run yet. The release run (``signoff run --release``) and a
+       rebuild from a clean checkout come next
    * - releases 1.0 and 1.1 rebuilt from their commits
-     - release 1.1's layout rebuilt from 6f05d28 for the drop-in check, with
-       its final DEF's SHA-256 f453c8fa (run 020). ``make release-1.0`` and
-       ``make release-1.1`` are not in run 020's record. Run 013 rebuilt
-       release 1.0 and run 015 both releases from clean checkouts, and each
-       passed its sign-off
+     - release 1.1's final DEF (SHA-256 f453c8fa, rebuilt from 6f05d28) is
+       the reference of run 021's ``frozen`` check. Run 017 rebuilt both
+       releases with ``make release-1.0`` and ``make release-1.1`` bit for
+       bit as recorded, and their own sign-off failed on the ``lock`` check
+       alone, because the lock now holds release 2.0's files. Run 013
+       rebuilt release 1.0 and run 015 both releases from clean checkouts,
+       and each passed its sign-off

@@ -15,11 +15,16 @@ order, outline (167.40 x 83.70 um) and M9 supply pins are release 1.1's.
 The timing views, the power and the cells inside the outline change. The
 integration notes say what the top level changes.
 
-The RTL is release 1.1's. Synthesis now builds it against 800 ps, with a
-late derate 5% above the layout's, and gives every product and square a
-compressor tree with a parallel-prefix final adder, so no stage was added
-(runs 016 and 020). The layout is new. The memories keep their
-places, and every signal pin is placed from a pin file that
+The RTL is release 1.1's with one change in the map interpolator. Its
+products are hand-written radix-4 Booth and Dadda trees, whose sums stay in
+carry-save form across stages 6 and 8 and are finished by Kogge-Stone
+adders in stages 7 and 9 (commit b5f8a44). The function, every stage and
+the register count are unchanged, and the interpolator's stages gained 33
+to 71 ps at placement (run 019). Synthesis now builds the RTL against
+800 ps, with a late derate 5% above the layout's, and gives every other
+product and square a compressor tree with a parallel-prefix final adder,
+so no stage was added (runs 016 and 021). The layout is new. The memories
+keep their places, and every signal pin is placed from a pin file that
 ``flow/pin_file.py`` writes from release 1.1's final DEF. Setup repair aims
 at 25 ps, so that the sign-off extraction and the Vt recovery leave every
 path met. The sign-off compares the final layout with release 1.1's and
@@ -31,15 +36,13 @@ brings the three AXI valid hold arcs within 0.06 ps of flat timing and
 every other port within 0.83 ps, and it lowers the SS view's ``clk``
 minimum period from 978.2 to 925.1 ps (run 018).
 
-Run 020 is release 2.0's whole sign-off. It passed 30 checks and failed the
-record check alone, because the sign-off record still held release 1.0's
-period, throughput, power, cell area, synthesized cells and wire length
-under the configuration's name, which a new layout at 800 ps cannot
-repeat. Its verdict is therefore SIGNOFF FAIL,
-and release 2.0 is signed off once the record holds its own figures and a
-whole run passes. The project's own checks passed on the same layout (the
-hand-off check after commit ed8d478). A clean-checkout rebuild and the
-release bars (``signoff run --release``) have not been run for release 2.0.
+Run 021 is release 2.0's RTL freeze and its whole sign-off. It passed all
+30 checks, caught the 10 planted faults and wrote its figures to the
+sign-off record, so its verdict is SIGNOFF PASS. The project's own checks
+passed on the same layout. Run 020, on the layout of synthesis's own
+products, had failed the record check alone, because the record still held
+release 1.0's figures. The release run (``signoff run --release``) and a
+rebuild from a clean checkout come next.
 
 Views
 ~~~~~
@@ -101,18 +104,18 @@ signoff`` builds them as part of the layout.
        before and after the Vt recovery
      - the same scripts in the own checks
 
-In run 020 the hand-off check timed the netlist flat on the sign-off's
+In run 021 the hand-off check timed the netlist flat on the sign-off's
 parasitics with the constraints as the sign-off resolved them, and
 repeated its worst setup and hold at SS, TT and FF. Every port of each
-view lay within the check's 2 ps of the netlist timed flat on the hand-off
-parasitics. The hand-off extraction gives the worst setup at SS 5.7 ps
-less slack than the sign-off's (15.71 against 21.36 ps) and the worst hold
-at FF 0.11 ps more (6.38 against 6.27 ps).
+view lay within 1.32 ps of the netlist timed flat on the hand-off
+parasitics, inside the check's 2 ps. The hand-off extraction gives the
+worst setup at SS 6.1 ps less slack than the sign-off's (15.35 against
+21.46 ps) and the worst hold at FF 0.11 ps more (5.99 against 5.88 ps).
 
 Figures
 ~~~~~~~
 
-All from the whole sign-off run 020 and the own checks on its layout.
+All from the whole sign-off run 021 and the own checks on its layout.
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only views and stated power, so they are estimates.
 
@@ -124,10 +127,10 @@ typical-only views and stated power, so they are estimates.
      - Release 2.0
    * - Setup at SS, 800 ps
      - slack >= 0
-     - +21.4 ps (``func``), +224.7 ps (``shift``)
+     - +21.5 ps (``func``), +222.7 ps (``shift``)
    * - Hold at SS and FF
      - slack >= 0
-     - +17.8 ps (SS), +6.3 ps (FF)
+     - +19.7 ps (SS), +11.0 ps (TT), +5.9 ps (FF)
    * - Latency, pixel-in to code-out
      - 29 cycles exactly
      - 29 cycles, spread 0
@@ -139,23 +142,23 @@ typical-only views and stated power, so they are estimates.
      - 2.61% (18.3 mV) on VDD
    * - SLVT and RVT share of cells
      - SLVT <= 32%, RVT >= 35%
-     - SLVT 17.78%, LVT 45.14%, RVT 37.08% of 33,964 cells
+     - SLVT 20.12%, LVT 42.93%, RVT 36.95% of 34,420 cells
    * - TT leakage
      - report before and after recovery
-     - cells 106.7 uW before, 72.1 uW after, memories 1.16 mW
+     - cells 123.9 uW before, 83.5 uW after, memories 1.16 mW
    * - Outline and pins
      - release 1.1's
      - 167.40 x 83.70 um, die = core, with ports, pins, pin order, outline
        and M9 unchanged
    * - Utilization
      - reported against the 53% that set the outline
-     - 54.5% at the start, 57.5% routed
+     - 54.9% at the start, 55.6% placed, 57.8% routed
    * - Size
      - about 50,000 cells (estimate)
-     - 29,889 synthesized, 33,964 placed
+     - 30,215 synthesized, 34,420 placed, 5,020.3 um² of cells
    * - Power at TT on the workload (estimate)
      -
-     - 68.5 mW, the memories 51.5 mW of it
+     - 68.7 mW, the memories 51.5 mW of it
    * - Coverage of lines and branches
      - 90%
      - 100% and 100%
@@ -173,7 +176,7 @@ typical-only views and stated power, so they are estimates.
      - passes on the RTL and the final netlist
    * - Own checks planted with faults
      - each caught
-     - 7 of 7
+     - 10 of 10
    * - Hand-off views read back
      - views within 2 ps of flat timing
      - pass
@@ -190,14 +193,17 @@ Known limits
 - The DRC deck samples 36 of the die's 153 windows.
 - The kit gives the memories no layout, so the GDS holds them as empty
   cells.
-- Sign-off proves the final netlist equal to the synthesized one. Against
-  the RTL, 810 of 14,914 compare points (bits of ``u_curve.blend_s16``
-  among them) rest on 20,000 random cycles, not on a proof.
-- The three planted faults added for release 2.0 (the changed outline, and
-  the widened clock gate enable in the RTL and in the netlist) joined the
-  sign-off configuration after run 020, which planted the other seven. No
-  whole run has planted them yet.
-- The design places 33,964 cells against the estimate of about 50,000.
+- Sign-off proves the final netlist equal to the synthesized one. Its
+  ``rtl`` check covers 690 of the 14,914 compare points against the RTL
+  (bits of ``u_curve.blend_s16`` among them) by 20,000 random cycles
+  rather than by proof (run 021). The equivalence check of the placed netlist against the
+  RTL in CI is a full proof.
+- Run 021 ends with 11.4 uW more cell leakage at TT than run 020 (83.5
+  against 72.1 uW after the recovery) and with more SLVT cells (20.12%
+  against 17.78%), because it has 326 more cells after synthesis and a
+  placement in which more paths stayed fast (run 021's record, section
+  Before and after). The Vt mix stays within the specification's limits.
+- The design places 34,420 cells against the estimate of about 50,000.
   Nothing was added to reach the estimate.
 - The Liberty views hold the functional mode, with nominal clock-to-output
   arcs. Derate the instance as the integration notes say. In shift mode,

@@ -376,7 +376,7 @@ Clocks and throughput
 
 The testbench's workload run must measure at least 1,195 Mpix/s at 800 ps
 (995 Mpix/s at 941 ps in releases 1.0 and 1.1). Release 2.0 measured
-1,247.7 Mpix/s (run 020).
+1,247.7 Mpix/s (run 021).
 
 Power and IR drop analysis adds a stated power for each memory to what the
 kit's typical-only memory views give. It scales with the clock, and at

@@ -338,9 +338,9 @@ Results
 -------
 
 Every run passes on the present RTL at 800 ps in the sign-off's bench check
-of run 020. Each checks every pixel's codes bit-exact, with a latency of 29
+of run 021. Each checks every pixel's codes bit-exact, with a latency of 29
 cycles from the pixel-in register, and the workload run measures
-1,247.7 Mpix/s (run 020), against the 1,195 Mpix/s that the sign-off
+1,247.7 Mpix/s (run 021), against the 1,195 Mpix/s that the sign-off
 requires. The notes below are those that each run printed when the bench
 was written, on release 1.0's RTL, and the idle-cycle counts those of
 release 1.1's bench (run 014).
@@ -393,7 +393,7 @@ release 1.1's bench (run 014).
 
 The sign-off's gate-level check passed every run on the synthesized netlist
 and on the final netlist, each from three random start states and from all
-ones (24 of 24 items, run 020). ``make bench-four-state`` runs the twelve
+ones (24 of 24 items, run 021). ``make bench-four-state`` runs the twelve
 runs in the four-state simulator. All of them passed there on release 1.0's
 bench, the ``resets`` run from a random start state. No run record gives
 that result for the present bench at 800 ps.
@@ -402,7 +402,7 @@ Coverage and mutants
 --------------------
 
 All runs together cover 100% of the lines and 100% of the branches of the
-RTL (run 020). Two branches cannot be reached, and the sign-off
+RTL (run 021). Two branches cannot be reached, and the sign-off
 configuration excludes them with these reasons:
 
 .. list-table::
@@ -420,7 +420,7 @@ configuration excludes them with these reasons:
 
 The mutants check catches 30 of the 30 mutants drawn over all modules (bar
 26) and 20 of 20 in control logic (bar 14), and set none aside without
-proof (run 020). Three survivors of release 1.0's first measurement got
+proof (run 021). Three survivors of release 1.0's first measurement got
 sharper tests:
 
 .. list-table::
@@ -494,14 +494,13 @@ pipeline drained) and 448 pixels:
      - 676
      - 201
 
-In run 020 the check passed on the RTL and on the final netlist. A copy with
-the group 3 enable tied high fails with ``g3 pulsed with the pipeline
-drained``, in the RTL and in the netlist (planted faults of run 020). An
-RTL copy whose group 3 enable is widened by one stage fails with ``g3
-pulsed with no valid pixel entering its stages 18 to 23`` (``make
-gating-rtl`` at commit 83951c9, 32 such pulses). The fault joined the
-sign-off configuration, in the RTL and in the netlist, after run 020, so no
-whole run has planted it yet.
+In run 021 the check passed on the RTL and on the final netlist, with the
+same counts. A copy with the group 3 enable tied high fails with ``g3
+pulsed with the pipeline drained``, in the RTL and in the netlist. An RTL
+copy whose group 3 enable is widened by one stage fails with ``g3 pulsed
+with no valid pixel entering its stages 18 to 23`` (``make gating-rtl`` at
+commit 83951c9, 32 such pulses). Run 021 planted both faults in the RTL
+and in the netlist, and the check caught all four.
 The earlier rule, no pulse once drained, passed such a widened enable,
 because its extra pulses come while pixels are still in the pipeline.
 
@@ -515,14 +514,14 @@ Other own checks
 
 The project's own scripts cover what the sign-off command does not
 measure. ``make own-checks`` runs them all on the final layout, and every
-one passed in run 020.
+one passed in run 021.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - What it does, and its result in run 020
+     - What it does, and its result in run 021
    * - four-state reset (``make xprop``)
      - Simulates the RTL from an unknown state through a reset in the
        four-state simulator and requires that no control output is unknown
@@ -539,21 +538,22 @@ one passed in run 020.
        the die, 2:1 east-west), starting utilization at most 57.2% and
        placed at most 58.4% (derived from run 016's congestion), keep-outs,
        pin sides, macro orientation, nine chains and routing layers.
-       54.5% at the start and 55.2% placed.
+       54.9% at the start and 55.6% placed.
    * - Vt mix (``make vt-mix``)
      - SLVT at most 32% and RVT at least 35% of cells in the final DEF.
-       SLVT 17.78%, RVT 37.08%.
+       SLVT 20.12%, RVT 36.95%.
    * - leakage (``make leakage``)
      - TT cell leakage before and after the Vt recovery, which must fall.
-       106.7 uW before, 72.1 uW after.
+       123.9 uW before, 83.5 uW after.
    * - hand-off views (``make handoff-check``)
      - Reads the views back as the integrator does, checks the abstract
        against the layout and the constraints from a folder of their own,
        and compares each timing view with the netlist timed flat on the
        hand-off parasitics and on the sign-off's. The flat runs on the
        sign-off parasitics read the constraints as the sign-off resolved
-       them, and must repeat its worst slacks. Passed once that was in
-       (commit ed8d478).
+       them, and must repeat its worst slacks. Passed, with every view
+       within 1.32 ps of flat timing on the hand-off parasitics. In run 020
+       it passed only once that was in (commit ed8d478).
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -567,7 +567,7 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
 
    * - Fault
      - Check
-     - Planted in run 020
+     - Planted in run 021
    * - every RVT cell of the final DEF made SLVT
      - Vt mix
      - caught
@@ -588,10 +588,10 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
      - caught (two faults)
    * - the east edge of the outline moved out by one site
      - floorplan
-     - added after run 020
+     - caught
    * - group 3 clock gate enable widened by one stage, RTL and netlist
      - clock gating
-     - added after run 020 (two faults)
+     - caught (two faults)
 
 A die one site wider keeps every pin and macro within the other checks'
 tolerance and the shape 2:1 within a thousandth, so only the exact outline
@@ -612,9 +612,13 @@ early sign-off of the placed design, and the clock gating check on the RTL.
 (``make release-1.1-layout``), then release 2.0's layout to GDS with its
 hand-off views, then runs the whole sign-off
 (``signoff run signoff/margay_pqe.toml -j 8``) and ``make own-checks``. Run
-020 is such a run. It passed 30 checks and failed the record check alone,
-whose recorded figures were still release 1.0's, so its verdict is SIGNOFF
-FAIL.
+021 ran the same sign-off with ``--record`` on release 2.0's layout, then
+``make handoff`` and ``make own-checks``. It passed 30 checks, caught the
+10 planted faults and wrote its figures to the record, so its verdict is
+SIGNOFF PASS, and the own checks passed. Run 020 had failed the record
+check alone, whose recorded figures were still release 1.0's. The release
+run (``signoff run --release``) and a rebuild from a clean checkout come
+next.
 
 Releases 1.0 and 1.1 are no longer built from this tree's sources. ``make
 release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28
@@ -662,7 +666,7 @@ What is not covered
   fixed, so it is seen in one phase only.
 * Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this
   bench, because the chains exist only in the layout. The scan shift check
-  (``make scan-shift``, runs 006 and 020) shifts a pattern through every
+  (``make scan-shift``, runs 006 and 021) shifts a pattern through every
   chain of the final netlist. The frame counter is not run past 2\ :sup:`16`
   frames.
 * Frames larger than 256 x 130 are streamed only as their first lines. Rows
