@@ -505,9 +505,11 @@ The earlier rule, no pulse once drained, passed such a widened enable,
 because its extra pulses come while pixels are still in the pipeline.
 
 ``make gating-power`` estimates the power of full-rate lines against
-drained blanking. Its last figures, 48.4 mW against 29.3 mW at TT (26.9 mW
-of it the memories' clock-pin power in both), are release 1.0's at 941 ps
-(run 010), and it has not been run at 800 ps.
+drained blanking. On run 021's layout with its hand-off parasitics, at
+800 ps and TT, it gave 58.6 mW against 34.4 mW, 31.4 mW of it the
+memories' clock-pin power in both. Release 1.0 gave 48.4 mW against
+29.3 mW at 941 ps (run 010). These are estimates, because the memories
+have typical-only views.
 
 Other own checks
 ----------------
