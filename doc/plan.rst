@@ -1072,8 +1072,11 @@ it with the record written.
    * - placement checks
      - part of ``make ci-flow``, not in run 021's record
    * - clean-checkout rebuild and release bars of release 2.0
-     - not run yet. The release run (``signoff run --release``) and a
-       rebuild from a clean checkout come next
+     - ``signoff run --release`` on commit 02abe5f gave SIGNOFF PASS with
+       31 checks and nothing open. A fresh clone of that commit ran
+       ``make signoff`` and ``make handoff`` and gave the same final DEF
+       and netlist, SIGNOFF PASS with the record's 21 figures repeated, and
+       every own check passing (run 022)
    * - releases 1.0 and 1.1 rebuilt from their commits
      - release 1.1's final DEF (SHA-256 f453c8fa, rebuilt from 6f05d28) is
        the reference of run 021's ``frozen`` check. Run 017 rebuilt both

@@ -41,8 +41,10 @@ Run 021 is release 2.0's RTL freeze and its whole sign-off. It passed all
 sign-off record, so its verdict is SIGNOFF PASS. The project's own checks
 passed on the same layout. Run 020, on the layout of synthesis's own
 products, had failed the record check alone, because the record still held
-release 1.0's figures. The release run (``signoff run --release``) and a
-rebuild from a clean checkout come next.
+release 1.0's figures. The release run (``signoff run --release``) on
+commit 02abe5f gave SIGNOFF PASS with nothing open, and a clean checkout
+of that commit rebuilt the same layout with ``make signoff`` and passed
+again, with every own check (run 022).
 
 Views
 ~~~~~

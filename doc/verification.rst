@@ -619,8 +619,10 @@ hand-off views, then runs the whole sign-off
 10 planted faults and wrote its figures to the record, so its verdict is
 SIGNOFF PASS, and the own checks passed. Run 020 had failed the record
 check alone, whose recorded figures were still release 1.0's. The release
-run (``signoff run --release``) and a rebuild from a clean checkout come
-next.
+run (``signoff run --release``) on commit 02abe5f gave SIGNOFF PASS with
+nothing open, and a clean checkout of that commit rebuilt the same final
+DEF with ``make signoff``, passed the sign-off with the record's figures
+repeated, and passed every own check (run 022).
 
 Releases 1.0 and 1.1 are no longer built from this tree's sources. ``make
 release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28

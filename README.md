@@ -49,9 +49,12 @@ estimates.
 
 ## Status
 
-Release 2.0 passed its whole sign-off (run 021, SIGNOFF PASS with 30
-checks and 10 planted faults caught), and every own check passed on its
-layout. It keeps every stage of the schedule. Synthesized against 800 ps,
+Release 2.0, commit 02abe5f, is signed off. `signoff run --release` on
+that commit gave SIGNOFF PASS with 31 checks and nothing open, 10 planted
+faults caught, and every own check passed on its layout (runs 021 and
+022). A fresh clone of that commit rebuilt the same final DEF (SHA-256
+d4b0a2a9) with `make signoff` in 25 minutes and passed again, and CI
+(`.ci/run` with an empty HOME) passed on a clean clone in 5 minutes. It keeps every stage of the schedule. Synthesized against 800 ps,
 the datapath's products are built as compressor trees with parallel-prefix
 adders, and the map interpolator's products are hand-written Booth and
 Dadda trees kept in carry-save form across their registers (runs 016, 019
@@ -88,7 +91,7 @@ Open, and not hidden by the figures above:
 |---|---|---|---|
 | 1.0 | a126cda | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit, with every check but `lock` passing | 011, 012, 013, 017 |
 | 1.1 | 6f05d28 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit, with every check but `lock` passing | 014, 015, 017 |
-| 2.0 | see run 022 | SIGNOFF PASS (run 021) | 016 to 022 |
+| 2.0 | 02abe5f | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 016 to 022 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
