@@ -16,7 +16,8 @@ cycles. Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps).
 
 Release 2.0's figures come from its whole sign-off run 021 (layout of the
 RTL at commit b5f8a44, sign-off configuration and flow as at commit
-1d1651a), release 1.1's from its run 014. Power, IR drop and memory paths
+2d29e27), which a clean checkout of the release commit repeated (run 022),
+and release 1.1's from its run 014. Power, IR drop and memory paths
 rest on the memories' typical-only views and stated power, so they are
 estimates.
 
@@ -54,7 +55,9 @@ that commit gave SIGNOFF PASS with 31 checks and nothing open, 10 planted
 faults caught, and every own check passed on its layout (runs 021 and
 022). A fresh clone of that commit rebuilt the same final DEF (SHA-256
 d4b0a2a9) with `make signoff` in 25 minutes and passed again, and CI
-(`.ci/run` with an empty HOME) passed on a clean clone in 5 minutes. It keeps every stage of the schedule. Synthesized against 800 ps,
+(`.ci/run` with an empty HOME) passed on a clean clone in 5 minutes.
+
+Release 2.0 keeps every stage of the schedule. Synthesized against 800 ps,
 the datapath's products are built as compressor trees with parallel-prefix
 adders, and the map interpolator's products are hand-written Booth and
 Dadda trees kept in carry-save form across their registers (runs 016, 019
