@@ -113,8 +113,9 @@ parasitics repeats the sign-off's worst setup and hold at SS, TT and FF to
 The picture of this layout is ``doc/layout.png`` and its congestion map
 ``runs/021-congestion.png``, drawn from a global route of the final
 placement with the wires taken off. Its busiest tiles lie at the pin edges
-of the PQ tables and under the western map banks, as in runs 016 and 020,
-and the worst uses 76% of its tracks.
+of the PQ tables, in the channel below the curve banks and under the
+western map banks, as in runs 016 and 020, and the worst uses 76% of its
+tracks.
 
 Not run here: a clean-checkout rebuild and the release bars, which are
 recorded with the release.
