@@ -138,3 +138,40 @@ signs off neither release again. They stand on runs 013 and 015. The
 run. No sum of the GDS files is recorded. Against an earlier build of
 commit 6f05d28, both GDS files differ only in the dates of their library
 and cell records.
+
+Rebuild with the final script
+-----------------------------
+
+``scripts/release.sh`` now runs the lines of an old release's ``make
+signoff`` recipe one by one, as its Makefile gives them, and reads each
+sign-off run's verdict, so that a lock failure leaves the other lines run
+and judged. A first form ran ``make -i signoff`` instead. That passed the
+ignore flag through the environment to the ``make`` commands of the planted
+faults, whose checks then could not fail, and the faults check of both
+configurations failed (``FAIL faults 1 of 7``). The final form was run
+again with ``make release-1.1`` and ``make release-1.0`` side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Final DEF
+     - Sign-off runs
+     - Own checks, hand-off
+     - Time
+   * - 1.1
+     - f453c8fa, as run 015
+     - ``margay_pqe`` 29 passed, ``margay_pqe_eco`` 30 passed, each
+       failing ``lock`` alone
+     - ``own-checks``, ``handoff-1.0``, ``eco-own-checks`` and ``handoff``
+       pass
+     - 51 min
+   * - 1.0
+     - 364a01a1, as run 013
+     - ``margay_pqe`` 29 passed, failing ``lock`` alone
+     - ``own-checks`` and ``handoff`` pass
+     - 27 min
+
+Each ends with its lock failures named, for example::
+
+  RELEASE 1.0 FAIL: lock in 'signoff run signoff/margay_pqe.toml -j 8', against the locked files of the release in force

@@ -79,25 +79,38 @@ if [ "$scope" = layout ]; then
   make "$target" || failed+=("make $target")
 fi
 
-# Run the release's own sign-off. Every line of its recipe runs, so that a
-# failing check leaves the others judged, and the verdicts are read after.
+# Run the release's own sign-off. The lines of its make signoff recipe run
+# one by one, as that commit's Makefile gives them, so that a failing line
+# leaves the others judged.
 if [ "$scope" = all ]; then
-  echo "== release $release: make signoff (FLOW_THREADS $FLOW_THREADS)"
-  start=$SECONDS
-  make -i signoff 2>&1 | tee "$release_dir/signoff.log"
-  echo "== release $release: make signoff took $(( (SECONDS - start) / 60 )) min"
-  ignored=$(grep -Ec '^make(\[[0-9]+\])?: \[.*\] Error [0-9]+ \(ignored\)' "$release_dir/signoff.log" || true)
-  runs=$(grep -c '^SIGNOFF ' "$release_dir/signoff.log" || true)
-  others=$(grep -E '^FAIL +[a-z]' "$release_dir/signoff.log" | grep -vc '^FAIL +lock ' || true)
-  lock_fails=$(grep -c '^FAIL +lock ' "$release_dir/signoff.log" || true)
-  echo "make signoff: $runs sign-off runs, $ignored failed recipe lines, $lock_fails lock checks failed, $others other checks failed"
-  if [ "$runs" -eq 0 ] || [ "$others" -gt 0 ] || [ "$ignored" -gt "$lock_fails" ]; then
-    failed+=("make signoff")
-  elif [ "$lock_fails" -gt 0 ]; then
-    # The lock beside the checkout holds the locked files of the release in
-    # force, not this one's, so this check cannot pass from here.
-    failed+=("lock, against the locked files of the release in force")
+  case $release in
+    1.0) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
+    1.1) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make handoff-1.0" "make own-checks"
+                "signoff run signoff/margay_pqe_eco.toml -j 8" "make eco-own-checks") ;;
+  esac
+  recipe=$(sed -n '/^signoff: layout$/,/^$/p' Makefile | grep -c $'^\t')
+  if [ "$recipe" -ne $(( ${#steps[@]} - 1 )) ]; then
+    echo "release $release: its Makefile's signoff recipe has $recipe lines, not the $(( ${#steps[@]} - 1 )) that this script runs"
+    exit 1
   fi
+  start=$SECONDS
+  for step in "${steps[@]}"; do
+    echo "== release $release: $step"
+    log=$release_dir/step.log
+    $step 2>&1 | tee "$log"
+    status=${PIPESTATUS[0]}
+    echo "== release $release: $step exit $status"
+    [ $status -eq 0 ] && continue
+    if [[ $step == signoff* ]] && grep -q '^SIGNOFF FAIL' "$log" && grep -Eq '^FAIL +lock ' "$log" \
+        && [ "$(grep -Ec '^FAIL +[a-z]' "$log")" -eq 1 ]; then
+      # The lock beside the checkout holds the locked files of the release
+      # in force, not this one's, so this check cannot pass from here.
+      failed+=("lock in '$step' against the locked files of the release in force")
+    else
+      failed+=("$step")
+    fi
+  done
+  echo "== release $release: make signoff's lines took $(( (SECONDS - start) / 60 )) min"
 
   # Build its hand-off views
   echo "== release $release: make handoff"
