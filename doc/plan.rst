@@ -994,10 +994,13 @@ the tool behind each target. You run:
        its final DEF in ``build/release-1.1/src/build/eco``
    * - ``make release-1.0``, ``make release-1.1``
      - release 1.0 or 1.1 extracted from its commit (a126cda, 6f05d28) into
-       ``build/release-1.0/src`` or ``build/release-1.1/src``, where its own
-       ``make signoff`` and ``make handoff`` run, and its final DEF compared
-       with the release's recorded SHA-256 (364a01a1, f453c8fa). It fails
-       plainly when the commit is not in the checkout.
+       ``build/release-1.0/src`` or ``build/release-1.1/src``, where the
+       lines of its own ``make signoff`` recipe and its ``make handoff``
+       run, and its final DEF compared with the release's recorded SHA-256
+       (364a01a1, f453c8fa). It fails plainly when the commit is not in the
+       checkout, and names a failing ``lock`` check, which compares the
+       release with the locked files of the 800 ps grade, apart from any
+       other failure.
    * - ``make layout-picture``
      - ``doc/layout.png``, the routed design without its supply grid
    * - ``make pictures``

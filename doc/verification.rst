@@ -626,10 +626,14 @@ repeated, and passed every own check (run 022).
 
 Releases 1.0 and 1.1 are no longer built from this tree's sources. ``make
 release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28
-into ``build/release-1.0/src`` or ``build/release-1.1/src``, run that
-commit's own ``make signoff`` and ``make handoff``, and compare the final
-DEF with the one recorded in run 013 or 015. Each fails plainly when its
-commit is not in the checkout.
+into ``build/release-1.0/src`` or ``build/release-1.1/src``, run the lines
+of that commit's own ``make signoff`` recipe one by one, then its ``make
+handoff``, and compare the final DEF with the one recorded in run 013 or
+015. Each fails plainly when its commit is not in the checkout. Their
+sign-off runs fail the ``lock`` check from this checkout, because the
+locked files beside it hold the 800 ps grade, and the targets name that
+failure apart from any other. In run 017 every other check and every own
+check of both releases passed.
 
 Releases 1.0 and 1.1
 --------------------
