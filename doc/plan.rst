@@ -1075,7 +1075,7 @@ it with the record written.
    * - placement checks
      - part of ``make ci-flow``, not in run 021's record
    * - clean-checkout rebuild and release bars of release 2.0
-     - ``signoff run --release`` on commit 02abe5f gave SIGNOFF PASS with
+     - ``signoff run --release`` on commit 782ee69 gave SIGNOFF PASS with
        31 checks and nothing open. A fresh clone of that commit ran
        ``make signoff`` and ``make handoff`` and gave the same final DEF
        and netlist, SIGNOFF PASS with the record's 21 figures repeated, and

@@ -42,7 +42,7 @@ sign-off record, so its verdict is SIGNOFF PASS. The project's own checks
 passed on the same layout. Run 020, on the layout of synthesis's own
 products, had failed the record check alone, because the record still held
 release 1.0's figures. The release run (``signoff run --release``) on
-commit 02abe5f gave SIGNOFF PASS with nothing open, and a clean checkout
+commit 782ee69 gave SIGNOFF PASS with nothing open, and a clean checkout
 of that commit rebuilt the same layout with ``make signoff`` and passed
 again, with every own check (run 022).
 

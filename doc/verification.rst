@@ -619,7 +619,7 @@ hand-off views, then runs the whole sign-off
 10 planted faults and wrote its figures to the record, so its verdict is
 SIGNOFF PASS, and the own checks passed. Run 020 had failed the record
 check alone, whose recorded figures were still release 1.0's. The release
-run (``signoff run --release``) on commit 02abe5f gave SIGNOFF PASS with
+run (``signoff run --release``) on commit 782ee69 gave SIGNOFF PASS with
 nothing open, and a clean checkout of that commit rebuilt the same final
 DEF with ``make signoff``, passed the sign-off with the record's figures
 repeated, and passed every own check (run 022).

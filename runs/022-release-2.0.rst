@@ -1,15 +1,18 @@
 022 Release 2.0
 ===============
 
-Release 2.0 is commit 02abe5f. Its layout is run 021's, and the commits
-after the RTL freeze (b5f8a44) change only documents, run records and the
-README.
+Release 2.0 is commit 782ee69. Its layout is run 021's, and the commits
+after the RTL freeze (b5f8a44) change only documents, run records, the
+README, its picture and the rebuild script of the older releases. The
+release bars and the clean-checkout rebuild ran first on commit 02abe5f,
+and again on 782ee69 after ``scripts/release.sh`` was changed to run an
+old release's sign-off line by line (run 017). Both gave the same results.
 
 Release bars
 ------------
 
-``signoff run signoff/margay_pqe.toml -j 8 --release`` on commit 02abe5f,
-on the layout of run 021::
+``signoff run signoff/margay_pqe.toml -j 8 --release`` on commits 02abe5f
+and 782ee69, on the layout of run 021, gave the same lines::
 
   PASS  frozen       5 of 5 items passed
   PASS  faults       10 of 10 items passed, 182 s
@@ -25,7 +28,10 @@ A fresh clone of commit 02abe5f ran ``make signoff`` and then
 ``make handoff``. ``make signoff`` first built release 1.1's final DEF from
 commit 6f05d28 (``scripts/release.sh 1.1 6f05d28 layout``), then release
 2.0's layout, the whole sign-off and the own checks, in 24 min 45 s.
-``make handoff`` then found the views up to date.
+``make handoff`` then found the views up to date. A fresh clone of commit
+782ee69 ran ``make release-1.1-layout layout`` (8 min), then ``make
+signoff`` (18 min, which found both layouts up to date) and ``make
+handoff``, with the same results as the table gives for the first clone.
 
 .. list-table::
    :header-rows: 1
@@ -59,12 +65,12 @@ clean checkout.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of commit 150bd50 (whose tree differs from
-02abe5f in documents only), with an empty HOME and ``CI=true``, ran six
-checks (model, four-state, function with coverage and mutants, the flow
-through placement with equivalence and the floorplan check, the early
-sign-off and the clock gating check on the RTL) and ended with
-``6 passed, 0 failed`` in 5 min 4 s.
+``.ci/run`` with an empty HOME and ``CI=true`` ran six checks (model,
+four-state, function with coverage and mutants, the flow through placement
+with equivalence and the floorplan check, the early sign-off and the clock
+gating check on the RTL) on fresh clones of commit 150bd50 and of commit
+be855dc, whose trees differ from 782ee69 in documents only. Both ended with
+``6 passed, 0 failed``, in 5 min 4 s and 5 min 39 s.
 
 Releases 1.0 and 1.1
 --------------------

@@ -20,5 +20,5 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 018-axi-hold-arcs,ac31f07 + eco/,18,timing views of release 1.1 remade,,,,,,,,,"three AXI valid hold arcs 5.7 to 6.3 ps pessimistic traced to the router's joint-input timing; with every gate input timed alone they come within 0.06 ps of flat timing and the SS view's clk minimum period falls from 978.2 to 925.1 ps"
 019-arithmetic-trial,0047061 + copy,18,placement of two RTL copies,35.1,0.0,320.6,not timed,,not run,4794.5,55.8,"hand-written Booth and Dadda products with carry-save registers gained 33 to 71 ps on the map interpolator's stages and nothing on u_gain; the map form went into the RTL at b5f8a44"
 021-map-products-signoff,b5f8a44,18,sign-off (whole) with --record,21.5,0.0,93.2,5.9,0,0,5020.3,57.8,"RTL freeze of release 2.0: hand-written Booth and Dadda map products; routed +33.3 ps before and +15.2 ps after the Vt recovery on the flow's extraction; SIGNOFF PASS, 30 checks, 10 planted faults caught, record written; own checks pass"
-022-release-2.0,b5f8a44,18,release run and clean-checkout rebuild (release 2.0),21.5,0.0,93.2,5.9,0,0,5020.3,57.8,"release 2.0 at commit 02abe5f: signoff --release PASS, 31 checks, nothing open; clean clone make signoff PASS with the same final DEF (d4b0a2a9) and record 21 of 21, own checks pass, make handoff up to date; CI 6 passed in 5 min"
+022-release-2.0,b5f8a44,18,release run and clean-checkout rebuild (release 2.0),21.5,0.0,93.2,5.9,0,0,5020.3,57.8,"release 2.0 at commit 782ee69 (first run on 02abe5f): signoff --release PASS, 31 checks, nothing open; clean clones make signoff PASS with the same final DEF (d4b0a2a9) and record 21 of 21, own checks pass, make handoff up to date; CI 6 passed in under 6 min"
 017-release-final-script,ac31f07 and ac31f07 + eco/,18,rebuild of a126cda and 6f05d28 with the final scripts/release.sh,21.2,0.0,,6.6,,0,,,"make release-1.0 and make release-1.1 side by side: final DEFs 364a01a1 and f453c8fa as runs 013 and 015; every sign-off run fails lock alone (29, 29 and 30 passed); all own checks and hand-off pass; 27 and 51 min"

@@ -50,12 +50,12 @@ estimates.
 
 ## Status
 
-Release 2.0, commit 02abe5f, is signed off. `signoff run --release` on
+Release 2.0, commit 782ee69, is signed off. `signoff run --release` on
 that commit gave SIGNOFF PASS with 31 checks and nothing open, 10 planted
 faults caught, and every own check passed on its layout (runs 021 and
 022). A fresh clone of that commit rebuilt the same final DEF (SHA-256
 d4b0a2a9) with `make signoff` in 25 minutes and passed again, and CI
-(`.ci/run` with an empty HOME) passed on a clean clone in 5 minutes.
+(`.ci/run` with an empty HOME) passed on a clean clone in under 6 minutes.
 
 Release 2.0 keeps every stage of the schedule. Synthesized against 800 ps,
 the datapath's products are built as compressor trees with parallel-prefix
@@ -94,7 +94,7 @@ Open, and not hidden by the figures above:
 |---|---|---|---|
 | 1.0 | a126cda | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit, with every check but `lock` passing | 011, 012, 013, 017 |
 | 1.1 | 6f05d28 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit, with every check but `lock` passing | 014, 015, 017 |
-| 2.0 | 02abe5f | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 016 to 022 |
+| 2.0 | 782ee69 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 016 to 022 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
