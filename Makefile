@@ -8,13 +8,14 @@ export FLOW_HOME PLATFORM_DIR
 CONFIG := signoff/margay_pqe.toml
 SIGNOFF_OUT := build/signoff
 
-# Releases 1.0 and 1.1, rebuilt from their own commits
+# Earlier releases, rebuilt from their own commits
 RELEASE_1_0 := a126cda
 RELEASE_1_1 := 6f05d28
+RELEASE_2_0 := 782ee69
 RELEASE_1_1_DEF := build/release-1.1/src/build/eco/final.def
 
 .PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-1.1-layout clean
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-1.1-layout clean
 
 all: test
 
@@ -85,12 +86,16 @@ $(RELEASE_1_1_DEF):
 
 release-1.1-layout: $(RELEASE_1_1_DEF)
 
-# Releases 1.0 and 1.1 from their commits: layout, sign-off and hand-off
+# Earlier releases from their commits: layout, sign-off and hand-off,
+# each judged against the lock in force at its release
 release-1.0:
 	scripts/release.sh 1.0 $(RELEASE_1_0)
 
 release-1.1:
 	scripts/release.sh 1.1 $(RELEASE_1_1)
+
+release-2.0:
+	scripts/release.sh 2.0 $(RELEASE_2_0)
 
 # The whole sign-off: release 1.1's layout for the drop-in check, release
 # 2.0's layout from a clean checkout, the command, then the project's own

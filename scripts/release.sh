@@ -24,11 +24,33 @@ case $release in
     recorded=f453c8fa8a2c7d2f2a2c68100358d293977569fe57a7e887f21962d9115b06c1
     record=015
     ;;
+  2.0)
+    final_def=build/flow/final.def
+    recorded=d4b0a2a91d933be226506fbd4fc00cca857455ea2fc7917627b024e44f6407b2
+    record=022
+    ;;
   *)
-    echo "release $release: no recorded layout, only 1.0 and 1.1 have one" >&2
+    echo "release $release: no recorded layout, only 1.0, 1.1 and 2.0 have one" >&2
     exit 2
     ;;
 esac
+
+# Find the lock in force at the release.
+# A folder beside the checkout that keeps the locks of earlier releases
+# holds it as releases/RELEASE/lock. The sign-off run looks for its lock
+# beside the tree's own root, under that folder's name, so the release's
+# folder is linked there under the same name.
+lock_links=()
+for lock in "$root"/../*/releases/"$release"/lock; do
+  [ -d "$lock" ] || continue
+  holder=$(cd "$lock/../../.." && pwd -P)
+  [ "$holder" = "$(cd "$root" && pwd -P)" ] && continue
+  lock_links+=("$(basename "$holder")=$(cd "$lock/.." && pwd -P)")
+done
+if [ ${#lock_links[@]} -ne 1 ]; then
+  echo "release $release: ${#lock_links[@]} locks of this release found beside the checkout, not one, so nothing was built" >&2
+  exit 1
+fi
 
 # Demand the commit
 if ! git -C "$root" cat-file -e "$commit^{commit}" 2> /dev/null; then
@@ -38,30 +60,28 @@ fi
 full_commit=$(git -C "$root" rev-parse "$commit^{commit}")
 echo "== release $release from commit $full_commit"
 
-# Extract a fresh tree
+# Extract a fresh tree.
+# Release 2.0's own sign-off rebuilds release 1.1 from git history, so its
+# tree is a clone that shares this checkout's objects, with the commit's
+# files checked out unchanged.
 release_dir=$root/build/release-$release
 tree=$release_dir/src
-rm -rf "$tree"
-mkdir -p "$tree"
-git -C "$root" archive "$full_commit" | tar -x -C "$tree" || { echo "release $release: extraction failed" >&2; exit 1; }
-echo "extracted into $tree ($(find "$tree" -type f | wc -l) files)"
-
-# Give the tree the lock that sits beside this checkout.
-# The sign-off run looks for it beside the tree's own root, which here is
-# the release folder, so each folder with a lock beside the checkout is
-# linked there under its own name.
-locks=0
-for lock in "$root"/../*/lock; do
-  [ -d "$lock" ] || continue
-  holder=$(cd "$lock/.." && pwd -P)
-  [ "$holder" = "$(cd "$root" && pwd -P)" ] && continue
-  ln -sfn "$holder" "$release_dir/$(basename "$holder")"
-  echo "lock: $release_dir/$(basename "$holder") -> $holder"
-  locks=$((locks + 1))
-done
-if [ $locks -eq 0 ]; then
-  echo "lock: none beside the checkout, so the sign-off run will report its lock check as not applicable"
+rm -rf "$release_dir"
+mkdir -p "$release_dir"
+if [ "$release" = 2.0 ]; then
+  git clone -q --shared --no-checkout "$root" "$tree" && git -C "$tree" checkout -q --detach "$full_commit" \
+    || { echo "release $release: extraction failed" >&2; exit 1; }
+else
+  mkdir -p "$tree"
+  git -C "$root" archive "$full_commit" | tar -x -C "$tree" || { echo "release $release: extraction failed" >&2; exit 1; }
 fi
+echo "extracted into $tree ($(find "$tree" -path "$tree/.git" -prune -o -type f -print | wc -l) files)"
+
+# Link the release's lock beside the tree
+name=${lock_links[0]%%=*}
+target=${lock_links[0]#*=}
+ln -sfn "$target" "$release_dir/$name"
+echo "lock: $release_dir/$name -> $target"
 
 # Keep the outer make's flags and jobs out of the old tree's build.
 # Threads go through the environment, so that the old routing stages keep
@@ -87,10 +107,12 @@ if [ "$scope" = all ]; then
     1.0) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
     1.1) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make handoff-1.0" "make own-checks"
                 "signoff run signoff/margay_pqe_eco.toml -j 8" "make eco-own-checks") ;;
+    2.0) steps=("make release-1.1-layout" "make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
   esac
-  recipe=$(sed -n '/^signoff: layout$/,/^$/p' Makefile | grep -c $'^\t')
-  if [ "$recipe" -ne $(( ${#steps[@]} - 1 )) ]; then
-    echo "release $release: its Makefile's signoff recipe has $recipe lines, not the $(( ${#steps[@]} - 1 )) that this script runs"
+  prerequisites=$(grep -m1 '^signoff:' Makefile | wc -w)
+  recipe=$(sed -n '/^signoff:/,/^$/p' Makefile | grep -c $'^\t')
+  if [ $(( prerequisites - 1 + recipe )) -ne ${#steps[@]} ]; then
+    echo "release $release: its Makefile's signoff target has $(( prerequisites - 1 )) prerequisites and $recipe lines, not the ${#steps[@]} steps that this script runs"
     exit 1
   fi
   start=$SECONDS
@@ -100,14 +122,9 @@ if [ "$scope" = all ]; then
     $step 2>&1 | tee "$log"
     status=${PIPESTATUS[0]}
     echo "== release $release: $step exit $status"
-    [ $status -eq 0 ] && continue
-    if [[ $step == signoff* ]] && grep -q '^SIGNOFF FAIL' "$log" && grep -Eq '^FAIL +lock ' "$log" \
-        && [ "$(grep -Ec '^FAIL +[a-z]' "$log")" -eq 1 ]; then
-      # The lock beside the checkout holds the locked files of the release
-      # in force, not this one's, so this check cannot pass from here.
-      failed+=("lock in '$step' against the locked files of the release in force")
-    else
-      failed+=("$step")
+    [ $status -eq 0 ] || failed+=("$step")
+    if [[ $step == signoff* ]] && ! grep -q '^SIGNOFF PASS' "$log"; then
+      failed+=("verdict of '$step'")
     fi
   done
   echo "== release $release: make signoff's lines took $(( (SECONDS - start) / 60 )) min"
