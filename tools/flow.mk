@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: synth floorplan place cts route vt-recovery eco final gds ci-flow eqcheck pictures layout-picture handoff layout feed-points \
+.PHONY: synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
   bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
@@ -78,6 +78,60 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py
 	@echo "== gds"
 	@python3 flow/gds_merge.py --def $(FLOW_DIR)/final.def --gds $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
+# Spare cells of release 2.1, added to release 2.0's routed layout, which
+# SPARE_START checks first
+SPARE_DIR ?= build/spares
+SPARE_START ?=
+SPARE_BUSY_LIMIT = $(shell awk '$$2 == "spare_busy_limit" {print $$3}' flow/spare_settings.tcl)
+
+$(FLOW_DIR)/busy_tiles.sha: $(FLOW_DIR)/placed.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/placed.sha flow/picture.tcl flow/congestion_map.py flow/spare_settings.tcl,busy_tiles)
+
+$(FLOW_DIR)/busy_tiles.txt: $(FLOW_DIR)/busy_tiles.sha
+	@echo "== busy tiles of the placement"
+	@mkdir -p $(FLOW_DIR)/pictures
+	@QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PICTURE_DIR=$(FLOW_DIR)/pictures openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@python3 flow/congestion_map.py --guides $(FLOW_DIR)/route.guide --def $(FLOW_DIR)/placed.def --png $(FLOW_DIR)/pictures/congestion.png \
+	  --busy $@ --busy-limit $(SPARE_BUSY_LIMIT)
+
+$(SPARE_DIR)/spare_place.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt $(SPARE_START) FORCE
+	$(call hash_inputs,$(FLOW_DIR)/final.sha $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt.registers flow/spares_place.tcl flow/spare_settings.tcl $(LAYOUT_COMMON),spare_place)
+
+$(SPARE_DIR)/spare_place.odb: $(SPARE_DIR)/spare_place.sha
+	@echo "== spare groups"
+	@FLOW_DIR=$(FLOW_DIR) SPARE_DIR=$(SPARE_DIR) $(ROUTER) -log $(SPARE_DIR)/spare_place.log flow/spares_place.tcl > /dev/null || { tail -20 $(SPARE_DIR)/spare_place.log; exit 1; }
+	@grep "^Spares:" $(SPARE_DIR)/spare_place.log | grep -v " on clknet"
+
+$(SPARE_DIR)/final.sha: $(SPARE_DIR)/spare_place.odb FORCE
+	$(call hash_inputs,$(SPARE_DIR)/spare_place.sha flow/spares_route.tcl flow/spare_settings.tcl $(LAYOUT_COMMON),spare_route)
+
+$(SPARE_DIR)/final.odb: $(SPARE_DIR)/final.sha
+	@echo "== spare routing"
+	@FLOW_DIR=$(FLOW_DIR) SPARE_DIR=$(SPARE_DIR) $(ROUTER) -log $(SPARE_DIR)/final.log flow/spares_route.tcl > /dev/null || { tail -20 $(SPARE_DIR)/final.log; exit 1; }
+	@grep "^Spares:" $(SPARE_DIR)/final.log
+$(SPARE_DIR)/final.odb: FLOW_THREADS = 8
+
+$(SPARE_DIR)/final.def $(SPARE_DIR)/final.v: $(SPARE_DIR)/final.odb
+	@test -f $@
+
+$(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.odb flow/gds_merge.py
+	@echo "== gds with spares"
+	@python3 flow/gds_merge.py --def $(SPARE_DIR)/final.def --gds $@ > $(SPARE_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/gds.log; exit 1; }
+
+# Clock figures of release 2.0 and of the layout with spares
+$(SPARE_DIR)/clock_before.txt: $(FLOW_DIR)/final.odb flow/clock_figures.tcl
+	@echo "== clock figures of release 2.0"
+	@mkdir -p $(SPARE_DIR)
+	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_OUT=$@ $(ROUTER) -log $(SPARE_DIR)/clock_before.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_before.log; exit 1; }
+
+$(SPARE_DIR)/clock_after.txt: $(SPARE_DIR)/final.odb $(SPARE_DIR)/clock_before.txt flow/clock_figures.tcl
+	@echo "== clock figures with spares"
+	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(SPARE_DIR)/final.odb CLOCK_OUT=$@ CLOCK_BEFORE=$(SPARE_DIR)/clock_before.txt $(ROUTER) -log $(SPARE_DIR)/clock_after.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_after.log; exit 1; }
+	@grep "^Clock figures:" $(SPARE_DIR)/clock_after.log
+
+spare-place: $(SPARE_DIR)/spare_place.odb
+spares: $(SPARE_DIR)/final.gds $(SPARE_DIR)/clock_after.txt
+
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
@@ -140,8 +194,8 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
 
 # Picture of the routed design for the README, drawn by the open tools
-layout-picture: $(FLOW_DIR)/final.def flow/layout_picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_RESOLUTION=0.32 PICTURE_FILE=doc/layout.png \
+layout-picture: $(SPARE_DIR)/final.def flow/layout_picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_DIR)/final.def PICTURE_RESOLUTION=0.32 PICTURE_FILE=doc/layout.png \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_picture.log; exit 1; }
 	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; [ $$size -lt 300000 ]
 
@@ -149,11 +203,11 @@ layout-picture: $(FLOW_DIR)/final.def flow/layout_picture.tcl
 # reports at SS and FF in both modes, and the Vt mix and leakage before and
 # after the recovery.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(FLOW_DIR)
+HANDOFF_LAYOUT ?= $(SPARE_DIR)
 HANDOFF_BEFORE ?= $(FLOW_DIR)
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
-  margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_BEFORE)/closed.v $(HANDOFF_BEFORE)/closed.def \
+  margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc margay_pqe_spares.csv
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/spares.csv $(HANDOFF_BEFORE)/closed.v $(HANDOFF_BEFORE)/closed.def \
   tools/timing_view.tcl flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py \
   scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl $(LAYOUT_COMMON)
 $(HANDOFF_LAYOUT)/handoff.sha: $(HANDOFF_LAYOUT)/final.gds FORCE
@@ -164,6 +218,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs
 	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/margay_pqe.gds
 	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/margay_pqe.v
+	@cp $(HANDOFF_LAYOUT)/spares.csv $(HANDOFF_DIR)/margay_pqe_spares.csv
 	@for corner in SS TT FF; do \
 	  echo "timing view at $$corner"; \
 	  FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(ROUTER) -log $(HANDOFF_DIR)/logs/view_$$corner.log \
@@ -189,7 +244,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 	@grep -q "^FIGURE vt_rvt_pct" $(HANDOFF_DIR)/reports/vt_mix_before.txt
 	@python3 scripts/vt_mix.py $(HANDOFF_LAYOUT)/final.def > $(HANDOFF_DIR)/reports/vt_mix_after.txt || { cat $(HANDOFF_DIR)/reports/vt_mix_after.txt; exit 1; }
 	@python3 scripts/leakage.py --label leakage_before $(HANDOFF_BEFORE)/closed.v > $(HANDOFF_DIR)/reports/leakage_before.txt
-	@python3 scripts/leakage.py --label leakage_after $(HANDOFF_LAYOUT)/final.v > $(HANDOFF_DIR)/reports/leakage_after.txt
+	@python3 scripts/leakage.py --spares --label leakage_after $(HANDOFF_LAYOUT)/final.v > $(HANDOFF_DIR)/reports/leakage_after.txt
 	@cat $(HANDOFF_DIR)/reports/vt_mix_before.txt $(HANDOFF_DIR)/reports/vt_mix_after.txt $(HANDOFF_DIR)/reports/leakage_*.txt | grep FIGURE
 	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do [ -s $$view ] || { echo "hand-off: no $$view"; exit 1; }; done
 	@touch $@
@@ -197,7 +252,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 handoff: $(HANDOFF_DIR)/done
 
 # Everything from synthesis to the layout, GDS and hand-off views
-layout: ci-flow gds handoff
+layout: ci-flow gds spares handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
 
