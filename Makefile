@@ -12,14 +12,24 @@ SIGNOFF_OUT := build/signoff
 RELEASE_1_0 := a126cda
 RELEASE_1_1 := 6f05d28
 RELEASE_2_0 := 782ee69
-RELEASE_1_1_DEF := build/release-1.1/src/build/eco/final.def
+
+# Release 2.0's final layout, which release 2.1's spare stage starts from
+RELEASE_2_0_DEF_SHA256 := d4b0a2a91d933be226506fbd4fc00cca857455ea2fc7917627b024e44f6407b2
+SPARE_START = $(FLOW_DIR)/release-2.0.checked
 
 .PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-1.1-layout clean
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 spare-check clean
 
 all: test
 
 include tools/flow.mk
+
+# Check that the layout built here is release 2.0's
+$(SPARE_START): $(FLOW_DIR)/final.def
+	@echo "== release 2.0's final DEF"
+	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "$$sum  $<"; \
+	if [ "$$sum" != "$(RELEASE_2_0_DEF_SHA256)" ]; then echo "this is not release 2.0's final DEF, whose SHA-256 is $(RELEASE_2_0_DEF_SHA256)"; exit 1; fi
+	@touch $@
 
 # Reference model and vectors
 model-test:
@@ -45,7 +55,7 @@ xprop:
 
 # Scan shift through every chain of the final netlist
 scan-shift:
-	tools/scan_shift.sh $(FLOW_DIR)/final.v
+	tools/scan_shift.sh $(SPARE_DIR)/final.v
 
 # Clock gating on the RTL and the final netlist, and its power estimate
 gating: gating-rtl gating-netlist
@@ -54,37 +64,38 @@ gating-rtl:
 	tools/gating_check.sh rtl
 
 gating-netlist:
-	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
+	tools/gating_check.sh netlist $(SPARE_DIR)/final.v
 
 gating-power:
-	SPEF=$(HANDOFF_DIR)/margay_pqe.spef tools/gating_check.sh power $(FLOW_DIR)/final.v
+	SPEF=$(HANDOFF_DIR)/margay_pqe.spef tools/gating_check.sh power $(SPARE_DIR)/final.v
 
 # Floorplan and scan targets of the placed design, without rebuilding it
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
 
-# Vt mix and typical leakage of the final layout
+# Vt mix and typical leakage of the final layout, whose spares are left
+# out of the mix that is judged and given apart in the leakage
 vt-mix:
-	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
+	python3 scripts/vt_mix.py $(SPARE_DIR)/final.def
 
 leakage:
-	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
+	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+
+# Spare cells of the final layout against the spare list
+spare-check:
+	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --netlist $(SPARE_DIR)/final.v \
+	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
+	  --map $(SPARE_DIR)/distance.png
 
 # Hand-off views as the integrator reads them, against the layout and the
 # parasitics of the last whole sign-off run
 handoff-check:
-	scripts/check_handoff.sh
+	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_OUT)/early
-
-# Release 1.1's layout alone, which the drop-in check compares against
-$(RELEASE_1_1_DEF):
-	scripts/release.sh 1.1 $(RELEASE_1_1) layout
-
-release-1.1-layout: $(RELEASE_1_1_DEF)
 
 # Earlier releases from their commits: layout, sign-off and hand-off,
 # each judged against the lock in force at its release
@@ -97,23 +108,26 @@ release-1.1:
 release-2.0:
 	scripts/release.sh 2.0 $(RELEASE_2_0)
 
-# The whole sign-off: release 1.1's layout for the drop-in check, release
-# 2.0's layout from a clean checkout, the command, then the project's own
-# checks of what the command does not measure
-signoff: $(RELEASE_1_1_DEF) layout
+# The whole sign-off: release 2.0's layout and its spare stage from a clean
+# checkout, the command, then the project's own checks of what the command
+# does not measure
+signoff: layout
 	signoff run $(CONFIG) -j 8
 	$(MAKE) own-checks
 
 own-checks:
 	tools/xprop.sh
-	tools/scan_shift.sh $(FLOW_DIR)/final.v
+	tools/scan_shift.sh $(SPARE_DIR)/final.v
 	tools/gating_check.sh rtl
-	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
+	tools/gating_check.sh netlist $(SPARE_DIR)/final.v
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
-	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
-	python3 scripts/leakage.py $(FLOW_DIR)/final.v --label leakage_after_recovery \
+	python3 scripts/vt_mix.py $(SPARE_DIR)/final.def
+	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
-	scripts/check_handoff.sh
+	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --netlist $(SPARE_DIR)/final.v \
+	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
+	  --map $(SPARE_DIR)/distance.png
+	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
 
 # Every check that CI runs, with a closing count
 test:

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--tile", type=float, default=2.28, help="tile edge in um")
+    parser.add_argument("--busy", help="file for the tiles above --busy-limit")
+    parser.add_argument("--busy-limit", type=float, default=0.6)
     args = parser.parse_args()
 
     print(f"reading {args.guides}")
@@ -107,6 +109,22 @@ def main():
     for x0, y0, x1, y1 in macros:
         top.shapes(outline).insert(db.DBox(x0, y0, x1, y1))
     top.shapes(outline).insert(db.DBox(0, 0, die[0], die[1]))
+
+    # List the busiest tiles, for the spare stage to keep off
+    if args.busy:
+        count = 0
+        with open(args.busy, "w") as handle:
+            handle.write(f"# tiles over {args.busy_limit:.2f} of their tracks: x0 y0 x1 y1 share (um)\n")
+            for row in range(rows):
+                for column in range(columns):
+                    if capacity[row][column] == 0:
+                        continue
+                    ratio = demand[row][column] / capacity[row][column]
+                    if ratio > args.busy_limit:
+                        count += 1
+                        handle.write(f"{column * args.tile:.3f} {row * args.tile:.3f} {(column + 1) * args.tile:.3f} "
+                                     f"{(row + 1) * args.tile:.3f} {ratio:.3f}\n")
+        print(f"{count} tiles over {100 * args.busy_limit:.0f}% of their tracks; wrote {args.busy}")
 
     view = lay.LayoutView()
     index = view.create_layout(False)

@@ -11,6 +11,7 @@ from scan_chains import CELL_MODELS, Graph, TraceError, base_name, read_models, 
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
 
 
 def log(message):
@@ -25,7 +26,7 @@ def classify(graph, name, sequential_models, memories):
     if CLOCK_GATE.match(base):
         return "clock gate"
     if SEQUENTIAL.match(base) or master in sequential_models:
-        return "flop"
+        return "spare flop" if SPARE_FLOP.match(name) else "flop"
     return graph.kind(name)
 
 
@@ -34,7 +35,7 @@ def loads_behind(graph, gate, classes):
     start = graph.pin_net.get((gate, "GCLK"))
     if start is None:
         raise TraceError(f"{gate} has no GCLK net")
-    reached = {"flop": [], "macro": [], "clock gate": [], "other": []}
+    reached = {"flop": [], "macro": [], "clock gate": [], "spare flop": [], "other": []}
     inverted_flops = 0
     pending = [(start, 0)]
     seen = set()
@@ -52,6 +53,8 @@ def loads_behind(graph, gate, classes):
                 inverted_flops += inverted and kind == "flop"
             elif kind == "macro" and pin == "clk":
                 reached["macro"].append(name)
+            elif kind == "spare flop" and pin == "CLK":
+                reached["spare flop"].append(name)
             else:
                 reached["other"].append(f"{name}.{pin}")
     return reached, inverted_flops
@@ -89,8 +92,9 @@ def main():
         gates = sorted(name for name, kind in classes.items() if kind == "clock gate")
         flops = [name for name, kind in classes.items() if kind == "flop"]
         macros = [name for name, kind in classes.items() if kind == "macro"]
+        spares = [name for name, kind in classes.items() if kind == "spare flop"]
         log(f"{netlist.top}: {len(netlist.instances)} instances, {len(flops)} flops, {len(macros)} macros, "
-            f"{len(gates)} clock gates")
+            f"{len(gates)} clock gates, {len(spares)} spare flops left out of the shares")
         if not gates:
             raise TraceError("the netlist has no clock gate")
         if not flops:
@@ -114,6 +118,9 @@ def main():
                                 f"such as {reached['other'][0]}")
             if not reached["flop"] and not reached["macro"]:
                 failures.append(f"{gate} clocks nothing")
+            if reached["spare flop"]:
+                failures.append(f"{gate} clocks {len(reached['spare flop'])} spare flops, "
+                                f"such as {reached['spare flop'][0]}, which belong on ungated leaves")
             overlap = behind_any & set(reached["flop"])
             if overlap:
                 failures.append(f"{gate} shares {len(overlap)} flops with another gate")

@@ -8,15 +8,21 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def measure(netlist):
-    """Leakage groups of one netlist, in uW."""
+SPARE_PATTERN = "spare_*"
+
+
+def measure(netlist, spares=False):
+    """Leakage groups of one netlist, in mW."""
     if not os.path.isfile(netlist):
         raise SystemExit(f"leakage: no netlist {netlist}")
 
     # Run the timer's power report on the netlist
     print(f"leakage: reading {netlist} at TT")
+    environment = dict(os.environ, NETLIST=netlist)
+    if spares:
+        environment["SPARE_PATTERN"] = SPARE_PATTERN
     result = subprocess.run(["sta", "-no_splash", "-exit", os.path.join(HERE, "leakage.tcl")],
-                            env=dict(os.environ, NETLIST=netlist),
+                            env=environment,
                             capture_output=True, text=True, timeout=900)
     if result.returncode != 0:
         print(result.stdout[-2000:], result.stderr[-2000:])
@@ -32,11 +38,30 @@ def measure(netlist):
     if missing:
         raise SystemExit(f"leakage: no {', '.join(sorted(missing))} row in the power report")
     groups["cells"] = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
+
+    # Add up the spare cells' own leakage, one line per instance
+    if spares:
+        count = None
+        total = 0.0
+        listed = 0
+        for line in result.stdout.splitlines():
+            fields = line.split()
+            if line.startswith("spare cells:"):
+                count = int(fields[2])
+            elif count is not None and len(fields) == 5 and fields[4].startswith(SPARE_PATTERN[:-1]):
+                total += float(fields[2]) * 1e3
+                listed += 1
+        if count is None or listed != count:
+            raise SystemExit(f"leakage: {listed} spare cells in the power report, not {count}")
+        groups["spares"] = total
     return groups
 
 
 def report(label, groups):
     print(f"FIGURE {label}_cells_mw {groups['cells']:.4f}")
+    if "spares" in groups:
+        print(f"FIGURE {label}_spares_mw {groups['spares']:.6f}")
+        print(f"FIGURE {label}_function_cells_mw {groups['cells'] - groups['spares']:.4f}")
     print(f"FIGURE {label}_macros_mw {groups['Macro']:.4f}")
     print(f"FIGURE {label}_total_mw {groups['Total']:.4f}")
 
@@ -47,9 +72,10 @@ def main():
     parser.add_argument("--label", default="leakage")
     parser.add_argument("--before", help="netlist before the Vt recovery, which must leak more")
     parser.add_argument("--before-label", default="leakage_before")
+    parser.add_argument("--spares", action="store_true", help="also give the spare cells' own leakage")
     args = parser.parse_args()
 
-    after = measure(args.netlist)
+    after = measure(args.netlist, args.spares)
     if args.before is None:
         report(args.label, after)
         return 0

@@ -20,3 +20,12 @@ link_design margay_pqe
 # Report power; only its leakage column is read
 create_clock -name clk -period 800 [get_ports clk]
 report_power -digits 6
+
+# Report the spare cells' own power, when asked
+if {[info exists ::env(SPARE_PATTERN)]} {
+  set spares [get_cells -quiet $::env(SPARE_PATTERN)]
+  puts "spare cells: [llength $spares]"
+  if {[llength $spares]} {
+    report_power -instances $spares -digits 9
+  }
+}

@@ -15,6 +15,10 @@ CELL_MODELS = f"{PLATFORM}/verilog/stdcell"
 STATED_CLOCKS = ["clk"] * 8 + ["axi_clk"]
 SCAN_ENABLE = "scan_en"
 
+# Spare flops stay out of the chains with SE and SI on tie cells
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x")
+
 # Give every flop output this delay (ns) in the simulation copy of the cell
 # models. The models switch in zero time, so a flop that sees its edge a few
 # delta cycles late, behind a clock gate or clock buffer, can otherwise take
@@ -274,8 +278,8 @@ class Graph:
         if CLOCK_GATE.match(base):
             return "clock gate"
         pins = self.netlist.instances[name][1]
-        if "SI" in pins and "SE" in pins and "QN" in pins:
-            return "scan flop"
+        if base.startswith("SDFH") or ("SI" in pins and "SE" in pins and "QN" in pins):
+            return "spare flop" if SPARE_FLOP.match(name) else "scan flop"
         return "other"
 
     def trace_back(self, net, through_gates):
@@ -518,7 +522,19 @@ def main():
         netlist = read_netlist(args.netlist)
         graph = Graph(netlist, directions, modules)
         scan_flops = [name for name in netlist.instances if graph.kind(name) == "scan flop"]
-        log(f"{netlist.top}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+        spare_flops = [name for name in netlist.instances if graph.kind(name) == "spare flop"]
+        log(f"{netlist.top}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
+            f"{len(spare_flops)} spare flops")
+
+        # Hold every spare flop out of the chains, with SE and SI tied
+        for name in spare_flops:
+            for pin in ("SE", "SI"):
+                net = graph.pin_net.get((name, pin))
+                source = graph.driver.get(net) if net else None
+                if source is None or source[0] == "port" or not TIE_CELL.match(base_name(graph.master(source[0]))):
+                    failures.append(f"spare flop {name}: {pin} is not on a tie cell")
+        if spare_flops:
+            log(f"{len(spare_flops)} spare flops kept out of the chains, SE and SI on tie cells")
 
         # Trace every chain from its scan_in
         count = len([port for port in netlist.ports if port.startswith("scan_in[")])

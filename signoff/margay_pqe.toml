@@ -7,17 +7,18 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/margay_pqe.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/spares/final.def"
+gds = "build/spares/final.gds"
 
-# Release 2.0 takes release 1.1's place on the die. The pin comparison
-# leaves out the supply pins, so the M9 layer, which holds the supply
-# straps and their pins, is compared as well.
+# Release 2.1 is release 2.0 with spare cells in its base layers. The pin
+# comparison leaves out the supply pins, so the M9 layer, which holds the
+# supply straps and their pins, is compared as well.
 [frozen]
-start = "build/release-1.1/src/build/eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M9"]
-reason = "release 2.0 is a drop-in replacement of release 1.1: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
+except = ["spare_g*_flop_0"]
+reason = "release 2.1 adds spare cells to release 2.0's routed layout and keeps its placement, clock tree, pins, outline and M9 supply pins for the top level; the spare flops are the only new sinks of the clock tree"
 
 # Modes
 [[mode]]
@@ -125,24 +126,24 @@ reason = "the beat buffer never fills: beats arrive only in vertical blanking or
 # Faults that the project's own checks must catch
 [[fault]]
 name = "vt_mix_all_slvt"
-build = "bash tests/faults/retype_rvt_cells.sh build/flow/final.def"
-command = "python3 scripts/vt_mix.py build/flow/final.def"
+build = "bash tests/faults/retype_rvt_cells.sh build/spares/final.def"
+command = "make -s vt-mix"
 says = "(at least 35.0): FAIL"
-needs = ["build/flow/final.def"]
+needs = ["build/spares/final.def"]
 
 [[fault]]
 name = "leakage_no_recovery"
-build = "bash tests/faults/skip_vt_recovery.sh build/flow"
+build = "bash tests/faults/skip_vt_recovery.sh build/spares build/flow"
 command = "make -s leakage"
 says = "the recovery did not lower the cell leakage"
-needs = ["build/flow/final.v", "build/flow/closed.v"]
+needs = ["build/spares/final.v", "build/flow/closed.v"]
 
 [[fault]]
 name = "scan_falling_edge_flop"
-build = "python3 tests/faults/falling_edge_flop.py build/flow/final.v"
+build = "python3 tests/faults/falling_edge_flop.py build/spares/final.v"
 command = "make -s scan-shift"
 says = "mixes clocks"
-needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+needs = ["build/spares/final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "xprop_unreset_map_ready"
@@ -165,10 +166,10 @@ says = "g3 pulsed with the pipeline drained"
 
 [[fault]]
 name = "gating_netlist_gate_open"
-build = "bash tests/faults/open_clock_gate.sh build/flow/final.v"
+build = "bash tests/faults/open_clock_gate.sh build/spares/final.v"
 command = "make -s gating-netlist"
 says = "g3 pulsed with the pipeline drained"
-needs = ["build/flow/final.v"]
+needs = ["build/spares/final.v"]
 
 [[fault]]
 name = "floorplan_changed_outline"
@@ -185,7 +186,21 @@ says = "g3 pulsed with no valid pixel entering its stages"
 
 [[fault]]
 name = "gating_netlist_gate_widened"
-build = "bash tests/faults/widen_gate_enable.sh build/flow/final.v"
+build = "bash tests/faults/widen_gate_enable.sh build/spares/final.v"
 command = "make -s gating-netlist"
 says = "g3 pulsed with no valid pixel entering its stages"
-needs = ["build/flow/final.v"]
+needs = ["build/spares/final.v"]
+
+[[fault]]
+name = "spares_group_removed"
+build = "python3 tests/faults/remove_spare_group.py build/spares/final.def build/spares/final.v"
+command = "make -s spare-check"
+says = "is listed but missing from the DEF"
+needs = ["build/spares/final.def", "build/spares/final.v", "build/spares/spares.csv"]
+
+[[fault]]
+name = "spares_output_loaded"
+build = "python3 tests/faults/drive_from_spare.py build/spares/final.def build/spares/final.v"
+command = "make -s spare-check"
+says = "is loaded in the netlist"
+needs = ["build/spares/final.def", "build/spares/final.v", "build/spares/spares.csv"]

@@ -1,0 +1,350 @@
+# Spare groups of margay_pqe
+
+source flow/settings.tcl
+source flow/spare_settings.tcl
+set spare_dir $::env(SPARE_DIR)
+read_db $build_dir/final.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set db [ord::get_db]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Find the clock port above a clock net, through buffers and clock gates.
+# Returns the port and whether a gate lies on the way.
+proc clock_source {net} {
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gated]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $gated]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $gated]
+    }
+  }
+  return [list "" $gated]
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Take off the fill
+remove_fillers
+
+# Read the busiest tiles of the placement's congestion map
+set busy {}
+set handle [open $build_dir/busy_tiles.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> x0 y0 x1 y1 share]} {
+    lappend busy [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+}
+close $handle
+puts "Spares: [llength $busy] busy tiles over [expr {round($spare_busy_limit * 100)}]% of their tracks"
+
+# Find the places where no group may go: memories with their halos and busy
+# tiles, each with room for half a group around it
+set core [$block getCoreArea]
+set margin [expr {round(3.0 * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend blocked [list [expr {[$box xMin] - $halo - $margin}] [expr {[$box yMin] - $halo - $margin}] \
+    [expr {[$box xMax] + $halo + $margin}] [expr {[$box yMax] + $halo + $margin}]]
+}
+foreach tile $busy {
+  lassign $tile x0 y0 x1 y1
+  lappend blocked [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc blocked_at {x y} {
+  foreach box $::blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Lay the grid over the core, one point in the middle of each tile of at
+# most one pitch square, and move each point that falls in a blocked place
+# to the nearest free one. A moved point that lands near another is
+# dropped.
+set pitch [expr {round($spare_pitch * $dbu)}]
+set step [expr {round(0.5 * $dbu)}]
+set columns [expr {int(ceil(double([$core xMax] - [$core xMin]) / $pitch))}]
+set rows [expr {int(ceil(double([$core yMax] - [$core yMin]) / $pitch))}]
+set pitch_x [expr {double([$core xMax] - [$core xMin]) / $columns}]
+set pitch_y [expr {double([$core yMax] - [$core yMin]) / $rows}]
+set targets {}
+set moved 0
+set dropped 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
+    set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+    if {[blocked_at $x $y]} {
+      set found 0
+      for {set radius $step} {$radius <= $pitch && !$found} {incr radius $step} {
+        foreach {dx dy} [list $radius 0 -$radius 0 0 $radius 0 -$radius $radius $radius -$radius $radius $radius -$radius -$radius -$radius] {
+          set nx [expr {$x + $dx}]
+          set ny [expr {$y + $dy}]
+          if {$nx < [$core xMin] + $margin || $nx > [$core xMax] - $margin || $ny < [$core yMin] + $margin || $ny > [$core yMax] - $margin} continue
+          if {![blocked_at $nx $ny]} {
+            set x $nx
+            set y $ny
+            set found 1
+            break
+          }
+        }
+      }
+      if {!$found} {
+        incr dropped
+        continue
+      }
+      set near 0
+      foreach target $targets {
+        lassign $target tx ty
+        if {abs($tx - $x) + abs($ty - $y) < $pitch / 2} {
+          set near 1
+        }
+      }
+      if {$near} {
+        incr dropped
+        continue
+      }
+      incr moved
+    }
+    lappend targets [list $x $y]
+  }
+}
+puts "Spares: grid of $columns x $rows at [format "%.2f x %.2f" [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]] um, [llength $targets] groups, $moved moved off memories or busy tiles, $dropped dropped"
+
+# Find each register's clock domain and the ungated leaf nets of each clock
+set registers {}
+set leaves {clk {} axi_clk {}}
+set sources {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $sources $name]} {
+    dict set sources $name [clock_source $net]
+    lassign [dict get $sources $name] port gated
+    set driver [[[$net getFirstOutput] getInst] getMaster]
+    if {!$gated && $port in {clk axi_clk} && [string match BUF* [$driver getName]]} {
+      dict lappend leaves $port $net
+    }
+  }
+  lassign [dict get $sources $name] port gated
+  if {$port ni {clk axi_clk}} {
+    error "Spares: register [$inst getName] is clocked from '$port'"
+  }
+  lassign [center_of $inst] x y
+  lappend registers [list $x $y $port]
+}
+puts "Spares: [llength $registers] registers, [llength [dict get $leaves clk]] ungated leaf nets of clk, [llength [dict get $leaves axi_clk]] of axi_clk"
+
+# Give each group the domain of most registers around it
+set group_domains {}
+foreach target $targets {
+  lassign $target x y
+  set ranked {}
+  foreach register $registers {
+    lassign $register rx ry port
+    lappend ranked [list [expr {abs($rx - $x) + abs($ry - $y)}] $port]
+  }
+  set votes {clk 0 axi_clk 0}
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$spare_domain_neighbours - 1}]] {
+    dict incr votes [lindex $entry 1]
+  }
+  lappend group_domains [expr {[dict get $votes axi_clk] > [dict get $votes clk] ? "axi_clk" : "clk"}]
+}
+
+# Place each group's flop beside a register of an ungated leaf of its
+# domain, the one nearest the group, with few spare flops on any leaf. Only
+# a short wire then joins the leaf, which keeps the leaf's arrival. A flop
+# far out on a leaf moved the arrival of the leaf's registers by 8 ps.
+set leaf_sinks {}
+dict for {port nets} $leaves {
+  foreach net $nets {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [center_of [$iterm getInst]]
+      }
+    }
+    dict set leaf_sinks [$net getName] $points
+  }
+}
+
+# Keep to leaves whose registers have slack to spare. Routing a leaf again
+# for a new pin moved the arrival of its registers by up to 4 ps.
+set leaf_slack {}
+set handle [open $spare_dir/clock_before.txt.registers]
+foreach line [split [read $handle] "\n"] {
+  set fields [split $line " "]
+  if {[llength $fields] != 6} continue
+  lassign $fields - net - - setup hold
+  if {![dict exists $leaf_slack $net]} {
+    dict set leaf_slack $net [list $setup $hold]
+  }
+  lassign [dict get $leaf_slack $net] worst_setup worst_hold
+  dict set leaf_slack $net [list [expr {min($worst_setup, $setup)}] [expr {min($worst_hold, $hold)}]]
+}
+close $handle
+set usable {clk {} axi_clk {}}
+dict for {port nets} $leaves {
+  foreach net $nets {
+    lassign [dict get $leaf_slack [$net getName]] setup hold
+    if {$setup >= $spare_leaf_setup_slack && $hold >= $spare_leaf_hold_slack} {
+      dict lappend usable $port $net
+    }
+  }
+}
+puts "Spares: [llength [dict get $usable clk]] leaves of clk and [llength [dict get $usable axi_clk]] of axi_clk with [format %.0f $spare_leaf_setup_slack] ps of setup and [format %.0f $spare_leaf_hold_slack] ps of hold slack"
+
+set choices {}
+set group 0
+foreach target $targets domain $group_domains {
+  lassign $target x y
+  set ranked {}
+  foreach net [dict get $usable $domain] {
+    foreach point [dict get $leaf_sinks [$net getName]] {
+      lassign $point px py
+      lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] [$net getName] $px $py]
+    }
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  lappend choices [list [lindex $ranked 0 0] $group $ranked]
+  incr group
+}
+set flop_places {}
+set taken {}
+foreach choice [lsort -real -index 0 $choices] {
+  lassign $choice - group ranked
+  foreach entry $ranked {
+    lassign $entry distance name px py
+    if {[dict exists $taken $name] && [dict get $taken $name] >= $spare_flops_per_leaf} continue
+    dict incr taken $name
+    dict set flop_places $group [list $name $px $py $distance]
+    break
+  }
+  if {![dict exists $flop_places $group]} {
+    error "Spares: no leaf left for group $group"
+  }
+}
+
+# Hold every placed cell, so that legalization moves only the spares
+set statuses {}
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+
+# Create the groups at their targets, with their tie cells and tie nets
+set spares {}
+set clock_nets {}
+set group 0
+foreach target $targets domain $group_domains {
+  lassign $target x y
+  set prefix [format "spare_g%03d" $group]
+  set high [odb::dbInst_create $block [$db findMaster $spare_tie_high] ${prefix}_tiehi]
+  set low [odb::dbInst_create $block [$db findMaster $spare_tie_low] ${prefix}_tielo]
+  set high_net [odb::dbNet_create $block ${prefix}_hi]
+  set low_net [odb::dbNet_create $block ${prefix}_lo]
+  [$high findITerm H] connect $high_net
+  [$low findITerm L] connect $low_net
+  set members [list $high tiehi $low tielo]
+  foreach {kind master count level} $spare_kinds {
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+          $iterm connect [expr {$level eq "hi" ? $high_net : $low_net}]
+        }
+      }
+      lappend members $inst $kind
+    }
+  }
+  lassign [dict get $flop_places $group] clock_net flop_x flop_y distance
+  foreach {inst kind} $members {
+    if {$kind eq "flop"} {
+      $inst setLocation $flop_x $flop_y
+      [$inst findITerm CLK] connect [$block findNet $clock_net]
+      dict set clock_nets [$inst getName] $clock_net
+      puts [format "Spares: %s on %s, beside a register %.1f um from its group" [$inst getName] $clock_net \
+        [expr {double($distance) / $dbu}]]
+    } else {
+      $inst setLocation $x $y
+    }
+    $inst setPlacementStatus PLACED
+    lappend spares [list $group $kind $inst $domain]
+  }
+  incr group
+}
+puts "Spares: [llength $spares] cells created in $group groups"
+
+# Legalize the spares into the free sites next to their targets
+detailed_placement
+check_placement -verbose
+
+# Give every cell back its placement status and fix the spares
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+foreach spare $spares {
+  [lindex $spare 2] setPlacementStatus LOCKED
+}
+
+# Keep the spares from later repair
+foreach spare $spares {
+  [lindex $spare 2] setDoNotTouch 1
+}
+global_connect
+
+# Count spare cells that landed on a busy tile
+set on_busy 0
+foreach spare $spares {
+  lassign [center_of [lindex $spare 2]] x y
+  foreach tile $busy {
+    lassign $tile x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      incr on_busy
+    }
+  }
+}
+puts "Spares: $on_busy spare cells on busy tiles"
+
+# Write the spare list, with orientations as DEF names them
+set orients {R0 N MX FS R180 S MY FN}
+set handle [open $spare_dir/spares.csv w]
+puts $handle "group,kind,instance,master,domain,x,y,orient,tie_hi,tie_lo,clock_net"
+foreach spare $spares {
+  lassign $spare group kind inst domain
+  lassign [$inst getLocation] x y
+  set prefix [format "spare_g%03d" $group]
+  set clock_net [expr {$kind eq "flop" ? [dict get $clock_nets [$inst getName]] : ""}]
+  puts $handle [format "%d,%s,%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $group $kind [$inst getName] [[$inst getMaster] getName] $domain \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orients [$inst getOrient]] ${prefix}_tiehi ${prefix}_tielo $clock_net]
+}
+close $handle
+
+# Save the placed groups
+write_db $spare_dir/spare_place.odb
+write_def $spare_dir/spare_place.def
