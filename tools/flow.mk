@@ -209,7 +209,7 @@ HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.li
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc margay_pqe_spares.csv
 HANDOFF_INPUTS = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/spares.csv $(HANDOFF_BEFORE)/closed.v $(HANDOFF_BEFORE)/closed.def \
   tools/timing_view.tcl flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py \
-  scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl $(LAYOUT_COMMON)
+  scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl scripts/spare_timing.tcl $(LAYOUT_COMMON)
 $(HANDOFF_LAYOUT)/handoff.sha: $(HANDOFF_LAYOUT)/final.gds FORCE
 	$(call hash_inputs,$(HANDOFF_INPUTS),handoff)
 
@@ -246,6 +246,9 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 	@python3 scripts/leakage.py --label leakage_before $(HANDOFF_BEFORE)/closed.v > $(HANDOFF_DIR)/reports/leakage_before.txt
 	@python3 scripts/leakage.py --spares --label leakage_after $(HANDOFF_LAYOUT)/final.v > $(HANDOFF_DIR)/reports/leakage_after.txt
 	@cat $(HANDOFF_DIR)/reports/vt_mix_before.txt $(HANDOFF_DIR)/reports/vt_mix_after.txt $(HANDOFF_DIR)/reports/leakage_*.txt | grep FIGURE
+	@echo "delays of the spare kinds at SS and FF"
+	@SPARE_TIMING=$(HANDOFF_DIR)/reports/spare_timing.txt $(TIMER) scripts/spare_timing.tcl > $(HANDOFF_DIR)/logs/spare_timing.log 2>&1 || \
+	  { grep -v "^Warning" $(HANDOFF_DIR)/logs/spare_timing.log | tail -20; exit 1; }
 	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do [ -s $$view ] || { echo "hand-off: no $$view"; exit 1; }; done
 	@touch $@
 
