@@ -18,7 +18,7 @@ RELEASE_2_0_DEF_SHA256 := d4b0a2a91d933be226506fbd4fc00cca857455ea2fc7917627b024
 SPARE_START = $(FLOW_DIR)/release-2.0.checked
 
 .PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 spare-check clean
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 spare-reach spare-check memory-power spare-timing clean
 
 all: test
 
@@ -81,6 +81,24 @@ vt-mix:
 leakage:
 	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+
+# Reach of each spare kind on the tightest control paths, from the kit's
+# SS tables
+spare-reach:
+	@mkdir -p $(SPARE_DIR)/reach
+	REACH_DIR=$(SPARE_DIR)/reach LAYOUT_DEF=$(FLOW_DIR)/final.def $(TIMER) scripts/spare_reach.tcl > $(SPARE_DIR)/reach/reach.log 2>&1
+	@grep "^Reach:" $(SPARE_DIR)/reach/reach.log
+
+# Delays of the spare kinds at SS and FF
+spare-timing:
+	@mkdir -p $(SPARE_DIR)
+	SPARE_TIMING=$(SPARE_DIR)/spare_timing.txt $(TIMER) scripts/spare_timing.tcl > $(SPARE_DIR)/spare_timing.log 2>&1
+	@cat $(SPARE_DIR)/spare_timing.txt
+
+# Workload power of the last whole sign-off run with each memory counted
+# once, at its stated figure
+memory-power:
+	python3 scripts/memory_power.py --run $(SIGNOFF_OUT)/margay_pqe
 
 # Spare cells of the final layout against the spare list
 spare-check:
