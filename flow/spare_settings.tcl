@@ -34,11 +34,14 @@ set spare_busy_limit 0.6
 # Registers around a group that decide its clock domain
 set spare_domain_neighbours 20
 
-# Spare flops on one clock leaf at most, and the slack that the leaf's
-# registers must have, in ps
-set spare_flops_per_leaf 2
+# Spare flops on one clock leaf at most, the slack that the leaf's
+# registers must have, and the margin and delay step that give its room,
+# in ps
+set spare_flops_per_leaf 3
 set spare_leaf_setup_slack 20
 set spare_leaf_hold_slack 10
+set spare_leaf_arrival_margin 0.5
+set spare_flop_arrival_step 1.4
 
 # Clock figures that the stage may move, in ps
 set spare_clock_tolerance 1.0

@@ -193,31 +193,88 @@ dict for {port nets} $leaves {
   }
 }
 
-# Keep to leaves whose registers have slack to spare. Routing a leaf again
-# for a new pin moved the arrival of its registers by up to 4 ps.
-set leaf_slack {}
+# Give each leaf room for spare flops. Each spare flop on a leaf delayed
+# the leaf's registers by up to 1.4 ps at SS, and the top level balances
+# against the block's clock skew (the largest spread of any clock's
+# registers) and port skew (the largest offset of a port register from its
+# clock's mean). A leaf takes as many flops as keep both a margin inside
+# their figures of release 2.0 at SS and FF, and at most three. It takes
+# none when one of its registers lacks setup or hold slack or is among the
+# earliest of its clock.
+set leaf_rows {}
+set bounds {}
+set sums {}
 set handle [open $spare_dir/clock_before.txt.registers]
 foreach line [split [read $handle] "\n"] {
   set fields [split $line " "]
-  if {[llength $fields] != 6} continue
-  lassign $fields - net - - setup hold
-  if {![dict exists $leaf_slack $net]} {
-    dict set leaf_slack $net [list $setup $hold]
+  if {[llength $fields] != 8} continue
+  lassign $fields - net clock slow fast
+  dict lappend leaf_rows $net $fields
+  foreach corner {SS FF} arrival [list $slow $fast] {
+    if {![dict exists $bounds $clock $corner]} {
+      dict set bounds $clock $corner [list $arrival $arrival]
+      dict set sums $clock $corner {0.0 0}
+    }
+    lassign [dict get $bounds $clock $corner] earliest latest
+    dict set bounds $clock $corner [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
+    lassign [dict get $sums $clock $corner] total count
+    dict set sums $clock $corner [list [expr {$total + $arrival}] [expr {$count + 1}]]
   }
-  lassign [dict get $leaf_slack $net] worst_setup worst_hold
-  dict set leaf_slack $net [list [expr {min($worst_setup, $setup)}] [expr {min($worst_hold, $hold)}]]
 }
 close $handle
-set usable {clk {} axi_clk {}}
-dict for {port nets} $leaves {
-  foreach net $nets {
-    lassign [dict get $leaf_slack [$net getName]] setup hold
-    if {$setup >= $spare_leaf_setup_slack && $hold >= $spare_leaf_hold_slack} {
-      dict lappend usable $port $net
+set clock_skew {SS 0.0 FF 0.0}
+set port_skew {SS 0.0 FF 0.0}
+dict for {net rows} $leaf_rows {
+  foreach fields $rows {
+    lassign $fields - - clock slow fast - - on_port
+    foreach corner {SS FF} arrival [list $slow $fast] {
+      lassign [dict get $bounds $clock $corner] earliest latest
+      lassign [dict get $sums $clock $corner] total count
+      dict set clock_skew $corner [expr {max([dict get $clock_skew $corner], $latest - $earliest)}]
+      if {$on_port} {
+        dict set port_skew $corner [expr {max([dict get $port_skew $corner], abs($arrival - $total / $count))}]
+      }
     }
   }
 }
-puts "Spares: [llength [dict get $usable clk]] leaves of clk and [llength [dict get $usable axi_clk]] of axi_clk with [format %.0f $spare_leaf_setup_slack] ps of setup and [format %.0f $spare_leaf_hold_slack] ps of hold slack"
+set room {}
+dict for {port nets} $leaves {
+  foreach net $nets {
+    set free $spare_flops_per_leaf
+    foreach fields [dict get $leaf_rows [$net getName]] {
+      lassign $fields - - clock slow fast setup hold on_port
+      if {$setup < $spare_leaf_setup_slack || $hold < $spare_leaf_hold_slack} {
+        set free 0
+      }
+      foreach corner {SS FF} arrival [list $slow $fast] {
+        lassign [dict get $bounds $clock $corner] earliest latest
+        lassign [dict get $sums $clock $corner] total count
+        if {$arrival < $earliest + $spare_leaf_arrival_margin} {
+          set free 0
+        }
+        set headroom [expr {$earliest + [dict get $clock_skew $corner] - $spare_leaf_arrival_margin - $arrival}]
+        if {$on_port} {
+          set headroom [expr {min($headroom, $total / $count + [dict get $port_skew $corner] - $spare_leaf_arrival_margin - $arrival)}]
+        }
+        set free [expr {min($free, int(floor($headroom / $spare_flop_arrival_step)))}]
+      }
+    }
+    dict set room [$net getName] [expr {max($free, 0)}]
+  }
+}
+puts [format "Spares: clock skew %.2f and %.2f ps, port skew %.2f and %.2f ps at SS and FF on the flow's extraction" \
+  [dict get $clock_skew SS] [dict get $clock_skew FF] [dict get $port_skew SS] [dict get $port_skew FF]]
+set usable {clk {} axi_clk {}}
+dict for {port nets} $leaves {
+  set total 0
+  foreach net $nets {
+    if {[dict get $room [$net getName]] > 0} {
+      dict lappend usable $port $net
+      incr total [dict get $room [$net getName]]
+    }
+  }
+  puts "Spares: [llength [dict get $usable $port]] leaves of $port with room for $total spare flops"
+}
 
 set choices {}
 set group 0
@@ -240,7 +297,7 @@ foreach choice [lsort -real -index 0 $choices] {
   lassign $choice - group ranked
   foreach entry $ranked {
     lassign $entry distance name px py
-    if {[dict exists $taken $name] && [dict get $taken $name] >= $spare_flops_per_leaf} continue
+    if {[dict exists $taken $name] && [dict get $taken $name] >= [dict get $room $name]} continue
     dict incr taken $name
     dict set flop_places $group [list $name $px $py $distance]
     break
