@@ -289,3 +289,81 @@ No target was eased. The runs are described in ``runs/``.
      - The plan's text is corrected. Hold repair buffers the memory inputs,
        and their setup is timed after it.
      - sign-off ``slack`` (hold at FF, setup at SS on the memory pins)
+
+Release 2.1 spare cells
+-----------------------
+
+The plan of release 2.1's spare cells was reviewed against the requirements
+and release 2.0's layout, flow scripts and the kit's Liberty, by a reader
+with no part in it, across ordinary use of the spares, their limits and the
+budgets. The findings SP1 to SP5 were fixed in the plan (Margay-PQE
+implementation plan, section Spare cells) before the stage was written. No
+target was eased. The runs are described in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - A spare flop with its clock tied low is an unclocked register, which
+       the flow's ``check_setup`` and the sign-off's constraint check fail.
+       Before the scan stitch it stops the stitch, made dont_touch before
+       the tree it stops the tree builder, and a spare on a ``clk`` leaf
+       next to the AXI logic cannot replace an ``axi_clk`` register.
+     - major
+     - Each spare flop hangs on an ungated leaf of its own group's clock,
+       beside one of the leaf's registers, with SE, SI and D tied low, out
+       of the chains. The spares are added after the tree and the routing,
+       and made dont_touch once connected. A leaf takes only as many spare
+       flops as keep the block's clock skew and port skew.
+     - sign-off ``constrained`` and ``crossings`` (run 024); spare check
+       item 4 (each flop's leaf walked to its clock port with no gate on the
+       way); scan shift, which counts the 84 spare flops apart and fails on
+       one whose SE is on ``scan_en``; clock gating check, which fails on a
+       spare flop behind a gate (run 023)
+   * - SP2
+     - Spares inserted before detailed placement redo placement, the tree,
+       the hold buffers, routing and the Vt recovery, so the mean clock
+       arrival that the top balances against moves, and release 2.0's thin
+       margins reopen.
+     - major
+     - A stage on release 2.0's routed database adds the spares, with every
+       placed cell locked while they are legalized, and routes only what
+       changed. ``[frozen]`` keeps placement and the clock tree with the
+       spare flops under ``except``.
+     - sign-off ``frozen`` against release 2.0's final DEF (no cell moved or
+       removed, clock tree unchanged but for the spare flops) and
+       ``clocks`` (mean arrival within 0.3 ps, clock skew and port skew
+       within release 2.0's, run 024); clock figures before and after on
+       the flow's extraction (run 023)
+   * - SP3
+     - At a 20 um pitch a path's detour to a spare costs far more than the
+       47 ps that the tightest register writes have.
+     - major
+     - The reach of each kind is timed with the kit's SS tables
+       (``scripts/spare_reach.tcl``). It shows that no pitch meets 47 ps
+       for every kind: the two-stage RVT cells exceed it with no wire. The
+       groups keep a pitch of 12 um, the check holds every function cell
+       within 17 um of a spare gate, and the plan gives the slack that each
+       kind needs there. This finding stays open against its own rule.
+     - plan, section Spare cells (table of added delay); spare check item 6
+       on the final DEF (run 023)
+   * - SP4
+     - The kit's RVT XOR2 has an arc in its FF view that its SS view lacks,
+       and a spare's cell cannot be swapped later without changing the base
+       layers.
+     - minor
+     - The XOR2 spares are LVT, the others RVT.
+     - spare check items 1 and 2 (each spare's planned cell); timing of the
+       spare kinds in the integration notes
+   * - SP5
+     - The plan's count of groups, cells and area did not add up.
+     - minor
+     - The figures are restated from the final DEF: 84 groups, 1,092 spare
+       gates and flops and 168 tie cells, 137.2 um2.
+     - spare check figures (run 023)

@@ -4,8 +4,32 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan. The notes describe release 2.0, the
-1.25 GHz grade. Where releases 1.0 and 1.1 differ, the text says so.
+budgets in the implementation plan. The notes describe release 2.1, which
+is release 2.0, the 1.25 GHz grade, with spare cells in its base layers.
+Where releases 1.0, 1.1 and 2.0 differ, the text says so.
+
+Release 2.1 in place of release 2.0
+-----------------------------------
+
+Release 2.1 is release 2.0's routed layout with 84 groups of spare cells
+added in its free sites, so that a later fix of control or status logic can
+be made in metal and vias alone. No cell of release 2.0 moved, was removed
+or changed its Vt, and the clock tree is release 2.0's with the spare flops
+as its only new sinks (sign-off ``frozen`` against release 2.0's final DEF,
+run 024). For the top level nothing changes but the base layers:
+
+- the GDS, which holds the spare cells and the routing that joins them to
+  their tie cells and clock leaves
+- the netlist, with 1,260 more cells (``spare_g*``), and the SPEF
+- the leakage, by the spares' own 0.27 uW at TT
+
+The function, ports, pins, pin order, outline, M9 supply pins, latency of
+29 cycles, the 800 ps grade and its constraints are release 2.0's. The
+mean register arrival of each clock and the block's clock skew and port
+skew stay within 1 ps of release 2.0's (section Clocks), so you keep your
+clock balance. The abstract LEF obstructs every routing layer over the
+whole block in both releases.
+
 
 Release 2.0 in place of release 1.1
 -----------------------------------
@@ -58,7 +82,7 @@ Everything else stays as release 1.1 has it:
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 2.0 into ``build/handoff/``:
+``make handoff`` writes every view of release 2.1 into ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +103,15 @@ Hand-off views
      - ``margay_pqe_func.sdc``, ``margay_pqe_shift.sdc``
    * - Timing reports at SS and FF, leakage before and after the Vt recovery
      - ``reports/``
+   * - Spare cells and the delays of their kinds
+     - ``margay_pqe_spares.csv``, ``reports/spare_timing.txt``
 
-Releases 1.0 and 1.1 are rebuilt from their own commits. ``make
-release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28
-into ``build/release-1.0/src`` or ``build/release-1.1/src``, run that
-commit's own ``make signoff`` and ``make handoff`` there, and leave its
-views in the ``build/handoff/`` folder of that tree.
+Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits. ``make
+release-1.0``, ``make release-1.1`` and ``make release-2.0`` extract commit
+a126cda, 6f05d28 or 782ee69 into ``build/release-R/src``, run that commit's
+own ``make signoff`` and ``make handoff`` there against the locked limits of
+that release, and leave its views in the ``build/handoff/`` folder of that
+tree.
 
 The kit has one set of extraction rules, so one SPEF file serves every
 corner. Each timing view is written in a session of its own with one corner
@@ -100,13 +127,13 @@ delays, which a global ``set_timing_derate`` does).
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
-extraction. In run 021 the flat runs on the sign-off parasitics repeated
+extraction. In run 024 the flat runs on the sign-off parasitics repeated
 the sign-off's worst slacks at every corner, and every port of each view
 lay within 1.32 ps of the netlist timed flat on the hand-off parasitics,
 inside the check's 2 ps. The two extractions give the netlist these worst
 slacks:
 
-.. list-table:: Worst slack of the netlist timed flat, in ps (run 021)
+.. list-table:: Worst slack of the netlist timed flat, in ps (run 024)
    :header-rows: 1
 
    * - Corner
@@ -115,31 +142,32 @@ slacks:
      - Hold, sign-off parasitics
      - Hold, hand-off parasitics
    * - SS
-     - 21.46
+     - 21.71
      - 15.35
-     - 19.70
-     - 20.13
+     - 16.93
+     - 17.33
    * - TT
-     - 142.01
-     - 142.16
+     - 142.35
+     - 141.89
      - 11.01
-     - 11.21
+     - 11.20
    * - FF
-     - 179.20
-     - 179.30
-     - 5.88
+     - 179.40
+     - 179.21
+     - 5.87
      - 5.99
 
-At SS the hand-off extraction gives 6.1 ps less setup slack than the
-sign-off's. At TT and FF the two lie within 0.15 ps, and for hold the
-hand-off extraction is up to 0.43 ps optimistic.
+At SS the hand-off extraction gives 6.4 ps less setup slack than the
+sign-off's. At TT and FF the two lie within 0.5 ps, and for hold the
+hand-off extraction is up to 0.4 ps optimistic.
 
-Run 021 also compared every port. Against the netlist timed on the
+Run 024 also compared every port. Against the netlist timed on the
 sign-off parasitics, the views lie within 10.2 ps at SS, 6.4 ps at TT and
-4.7 ps at FF. The largest gaps are the AXI read outputs and ``scan_out``,
-whose clock-to-output times the hand-off extraction gives later (up to
-10.2 ps late and 8.3 ps early at SS, 4.7 and 4.1 ps at FF), and
-``scan_in``, which the view lets change up to 8.0 ps earlier at SS. That is
+4.7 ps at FF, as in release 2.0 (run 021). The largest gaps are the AXI
+read outputs and ``scan_out``, whose clock-to-output times the hand-off
+extraction gives later (up to 10.2 ps late and 8.3 ps early at SS, 4.7 ps
+at FF), and ``scan_in``, which the view lets change up to 9.4 ps earlier
+at SS (8.0 ps in release 2.0). That is
 pessimistic for setup and optimistic by the same amount for hold. The two
 extractions are the same as in releases 1.0 and 1.1, which show the same
 pattern (see below), so keep 5 ps of hold margin at FF on the block's
@@ -246,37 +274,48 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
+     - Release 2.1 (run 024)
      - Release 2.0 (run 021)
      - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
+     - 199.3
      - 199.0
      - 185.3
    * - ``clk``
      - TT
+     - 144.3
      - 144.0
      - 134.8
    * - ``clk``
      - FF
+     - 113.5
      - 113.3
      - 106.7
    * - ``axi_clk``
      - SS
+     - 208.8
      - 208.7
      - 199.2
    * - ``axi_clk``
      - TT
+     - 153.2
      - 153.1
      - 146.5
    * - ``axi_clk``
      - FF
+     - 121.5
      - 121.4
      - 116.3
 
-Release 2.0's sign-off reports a clock skew of 14.0 ps and a skew of 9.2 ps
-at the port registers (run 021). In releases 1.0 and 1.1 the clock skew was
-17.9 ps, and the registers next to the ports lay within 6.4 ps (SS) to
-8.3 ps (FF) of their clock's mean.
+Release 2.1's sign-off reports a clock skew of 14.0 ps and a skew of 9.0 ps
+at the port registers (run 024), against 14.0 and 9.2 ps in release 2.0
+(run 021). The clock skew is the spread from the earliest to the latest
+register of a clock, and the port skew the largest offset of a register on
+a port path from its clock's mean. The spare flops of release 2.1 sit only
+on leaves where they keep both within release 2.0's figures. In releases
+1.0 and 1.1 the clock skew was 17.9 ps, and the registers next to the ports
+lay within 6.4 ps (SS) to 8.3 ps (FF) of their clock's mean.
 
 Pixel outputs
 -------------
@@ -334,10 +373,21 @@ clock. At 1.25 GHz it is 3.53 mW for each 256x64 bank, 2.36 mW for each
 256x32 bank and 1.18 mW for each 32x46 table, 20.0 mW for the nine (3.0,
 2.0 and 1.0 mW at 1.0625 GHz). The kit's memory views used here carry
 clock-pin power of their own, and sign-off adds the stated figures on top.
-In run 021 the power and drop analysis count the memories at 51.5 mW and
-the block at 68.7 mW at TT on the workload, which gives 2.61% (18.3 mV) of
-drop on VDD, the worse rail, and 1.94% (13.6 mV) on VSS. Both memory
-figures are estimates, and counting them together is on the safe side.
+In run 024 the power and drop analysis count the memories at 51.5 mW and
+the block at 68.9 mW at TT on the workload (68.7 mW in release 2.0, run
+021), which gives 2.62% (18.3 mV) of drop on VDD, the worse rail. Both
+memory figures are estimates, and counting them together is on the safe
+side, so keep that figure for the grid and the drop.
+
+For your power budget, count each memory once, at its stated figure. The
+sign-off lists each instance's power: in run 024 the nine memories' kit
+views carry 31.47 mW and their stated figures add 20.04 mW, and the
+standard cells draw 17.36 mW, 2.98 mW of it in the clock tree. The block
+therefore draws 68.87 - 31.47 = 37.40 mW at TT on the workload, with the
+memories at 20.04 mW (``make memory-power``, which reads a whole sign-off
+run). Release 2.0 drew 37.24 mW counted the same way (run 021). Most of
+the 0.16 mW more is the 84 spare flops, which are clocked in every cycle,
+and the leaves that carry them.
 
 Releases 1.0 and 1.1 count the memories at 43.9 mW (26.9 mW of clock-pin
 power and 17.0 mW stated) and the block at 57.6 mW, with 2.22% of drop on
@@ -396,6 +446,91 @@ alike in every release.
      - ``axi_clk``
      - 271
      - inverted
+
+Spare cells
+-----------
+
+Release 2.1 holds 84 groups of spare cells for a later fix in metal and
+vias alone. ``make handoff`` lists every spare in
+``build/handoff/margay_pqe_spares.csv``, one row per cell: group, kind,
+instance, cell, clock domain, placement point and orientation as the DEF
+gives them, the group's tie cells, and for a flop its clock net. Each group
+holds these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Delay at SS, FF (ps)
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 16.4, 9.4
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 34.8, 19.0
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 28.8, 16.3
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 26.7, 14.5
+   * - AND2
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 36.8, 20.7
+   * - OR2
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - 41.4, 21.7
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 30.4, 16.9
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 30.3, 17.0
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 32.4, 18.7
+   * - Flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 83.3, 38.6 (clock to QN)
+   * - Tie cells
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     -
+
+The delays are the slowest arc of each cell from a 20 ps input slew into
+2 fF, from the kit's tables (``make spare-timing``,
+``reports/spare_timing.txt`` in the hand-off). Every input of a spare is on
+its own group's TIEHI or TIELO cell and every output is open, so a fix
+takes an input off its tie net and wires it, and wires the output. The XOR2
+is LVT and the rest RVT, and a fix must keep each spare's cell, since a
+swap changes the base layers.
+
+Every function cell lies within 16.2 um of a spare of each gate kind. A
+detour of that length costs a path 69 to 91 ps at SS, so the tightest
+control paths, the register writes from ``axi_clk`` to ``clk`` with 47 ps
+of slack, can take only an inverter within 8.8 um or a NAND2 within 6.7 um
+of the net that the fix cuts (Margay-PQE implementation plan, section Spare
+cells).
+
+Each spare flop hangs on an ungated leaf of its group's clock, beside one
+of the leaf's registers, so a fix needs no new clock branch. Its D, SE and
+SI are tied low, and it is in no scan chain: a fix that uses one leaves it
+outside the chains, or changes the chain order that the scan notes give.
+Every function cell lies within 58.3 um of a spare flop, because the flops
+sit only on the leaves that have room for them within the clock figures
+below. The spare cells add 0.27 uW of leakage at TT.
 
 Firmware
 --------

@@ -3,18 +3,21 @@ Margay-PQE implementation plan
 
 Margay-PQE is hardened as one flat ASAP7 block, ``margay_pqe``, with nine
 SRAM macros and a datapath that runs at 800 ps (1.25 GHz) at the SS corner
-(0.63 V, 100 C). This is release 2.0, which takes release 1.1's place on the
-die with the same outline, pins, supply pins, latency and function. Releases
-1.0 and 1.1 ran at 941 ps and stay as they were, rebuilt from their own
-commits. This plan gives the stage schedule, the clocks and constraints, the
-outline and floorplan, the power grid and the scan chains, and tells you how
-to run the layout flow. The function is defined in the specification and
-the ports in the interface description.
+(0.63 V, 100 C). Release 2.0 takes release 1.1's place on the die with the
+same outline, pins, supply pins, latency and function, and release 2.1 is
+release 2.0's layout with spare cells added for later fixes in metal and
+vias alone. Releases 1.0 and 1.1 ran at 941 ps and stay as they were,
+rebuilt from their own commits, as release 2.0 is. This plan gives the
+stage schedule, the clocks and constraints, the outline and floorplan, the
+power grid, the scan chains and the spare cells, and tells you how to run
+the layout flow. The function is defined in the specification and the
+ports in the interface description.
 
 Figures marked with a run number come from that run. Runs 016 and 019 to
-021 are release 2.0's, and the earlier runs are those of releases 1.0 and
-1.1. Run 021 is release 2.0's RTL freeze, and its figures are the
-release's.
+022 are release 2.0's, runs 023 and 024 release 2.1's, and the earlier runs
+are those of releases 1.0 and 1.1. Run 021 is release 2.0's RTL freeze, and
+its figures are release 2.0's and, except where the section on spare cells
+gives others, release 2.1's.
 Timing rests on the memories' typical-only views, so every slack through a
 macro is an estimate.
 
@@ -925,11 +928,255 @@ the timing after it. In run 021 it extracted its own parasitics and found
 nothing to repair, with setup at 15.2 ps and hold at 6.0 ps and no slew,
 capacitance or fanout violation, so it added, removed and changed no cell.
 
+Spare cells
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a
+small fix of control or status logic can later be made in metal and vias
+alone. The spares are added to release 2.0's routed database by a stage of
+their own, so release 2.0's placement, clock tree, Vt assignment, routing
+and views are kept. ``flow/spares_place.tcl`` places the groups and ties
+their inputs, ``flow/spares_route.tcl`` routes what changed and fills again,
+and ``flow/spare_settings.tcl`` holds their settings. The stage starts only
+from a final DEF whose SHA-256 is release 2.0's (d4b0a2a9), and writes
+``build/spares`` (``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+and the spare list ``spares.csv``).
+
+Each group holds these cells, of types that the design already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Inputs tied
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - low
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - AND2, OR2
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+     - low, high
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - low, high
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - Flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - D, SE and SI low
+   * - Tie cells
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 
+
+Every input goes to its own group's tie cell, never to a rail, and every
+output is left open. The levels keep two transistors in series off in each
+gate, which leaks least. The spares are RVT because a spare leaks for the
+life of the part. The XOR2 is LVT because the kit's RVT XOR2 has an arc in
+its FF view that its SS view lacks, which is also why the Vt recovery keeps
+XOR2 out of RVT, and a later fix cannot swap a spare's cell without
+changing the base layers.
+
+A spare flop is a clocked register, so that a later fix needs no new clock
+branch. Each one sits beside a register of an ungated leaf of its group's
+clock, on that leaf, so that only a short wire joins the leaf. The flop's
+pin and wire still delay the leaf's other registers, by up to 1.4 ps at SS
+for each spare flop (run 023), and the top level balances against the
+block's clock skew (the spread from the earliest to the latest register of
+a clock) and port skew (the largest offset of a port register from its
+clock's mean). A leaf therefore takes as many spare flops as keep its
+registers 0.5 ps inside release 2.0's clock skew and port skew at SS and
+FF, and at most three. It takes none where a register has less than 20 ps
+of setup or 10 ps of hold slack, or arrives within 0.5 ps of the earliest
+register of its clock. Of the 77 ungated leaves, 48 of ``clk`` and 11 of
+``axi_clk`` have room, for 145 flops. The flops' D, SE and SI are tied low,
+so they stay out of the scan chains, and the scan records count them apart.
+A group takes ``axi_clk`` when most of the 20 registers nearest to it are
+on ``axi_clk``.
+
+Pitch of the groups
+~~~~~~~~~~~~~~~~~~~
+
+A spare should serve a control path with 47 ps of slack, which is what the
+tightest register writes from ``axi_clk`` to ``clk`` have (into
+``u_map.u_writer.reg_rows`` and ``u_core_ctrl.core_rdata``). The fix cuts
+one net of the path: the original driver then drives a wire out to the
+spare, and the spare drives a wire of the same length back, 2d of wire for
+a spare at Manhattan distance d. ``scripts/spare_reach.tcl`` times this with
+the kit's SS tables and the 5% late derate, with the slowest gate that
+drives those paths (``NAND2x1_ASAP7_75t_R``, 50 ps input slew, 3.3 fF on
+the rest of its net), M2 wire from the kit's ``setRC.tcl``
+(0.0462 kohm/um, 0.185 fF/um) and a register's D pin as the load.
+
+.. list-table:: Added delay at SS in ps, and the distance at which it reaches 47 ps
+   :header-rows: 1
+
+   * - Spare
+     - 0 um
+     - 4 um
+     - 8 um
+     - 12 um
+     - 16 um
+     - 20 um
+     - Reach (um)
+   * - INVx2
+     - 22.5
+     - 33.4
+     - 44.8
+     - 56.8
+     - 68.5
+     - 80.3
+     - 8.8
+   * - NAND2x1
+     - 25.1
+     - 37.8
+     - 51.2
+     - 65.0
+     - 78.2
+     - 91.7
+     - 6.7
+   * - NOR2x1
+     - 34.0
+     - 48.3
+     - 62.2
+     - 76.6
+     - 90.7
+     - 105.1
+     - 3.6
+   * - AOI22x1
+     - 33.8
+     - 47.1
+     - 60.0
+     - 73.3
+     - 86.5
+     - 99.9
+     - 4.0
+   * - OAI22x1
+     - 33.1
+     - 46.4
+     - 59.4
+     - 72.8
+     - 86.1
+     - 99.6
+     - 4.2
+   * - XOR2x1 (LVT)
+     - 38.7
+     - 49.0
+     - 59.2
+     - 69.6
+     - 80.1
+     - 90.8
+     - 3.2
+   * - BUFx2
+     - 42.8
+     - 53.8
+     - 64.1
+     - 74.7
+     - 85.4
+     - 96.1
+     - 1.5
+   * - AND2x2
+     - 44.2
+     - 55.1
+     - 65.4
+     - 76.0
+     - 86.6
+     - 97.2
+     - 1.0
+   * - OR2x2
+     - 45.9
+     - 57.1
+     - 67.8
+     - 78.7
+     - 89.6
+     - 100.6
+     - 0.4
+
+The rule cannot be met. The two-stage RVT cells add 43 to 46 ps before any
+wire, and the NAND2, the fastest gate with two inputs, reaches 6.7 um. A
+group takes about 6 um of row, so no grid of groups brings every cell
+within that. The drivers on those paths vary, and behind an ``AND4x2`` LVT
+driver the NAND2 reaches 13.2 um, so the tightest paths can take an
+inverting spare that lies close to the right net, not any spare of the
+grid.
+
+The groups therefore keep the pitch of about 12 um and the budget of about
+3% of the cells and under 1% of the core area. The core is cut into 14 by 7
+tiles of 11.96 um, with a group in the middle of each. A point on a memory
+or its halo, or within 3 um of one of the 20 tiles of release 2.0's
+placement congestion map that use over 60% of their tracks, moves to the
+nearest free place, and is dropped when that lies within half a pitch of
+another group. The largest distance from a function cell to a spare gate
+that this grid keeps is one pitch, half a group and 2 um for moved groups,
+17 um. At 16 um a spare gate needs 69 to 91 ps of slack (table above), so
+paths with less take only the nearest inverting spares. The spare flops
+follow the leaves with room, and their spread is a measured figure, not a
+derived one: the check holds them to 60 um.
+
+.. list-table:: Spare figures (run 023)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 84 (82 on ``clk``, 2 on ``axi_clk``), 24 of them moved off memories
+       or busy tiles, 14 grid points dropped
+   * - Spare cells
+     - 1,092 gates and flops and 168 tie cells, 1,260 in all (3.7% of
+       release 2.0's 34,420 placed cells)
+   * - Area
+     - 137.2 um2, 0.98% of the 14,011 um2 core
+   * - Largest distance to a spare gate
+     - 14.0 um (NOR2) to 16.2 um (AND2), against 17 um
+   * - Largest distance to a spare flop
+     - 58.3 um, against 60 um
+   * - Spare cells on a busy tile
+     - none
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+The stage takes the fill off, creates the groups at their points with every
+placed cell locked, so that legalization moves only the spares, and fixes
+them. Each spare's pins are connected again inside an incremental global
+route, so that the router takes their nets as changed, and the router then
+routes them in detail on the routed database. The fill goes back and the
+new cells join the supplies. In run 023 the router routed the tie nets and
+the leaves that gained a flop again, moved some neighbors, and left no
+violation. The sign-off's ``frozen`` check counts the nets rerouted, the
+1,260 cells added, and none moved or removed (run 024).
+
+``make spares`` also times release 2.0 and the result on the flow's own
+extraction (``build/spares/clock_before.txt`` and ``clock_after.txt``), with
+each register's arrival, slack and port flag in a ``.registers`` list
+beside them. The mean register arrival, the spread and the port offset of
+both clocks must stay within 1 ps of release 2.0's.
+
 Hand-off views
 --------------
 
-``make handoff`` writes release 2.0's views that the integration notes list
-into ``build/handoff``. Each timing view is written in a session with its
+``make handoff`` writes release 2.1's views that the integration notes list
+into ``build/handoff``, from the layout with spares, with the spare list and
+the delays of the spare kinds beside them. Each timing view is written in a session with its
 corner alone, from a copy of the functional constraints without the
 ``set_driving_cell`` lines, and with every input of a gate timed alone.
 The router's default takes two inputs that carry one signal and its
@@ -943,7 +1190,8 @@ the clock latency and skew, and the Vt mix and typical leakage before and
 after the recovery. In run 021 the hand-off check passed. Every view came
 within 1.32 ps of the netlist timed flat on the hand-off parasitics, and
 the netlist timed flat on the sign-off parasitics repeated the sign-off's
-worst setup and hold at SS, TT and FF to 0.01 ps.
+worst setup and hold at SS, TT and FF to 0.01 ps. Run 024 repeated both on
+release 2.1's views.
 
 Running the flow
 ----------------
@@ -977,32 +1225,37 @@ the tool behind each target. You run:
        ``final.def`` and ``final.v``
    * - ``make gds``
      - the GDS with the kit's cells
+   * - ``make spares``
+     - the check that ``final.def`` is release 2.0's, the busy tiles of the
+       placement, the spare groups and their routing into
+       ``build/spares``, its GDS, and the clock figures before and after
    * - ``make handoff``
-     - release 2.0's hand-off views and reports in ``build/handoff``
+     - release 2.1's hand-off views, reports and spare list in
+       ``build/handoff``
    * - ``make layout``
-     - ``ci-flow``, ``gds`` and ``handoff``, which is everything from a
-       clean checkout
+     - ``ci-flow``, ``gds``, ``spares`` and ``handoff``, which is
+       everything from a clean checkout
    * - ``make signoff``
-     - release 1.1's final DEF for the drop-in check, release 2.0's layout,
-       the whole sign-off run, then ``make own-checks``
+     - the layout, the whole sign-off run, then ``make own-checks``
    * - ``make own-checks``
      - the four-state reset check, the scan shift, the clock gating check on
        the RTL and the final netlist, the floorplan check, the Vt mix, the
-       leakage before and after the recovery, and the hand-off check
-   * - ``make release-1.1-layout``
-     - release 1.1's layout alone, rebuilt from its commit 6f05d28, with
-       its final DEF in ``build/release-1.1/src/build/eco``
-   * - ``make release-1.0``, ``make release-1.1``
-     - release 1.0 or 1.1 extracted from its commit (a126cda, 6f05d28) into
-       ``build/release-1.0/src`` or ``build/release-1.1/src``, where the
-       lines of its own ``make signoff`` recipe and its ``make handoff``
-       run, and its final DEF compared with the release's recorded SHA-256
-       (364a01a1, f453c8fa). It fails plainly when the commit is not in the
-       checkout, and names a failing ``lock`` check, which compares the
-       release with the locked files of the 800 ps grade, apart from any
-       other failure.
+       leakage before and after the recovery, the spare check and the
+       hand-off check
+   * - ``make spare-reach``, ``make spare-timing``
+     - the reach of each spare kind on the tightest control paths, and the
+       delays of the spare kinds at SS and FF
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``
+     - release 1.0, 1.1 or 2.0 extracted from its commit (a126cda, 6f05d28,
+       782ee69) into ``build/release-R/src``, where the lines of its own
+       ``make signoff`` recipe and its ``make handoff`` run against the lock
+       in force at its release, and its final DEF compared with the
+       release's recorded SHA-256 (364a01a1, f453c8fa, d4b0a2a9). It fails
+       plainly, before any sign-off, when the commit or that lock is not
+       found.
    * - ``make layout-picture``
-     - ``doc/layout.png``, the routed design without its supply grid
+     - ``doc/layout.png``, the routed design with spares, without its
+       supply grid
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
@@ -1028,7 +1281,7 @@ What was run
 
 Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
-it with the record written.
+it with the record written. Release 2.1's come from runs 023 and 024.
 
 .. list-table::
    :header-rows: 1
@@ -1083,8 +1336,17 @@ it with the record written.
    * - releases 1.0 and 1.1 rebuilt from their commits
      - release 1.1's final DEF (SHA-256 f453c8fa, rebuilt from 6f05d28) is
        the reference of run 021's ``frozen`` check. Run 017 rebuilt both
-       releases with ``make release-1.0`` and ``make release-1.1`` bit for
-       bit as recorded, and their own sign-off failed on the ``lock`` check
-       alone, because the lock now holds release 2.0's files. Run 013
-       rebuilt release 1.0 and run 015 both releases from clean checkouts,
-       and each passed its sign-off
+       releases bit for bit, when their sign-off still failed on the
+       ``lock`` check alone, as it compared them with release 2.0's locked
+       files. Run 025 rebuilt releases 1.0, 1.1 and 2.0, each against the
+       lock in force at its release, bit for bit and with every sign-off
+       run and own check passing
+   * - spare stage of release 2.1
+     - six trials of the grid and the spare flops' leaves; the last keeps
+       every mean register arrival, spread and port offset within 0.36 ps
+       and the worst slacks on the flow's extraction (run 023)
+   * - whole sign-off of release 2.1, with ``--record``
+     - SIGNOFF PASS, 30 checks, ``frozen`` with placement and clock tree
+       against release 2.0's final DEF, 12 of 12 planted faults caught,
+       record written; own checks, the spare check among them, and the
+       hand-off check passed (run 024)

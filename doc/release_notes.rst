@@ -1,6 +1,96 @@
 Margay-PQE release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with 84 groups of spare cells in its base
+layers, so that a later fix of control or status logic, or of one datapath
+bit, can be made in metal and vias alone. Each group holds two inverters,
+a buffer, two NAND2, two NOR2, an AND2, an OR2, an AOI22, an OAI22, an
+XOR2 and a scan flip-flop, with its own TIEHI and TIELO cell. The spares
+are RVT, except the XOR2, which is LVT. Every input is tied, every output
+open, and each spare flop hangs on an ungated clock leaf of its group's
+clock, out of the scan chains. The hand-off lists every spare
+(``margay_pqe_spares.csv``) with the delays of each kind at SS and FF, and
+the integration notes tell how a fix uses them.
+
+The spares were added by a stage of their own on release 2.0's routed
+database, so release 2.0's placement, clock tree, Vt assignment and routing
+are kept. The stage takes the fill off, places the groups in free sites on
+a 12 um grid off the memories and the busiest routing tiles, ties their
+inputs, hangs the flops, routes what changed and fills again (run 023).
+The sign-off compared the result with release 2.0's final DEF and found the
+ports, pins, pin order, outline, placement, clock tree and M9 layer
+unchanged, with the spare flops as the only new clock sinks (run 024). The
+function, latency, timing grade and constraints are release 2.0's, and the
+mean register arrival of each clock moved by 0.3 ps at most, with the
+block's clock skew and port skew within release 2.0's.
+
+Release 2.1 changes the GDS, the netlist and the SPEF. The abstract LEF
+obstructs every routing layer over the block, as release 2.0's does, and
+the timing views hold the same ports and arcs.
+
+.. list-table:: Figures of release 2.1 (run 024) against release 2.0 (run 021)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.0
+   * - Setup at SS, ``func`` and ``shift``
+     - +21.7, +223.4 ps
+     - +21.5, +222.7 ps
+   * - Hold at SS, TT and FF
+     - +16.9, +11.0, +5.9 ps
+     - +19.7, +11.0, +5.9 ps
+   * - Mean register arrival at SS, ``clk`` and ``axi_clk``
+     - 199.3, 208.8 ps
+     - 199.0, 208.7 ps
+   * - Clock skew, port skew
+     - 14.0, 9.0 ps
+     - 14.0, 9.2 ps
+   * - Cells placed, cell area
+     - 35,680 (34,420 and 1,260 spares), 5,157.4 um2
+     - 34,420, 5,020.3 um2
+   * - SLVT and RVT share of the function's cells
+     - 20.12%, 36.95% (19.41%, 38.94% with the spares)
+     - 20.12%, 36.95%
+   * - TT leakage of the cells after the recovery
+     - 83.8 uW, of it the spares 0.27 uW
+     - 83.5 uW
+   * - Power at TT on the workload, memories counted twice (estimate)
+     - 68.9 mW
+     - 68.7 mW
+   * - Power at TT, each memory once at its stated figure (estimate)
+     - 37.4 mW
+     - 37.2 mW
+   * - Static IR drop on VDD (estimate)
+     - 2.62%
+     - 2.61%
+   * - Own checks planted with faults
+     - 12 of 12 caught
+     - 10 of 10
+
+Known limits
+~~~~~~~~~~~~
+
+- A spare gate lies within 16.2 um of every function cell, a spare flop
+  within 58.3 um. The plan asked that a spare serve a control path with
+  47 ps of slack, and no grid can: the kit's RVT AND2, OR2 and buffer add
+  43 to 46 ps before any wire, and a NAND2 reaches 6.7 um, an inverter
+  8.8 um (``make spare-reach``). The tightest paths, the register writes
+  from ``axi_clk`` to ``clk``, can take only an inverting spare close to
+  the net that the fix cuts.
+- The spare flops sit only on the 38 leaves that have room for them within
+  the clock figures above, so they lie further from the cells than the
+  spare gates. Their bound of 60 um is the measured spread, not a figure
+  derived from timing.
+- Hold at SS fell by 2.8 ps, to 16.9 ps, on a scan input path into
+  ``u_core_ctrl.core_rdata[61]``, whose leaf carries three spare flops and
+  whose clock arrives 1.4 ps later (run 024). The rest of the loss was not
+  traced. The block's worst hold is at FF and unchanged.
+- The limits of release 2.0 below hold as well.
+
 Release 2.0
 -----------
 

@@ -515,25 +515,32 @@ Other own checks
 ----------------
 
 The project's own scripts cover what the sign-off command does not
-measure. ``make own-checks`` runs them all on the final layout, and every
-one passed in run 021.
+measure. ``make own-checks`` runs them all on the final layout, which is
+release 2.1's layout with spares, and every one passed in run 024. The
+checks judge the function's cells and flops and count the spare cells
+apart.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - What it does, and its result in run 021
+     - What it does, and its result in run 024
    * - four-state reset (``make xprop``)
      - Simulates the RTL from an unknown state through a reset in the
        four-state simulator and requires that no control output is unknown
        after it. ``XPROP PASS``.
    * - scan shift (``make scan-shift``)
      - Shifts a pattern through every chain of the final netlist at 5 ns
-       and reads every flop back. 9 chains, 4,779 flops, 1,144 shifts,
-       nothing wrong or unknown.
+       and reads every flop back, and requires every spare flop to stay out
+       of the chains with SE and SI on a tie cell. 9 chains, 4,779 flops,
+       1,144 shifts, nothing wrong or unknown, 84 spare flops held out. A
+       copy with one spare flop's SE on ``scan_en`` fails.
    * - clock gating (``make gating``)
-     - As above. ``GATING PASS`` on the RTL and on the final netlist.
+     - As above, with the spare flops left out of the shares, and a spare
+       flop behind a gate counted as a failure (seen on a copy with one
+       moved onto a gated leaf). ``GATING PASS`` on the RTL and on the
+       final netlist.
    * - floorplan and scan targets (``make floorplan-check``)
      - Holds the placed design and the flow's settings to the outline
        exactly (``die_width`` x ``die_height`` at the origin, rows filling
@@ -542,11 +549,21 @@ one passed in run 021.
        pin sides, macro orientation, nine chains and routing layers.
        54.9% at the start and 55.6% placed.
    * - Vt mix (``make vt-mix``)
-     - SLVT at most 32% and RVT at least 35% of cells in the final DEF.
-       SLVT 20.12%, RVT 36.95%.
+     - SLVT at most 32% and RVT at least 35% of the function's cells in the
+       final DEF, and the mix with the spares. SLVT 20.12%, RVT 36.95%;
+       with the spares 19.41% and 38.94%.
    * - leakage (``make leakage``)
-     - TT cell leakage before and after the Vt recovery, which must fall.
-       123.9 uW before, 83.5 uW after.
+     - TT cell leakage before and after the Vt recovery, which must fall,
+       and the spares' own leakage. 123.9 uW before, 83.8 uW after, of which
+       the spares 0.27 uW.
+   * - spare cells (``make spare-check``)
+     - Holds the final DEF and netlist to the spare stage's list: every
+       group with its planned cells, places and orientations, fixed; every
+       input on its own group's tie cell; every flop on an ungated leaf of
+       its domain, walked up to the clock pin; no load on any spare output;
+       and every function cell within 17 um of a spare of each gate kind
+       and 60 um of a spare flop. Draws the distance map. 84 groups, gates
+       within 16.2 um, flops within 58.3 um, ``SPARES PASS``.
    * - hand-off views (``make handoff-check``)
      - Reads the views back as the integrator does, checks the abstract
        against the layout and the constraints from a folder of their own,
@@ -554,8 +571,9 @@ one passed in run 021.
        hand-off parasitics and on the sign-off's. The flat runs on the
        sign-off parasitics read the constraints as the sign-off resolved
        them, and must repeat its worst slacks. Passed, with every view
-       within 1.32 ps of flat timing on the hand-off parasitics. In run 020
-       it passed only once that was in (commit ed8d478).
+       within 1.32 ps of flat timing on the hand-off parasitics, as in
+       release 2.0. In run 020 it passed only once that was in (commit
+       ed8d478).
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -569,7 +587,7 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
 
    * - Fault
      - Check
-     - Planted in run 021
+     - Planted in run 024
    * - every RVT cell of the final DEF made SLVT
      - Vt mix
      - caught
@@ -594,6 +612,12 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
    * - group 3 clock gate enable widened by one stage, RTL and netlist
      - clock gating
      - caught (two faults)
+   * - the first spare group taken out of the final DEF and netlist
+     - spare cells
+     - caught (``is listed but missing from the DEF``)
+   * - a spare NAND2's output joined to a function net with loads
+     - spare cells
+     - caught (``is loaded in the netlist``)
 
 A die one site wider keeps every pin and macro within the other checks'
 tolerance and the shape 2:1 within a thousandth, so only the exact outline
@@ -610,30 +634,28 @@ through placement with the placement checks in both modes, the equivalence
 check of the placed netlist against the RTL and the floorplan check, the
 early sign-off of the placed design, and the clock gating check on the RTL.
 
-``make signoff`` builds release 1.1's final DEF for the drop-in comparison
-(``make release-1.1-layout``), then release 2.0's layout to GDS with its
+``make signoff`` builds release 2.0's layout to GDS, checks that its final
+DEF is release 2.0's (SHA-256 d4b0a2a9), adds the spares, builds the
 hand-off views, then runs the whole sign-off
 (``signoff run signoff/margay_pqe.toml -j 8``) and ``make own-checks``. Run
-021 ran the same sign-off with ``--record`` on release 2.0's layout, then
-``make handoff`` and ``make own-checks``. It passed 30 checks, caught the
-10 planted faults and wrote its figures to the record, so its verdict is
-SIGNOFF PASS, and the own checks passed. Run 020 had failed the record
-check alone, whose recorded figures were still release 1.0's. The release
-run (``signoff run --release``) on commit 782ee69 gave SIGNOFF PASS with
-nothing open, and a clean checkout of that commit rebuilt the same final
-DEF with ``make signoff``, passed the sign-off with the record's figures
-repeated, and passed every own check (run 022).
+024 ran the same sign-off with ``--record`` on release 2.1's layout, then
+``make handoff`` and the own checks. It passed 30 checks, caught the 12
+planted faults and wrote its figures to the record, so its verdict is
+SIGNOFF PASS, and the own checks passed. Release 2.0's own runs are runs
+021 and 022.
 
-Releases 1.0 and 1.1 are no longer built from this tree's sources. ``make
-release-1.0`` and ``make release-1.1`` extract commit a126cda or 6f05d28
-into ``build/release-1.0/src`` or ``build/release-1.1/src``, run the lines
-of that commit's own ``make signoff`` recipe one by one, then its ``make
-handoff``, and compare the final DEF with the one recorded in run 013 or
-015. Each fails plainly when its commit is not in the checkout. Their
-sign-off runs fail the ``lock`` check from this checkout, because the
-locked files beside it hold the 800 ps grade, and the targets name that
-failure apart from any other. In run 017 every other check and every own
-check of both releases passed.
+Earlier releases are not built from this tree's sources. ``make
+release-1.0``, ``make release-1.1`` and ``make release-2.0`` extract commit
+a126cda, 6f05d28 or 782ee69 into ``build/release-R/src``, run the lines of
+that commit's own ``make signoff`` recipe one by one, then its ``make
+handoff``, and compare the final DEF with the one recorded in run 013, 015
+or 022. Each is judged against the lock that was in force at its release,
+which the folder beside the checkout keeps for each release, and each fails
+plainly, before any sign-off, when its commit or its lock is not found. A
+sign-off step counts only with SIGNOFF PASS. Release 2.0's tree is a clone
+at its commit, because its own ``make signoff`` rebuilds release 1.1 from
+git history. In run 025 all three rebuilt their recorded final DEFs with
+every sign-off run and own check passing.
 
 Releases 1.0 and 1.1
 --------------------

@@ -22,3 +22,5 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 021-map-products-signoff,b5f8a44,18,sign-off (whole) with --record,21.5,0.0,93.2,5.9,0,0,5020.3,57.8,"RTL freeze of release 2.0: hand-written Booth and Dadda map products; routed +33.3 ps before and +15.2 ps after the Vt recovery on the flow's extraction; SIGNOFF PASS, 30 checks, 10 planted faults caught, record written; own checks pass"
 022-release-2.0,b5f8a44,18,release run and clean-checkout rebuild (release 2.0),21.5,0.0,93.2,5.9,0,0,5020.3,57.8,"release 2.0 at commit 782ee69 (first run on 02abe5f): signoff --release PASS, 31 checks, nothing open; clean clones make signoff PASS with the same final DEF (d4b0a2a9) and record 21 of 21, own checks pass, make handoff up to date; CI 6 passed in under 6 min"
 017-release-final-script,ac31f07 and ac31f07 + eco/,18,rebuild of a126cda and 6f05d28 with the final scripts/release.sh,21.2,0.0,,6.6,,0,,,"make release-1.0 and make release-1.1 side by side: final DEFs 364a01a1 and f453c8fa as runs 013 and 015; every sign-off run fails lock alone (29, 29 and 30 passed); all own checks and hand-off pass; 27 and 51 min"
+023-spare-stage,b5f8a44,18,spare stage on release 2.0's routed layout (six trials),15.2,0.0,,6.0,,0,5157.4,58.8,"84 spare groups on a 12 um grid, spare flops only on leaves with room within release 2.0's clock skew and port skew; on the flow's extraction every mean arrival, spread and port offset within 0.36 ps and the worst slacks unchanged; 135 nets routed again, 168 tie nets, no violation"
+024-spares-signoff,b5f8a44,18,sign-off (whole) with --record (release 2.1),21.7,0.0,,5.9,0,0,5157.4,58.8,"SIGNOFF PASS, 30 checks, frozen with placement and clock tree against release 2.0's final DEF (1,260 cells added, 0 moved, 303 nets rerouted), 12 planted faults caught, record written; clock skew 14.0 and port skew 9.0 ps against 14.0 and 9.2; own checks and spare check pass"
