@@ -16,19 +16,25 @@ added in its free sites, so that a later fix of control or status logic can
 be made in metal and vias alone. No cell of release 2.0 moved, was removed
 or changed its Vt, and the clock tree is release 2.0's with the spare flops
 as its only new sinks (sign-off ``frozen`` against release 2.0's final DEF,
-run 024). For the top level nothing changes but the base layers:
+run 024). For the top level these change:
 
 - the GDS, which holds the spare cells and the routing that joins them to
   their tie cells and clock leaves
 - the netlist, with 1,260 more cells (``spare_g*``), and the SPEF
+- the timing views: some port registers sit on clock leaves that took spare
+  flops and arrive up to 2.5 ps later at SS, so the pixel output and map
+  port figures of the views differ from release 2.0's by up to 4.5 ps at
+  SS, 3.3 ps at TT and 3.1 ps at FF (run 025). Time the top level again
+  with release 2.1's views.
+- the constraints, whose ``clk`` budgets count from another reference
+  register, the one nearest the new mean arrival; the budgets are the same
 - the leakage, by the spares' own 0.27 uW at TT
 
-The function, ports, pins, pin order, outline, M9 supply pins, latency of
-29 cycles, the 800 ps grade and its constraints are release 2.0's. The
+The function, ports, pins, pin order, outline, abstract LEF, M9 supply
+pins, latency of 29 cycles and the 800 ps grade are release 2.0's. The
 mean register arrival of each clock and the block's clock skew and port
 skew stay within 1 ps of release 2.0's (section Clocks), so you keep your
-clock balance. The abstract LEF obstructs every routing layer over the
-whole block in both releases.
+clock balance.
 
 
 Release 2.0 in place of release 1.1

@@ -27,9 +27,14 @@ function, latency, timing grade and constraints are release 2.0's, and the
 mean register arrival of each clock moved by 0.3 ps at most, with the
 block's clock skew and port skew within release 2.0's.
 
-Release 2.1 changes the GDS, the netlist and the SPEF. The abstract LEF
-obstructs every routing layer over the block, as release 2.0's does, and
-the timing views hold the same ports and arcs.
+Release 2.1 changes the GDS, the netlist, the SPEF and the timing views.
+The abstract LEF is release 2.0's. Some port registers sit on clock leaves
+that took spare flops and arrive up to 2.5 ps later at SS, so the views'
+figures at the pixel outputs and the map ports differ from release 2.0's
+by up to 4.5 ps at SS, 3.3 ps at TT and 3.1 ps at FF, more than the
+read-back check's 2 ps (run 025). The port skew stays within release
+2.0's. The constraints' ``clk`` budgets count from another reference
+register, the one nearest the new mean arrival.
 
 .. list-table:: Figures of release 2.1 (run 024) against release 2.0 (run 021)
    :header-rows: 1
@@ -85,6 +90,10 @@ Known limits
   the clock figures above, so they lie further from the cells than the
   spare gates. Their bound of 60 um is the measured spread, not a figure
   derived from timing.
+- The timing views are not release 2.0's within 2 ps at some ports (see
+  above). Keeping spare flops off every leaf with a port register would
+  hold them, but leaves room for 70 spare flops of ``clk`` against the 82
+  that the grid needs.
 - Hold at SS fell by 2.8 ps, to 16.9 ps, on a scan input path into
   ``u_core_ctrl.core_rdata[61]``, whose leaf carries three spare flops and
   whose clock arrives 1.4 ps later (run 024). The rest of the loss was not

@@ -48,7 +48,7 @@ power, so they are estimates.
 | Scan | full scan, 9 chains | 4,779 flops, 9 chains, shift passes; 84 spare flops out of the chains | 4,779 flops | the same | `tools/scan_shift.sh` |
 | Clock gates idle the datapath in blanking | each gate pulses exactly when its enable is due | every due pulse seen, none with the enable 0 in 1,373 rises, 74.5% of the function's flops behind a gate | the same | every due pulse, none while drained | `make gating` |
 | Own checks planted with faults | each caught | 12 of 12 | 10 of 10 | 8 of 8 | sign-off `faults` |
-| Hand-off views read back | Liberty within a few ps of the layout | within 1.32 ps of flat timing on the hand-off parasitics; flat timing repeats the sign-off | the same | within 1.3 ps | `make handoff-check` |
+| Hand-off views read back | Liberty within a few ps of the layout | within 1.32 ps of flat timing on the hand-off parasitics; flat timing repeats the sign-off; up to 4.5 ps from release 2.0's views at some ports (see Open) | within 1.32 ps | within 1.3 ps | `make handoff-check` |
 
 ## Status
 
@@ -79,6 +79,11 @@ Open, and not hidden by the figures above:
   within the clock skew and port skew, so they lie up to 58.3 um from a
   function cell. Their bound of 60 um is the measured spread, not a
   derived reach.
+- Release 2.1's timing views differ from release 2.0's by up to 4.5 ps at
+  SS at the pixel outputs and map ports, more than the read-back check's
+  2 ps, because port registers on leaves with spare flops arrive up to
+  2.5 ps later; the port skew stays within release 2.0's (run 025). The
+  top level must be timed again with release 2.1's views.
 - Hold at SS fell by 2.8 ps in release 2.1, on a scan input path whose
   capturing register's leaf carries three spare flops and arrives 1.4 ps
   later; the rest of the loss was not traced. The block's worst hold is at
