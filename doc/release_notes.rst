@@ -364,8 +364,8 @@ patches, the ECO targets and that configuration are no longer in this tree.
 runs that commit's own ``make signoff`` and ``make handoff`` there, which
 rebuild release 1.0's database, the ECO and release 1.1's views in
 ``build/release-1.1/src/build/handoff/``, and compares the final DEF with
-run 015's (SHA-256 f453c8fa). ``make release-1.1-layout`` builds that final
-DEF alone, for the drop-in check of release 2.0.
+run 015's (SHA-256 f453c8fa). Release 2.0's own ``make signoff`` builds
+that final DEF alone, for its drop-in check.
 
 Release 1.0
 -----------
