@@ -338,7 +338,7 @@ target was eased. The runs are described in ``runs/``.
        spare flops under ``except``.
      - sign-off ``frozen`` against release 2.0's final DEF (no cell moved or
        removed, clock tree unchanged but for the spare flops) and
-       ``clocks`` (mean arrival within 0.3 ps, clock skew and port skew
+       ``clocks`` (mean arrival within 0.4 ps, clock skew and port skew
        within release 2.0's, run 024); clock figures before and after on
        the flow's extraction (run 023)
    * - SP3

@@ -1350,3 +1350,9 @@ it with the record written. Release 2.1's come from runs 023 and 024.
        against release 2.0's final DEF, 12 of 12 planted faults caught,
        record written; own checks, the spare check among them, and the
        hand-off check passed (run 024)
+   * - release run and clean-checkout rebuild of release 2.1
+     - ``signoff run --release`` on commit baebb12 gave SIGNOFF PASS with
+       31 checks and nothing open. A fresh clone of that commit rebuilt
+       release 2.0's final DEF and release 2.1's bit for bit with ``make
+       signoff``, passed the sign-off with the record's figures repeated,
+       and passed every own check (run 026)

@@ -22,9 +22,11 @@ a 12 um grid off the memories and the busiest routing tiles, ties their
 inputs, hangs the flops, routes what changed and fills again (run 023).
 The sign-off compared the result with release 2.0's final DEF and found the
 ports, pins, pin order, outline, placement, clock tree and M9 layer
-unchanged, with the spare flops as the only new clock sinks (run 024). The
+unchanged, with the spare flops as the only new clock sinks (run 024), and
+the release run on commit baebb12 and a clean checkout of it passed again
+(run 026). The
 function, latency, timing grade and constraints are release 2.0's, and the
-mean register arrival of each clock moved by 0.3 ps at most, with the
+mean register arrival of each clock moved by less than 0.4 ps, with the
 block's clock skew and port skew within release 2.0's.
 
 Release 2.1 changes the GDS, the netlist, the SPEF and the timing views.

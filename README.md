@@ -16,8 +16,9 @@ that the top level sees. Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps).
 
 ## Targets and results
 
-Release 2.1's figures come from its whole sign-off run 024 (commit e8504e3)
-and the spare stage's run 023, release 2.0's from run 021 (repeated by a
+Release 2.1's figures come from its whole sign-off run 024 (commit e8504e3,
+repeated by the release run and a clean checkout of commit baebb12 in run
+026) and the spare stage's run 023, release 2.0's from run 021 (repeated by a
 clean checkout in run 022), and release 1.1's from run 014. Power, IR drop
 and memory paths rest on the memories' typical-only views and stated
 power, so they are estimates.
@@ -52,9 +53,13 @@ power, so they are estimates.
 
 ## Status
 
-Release 2.1 is signed off. Its whole sign-off gave SIGNOFF PASS with 30
-checks, the record written and 12 planted faults caught, and every own
-check passed on its layout, the spare check among them (run 024).
+Release 2.1, commit baebb12, is signed off. `signoff run --release` on
+that commit gave SIGNOFF PASS with 31 checks and nothing open, 12 planted
+faults caught, and every own check passed on its layout, the spare check
+among them (runs 024 and 026). A fresh clone of that commit rebuilt
+release 2.0's final DEF (SHA-256 d4b0a2a9) and release 2.1's (ae6f5675)
+with `make signoff` in 32 minutes and passed again, and CI (`.ci/run` with
+an empty HOME) passed on a clean clone in under 6 minutes.
 
 The spares were added by a stage of their own on release 2.0's routed
 database, so release 2.0's placement, clock tree, Vt assignment and routing
@@ -114,7 +119,7 @@ Open, and not hidden by the figures above:
 | 1.0 | a126cda | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 011, 012, 013, 025 |
 | 1.1 | 6f05d28 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 014, 015, 025 |
 | 2.0 | 782ee69 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 016 to 022, 025 |
-| 2.1 | this commit | SIGNOFF PASS, record written, every own check passing | 023, 024 |
+| 2.1 | baebb12 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 023 to 026 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
