@@ -193,10 +193,11 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
 
-# Picture of the routed design for the README, drawn by the open tools
-layout-picture: $(SPARE_DIR)/final.def flow/layout_picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_DIR)/final.def PICTURE_RESOLUTION=0.32 PICTURE_FILE=doc/layout.png \
-	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_picture.log; exit 1; }
+# Picture of the routed design with its spare cells for the README, drawn
+# by KLayout from the GDS
+layout-picture: $(SPARE_DIR)/final.gds $(SPARE_DIR)/spares.csv flow/layout_picture.py
+	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(SPARE_DIR)/final.gds --def $(SPARE_DIR)/final.def \
+	  --spares $(SPARE_DIR)/spares.csv --png doc/layout.png
 	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; [ $$size -lt 300000 ]
 
 # Hand-off views: each timing view in a session with its corner alone,
