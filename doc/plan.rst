@@ -1254,8 +1254,8 @@ the tool behind each target. You run:
        plainly, before any sign-off, when the commit or that lock is not
        found.
    * - ``make layout-picture``
-     - ``doc/layout.png``, the routed design with spares, without its
-       supply grid
+     - ``doc/layout.png``, drawn from the GDS with the signal wires dimmed,
+       the memories outlined and the spare cells marked
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``

@@ -178,6 +178,7 @@ What failed or was not checked
   figure derived from timing.
 - The delay of 1.4 ps that each spare flop gives its leaf was read from
   trial E and is not computed for each leaf's driver.
-- A layout picture with the groups drawn over the cells was tried through
-  the layout viewer's highlight, which does not work without a display, so
-  the groups show only in the distance map.
+- A layout picture with the groups drawn over the cells was first tried
+  through the router's viewer, whose highlight does nothing without a
+  display. ``doc/layout.png`` is drawn from the GDS instead, with the spare
+  cells marked (``flow/layout_picture.py``).

@@ -12,7 +12,7 @@ cycles. Release 2.1 is release 2.0 with 84 groups of spare cells in its
 base layers, for later fixes in metal and vias alone, and changes nothing
 that the top level sees. Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps).
 
-![Routed layout of release 2.1](doc/layout.png)
+![Routed layout of release 2.1, spare cells in yellow](doc/layout.png)
 
 ## Targets and results
 
@@ -108,9 +108,6 @@ Open, and not hidden by the figures above:
   (runs 020 and 021).
 - The DRC deck samples 36 of the die's 153 windows, and the memories have
   no layout in the kit, so the GDS holds them as empty cells.
-- The layout picture shows the spare groups only in the distance map
-  (`runs/023-spare-map.png`), since the layout viewer highlights nothing
-  without a display.
 
 ## Releases
 
