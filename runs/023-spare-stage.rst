@@ -132,6 +132,9 @@ on eight threads. The router routed again 135 of release 2.0's nets, 40 of
 them clock nets (the 38 leaves that gained a flop and two neighbors), added
 the 168 tie nets, and reported no violation (``route_drc.rpt`` is empty).
 41,757 fill cells went back in. The final DEF's SHA-256 begins ae6f5675.
+The incremental global route prints no overflow figure, so overflow was not
+measured; the detailed route that follows it ended with no violation, and
+the sign-off's ``routing`` check passed (run 024).
 
 .. list-table:: Clock figures on the flow's extraction, ps
    :header-rows: 1
