@@ -12,13 +12,14 @@ SIGNOFF_OUT := build/signoff
 RELEASE_1_0 := a126cda
 RELEASE_1_1 := 6f05d28
 RELEASE_2_0 := 782ee69
+RELEASE_2_1 := baebb12
 
 # Release 2.0's final layout, which release 2.1's spare stage starts from
 RELEASE_2_0_DEF_SHA256 := d4b0a2a91d933be226506fbd4fc00cca857455ea2fc7917627b024e44f6407b2
 SPARE_START = $(FLOW_DIR)/release-2.0.checked
 
 .PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 spare-reach spare-check memory-power spare-timing clean
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 spare-reach spare-check memory-power spare-timing clean
 
 all: test
 
@@ -125,6 +126,9 @@ release-1.1:
 
 release-2.0:
 	scripts/release.sh 2.0 $(RELEASE_2_0)
+
+release-2.1:
+	scripts/release.sh 2.1 $(RELEASE_2_1)
 
 # The whole sign-off: release 2.0's layout and its spare stage from a clean
 # checkout, the command, then the project's own checks of what the command

@@ -34,7 +34,8 @@ paused while the release run's sign-off finished), then ``make handoff``:
   DEF d4b0a2a91d933be2..., which ``make`` checked against release 2.0's
   SHA-256 before the spare stage
 - the spare stage gave the final DEF ae6f5675... and the same netlist as
-  the working tree (SHA-256 9124a015...)
+  the working tree (SHA-256 9124a015...); the final DEF's whole SHA-256 is
+  ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57f38db1eb1c
 - the sign-off gave SIGNOFF PASS with 31 checks, 12 of 12 faults caught
   and the record's 21 figures repeated
 - every own check passed: four-state reset, scan shift (9 chains, 4,779

@@ -12,7 +12,8 @@ scope=${3:-all}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 # Look up the release's final layout and its sum.
-# Runs 013 and 015 give the first eight digits, run 017 the whole sums.
+# Runs 013 and 015 give the first eight digits, runs 017 and 026 the
+# whole sums.
 case $release in
   1.0)
     final_def=build/flow/final.def
@@ -29,8 +30,13 @@ case $release in
     recorded=d4b0a2a91d933be226506fbd4fc00cca857455ea2fc7917627b024e44f6407b2
     record=022
     ;;
+  2.1)
+    final_def=build/spares/final.def
+    recorded=ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57f38db1eb1c
+    record=026
+    ;;
   *)
-    echo "release $release: no recorded layout, only 1.0, 1.1 and 2.0 have one" >&2
+    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0 and 2.1 have one" >&2
     exit 2
     ;;
 esac
@@ -108,6 +114,7 @@ if [ "$scope" = all ]; then
     1.1) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make handoff-1.0" "make own-checks"
                 "signoff run signoff/margay_pqe_eco.toml -j 8" "make eco-own-checks") ;;
     2.0) steps=("make release-1.1-layout" "make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
+    2.1) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
   esac
   prerequisites=$(grep -m1 '^signoff:' Makefile | wc -w)
   recipe=$(sed -n '/^signoff:/,/^$/p' Makefile | grep -c $'^\t')
