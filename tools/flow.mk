@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
+.PHONY: eco-synth eco-patch eco-layout eco-equivalence synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
   bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
@@ -34,6 +34,30 @@ $(FLOW_DIR)/synth/margay_pqe.v: $(FLOW_DIR)/synth.sha
 	@grep -h "FLOW-040" $(FLOW_DIR)/synth/synth.log
 
 synth: $(FLOW_DIR)/synth/margay_pqe.v
+
+# Release 2.2: synthesis of the patched RTL, the reference of the
+# equivalence check alone, since the layout is release 2.1's with changed
+# metal. The operators are built as in release 2.1's synthesis, whose
+# record of choices a second run of it writes; that run must give release
+# 2.1's netlist byte for byte.
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_DIR)/base_synth/choices.txt: $(FLOW_DIR)/synth/margay_pqe.v tools/synth_like.tcl
+	@echo "== record of choices of release 2.1's synthesis"
+	@rm -rf $(ECO_DIR)/base_synth && mkdir -p $(ECO_DIR)/base_synth
+	@SYNTH_CHOICES=$@.new $(SYNTHESIS) tools/synth_like.tcl $(ECO_DIR)/base_synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(RTL_FILES) > $(ECO_DIR)/base_synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/base_synth/synth.log; exit 1; }
+	@cmp -s $(ECO_DIR)/base_synth/margay_pqe.v $(FLOW_DIR)/synth/margay_pqe.v || { echo "the second run of release 2.1's synthesis gave another netlist"; exit 1; }
+	@mv $@.new $@
+
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/design.json $(ECO_DIR)/base_synth/choices.txt FORCE
+	$(call hash_inputs,$(ECO_RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(ECO_DIR)/base_synth/choices.txt $(SDC_FILES),width=$(POLY_ARG_WIDTH))
+
+$(ECO_DIR)/synth/margay_pqe.v: $(ECO_DIR)/synth.sha
+	@echo "== synthesis of release 2.2"
+	@mkdir -p $(ECO_DIR)/synth
+	@SYNTH_LIKE=$(ECO_DIR)/base_synth/choices.txt $(SYNTHESIS) tools/synth_like.tcl $(ECO_DIR)/synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-063\|FLOW-040" $(ECO_DIR)/synth/synth.log
+
+eco-synth: $(ECO_DIR)/synth/margay_pqe.v
 
 # Layout stages, each from the one before
 LAYOUT_COMMON = flow/settings.tcl $(SDC_FILES)
@@ -128,6 +152,56 @@ $(SPARE_DIR)/clock_after.txt: $(SPARE_DIR)/final.odb $(SPARE_DIR)/clock_before.t
 	@echo "== clock figures with spares"
 	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(SPARE_DIR)/final.odb CLOCK_OUT=$@ CLOCK_BEFORE=$(SPARE_DIR)/clock_before.txt $(ROUTER) -log $(SPARE_DIR)/clock_after.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_after.log; exit 1; }
 	@grep "^Clock figures:" $(SPARE_DIR)/clock_after.log
+
+# Release 2.2: the patch of eco/patch.csv on release 2.1's routed layout,
+# after make has checked that layout's DEF. The first stage rewires the
+# spares and routes globally, the second in detail.
+ECO_PATCH ?= eco/patch.csv
+$(ECO_DIR)/eco_groute.sha: $(SPARE_DIR)/final.odb $(ECO_START) FORCE
+	$(call hash_inputs,$(SPARE_DIR)/final.sha $(ECO_PATCH) flow/eco_patch.tcl $(LAYOUT_COMMON),eco_patch)
+
+$(ECO_DIR)/eco_groute.odb: $(ECO_DIR)/eco_groute.sha
+	@echo "== ECO patch of release 2.2"
+	@FLOW_DIR=$(FLOW_DIR) SPARE_DIR=$(SPARE_DIR) ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) $(ROUTER) -log $(ECO_DIR)/eco_patch.log flow/eco_patch.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco_patch.log; exit 1; }
+	@grep "^ECO:" $(ECO_DIR)/eco_patch.log
+
+$(ECO_DIR)/final.sha: $(ECO_DIR)/eco_groute.odb FORCE
+	$(call hash_inputs,$(ECO_DIR)/eco_groute.sha flow/eco_route.tcl $(LAYOUT_COMMON),eco_route)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
+	@echo "== ECO routing of release 2.2"
+	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(ROUTER) -log $(ECO_DIR)/final.log flow/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/final.log; exit 1; }
+	@grep "DRT-0199" $(ECO_DIR)/final.log | tail -1
+$(ECO_DIR)/final.odb: FLOW_THREADS = 8
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+	@test -f $@
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds_merge.py
+	@echo "== gds of release 2.2"
+	@python3 flow/gds_merge.py --def $(ECO_DIR)/final.def --gds $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# Equivalence of the patched netlist, before its detailed route, with the
+# patched RTL
+$(ECO_DIR)/equivalence/in/patched.v: $(ECO_DIR)/eco_groute.odb flow/eco_netlist.tcl
+	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(ROUTER) -log $(ECO_DIR)/eco_netlist.log flow/eco_netlist.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco_netlist.log; exit 1; }
+
+$(ECO_DIR)/equivalence/pass: $(ECO_DIR)/equivalence/in/patched.v $(ECO_DIR)/synth/margay_pqe.v tools/eqcheck.yaml
+	@echo "== equivalence check of release 2.2's patched netlist"
+	@set -e; dir=$$(realpath $(ECO_DIR))/equivalence; \
+	rm -rf $$dir/in/stages $$dir/in/ref.v* $$dir/report.json $$dir/eqcheck.log $@; \
+	cp -r $(ECO_DIR)/synth/stages $$dir/in/stages; \
+	$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
+	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --findings $$dir/in/ref.findings \
+	  -o $$dir/in/ref.v $(ECO_RTL_FILES) > $(ECO_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(ECO_DIR)/eqcheck_ref.log; exit 1; }; \
+	sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|in/placed.v|in/patched.v|' tools/eqcheck.yaml > $$dir/job.yaml; \
+	cd $$dir; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence check of release 2.2: exit $$status, no pass"; exit 1; fi
+	@touch $@
+
+eco-patch: $(ECO_DIR)/eco_groute.odb
+eco-layout: $(ECO_DIR)/final.gds
+eco-equivalence: $(ECO_DIR)/equivalence/pass
 
 spare-place: $(SPARE_DIR)/spare_place.odb
 spares: $(SPARE_DIR)/final.gds $(SPARE_DIR)/clock_after.txt

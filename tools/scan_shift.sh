@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/scan}
 flow=${FLOW_DIR:-$root/build/flow}
+patch=${SCAN_PATCH:-}
 limit=${SCAN_TIME_LIMIT:-300}
 seed=${SEED:-1}
 cd "$root"
@@ -23,7 +24,11 @@ echo "scan shift: netlist $netlist"
 # Trace the chains and write the expectation and cell models
 rm -f "$build/scan_expect.svh" "$build/cells.v" "$build/shift.log"
 mkdir -p "$build"
-python3 scripts/scan_chains.py "$netlist" --out "$build" --flow-list "$flow/scan_chains.txt" || {
+# A metal-only patch may stitch spare flops into the chains
+if [ -n "$patch" ]; then
+  echo "scan shift: spare flops of $patch join the chains"
+fi
+python3 scripts/scan_chains.py "$netlist" --out "$build" --flow-list "$flow/scan_chains.txt" ${patch:+--patch "$patch"} || {
   echo "scan shift: FAIL the chains could not be traced"
   exit 1
 }

@@ -8,6 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/xprop}
 rtl_root=${RTL_ROOT:-$root}
+bench=${XPROP_TB:-$root/tests/xprop/margay_xprop_tb.sv}
 cells=$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # List the design from its description, then the memory models and the bench
@@ -15,7 +16,7 @@ mkdir -p "$build"
 cd "$root"
 python3 -c 'import json,sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root" > "$build/files.f"
 ls "$root"/sim/models/*.v >> "$build/files.f"
-echo "$root/tests/xprop/margay_xprop_tb.sv" >> "$build/files.f"
+echo "$bench" >> "$build/files.f"
 
 # Run from an unknown start and demand the pass line
 echo "xprop: simulating from an unknown state"
