@@ -18,7 +18,20 @@ RELEASE_2_1 := baebb12
 RELEASE_2_0_DEF_SHA256 := d4b0a2a91d933be226506fbd4fc00cca857455ea2fc7917627b024e44f6407b2
 SPARE_START = $(FLOW_DIR)/release-2.0.checked
 
-.PHONY: all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
+# Release 2.2 is a metal-only change of release 2.1's routed layout. Its
+# RTL, model and bench changes stand as patches in eco/, which are applied
+# to a copy of the sources in build/eco/src.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/margay_pqe_eco.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases tests/xprop
+RELEASE_2_1_DEF_SHA256 := ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57f38db1eb1c
+ECO_START = $(SPARE_DIR)/release-2.1.checked
+
+ECO_PHONY := eco-sources eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-floorplan-check eco-vt-mix eco-leakage \
+  eco-spare-check eco-handoff-check eco-own-checks eco-lists handoff-check-2.1
+.PHONY: all test model-test $(ECO_PHONY) cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 spare-reach spare-check memory-power spare-timing clean
 
 all: test
@@ -31,6 +44,41 @@ $(SPARE_START): $(FLOW_DIR)/final.def
 	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "$$sum  $<"; \
 	if [ "$$sum" != "$(RELEASE_2_0_DEF_SHA256)" ]; then echo "this is not release 2.0's final DEF, whose SHA-256 is $(RELEASE_2_0_DEF_SHA256)"; exit 1; fi
 	@touch $@
+
+# Check that the layout with spares built here is release 2.1's
+$(ECO_START): $(SPARE_DIR)/final.def
+	@echo "== release 2.1's final DEF"
+	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "$$sum  $<"; \
+	if [ "$$sum" != "$(RELEASE_2_1_DEF_SHA256)" ]; then echo "this is not release 2.1's final DEF, whose SHA-256 is $(RELEASE_2_1_DEF_SHA256)"; exit 1; fi
+	@touch $@
+
+# Patched copy of the sources, and the design description that names it
+$(ECO_DIR)/src.sha: FORCE
+	$(call hash_inputs,$(ECO_PATCHES) design.json scripts/eco_design.py $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' -not -path '*.pytest_cache*' | sort),sources)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha
+	@echo "== release 2.2 sources"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	@rm -rf $(ECO_SRC)/model/__pycache__ $(ECO_SRC)/model/.pytest_cache
+	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
+
+eco-sources: $(ECO_DIR)/design.json
+
+# Release 2.2's lists: the spare list with the spares that the patch uses,
+# the scan chains with the two spare flops stitched in, and the patch
+$(ECO_DIR)/spares.csv: $(SPARE_DIR)/spares.csv eco/patch.csv scripts/eco_spares.py
+	python3 scripts/eco_spares.py --list $(SPARE_DIR)/spares.csv --patch eco/patch.csv --out $@
+
+$(ECO_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt eco/patch.csv scripts/eco_chains.py
+	python3 scripts/eco_chains.py --chains $(FLOW_DIR)/scan_chains.txt --patch eco/patch.csv --out $@
+
+$(ECO_DIR)/patch.csv: eco/patch.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-lists: $(ECO_DIR)/spares.csv $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/patch.csv
 
 # Reference model and vectors
 model-test:
@@ -150,6 +198,54 @@ own-checks:
 	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
 	  --map $(SPARE_DIR)/distance.png
 	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
+
+# Own checks of release 2.2, on the patched sources and the ECO layout
+eco-xprop:
+	RTL_ROOT=$(ECO_SRC) XPROP_TB=$(ECO_SRC)/tests/xprop/margay_xprop_tb.sv BUILD_DIR=build/xprop-eco tools/xprop.sh
+
+eco-scan-shift: $(ECO_DIR)/scan_chains.txt
+	SCAN_PATCH=eco/patch.csv FLOW_DIR=$(ECO_DIR) BUILD_DIR=build/scan-eco tools/scan_shift.sh $(ECO_DIR)/final.v
+
+eco-gating-rtl:
+	RTL_ROOT=$(ECO_SRC) LABEL=rtl-eco tools/gating_check.sh rtl
+
+eco-gating-netlist:
+	LABEL=netlist-eco tools/gating_check.sh netlist $(ECO_DIR)/final.v
+
+eco-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
+
+eco-vt-mix:
+	python3 scripts/vt_mix.py $(ECO_DIR)/final.def
+
+eco-leakage:
+	python3 scripts/leakage.py $(ECO_DIR)/final.v --spares --label leakage_after_recovery \
+	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+
+eco-spare-check:
+	python3 scripts/check_spares.py --def $(ECO_DIR)/final.def --netlist $(ECO_DIR)/final.v \
+	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
+	  --patch eco/patch.csv --map $(ECO_DIR)/distance.png
+
+eco-handoff-check:
+	FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT)/margay_pqe_eco CHECK_DIR=build/handoff_check-eco scripts/check_handoff.sh
+
+handoff-check-2.1:
+	HANDOFF_DIR=build/handoff-2.1 FLOW_DIR=$(SPARE_DIR) CHECK_DIR=build/handoff_check-2.1 scripts/check_handoff.sh
+
+eco-own-checks: $(ECO_DIR)/scan_chains.txt
+	RTL_ROOT=$(ECO_SRC) XPROP_TB=$(ECO_SRC)/tests/xprop/margay_xprop_tb.sv BUILD_DIR=build/xprop-eco tools/xprop.sh
+	SCAN_PATCH=eco/patch.csv FLOW_DIR=$(ECO_DIR) BUILD_DIR=build/scan-eco tools/scan_shift.sh $(ECO_DIR)/final.v
+	RTL_ROOT=$(ECO_SRC) LABEL=rtl-eco tools/gating_check.sh rtl
+	LABEL=netlist-eco tools/gating_check.sh netlist $(ECO_DIR)/final.v
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
+	python3 scripts/vt_mix.py $(ECO_DIR)/final.def
+	python3 scripts/leakage.py $(ECO_DIR)/final.v --spares --label leakage_after_recovery \
+	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+	python3 scripts/check_spares.py --def $(ECO_DIR)/final.def --netlist $(ECO_DIR)/final.v \
+	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
+	  --patch eco/patch.csv --map $(ECO_DIR)/distance.png
+	FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT)/margay_pqe_eco CHECK_DIR=build/handoff_check-eco scripts/check_handoff.sh
 
 # Every check that CI runs, with a closing count
 test:

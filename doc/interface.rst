@@ -2,9 +2,11 @@ Margay-PQE interface
 ====================
 
 This is what the block shows at its ports and registers. The function of
-the datapath is defined in the Margay-PQE specification. Releases 1.1 and
-2.0 behave alike at every port and register in every cycle, and differ in
-their clock periods alone. Release 1.0 differs from release 1.1 only in
+the datapath is defined in the Margay-PQE specification. It describes
+release 2.2. Releases 1.1, 2.0 and 2.1 behave alike at every port and
+register in every cycle, and differ in their clock periods alone; release
+2.2 adds STATUS bit 13, MAP_STALE, which they lack, and is otherwise
+release 2.1. Release 1.0 differs from release 1.1 only in
 leaving ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` unspecified
 while ``pix_out_valid`` is 0.
 
@@ -231,7 +233,9 @@ the table read as 0 and ignore writes, with an OKAY response.
      - RO, W1C
      - 0x0000_0001
      - bit 0 VBLANK (RO); sticky bits 8 MAP_CUT, 9 SHORT_FRAME,
-       10 LONG_FRAME, 11 MAP_LENGTH, 12 TABLE_BLANK (write 1 to clear)
+       10 LONG_FRAME, 11 MAP_LENGTH, 12 TABLE_BLANK, 13 MAP_STALE (write 1
+       to clear); release 2.1 and earlier read bit 13 as 0 and ignore a
+       write to it
    * - 0x24
      - FRAME_COUNT
      - RO
@@ -416,7 +420,50 @@ extra pixel, MAP_CUT of cycle c + 1, and TABLE_BLANK of the cycle in which
 the access is refused. MAP_LENGTH is an event of cycle t + 1 for a beat
 transferred at edge t in vertical blanking that ends its map early
 (``map_last`` before the map's last beat) or comes after the map's last
-beat.
+beat. MAP_STALE is an event of cycle c + 2, the cycle in which the sof
+pixel captured at edge c reads the map banks, as the next section gives.
+
+Frames without a new map
+------------------------
+
+MAP_STALE (STATUS bit 13, release 2.2) tells firmware that a frame was
+adapted without a new map: with the previous frame's map, or after a core
+reset with whatever the map banks hold.
+
+A map beat is *written* when it leaves the beat buffer for the banks. A
+beat transferred at edge t is written in cycle t, unless a pixel reads the
+banks in that cycle, in which case it waits for the first cycle without a
+pixel read. In vertical blanking no pixel reads the banks, so every beat is
+written in the cycle after its transfer, and so is a beat transferred at
+edge c + 1 (the sof pixel captured at edge c reads the banks in cycle
+c + 2). A beat that comes after its map's last beat (MAP_LENGTH) is not
+written and does not count.
+
+The event of MAP_STALE is the map read of a sof pixel, in cycle c + 2, when
+no beat has been written since the map read of the previous sof pixel, or
+since the core reset ended if no sof pixel has read the banks since then.
+A beat is never written in a cycle with a pixel read, so each written beat
+counts for exactly one frame: the first whose sof pixel reads the banks
+after it. A beat transferred at edge c + 1 therefore counts for the frame
+whose sof is captured at edge c and not for the next one.
+
+- The rule looks only at beats written, not at whether the map was whole:
+  a map cut by a sof (MAP_CUT) or of the wrong length (MAP_LENGTH) that
+  wrote at least one beat does not set MAP_STALE.
+- A core reset clears MAP_STALE and counts as no map: the first frame after
+  it sets MAP_STALE unless a beat is written after the reset ends, even if
+  the banks still hold a whole map written before the reset, because the
+  core cannot tell a whole map from one that the reset cut. An AXI reset
+  alone changes neither the bit nor the count of written beats.
+- A valid pixel without sof reads the banks too, but is no event and does
+  not end the count; only sof pixels do.
+- ``CONTROL.ADAPT_EN`` does not affect the bit.
+- As for the other sticky bits, a STATUS write decided in cycle d that
+  names bit 13 clears it at edge d + 1 unless the event is in cycle d, and
+  a STATUS read decided in cycle d returns the bit with the events up to
+  cycle d - 1.
+
+Release 2.1 and earlier have no MAP_STALE: STATUS bit 13 reads 0 in them.
 
 Resets
 ------

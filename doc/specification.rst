@@ -10,7 +10,10 @@ macro. Two copies serve one camera processor, and each takes half of a
 7680 x 4320 frame at 72 frames per second, so it must sustain at least
 1,195 Mpix/s.
 
-The figures here are those of release 2.0. Releases 1.0 and 1.1 run at
+The function described here is that of release 2.2, which adds the
+STATUS bit MAP_STALE to release 2.1; releases 2.0 and 2.1 have the same
+function without that bit. The figures here are those of release 2.0,
+which releases 2.1 and 2.2 keep. Releases 1.0 and 1.1 run at
 1.0625 GHz for 995 Mpix/s, with the same function, latency and ports,
 except that release 1.0 leaves the pixel outputs unspecified while
 ``pix_out_valid`` is 0.
@@ -458,6 +461,11 @@ stay set until firmware clears them or the core is reset.
    * - TABLE_BLANK
      - an AXI access to a curve, PQ or map table was refused because the
        core was not in vertical blanking
+   * - MAP_STALE
+     - a pixel with sof reads the map banks when no map beat has been
+       written into them since the previous sof pixel read them, or since
+       the core reset ended (release 2.2; release 2.1 and earlier lack the
+       bit)
 
 The frame counter counts captured sof pixels, modulo 2^16.
 

@@ -34,6 +34,7 @@ LOGIC_KINDS = [kind for kind, _, _ in PLAN if kind not in TIE_PINS]
 GATE_KINDS = [kind for kind in LOGIC_KINDS if kind != "flop"]
 
 COLUMNS = ["group", "kind", "instance", "master", "domain", "x", "y", "orient", "tie_hi", "tie_lo", "clock_net"]
+PATCH_COLUMNS = ["function", "instance", "pin", "net", "leaves"]
 DOMAINS = ("clk", "axi_clk")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -406,6 +407,64 @@ def check_list(spares, judge):
     return groups
 
 
+def read_patch(path, spares, masters, judge):
+    """Rows of the gate-level patch, keyed by instance and pin."""
+    try:
+        with open(path, newline="") as handle:
+            lines = [(number, line) for number, line in enumerate(handle, 1)
+                     if line.strip() and not line.lstrip().startswith("#")]
+    except (OSError, UnicodeDecodeError) as error:
+        judge.check(False, f"cannot read {path}: {error}")
+        return None
+    if not judge.check(bool(lines), f"{path} holds no header and no rows"):
+        return None
+    try:
+        parsed = [(number, row) for number, line in lines for row in csv.reader([line])]
+    except csv.Error as error:
+        judge.check(False, f"cannot read {path}: {error}")
+        return None
+    number, header = parsed[0]
+    if not judge.check(header == PATCH_COLUMNS,
+                       f"line {number}: header is {','.join(header)}, not {','.join(PATCH_COLUMNS)}"):
+        return None
+
+    # Hold each row to the spare list and the kit's pins
+    listed = {spare["instance"]: spare for spare in spares}
+    rows = {}
+    for number, row in parsed[1:]:
+        where = f"line {number}"
+        if not judge.check(len(row) == len(PATCH_COLUMNS) and all(field.strip() for field in row),
+                           f"{where} has {len(row)} fields or an empty one: {','.join(row)}"):
+            continue
+        entry = dict(zip(PATCH_COLUMNS, (field.strip() for field in row)))
+        entry["instance"] = unescape(entry["instance"])
+        entry["line"] = number
+        name, pin = entry["instance"], entry["pin"]
+        if not judge.check((name, pin) not in rows, f"{where}: {name} {pin} is listed twice"):
+            continue
+        rows[(name, pin)] = entry
+        if not SPARE.match(name):
+            continue
+        spare = listed.get(name)
+        if not judge.check(spare is not None, f"{where}: {name} is not in the spare list"):
+            continue
+        if not judge.check(spare["kind"] not in TIE_PINS, f"{where}: {name} is a tie cell"):
+            continue
+        master = masters.get(spare["master"], {"inputs": [], "outputs": []})
+        if pin in master["inputs"] and not (spare["kind"] == "flop" and pin == "CLK"):
+            judge.check(entry["leaves"] != "open", f"{where}: input {pin} of {name} leaves 'open', not a tie")
+        elif pin in master["outputs"]:
+            judge.check(entry["leaves"] == "open", f"{where}: output {pin} of {name} leaves {entry['leaves']}, not 'open'")
+        else:
+            judge.check(False, f"{where}: {name} ({spare['master']}) has no pin {pin} that the patch may join")
+
+    used = sorted({name for name, _ in rows if name in listed})
+    others = sorted({name for name, _ in rows if name not in listed})
+    groups = {listed[name]["group"] for name in used}
+    print(f"{len(rows)} rows: {len(used)} spares of {len(groups)} groups used, {len(others)} function cells rewired")
+    return rows
+
+
 def check_def(spares, design, judge):
     scale = design["units"]
     listed = {spare["instance"] for spare in spares}
@@ -452,9 +511,11 @@ def drivers_of(netlist, masters, net):
     return found
 
 
-def check_netlist(spares, netlist, design, def_pins, masters, judge):
+def check_netlist(spares, netlist, design, def_pins, masters, judge, patch=None):
     instances = netlist["instances"]
     listed = {spare["instance"]: spare for spare in spares}
+    patch = patch or {}
+    left_tied = 0
     for spare in spares:
         name = spare["instance"]
         instance = instances.get(name)
@@ -467,15 +528,24 @@ def check_netlist(spares, netlist, design, def_pins, masters, judge):
         if not judge.check(master is not None, f"no LEF for {spare['master']}"):
             continue
 
-        # Inputs on the group's own ties
+        # Inputs on the group's own ties, or on the nets that the patch lists
         ties = {(spare["tie_hi"], "H"), (spare["tie_lo"], "L")}
+        used = any((name, pin) in patch for pin in master["inputs"] + master["outputs"])
         for pin in master["inputs"]:
             if spare["kind"] == "flop" and pin == "CLK":
                 continue
             net = instance["pins"].get(pin)
+            row = patch.get((name, pin))
+            if row is not None:
+                tie_nets = {instances.get(tie, {}).get("pins", {}).get(tie_pin) for tie, tie_pin in ties}
+                judge.check(row["leaves"] in tie_nets, f"the patch list says input {pin} of {name} leaves"
+                                                       f" {row['leaves']}, which is not a tie net of group {spare['group']}")
+                judge.check(net == row["net"], f"input {pin} of {name} is on net {net}, not on its listed net {row['net']}")
+                continue
             if not judge.check(net is not None, f"input {pin} of {name} is unconnected"):
                 continue
             drivers = drivers_of(netlist, masters, net)
+            left_tied += used
             judge.check(len(drivers) == 1 and drivers[0] in ties,
                         f"input {pin} of {name} is on net {net}, driven by"
                         f" {', '.join(f'{d[0]} {d[1]}' for d in drivers) or 'nothing'}, not by its own group's tie")
@@ -505,6 +575,24 @@ def check_netlist(spares, netlist, design, def_pins, masters, judge):
         judge.check(False, f"{name} is in the netlist but not in the list")
     ties = sum(spare["kind"] in TIE_PINS for spare in spares)
     print(f"{len(set(listed) & set(instances))} listed spares found among {len(instances)} instances, {ties} ties")
+
+    # Function cells that the patch rewires
+    if patch:
+        rewired = 0
+        for (name, pin), row in sorted(patch.items()):
+            if name in listed:
+                continue
+            instance = instances.get(name)
+            if not judge.check(instance is not None, f"{name} of the patch list is missing from the netlist"):
+                continue
+            net = instance["pins"].get(pin)
+            judge.check(net == row["net"], f"{pin} of {name} is on net {net}, not on its listed net {row['net']}")
+            if def_pins is not None:
+                in_def = def_pins.get((name, pin))
+                judge.check(in_def == row["net"], f"{pin} of {name} is on net {in_def} in the DEF,"
+                                                  f" not on its listed net {row['net']}")
+            rewired += 1
+        print(f"{rewired} function cell pins rewired, {left_tied} inputs of used spares left on their ties by the list")
 
 
 def check_flops(spares, netlist, design, def_pins, masters, judge):
@@ -553,25 +641,51 @@ def check_flops(spares, netlist, design, def_pins, masters, judge):
     print(f"{sum(len(flops) for flops in leaves.values())} spare flops on {len(leaves)} ungated leaves")
 
 
-def check_outputs(spares, netlist, design, masters, judge):
+def check_outputs(spares, netlist, design, masters, judge, patch=None):
     outputs = {(spare["instance"], pin) for spare in spares
                if spare["kind"] not in TIE_PINS and spare["master"] in masters
                for pin in masters[spare["master"]]["outputs"]}
+    used = {name for name, _ in patch or {}}
+
+    # Say why a loaded output is wrong when the patch is read
+    def unlisted(name):
+        if patch is None:
+            return ""
+        if name in used:
+            return ", and the patch list leaves it open"
+        return ", and the spare is not in the patch list"
+
+    joined = 0
     for name, pin in sorted(outputs):
         instance = netlist["instances"].get(name)
         net = instance["pins"].get(pin) if instance else None
+        row = (patch or {}).get((name, pin))
+        if row is not None:
+            if not judge.check(net == row["net"], f"output {pin} of {name} is on net {net}, not on its listed net {row['net']}"):
+                continue
+            drivers = drivers_of(netlist, masters, net)
+            judge.check(len(drivers) == 1, f"net {net} of output {pin} of {name} has {len(drivers)} drivers"
+                                           f" ({', '.join(f'{d[0]} {d[1]}' for d in drivers)})")
+            loads = [term for term in netlist["nets"].get(net, []) if term != (name, pin)]
+            judge.check(bool(loads) or net in netlist["ports"], f"output {pin} of {name} drives nothing on net {net}")
+            joined += 1
+            continue
         if net is None:
             continue
         others = [term for term in netlist["nets"].get(net, []) if term != (name, pin)]
         others += [("port", net)] if net in netlist["ports"] else []
-        judge.check(not others, f"output {pin} of {name} is loaded in the netlist (net {net}, {len(others)} more pins)")
+        judge.check(not others, f"output {pin} of {name} is loaded in the netlist (net {net}, {len(others)} more pins)"
+                                f"{unlisted(name)}")
 
     for net, terms in design["nets"].items():
         for name, pin in terms:
-            if (name, pin) in outputs:
+            if (name, pin) in outputs and (patch is None or (name, pin) not in patch):
                 judge.check(len(terms) == 1, f"output {pin} of {name} is loaded in the DEF"
-                                             f" (net {net}, {len(terms) - 1} more pins)")
-    print(f"{len(outputs)} spare outputs")
+                                             f" (net {net}, {len(terms) - 1} more pins){unlisted(name)}")
+    if patch is None:
+        print(f"{len(outputs)} spare outputs")
+    else:
+        print(f"{len(outputs)} spare outputs, {joined} of them joined as the patch list says, the rest open")
 
 
 def box(component, masters, scale):
@@ -750,6 +864,8 @@ def main():
     parser.add_argument("--list", dest="list_path", required=True, help="spare list of the spare stage")
     parser.add_argument("--settings", action="append",
                         help="flow settings holding spare_distance and spare_flop_distance (may be repeated)")
+    parser.add_argument("--patch", help="gate-level patch list of a metal-only change, whose spares are judged"
+                                        " by it and all others as the spare stage left them")
     parser.add_argument("--map", help="PNG of the distance to the nearest spare")
     parser.add_argument("--tile", type=float, default=2.7, help="map tile edge in um")
     args = parser.parse_args()
@@ -760,7 +876,7 @@ def main():
 
     # Inputs and settings
     judge.start("inputs", "inputs")
-    for path in [args.def_path, args.netlist, args.list_path] + settings_paths:
+    for path in [args.def_path, args.netlist, args.list_path] + ([args.patch] if args.patch else []) + settings_paths:
         judge.check(os.path.isfile(path), f"{path} is missing")
     if judge.failed:
         return finish(judge, figures)
@@ -797,6 +913,14 @@ def main():
     groups = check_list(spares, judge)
     judge.passed()
 
+    patch = None
+    if args.patch:
+        judge.start("patch", f"patch list {args.patch}")
+        patch = read_patch(args.patch, spares, masters, judge)
+        if not judge.check(bool(patch), "the patch list holds no rows"):
+            return finish(judge, figures)
+        judge.passed()
+
     design = None
     def_pins = None
     netlist = None
@@ -810,14 +934,14 @@ def main():
         check_def(spares, design, judge)
         judge.passed()
 
-    judge.start("netlist", f"3 ties in {args.netlist}")
+    judge.start("netlist", f"3 ties{' and patched pins' if patch else ''} in {args.netlist}")
     try:
         netlist = read_verilog(args.netlist)
         print(f"{len(netlist['instances'])} instances, {len(netlist['nets'])} nets, {len(netlist['ports'])} port bits")
     except ParseError as error:
         judge.check(False, str(error))
     if netlist is not None:
-        check_netlist(spares, netlist, design, def_pins, masters, judge)
+        check_netlist(spares, netlist, design, def_pins, masters, judge, patch)
         judge.passed()
 
     judge.start("flops", "4 spare flops on clock leaves")
@@ -827,7 +951,7 @@ def main():
 
     judge.start("outputs", "5 spare outputs")
     if judge.check(netlist is not None and design is not None, "not run without the DEF and the netlist"):
-        check_outputs(spares, netlist, design, masters, judge)
+        check_outputs(spares, netlist, design, masters, judge, patch)
         judge.passed()
 
     judge.start("distance", "6 distance from function cells to the nearest spare")
@@ -848,6 +972,11 @@ def main():
                 ("spare_logic_cells", len(logic)),
                 ("spare_tie_cells", len(spares) - len(logic)),
                 ("spare_cells_area_um2", f"{area:.2f}")]
+    if patch is not None:
+        used = {name for name, _ in patch} & {spare["instance"] for spare in logic}
+        figures += [("spare_cells_used", len(used)),
+                    ("spare_flops_used", sum(spare["kind"] == "flop" and spare["instance"] in used for spare in logic)),
+                    ("spare_groups_used", len({spare["group"] for spare in logic if spare["instance"] in used}))]
     if function_cells is not None:
         figures.append(("function_cells", function_cells))
     if worst:

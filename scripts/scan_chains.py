@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan chain tracer and shift bench writer for margay_pqe"""
 import argparse
+import csv
 import glob
 import os
 import re
@@ -238,8 +239,9 @@ def model_name(master, modules):
 # Connectivity
 
 class Graph:
-    def __init__(self, netlist, directions, modules):
+    def __init__(self, netlist, directions, modules, joined=frozenset()):
         self.netlist = netlist
+        self.joined = joined
         self.driver = {}
         self.loads = {}
         self.port_of = {}
@@ -279,7 +281,7 @@ class Graph:
             return "clock gate"
         pins = self.netlist.instances[name][1]
         if base.startswith("SDFH") or ("SI" in pins and "SE" in pins and "QN" in pins):
-            return "spare flop" if SPARE_FLOP.match(name) else "scan flop"
+            return "spare flop" if SPARE_FLOP.match(name) and name not in self.joined else "scan flop"
         return "other"
 
     def trace_back(self, net, through_gates):
@@ -410,6 +412,35 @@ def check_enables(graph):
     return wrong
 
 
+# Spare flops that a metal-only patch puts to use
+
+def read_patch(path):
+    """Spare flops named in a patch list, which must join the chains."""
+    names = set()
+    header = None
+    with open(path, newline="") as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            try:
+                row = next(csv.reader([line]))
+            except csv.Error as error:
+                raise TraceError(f"{path}:{number}: {error}")
+            if header is None:
+                header = row
+                if header != ["function", "instance", "pin", "net", "leaves"]:
+                    raise TraceError(f"{path}:{number}: header is {','.join(row)}, not function,instance,pin,net,leaves")
+                continue
+            if len(row) != len(header):
+                raise TraceError(f"{path}:{number}: {len(row)} fields, not {len(header)}")
+            name = row[1].strip().lstrip("\\")
+            if SPARE_FLOP.match(name):
+                names.add(name)
+    if header is None:
+        raise TraceError(f"{path} holds no header")
+    return names
+
+
 # Flow's own list
 
 def read_flow_list(path):
@@ -486,12 +517,18 @@ def write_expectation(path, chains):
         handle.write("endtask\n")
 
 
-def write_report(path, netlist_path, chains, differences):
+def write_report(path, netlist_path, chains, differences, joined=None):
     with open(path, "w") as handle:
         handle.write(f"netlist {netlist_path}\n")
         for index, chain in enumerate(chains):
             handle.write(f"chain {index} {chain['clock']} {len(chain['flops'])} "
                          f"inverted={chain['inverted']} link_cells={len(chain['cells'])}\n")
+        if joined is not None:
+            handle.write(f"spare_flops_joined {len(joined)}\n")
+            for index, chain in enumerate(chains):
+                for position, flop in enumerate(chain["flops"], start=1):
+                    if flop in joined:
+                        handle.write(f"joined {flop} chain {index} position {position}\n")
         for line in differences:
             handle.write(f"difference {line}\n")
         for index, chain in enumerate(chains):
@@ -503,11 +540,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--flow-list")
+    parser.add_argument("--patch", help="patch list of a metal-only change; the spare flops that it names"
+                                        " must be in the chains like any scan flop")
     parser.add_argument("--memory-models", nargs="*", default=sorted(glob.glob("sim/models/*.v")))
     args = parser.parse_args()
 
     if not os.path.isfile(args.netlist):
         log(f"FAIL no netlist at {args.netlist}")
+        return 1
+    if args.patch and not os.path.isfile(args.patch):
+        log(f"FAIL no patch list at {args.patch}")
         return 1
     os.makedirs(args.out, exist_ok=True)
     failures = []
@@ -518,13 +560,27 @@ def main():
         modules, primitives, directions = read_models(kit_files + args.memory_models)
         if not primitives or "SDFHx1_ASAP7_75t_R" not in modules:
             raise TraceError(f"no scan flop model in {CELL_MODELS}")
+        joined = None
+        if args.patch:
+            joined = read_patch(args.patch)
+            log(f"{args.patch} names {len(joined)} spare flops: {', '.join(sorted(joined)) or 'none'}")
         log(f"reading {args.netlist}")
         netlist = read_netlist(args.netlist)
-        graph = Graph(netlist, directions, modules)
+        graph = Graph(netlist, directions, modules, frozenset(joined or ()))
         scan_flops = [name for name in netlist.instances if graph.kind(name) == "scan flop"]
         spare_flops = [name for name in netlist.instances if graph.kind(name) == "spare flop"]
-        log(f"{netlist.top}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
-            f"{len(spare_flops)} spare flops")
+        if joined is None:
+            log(f"{netlist.top}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
+                f"{len(spare_flops)} spare flops")
+        else:
+            log(f"{netlist.top}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops "
+                f"({len(joined)} of them spare flops that join the chains), {len(spare_flops)} spare flops left out")
+
+        # Check that every spare flop of the patch is a spare flop of the netlist
+        for name in sorted(joined or ()):
+            master = netlist.instances.get(name, ("",))[0]
+            if not base_name(master).startswith("SDFH"):
+                failures.append(f"spare flop {name} of {args.patch} is {'not in the netlist' if not master else master}")
 
         # Hold every spare flop out of the chains, with SE and SI tied
         for name in spare_flops:
@@ -562,6 +618,12 @@ def main():
         left = [name for name in scan_flops if name not in claimed]
         if left:
             failures.append(f"{len(left)} scan flops on no chain, such as {', '.join(left[:3])}")
+        for name in sorted(set(joined or ()) & set(claimed)):
+            chain = chains[claimed[name]]
+            where = f", position {chain['flops'].index(name) + 1}" if chain else ""
+            log(f"spare flop {name} is on chain {claimed[name]}{where}")
+        if joined is not None:
+            log(f"{len(set(joined) & set(claimed))} of {len(joined)} spare flops of the patch joined the chains")
         enables = check_enables(graph)
         if enables:
             failures.append(f"{len(enables)} scan enables not driven by {SCAN_ENABLE}, such as {enables[0]}")
@@ -590,6 +652,13 @@ def main():
                 log(f"differs from {args.flow_list}: {line}")
             if not differences:
                 log(f"the netlist's chains match {args.flow_list}")
+            elif args.patch:
+                # The patch's own chain list is the hand-off's, so it must hold
+                log(f"FAIL the chains differ from {args.flow_list}, the chain list of the patch")
+                return 1
+        elif args.patch:
+            log(f"FAIL no chain list at {args.flow_list} for the patch")
+            return 1
         else:
             log(f"no list at {args.flow_list}, nothing to compare")
 
@@ -598,7 +667,7 @@ def main():
     masters = {master for master, _ in netlist.instances.values()} - memories
     write_cells(os.path.join(args.out, "cells.v"), masters, modules, primitives)
     write_expectation(os.path.join(args.out, "scan_expect.svh"), chains)
-    write_report(os.path.join(args.out, "chains.txt"), args.netlist, chains, differences)
+    write_report(os.path.join(args.out, "chains.txt"), args.netlist, chains, differences, joined)
     log(f"wrote the expectation of {len(chains)} chains and models of {len(masters)} cells to {args.out}")
     return 0
 
