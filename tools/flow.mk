@@ -267,12 +267,13 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
 
-# Picture of the routed design with its spare cells for the README, drawn
-# by KLayout from the GDS
-layout-picture: $(SPARE_DIR)/final.gds $(SPARE_DIR)/spares.csv flow/layout_picture.py
-	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(SPARE_DIR)/final.gds --def $(SPARE_DIR)/final.def \
-	  --spares $(SPARE_DIR)/spares.csv --png doc/layout.png
-	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; [ $$size -lt 300000 ]
+# Pictures of release 2.2 for the README, drawn by KLayout from the GDS:
+# memories, rows, the spare cells, and the spares and nets of the patch
+layout-picture: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(SPARE_DIR)/spares.csv eco/patch.csv flow/layout_picture.py
+	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def \
+	  --spares $(SPARE_DIR)/spares.csv --patch eco/patch.csv --title "release 2.2" --png doc/layout.png \
+	  --close-up doc/layout_patch.png
+	@for png in doc/layout.png doc/layout_patch.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
 
 # Hand-off views: each timing view in a session with its corner alone,
 # reports at SS and FF in both modes, and the Vt mix and leakage before and
