@@ -1,28 +1,165 @@
 #!/usr/bin/env python3
-"""Picture of the routed margay_pqe with its spare cells"""
+"""Floorplan picture of the routed margay_pqe"""
 import argparse
 import csv
 import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
 
-# Signal layers of the kit's GDS, drawn from the lowest
-WIRES = [(20, 0x2a3f5f), (30, 0x35506e), (40, 0x3f6b8a), (50, 0x4c7fa3), (60, 0x5a8fb0), (70, 0x6a9fbd)]
-MACRO_SIZES = {"fakeram7_256x32": (8.36, 42.0), "fakeram_256x64": (16.72, 42.0), "fakeram_32x46": (6.08, 11.2)}
-SPARE_LAYER = (999, 0)
-MACRO_LAYER = (998, 0)
+BACKGROUND = 0x080a0e
+SIGNAL_LAYERS = (20, 30, 40, 50, 60, 70)
+SITE_HEIGHT = 0.27
+
+# Fill, frame and frame width of each layer, from the back. The signal wires
+# are drawn transparent, which ORs their colour into the rows below, so the
+# colours of the rows and the wires are picked as a set.
+ROUTING = 0x1b222c
+STYLES = {
+    "row_n": (0x14121c, None, 0),
+    "row_fs": (0x100810, None, 0),
+    "routing": (ROUTING, None, 0),
+    "macro": (0x163048, 0xdce6f0, 2),
+    "changed": (0x8fe36a, 0x8fe36a, 1),
+    "added": (0x3fdcff, 0x3fdcff, 1),
+    "spare": (0xb08a2a, 0xb08a2a, 0),
+    "used": (0xff3d7f, 0xff3d7f, 0),
+    "used_ring": (None, 0xff3d7f, 2),
+    "die": (None, 0x8090a0, 1),
+    "backdrop": (BACKGROUND, None, 0),
+}
+KEYS = {"rows": (ROUTING | STYLES["row_n"][0], None, 0), "macro": STYLES["macro"], "spare": STYLES["spare"],
+        "used": STYLES["used"], "added": STYLES["added"], "changed": STYLES["changed"]}
+TEXT = db.TextGenerator.default_generator()
 
 
-def cell_sizes(lef_dir):
+def lef_sizes(paths):
     sizes = {}
-    for vt in ("L", "R", "SL"):
-        with open(f"{lef_dir}/asap7sc7p5t_28_{vt}_1x_220121a.lef") as handle:
-            for match in re.finditer(r"MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", handle.read(), re.S):
+    for path in paths:
+        with open(path) as handle:
+            for match in re.finditer(r"^MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", handle.read(), re.S | re.M):
                 sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     return sizes
+
+
+def read_def(path, wanted):
+    """Die, rows, memories and the wiring of the wanted nets"""
+    design = {"die": None, "rows": [], "macros": [], "header": [], "nets": {}}
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if section is None and line.startswith(("COMPONENTS", "PINS", "SPECIALNETS")):
+                section = "body"
+            if section is None:
+                design["header"].append(line)
+            if line.startswith("DIEAREA"):
+                numbers = [int(n) / 1000.0 for n in re.findall(r"-?\d+", line)]
+                design["die"] = db.DBox(numbers[0], numbers[1], numbers[2], numbers[3])
+            elif line.startswith("ROW "):
+                fields = line.split()
+                design["rows"].append((fields[5], int(fields[3]) / 1000.0, int(fields[4]) / 1000.0,
+                                       int(fields[7]), int(fields[11]) / 1000.0))
+            elif line.startswith("NETS"):
+                section = "nets"
+            elif line.startswith("END NETS"):
+                section = "body"
+            elif section == "nets":
+                text = line.strip()
+                if text.startswith("- "):
+                    name = text.split()[1].replace("\\", "")
+                    net = name if name in wanted else None
+                    if net:
+                        design["nets"][net] = []
+                elif net and (design["nets"][net] or text.startswith("+ ROUTED")):
+                    design["nets"][net].append(line)
+            else:
+                match = re.match(r"\s*- (\S+) (fakeram\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    design["macros"].append((match.group(1), match.group(2),
+                                             int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
+    return design
+
+
+def routed_region(design, nets, options, scratch):
+    """Wires and vias of the given nets, read back through the DEF reader"""
+    path = os.path.join(scratch, "nets.def")
+    with open(path, "w") as handle:
+        handle.writelines(design["header"])
+        handle.write(f"NETS {len(nets)} ;\n")
+        for name in nets:
+            handle.write(f"- {name}\n")
+            handle.writelines(design["nets"][name])
+        handle.write("END NETS\nEND DESIGN\n")
+    wires = db.Layout()
+    wires.read(path, options)
+    region = db.Region()
+    for index in wires.layer_indexes():
+        if re.fullmatch(r"[MV]\d", wires.get_info(index).name):
+            region.insert(wires.top_cell().begin_shapes_rec(index))
+    return region, wires.dbu
+
+
+def label(cell, layer, dbu, text, box, height, centred=True):
+    """Text in a box, centred and turned upright when the box is tall"""
+    shapes = db.Region()
+    for number, line in enumerate(text.split("\n")):
+        shapes += TEXT.text(line, dbu, height / TEXT.dheight()).moved(0, -round(number * 1.5 * height / dbu))
+    if centred and box.height() > 2 * box.width():
+        shapes.transform(db.ICplxTrans(1, 90, False, 0, 0))
+    bounds = shapes.bbox()
+    if centred:
+        dx = round(box.center().x / dbu) - bounds.center().x
+        dy = round(box.center().y / dbu) - bounds.center().y
+    else:
+        dx = round(box.left / dbu) - bounds.left
+        dy = round(box.bottom / dbu) - bounds.bottom
+    cell.shapes(layer).insert(shapes.moved(dx, dy))
+    return bounds.width() * dbu
+
+
+def legend(cell, keys, backdrop, dbu, window, entries, title):
+    """Swatches and names in a strip below the window, wrapped to its width"""
+    cell.clear()
+    size = min(window.width() / 75, window.height() / 30)
+    x = window.left + size
+    y = window.bottom - 2.2 * size
+    if title:
+        x += label(cell, keys["text"], dbu, title, db.DBox(x, y, x, y), size, False) + 2.5 * size
+    start = x
+    for name, text in entries:
+        width = 2.1 * size + len(text) * 0.75 * size
+        if x + width > window.right:
+            x = start
+            y -= 2 * size
+        cell.shapes(keys[name]).insert(db.DBox(x, y - 0.1 * size, x + 1.6 * size, y + 1.1 * size))
+        x += 2.1 * size
+        x += label(cell, keys["text"], dbu, text, db.DBox(x, y, x, y), size, False) + 2 * size
+    strip = db.DBox(window.left, y - 1.2 * size, window.right, window.bottom)
+    cell.shapes(backdrop).insert(strip)
+    return strip + window
+
+
+def layer_node(view, index, info, style, transparent=False):
+    fill, frame, width = style
+    node = lay.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@{index + 1}"
+    node.fill_color = fill if fill is not None else 0
+    node.frame_color = frame if frame is not None else fill
+    node.dither_pattern = 0 if fill is not None else 1
+    node.width = width
+    node.transparent = transparent
+    view.insert_layer(view.end_layers(), node)
+
+
+def save(view, path, box, width):
+    height = round(width * box.height() / box.width())
+    view.zoom_box(box)
+    view.save_image_with_options(path, width, height, 0, 2, 800 / width, box, False)
+    print(f"layout picture: wrote {path} ({width}x{height}, {os.path.getsize(path) // 1024} kB)")
 
 
 def main():
@@ -30,75 +167,151 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--spares", required=True, help="spare list of the spare stage")
+    parser.add_argument("--patch", help="gate-level patch of a metal change, whose spares and nets are marked")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--title", default="")
+    parser.add_argument("--close-up", help="second picture of the region of the used spares")
+    parser.add_argument("--close-up-width", type=int, default=1200)
     args = parser.parse_args()
     platform = os.environ.get("PLATFORM_DIR")
     if not platform:
         print("layout picture: PLATFORM_DIR is not set")
         return 1
+    if args.close_up and not args.patch:
+        print("layout picture: --close-up needs --patch")
+        return 1
 
-    # Read the layout and mark the memories and the spare cells on layers
-    # of their own
+    # Read the patch: its cells, the nets on spare outputs, which were open
+    # and so are new, and the old nets that it joins pins to
+    used = set()
+    added = set()
+    changed = set()
+    if args.patch:
+        with open(args.patch) as handle:
+            for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+                used.add(row["instance"])
+                (added if row["leaves"] == "open" else changed).add(row["net"])
+        changed -= added
+        print(f"layout picture: patch uses {len(used)} cells, adds {len(added)} nets and changes {len(changed)}")
+
+    # Read the floorplan and the patched wiring from the DEF
+    design = read_def(args.def_path, added | changed)
+    if design["die"] is None or not design["rows"] or not design["macros"]:
+        print(f"layout picture: no DIEAREA, ROW or memory in {args.def_path}")
+        return 1
+    unrouted = sorted((added | changed) - {name for name, lines in design["nets"].items() if lines})
+    if unrouted:
+        print(f"layout picture: {len(unrouted)} patch nets not routed in {args.def_path}: {', '.join(unrouted[:5])}")
+        return 1
+    die = design["die"]
+
+    # Load the GDS and put the marks on layers of their own
     view = lay.LayoutView()
     index = view.load_layout(args.gds, 0)
     layout = view.cellview(index).layout()
     top = layout.top_cell()
-    macros = layout.layer(*MACRO_LAYER)
-    die = None
-    with open(args.def_path) as handle:
-        for line in handle:
-            if line.startswith("DIEAREA"):
-                numbers = [int(n) / 1000.0 for n in re.findall(r"-?\d+", line)]
-                die = (numbers[2], numbers[3])
-            match = re.match(r"\s*- (\S+) (fakeram\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
-            if match:
-                width, height = MACRO_SIZES[match.group(2)]
-                x, y = int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0
-                top.shapes(macros).insert(db.DBox(x, y, x + width, y + height))
-    if die is None:
-        print(f"layout picture: no DIEAREA in {args.def_path}")
-        return 1
-    top.shapes(macros).insert(db.DBox(0, 0, die[0], die[1]))
-    sizes = cell_sizes(f"{platform}/lef")
-    spares = layout.layer(*SPARE_LAYER)
+    layers = {name: layout.layer(1000 + number, 0) for number, name in enumerate(STYLES)}
+    keys = {name: layout.layer(1100 + number, 0) for number, name in enumerate(KEYS)}
+    keys["text"] = layers["text"] = layout.layer(1200, 0)
+    dbu = layout.dbu
+    for orient, x, y, count, step in design["rows"]:
+        box = db.DBox(x, y, x + count * step, y + SITE_HEIGHT)
+        top.shapes(layers["row_n" if orient == "N" else "row_fs"]).insert(box)
+    top.shapes(layers["die"]).insert(die)
+
+    # Outline and name the memories
+    memories = lef_sizes(f"{platform}/lef/{master}.lef" for master in sorted({m[1] for m in design["macros"]}))
+    for name, master, x, y in design["macros"]:
+        width, height = memories[master]
+        box = db.DBox(x, y, x + width, y + height)
+        top.shapes(layers["macro"]).insert(box)
+        parts = [part[2:] for part in name.split(".") if part not in ("u_macro", "u_table")]
+        if len(parts) > 1 and parts[1].startswith(parts[0]):
+            parts = parts[1:]
+        short = ".".join(parts)
+        kind = master.split("_")[-1]
+        if box.height() > 2 * box.width():
+            text = f"{short} {kind}"
+            height = min(2.0, box.width() / 4, box.height() / len(text))
+        else:
+            # Give a small memory its name alone where a second line with the
+            # kind would be too small to read
+            text = f"{short}\n{kind}" if box.width() / max(len(short), len(kind)) > 1.4 else short
+            height = min(2.0, box.width() / max(len(line) for line in text.split("\n")))
+        label(top, layers["text"], dbu, text, box, height)
+
+    # Mark the spares, the used ones ringed
+    sizes = lef_sizes(f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL"))
     count = 0
+    found = set()
     with open(args.spares) as handle:
         for row in csv.DictReader(handle):
             width, height = sizes[row["master"]]
             x, y = float(row["x"]), float(row["y"])
-            top.shapes(spares).insert(db.DBox(x - 0.2, y - 0.2, x + width + 0.2, y + height + 0.2))
+            box = db.DBox(x, y, x + width, y + height)
+            if row["instance"] in used:
+                top.shapes(layers["used"]).insert(box.enlarged(0.2, 0.2))
+                top.shapes(layers["used_ring"]).insert(box.enlarged(1.2, 1.2))
+                found.add(row["instance"])
+            else:
+                top.shapes(layers["spare"]).insert(box.enlarged(0.2, 0.2))
             count += 1
     if count == 0:
         print(f"layout picture: no spare in {args.spares}")
         return 1
+    missing = sorted(name for name in used - found if name.startswith("spare_"))
+    if missing:
+        print(f"layout picture: patch cells not in {args.spares}: {', '.join(missing)}")
+        return 1
+    print(f"layout picture: {count} spare cells marked" + (f", {len(found)} used by the patch" if args.patch else ""))
 
-    # Draw the signal wires dimmed, the memories outlined and the spares
-    # bright
+    # Draw the patched nets from their routed wiring
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
+    config.read_lef_with_def = False
+    options.lefdef_config = config
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, nets in (("added", added), ("changed", changed)):
+            if nets:
+                region, wire_dbu = routed_region(design, sorted(nets), options, scratch)
+                top.shapes(layers[name]).insert(region, db.ICplxTrans(wire_dbu / dbu))
+
+    # Stack the layers: rows, dimmed signal wires, memories, the marks, then
+    # the legend
     view.clear_layers()
-    for number, colour in WIRES:
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0@{index + 1}"
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = 0
-        view.insert_layer(view.end_layers(), node)
-    for (number, datatype), colour, fill in ((MACRO_LAYER, 0xd0d0d0, False), (SPARE_LAYER, 0xffd200, True)):
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/{datatype}@{index + 1}"
-        node.frame_color = colour
-        node.fill_color = colour
-        node.dither_pattern = 0 if fill else 1
-        node.width = 1
-        view.insert_layer(view.end_layers(), node)
-    view.set_config("background-color", "#000000")
+    for name, style in STYLES.items():
+        if name == "routing":
+            for number in SIGNAL_LAYERS:
+                layer_node(view, index, db.LayerInfo(number, 0), style, True)
+        else:
+            layer_node(view, index, layout.get_info(layers[name]), style)
+    for name, style in KEYS.items():
+        layer_node(view, index, layout.get_info(keys[name]), style)
+    layer_node(view, index, layout.get_info(layers["text"]), (0xe4eaf0, None, 0))
+    view.set_config("background-color", f"#{BACKGROUND:06x}")
     view.set_config("grid-visible", "false")
     view.set_config("grid-show-ruler", "false")
     view.set_config("text-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.max_hier()
-    view.zoom_box(db.DBox(-1, -1, die[0] + 1, die[1] + 1))
-    view.save_image(args.png, args.width, round(args.width * (die[1] + 2) / (die[0] + 2)))
-    print(f"layout picture: {count} spare cells marked; wrote {args.png} ({os.path.getsize(args.png) // 1024} kB)")
+
+    # Write the whole block with its legend, then the close-up
+    entries = [("rows", "cell rows"), ("macro", "memories"), ("spare", "spare cells")]
+    if args.patch:
+        entries += [("used", "used spares"), ("added", "added nets"), ("changed", "changed nets")]
+    key = layout.create_cell("legend")
+    top.insert(db.CellInstArray(key.cell_index(), db.Trans()))
+    window = die.enlarged(1, 1)
+    save(view, args.png, legend(key, keys, layers["backdrop"], dbu, window, entries, args.title), args.width)
+    if args.close_up:
+        spots = db.DBox()
+        for shape in top.shapes(layers["used_ring"]).each():
+            spots += shape.dbox
+        window = (spots.enlarged(4, 4) & die).enlarged(1, 1)
+        save(view, args.close_up, legend(key, keys, layers["backdrop"], dbu, window, entries, args.title),
+             args.close_up_width)
     return 0
 
 
