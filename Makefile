@@ -213,7 +213,8 @@ eco-gating-netlist:
 	LABEL=netlist-eco tools/gating_check.sh netlist $(ECO_DIR)/final.v
 
 eco-floorplan-check:
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --routed --patch eco/patch.csv --start $(FLOW_DIR)/scan_swap.def \
+	  --settings flow/settings.tcl
 
 eco-vt-mix:
 	python3 scripts/vt_mix.py $(ECO_DIR)/final.def
@@ -238,7 +239,8 @@ eco-own-checks: $(ECO_DIR)/scan_chains.txt
 	SCAN_PATCH=eco/patch.csv FLOW_DIR=$(ECO_DIR) BUILD_DIR=build/scan-eco tools/scan_shift.sh $(ECO_DIR)/final.v
 	RTL_ROOT=$(ECO_SRC) LABEL=rtl-eco tools/gating_check.sh rtl
 	LABEL=netlist-eco tools/gating_check.sh netlist $(ECO_DIR)/final.v
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --routed --patch eco/patch.csv --start $(FLOW_DIR)/scan_swap.def \
+	  --settings flow/settings.tcl
 	python3 scripts/vt_mix.py $(ECO_DIR)/final.def
 	python3 scripts/leakage.py $(ECO_DIR)/final.v --spares --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery

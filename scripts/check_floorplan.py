@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed margay_pqe DEF."""
+"""Floorplan and scan check of a placed or routed margay_pqe DEF."""
 
 import argparse
+import csv
 import glob
 import os
 import re
+import subprocess
 import sys
 
 # Kit location, from the Makefile
@@ -27,6 +29,9 @@ PIN_SIDES = [
 ]
 SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_CELL = re.compile(r"^spare_g\d+_")
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
+PATCH_COLUMNS = ["function", "instance", "pin", "net", "leaves"]
 
 # The specification's outline is 2:1 with the long axis east-west
 OUTLINE_RATIO = 2.0
@@ -63,6 +68,51 @@ def read_settings(path):
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+def read_fill_cells(path):
+    """Fill masters as the flow builds them, by sourcing its settings."""
+    script = f"source {{{path}}}\nputs $fill_cells\n"
+
+    # The settings need FLOW_DIR set, though they write nothing there
+    environment = dict(os.environ, FLOW_DIR=os.environ.get("FLOW_DIR", "build/flow"))
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60, env=environment)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ValueError(f"cannot source {path} for fill_cells: {error}")
+    if result.returncode != 0:
+        raise ValueError(f"sourcing {path} for fill_cells failed: {result.stderr.strip()}")
+    masters = result.stdout.split()
+    if not masters:
+        raise ValueError(f"{path} sets no fill_cells")
+    return set(masters)
+
+
+def read_patch(path):
+    """Spare flops that a metal-only patch list puts to use."""
+    flops = set()
+    header = None
+    with open(path, newline="") as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            try:
+                row = [field.strip() for field in next(csv.reader([line]))]
+            except csv.Error as error:
+                raise ValueError(f"{path}:{number}: {error}")
+            if header is None:
+                header = row
+                if header != PATCH_COLUMNS:
+                    raise ValueError(f"{path}:{number}: header is {','.join(row)}, not {','.join(PATCH_COLUMNS)}")
+                continue
+            if len(row) != len(PATCH_COLUMNS):
+                raise ValueError(f"{path}:{number}: {len(row)} fields, not {len(PATCH_COLUMNS)}")
+            name = unescape(row[1])
+            if SPARE_FLOP.match(name):
+                flops.add(name)
+    if header is None:
+        raise ValueError(f"{path} holds no header")
+    return flops
 
 
 def read_lefs(paths):
@@ -206,9 +256,9 @@ def check_outline(design, settings, failures):
     return (x1 - x0) / scale, (y1 - y0) / scale
 
 
-def measure_area(data, settings, masters, label, failures):
+def measure_area(data, settings, masters, label, failures, fill=None):
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
-    for comp in data["components"].values():
+    for name, comp in data["components"].items():
         size = masters.get(comp["master"])
         if not failures.check(size is not None, f"{label}: no LEF for {comp['master']}"):
             continue
@@ -216,15 +266,54 @@ def measure_area(data, settings, masters, label, failures):
             kind = "macros"
         elif comp["master"] == settings["tap_master"]:
             kind = "taps"
+        elif fill is not None and comp["master"] in fill:
+            kind = "fill"
+        elif fill is not None and SPARE_CELL.match(unescape(name)):
+            kind = "spares"
         else:
             kind = "cells"
-        areas[kind] += size["size"][0] * size["size"][1]
+        area = size["size"][0] * size["size"][1]
+        areas[kind] = areas.get(kind, 0.0) + area
+        if kind in ("fill", "spares"):
+            areas[f"{kind} count"] = areas.get(f"{kind} count", 0) + 1
+            by_master = areas.setdefault(f"{kind} masters", {})
+            by_master[comp["master"]] = by_master.get(comp["master"], 0) + 1
     return areas
 
 
-def check_utilization(design, start, settings, masters, width, height, failures):
+def check_routed_utilization(design, settings, masters, width, height, fill, failures):
+    """Utilization of a routed DEF, without its fill and with and without its spares."""
+    routed = sum(bool(net["layers"]) for net in design["nets"].values())
+    failures.check(routed > 0, "--routed is given, but the DEF has no routed signal net")
+    areas = measure_area(design, settings, masters, "routed", failures, fill)
+    fill_count = areas.get("fill count", 0)
+    if fill_count:
+        counts = ", ".join(f"{master} {count}" for master, count in sorted(areas["fill masters"].items()))
+        print(f"left out {fill_count} fill cells of {len(areas['fill masters'])} masters"
+              f" ({areas['fill']:.1f} um2): {counts}")
+    else:
+        print("left out no fill cells: the DEF has none of the flow's fill_cells")
+    spares = areas.get("spares", 0.0)
+    used = areas["cells"] + areas["taps"] + areas["macros"]
+    with_spares = (used + spares) / (width * height)
+    without_spares = used / (width * height)
+    print(f"routed utilization {100 * with_spares:.1f}% with spares, {100 * without_spares:.1f}% without"
+          f" (cells {areas['cells']:.1f}, spares {spares:.1f} in {areas.get('spares count', 0)} cells,"
+          f" taps {areas['taps']:.1f}, macros {areas['macros']:.1f} um2), at most {100 * ROUTABLE_LIMIT:.1f}%")
+
+    # Judge the figure with spares against the final layout's bound. The
+    # placed bound leaves room for the clock tree and repair buffers, which a
+    # routed layout already holds, and spares fill base layers like any cell.
+    failures.check(with_spares <= ROUTABLE_LIMIT + 1e-9,
+                   f"routed utilization {100 * with_spares:.1f}% with spares is over {100 * ROUTABLE_LIMIT:.1f}%")
+
+
+def check_utilization(design, start, settings, masters, width, height, failures, fill=None):
     target = float(settings["target_utilization"])
     for label, data, limit in (("start", start, START_LIMIT), ("placed", design, PLACED_LIMIT)):
+        if label == "placed" and fill is not None:
+            check_routed_utilization(design, settings, masters, width, height, fill, failures)
+            continue
         areas = measure_area(data, settings, masters, label, failures)
         utilization = sum(areas.values()) / (width * height)
         print(f"{label} utilization {100 * utilization:.1f}% (cells {areas['cells']:.1f}, taps {areas['taps']:.1f},"
@@ -340,7 +429,7 @@ def check_layers(design, settings, failures):
     print(f"{routed} routed signal nets")
 
 
-def check_chains(design, settings, masters, failures):
+def check_chains(design, settings, masters, failures, joined=None):
     components = design["components"]
     loads = {}
     driver_of = {}
@@ -398,6 +487,21 @@ def check_chains(design, settings, masters, failures):
         return found
 
     flops = {name for name, comp in components.items() if comp["master"].startswith("SDFH")}
+
+    # Hold unused spare flops out of the chain target, and the patch's in it
+    joined = joined or set()
+    spares = {name for name in flops if SPARE_FLOP.match(unescape(name))}
+    unused = {name for name in spares if unescape(name) not in joined}
+    flops -= unused
+    if spares or joined:
+        print(f"{len(spares)} spare flops, {len(unused)} of them unused and kept out of the chains,"
+              f" {len(joined)} named by the patch list")
+    for name in sorted(joined):
+        comp = components.get(name)
+        failures.check(comp is not None, f"spare flop {name} of the patch list is not in the DEF")
+        if comp is not None:
+            failures.check(comp["master"].startswith("SDFH"),
+                           f"spare flop {name} of the patch list is a {comp['master']}, not a scan flop")
     plain = [name for name, comp in components.items() if comp["master"].startswith("DFF")]
     pattern = settings["synchronizer_pattern"].replace("*", ".*")
     for name in plain:
@@ -408,6 +512,7 @@ def check_chains(design, settings, masters, failures):
     expected = int(settings["core_chains"]) + int(settings["axi_chains"])
     seen = set()
     lengths = []
+    added = {}
     for index in range(expected):
         port = f"scan_in[{index}]"
         net = next((n for n, d in driver_of.items() if d == ("PIN", port) or d == ("PIN", port.replace("[", "\\[").replace("]", "\\]"))), None)
@@ -425,7 +530,12 @@ def check_chains(design, settings, masters, failures):
                 break
             if not failures.check(target not in seen, f"chain {index}: {unescape(target)} is in two chains or a loop"):
                 break
+            failures.check(target not in unused,
+                           f"chain {index}: spare flop {unescape(target)} is in the chain, but no patch list names it")
             seen.add(target)
+            if unescape(target) in joined:
+                print(f"chain {index}: spare flop {unescape(target)} of the patch list at position {count + 1}")
+                added[index] = added.get(index, 0) + 1
             count += 1
             root = clock_root(target)
             failures.check(root == clock, f"chain {index}: {unescape(target)} is clocked from {root}, not {clock}")
@@ -434,9 +544,14 @@ def check_chains(design, settings, masters, failures):
                 break
         lengths.append(count)
         print(f"chain {index} on {clock}: {count} flops")
-    failures.check(len(seen) == len(flops), f"{len(flops) - len(seen)} scan flops are in no chain")
+    failures.check(not flops - seen, f"{len(flops - seen)} scan flops are in no chain")
+    for name in sorted(joined):
+        failures.check(name in seen, f"spare flop {name} of the patch list is in no chain")
     if lengths:
         core = lengths[:int(settings["core_chains"])]
+        if added:
+            before = [length - added.get(index, 0) for index, length in enumerate(core)]
+            print(f"core chains without the patch's spare flops: {before}, with them: {core}")
         failures.check(max(core) - min(core) <= 1, f"core chains differ in length: {core}")
 
 
@@ -445,9 +560,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--start", required=True, help="DEF after the scan swap, for the starting utilization")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed DEF with fill: leave the flow's fill cells out of the utilization")
+    parser.add_argument("--patch", help="patch list of a metal-only change, whose spare flops must be in the chains")
     args = parser.parse_args()
 
-    for path in (args.def_path, args.start, args.settings):
+    for path in (args.def_path, args.start, args.settings) + ((args.patch,) if args.patch else ()):
         if not os.path.isfile(path):
             print(f"FAIL {path} is missing")
             return 1
@@ -463,6 +581,20 @@ def main():
     lefs = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
     lefs += [f"{PLATFORM}/lef/{name}.lef" for name in settings["macro_masters"].split()]
     masters = read_lefs(lefs)
+
+    # Read the fill masters and the patch's spare flops
+    fill = None
+    joined = None
+    try:
+        if args.routed:
+            fill = read_fill_cells(args.settings)
+            print(f"{args.settings}: {len(fill)} fill masters")
+        if args.patch:
+            joined = read_patch(args.patch)
+            print(f"{args.patch}: spare flops {', '.join(sorted(joined)) or 'none'}")
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        return 1
     print(f"reading {args.def_path}")
     design = read_def(args.def_path)
     print(f"reading {args.start}")
@@ -476,7 +608,7 @@ def main():
         return 1
     width, height = outline
     print("== utilization")
-    check_utilization(design, start, settings, masters, width, height, failures)
+    check_utilization(design, start, settings, masters, width, height, failures, fill)
     print("== macros and keep-outs")
     check_macros(design, settings, masters, width, height, failures)
     print("== pins")
@@ -484,7 +616,7 @@ def main():
     print("== routing layers")
     check_layers(design, settings, failures)
     print("== scan chains")
-    check_chains(design, settings, masters, failures)
+    check_chains(design, settings, masters, failures, joined)
 
     if failures.items:
         print(f"floorplan check: {len(failures.items)} failed")

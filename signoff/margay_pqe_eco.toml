@@ -180,10 +180,10 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "floorplan_turned_macro"
-build = "python3 tests/faults/turn_macro.py build/flow/placed.def"
+build = "python3 tests/faults/turn_macro.py build/eco/final.def"
 command = "make -s eco-floorplan-check"
 says = "is in R180, not R0 or MY"
-needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
+needs = ["build/eco/final.def", "build/flow/scan_swap.def"]
 
 [[fault]]
 name = "gating_rtl_gate_open"
