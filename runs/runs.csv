@@ -26,3 +26,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 024-spares-signoff,b5f8a44,18,sign-off (whole) with --record (release 2.1),21.7,0.0,,5.9,0,0,5157.4,58.8,"SIGNOFF PASS, 30 checks, frozen with placement and clock tree against release 2.0's final DEF (1,260 cells added, 0 moved, 303 nets rerouted), 12 planted faults caught, record written; clock skew 14.0 and port skew 9.0 ps against 14.0 and 9.2; own checks and spare check pass"
 025-release-rebuilds,a126cda / 6f05d28 / 782ee69,18,rebuild of releases 1.0 1.1 and 2.0 against their own locks,21.5,0.0,,5.9,,0,,,"make release-1.1, release-1.0 and release-2.0 each RELEASE PASS: final DEFs f453c8fa, 364a01a1 and d4b0a2a9 bit for bit; every sign-off run SIGNOFF PASS with its own lock (30 and 31, 30, 31 checks); own checks and hand-off pass; release 2.1's views within 4.45 ps of release 2.0's at SS"
 026-release-2.1,b5f8a44,18,release run and clean-checkout rebuild (release 2.1),21.7,0.0,,5.9,0,0,5157.4,58.8,"release 2.1 at commit baebb12: signoff --release PASS, 31 checks, nothing open; clean clone make signoff PASS in 32 min with release 2.0's final DEF (d4b0a2a9) and release 2.1's (ae6f5675) bit for bit, record 21 of 21, own checks pass, make handoff up to date"
+027-release-2.1-rebuild,baebb12,18,rebuild of release 2.1 against its own lock,21.7,0.0,,5.9,0,0,5157.4,58.8,"make release-2.1 RELEASE PASS: final DEF ae6f5675 bit for bit, SIGNOFF PASS with 31 checks against release 2.1's lock, own checks and hand-off pass, 31 min"
