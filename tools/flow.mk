@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: eco-synth eco-patch eco-layout eco-equivalence synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
+.PHONY: handoff-2.1 eco-synth eco-patch eco-layout eco-equivalence synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
   bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
@@ -35,27 +35,18 @@ $(FLOW_DIR)/synth/margay_pqe.v: $(FLOW_DIR)/synth.sha
 
 synth: $(FLOW_DIR)/synth/margay_pqe.v
 
-# Release 2.2: synthesis of the patched RTL, the reference of the
-# equivalence check alone, since the layout is release 2.1's with changed
-# metal. The operators are built as in release 2.1's synthesis, whose
-# record of choices a second run of it writes; that run must give release
-# 2.1's netlist byte for byte.
+# Release 2.2: synthesis of the patched RTL, from which the reference of
+# the equivalence check takes the cones of the registers that the patch
+# changes; the layout is release 2.1's with changed metal
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_DIR)/base_synth/choices.txt: $(FLOW_DIR)/synth/margay_pqe.v tools/synth_like.tcl
-	@echo "== record of choices of release 2.1's synthesis"
-	@rm -rf $(ECO_DIR)/base_synth && mkdir -p $(ECO_DIR)/base_synth
-	@SYNTH_CHOICES=$@.new $(SYNTHESIS) tools/synth_like.tcl $(ECO_DIR)/base_synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(RTL_FILES) > $(ECO_DIR)/base_synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/base_synth/synth.log; exit 1; }
-	@cmp -s $(ECO_DIR)/base_synth/margay_pqe.v $(FLOW_DIR)/synth/margay_pqe.v || { echo "the second run of release 2.1's synthesis gave another netlist"; exit 1; }
-	@mv $@.new $@
-
-$(ECO_DIR)/synth.sha: $(ECO_DIR)/design.json $(ECO_DIR)/base_synth/choices.txt FORCE
-	$(call hash_inputs,$(ECO_RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(ECO_DIR)/base_synth/choices.txt $(SDC_FILES),width=$(POLY_ARG_WIDTH))
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/design.json FORCE
+	$(call hash_inputs,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES),width=$(POLY_ARG_WIDTH))
 
 $(ECO_DIR)/synth/margay_pqe.v: $(ECO_DIR)/synth.sha
 	@echo "== synthesis of release 2.2"
 	@mkdir -p $(ECO_DIR)/synth
-	@SYNTH_LIKE=$(ECO_DIR)/base_synth/choices.txt $(SYNTHESIS) tools/synth_like.tcl $(ECO_DIR)/synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-063\|FLOW-040" $(ECO_DIR)/synth/synth.log
+	@$(SYNTHESIS) tools/synth.tcl $(ECO_DIR)/synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_DIR)/synth/synth.log
 
 eco-synth: $(ECO_DIR)/synth/margay_pqe.v
 
@@ -279,14 +270,15 @@ layout-picture: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(SPARE_DIR)/spares.cs
 # reports at SS and FF in both modes, and the Vt mix and leakage before and
 # after the recovery.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(SPARE_DIR)
+HANDOFF_LAYOUT ?= $(ECO_DIR)
+HANDOFF_EXTRA ?= $(ECO_DIR)/patch.csv $(ECO_DIR)/scan_chains.txt
 HANDOFF_BEFORE ?= $(FLOW_DIR)
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc margay_pqe_spares.csv
 HANDOFF_INPUTS = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/spares.csv $(HANDOFF_BEFORE)/closed.v $(HANDOFF_BEFORE)/closed.def \
   tools/timing_view.tcl flow/timing_view.tcl flow/timing_reports.tcl flow/handoff_sdc.tcl flow/abstract_supply.py \
-  scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl scripts/spare_timing.tcl $(LAYOUT_COMMON)
-$(HANDOFF_LAYOUT)/handoff.sha: $(HANDOFF_LAYOUT)/final.gds FORCE
+  scripts/vt_mix.py scripts/leakage.py scripts/leakage.tcl scripts/spare_timing.tcl $(HANDOFF_EXTRA) $(LAYOUT_COMMON)
+$(HANDOFF_LAYOUT)/handoff.sha: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/spares.csv $(HANDOFF_EXTRA) FORCE
 	$(call hash_inputs,$(HANDOFF_INPUTS),handoff)
 
 $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
@@ -295,6 +287,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/margay_pqe.gds
 	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/margay_pqe.v
 	@cp $(HANDOFF_LAYOUT)/spares.csv $(HANDOFF_DIR)/margay_pqe_spares.csv
+	@for list in $(HANDOFF_EXTRA); do cp $$list $(HANDOFF_DIR)/margay_pqe_$$(basename $$list); done
 	@for corner in SS TT FF; do \
 	  echo "timing view at $$corner"; \
 	  FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(ROUTER) -log $(HANDOFF_DIR)/logs/view_$$corner.log \
@@ -330,8 +323,13 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 
 handoff: $(HANDOFF_DIR)/done
 
-# Everything from synthesis to the layout, GDS and hand-off views
-layout: ci-flow gds spares handoff
+# Release 2.1's views, from its own layout
+handoff-2.1: $(SPARE_DIR)/final.gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff-2.1 HANDOFF_LAYOUT=$(SPARE_DIR) HANDOFF_EXTRA=
+
+# Everything from synthesis to both releases' layouts, GDS and hand-off
+# views
+layout: ci-flow gds spares eco-layout eco-synth handoff handoff-2.1
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
 
