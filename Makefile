@@ -29,8 +29,8 @@ ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases tests/xprop
 RELEASE_2_1_DEF_SHA256 := ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57f38db1eb1c
 ECO_START = $(SPARE_DIR)/release-2.1.checked
 
-ECO_PHONY := eco-sources eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-floorplan-check eco-vt-mix eco-leakage \
-  eco-spare-check eco-handoff-check eco-own-checks eco-lists handoff-check-2.1
+ECO_PHONY := eco-sources eco-reference eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-floorplan-check eco-vt-mix eco-leakage \
+  eco-spare-check eco-handoff-check eco-own-checks eco-lists
 .PHONY: all test model-test $(ECO_PHONY) cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 spare-reach spare-check memory-power spare-timing clean
 
@@ -79,6 +79,16 @@ $(ECO_DIR)/patch.csv: eco/patch.csv
 	cp $< $@
 
 eco-lists: $(ECO_DIR)/spares.csv $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/patch.csv
+
+# Reference of release 2.2's equivalence check: release 2.1's synthesis with
+# the cones of the registers that the patch adds or changes taken from the
+# synthesis of the patched RTL
+$(ECO_DIR)/reference/margay_pqe.v: $(FLOW_DIR)/synth/margay_pqe.v $(ECO_DIR)/synth/margay_pqe.v eco/registers.txt scripts/eco_reference.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_reference.py --base $(FLOW_DIR)/synth/margay_pqe.v --patched $(ECO_DIR)/synth/margay_pqe.v \
+	  --registers eco/registers.txt --out $@
+
+eco-reference: $(ECO_DIR)/reference/margay_pqe.v
 
 # Reference model and vectors
 model-test:
@@ -158,7 +168,7 @@ spare-check:
 # Hand-off views as the integrator reads them, against the layout and the
 # parasitics of the last whole sign-off run
 handoff-check:
-	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
+	HANDOFF_DIR=build/handoff-2.1 FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
@@ -178,12 +188,15 @@ release-2.0:
 release-2.1:
 	scripts/release.sh 2.1 $(RELEASE_2_1)
 
-# The whole sign-off: release 2.0's layout and its spare stage from a clean
-# checkout, the command, then the project's own checks of what the command
-# does not measure
-signoff: layout
+# The whole sign-off: release 2.0's layout, its spare stage (release 2.1)
+# and the metal-only patch (release 2.2) from a clean checkout, then for
+# each release the command and the project's own checks of what the
+# command does not measure
+signoff: layout eco-reference
 	signoff run $(CONFIG) -j 8
 	$(MAKE) own-checks
+	signoff run $(ECO_CONFIG) -j 8
+	$(MAKE) eco-own-checks
 
 own-checks:
 	tools/xprop.sh
@@ -197,7 +210,7 @@ own-checks:
 	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --netlist $(SPARE_DIR)/final.v \
 	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
 	  --map $(SPARE_DIR)/distance.png
-	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
+	HANDOFF_DIR=build/handoff-2.1 FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
 
 # Own checks of release 2.2, on the patched sources and the ECO layout
 eco-xprop:
@@ -230,9 +243,6 @@ eco-spare-check:
 
 eco-handoff-check:
 	FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT)/margay_pqe_eco CHECK_DIR=build/handoff_check-eco scripts/check_handoff.sh
-
-handoff-check-2.1:
-	HANDOFF_DIR=build/handoff-2.1 FLOW_DIR=$(SPARE_DIR) CHECK_DIR=build/handoff_check-2.1 scripts/check_handoff.sh
 
 eco-own-checks: $(ECO_DIR)/scan_chains.txt
 	RTL_ROOT=$(ECO_SRC) XPROP_TB=$(ECO_SRC)/tests/xprop/margay_xprop_tb.sv BUILD_DIR=build/xprop-eco tools/xprop.sh

@@ -6,7 +6,7 @@ design = "build/eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/eco/synth/margay_pqe.v"
+synth = "build/eco/reference/margay_pqe.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
