@@ -173,19 +173,21 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds_merge.py
 	@python3 flow/gds_merge.py --def $(ECO_DIR)/final.def --gds $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
 # Equivalence of the patched netlist, before its detailed route, with the
-# patched RTL
+# reference: release 2.1's synthesis with the patched RTL's cones of the
+# registers that the patch adds or changes. The memories' boxes come from
+# the patched RTL.
 $(ECO_DIR)/equivalence/in/patched.v: $(ECO_DIR)/eco_groute.odb flow/eco_netlist.tcl
 	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(ROUTER) -log $(ECO_DIR)/eco_netlist.log flow/eco_netlist.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco_netlist.log; exit 1; }
 
-$(ECO_DIR)/equivalence/pass: $(ECO_DIR)/equivalence/in/patched.v $(ECO_DIR)/synth/margay_pqe.v tools/eqcheck.yaml
+$(ECO_DIR)/equivalence/pass: $(ECO_DIR)/equivalence/in/patched.v $(ECO_DIR)/reference/margay_pqe.v tools/eqcheck.yaml
 	@echo "== equivalence check of release 2.2's patched netlist"
 	@set -e; dir=$$(realpath $(ECO_DIR))/equivalence; \
 	rm -rf $$dir/in/stages $$dir/in/ref.v* $$dir/report.json $$dir/eqcheck.log $@; \
-	cp -r $(ECO_DIR)/synth/stages $$dir/in/stages; \
 	$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
 	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --findings $$dir/in/ref.findings \
 	  -o $$dir/in/ref.v $(ECO_RTL_FILES) > $(ECO_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(ECO_DIR)/eqcheck_ref.log; exit 1; }; \
-	sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|in/placed.v|in/patched.v|' tools/eqcheck.yaml > $$dir/job.yaml; \
+	sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|in/placed.v|in/patched.v|' \
+	  -e "s|'in/ref.v', 'in/ref.v.boxes'|'in/reference.v', 'in/ref.v.boxes'|" -e '/^hints:/d' tools/eqcheck.yaml > $$dir/job.yaml; \
 	cd $$dir; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; \
 	if [ $$status -ne 0 ]; then echo "equivalence check of release 2.2: exit $$status, no pass"; exit 1; fi
 	@touch $@
