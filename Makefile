@@ -25,7 +25,7 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/margay_pqe_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases tests/xprop
+ECO_COPIED := rtl tb model tests/gen_cases.py tests/cases tests/xprop doc/constant_tables.rst
 RELEASE_2_1_DEF_SHA256 := ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57f38db1eb1c
 ECO_START = $(SPARE_DIR)/release-2.1.checked
 
@@ -80,13 +80,14 @@ $(ECO_DIR)/patch.csv: eco/patch.csv
 
 eco-lists: $(ECO_DIR)/spares.csv $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/patch.csv
 
-# Reference of release 2.2's equivalence check: release 2.1's synthesis with
-# the cones of the registers that the patch adds or changes taken from the
-# synthesis of the patched RTL
+# Reference of release 2.2's equivalence checks: release 2.1's synthesis
+# with the cones of the registers that the patch adds or changes taken from
+# the# synthesis of the patched RTL, and a copy without the scan outputs for the
+# equivalence proof of the patched netlist before its detailed route
 $(ECO_DIR)/reference/margay_pqe.v: $(FLOW_DIR)/synth/margay_pqe.v $(ECO_DIR)/synth/margay_pqe.v eco/registers.txt scripts/eco_reference.py
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(ECO_DIR)/equivalence/in
 	python3 scripts/eco_reference.py --base $(FLOW_DIR)/synth/margay_pqe.v --patched $(ECO_DIR)/synth/margay_pqe.v \
-	  --registers eco/registers.txt --out $@
+	  --registers eco/registers.txt --out $@ --without-port scan_out $(ECO_DIR)/equivalence/in/reference.v
 
 eco-reference: $(ECO_DIR)/reference/margay_pqe.v
 
