@@ -367,3 +367,81 @@ target was eased. The runs are described in ``runs/``.
      - The figures are restated from the final DEF: 84 groups, 1,092 spare
        gates and flops and 168 tie cells, 137.2 um2.
      - spare check figures (run 023)
+
+Release 2.2 metal-only fix
+--------------------------
+
+The plan of release 2.2, STATUS bit 13 made from release 2.1's spare cells
+by metal and vias alone, was reviewed against the requirements and the
+landed design by a reader with no part in it, working cases through the
+interface's cycle rules, the RTL, the spare records and the sign-off's
+frozen rules. The findings ME1 to ME5 were fixed in the plan (Margay-PQE
+implementation plan, section Metal-only fix) before the patch was made. No
+target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ME1
+     - Spares chosen from the spare kinds' delays alone, with no wire: an
+       INVx2 16 um away costs 68.5 ps at SS and a NAND2 78.2 ps, more than
+       the slack of the read paths into ``core_rdata[13]``.
+     - major
+     - Each spare is chosen by a timed trial with its real driver, detour
+       and load at SS and FF; the read bit joins the read register's data
+       input that needs no load enable and taps the existing STATUS answer
+       decode; the patch list records each path's slack.
+     - ``eco/patch_timing.txt`` from the ECO stage's trial (run 028: no
+       changed net below 57 ps of setup at SS or 21 ps of hold at FF, the
+       read path into ``core_rdata[13]`` at 122.7 ps); sign-off ``slack`` at
+       SS and FF on the ECO layout (run 030)
+   * - ME2
+     - An event that must see a beat at edge c + 1 reads ``map_valid``
+       itself: a long path from a port and a later arrival at that port's
+       view; a registered term instead counts that beat for the wrong frame.
+     - major
+     - The event is the sof pixel's map read in cycle c + 2, and the flag
+       counts beats written into the banks, which never share a cycle with
+       a pixel read; all from registers, no path from a map pin.
+     - bench ``blankcycles`` (beat at edge c + 1, a beat at the last edge
+       that ``map_ready`` allows) and the bench's check that no beat ever
+       waits for a pixel read; the timing views against release 2.1's
+       (run 030)
+   * - ME3
+     - One beat at edge c + 1 and none in the next blanking: "since the
+       previous sof" counts the beat for two frames, and a model and RTL
+       written from the two sentences disagree.
+     - medium
+     - Each written beat counts for exactly one frame, the first whose sof
+       pixel reads the banks after it.
+     - bench ``blankcycles``, the c + 1 case (first frame 0, next 1), and
+       the model's tests; a copy of the RTL that counts that beat for the
+       next frame fails ``blankcycles`` and ``mapsync``
+   * - ME4
+     - A whole map, then a minimum core reset before the sof: the cleared
+       flag sets MAP_STALE though the banks hold the new map.
+     - minor
+     - Kept and stated in the interface: a core reset counts as no map.
+     - bench ``resets`` (a whole map, a core reset, then a frame: 1)
+   * - ME5
+     - The two spare flops keep their spare names and drive only QN; if the
+       equivalence check does not pair them with the RTL's registers,
+       ``core_rdata[13]`` and the bit stay undecided.
+     - minor
+     - New nets are named after the RTL signals; the reference of the
+       equivalence check holds the RTL's registers ``u_map.map_fresh`` and
+       ``u_core_ctrl.sticky[5]`` as synthesized from the patched RTL, and
+       the patched netlist is proved against it before its detailed route.
+     - ``make eco-equivalence`` (EQUIVALENT, and NOT-EQUIVALENT with one
+       input moved, run 028); sign-off ``equiv`` and ``rtl`` on the ECO
+       layout (run 030)
+
+The spare cell finding SP3 stays open as release 2.1 left it. Release 2.2
+chose its spares by timed trials rather than by the reach rule, and the
+tightest path through the patch kept 57 ps of setup at SS (run 028).

@@ -6,8 +6,10 @@ SRAM macros and a datapath that runs at 800 ps (1.25 GHz) at the SS corner
 (0.63 V, 100 C). Release 2.0 takes release 1.1's place on the die with the
 same outline, pins, supply pins, latency and function, and release 2.1 is
 release 2.0's layout with spare cells added for later fixes in metal and
-vias alone. Releases 1.0 and 1.1 ran at 941 ps and stay as they were,
-rebuilt from their own commits, as release 2.0 is. This plan gives the
+vias alone. Release 2.2 is the first such fix: release 2.1's routed layout
+with 13 spare cells rewired by metal and vias for a new STATUS bit. Releases
+1.0 and 1.1 ran at 941 ps and stay as they were, rebuilt from their own
+commits, as releases 2.0 and 2.1 are. This plan gives the
 stage schedule, the clocks and constraints, the outline and floorplan, the
 power grid, the scan chains and the spare cells, and tells you how to run
 the layout flow. The function is defined in the specification and the
@@ -15,9 +17,10 @@ ports in the interface description.
 
 Figures marked with a run number come from that run. Runs 016 and 019 to
 022 are release 2.0's, runs 023 and 024 release 2.1's, and the earlier runs
-are those of releases 1.0 and 1.1. Run 021 is release 2.0's RTL freeze, and
-its figures are release 2.0's and, except where the section on spare cells
-gives others, release 2.1's.
+are those of releases 1.0 and 1.1; runs 027 to 031 belong to release 2.2.
+Run 021 is release 2.0's RTL freeze, and its figures are release 2.0's and,
+except where the sections on spare cells and on the metal-only fix give
+others, release 2.1's and 2.2's.
 Timing rests on the memories' typical-only views, so every slack through a
 macro is an estimate.
 
@@ -1170,6 +1173,98 @@ extraction (``build/spares/clock_before.txt`` and ``clock_after.txt``), with
 each register's arrival, slack and port flag in a ``.registers`` list
 beside them. The mean register arrival, the spread and the port offset of
 both clocks must stay within 1 ps of release 2.0's.
+
+Metal-only fix (release 2.2)
+----------------------------
+
+Release 2.2 adds STATUS bit 13, MAP_STALE (interface, section Frames
+without a new map), to release 2.1 by changing metal and vias alone. No
+cell is added, removed, moved or resized, fill included, so the base layers
+of release 2.1 stay as they are. Release 2.1's RTL, bench, model, scripts
+and sign-off configuration stay unchanged, and ``make signoff`` signs off
+both releases.
+
+Sources. ``eco/`` holds the change as patches, which ``make`` applies to a
+copy of the sources in ``build/eco/src``: ``rtl.patch`` (the flag
+``u_map.map_fresh``, a sixth sticky bit ``u_core_ctrl.sticky[5]`` and bit 13
+of the clear and of the status word), ``model.patch``, ``bench.patch`` and
+``xprop.patch`` (the four-state bench reads STATUS after the first sof
+pixel). ``scripts/eco_design.py`` writes the design description that names
+the copy. The flag and the event come from registers alone (the beat
+buffer's pop and ``past_end``, the read stage's valid, and the sof bit of
+stage 2), never from a map pin, so no new path starts at a port.
+
+Gate-level patch. ``eco/patch.csv`` lists each pin that the patch joins,
+the net that it joins and the net that it leaves (the group's tie, "open"
+for a spare output, or the old scan link). It uses 13 spares of five groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Logic
+   * - ``map_fresh``, a beat written since the last sof read
+     - g082 BUF, g079 NOR2 x2, AOI22, INV, flop
+     - next = (pop and not ``past_end`` and not reset) or (``map_fresh``
+       and not (sof and read at stage 2) and not reset); the buffer keeps
+       the 85 um wire from ``sof_pipe[2]`` off that register's own loads
+   * - ``sticky[5]``, STATUS bit 13
+     - g070 INV, OR2, AOI22, NOR2, g008 flop
+     - next = not reset and ((sof read and not ``map_fresh``) or (bit and
+       not (STATUS write and ``w_data[13]``))), on the STATUS write decode
+       that bits 8 to 12 already use
+   * - ``core_rdata[13]``
+     - g070 AND2, g050 OR2
+     - the STATUS answer decode AND the bit joins the read register's data
+       input that needs no load enable (the AO221's C input, with 182 ps of
+       slack in release 2.1), not the input of the critical table read path
+       (95 ps)
+
+Each spare was chosen by a trial with its real driver, detour and load:
+``flow/eco_patch.tcl`` rewires the list on release 2.1's database after
+``make`` has checked its DEF (ae6f5675), routes globally, and times every
+net that the patch touches at SS (late) and FF (early) with the sign-off's
+derates, beside the same figure in release 2.1, into
+``build/eco/trial_timing.txt`` (a copy is ``eco/patch_timing.txt``). No path
+through a changed net fell below 57 ps of setup at SS (a reset path to the
+pixel outputs, 59.0 before) or 21 ps of hold at FF (a scan link, 21.9
+before), and the read path into ``core_rdata[13]`` kept 122.7 ps (run
+028). ``flow/eco_route.tcl`` then routes the changed nets in detail on the
+routed database and writes ``build/eco/final.odb``, ``.def``, ``.v``; the
+GDS follows. Neither stage changes a placement status or touches fill.
+
+Scan. The two flops are spare flops of ``clk`` on ungated leaves, so the
+clock tree does not change. Each is stitched by metal into a chain of 563
+flops, beside flops of its own leaf: ``spare_g079_flop_0`` between
+``u_core_ctrl.shadow_height[7]`` and ``[8]`` in chain 4, and
+``spare_g008_flop_0`` between ``u_curve.ram_wdata[63]`` and ``[47]`` in
+chain 6, with SE on the ``scan_en`` net of the flop before. Chains 4 and 6
+grow to 564 flops, so the eight ``clk`` chains stay within one flop of each
+other, and their ``scan_out`` is no longer inverted. ``scripts/eco_chains.py``
+writes the chain list of release 2.2 (``build/eco/scan_chains.txt``).
+
+Equivalence. A full synthesis of the patched RTL maps unchanged arithmetic
+anew, and against the routed base layout the sign-off's ``equiv`` left the
+curve's blend and the gain products undecided (run 028). Its reference
+(``files.synth``) is therefore built incrementally by
+``scripts/eco_reference.py``: release 2.1's synthesized netlist in which the
+three registers that the patch adds or changes (``eco/registers.txt``) take
+the cones that the synthesis of the patched RTL gives them. The same
+reference, without its tied scan outputs, is the golden of an equivalence
+run on the patched netlist before its detailed route (``make
+eco-equivalence``). The ``rtl`` check holds the layout to the patched RTL
+itself.
+
+Sign-off. ``signoff/margay_pqe_eco.toml`` takes the locked limits and
+compares the final layout with release 2.1's final DEF, keeping ports,
+pins, pin order, outline, base layers and clock tree, with the M9 layer and
+no exception; its goals hold cells added, removed, moved and resized at 0.
+``make eco-own-checks`` runs the own checks on the patched sources and the
+ECO layout: four-state reset with the STATUS read, scan shift with the
+patch's chain list, clock gating on the patched RTL and the ECO netlist, the
+floorplan check on the routed DEF (``--routed --patch``), Vt mix, leakage,
+the spare check against the patch list, and the hand-off check.
 
 Hand-off views
 --------------
