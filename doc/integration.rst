@@ -4,9 +4,55 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan. The notes describe release 2.1, which
-is release 2.0, the 1.25 GHz grade, with spare cells in its base layers.
-Where releases 1.0, 1.1 and 2.0 differ, the text says so.
+budgets in the implementation plan. The notes describe release 2.2, which
+is release 2.1 (release 2.0, the 1.25 GHz grade, with spare cells in its
+base layers) with one STATUS bit added by a change of metal and vias.
+Where releases 1.0, 1.1, 2.0 and 2.1 differ, the text says so.
+
+Release 2.2 in place of release 2.1
+-----------------------------------
+
+Release 2.2 is release 2.1 with STATUS bit 13, MAP_STALE, made from spare
+cells by changing metal and vias alone. The processor's base masks stay as
+they are: no cell was added, removed, moved or resized, fill included, and
+the sign-off found the ports, pins, pin order, outline, base layers, clock
+tree and M9 layer as release 2.1's final DEF has them (run 030).
+
+For firmware:
+
+- STATUS bit 13 (MAP_STALE) is set when a frame is adapted with no new map:
+  a sof pixel reads the map banks in cycle c + 2 and no beat has been
+  written into them since the previous sof pixel's read, or since the core
+  reset ended. Each written beat counts for the first frame that reads the
+  banks after it, so a beat at edge c + 1 counts for the frame captured at
+  edge c. A core reset counts as no map, even if the banks still hold a
+  whole map written before it. Write 1 to clear it, as bits 8 to 12;
+  reset value 0. The interface, section Frames without a new map, gives
+  the rule to the cycle.
+- A map that a sof cut (MAP_CUT) or of the wrong length (MAP_LENGTH) that
+  wrote at least one beat does not set MAP_STALE.
+- Nothing else changes: every other register, bit, reset value, access
+  time and cycle rule is release 2.1's. Release 2.1 reads bit 13 as 0 and
+  ignores a write to it, so one driver serves both releases.
+
+For the top level:
+
+- the GDS (metal and vias of 41 nets, 13 of them new), the netlist
+  (13 spare cells rewired, names ``spare_g*`` kept) and the SPEF
+- two scan chains: chains 4 and 6 take one spare flop each and hold 564
+  flops, so their ``scan_out`` is true, no longer inverted (section Scan);
+  the hand-off's ``margay_pqe_scan_chains.txt`` lists every chain in order
+- the spare list, whose column ``used`` names the function of each spare
+  that release 2.2 spent (13 of 1,092), and the patch list
+  ``margay_pqe_patch.csv``
+- the timing views, by the amounts in section Hand-off views
+
+The function apart from bit 13, ports, pins, pin order, abstract LEF,
+outline, M9 supply pins, latency of 29 cycles, constraints, budgets and the
+800 ps grade are release 2.1's. The mean register arrival of ``clk`` stays
+within 0.02 ps of release 2.1's and that of ``axi_clk`` within 0.6 ps at
+SS and 0.3 ps at FF, and the clock skew and port skew stay within release
+2.1's (run 030), so you keep your clock balance.
 
 Release 2.1 in place of release 2.0
 -----------------------------------

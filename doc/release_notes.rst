@@ -1,6 +1,69 @@
 Margay-PQE release notes
 ========================
 
+Release 2.2
+-----------
+
+Release 2.2 adds one sticky STATUS bit to release 2.1: bit 13, MAP_STALE,
+set when a frame is adapted with no new map, that is when a sof pixel reads
+the map banks and no map beat has been written into them since the previous
+sof pixel read them or since the core reset ended. It is write-1-to-clear
+and resets to 0, like bits 8 to 12, and its event is in cycle c + 2 of the
+interface's table (interface, section Frames without a new map). Firmware
+that never reads bit 13 sees release 2.1; a write of 0x1F00 still clears
+bits 8 to 12 alone.
+
+The bit was made from release 2.1's spare cells by changing metal and vias
+alone: two spare flops and eleven spare gates of five groups, listed pin by
+pin in ``eco/patch.csv`` and in the hand-off as ``margay_pqe_patch.csv``.
+No cell was added, removed, moved or resized, fill included: the sign-off
+compared the layout with release 2.1's final DEF and found the ports, pins,
+pin order, outline, base layers, clock tree and M9 layer unchanged, with 41
+nets routed anew, 13 of them new (run 030). The two flops are stitched into scan chains 4
+and 6, which grow from 563 to 564 flops, so their ``scan_out`` is now true
+rather than inverted; the hand-off's ``margay_pqe_scan_chains.txt`` gives
+the order.
+
+Everything else is release 2.1's: function apart from bit 13, ports, pins,
+abstract LEF, outline, latency of 29 cycles, the 800 ps grade, constraints
+and budgets. Release 2.2 changes the GDS (metal and vias), the netlist and
+SPEF, and the timing views as the integration notes describe.
+
+.. list-table:: Figures of release 2.2 (run 030) against release 2.1 (run 024)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+   * - Setup at SS, ``func`` and ``shift``
+     - +21.7, +223.4 ps
+     - +21.7, +223.4 ps
+   * - Hold at SS, TT and FF
+     - +16.3, +10.9, +5.8 ps
+     - +16.9, +11.0, +5.9 ps
+   * - Mean register arrival of ``clk`` at SS and FF
+     - 199.3, 113.4 ps
+     - 199.3, 113.4 ps
+   * - Mean register arrival of ``axi_clk`` at SS and FF
+     - 209.4, 121.8 ps
+     - 208.8, 121.5 ps
+   * - Clock skew, port skew
+     - 13.95, 8.96 ps
+     - 13.97, 8.97 ps
+   * - Cells placed, cell area, utilization
+     - 35,680, 5,157.4 um2, 58.8%
+     - the same
+   * - Cells added, removed, moved, resized; nets routed again
+     - 0, 0, 0, 0; 41 (against release 2.1)
+     - 1,260, 0, 0, 0; 303 (against release 2.0)
+   * - Scan flops
+     - 4,781 in 9 chains, two of them spare flops (13 of the 1,092 spare
+       gates and flops used)
+     - 4,779
+   * - Power at TT on the workload, IR drop
+     - 68.87 mW, 2.62%
+     - 68.87 mW, 2.62%
+
 Release 2.1
 -----------
 

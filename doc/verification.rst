@@ -11,7 +11,8 @@ The bench needs no parameter override, DPI call, file write or reference into
 the design, so it runs unchanged on the RTL and on netlists.
 
 Release 2.0 runs release 1.1's bench unchanged, and the bench and its
-``tb/pending`` are locked for this release. Release 1.1's bench is release
+``tb/pending`` are locked; release 2.1 keeps them, and release 2.2 runs them
+with a patch (section Release 2.2: MAP_STALE). Release 1.1's bench is release
 1.0's with the check of idle pixel outputs added (section Releases 1.0 and
 1.1).
 
@@ -681,6 +682,251 @@ planted a copy of the RTL with the change taken back, on which the bench
 had to fail. Those targets and files are release 1.1's and are no longer in
 this tree. ``make release-1.1`` rebuilds them from that commit.
 
+Release 2.2: MAP_STALE
+----------------------
+
+Release 2.2 runs the locked bench with ``eco/bench.patch`` applied, and the
+reference model with ``eco/model.patch``. ``make eco-sources`` applies both
+to the copy of the sources in ``build/eco/src``. The release 2.1 bench in
+``tb/`` is unchanged and still runs on release 2.1's RTL.
+
+The patched bench keeps a model of MAP_STALE to the cycle, written from the
+interface description (section Frames without a new map). A pixel captured
+at edge c reads the map banks in cycle c + 2. A beat transferred at edge t
+is written in cycle t, or waits in the buffer while pixels read the banks.
+The model clears the bit and the count of written beats at every edge in
+core reset, drops the reads and writes that a core reset cuts, and takes a
+STATUS write that names bit 13 in the cycle in which it is decided. It
+keeps the bit's value for each of the last 4,096 cycles, and every STATUS
+read is compared with the value in its decision cycle, in every run. The
+bench fails if a beat ever waits for a pixel read, which the interface's
+rules for ``map_ready`` do not allow. Each run prints the model's count of
+events and of written beats.
+
+The vector files give the sticky bits only as a cross-check of SHORT_FRAME,
+LONG_FRAME and MAP_LENGTH, and the bench computes MAP_STALE itself, so the
+vectors do not change in release 2.2. The patched model regenerates them
+byte for byte (``test_committed_cases_are_current`` in the copy). The
+sign-off runs the bench from the project's root, so the patched bench
+reads the vectors beside its own source file (``tests/cases`` next to the
+``tb/`` folder that it was compiled from), and ``+cases=DIR`` names another
+folder. Each run prints the folder that it read.
+
+Tests of MAP_STALE
+~~~~~~~~~~~~~~~~~~
+
+Each test is a frame streamed against the model, with its codes checked
+bit-exact, and a STATUS read compared with the model. Where a test is meant
+to show a given value of the bit, the bench also requires the model to give
+that value before it reads STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Scenario
+     - Run
+     - Expected
+   * - a frame after a whole map, then a frame after none
+     - ``blankcycles``
+     - 0, then 1
+   * - a frame after a map cut by its sof, and after a map ended early by
+       ``map_last``
+     - ``blankcycles``
+     - MAP_CUT or MAP_LENGTH, and 0
+   * - a whole map without ``map_last`` (cut by the sof), then only a beat
+       past its end before the next frame
+     - ``blankcycles``
+     - 0, then MAP_LENGTH and 1, because a beat past the end is not written
+   * - one beat transferred at edge c + 1 after the sof's capture, then a
+       frame with no beat in its blanking
+     - ``blankcycles``
+     - 0 for the first frame, 1 for the next
+   * - a pixel past the last line 1, 2 or 3 cycles ahead of the sof, and one
+       beat at the last edge that ``map_ready`` allows (the edge after that
+       pixel's capture) or the edge before it
+     - ``blankcycles``
+     - 0, and the codes of the frame and of the extra pixel with the beat
+   * - a STATUS write of bit 13 decided in cycle d, against the event in
+       cycle d - 2 to d + 2
+     - ``blankcycles``
+     - cleared for d - 2 and d - 1, set for d, d + 1 and d + 2
+   * - a STATUS read decided in cycle d, against the event in cycle d - 2
+       to d + 2
+     - ``blankcycles``
+     - 1 for d - 2 and d - 1, 0 for d, d + 1 and d + 2
+   * - the first frame after a core reset, no beat after the reset
+     - ``resets``
+     - 1
+   * - the first frame after a core reset, a whole map after the reset
+     - ``resets``
+     - 0
+   * - a whole map, a core reset of minimum length, then a frame
+     - ``resets``
+     - 1
+   * - a frame without a map, with an AXI reset 700 cycles after its sof
+     - ``resets``
+     - 1 after the AXI reset
+   * - a whole map, an AXI reset of minimum length, then a frame
+     - ``resets``
+     - 0
+   * - 21 sof placements around the last beat of a two-beat map, and the
+       next frame without a map
+     - ``mapsync``
+     - 0 for the frame; for the next frame 1 where the whole map came by
+       edge c + 1, and 0 where the sof cut it and the last beat followed in
+       the next blanking
+
+A beat cannot be held in the buffer across a sof's read. ``map_ready``
+falls at the edge after any capture, so a beat is transferred at edge
+x + 1 at the latest after a capture at edge x, and that pixel reads the
+banks in cycle x + 2. Two tests show this: the bench fails if a beat
+transferred at edge t meets a pixel read in cycle t (no run does, over 1,758
+written beats), and the test with a pixel past the last line
+ahead of the sof places the beat at the last edge allowed, with pixel
+reads in the cycles after it.
+
+The AXI reset in mid-frame shows that the bit is kept. After the sof's
+read the count of written beats is 0 in every case, so the count is shown
+to be kept by an AXI reset between a whole map and its frame.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+The patch changes these parts of the release 2.1 bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - A STATUS read fails on a set reserved bit in bits 31:14, where it
+       failed on bits 31:13.
+     - Bit 13 is MAP_STALE and reads 1 after every frame without a new map.
+   * - The STATUS clear between scenarios (``clear_status``) writes
+       0x3F00, where it wrote 0x1F00.
+     - So that each scenario starts with MAP_STALE at 0, as it does with
+       the other sticky bits. Release 2.1 ignores a write to bit 13.
+   * - Every STATUS read also compares bit 13 with the model, and the
+       ``blankcycles`` sweep compares it at each of its 164 map points.
+     - Added checks, none changed.
+   * - Vector files are read from the folder beside the bench's source.
+     - The sign-off runs the bench from the project's root. Release 2.2's
+       vectors equal release 2.1's.
+
+No other check of the release 2.1 bench is changed. The MAP_STALE tests are
+added inside the ``blankcycles``, ``resets`` and ``mapsync`` runs, so the
+bench keeps its twelve runs.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each bad design was a copy of the patched RTL, run with the patched bench
+in all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bad input
+     - Result
+   * - the event one cycle late (registered once more)
+     - ``blankcycles`` fails on the STATUS clear and the STATUS read
+       against the event at d - 1 (``STATUS clear against MAP_STALE at
+       d-1: MAP_STALE 1 in a STATUS read decided in cycle 129429, expected
+       0``). Every other run passes, because a read long after the event
+       cannot tell one cycle.
+   * - the count of written beats not cleared by a core reset
+     - ``resets`` fails on the frame after a whole map and a core reset
+       (``MAP_STALE 0 ..., expected 1``). Every other run passes.
+   * - a STATUS write to bit 13 ignored
+     - ``twomaps``, ``blanking``, ``mapsync``, ``resets`` and
+       ``blankcycles`` fail (``after frame 1 of twomaps: MAP_STALE 1 ...,
+       expected 0``).
+   * - a written beat counted one cycle late, so that a beat at edge c + 1
+       counts for the next frame
+     - ``blankcycles`` fails on both frames of the beat at c + 1 (``frame
+       with a beat at c + 1: MAP_STALE 1 ..., expected 0`` and ``frame
+       after the beat at c + 1: MAP_STALE 0 ..., expected 1``), and
+       ``mapsync`` on frame 2 of the three trials whose last beat came at
+       edge c + 1.
+   * - the model's cycle check with a beat counted late, with a core reset
+       that keeps the count, or with a clear that wins over the event in
+       its own cycle (``model/test_model.py``)
+     - each fails, as the tests ``test_map_stale_cycles_fail_*`` require
+
+Results
+~~~~~~~
+
+Run 030, the whole sign-off of release 2.2 (``signoff run
+signoff/margay_pqe_eco.toml -j 8 --record``), passed every item of
+``bench``, ``coverage``, ``mutants`` and ``gatesim``: all twelve runs ended
+with ``BENCH PASS`` on the patched RTL, and each passed on the reference
+netlist and on the ECO layout's netlist from three random starts and from
+all ones, so every test of the new bit passed on the ECO netlist too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run 030)
+     - Release 2.2
+     - Bar
+   * - lines covered
+     - 100% (723 of 723)
+     - 90%
+   * - branches covered
+     - 100% (244 of 244)
+     - 90%
+   * - mutants caught, all modules
+     - 30 of 30 (2 proved equivalent, 1 set aside)
+     - 26
+   * - mutants caught, control logic
+     - 20 of 20 (2 proved equivalent)
+     - 14
+   * - latency, throughput on the workload
+     - 29 cycles, 1,247.7 Mpix/s
+     - exactly 29, 1,195
+
+The bench's own counts, from the runs on the patched sources before run
+030: 748 MAP_STALE events over all runs (712 in ``blankcycles``) and 1,758
+beats written, none held by a pixel read. One mutant fell in the new logic
+(``!map_fresh`` inverted in the event), and ``axi`` caught it. The two
+coverage exclusions of release 2.1 still match, and no new point needed
+one. The model's tests pass in the patched copy (66 of 66), with the
+committed vectors regenerated byte for byte. The release 2.1 bench,
+unchanged, passes all twelve runs on release 2.1's RTL.
+
+Equivalence and own checks of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``equiv`` compares the ECO layout's netlist with an
+incremental reference, release 2.1's synthesis with the patched RTL's cones
+of the three registers that the patch adds or changes (implementation
+plan, section Metal-only fix): 4,785 of 4,785 registers proved (run 030).
+The ``rtl`` check compares the layout with the patched RTL itself: 4,098 of
+4,785 registers proved, the rest (687 of 14,920 points, in the curve's
+blend as in release 2.1) on 64 random runs of 20,000 cycles with no
+difference. Before its detailed route the patched netlist was proved
+against the same reference by the equivalence checker (``make
+eco-equivalence``), which fails with one input of the sticky bit's AOI22
+moved (run 028).
+
+``make eco-own-checks`` runs the own checks on the patched sources and the
+ECO layout. The four-state bench of the patched copy (``eco/xprop.patch``)
+also sends one sof pixel after reset and reads STATUS, which must be known
+with MAP_STALE at 1; with the reset of ``map_fresh`` removed it reads
+``0000X000`` and fails. The scan shift takes the patch's chain list and
+requires the patch's two spare flops in chains and every other spare flop
+out of them; the spare check holds every used spare to the patch list, pin
+by pin, and every other spare to release 2.1; the floorplan check reads the
+routed DEF. The ECO configuration plants eleven faults, two of them new for
+the spares (a used spare's input put back on its tie, an unlisted spare
+loaded) and one for the flag (its reset removed), and one taking the RTL
+change back out of the patched copy, on which the bench fails (``after the
+second frame: MAP_STALE 0 ...``). All were caught in run 030.
+
 What is not covered
 -------------------
 
@@ -694,6 +940,16 @@ What is not covered
   transferred at the edge after a capture is not tested against a clear.
 * TABLE_BLANK is raised by AXI accesses, whose phase against ``clk`` is
   fixed, so it is seen in one phase only.
+* A beat cannot be held in the buffer across a sof pixel's read under the
+  interface's rules, so that case of the release 2.2 plan is shown by an
+  assertion and a directed attempt, not by making it happen. After a sof
+  read the count of written beats is 0, so an AXI reset in mid-frame shows
+  only that the bit is kept; the count is shown kept by an AXI reset
+  between a whole map and its frame.
+* The equivalence checker left release 2.2's patched netlist against the
+  patched RTL itself INCONCLUSIVE in four job variants (run 028); the
+  proof goes through the incremental reference instead, and the ``rtl``
+  check compares with the patched RTL.
 * Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this
   bench, because the chains exist only in the layout. The scan shift check
   (``make scan-shift``, runs 006 and 021) shifts a pattern through every
