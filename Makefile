@@ -30,7 +30,7 @@ RELEASE_2_1_DEF_SHA256 := ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57
 ECO_START = $(SPARE_DIR)/release-2.1.checked
 
 ECO_PHONY := eco-sources eco-reference eco-xprop eco-scan-shift eco-gating-rtl eco-gating-netlist eco-floorplan-check eco-vt-mix eco-leakage \
-  eco-spare-check eco-handoff-check eco-own-checks eco-lists
+  eco-spare-check eco-handoff-check eco-views eco-own-checks eco-lists
 .PHONY: all test model-test $(ECO_PHONY) cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 spare-reach spare-check memory-power spare-timing clean
 
@@ -245,6 +245,11 @@ eco-spare-check:
 eco-handoff-check:
 	FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT)/margay_pqe_eco CHECK_DIR=build/handoff_check-eco scripts/check_handoff.sh
 
+# Release 2.2's timing views against release 2.1's, port by port, after
+# both hand-off checks
+eco-views:
+	python3 scripts/compare_releases.py --new build/handoff_check-eco --old build/handoff_check --explained eco/view_differences.txt
+
 eco-own-checks: $(ECO_DIR)/scan_chains.txt
 	RTL_ROOT=$(ECO_SRC) XPROP_TB=$(ECO_SRC)/tests/xprop/margay_xprop_tb.sv BUILD_DIR=build/xprop-eco tools/xprop.sh
 	SCAN_PATCH=eco/patch.csv FLOW_DIR=$(ECO_DIR) BUILD_DIR=build/scan-eco tools/scan_shift.sh $(ECO_DIR)/final.v
@@ -259,6 +264,7 @@ eco-own-checks: $(ECO_DIR)/scan_chains.txt
 	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
 	  --patch eco/patch.csv --map $(ECO_DIR)/distance.png
 	FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT)/margay_pqe_eco CHECK_DIR=build/handoff_check-eco scripts/check_handoff.sh
+	python3 scripts/compare_releases.py --new build/handoff_check-eco --old build/handoff_check --explained eco/view_differences.txt
 
 # Every check that CI runs, with a closing count
 test:
