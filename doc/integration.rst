@@ -134,7 +134,8 @@ Everything else stays as release 1.1 has it:
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 2.1 into ``build/handoff/``:
+``make handoff`` writes every view of release 2.2 into ``build/handoff/``,
+and ``make handoff-2.1`` release 2.1's into ``build/handoff-2.1/``:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,10 @@ Hand-off views
    * - Timing reports at SS and FF, leakage before and after the Vt recovery
      - ``reports/``
    * - Spare cells and the delays of their kinds
-     - ``margay_pqe_spares.csv``, ``reports/spare_timing.txt``
+     - ``margay_pqe_spares.csv`` (release 2.2: with the column ``used``),
+       ``reports/spare_timing.txt``
+   * - Release 2.2's patch and scan chains
+     - ``margay_pqe_patch.csv``, ``margay_pqe_scan_chains.txt``
 
 Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits. ``make
 release-1.0``, ``make release-1.1`` and ``make release-2.0`` extract commit
@@ -176,6 +180,15 @@ The views' clock-to-output arcs and clock tree paths are nominal, while
 their setup and hold arcs already hold the block's 5% derates. Derate the
 block's instance as you derate your own cells (5% early and late on cell
 delays, which a global ``set_timing_derate`` does).
+
+Release 2.2's views time every port as release 2.1's do, within the
+read-back check's 2 ps at SS, TT and FF (588 figures a corner, ``make
+eco-views``), but for ``s_axi_rdata[13]``: its output arrives 4.5 ps later
+(late) and 3.6 ps later (early) at SS, 2.9 and 2.3 ps at TT, because the
+STATUS answer decode, rerouted to reach the read bit's AND2, now runs
+beside the wire from that bit's register to its output buffer and adds
+0.72 fF of coupling. The AXI read data has hundreds of ps of budget; time
+the top level with release 2.2's views.
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
@@ -453,9 +466,14 @@ where both clocks run at 5 ns. Each ASAP7 scan flop drives its next stage
 from QN, so a chain with an odd number of flops delivers its pattern
 inverted at ``scan_out``. ``make scan-shift`` shifts a pattern through
 every chain of the final netlist and prints the same table. The chains are
-alike in every release.
+alike in releases 1.0 to 2.1. In release 2.2 chains 4 and 6 take one spare
+flop each (``spare_g079_flop_0`` after ``u_core_ctrl.shadow_height[7]``,
+``spare_g008_flop_0`` after ``u_curve.ram_wdata[63]``), grow to 564 flops
+and deliver their pattern true; ``make eco-scan-shift`` checks release
+2.2's chains, and the hand-off's ``margay_pqe_scan_chains.txt`` gives every
+chain's order.
 
-.. list-table:: Scan chains of the final netlist (run 021)
+.. list-table:: Scan chains of the final netlist (run 021; release 2.2 in brackets)
    :header-rows: 1
 
    * - Chain
@@ -480,16 +498,16 @@ alike in every release.
      - true
    * - 4
      - ``clk``
-     - 563
-     - inverted
+     - 563 (564)
+     - inverted (true)
    * - 5
      - ``clk``
      - 564
      - true
    * - 6
      - ``clk``
-     - 563
-     - inverted
+     - 563 (564)
+     - inverted (true)
    * - 7
      - ``clk``
      - 564
@@ -579,7 +597,11 @@ cells).
 Each spare flop hangs on an ungated leaf of its group's clock, beside one
 of the leaf's registers, so a fix needs no new clock branch. Its D, SE and
 SI are tied low, and it is in no scan chain: a fix that uses one leaves it
-outside the chains, or changes the chain order that the scan notes give.
+outside the chains, or changes the chain order that the scan notes give,
+as release 2.2 does. Release 2.2 spends 13 spares of groups 8, 50, 70, 79
+and 82 (two flops, eleven gates); its spare list names each one's use in
+the column ``used``, and the other 1,079 spare gates and flops stay tied as
+release 2.1 left them.
 Every function cell lies within 58.3 um of a spare flop, because the flops
 sit only on the leaves that have room for them within the clock figures
 below. The spare cells add 0.27 uW of leakage at TT.
