@@ -1324,14 +1324,32 @@ the tool behind each target. You run:
      - the check that ``final.def`` is release 2.0's, the busy tiles of the
        placement, the spare groups and their routing into
        ``build/spares``, its GDS, and the clock figures before and after
-   * - ``make handoff``
-     - release 2.1's hand-off views, reports and spare list in
-       ``build/handoff``
+   * - ``make eco-sources``
+     - the patched copy of the sources in ``build/eco/src`` and its design
+       description
+   * - ``make eco-layout``
+     - the check that release 2.1's final DEF is ae6f5675, the patch of
+       ``eco/patch.csv`` with its global route and trial timing
+       (``eco-patch``), the detailed route and the GDS in ``build/eco``
+   * - ``make eco-synth``, ``make eco-reference``
+     - the synthesis of the patched sources, and the incremental reference
+       of the equivalence checks built from it and release 2.1's synthesis
+   * - ``make eco-equivalence``
+     - the equivalence proof of the patched netlist, before its detailed
+       route, against that reference
+   * - ``make handoff``, ``make handoff-2.1``
+     - release 2.2's hand-off views, reports, spare list, patch list and
+       chain list in ``build/handoff``, and release 2.1's in
+       ``build/handoff-2.1``
    * - ``make layout``
-     - ``ci-flow``, ``gds``, ``spares`` and ``handoff``, which is
-       everything from a clean checkout
+     - ``ci-flow``, ``gds``, ``spares``, ``eco-layout``, ``eco-synth``,
+       ``handoff`` and ``handoff-2.1``, which is everything from a clean
+       checkout
    * - ``make signoff``
-     - the layout, the whole sign-off run, then ``make own-checks``
+     - the layout and the reference, then for release 2.1 the whole
+       sign-off run and ``make own-checks``, and for release 2.2 its whole
+       sign-off run (``signoff/margay_pqe_eco.toml``) and ``make
+       eco-own-checks``
    * - ``make own-checks``
      - the four-state reset check, the scan shift, the clock gating check on
        the RTL and the final netlist, the floorplan check, the Vt mix, the
@@ -1340,17 +1358,21 @@ the tool behind each target. You run:
    * - ``make spare-reach``, ``make spare-timing``
      - the reach of each spare kind on the tightest control paths, and the
        delays of the spare kinds at SS and FF
-   * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``
-     - release 1.0, 1.1 or 2.0 extracted from its commit (a126cda, 6f05d28,
-       782ee69) into ``build/release-R/src``, where the lines of its own
-       ``make signoff`` recipe and its ``make handoff`` run against the lock
-       in force at its release, and its final DEF compared with the
-       release's recorded SHA-256 (364a01a1, f453c8fa, d4b0a2a9). It fails
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
+       ``make release-2.1``
+     - release 1.0, 1.1, 2.0 or 2.1 extracted from its commit (a126cda,
+       6f05d28, 782ee69, baebb12) into ``build/release-R/src``, where the
+       lines of its own ``make signoff`` recipe and its ``make handoff``
+       run against the lock in force at its release, and its final DEF
+       compared with the release's recorded SHA-256 (364a01a1, f453c8fa,
+       d4b0a2a9, ae6f5675). It fails
        plainly, before any sign-off, when the commit or that lock is not
        found.
    * - ``make layout-picture``
-     - ``doc/layout.png``, drawn from the GDS with the signal wires dimmed,
-       the memories outlined and the spare cells marked
+     - ``doc/layout.png`` and the close-up ``doc/layout_patch.png``, release
+       2.2 drawn from the GDS with the cell rows and signal wires dimmed,
+       the memories outlined and named, the spare cells marked, and the
+       spares and nets of the patch highlighted
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
@@ -1451,3 +1473,20 @@ it with the record written. Release 2.1's come from runs 023 and 024.
        release 2.0's final DEF and release 2.1's bit for bit with ``make
        signoff``, passed the sign-off with the record's figures repeated,
        and passed every own check (run 026)
+   * - release 2.1 rebuilt from its commit against its own lock
+     - ``make release-2.1`` gave release 2.1's final DEF (ae6f5675) bit for
+       bit, SIGNOFF PASS with 31 checks and every own check passing (run
+       027)
+   * - release 2.2's patch, trial timing, routing and equivalence
+     - 13 spares rewired, every changed net timed before the detailed
+       route (no path below 57 ps of setup at SS or 21 ps of hold at FF),
+       13 new and 28 changed nets routed with no violation; the equivalence
+       references tried and the incremental one kept (run 028)
+   * - DRC of release 2.2's metal change
+     - draws of the sign-off's DRC windows until every window that a
+       changed net crosses was checked (run 029)
+   * - whole sign-off of release 2.2, with ``--record``
+     - SIGNOFF PASS, 30 checks, ``frozen`` with base layers and clock tree
+       against release 2.1's final DEF (0 cells added, removed, moved or
+       resized, 41 nets routed anew), 11 of 11 planted faults caught;
+       ``make eco-own-checks`` and the view comparison passed (run 030)
