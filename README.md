@@ -45,7 +45,7 @@ stated power, so they are estimates.
 | TT leakage, standard cells | report before and after recovery | 123.9 uW before, 83.8 uW after (memories 1.16 mW) | the same | 123.9 uW, 83.5 uW | `scripts/leakage.py` |
 | Size, outline | at most 100,000 cells; 167.40 x 83.70 um, die <= 14,012 um2 | 35,680 placed cells, 5,157.4 um2, 58.8% of the core; 14,011 um2 | the same | 34,420 cells | sign-off `size`, `placement`, `goals` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 on the patched RTL | the same on release 2.1's | the same | sign-off `coverage`, `mutants` |
-| DRC, LVS, routing | clean | clean; DRC on 36 of 153 windows a draw, and five draws cover every window that a changed net crosses (run 029) | clean (36 of 153 windows) | clean | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean; DRC on 36 of 153 windows a draw; five draws cover 23 of the 27 windows that hold wiring of a changed net, and no seed draws the other four, over memories (c05r8, c09r6, c12r8, c13r8; run 029) | clean (36 of 153 windows) | clean | sign-off `drc`, `lvs`, `routing` |
 | Power at TT on the workload | | 68.9 mW counted by the sign-off; 37.4 mW with each memory once | 68.9 mW; 37.4 mW | 68.7 mW; 37.2 mW | sign-off `power`, `make memory-power` |
 | Own checks planted with faults | each caught | 11 of 11 (release 2.2), 12 of 12 (release 2.1) | 12 of 12 | 10 of 10 | sign-off `faults` |
 | Hand-off views read back | Liberty within a few ps of the layout | pass on release 2.2's views and parasitics | within 1.32 ps | within 1.32 ps | `make eco-handoff-check` |
@@ -125,10 +125,13 @@ Open, and not hidden by the figures above:
   (20.1% against 17.8%) and more cell leakage after the recovery (83.5
   against 72.1 uW at TT) than run 020's layout of synthesis's own products
   (runs 020 and 021).
-- The DRC deck samples 36 of the die's 153 windows a draw. For release
-  2.2 the draws of run 029 cover every window that a net of the patch
-  crosses, not the whole die; the memories have no layout in the kit, so
-  the GDS holds them as empty cells.
+- The DRC deck samples 36 of the die's 153 windows a draw, and 17 windows,
+  14 of them over memories, were drawn by none of 62 seeds. Release 2.2's
+  changed nets lie in 27 windows; five draws (seeds 0, 11, 20, 22, 41)
+  checked 23 of them clean, and four, c05r8, c09r6, c12r8 and c13r8, which
+  hold only straight M6 segments of `net361`, `net405` and
+  `u_map.sof_s2_n` over memories, no draw covered (run 029). The memories
+  have no layout in the kit, so the GDS holds them as empty cells.
 
 ## Releases
 
