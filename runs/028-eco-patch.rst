@@ -80,7 +80,8 @@ release 2.1 +21.7 ps.
 Routing
 -------
 
-13 new nets, 34 nets changed (with the tie nets that the spares left). The
+13 new nets and 21 existing ones whose pins the patch changed (tie nets
+and the nets that the new flops and gates tap), 34 in all. The
 router removed the detailed wires of the 8 nets whose pins changed, routed
 them and the 13 new nets in detail on the routed database, and ended with
 no violation (``DRT-0199 Number of violations = 0``). ``make eco-layout``

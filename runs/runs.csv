@@ -28,4 +28,5 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 026-release-2.1,b5f8a44,18,release run and clean-checkout rebuild (release 2.1),21.7,0.0,,5.9,0,0,5157.4,58.8,"release 2.1 at commit baebb12: signoff --release PASS, 31 checks, nothing open; clean clone make signoff PASS in 32 min with release 2.0's final DEF (d4b0a2a9) and release 2.1's (ae6f5675) bit for bit, record 21 of 21, own checks pass, make handoff up to date"
 027-release-2.1-rebuild,baebb12,18,rebuild of release 2.1 against its own lock,21.7,0.0,,5.9,0,0,5157.4,58.8,"make release-2.1 RELEASE PASS: final DEF ae6f5675 bit for bit, SIGNOFF PASS with 31 checks against release 2.1's lock, own checks and hand-off pass, 31 min"
 028-eco-patch,68d9f14,18,metal-only patch of release 2.1 (trial timing and routing),,,,,0,0,5157.4,58.8,"13 spares rewired by eco/patch.csv; no changed net below 57 ps setup at SS or 21 ps hold at FF on the global-route estimate; 13 new and 28 changed nets routed, no violation; equiv against a full resynthesis undecided on 97 registers, against the incremental reference pass; patched netlist EQUIVALENT to the reference"
+029-eco-drc-draws,68d9f14,18,drc draws of release 2.2's layout (seeds 0 11 20 22 41),,,,,,0,,,"drc pass with 0 violations in all five draws; 23 of the 27 windows holding changed wiring drawn; c05r8 c09r6 c12r8 c13r8 (M6 over SRAM macros) drawn by none of seeds 0 to 61 and not checked by the deck"
 030-eco-signoff,bd5244e,18,sign-off (whole) with --record (release 2.2),21.7,0.0,,5.8,0,0,5157.4,58.8,"SIGNOFF PASS, 30 checks, frozen with base layers and clock tree against release 2.1 (0 cells added/removed/moved/resized, 41 nets rerouted), 11 faults caught; clk arrival -0.02 ps, axi_clk +0.58 ps; own checks pass; views within 2 ps of release 2.1 but s_axi_rdata[13] (+4.5 ps, explained)"
