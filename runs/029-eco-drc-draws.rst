@@ -6,8 +6,9 @@ windows, drawn at random, and ``--seed`` draws others. Release 2.2 changes
 only metal and vias of release 2.1's routed layout, so further seeds were
 run until the windows that hold wiring of a changed net had been drawn.
 The layout is that of run 028 (``build/eco/final.def``, SHA-256
-8a4e8b56baa870d8..., and ``final.gds``, 1b1e67f8baf3e097...), at commit
-c85f741. Each run's report names these two SHA-256 values.
+8a4e8b56baa870d8..., and ``final.gds``, 1b1e67f8baf3e097...), built from
+the patch list of commit 68d9f14. Each run's report names these two
+SHA-256 values.
 
 Windows of the change
 ---------------------
