@@ -52,11 +52,15 @@ stated power, so they are estimates.
 
 ## Status
 
-Release 2.2 adds MAP_STALE to release 2.1 as a change of metal and vias.
-Its whole sign-off (`signoff/margay_pqe_eco.toml`, run 030) gave SIGNOFF
-PASS with 30 checks, the frozen check with base layers and clock tree
-against release 2.1's final DEF among them, 11 planted faults caught, and
-every own check passed on the patched sources and the ECO layout. The
+Release 2.2, commit 6cf1367, adds MAP_STALE to release 2.1 as a change of
+metal and vias. `signoff run --release` on that commit gave SIGNOFF PASS
+with 31 checks and nothing open for both configurations: release 2.2's
+(`signoff/margay_pqe_eco.toml`), whose frozen check holds base layers and
+clock tree against release 2.1's final DEF, and release 2.1's, which the
+same tree still builds (run 031). The whole sign-off run 030 wrote release
+2.2's record, caught its 11 planted faults, and every own check passed on
+the patched sources and the ECO layout. CI (`.ci/run` with an empty HOME)
+passed on a clean clone in 559 s. The
 patch rewires 13 spares (`eco/patch.csv`), each chosen by a timed trial
 before the detailed route (`eco/patch_timing.txt`, run 028), and adds no,
 removes no, moves no and resizes no cell.
@@ -141,7 +145,7 @@ Open, and not hidden by the figures above:
 | 1.1 | 6f05d28 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 014, 015, 025 |
 | 2.0 | 782ee69 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 016 to 022, 025 |
 | 2.1 | baebb12 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 023 to 026 |
-| 2.2 | see run 031 | whole sign-off SIGNOFF PASS (run 030) on the layout that the release commit rebuilds | 027 to 031 |
+| 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open | 027 to 031 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
