@@ -19,7 +19,9 @@ pin in ``eco/patch.csv`` and in the hand-off as ``margay_pqe_patch.csv``.
 No cell was added, removed, moved or resized, fill included: the sign-off
 compared the layout with release 2.1's final DEF and found the ports, pins,
 pin order, outline, base layers, clock tree and M9 layer unchanged, with 41
-nets routed anew, 13 of them new (run 030). The two flops are stitched into scan chains 4
+nets routed anew, 13 of them new (run 030), and the release runs on
+commit 6cf1367 passed with nothing open for release 2.2 and release 2.1
+(run 031). The two flops are stitched into scan chains 4
 and 6, which grow from 563 to 564 flops, so their ``scan_out`` is now true
 rather than inverted; the hand-off's ``margay_pqe_scan_chains.txt`` gives
 the order.
