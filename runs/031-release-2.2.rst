@@ -50,3 +50,29 @@ sign-off and the clock gating check on release 2.1's RTL, then the patched
 sources, their model (66 tests), their four-state reset check, their bench
 with coverage and mutants, and their clock gating check. The clone has no
 folder of locked files beside it, so ``lock`` had nothing to compare.
+
+Clean checkout
+--------------
+
+A fresh clone of 6cf1367 in an empty folder ran ``make signoff`` and then
+``make handoff``. ``make signoff`` took 77 min, of which about 20 were
+paused while the release runs above finished, so that one whole sign-off
+ran at a time:
+
+- release 2.0's layout from synthesis gave the final DEF d4b0a2a91d933be2...,
+  which ``make`` checked before the spare stage; the spare stage gave
+  release 2.1's ae6f56757ea2999d... and netlist 9124a015ec6d5277..., and
+  the patch gave release 2.2's 8a4e8b56baa870d8... and netlist
+  4d9a0db329c396e4..., all bit for bit as in the working checkout
+- release 2.1's sign-off: SIGNOFF PASS, 30 checks, record 21 of 21; its own
+  checks passed (scan shift on 4,779 flops, spare check, hand-off check)
+- release 2.2's sign-off: SIGNOFF PASS, 30 checks, record 21 of 21; its own
+  checks passed (four-state reset with the STATUS read, scan shift on 4,781
+  flops, clock gating, floorplan on the routed DEF, Vt mix SLVT 20.12% and
+  RVT 36.95%, leakage 123.9 and 83.8 uW, spare check, hand-off check), and
+  the views against release 2.1's gave the same two explained figures of
+  ``s_axi_rdata[13]`` (+4.52 ps at SS) and nothing else above 2 ps
+- ``make handoff`` was up to date and exited 0
+
+The clone has no folder of locked files beside it, so ``lock`` was not
+applicable there; the release runs above compared the lock.

@@ -30,3 +30,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 028-eco-patch,68d9f14,18,metal-only patch of release 2.1 (trial timing and routing),,,,,0,0,5157.4,58.8,"13 spares rewired by eco/patch.csv; no changed net below 57 ps setup at SS or 21 ps hold at FF on the global-route estimate; 13 new and 28 changed nets routed, no violation; equiv against a full resynthesis undecided on 97 registers, against the incremental reference pass; patched netlist EQUIVALENT to the reference"
 029-eco-drc-draws,68d9f14,18,drc draws of release 2.2's layout (seeds 0 11 20 22 41),,,,,,0,,,"drc pass with 0 violations in all five draws; 23 of the 27 windows holding changed wiring drawn; c05r8 c09r6 c12r8 c13r8 (M6 over SRAM macros) drawn by none of seeds 0 to 61 and not checked by the deck"
 030-eco-signoff,bd5244e,18,sign-off (whole) with --record (release 2.2),21.7,0.0,,5.8,0,0,5157.4,58.8,"SIGNOFF PASS, 30 checks, frozen with base layers and clock tree against release 2.1 (0 cells added/removed/moved/resized, 41 nets rerouted), 11 faults caught; clk arrival -0.02 ps, axi_clk +0.58 ps; own checks pass; views within 2 ps of release 2.1 but s_axi_rdata[13] (+4.5 ps, explained)"
+031-release-2.2,6cf1367,18,release runs (both configurations) CI and clean-checkout rebuild (release 2.2),21.7,0.0,,5.8,0,0,5157.4,58.8,"signoff --release PASS for release 2.2 (31 checks) and release 2.1 (31), nothing open; CI 11/11 in 559 s on a clean clone; clean clone make signoff and make handoff: final DEFs d4b0a2a9, ae6f5675, 8a4e8b56 and netlists bit for bit, both sign-offs PASS with record 21/21, own checks pass"
