@@ -59,7 +59,11 @@ with 31 checks and nothing open for both configurations: release 2.2's
 clock tree against release 2.1's final DEF, and release 2.1's, which the
 same tree still builds (run 031). The whole sign-off run 030 wrote release
 2.2's record, caught its 11 planted faults, and every own check passed on
-the patched sources and the ECO layout. CI (`.ci/run` with an empty HOME)
+the patched sources and the ECO layout. A fresh clone of that commit
+rebuilt release 2.0's, 2.1's and 2.2's final DEFs (d4b0a2a9, ae6f5675,
+8a4e8b56) and netlists bit for bit with `make signoff`, passed both
+sign-offs with their records repeated and every own check, and `make
+handoff` was up to date (run 031). CI (`.ci/run` with an empty HOME)
 passed on a clean clone in 559 s. The
 patch rewires 13 spares (`eco/patch.csv`), each chosen by a timed trial
 before the detailed route (`eco/patch_timing.txt`, run 028), and adds no,
