@@ -23,6 +23,7 @@ STATUS_SHORT_FRAME = 1 << 9
 STATUS_LONG_FRAME = 1 << 10
 STATUS_MAP_LENGTH = 1 << 11
 STATUS_TABLE_BLANK = 1 << 12
+STATUS_MAP_STALE = 1 << 13
 
 
 # Arithmetic primitives
@@ -181,6 +182,7 @@ class MapStore:
         self.written = [[False] * BANK_WORDS for _ in range(4)]
         self.beat_index = 0
         self.geometry = None
+        self.wrote = False
 
     def reset(self):
         self.beat_index = 0
@@ -201,6 +203,7 @@ class MapStore:
         expected = rows * per_row
         index = self.beat_index
         status = 0
+        self.wrote = index < expected
 
         if index < expected:
             row, beat = divmod(index, per_row)
@@ -446,6 +449,7 @@ class CoreTracker:
 
     def reset(self):
         self.store.reset()
+        self.map_written = False
         self.status = 0
         self.frame_count = 0
         self.seen_sof = False
@@ -454,12 +458,21 @@ class CoreTracker:
 
     def map_beat(self, last, data, width, height):
         self.status |= self.store.write_beat(last, data, width, height)
+        self.map_written |= self.store.wrote
 
     def pixel(self, sof, eol, height):
-        """height is FRAME_HEIGHT as the shadow copy takes it at this sof."""
+        """height is FRAME_HEIGHT as the shadow copy takes it at this sof.
+
+        A beat transferred at the edge after the sof's capture counts for this
+        frame's MAP_STALE but not for its MAP_CUT, which this order of calls
+        cannot give; MapStaleTimeline takes the cycles.
+        """
         if sof:
             if self.store.in_transfer():
                 self.status |= STATUS_MAP_CUT
+            if not self.map_written:
+                self.status |= STATUS_MAP_STALE
+            self.map_written = False
             if self.seen_sof and self.lines < self.height:
                 self.status |= STATUS_SHORT_FRAME
             self.seen_sof = True
@@ -546,3 +559,82 @@ class BlankingTimeline:
 def status_clear_keeps(event_cycle, handshake_edge):
     """True when a STATUS write-1-to-clear leaves the bit of this event set."""
     return event_cycle >= handshake_edge + ACCESS_DECISION_DELAY
+
+
+# MAP_STALE to the cycle
+# A pixel captured at edge c reads the map banks in cycle c + MAP_READ_STAGE, and
+# a sof pixel's read is the event's cycle.
+
+MAP_READ_STAGE = 2
+
+
+class MapStaleTimeline:
+    """MAP_STALE in each cycle from captures, beat transfers, core resets and STATUS writes."""
+
+    def __init__(self):
+        self.captures = {}
+        self.transfers = {}
+        self.reset_edges = set()
+        self.clears = set()
+
+    def capture(self, edge, sof=False):
+        self.captures[edge] = sof
+
+    def transfer(self, edge, written=True):
+        """A beat transferred at this edge; a beat past its map's last beat is not written."""
+        self.transfers[edge] = written
+
+    def core_reset(self, first_edge, last_edge):
+        """Edges first_edge to last_edge clear the core's flops."""
+        self.reset_edges.update(range(first_edge, last_edge + 1))
+
+    def clear(self, decision_cycle):
+        """A STATUS write naming MAP_STALE, decided in this cycle."""
+        self.clears.add(decision_cycle)
+
+    def run(self, last_cycle):
+        """The bit in each cycle 0 to last_cycle, the event cycles and the write cycles."""
+        bits = []
+        events = []
+        writes = []
+        fresh = False
+        bit = False
+        waiting = 0
+        pipeline = {}
+        event = write = read_sof = False
+        for k in range(last_cycle + 1):
+            # Edge k
+            if k in self.reset_edges:
+                fresh = bit = False
+                waiting = 0
+                pipeline.clear()
+            else:
+                if write:
+                    fresh = True
+                if read_sof:
+                    fresh = False
+                if event:
+                    bit = True
+                elif k - 1 in self.clears:
+                    bit = False
+                if k in self.captures:
+                    pipeline[k] = self.captures[k]
+                if self.transfers.get(k):
+                    waiting += 1
+            bits.append(bit)
+
+            # Cycle k: a pixel read keeps a waiting beat in the buffer
+            read = k - MAP_READ_STAGE in pipeline
+            read_sof = read and pipeline.pop(k - MAP_READ_STAGE)
+            event = read_sof and not fresh
+            write = waiting > 0 and not read
+            if write:
+                waiting -= 1
+                writes.append(k)
+            if event:
+                events.append(k)
+        return bits, events, writes
+
+    def read(self, decision_cycle):
+        """MAP_STALE as a STATUS read decided in this cycle returns it."""
+        return self.run(decision_cycle)[0][decision_cycle]

@@ -39,7 +39,7 @@ module margay_axi (
   output logic [3:0]  core_table,
   output logic [7:0]  core_index,
   output logic [63:0] core_wdata,
-  output logic [4:0]  core_clear,
+  output logic [5:0]  core_clear,
   input  logic        core_done,
   input  logic        core_ok,
   input  logic [63:0] core_rdata
@@ -221,7 +221,7 @@ module margay_axi (
     core_table = table_select;
     core_index = table_index;
     core_wdata = {staging_hi, staging_lo};
-    core_clear = w_data[12:8];
+    core_clear = w_data[13:8];
   end
 
   // Answer writes

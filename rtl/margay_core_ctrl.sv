@@ -28,6 +28,7 @@ module margay_core_ctrl
   // Map events
   input  logic                 ev_map_cut,
   input  logic                 ev_map_length,
+  input  logic                 ev_map_stale,
 
   // Core access from the AXI domain
   input  logic                 core_req,
@@ -36,7 +37,7 @@ module margay_core_ctrl
   input  logic [3:0]           core_table,
   input  logic [7:0]           core_index,
   input  logic [63:0]          core_wdata,
-  input  logic [4:0]           core_clear,
+  input  logic [5:0]           core_clear,
   output logic                 core_done,
   output logic                 core_ok,
   output logic [63:0]          core_rdata,
@@ -78,8 +79,8 @@ module margay_core_ctrl
   logic          frame_done;
   logic          frame_done_next;
   logic          drained;
-  logic [4:0]    sticky;
-  logic [4:0]    events;
+  logic [5:0]    sticky;
+  logic [5:0]    events;
   logic [15:0]   frame_count;
   logic          table_blank;
   logic [4:0]    unit_select;
@@ -169,11 +170,12 @@ module margay_core_ctrl
     events[2] = valid_pipe[0] & !sof_s0 & frame_done;
     events[3] = ev_map_length;
     events[4] = table_blank;
+    events[5] = ev_map_stale;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sticky <= 5'd0;
+      sticky <= 6'd0;
     end else if (start & core_write & (core_op == OP_STATUS)) begin
       sticky <= (sticky & ~core_clear) | events;
     end else begin
@@ -182,7 +184,7 @@ module margay_core_ctrl
   end
 
   always_comb begin
-    status_word = {19'd0, sticky, 7'd0, vblank};
+    status_word = {18'd0, sticky, 7'd0, vblank};
   end
 
   // Decode the requested table

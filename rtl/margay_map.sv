@@ -5,6 +5,7 @@ module margay_map (
   input  logic        gclk,
   input  logic        v_s0,
   input  logic        sof_s0,
+  input  logic        sof_s2,
   input  logic        eol_s0,
   input  logic [12:0] width,
   input  logic [12:0] height,
@@ -17,6 +18,7 @@ module margay_map (
   output logic        map_ready,
   output logic        ev_map_cut,
   output logic        ev_map_length,
+  output logic        ev_map_stale,
   output logic [15:0] la_s9,
   input  logic        tbl_req,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -50,6 +52,7 @@ module margay_map (
   logic [31:0] wdata_even;
   logic [31:0] wdata_odd;
   logic [31:0] bank_rdata [4];
+  logic        map_fresh;
 
   margay_map_position u_position (
     .clk(clk),
@@ -180,6 +183,23 @@ module margay_map (
     .wdata(wdata_odd),
     .rdata(bank_rdata[3])
   );
+
+  // Report a frame that reads a map without a new beat
+  // map_fresh says that a beat was written into the banks since the last
+  // map read of a sof pixel or since the core reset. A beat is written only
+  // in a cycle without a pixel read, and a beat past the map's end is not
+  // written, so each written beat counts for the first sof read after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_fresh <= 1'b0;
+    end else if (beat_load && beat_write) begin
+      map_fresh <= 1'b1;
+    end else if (read_s2 && sof_s2) begin
+      map_fresh <= 1'b0;
+    end
+  end
+
+  assign ev_map_stale = read_s2 && sof_s2 && !map_fresh;
 
   // Return the table word of the last grant
   always_ff @(posedge clk) begin

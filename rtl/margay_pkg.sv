@@ -8,6 +8,7 @@ package margay_pkg;
   localparam int S_LP = 7;
 
   // Adaptation interpolator
+  localparam int S_MAP_READ = 2;
   localparam int S_MAP_ADDR = 3;
   localparam int S_LA = 9;
 

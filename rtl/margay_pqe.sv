@@ -101,13 +101,14 @@ module margay_pqe
   logic                vblank;
   logic                ev_map_cut;
   logic                ev_map_length;
+  logic                ev_map_stale;
   logic                core_req;
   logic [1:0]          core_op;
   logic                core_write;
   logic [3:0]          core_table;
   logic [7:0]          core_index;
   logic [63:0]         core_wdata;
-  logic [4:0]          core_clear;
+  logic [5:0]          core_clear;
   logic                core_done;
   logic                core_ok;
   logic [63:0]         core_rdata;
@@ -231,6 +232,7 @@ module margay_pqe
     .gclk(gclk_g1),
     .v_s0(valid_pipe[S_IN]),
     .sof_s0(sof_pipe[S_IN]),
+    .sof_s2(sof_pipe[S_MAP_READ]),
     .eol_s0(eol_pipe[S_IN]),
     .width(shadow_width),
     .height(shadow_height),
@@ -243,6 +245,7 @@ module margay_pqe
     .map_ready(map_ready),
     .ev_map_cut(ev_map_cut),
     .ev_map_length(ev_map_length),
+    .ev_map_stale(ev_map_stale),
     .la_s9(la_s9),
     .tbl_req(tbl_req[UNIT_MAP]),
     .tbl_write(tbl_write),
@@ -427,6 +430,7 @@ module margay_pqe
     .vblank(vblank),
     .ev_map_cut(ev_map_cut),
     .ev_map_length(ev_map_length),
+    .ev_map_stale(ev_map_stale),
     .core_req(core_req),
     .core_op(core_op),
     .core_write(core_write),

@@ -13,7 +13,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 
 # Look up the release's final layout and its sum.
 # Runs 013 and 015 give the first eight digits, runs 017 and 026 the
-# whole sums.
+# whole sums; release 2.2's is that of runs 030 and 031.
 case $release in
   1.0)
     final_def=build/flow/final.def
@@ -35,8 +35,13 @@ case $release in
     recorded=ae6f56757ea2999dc0e1265d4af256c083293dcca8d9cc39502e57f38db1eb1c
     record=026
     ;;
+  2.2)
+    final_def=build/eco/final.def
+    recorded=8a4e8b56baa870d8b6f18e198b12cd6cdf885d487edc2c3376a9125550fb7f9b
+    record=031
+    ;;
   *)
-    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0 and 2.1 have one" >&2
+    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0, 2.1 and 2.2 have one" >&2
     exit 2
     ;;
 esac
@@ -100,7 +105,7 @@ failed=()
 # Build only the final layout, for the drop-in check of a later release
 if [ "$scope" = layout ]; then
   target=layout
-  [ "$release" = 1.1 ] && target=eco-layout
+  case $release in 1.1|2.2) target=eco-layout ;; esac
   echo "== release $release: make $target (FLOW_THREADS $FLOW_THREADS)"
   make "$target" || failed+=("make $target")
 fi
@@ -115,6 +120,8 @@ if [ "$scope" = all ]; then
                 "signoff run signoff/margay_pqe_eco.toml -j 8" "make eco-own-checks") ;;
     2.0) steps=("make release-1.1-layout" "make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
     2.1) steps=("make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
+    2.2) steps=("make layout" "make eco-reference" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks"
+                "signoff run signoff/margay_pqe_eco.toml -j 8" "make eco-own-checks") ;;
   esac
   prerequisites=$(grep -m1 '^signoff:' Makefile | wc -w)
   recipe=$(sed -n '/^signoff:/,/^$/p' Makefile | grep -c $'^\t')

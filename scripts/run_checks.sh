@@ -43,15 +43,6 @@ check early signoff_check build/ci/early.log signoff/margay_pqe.toml \
   --early build/flow/placed.def --out build/signoff/ci-early
 check gating-rtl make gating-rtl
 
-# Release 2.2: the patched sources, their model, four-state reset and clock
-# gating, and the patched bench with coverage and mutants
-check eco-sources make eco-sources
-check eco-model bash -c "cd build/eco/src && python3 -m pytest -q model"
-check eco-xprop make eco-xprop
-check eco-function signoff_check build/ci/eco-function.log signoff/margay_pqe_eco.toml \
-  --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-eco-function
-check eco-gating-rtl make eco-gating-rtl
-
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -204,3 +204,14 @@ build = "python3 tests/faults/drive_from_spare.py build/spares/final.def build/s
 command = "make -s spare-check"
 says = "is loaded in the netlist"
 needs = ["build/spares/final.def", "build/spares/final.v", "build/spares/spares.csv"]
+
+[[fault]]
+name = "xprop_unreset_map_fresh"
+build = "bash tests/faults/unreset_map_fresh.sh rtl/margay_map.sv"
+command = "make -s xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "bench_map_stale_tied"
+patch = "tests/faults/tie_map_stale.patch"
+fails = "bench"
