@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: handoff-2.1 eco-synth eco-patch eco-layout eco-equivalence synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
+.PHONY: synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
   bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
@@ -34,21 +34,6 @@ $(FLOW_DIR)/synth/margay_pqe.v: $(FLOW_DIR)/synth.sha
 	@grep -h "FLOW-040" $(FLOW_DIR)/synth/synth.log
 
 synth: $(FLOW_DIR)/synth/margay_pqe.v
-
-# Release 2.2: synthesis of the patched RTL, from which the reference of
-# the equivalence check takes the cones of the registers that the patch
-# changes; the layout is release 2.1's with changed metal
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_DIR)/synth.sha: $(ECO_DIR)/design.json FORCE
-	$(call hash_inputs,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES),width=$(POLY_ARG_WIDTH))
-
-$(ECO_DIR)/synth/margay_pqe.v: $(ECO_DIR)/synth.sha
-	@echo "== synthesis of release 2.2"
-	@mkdir -p $(ECO_DIR)/synth
-	@$(SYNTHESIS) tools/synth.tcl $(ECO_DIR)/synth "$(POLY_ARG_WIDTH)" $(FLOW_THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_DIR)/synth/synth.log
-
-eco-synth: $(ECO_DIR)/synth/margay_pqe.v
 
 # Layout stages, each from the one before
 LAYOUT_COMMON = flow/settings.tcl $(SDC_FILES)
@@ -93,10 +78,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py
 	@echo "== gds"
 	@python3 flow/gds_merge.py --def $(FLOW_DIR)/final.def --gds $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
-# Spare cells of release 2.1, added to release 2.0's routed layout, which
-# SPARE_START checks first
+# Spare cells, added to the routed layout by the spare plan of release 2.1
 SPARE_DIR ?= build/spares
-SPARE_START ?=
 SPARE_BUSY_LIMIT = $(shell awk '$$2 == "spare_busy_limit" {print $$3}' flow/spare_settings.tcl)
 
 $(FLOW_DIR)/busy_tiles.sha: $(FLOW_DIR)/placed.odb FORCE
@@ -109,7 +92,7 @@ $(FLOW_DIR)/busy_tiles.txt: $(FLOW_DIR)/busy_tiles.sha
 	@python3 flow/congestion_map.py --guides $(FLOW_DIR)/route.guide --def $(FLOW_DIR)/placed.def --png $(FLOW_DIR)/pictures/congestion.png \
 	  --busy $@ --busy-limit $(SPARE_BUSY_LIMIT)
 
-$(SPARE_DIR)/spare_place.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt $(SPARE_START) FORCE
+$(SPARE_DIR)/spare_place.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt FORCE
 	$(call hash_inputs,$(FLOW_DIR)/final.sha $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt.registers flow/spares_place.tcl flow/spare_settings.tcl $(LAYOUT_COMMON),spare_place)
 
 $(SPARE_DIR)/spare_place.odb: $(SPARE_DIR)/spare_place.sha
@@ -133,9 +116,9 @@ $(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.odb flow/gds_merge.py
 	@echo "== gds with spares"
 	@python3 flow/gds_merge.py --def $(SPARE_DIR)/final.def --gds $@ > $(SPARE_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/gds.log; exit 1; }
 
-# Clock figures of release 2.0 and of the layout with spares
+# Clock figures of the layout before and after the spare stage
 $(SPARE_DIR)/clock_before.txt: $(FLOW_DIR)/final.odb flow/clock_figures.tcl
-	@echo "== clock figures of release 2.0"
+	@echo "== clock figures before the spare stage"
 	@mkdir -p $(SPARE_DIR)
 	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_OUT=$@ $(ROUTER) -log $(SPARE_DIR)/clock_before.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_before.log; exit 1; }
 
@@ -143,58 +126,6 @@ $(SPARE_DIR)/clock_after.txt: $(SPARE_DIR)/final.odb $(SPARE_DIR)/clock_before.t
 	@echo "== clock figures with spares"
 	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(SPARE_DIR)/final.odb CLOCK_OUT=$@ CLOCK_BEFORE=$(SPARE_DIR)/clock_before.txt $(ROUTER) -log $(SPARE_DIR)/clock_after.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_after.log; exit 1; }
 	@grep "^Clock figures:" $(SPARE_DIR)/clock_after.log
-
-# Release 2.2: the patch of eco/patch.csv on release 2.1's routed layout,
-# after make has checked that layout's DEF. The first stage rewires the
-# spares and routes globally, the second in detail.
-ECO_PATCH ?= eco/patch.csv
-$(ECO_DIR)/eco_groute.sha: $(SPARE_DIR)/final.odb $(ECO_START) FORCE
-	$(call hash_inputs,$(SPARE_DIR)/final.sha $(ECO_PATCH) flow/eco_patch.tcl $(LAYOUT_COMMON),eco_patch)
-
-$(ECO_DIR)/eco_groute.odb: $(ECO_DIR)/eco_groute.sha
-	@echo "== ECO patch of release 2.2"
-	@FLOW_DIR=$(FLOW_DIR) SPARE_DIR=$(SPARE_DIR) ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) $(ROUTER) -log $(ECO_DIR)/eco_patch.log flow/eco_patch.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco_patch.log; exit 1; }
-	@grep "^ECO:" $(ECO_DIR)/eco_patch.log
-
-$(ECO_DIR)/final.sha: $(ECO_DIR)/eco_groute.odb FORCE
-	$(call hash_inputs,$(ECO_DIR)/eco_groute.sha flow/eco_route.tcl $(LAYOUT_COMMON),eco_route)
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
-	@echo "== ECO routing of release 2.2"
-	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(ROUTER) -log $(ECO_DIR)/final.log flow/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/final.log; exit 1; }
-	@grep "DRT-0199" $(ECO_DIR)/final.log | tail -1
-$(ECO_DIR)/final.odb: FLOW_THREADS = 8
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
-	@test -f $@
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds_merge.py
-	@echo "== gds of release 2.2"
-	@python3 flow/gds_merge.py --def $(ECO_DIR)/final.def --gds $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
-
-# Equivalence of the patched netlist, before its detailed route, with the
-# reference: release 2.1's synthesis with the patched RTL's cones of the
-# registers that the patch adds or changes. The memories' boxes come from
-# the patched RTL.
-$(ECO_DIR)/equivalence/in/patched.v: $(ECO_DIR)/eco_groute.odb flow/eco_netlist.tcl
-	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) $(ROUTER) -log $(ECO_DIR)/eco_netlist.log flow/eco_netlist.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco_netlist.log; exit 1; }
-
-$(ECO_DIR)/equivalence/pass: $(ECO_DIR)/equivalence/in/patched.v $(ECO_DIR)/reference/margay_pqe.v tools/eqcheck.yaml
-	@echo "== equivalence check of release 2.2's patched netlist"
-	@set -e; dir=$$(realpath $(ECO_DIR))/equivalence; \
-	rm -rf $$dir/in/stages $$dir/in/ref.v* $$dir/report.json $$dir/eqcheck.log $@; \
-	$(SYNTHESIS) ref --top margay_pqe $(if $(POLY_ARG_WIDTH),-G POLY_ARG_WIDTH=$(POLY_ARG_WIDTH)) \
-	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --findings $$dir/in/ref.findings \
-	  -o $$dir/in/ref.v $(ECO_RTL_FILES) > $(ECO_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(ECO_DIR)/eqcheck_ref.log; exit 1; }; \
-	sed -e 's|@LIBERTY@|$(shell echo $(EQ_LIBERTY) | sed "s/ /, /g")|' -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|in/placed.v|in/patched.v|' \
-	  -e "s|'in/ref.v', 'in/ref.v.boxes'|'in/reference.v', 'in/ref.v.boxes'|" -e '/^hints:/d' tools/eqcheck.yaml > $$dir/job.yaml; \
-	cd $$dir; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; \
-	if [ $$status -ne 0 ]; then echo "equivalence check of release 2.2: exit $$status, no pass"; exit 1; fi
-	@touch $@
-
-eco-patch: $(ECO_DIR)/eco_groute.odb
-eco-layout: $(ECO_DIR)/final.gds
-eco-equivalence: $(ECO_DIR)/equivalence/pass
 
 spare-place: $(SPARE_DIR)/spare_place.odb
 spares: $(SPARE_DIR)/final.gds $(SPARE_DIR)/clock_after.txt
@@ -260,20 +191,19 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
 
-# Pictures of release 2.2 for the README, drawn by KLayout from the GDS:
-# memories, rows, the spare cells, and the spares and nets of the patch
-layout-picture: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(SPARE_DIR)/spares.csv eco/patch.csv flow/layout_picture.py
-	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def \
-	  --spares $(SPARE_DIR)/spares.csv --patch eco/patch.csv --title "release 2.2" --png doc/layout.png \
-	  --close-up doc/layout_patch.png
-	@for png in doc/layout.png doc/layout_patch.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
+# Picture of release 3.0 for the README, drawn by KLayout from the GDS:
+# memories, rows, the spare cells and the memories' clock gates
+layout-picture: $(SPARE_DIR)/final.gds $(SPARE_DIR)/final.def $(SPARE_DIR)/spares.csv flow/layout_picture.py
+	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(SPARE_DIR)/final.gds --def $(SPARE_DIR)/final.def \
+	  --spares $(SPARE_DIR)/spares.csv --title "release 3.0" --png doc/layout.png
+	@for png in doc/layout.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
 
 # Hand-off views: each timing view in a session with its corner alone,
 # reports at SS and FF in both modes, and the Vt mix and leakage before and
 # after the recovery.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(ECO_DIR)
-HANDOFF_EXTRA ?= $(ECO_DIR)/patch.csv $(ECO_DIR)/scan_chains.txt
+HANDOFF_LAYOUT ?= $(SPARE_DIR)
+HANDOFF_EXTRA ?= $(FLOW_DIR)/scan_chains.txt
 HANDOFF_BEFORE ?= $(FLOW_DIR)
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
   margay_pqe.v margay_pqe.spef margay_pqe_func.sdc margay_pqe_shift.sdc margay_pqe_spares.csv
@@ -325,13 +255,9 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 
 handoff: $(HANDOFF_DIR)/done
 
-# Release 2.1's views, from its own layout
-handoff-2.1: $(SPARE_DIR)/final.gds
-	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff-2.1 HANDOFF_LAYOUT=$(SPARE_DIR) HANDOFF_EXTRA=
-
-# Everything from synthesis to both releases' layouts, GDS and hand-off
-# views
-layout: ci-flow gds spares eco-layout eco-synth handoff handoff-2.1
+# Everything from synthesis to the layout with spares, its GDS and its
+# hand-off views
+layout: ci-flow gds spares handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
 
