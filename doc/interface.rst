@@ -3,10 +3,12 @@ Margay-PQE interface
 
 This is what the block shows at its ports and registers. The function of
 the datapath is defined in the Margay-PQE specification. It describes
-release 2.2. Releases 1.1, 2.0 and 2.1 behave alike at every port and
+release 3.0. Releases 1.1, 2.0 and 2.1 behave alike at every port and
 register in every cycle, and differ in their clock periods alone; release
 2.2 adds STATUS bit 13, MAP_STALE, which they lack, and is otherwise
-release 2.1. Release 1.0 differs from release 1.1 only in
+release 2.1. Release 3.0 behaves as release 2.2 at every port and register
+in every cycle, and clocks its memories only for the accesses that the
+section Memory clocks gives. Release 1.0 differs from release 1.1 only in
 leaving ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` unspecified
 while ``pix_out_valid`` is 0.
 
@@ -464,6 +466,40 @@ whose sof is captured at edge c and not for the next one.
   cycle d - 1.
 
 Release 2.1 and earlier have no MAP_STALE: STATUS bit 13 reads 0 in them.
+
+Memory clocks
+-------------
+
+In release 3.0 each of the nine memories is clocked through a clock gate of
+its own, which passes an edge of ``clk`` only when the memory's chip enable
+is set for that edge, and every edge while ``scan_en`` is 1. The cycles of
+this document count the edges of ``clk``, never those of a memory's clock.
+A pixel *reads the map banks* in its map read stage, cycle c + 2 for a
+pixel captured at edge c, whether or not that stage clocks a bank. Beats
+and table accesses wait for a cycle without a pixel in that stage, as in
+release 2.2.
+
+A curve bank or a PQ table is clocked for every pixel in its read stage and
+for every table access to it. A map bank is clocked for every beat written
+into it and every table access to it, and in a pixel's map read stage only
+when the bank's word is needed anew. That is the case when:
+
+- the pixel's word address in the bank differs from that of the bank's
+  last access;
+- the bank has been written by a beat or accessed by the table port since
+  its last pixel read;
+- no pixel has read the bank since the core reset;
+- the bank's last pixel read was the map read stage of an eol pixel.
+
+Otherwise the bank's output still holds the pixel's word, which the
+interpolator uses. Every line therefore reads each bank at its first pixel,
+and again only where its word changes: when the tile row steps, or in a
+line wider than 512 pixels when the tile column crosses the word boundary
+of the bank's row parity. On the workload, whose lines are 160 pixels
+wide, a map bank is clocked about once a line.
+
+In vertical blanking, once the last pixel has passed the PQ tables' read
+stage, no memory is clocked except by a beat or a table access.
 
 Resets
 ------

@@ -3,6 +3,7 @@ module margay_curve #(
   parameter int POLY_ARG_WIDTH = 18
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst,
   input  logic               gclk,
 
@@ -151,6 +152,7 @@ module margay_curve #(
   // Curve banks
   margay_sram_256x64 u_curve_even (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ram_ce_even),
     .we(ram_we),
     .addr(ram_addr_even),
@@ -160,6 +162,7 @@ module margay_curve #(
 
   margay_sram_256x64 u_curve_odd (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ram_ce_odd),
     .we(ram_we),
     .addr(ram_addr_odd),

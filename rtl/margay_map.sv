@@ -1,11 +1,13 @@
 // Adaptation map
 module margay_map (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        gclk,
   input  logic        v_s0,
   input  logic        sof_s0,
   input  logic        sof_s2,
+  input  logic        eol_s2,
   input  logic        eol_s0,
   input  logic [12:0] width,
   input  logic [12:0] height,
@@ -52,6 +54,8 @@ module margay_map (
   logic [31:0] wdata_even;
   logic [31:0] wdata_odd;
   logic [31:0] bank_rdata [4];
+  logic [3:0]  word_held;
+  logic [3:0]  word_reuse;
   logic        map_fresh;
 
   margay_map_position u_position (
@@ -101,8 +105,37 @@ module margay_map (
   // Grant the table port when no pixel or beat needs the banks
   assign table_grant = tbl_req && !tbl_fire && !read_s2 && !beat_pending;
 
+  // Reuse the word that a bank still holds on its output
+  // word_held says that the bank's output holds the word at bank_addr from
+  // a pixel read of the line in progress. A beat, a table access, the end
+  // of a line and reset clear it, so a pixel reads a bank again only for a
+  // new word, and the first pixel of each line reads every bank.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      word_reuse[b] = word_held[b] && (pixel_addr[b] == bank_addr[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_held <= 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (read_s2) begin
+          word_held[b] <= !eol_s2;
+        end else if (beat_load && beat_write && (beat_row == 1'(b >> 1))) begin
+          word_held[b] <= 1'b0;
+        end else if (table_grant && (tbl_bank == 2'(b))) begin
+          word_held[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Load the bank input registers by priority
   // Bank b has row parity b[1] and column parity b[0], as tbl_bank numbers them.
+  // A bank's address changes only with an access to it, so that bank_addr
+  // names the word on its output.
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_ce <= 4'd0;
@@ -112,7 +145,7 @@ module margay_map (
       tbl_fire <= table_grant;
       for (int b = 0; b < 4; b++) begin
         if (read_s2) begin
-          bank_ce[b] <= 1'b1;
+          bank_ce[b] <= !word_reuse[b];
           bank_we[b] <= 1'b0;
         end else if (beat_load) begin
           bank_ce[b] <= beat_write && (beat_row == 1'(b >> 1));
@@ -132,9 +165,9 @@ module margay_map (
     for (int b = 0; b < 4; b++) begin
       if (read_s2) begin
         bank_addr[b] <= pixel_addr[b];
-      end else if (beat_load) begin
+      end else if (beat_load && beat_write && (beat_row == 1'(b >> 1))) begin
         bank_addr[b] <= beat_addr;
-      end else if (table_grant) begin
+      end else if (table_grant && (tbl_bank == 2'(b))) begin
         bank_addr[b] <= tbl_index;
       end
     end
@@ -150,6 +183,7 @@ module margay_map (
   // Map banks
   margay_sram_256x32 u_map_ee (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bank_ce[0]),
     .we(bank_we[0]),
     .addr(bank_addr[0]),
@@ -159,6 +193,7 @@ module margay_map (
 
   margay_sram_256x32 u_map_eo (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bank_ce[1]),
     .we(bank_we[1]),
     .addr(bank_addr[1]),
@@ -168,6 +203,7 @@ module margay_map (
 
   margay_sram_256x32 u_map_oe (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bank_ce[2]),
     .we(bank_we[2]),
     .addr(bank_addr[2]),
@@ -177,6 +213,7 @@ module margay_map (
 
   margay_sram_256x32 u_map_oo (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bank_ce[3]),
     .we(bank_we[3]),
     .addr(bank_addr[3]),

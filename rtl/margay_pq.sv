@@ -3,6 +3,7 @@ module margay_pq #(
   parameter int POLY_ARG_WIDTH = 18
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        gclk,
 
@@ -102,6 +103,7 @@ module margay_pq #(
 
   margay_sram_32x46 u_table (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

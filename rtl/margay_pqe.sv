@@ -228,11 +228,13 @@ module margay_pqe
   // Adaptation map
   margay_map u_map (
     .clk(clk),
+    .scan_en(scan_en),
     .rst(rst),
     .gclk(gclk_g1),
     .v_s0(valid_pipe[S_IN]),
     .sof_s0(sof_pipe[S_IN]),
     .sof_s2(sof_pipe[S_MAP_READ]),
+    .eol_s2(eol_pipe[S_MAP_READ]),
     .eol_s0(eol_pipe[S_IN]),
     .width(shadow_width),
     .height(shadow_height),
@@ -261,6 +263,7 @@ module margay_pqe
     .POLY_ARG_WIDTH(POLY_ARG_WIDTH)
   ) u_curve (
     .clk(clk),
+    .scan_en(scan_en),
     .rst(rst),
     .gclk(gclk_g2),
     .valid_s10(valid_pipe[S_CURVE_ADDR-1]),
@@ -301,6 +304,7 @@ module margay_pqe
     .POLY_ARG_WIDTH(POLY_ARG_WIDTH)
   ) u_pq_r (
     .clk(clk),
+    .scan_en(scan_en),
     .rst(rst),
     .gclk(gclk_g4),
     .valid_s23(valid_pipe[S_PQ_ADDR-1]),
@@ -319,6 +323,7 @@ module margay_pqe
     .POLY_ARG_WIDTH(POLY_ARG_WIDTH)
   ) u_pq_g (
     .clk(clk),
+    .scan_en(scan_en),
     .rst(rst),
     .gclk(gclk_g4),
     .valid_s23(valid_pipe[S_PQ_ADDR-1]),
@@ -337,6 +342,7 @@ module margay_pqe
     .POLY_ARG_WIDTH(POLY_ARG_WIDTH)
   ) u_pq_b (
     .clk(clk),
+    .scan_en(scan_en),
     .rst(rst),
     .gclk(gclk_g4),
     .valid_s23(valid_pipe[S_PQ_ADDR-1]),
