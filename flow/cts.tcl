@@ -12,20 +12,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Take the memories off the clock before the tree is built. The builder
-# would otherwise give them a macro tree of their own, clocked well ahead
-# of the registers that they talk to.
+# Take the memories' clock gates off clk before the tree is built. The
+# builder would otherwise give each memory a tree of its own, clocked well
+# ahead of the registers that it talks to.
 set memories {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  if {[[$pin getNet] getName] ne "clk"} {
-    error "Clock tree: [$inst getName] is clocked by [[$pin getNet] getName], not clk"
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "Clock tree: [$inst getName] is clocked by [$gate getName], not by a clock gate"
   }
-  lappend memories $inst
-  $pin disconnect
+  set gate_clock [$gate findITerm CLK]
+  if {[[$gate_clock getNet] getName] ne "clk"} {
+    error "Clock tree: the gate [$gate getName] of [$inst getName] is clocked by [[$gate_clock getNet] getName], not clk"
+  }
+  lappend memories [list $inst $gate]
+  $gate_clock disconnect
 }
-puts "Clock tree: [llength $memories] memories taken off clk"
+puts "Clock tree: [llength $memories] memory clock gates taken off clk"
 
 # Build both trees from the same buffers, bounded in skew so that the
 # builder does not trade skew for slack
@@ -63,13 +67,15 @@ proc ungated_leaf_nets {port} {
   return $leaves
 }
 
-# Give each memory a buffer of its own beside the nearest leaf buffer of
-# the ungated register tree, fed from the same net. Hung on the leaf net
-# itself, a memory's large clock pin slows the registers there past the
-# clock slew limit.
+# Feed each memory's clock gate from the net above the nearest leaf buffer
+# of the ungated register tree, place the gate beside the memory's clock
+# pin, and drive the pin through a buffer of the leaf buffer's size. On
+# its own, the gate would drive the large macro pin with a slew far past
+# the clock limit.
 set leaves [ungated_leaf_nets clk]
 puts "Clock tree: [llength $leaves] ungated leaf nets of clk"
-foreach inst $memories {
+foreach pair $memories {
+  lassign $pair inst gate
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -85,11 +91,14 @@ foreach inst $memories {
   }
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
-  $pin connect $parent
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
   set name [string map {. _} [$inst getName]]
   insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list [$inst getName]/clk] \
     -buffer_name ${name}_clk -net_name ${name}_clk
-  puts [format "Clock tree: %s beside %s, %.1f um away" [$inst getName] [$leaf_driver getName] [expr {$best_distance / 1000.0}]]
+  puts [format "Clock tree: gate %s of %s fed beside %s, %.1f um away" [$gate getName] [$inst getName] \
+    [$leaf_driver getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Read the constraints again, so that port budgets follow the tree
@@ -143,5 +152,6 @@ report_clock_slack $handle "Clock tree" max
 report_clock_slack $handle "Clock tree" min
 close $handle
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/cts_setup.txt
+report_memory_clocks $build_dir/cts_memory_clocks.txt "Clock tree"
 report_checks -path_delay min -group_path_count 20 -format end > $build_dir/cts_hold.txt
 save_stage cts

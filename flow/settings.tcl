@@ -184,3 +184,73 @@ proc report_clock_slack {handle label side} {
     }
   }
 }
+
+# Report each memory's clock pin against the registers that drive its
+# inputs: arrival midway between early and late, and the pin's slew, at
+# each corner that is loaded
+proc report_memory_clocks {file label} {
+  set handle [open $file w]
+  puts $handle "memory gate gate_x_um gate_y_um corner arrival_ps registers_ps difference_ps slew_ps drivers"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set clock_pin [get_pins $name/clk]
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    set gate "-"
+    set gx 0.0
+    set gy 0.0
+    # Walk up through buffers to the gate
+    while {$driver ne "NULL"} {
+      set up [$driver getInst]
+      if {[string match ICG* [[$up getMaster] getName]]} {
+        set gate [$up getName]
+        lassign [$up getLocation] gx gy
+        set gx [expr {$gx / 1000.0}]
+        set gy [expr {$gy / 1000.0}]
+        break
+      }
+      set input [$up findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set driver [[$input getNet] getFirstOutput]
+    }
+    set inputs [get_pins -quiet "$name/ce_in $name/we_in $name/addr_in* $name/wd_in*"]
+    set registers {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_cells -quiet -of_objects $start] ne ""} {
+        lappend registers [get_full_name $start]
+      }
+    }
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+      set arrival [memory_pin_arrival $clock_pin $corner]
+      set sum 0.0
+      set count 0
+      foreach register [lsort -unique $registers] {
+        set cell [get_cells -of_objects [get_pins $register]]
+        set register_clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$register_clock eq ""} continue
+        set sum [expr {$sum + [memory_pin_arrival $register_clock $corner]}]
+        incr count
+      }
+      if {$count == 0} {
+        error "$label: no register drives the inputs of $name"
+      }
+      set mean [expr {$sum / $count}]
+      set slew [get_property $clock_pin slew_max]
+      puts $handle [format "%s %s %.2f %.2f %s %.1f %.1f %.1f %.1f %d" $name $gate $gx $gy $corner $arrival $mean \
+        [expr {$arrival - $mean}] $slew $count]
+      puts [format "%s: %s at %s arrival %.1f ps, its %d driving registers %.1f ps, slew %.1f ps" $label $name $corner \
+        $arrival $count $mean $slew]
+    }
+  }
+  close $handle
+}
+
+proc memory_pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\((\w+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}

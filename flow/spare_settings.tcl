@@ -27,6 +27,11 @@ set spare_pitch 12.0
 set spare_distance 17.0
 set spare_flop_distance 60.0
 
+# Places of the groups: release 2.1's 84, so that the spare map from which
+# metal fixes are planned stays the same across base-layer revisions. With
+# no file, the groups follow the grid below.
+set spare_places flow/spare_places.txt
+
 # Tiles of the placement's congestion map above this share of their tracks
 # take no group
 set spare_busy_limit 0.6

@@ -81,59 +81,88 @@ proc blocked_at {x y} {
   return 0
 }
 
-# Lay the grid over the core, one point in the middle of each tile of at
-# most one pitch square, and move each point that falls in a blocked place
-# to the nearest free one. A moved point that lands near another is
-# dropped.
+# Find the nearest free place to a blocked point, within one pitch
 set pitch [expr {round($spare_pitch * $dbu)}]
 set step [expr {round(0.5 * $dbu)}]
-set columns [expr {int(ceil(double([$core xMax] - [$core xMin]) / $pitch))}]
-set rows [expr {int(ceil(double([$core yMax] - [$core yMin]) / $pitch))}]
-set pitch_x [expr {double([$core xMax] - [$core xMin]) / $columns}]
-set pitch_y [expr {double([$core yMax] - [$core yMin]) / $rows}]
+proc free_place {x y} {
+  global pitch step core margin
+  for {set radius $step} {$radius <= $pitch} {incr radius $step} {
+    foreach {dx dy} [list $radius 0 -$radius 0 0 $radius 0 -$radius $radius $radius -$radius $radius $radius -$radius -$radius -$radius] {
+      set nx [expr {$x + $dx}]
+      set ny [expr {$y + $dy}]
+      if {$nx < [$core xMin] + $margin || $nx > [$core xMax] - $margin || $ny < [$core yMin] + $margin || $ny > [$core yMax] - $margin} continue
+      if {![blocked_at $nx $ny]} {
+        return [list 1 $nx $ny]
+      }
+    }
+  }
+  return [list 0 $x $y]
+}
+
 set targets {}
 set moved 0
 set dropped 0
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
-    set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+if {$spare_places ne ""} {
+  # Take the groups' places from an earlier release's spare list, moving a
+  # place that now falls in a blocked spot to the nearest free one
+  set handle [open $spare_places]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line group px py
+    set x [expr {round($px * $dbu)}]
+    set y [expr {round($py * $dbu)}]
     if {[blocked_at $x $y]} {
-      set found 0
-      for {set radius $step} {$radius <= $pitch && !$found} {incr radius $step} {
-        foreach {dx dy} [list $radius 0 -$radius 0 0 $radius 0 -$radius $radius $radius -$radius $radius $radius -$radius -$radius -$radius] {
-          set nx [expr {$x + $dx}]
-          set ny [expr {$y + $dy}]
-          if {$nx < [$core xMin] + $margin || $nx > [$core xMax] - $margin || $ny < [$core yMin] + $margin || $ny > [$core yMax] - $margin} continue
-          if {![blocked_at $nx $ny]} {
-            set x $nx
-            set y $ny
-            set found 1
-            break
-          }
-        }
-      }
+      lassign [free_place $x $y] found nx ny
       if {!$found} {
-        incr dropped
-        continue
+        error "Spares: place of group $group at ($px, $py) has no free spot within a pitch"
       }
-      set near 0
-      foreach target $targets {
-        lassign $target tx ty
-        if {abs($tx - $x) + abs($ty - $y) < $pitch / 2} {
-          set near 1
-        }
-      }
-      if {$near} {
-        incr dropped
-        continue
-      }
+      puts [format "Spares: place of group %d moved from (%.2f, %.2f) to (%.2f, %.2f)" $group $px $py \
+        [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}]]
+      set x $nx
+      set y $ny
       incr moved
     }
     lappend targets [list $x $y]
   }
+  close $handle
+  puts "Spares: [llength $targets] groups at the places of $spare_places, $moved moved off memories or busy tiles"
+} else {
+  # Lay the grid over the core, one point in the middle of each tile of at
+  # most one pitch square, and move each point that falls in a blocked
+  # place to the nearest free one. A moved point that lands near another
+  # is dropped.
+  set columns [expr {int(ceil(double([$core xMax] - [$core xMin]) / $pitch))}]
+  set rows [expr {int(ceil(double([$core yMax] - [$core yMin]) / $pitch))}]
+  set pitch_x [expr {double([$core xMax] - [$core xMin]) / $columns}]
+  set pitch_y [expr {double([$core yMax] - [$core yMin]) / $rows}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
+      set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+      if {[blocked_at $x $y]} {
+        lassign [free_place $x $y] found x y
+        if {!$found} {
+          incr dropped
+          continue
+        }
+        set near 0
+        foreach target $targets {
+          lassign $target tx ty
+          if {abs($tx - $x) + abs($ty - $y) < $pitch / 2} {
+            set near 1
+          }
+        }
+        if {$near} {
+          incr dropped
+          continue
+        }
+        incr moved
+      }
+      lappend targets [list $x $y]
+    }
+  }
+  puts "Spares: grid of $columns x $rows at [format "%.2f x %.2f" [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]] um, [llength $targets] groups, $moved moved off memories or busy tiles, $dropped dropped"
 }
-puts "Spares: grid of $columns x $rows at [format "%.2f x %.2f" [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]] um, [llength $targets] groups, $moved moved off memories or busy tiles, $dropped dropped"
 
 # Find each register's clock domain and the ungated leaf nets of each clock
 set registers {}
