@@ -24,7 +24,7 @@ RELEASE_2_2_CHECKED := build/release-2.2/final_def.checked
 
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 \
-  release-2.2-layout spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout spare-places reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -43,6 +43,11 @@ $(RELEASE_2_2_CHECKED): $(RELEASE_2_2_DEF)
 
 release-2.2-layout: $(RELEASE_2_2_CHECKED)
 
+# Places of the spare groups, from release 2.1's spare list in release
+# 2.2's rebuilt tree
+spare-places: $(RELEASE_2_2_CHECKED)
+	python3 scripts/spare_places.py build/release-2.2/src/build/spares/spares.csv --release 2.1 --out flow/spare_places.txt
+
 # Reference model and vectors
 model-test:
 	python3 -m pytest -q model
@@ -60,6 +65,14 @@ bench-runs:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Map word reuse bench in the simulator, on the RTL and on the final
+# netlist
+reuse-bench:
+	tools/reuse_bench.sh rtl
+
+reuse-bench-netlist:
+	tools/reuse_bench.sh netlist $(SPARE_DIR)/final.v
 
 # Four-state reset check
 xprop:

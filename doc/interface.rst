@@ -492,11 +492,13 @@ when the bank's word is needed anew. That is the case when:
 - the bank's last pixel read was the map read stage of an eol pixel.
 
 Otherwise the bank's output still holds the pixel's word, which the
-interpolator uses. Every line therefore reads each bank at its first pixel,
-and again only where its word changes: when the tile row steps, or in a
-line wider than 512 pixels when the tile column crosses the word boundary
-of the bank's row parity. On the workload, whose lines are 160 pixels
-wide, a map bank is clocked about once a line.
+interpolator uses. Every line therefore reads each bank at its first pixel
+and again only where the bank's word changes within the line: for the
+banks of even map columns (row and column parity 0,0 and 1,0) at tile 3
+(pixel 384) and every four tiles after, for those of odd map columns at
+tile 4 (pixel 512) and every four tiles after. A new tile row begins with a new line, which reads anew
+anyway. On the workload, whose lines are 160 pixels wide, a map bank is
+clocked about once a line.
 
 In vertical blanking, once the last pixel has passed the PQ tables' read
 stage, no memory is clocked except by a beat or a table access.

@@ -28,11 +28,13 @@ STYLES = {
     "spare": (0xb08a2a, 0xb08a2a, 0),
     "used": (0xff3d7f, 0xff3d7f, 0),
     "used_ring": (None, 0xff3d7f, 2),
+    "gate": (0xffd21f, 0xffd21f, 0),
+    "gate_ring": (None, 0xffd21f, 2),
     "die": (None, 0x8090a0, 1),
     "backdrop": (BACKGROUND, None, 0),
 }
 KEYS = {"rows": (ROUTING | STYLES["row_n"][0], None, 0), "macro": STYLES["macro"], "spare": STYLES["spare"],
-        "used": STYLES["used"], "added": STYLES["added"], "changed": STYLES["changed"]}
+        "used": STYLES["used"], "added": STYLES["added"], "changed": STYLES["changed"], "gate": STYLES["gate"]}
 TEXT = db.TextGenerator.default_generator()
 
 
@@ -82,6 +84,18 @@ def read_def(path, wanted):
                     design["macros"].append((match.group(1), match.group(2),
                                              int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
     return design
+
+
+def memory_gates(path):
+    """Clock gates of the memories: every clock gate cell but the datapath groups'"""
+    gates = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(ICG\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and not match.group(1).startswith("u_clock_gate_g"):
+                gates.append((match.group(1), match.group(2), int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
+    return gates
 
 
 def routed_region(design, nets, options, scratch):
@@ -171,6 +185,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--title", default="")
+    parser.add_argument("--memory-gates", action="store_true", help="mark the memories' clock gates")
     parser.add_argument("--close-up", help="second picture of the region of the used spares")
     parser.add_argument("--close-up-width", type=int, default=1200)
     args = parser.parse_args()
@@ -266,6 +281,19 @@ def main():
         return 1
     print(f"layout picture: {count} spare cells marked" + (f", {len(found)} used by the patch" if args.patch else ""))
 
+    # Mark the memories' clock gates, ringed
+    if args.memory_gates:
+        gates = memory_gates(args.def_path)
+        if len(gates) != len(design["macros"]):
+            print(f"layout picture: {len(gates)} memory clock gates in {args.def_path} for {len(design['macros'])} memories")
+            return 1
+        for name, master, x, y in gates:
+            width, height = sizes[master]
+            box = db.DBox(x, y, x + width, y + height)
+            top.shapes(layers["gate"]).insert(box.enlarged(0.3, 0.3))
+            top.shapes(layers["gate_ring"]).insert(box.enlarged(1.6, 1.6))
+        print(f"layout picture: {len(gates)} memory clock gates marked")
+
     # Draw the patched nets from their routed wiring
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -299,6 +327,8 @@ def main():
 
     # Write the whole block with its legend, then the close-up
     entries = [("rows", "cell rows"), ("macro", "memories"), ("spare", "spare cells")]
+    if args.memory_gates:
+        entries += [("gate", "memory clock gates")]
     if args.patch:
         entries += [("used", "used spares"), ("added", "added nets"), ("changed", "changed nets")]
     key = layout.create_cell("legend")

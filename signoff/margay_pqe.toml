@@ -10,15 +10,19 @@ synth = "build/flow/synth/margay_pqe.v"
 def = "build/spares/final.def"
 gds = "build/spares/final.gds"
 
-# Release 2.1 is release 2.0 with spare cells in its base layers. The pin
-# comparison leaves out the supply pins, so the M9 layer, which holds the
-# supply straps and their pins, is compared as well.
+# Release 3.0 takes release 2.2's place on the die. The pin comparison
+# leaves out the supply pins, so the M9 layer, which holds the supply
+# straps and their pins, is compared as well.
 [frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/release-2.2/src/build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-except = ["spare_g*_flop_0"]
-reason = "release 2.1 adds spare cells to release 2.0's routed layout and keeps its placement, clock tree, pins, outline and M9 supply pins for the top level; the spare flops are the only new sinks of the clock tree"
+reason = "release 3.0 is a drop-in replacement of release 2.2: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
+
+# Workload power of the low-power revision (release 2.2: 68.87 mW)
+[[goal]]
+figure = "power_mw"
+max = 57.0
 
 # Modes
 [[mode]]
@@ -215,3 +219,21 @@ says = "XPROP FAIL"
 name = "bench_map_stale_tied"
 patch = "tests/faults/tie_map_stale.patch"
 fails = "bench"
+
+[[fault]]
+name = "reuse_bench_any_address"
+patch = "tests/faults/reuse_any_address.patch"
+command = "make -s reuse-bench"
+says = "the first in case wide line"
+
+[[fault]]
+name = "reuse_bench_after_beat"
+patch = "tests/faults/reuse_after_beat.patch"
+command = "make -s reuse-bench"
+says = "the first in case gap beat"
+
+[[fault]]
+name = "reuse_bench_unreset"
+patch = "tests/faults/reuse_unreset.patch"
+command = "make -s reuse-bench"
+says = "the first in case core reset"
