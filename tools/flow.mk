@@ -93,7 +93,7 @@ $(FLOW_DIR)/busy_tiles.txt: $(FLOW_DIR)/busy_tiles.sha
 	  --busy $@ --busy-limit $(SPARE_BUSY_LIMIT)
 
 $(SPARE_DIR)/spare_place.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt FORCE
-	$(call hash_inputs,$(FLOW_DIR)/final.sha $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt.registers flow/spares_place.tcl flow/spare_settings.tcl $(LAYOUT_COMMON),spare_place)
+	$(call hash_inputs,$(FLOW_DIR)/final.sha $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt.registers flow/spares_place.tcl flow/spare_settings.tcl flow/spare_places.txt $(LAYOUT_COMMON),spare_place)
 
 $(SPARE_DIR)/spare_place.odb: $(SPARE_DIR)/spare_place.sha
 	@echo "== spare groups"
@@ -195,7 +195,7 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 # memories, rows, the spare cells and the memories' clock gates
 layout-picture: $(SPARE_DIR)/final.gds $(SPARE_DIR)/final.def $(SPARE_DIR)/spares.csv flow/layout_picture.py
 	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(SPARE_DIR)/final.gds --def $(SPARE_DIR)/final.def \
-	  --spares $(SPARE_DIR)/spares.csv --title "release 3.0" --png doc/layout.png
+	  --spares $(SPARE_DIR)/spares.csv --memory-gates --title "release 3.0" --png doc/layout.png
 	@for png in doc/layout.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
 
 # Hand-off views: each timing view in a session with its corner alone,
