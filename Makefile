@@ -24,7 +24,7 @@ RELEASE_2_2_CHECKED := build/release-2.2/final_def.checked
 
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 \
-  release-2.2-layout spare-places reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout release-2.2-proof spare-places reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -42,6 +42,11 @@ $(RELEASE_2_2_CHECKED): $(RELEASE_2_2_DEF)
 	@touch $@
 
 release-2.2-layout: $(RELEASE_2_2_CHECKED)
+
+# Equivalence of release 2.2's patched RTL with the incremental reference
+# that its sign-off's equiv compared the ECO netlist against
+release-2.2-proof: $(RELEASE_2_2_CHECKED)
+	tools/eqcheck_release22.sh
 
 # Places of the spare groups, from release 2.1's spare list in release
 # 2.2's rebuilt tree
