@@ -67,11 +67,13 @@ proc ungated_leaf_nets {port} {
   return $leaves
 }
 
-# Feed each memory's clock gate from the net above the nearest leaf buffer
-# of the ungated register tree, place the gate beside the memory's clock
-# pin, and drive the pin through a buffer of the leaf buffer's size. On
-# its own, the gate would drive the large macro pin with a slew far past
-# the clock limit.
+# Feed each memory's clock gate from the tree, memory_gate_levels nets
+# above the nearest leaf net of the ungated register tree, place the gate
+# beside the memory's clock pin, and drive the pin through a buffer of the
+# leaf buffer's size. On its own, the gate would drive the large macro pin
+# with a slew far past the clock limit. Fed from the net just above the
+# leaf, the gate and buffer put the memory 40 to 47 ps behind the registers
+# that drive its inputs at SS; one net higher, the memory arrives with them.
 set leaves [ungated_leaf_nets clk]
 puts "Clock tree: [llength $leaves] ungated leaf nets of clk"
 foreach pair $memories {
@@ -90,8 +92,13 @@ foreach pair $memories {
     }
   }
   set leaf_driver [[$best getFirstOutput] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
-  [$gate findITerm CLK] connect $parent
+  set feed [[$leaf_driver findITerm A] getNet]
+  for {set level 1} {$level < $memory_gate_levels} {incr level} {
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set feed [[$driver findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $feed
   $gate setLocation [expr {int($x)}] [expr {int($y)}]
   $gate setPlacementStatus PLACED
   set name [string map {. _} [$inst getName]]

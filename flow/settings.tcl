@@ -62,6 +62,10 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_estimate 15
 set hold_margin 5
 
+# Each memory's clock gate takes its clock this many nets above the
+# nearest leaf net of the ungated tree
+set memory_gate_levels 2
+
 # Setup repair aims above zero, so that the sign-off extraction, which reads
 # up to 11 ps later at SS, and the Vt recovery, which spends down to its own
 # margin, still leave the paths met.
