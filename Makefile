@@ -24,7 +24,7 @@ RELEASE_2_2_CHECKED := build/release-2.2/final_def.checked
 
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 \
-  release-2.2-layout release-2.2-proof spare-places reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -125,10 +125,21 @@ spare-timing:
 	SPARE_TIMING=$(SPARE_DIR)/spare_timing.txt $(TIMER) scripts/spare_timing.tcl > $(SPARE_DIR)/spare_timing.log 2>&1
 	@cat $(SPARE_DIR)/spare_timing.txt
 
+# Memory clocks against the accesses that the model needs, on every run
+# of the bench, on the RTL and on the final netlist
+MEMCLOCK_DIR := build/memclock
+
+memory-clocks:
+	BUILD_DIR=$(MEMCLOCK_DIR) tools/memory_clock_check.sh rtl
+
+memory-clocks-netlist:
+	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(SPARE_DIR)/final.v
+
 # Workload power of the last whole sign-off run with each memory counted
-# once, at its stated figure
+# once, in the kit views' form and in the stated figures' form scaled by
+# each memory's clock share on the final netlist
 memory-power:
-	python3 scripts/memory_power.py --run $(SIGNOFF_OUT)/margay_pqe
+	python3 scripts/memory_power.py --run $(SIGNOFF_OUT)/margay_pqe --shares $(MEMCLOCK_DIR)/netlist/shares.tsv
 
 # Spare cells of the final layout against the spare list
 spare-check:
@@ -182,6 +193,11 @@ own-checks:
 	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
 	  --map $(SPARE_DIR)/distance.png
 	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
+	tools/reuse_bench.sh rtl
+	tools/reuse_bench.sh netlist $(SPARE_DIR)/final.v
+	BUILD_DIR=$(MEMCLOCK_DIR) tools/memory_clock_check.sh rtl
+	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(SPARE_DIR)/final.v
+	python3 scripts/memory_power.py --run $(SIGNOFF_OUT)/margay_pqe --shares $(MEMCLOCK_DIR)/netlist/shares.tsv
 
 # Every check that CI runs, with a closing count
 test:

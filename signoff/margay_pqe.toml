@@ -237,3 +237,28 @@ name = "reuse_bench_unreset"
 patch = "tests/faults/reuse_unreset.patch"
 command = "make -s reuse-bench"
 says = "the first in case core reset"
+
+[[fault]]
+name = "memclock_map_word_kept_across_lines"
+patch = "tests/faults/keep_map_word_across_lines.patch"
+command = "make -s memory-clocks"
+says = "did not pulse for a pixel read, the first since a line end"
+
+[[fault]]
+name = "memclock_rtl_map_gate_open"
+build = "bash tests/faults/open_memory_clock_gate.sh rtl u_map.u_map_ee"
+command = "make -s memory-clocks"
+says = "u_map.u_map_ee.u_macro pulsed with no access needed"
+
+[[fault]]
+name = "gating_rtl_memory_gate_open"
+build = "bash tests/faults/open_memory_clock_gate.sh rtl u_map.u_map_ee"
+command = "make -s gating-rtl"
+says = "u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table access"
+
+[[fault]]
+name = "gating_netlist_memory_gate_open"
+build = "bash tests/faults/open_memory_clock_gate.sh build/spares/final.v u_map.u_map_ee"
+command = "make -s gating-netlist"
+says = "u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table access"
+needs = ["build/spares/final.v"]

@@ -9,6 +9,12 @@ module margay_gating_tb;
   localparam int S_RGB_GAINED = 23;
   localparam int S_CODE = 29;
   localparam int GATES = 4;
+  localparam int MEMORIES = 9;
+  localparam string MEMORY [MEMORIES] = '{
+    "u_map.u_map_ee.u_macro", "u_map.u_map_eo.u_macro", "u_map.u_map_oe.u_macro", "u_map.u_map_oo.u_macro",
+    "u_curve.u_curve_even.u_macro", "u_curve.u_curve_odd.u_macro",
+    "u_pq_r.u_table.u_macro", "u_pq_g.u_table.u_macro", "u_pq_b.u_table.u_macro"
+  };
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -50,19 +56,38 @@ module margay_gating_tb;
 
   margay_pqe dut (.*);
 
-  // Probe the gate outputs
+  // Probe the gate outputs and the memories' clock pins
   // The layout netlist keeps the instance path as one escaped name.
   logic [GATES:1] gclk;
+  logic [MEMORIES-1:0] memory_clk;
 `ifdef GATE_NETLIST
   assign gclk[1] = dut.\u_clock_gate_g1.u_icg .GCLK;
   assign gclk[2] = dut.\u_clock_gate_g2.u_icg .GCLK;
   assign gclk[3] = dut.\u_clock_gate_g3.u_icg .GCLK;
   assign gclk[4] = dut.\u_clock_gate_g4.u_icg .GCLK;
+  assign memory_clk[0] = dut.\u_map.u_map_ee.u_macro .clk;
+  assign memory_clk[1] = dut.\u_map.u_map_eo.u_macro .clk;
+  assign memory_clk[2] = dut.\u_map.u_map_oe.u_macro .clk;
+  assign memory_clk[3] = dut.\u_map.u_map_oo.u_macro .clk;
+  assign memory_clk[4] = dut.\u_curve.u_curve_even.u_macro .clk;
+  assign memory_clk[5] = dut.\u_curve.u_curve_odd.u_macro .clk;
+  assign memory_clk[6] = dut.\u_pq_r.u_table.u_macro .clk;
+  assign memory_clk[7] = dut.\u_pq_g.u_table.u_macro .clk;
+  assign memory_clk[8] = dut.\u_pq_b.u_table.u_macro .clk;
 `else
   assign gclk[1] = dut.u_clock_gate_g1.u_icg.GCLK;
   assign gclk[2] = dut.u_clock_gate_g2.u_icg.GCLK;
   assign gclk[3] = dut.u_clock_gate_g3.u_icg.GCLK;
   assign gclk[4] = dut.u_clock_gate_g4.u_icg.GCLK;
+  assign memory_clk[0] = dut.u_map.u_map_ee.u_macro.clk;
+  assign memory_clk[1] = dut.u_map.u_map_eo.u_macro.clk;
+  assign memory_clk[2] = dut.u_map.u_map_oe.u_macro.clk;
+  assign memory_clk[3] = dut.u_map.u_map_oo.u_macro.clk;
+  assign memory_clk[4] = dut.u_curve.u_curve_even.u_macro.clk;
+  assign memory_clk[5] = dut.u_curve.u_curve_odd.u_macro.clk;
+  assign memory_clk[6] = dut.u_pq_r.u_table.u_macro.clk;
+  assign memory_clk[7] = dut.u_pq_g.u_table.u_macro.clk;
+  assign memory_clk[8] = dut.u_pq_b.u_table.u_macro.clk;
 `endif
 
   real period_ns;
@@ -105,6 +130,10 @@ module margay_gating_tb;
   int drained_pulses [GATES:1];
   int pulses [GATES:1];
   int gclk_rises [GATES:1];
+  bit quiet_blanking = 1'b0;
+  int quiet_edges = 0;
+  int memory_pulses [MEMORIES];
+  int memory_rises [MEMORIES];
   int pipe_mismatches = 0;
   int errors = 0;
   string first_error [$];
@@ -180,6 +209,19 @@ module margay_gating_tb;
 
     #(half_high_ns / 2.0);
     drained = (outputs == captures);
+
+    // Hold the memory clocks idle in blanking without beats or table accesses
+    if (judge_from != 0 && rise >= judge_from && quiet_blanking) begin
+      quiet_edges++;
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        if (memory_clk[memory] !== 1'b0) begin
+          memory_pulses[memory]++;
+          if (memory_pulses[memory] == 1)
+            fail($sformatf("%s pulsed in vertical blanking with no beat or table access (clock %b)",
+                           MEMORY[memory], memory_clk[memory]));
+        end
+      end
+    end
 
     if (judge_from != 0 && rise >= judge_from) begin
       judged_edges++;
@@ -257,6 +299,14 @@ module margay_gating_tb;
     always @(posedge gclk[gate]) begin
       if (judge_from != 0 && rise_count >= judge_from && gclk[gate] === 1'b1)
         gclk_rises[gate]++;
+    end
+  end
+
+  // Count every rise of each memory clock in quiet blanking
+  for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory_rises
+    always @(posedge memory_clk[memory]) begin
+      if (quiet_blanking)
+        memory_rises[memory]++;
     end
   end
 
@@ -523,11 +573,13 @@ module margay_gating_tb;
       idle(1);
       if (first_drained == 0 && outputs == captures && captures > 0) begin
         first_drained = rise_count;
+        quiet_blanking = 1'b1;
         $display("gating: pipeline drained by clk rise %0d, %0d pixels out", rise_count, outputs);
       end
       if (window == "blank" && first_drained != 0 && rise_count == first_drained + 20)
         ->window_start;
     end
+    quiet_blanking = 1'b0;
     if (first_drained == 0)
       fail("the pipeline did not drain in the vertical blanking");
 
@@ -556,6 +608,9 @@ module margay_gating_tb;
     $display("gating: %0d rises judged from rise %0d, %0d in reset, %0d with the pipeline drained", judged_edges,
              judge_from, reset_edges, drained_edges);
     $display("gating: %0d pixels in, %0d out", captures, outputs);
+    for (int memory = 0; memory < MEMORIES; memory++)
+      $display("gating: memory %s blank_rises %0d pulsed %0d rose %0d", MEMORY[memory], quiet_edges,
+               memory_pulses[memory], memory_rises[memory]);
 
     // A run that never drains, never sends a pixel or never closes a gate
     // has judged nothing
@@ -567,6 +622,13 @@ module margay_gating_tb;
                      minimum_drained));
     if (reset_edges == 0)
       fail("no rise was judged in reset");
+    if (quiet_edges < minimum_drained)
+      fail($sformatf("only %0d rises judged in vertical blanking with no beat or table access, at least %0d expected",
+                     quiet_edges, minimum_drained));
+    for (int memory = 0; memory < MEMORIES; memory++)
+      if (memory_rises[memory] != 0 && memory_pulses[memory] == 0)
+        fail($sformatf("%s rose %0d times in vertical blanking outside the high phase of clk", MEMORY[memory],
+                       memory_rises[memory]));
     for (int gate = 1; gate <= GATES; gate++) begin
       if (due[gate] == reset_edges)
         fail($sformatf("no pixel was due at g%0d", gate));
