@@ -69,6 +69,19 @@ pulsed_not_due $number drained_pulses $number$/\1 \2 \3 \4 \5 \6/p" "$log")
     echo "gating: g$gate pulsed in $pulsed_at_due of $due rises with its enable 1 and in none of $not_due with it 0" \
       "($busy_not_due of them with pixels in the pipeline)"
   done
+
+  # Demand every memory's count line for the quiet blanking
+  local memories=0
+  local quiet=
+  while read -r memory blank_rises pulsed rose; do
+    memories=$((memories + 1))
+    quiet=$blank_rises
+    [ "$blank_rises" -gt 0 ] || fail "$memory was judged in no rise of vertical blanking ($log)"
+    [ "$pulsed" -eq 0 ] && [ "$rose" -eq 0 ] \
+      || fail "$memory pulsed in $pulsed of $blank_rises rises of vertical blanking with no beat or table access ($log)"
+  done < <(sed -n "s/^gating: memory \([a-z_.]*\) blank_rises $number pulsed $number rose $number$/\1 \2 \3 \4/p" "$log")
+  [ "$memories" -eq 9 ] || fail "$memories memory count lines, not 9 ($log)"
+  echo "gating: all 9 memory clocks idle in $quiet rises of vertical blanking with no beat or table access"
   [ "$(grep -c '^GATING PASS$' "$log")" -eq 1 ] || fail "no pass line ($log)"
 }
 
