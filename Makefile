@@ -126,7 +126,8 @@ spare-timing:
 	@cat $(SPARE_DIR)/spare_timing.txt
 
 # Memory clocks against the accesses that the model needs, on every run
-# of the bench, on the RTL and on the final netlist
+# of the testbench and on the map word reuse bench, on the RTL and on the
+# final netlist
 MEMCLOCK_DIR := build/memclock
 
 memory-clocks:

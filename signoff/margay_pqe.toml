@@ -262,3 +262,21 @@ build = "bash tests/faults/open_memory_clock_gate.sh build/spares/final.v u_map.
 command = "make -s gating-netlist"
 says = "u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table access"
 needs = ["build/spares/final.v"]
+
+[[fault]]
+name = "memclock_map_word_after_table_read"
+patch = "tests/faults/reuse_after_table_read.patch"
+command = "make -s memory-clocks"
+says = "did not pulse for a pixel read, the first since a table access in case map read held"
+
+[[fault]]
+name = "memclock_map_word_never_held"
+patch = "tests/faults/keep_map_word_unread.patch"
+command = "make -s memory-clocks"
+says = "u_map.u_map_ee.u_macro pulsed with no access needed in case gap beat"
+
+[[fault]]
+name = "memclock_map_word_cleared_off_table"
+patch = "tests/faults/clear_map_word_off_table.patch"
+command = "make -s memory-clocks"
+says = "u_map.u_map_oe.u_macro pulsed with no access needed in case gap beat"

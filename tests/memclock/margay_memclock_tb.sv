@@ -1,4 +1,4 @@
-// Memory clock check around the top-level testbench
+// Memory clock check around a testbench
 `timescale 1ns/1ps
 module margay_memclock_tb;
 
@@ -22,7 +22,13 @@ module margay_memclock_tb;
     "fakeram_32x46", "fakeram_32x46", "fakeram_32x46"
   };
 
+  // MEMCLOCK_REUSE wraps the map word reuse testbench instead of the
+  // top-level one. Both name the block dut and drive the same ports.
+`ifdef MEMCLOCK_REUSE
+  margay_reuse_tb bench ();
+`else
   margay_pqe_tb bench ();
+`endif
 
   // Probe the macro clock pins and the registers behind beats, table
   // accesses and the frame geometry
@@ -104,6 +110,7 @@ module margay_memclock_tb;
 
   // What each map bank holds on its output, and why it holds nothing
   logic [3:0] word_valid = '0;
+  logic [3:0] valid_without_table = '0;
   logic [7:0] word_last [4];
   string word_gone [4] = '{"since reset", "since reset", "since reset", "since reset"};
 
@@ -126,17 +133,27 @@ module margay_memclock_tb;
   longint map_pixels = 0;
   longint map_reused = 0;
   longint map_beats = 0;
+  longint map_after_table = 0;
   longint table_accesses [MEMORIES];
   longint pixel_reads [MEMORIES];
   int errors = 0;
   string first_error = "";
 
+  // Name the reuse testbench's case in progress, since its cases share one run
+  function automatic string in_case();
+`ifdef MEMCLOCK_REUSE
+    return $sformatf(" in case %s", bench.case_name);
+`else
+    return "";
+`endif
+  endfunction
+
   function automatic void fail(input string message);
     errors++;
     if (errors == 1)
-      first_error = message;
+      first_error = {message, in_case()};
     if (errors <= 3 * REPORTED)
-      $display("memclock: error at edge %0d: %s", edges, message);
+      $display("memclock: error at edge %0d%s: %s", edges, in_case(), message);
   endfunction
 
   initial begin
@@ -199,6 +216,7 @@ module margay_memclock_tb;
     logic map_read;
     logic beat;
     int reused;
+    int after_table;
 
     edges++;
     in_reset = core_reset;
@@ -209,6 +227,7 @@ module margay_memclock_tb;
     reason_now = reason_next;
     request = '0;
     reused = 0;
+    after_table = 0;
 
     // Table accesses held in the input registers in this cycle
     // The map bank's held word is gone from the grant's edge on, which is
@@ -248,8 +267,13 @@ module margay_memclock_tb;
         end else begin
           reused++;
         end
+
+        // Count the reads that only a table access since the last one made necessary
+        if (!word_valid[bank] && valid_without_table[bank] && word_stage[S_MAP_READ][bank] == word_last[bank])
+          after_table++;
         word_last[bank] = word_stage[S_MAP_READ][bank];
         word_valid[bank] = !eol_stage[S_MAP_READ];
+        valid_without_table[bank] = !eol_stage[S_MAP_READ];
         word_gone[bank] = "since a line end";
       end
     end else if (beat) begin
@@ -258,6 +282,7 @@ module margay_memclock_tb;
           request[bank] = 1'b1;
           reason_next[bank] = "a beat write";
           word_valid[bank] = 1'b0;
+          valid_without_table[bank] = 1'b0;
           word_gone[bank] = "since a beat write";
         end
       end
@@ -296,6 +321,7 @@ module margay_memclock_tb;
       valid_stage = '0;
       eol_stage = '0;
       word_valid = '0;
+      valid_without_table = '0;
       word_gone = '{"since reset", "since reset", "since reset", "since reset"};
       restart = 1'b1;
       eol_last = 1'b0;
@@ -306,6 +332,7 @@ module margay_memclock_tb;
       map_pixels += map_read;
       map_reused += reused;
       map_beats += beat;
+      map_after_table += after_table;
       for (int memory = 0; memory < MEMORIES; memory++)
         if (request[memory] && (memory >= 4 || map_read))
           pixel_reads[memory]++;
@@ -374,15 +401,22 @@ module margay_memclock_tb;
 
   // Print the counts and the verdict when the testbench finishes
   final begin
+    string run_name;
+`ifdef MEMCLOCK_REUSE
+    run_name = "reuse";
+`else
+    run_name = bench.test_name;
+`endif
     if (judge_from == 0)
       fail("the core was never seen in reset, so no edge was judged");
     for (int memory = 0; memory < MEMORIES; memory++)
       if (rises_judged[memory] != pulses[memory])
         fail($sformatf("the clock of %s rose %0d times, %0d of them in the high phase of clk", NAME[memory],
                        rises_judged[memory], pulses[memory]));
-    $display("memclock: run %s, %0d cycles, %0d judged from edge %0d", bench.test_name, edges, judged, judge_from);
+    $display("memclock: run %s, %0d cycles, %0d judged from edge %0d", run_name, edges, judged, judge_from);
     $display("memclock: map pixel reads %0d, bank words reused %0d, beats written %0d", map_pixels, map_reused,
              map_beats);
+    $display("memclock: map words read again after a table access %0d", map_after_table);
     for (int memory = 0; memory < MEMORIES; memory++)
       $display("memclock: %s %s cycles %0d needed %0d pulsed_at_needed %0d pulsed_not_needed %0d missed %0d edges %0d pixel_reads %0d table_accesses %0d",
                NAME[memory], CELL[memory], edges, needed[memory], hit[memory], stray[memory], missed[memory],

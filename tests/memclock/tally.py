@@ -21,11 +21,16 @@ FIELDS = ["cycles", "needed", "pulsed_at_needed", "pulsed_not_needed", "missed",
 COUNT_LINE = re.compile(r"^memclock: (\S+) (\S+) " + " ".join(rf"{field} (\d+)" for field in FIELDS) + r"$")
 RUN_LINE = re.compile(r"^memclock: run (\S+), (\d+) cycles, (\d+) judged from edge (\d+)$")
 MAP_LINE = re.compile(r"^memclock: map pixel reads (\d+), bank words reused (\d+), beats written (\d+)$")
+TABLE_LINE = re.compile(r"^memclock: map words read again after a table access (\d+)$")
+
+# Verdict word of each testbench: the map word reuse run, and every run of the top-level testbench
+REUSE_RUN = "reuse"
 
 
 def read_run(path, name):
     """Counts of one run's log, or the reasons that it can't be counted."""
     problems = []
+    verdict = "REUSE" if name == REUSE_RUN else "BENCH"
     if not os.path.isfile(path):
         return None, [f"{name}: no log {path}"]
     with open(path, errors="replace") as handle:
@@ -35,7 +40,7 @@ def read_run(path, name):
     exits = [line for line in lines if line.startswith("memclock: simulator exit ")]
     if exits != ["memclock: simulator exit 0"]:
         problems.append(f"{name}: {exits[-1][10:] if exits else 'no exit status'} ({path})")
-    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+    if f"{verdict} PASS" not in lines or any(line.startswith(f"{verdict} FAIL") for line in lines):
         problems.append(f"{name}: the testbench did not pass ({path})")
     verdicts = [line for line in lines if line.startswith("MEMCLOCK RUN ")]
     if verdicts != ["MEMCLOCK RUN PASS"]:
@@ -46,9 +51,16 @@ def read_run(path, name):
         problems.append(f"{name}: no run line ({path})")
         return None, problems
     maps = [MAP_LINE.match(line) for line in lines if MAP_LINE.match(line)]
-    if len(maps) != 1:
+    tables = [TABLE_LINE.match(line) for line in lines if TABLE_LINE.match(line)]
+    if len(maps) != 1 or len(tables) != 1:
         problems.append(f"{name}: no map line ({path})")
         return None, problems
+    after_table = int(tables[0].group(1))
+
+    # The reuse run exists for the table access between two pixel reads of one word
+    if name == REUSE_RUN and after_table == 0:
+        problems.append(f"{name}: no map word was read again after a table access, so the run does not test that "
+                        f"a table access ends a held word ({path})")
     counts = {}
     for line in lines:
         match = COUNT_LINE.match(line)
@@ -81,8 +93,8 @@ def read_run(path, name):
                             f"{count['needed']} needed accesses")
         if count["pulsed_not_needed"]:
             problems.append(f"{name}: {memory} pulsed in {count['pulsed_not_needed']} cycles with no access needed")
-    return {"counts": counts, "cycles": int(runs[0].group(2)), "map": [int(value) for value in maps[0].groups()]}, \
-        problems
+    return {"counts": counts, "cycles": int(runs[0].group(2)),
+            "map": [int(value) for value in maps[0].groups()] + [after_table]}, problems
 
 
 def main():
@@ -96,16 +108,18 @@ def main():
 
     problems = []
     results = {}
-    if args.workload not in args.runs:
-        problems.append(f"the runs do not include {args.workload}")
+    for needed in (args.workload, REUSE_RUN):
+        if needed not in args.runs:
+            problems.append(f"the runs do not include {needed}")
     for name in args.runs:
         result, found = read_run(os.path.join(args.work, f"{name}.log"), name)
         problems.extend(found)
         if result:
             results[name] = result
-            pixels, reused, beats = result["map"]
+            pixels, reused, beats, after_table = result["map"]
             print(f"memclock: {name}: {result['cycles']} cycles, {pixels} map pixel reads, {reused} bank words "
-                  f"reused, {beats} beats written, {'pass' if not found else 'FAIL'}")
+                  f"reused, {beats} beats written, {after_table} words read again after a table access, "
+                  f"{'pass' if not found else 'FAIL'}")
 
     # Add up every run that was counted
     if results:
