@@ -31,3 +31,9 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 029-eco-drc-draws,68d9f14,18,drc draws of release 2.2's layout (seeds 0 11 20 22 41),,,,,,0,,,"drc pass with 0 violations in all five draws; 23 of the 27 windows holding changed wiring drawn; c05r8 c09r6 c12r8 c13r8 (M6 over SRAM macros) drawn by none of seeds 0 to 61 and not checked by the deck"
 030-eco-signoff,bd5244e,18,sign-off (whole) with --record (release 2.2),21.7,0.0,,5.8,0,0,5157.4,58.8,"SIGNOFF PASS, 30 checks, frozen with base layers and clock tree against release 2.1 (0 cells added/removed/moved/resized, 41 nets rerouted), 11 faults caught; clk arrival -0.02 ps, axi_clk +0.58 ps; own checks pass; views within 2 ps of release 2.1 but s_axi_rdata[13] (+4.5 ps, explained)"
 031-release-2.2,6cf1367,18,release runs (both configurations) CI and clean-checkout rebuild (release 2.2),21.7,0.0,,5.8,0,0,5157.4,58.8,"signoff --release PASS for release 2.2 (31 checks) and release 2.1 (31), nothing open; CI 11/11 in 559 s on a clean clone; clean clone make signoff and make handoff: final DEFs d4b0a2a9, ae6f5675, 8a4e8b56 and netlists bit for bit, both sign-offs PASS with record 21/21, own checks pass"
+032-release-2.2-rebuild,6cf1367,18,rebuild of release 2.2 against its own lock and proof of its reference,21.7,0.0,,5.8,0,0,5157.4,58.8,"make release-2.2 RELEASE PASS: final DEF 8a4e8b56 bit for bit, SIGNOFF PASS with 31 checks in both configurations against release 2.2's lock, own checks and hand-off pass, 64 min; make release-2.2-proof: patched RTL EQUIVALENT to the incremental reference (49 s), NOT-EQUIVALENT with one gate changed"
+033-fold,511e74f,18,release 2.2 folded into the base sources (tests),,,,,,,,,"lock 3/3 with the tree's bench equal to the locked one, design, bench 16/16, coverage 100/100, mutants 30/30 and 20/20, 66 model tests, four-state reset pass"
+034-first-placement,65a5247,18,synthesis and detailed placement (release 3.0),34.8,0.0,355.5,not timed,0,not run,4719.2,56.0,"30,155 synthesized cells (release 2.2 30,224), 4,789 registers; first full flow: spare check failed (63.15 um flop distance, 83 groups by the grid), fixed by the reset synchronizer's placement and release 2.1's spare places"
+035-clock-tree,403446c,18,clock tree with the memory gates (release 3.0),34.4,0.0,284.5,5.1,,,,,"gates one net above the leaf: memories 40-47 ps behind their registers at SS; two nets above: -9 to +1 ps at SS, -11 to -2 ps at FF; every memory clock pin within 44.9 ps of slew; 2,038 hold buffers"
+036-route-spares-power,403446c,18,routing Vt recovery spares power and memory clocks (release 3.0),15.0,0.0,,7.8,0,0,,,"84 spare groups at release 2.1's places, spare check pass (flops 56.9 um); map banks clocked in 0.45% of the workload's cycles, curve 71.84%, PQ 71.32%; cells leak 87.9 uW after recovery (target about 83.8, missed by about 4 uW)"
+037-whole-signoff,403446c,18,sign-off (whole) with --record (release 3.0),20.5,0.0,,7.7,0,0,5152.9,58.8,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 2.2, faults 21/21; power 50.70 mW against 57.0; IR 2.10%; clock skew 25.8 ps, port skew 16.1 ps; mutants 29/30 and 19/20, the two survivors caught by the memory clock check; own checks pass"
