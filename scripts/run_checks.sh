@@ -42,6 +42,8 @@ check flow make ci-flow
 check early signoff_check build/ci/early.log signoff/margay_pqe.toml \
   --early build/flow/placed.def --out build/signoff/ci-early
 check gating-rtl make gating-rtl
+check reuse-bench make reuse-bench
+check memory-clocks make memory-clocks
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
