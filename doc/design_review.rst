@@ -445,3 +445,102 @@ target was eased.
 The spare cell finding SP3 stays open as release 2.1 left it. Release 2.2
 chose its spares by timed trials rather than by the reach rule, and the
 tightest path through the patch kept 57 ps of setup at SS (run 028).
+
+Release 3.0 power review
+------------------------
+
+The plan of release 3.0, memory clock gates and the reuse of a held map
+word (Margay-PQE implementation plan, section Release 3.0), was reviewed
+against the requirements and the landed design by a reader with no part in
+it, working cases through the interface's cycle rules, the RTL, the clock
+tree script, the kit's memory and clock gate views and the sign-off's rules
+for benches and frozen checks. The findings PR1 to PR4 were fixed in the
+plan. The rule for reading a map bank again and the power arithmetic
+(3.36 mW a memory while its clock runs, about 13 mW from the map banks)
+were worked through and not faulted. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - The bench in the tree and in the lock masked STATUS with bits 12:8
+       and never checked bit 13, because release 2.2's checks of MAP_STALE
+       stood only in its bench patch. An RTL with the event tied to 0
+       passed every bench that release 3.0 would run, and folding the patch
+       into the tree would fail the lock check.
+     - major
+     - The lock holds release 2.2's bench, the bench with its patch
+       applied. Folding release 2.2 into the sources, with the four-state
+       reset bench and the planted faults of MAP_STALE, is the first change
+       that lands.
+     - the fold (run 033: lock, bench, coverage and mutants pass, the
+       tree's bench equal to the locked one); the planted fault
+       ``bench_map_stale_tied`` (``tests/faults/tie_map_stale.patch``), on
+       which the bench must fail in sign-off ``faults``, caught (run 037)
+   * - PR2
+     - A 64 x 8 frame and a ninth line from the source with a gap after
+       x = 20, in which blanking opens. A beat writes word 0 of the
+       even-row banks, or the table port reads a map bank. Pixel x = 21 is
+       not a line start and must use the new word. No case of the locked
+       bench reaches this, a table access in mid-line is refused in a
+       configured line, and an extra bench does not count for mutants, so
+       a dropped condition for reading a bank again would go unseen.
+     - major
+     - A bench of its own holds the ninth line with a beat, a map bank read
+       by the table port and a curve or PQ write in the gap, and a line
+       wider than 512 pixels. Each condition has a planted fault that drops
+       it. A project check beside the clock gating check counts each
+       memory's clock pulses against the accesses that the model needs.
+     - map word reuse bench on the RTL and the final netlist (``make
+       reuse-bench``, ``make reuse-bench-netlist``), 13 cases, passed (run
+       037); its faults ``reuse_any_address``, ``reuse_after_beat`` and
+       ``reuse_unreset`` in sign-off ``faults``, all caught (run 037); the
+       memory clock check (``make memory-clocks``,
+       ``make memory-clocks-netlist``), passed on the RTL and the final
+       netlist (run 037), with the faults that change no output: the line
+       end (``keep_map_word_across_lines``) caught in run 037, the table
+       access (``reuse_after_table_read``) first planted in run 038
+   * - PR3
+     - A clock gate placed beside the macro's clock pin and driving it: the
+       kit's smallest gate on the 25 fF pin gives about 200 ps of slew at
+       TT against the sign-off's 60 ps clock slew limit, and puts the macro
+       about 70 ps behind the registers that drive its address, enable and
+       data pins at FF, where hold has +5.8 ps on about 470 pins with a
+       50 ps hold check.
+     - major
+     - The gate is fed from the tree above the leaf, and a buffer sized for
+       the pin stays between the gate and the macro, to keep the macro's
+       clock near its registers'. Fed one net above the leaf net, the gate's
+       delay still left the memories 40 to 47 ps behind their registers at
+       SS (run 035), so the gate is fed two nets above it
+       (``memory_gate_levels 2``, commit 403446c).
+     - the clock tree (run 035: every memory clock pin within 44.9 ps of
+       slew, the memories -11 to +1 ps from their registers' mean at SS
+       and FF, against +6.5 to +37.6 ps in release 2.2); sign-off
+       ``clocks`` and ``slack``, which passed with the worst hold at FF
+       +7.7 ps over every endpoint, the memory input pins included (run
+       037)
+   * - PR4
+     - The drop-in check names release 2.2's final DEF, which a clean
+       checkout of release 3.0 no longer builds once the metal-only
+       configuration leaves the tree, so the frozen check cannot run and
+       fails.
+     - medium
+     - ``make`` rebuilds release 2.2's layout from its commit and checks
+       its final DEF by SHA-256 before the frozen check
+       (``RELEASE_2_2_CHECKED`` in the Makefile), as release 2.0 did with
+       release 1.1's.
+     - the rebuild of release 2.2 against its own lock (run 032: RELEASE
+       2.2 PASS, final DEF 8a4e8b56); sign-off ``frozen`` against it, 5 of
+       5 items passed (run 037)
+
+Two minor points were fixed as well. Every line starts at the first word of
+its corner row, so the case of a word boundary is a crossing in mid-line,
+which takes a line wider than 512 pixels. The leakage bound allows for every
+cell that the change adds, not only the gates.

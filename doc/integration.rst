@@ -4,10 +4,89 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan. The notes describe release 2.2, which
-is release 2.1 (release 2.0, the 1.25 GHz grade, with spare cells in its
-base layers) with one STATUS bit added by a change of metal and vias.
-Where releases 1.0, 1.1, 2.0 and 2.1 differ, the text says so.
+budgets in the implementation plan. The notes describe release 3.0, a
+low-power revision of the base layers with the function of release 2.2.
+Release 2.2 is release 2.1 (release 2.0, the 1.25 GHz grade, with spare
+cells in its base layers) with one STATUS bit added by a change of metal
+and vias. Where earlier releases differ, the text says so.
+
+Release 3.0 in place of release 2.2
+-----------------------------------
+
+Release 3.0 drops into release 2.2's place on the die. It is a new layout
+of every mask, drawn inside the same outline with every signal pin where
+release 2.2 has it, and it clocks each of its nine memories through a
+clock gate of its own, only in the cycles in which the memory is read or
+written. The sign-off compares its final layout with release 2.2's final
+DEF, which ``make`` rebuilds from release 2.2's commit and checks by
+SHA-256 first, and requires the ports, pins, pin order, outline and M9
+layer unchanged, and they were (run 037).
+
+For firmware nothing changes. Every register, bit, reset value, access
+time, table and cycle rule is release 2.2's, MAP_STALE included, and a
+driver of release 2.2 serves release 3.0 as it is. The interface's section
+Memory clocks says which cycles clock a memory. No cycle at the ports
+depends on it.
+
+These stay as release 2.2 has them:
+
+- the function, bit for bit against the reference model, with the pixel
+  outputs at 0 whenever ``pix_out_valid`` is 0
+- the signal pins, their order and layers, the outline of
+  167.40 x 83.70 um and the abstract's pins
+- the VDD and VSS pins on M9, the bump pattern and the feed points of the
+  drop analysis
+- the latency of 29 cycles from the pixel-in register to the code-out
+  register, so your metadata delay stays at 29 cycles
+- the 800 ps grade, the port budgets in ps and the 20 ps allowed between
+  the ``clk`` and ``axi_clk`` pins
+- nine scan chains on the same ports, and the 5 ns shift clock
+
+These change, and you must take them in again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 (runs 030 and 031)
+     - Release 3.0
+   * - GDS, netlist, SPEF
+     - release 2.1's base layers with 41 nets routed anew
+     - a new layout, 35,356 placed cells (run 037)
+   * - Timing views at SS, TT and FF
+     - within 2 ps of release 2.1's but ``s_axi_rdata[13]``
+     - new; time the top level again with them
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 199.27 and 209.41 ps
+     - 193.93 and 196.68 ps (run 037)
+   * - Clock skew, port skew
+     - 13.95, 8.96 ps
+     - 25.83, 16.08 ps (run 037)
+   * - Power at TT on the workload, as the sign-off counts it (estimate)
+     - 68.87 mW
+     - 50.70 mW (run 037), against a limit of 57.0 mW
+   * - Power at TT with each memory counted once (estimate)
+     - 37.40 mW at the stated figures, 48.83 mW with the kit views
+     - 26.16 mW at the stated figures scaled by clock share, 30.66 mW with
+       the kit views (run 036)
+   * - Static IR drop on the worse rail (estimate)
+     - 2.62%
+     - 2.10% (run 037)
+   * - Scan chains
+     - 4,781 flops, chains 4 and 6 with a spare flop each
+     - 4,785 flops, stitched anew (run 037, section Scan)
+   * - Spare cells
+     - 13 of 1,092 used by the metal fix
+     - 84 groups at release 2.1's places, none used (section Spare cells)
+
+Inside the block each memory's gate is fed from the register tree two
+nets above the nearest ungated leaf net and drives the memory through a
+buffer. On the clock tree's estimate the memories are clocked within -11
+to +1 ps of the mean arrival of the registers that drive them, at SS and
+FF, where release 2.2 clocks them 6.5 to 37.6 ps after (run 035). This is
+internal to the block and timed by its sign-off, but the tree of ``clk``
+was built anew and its arrival at the registers moves with it, so you must
+balance the top level's clocks again with the figures of section Clocks.
 
 Release 2.2 in place of release 2.1
 -----------------------------------
@@ -134,8 +213,7 @@ Everything else stays as release 1.1 has it:
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 2.2 into ``build/handoff/``,
-and ``make handoff-2.1`` release 2.1's into ``build/handoff-2.1/``:
+``make handoff`` writes every view of release 3.0 into ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -157,17 +235,17 @@ and ``make handoff-2.1`` release 2.1's into ``build/handoff-2.1/``:
    * - Timing reports at SS and FF, leakage before and after the Vt recovery
      - ``reports/``
    * - Spare cells and the delays of their kinds
-     - ``margay_pqe_spares.csv`` (release 2.2: with the column ``used``),
-       ``reports/spare_timing.txt``
-   * - Release 2.2's patch and scan chains
-     - ``margay_pqe_patch.csv``, ``margay_pqe_scan_chains.txt``
+     - ``margay_pqe_spares.csv``, ``reports/spare_timing.txt``
+   * - Scan chains in order
+     - ``margay_pqe_scan_chains.txt``
 
-Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits. ``make
-release-1.0``, ``make release-1.1`` and ``make release-2.0`` extract commit
-a126cda, 6f05d28 or 782ee69 into ``build/release-R/src``, run that commit's
+The earlier releases are rebuilt from their own commits. ``make
+release-1.0`` to ``make release-2.2`` extract commit a126cda, 6f05d28,
+782ee69, baebb12 or 6cf1367 into ``build/release-R/src``, run that commit's
 own ``make signoff`` and ``make handoff`` there against the locked limits of
 that release, and leave its views in the ``build/handoff/`` folder of that
-tree.
+tree. Release 2.2's tree also holds release 2.1's views in
+``build/handoff-2.1/``.
 
 The kit has one set of extraction rules, so one SPEF file serves every
 corner. Each timing view is written in a session of its own with one corner
@@ -182,23 +260,24 @@ block's instance as you derate your own cells (5% early and late on cell
 delays, which a global ``set_timing_derate`` does).
 
 Release 2.2's views time every port as release 2.1's do, within the
-read-back check's 2 ps at SS, TT and FF (588 figures a corner, ``make
-eco-views``), but for ``s_axi_rdata[13]``: its output arrives 4.5 ps later
+read-back check's 2 ps at SS, TT and FF (588 figures a corner, run 030),
+but for ``s_axi_rdata[13]``: its output arrives 4.5 ps later
 (late) and 3.6 ps later (early) at SS, 2.9 and 2.3 ps at TT, because the
 STATUS answer decode, rerouted to reach the read bit's AND2, now runs
 beside the wire from that bit's register to its output buffer and adds
-0.72 fF of coupling. The AXI read data has hundreds of ps of budget; time
-the top level with release 2.2's views.
+0.72 fF of coupling. The AXI read data has hundreds of ps of budget. Release
+3.0's views come from a new layout and are not compared with release 2.2's
+port by port, so time the top level again with them.
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
-extraction. In run 024 the flat runs on the sign-off parasitics repeated
-the sign-off's worst slacks at every corner, and every port of each view
-lay within 1.32 ps of the netlist timed flat on the hand-off parasitics,
-inside the check's 2 ps. The two extractions give the netlist these worst
-slacks:
+extraction. It passed on release 3.0's views (run 037). On release 2.1's
+views, in run 024, the flat runs on the sign-off parasitics repeated the
+sign-off's worst slacks at every corner, and every port of each view lay
+within 1.32 ps of the netlist timed flat on the hand-off parasitics, inside
+the check's 2 ps. The two extractions gave the netlist these worst slacks:
 
-.. list-table:: Worst slack of the netlist timed flat, in ps (run 024)
+.. list-table:: Worst slack of release 2.1's netlist timed flat, in ps (run 024)
    :header-rows: 1
 
    * - Corner
@@ -339,39 +418,64 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
+     - Release 3.0 (run 037)
+     - Release 2.2 (run 030)
      - Release 2.1 (run 024)
      - Release 2.0 (run 021)
      - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
+     - 193.9
+     - 199.3
      - 199.3
      - 199.0
      - 185.3
    * - ``clk``
      - TT
+     - 140.0
+     - 144.2
      - 144.3
      - 144.0
      - 134.8
    * - ``clk``
      - FF
+     - 110.1
+     - 113.4
      - 113.5
      - 113.3
      - 106.7
    * - ``axi_clk``
      - SS
+     - 196.7
+     - 209.4
      - 208.8
      - 208.7
      - 199.2
    * - ``axi_clk``
      - TT
+     - 144.4
+     - 153.6
      - 153.2
      - 153.1
      - 146.5
    * - ``axi_clk``
      - FF
+     - 114.5
+     - 121.8
      - 121.5
      - 121.4
      - 116.3
+
+Release 3.0's clock tree is new, so its arrivals are not bound to release
+2.2's. At SS ``clk`` reaches its registers 5.3 ps earlier than in release
+2.2 and ``axi_clk`` 12.7 ps earlier, 2.8 ps after ``clk`` where release
+2.2 had 10.1 ps. The sign-off reports a clock skew of 25.83 ps and a port
+skew of 16.08 ps (run 037), against 13.95 and 8.96 ps in release 2.2 (run
+030). On the flow's extraction the latest ``clk`` registers are
+``u_core_ctrl.core_rdata`` on one ungated leaf and the earliest a gated
+leaf of ``u_luma``, and the cause of the wider spread was not traced (run
+036). The block's own paths between the clocks are timed with these
+arrivals and met (run 037).
 
 Release 2.1's sign-off reports a clock skew of 14.0 ps and a skew of 9.0 ps
 at the port registers (run 024), against 14.0 and 9.2 ps in release 2.0
@@ -438,19 +542,41 @@ clock. At 1.25 GHz it is 3.53 mW for each 256x64 bank, 2.36 mW for each
 256x32 bank and 1.18 mW for each 32x46 table, 20.0 mW for the nine (3.0,
 2.0 and 1.0 mW at 1.0625 GHz). The kit's memory views used here carry
 clock-pin power of their own, and sign-off adds the stated figures on top.
-In run 024 the power and drop analysis count the memories at 51.5 mW and
-the block at 68.9 mW at TT on the workload (68.7 mW in release 2.0, run
-021), which gives 2.62% (18.3 mV) of drop on VDD, the worse rail. Both
-memory figures are estimates, and counting them together is on the safe
-side, so keep that figure for the grid and the drop.
 
-For your power budget, count each memory once, at its stated figure. The
-sign-off lists each instance's power: in run 024 the nine memories' kit
-views carry 31.47 mW and their stated figures add 20.04 mW, and the
-standard cells draw 17.36 mW, 2.98 mW of it in the clock tree. The block
-therefore draws 68.87 - 31.47 = 37.40 mW at TT on the workload, with the
-memories at 20.04 mW (``make memory-power``, which reads a whole sign-off
-run). Release 2.0 drew 37.24 mW counted the same way (run 021). Most of
+Release 3.0 clocks each memory only in the cycles in which it is read or
+written, so the kit's views, which charge every clock edge, follow the
+accesses, while the sign-off still adds each memory's stated figure whatever
+the memory does. In run 037 the power and drop analysis count the block at
+50.70 mW at TT on the workload, the memories at 33.33 mW of it (13.29 mW
+from the kit's views and 20.04 mW stated), which gives 2.10% (14.7 mV) of
+drop on the worse rail. Both memory figures are estimates, and counting
+them together is on the safe side, so keep that figure for the grid and
+the drop.
+
+For your power budget, count each memory once. ``make memory-power``
+reads a whole sign-off run and gives the block's power that way in two
+forms, with the memories at their kit views, which follow the clock, and
+at their stated figures scaled by each memory's share of clocked cycles on
+the workload: 30.66 mW and 26.16 mW for release 3.0 (run 036). On the
+workload each map bank is clocked in 0.45% of the cycles, the curve banks
+in 71.84% and the PQ tables in 71.32% (run 036). The workload's lines are
+160 pixels wide, and a map bank is clocked about once a line there. Wider
+lines add a read of each map bank every 512 pixels, while the curve banks
+and PQ tables are clocked for every pixel, so the figure depends on the
+share of cycles that carry a pixel more than on the picture. In vertical
+blanking no memory is clocked except by a beat or a table access. In scan
+shift every memory is clocked.
+
+Releases 2.1 and 2.2 clock every memory in every cycle. In run 024 the
+power and drop analysis count their memories at 51.5 mW and the block at
+68.9 mW at TT on the workload (68.7 mW in release 2.0, run 021), which
+gives 2.62% (18.3 mV) of drop on VDD, the worse rail, and release 2.2 the
+same (run 030). The nine memories' kit views carry 31.47 mW and their
+stated figures add 20.04 mW, and the standard cells draw 17.36 mW, 2.98 mW
+of it in the clock tree. Counted once, at its stated figure, each memory
+makes the block 68.87 - 31.47 = 37.40 mW at TT on the workload, or
+48.83 mW with the kit's views alone (run 036). Release
+2.0 drew 37.24 mW counted the same way (run 021). Most of
 the 0.16 mW more is the 84 spare flops, which are clocked in every cycle,
 and the leaves that carry them.
 
@@ -469,59 +595,90 @@ every chain of the final netlist and prints the same table. The chains are
 alike in releases 1.0 to 2.1. In release 2.2 chains 4 and 6 take one spare
 flop each (``spare_g079_flop_0`` after ``u_core_ctrl.shadow_height[7]``,
 ``spare_g008_flop_0`` after ``u_curve.ram_wdata[63]``), grow to 564 flops
-and deliver their pattern true; ``make eco-scan-shift`` checks release
-2.2's chains, and the hand-off's ``margay_pqe_scan_chains.txt`` gives every
-chain's order.
+and deliver their pattern true, as the release 2.2 hand-off's chain list
+gives them.
 
-.. list-table:: Scan chains of the final netlist (run 021; release 2.2 in brackets)
+Release 3.0's chains are stitched anew on its own placement, by the same
+rule, so their lengths and the order of their flops change. MAP_STALE's
+two registers are ordinary scan flops there, and every spare flop stays
+out of the chains. The chains hold 4,785 flops, and ``make scan-shift``
+passed through all nine on run 037's layout. The hand-off's
+``margay_pqe_scan_chains.txt`` gives every chain's order.
+
+.. list-table:: Scan chains of the final netlist: release 3.0 (run 037), releases 2.0 and 2.1 (run 021), release 2.2 in brackets
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
-     - ``scan_out`` against ``scan_in``
+     - Flops, 3.0
+     - ``scan_out`` against ``scan_in``, 3.0
+     - Flops, 2.0 to 2.2
+     - ``scan_out`` against ``scan_in``, 2.0 to 2.2
    * - 0
      - ``clk``
+     - 564
+     - true
      - 563
      - inverted
    * - 1
      - ``clk``
      - 564
      - true
+     - 564
+     - true
    * - 2
      - ``clk``
+     - 564
+     - true
      - 563
      - inverted
    * - 3
      - ``clk``
+     - 565
+     - inverted
      - 564
      - true
    * - 4
      - ``clk``
+     - 564
+     - true
      - 563 (564)
      - inverted (true)
    * - 5
      - ``clk``
      - 564
      - true
+     - 564
+     - true
    * - 6
      - ``clk``
+     - 564
+     - true
      - 563 (564)
      - inverted (true)
    * - 7
      - ``clk``
+     - 565
+     - inverted
      - 564
      - true
    * - 8
      - ``axi_clk``
      - 271
      - inverted
+     - 271
+     - inverted
 
 Spare cells
 -----------
 
-Release 2.1 holds 84 groups of spare cells for a later fix in metal and
-vias alone. ``make handoff`` lists every spare in
+Release 3.0 holds 84 groups of spare cells for a later fix in metal and
+vias alone, as release 2.1 does, at release 2.1's places. A group whose
+place falls on a memory, its halo or a busy routing tile of the new
+placement moves to the nearest free place (9 of the 84, run 036), so a fix
+planned on release 2.1's spare map finds most groups where that map has
+them, and the spare list gives every one. None is used, since MAP_STALE is built from ordinary
+cells in release 3.0. ``make handoff`` lists every spare in
 ``build/handoff/margay_pqe_spares.csv``, one row per cell: group, kind,
 instance, cell, clock domain, placement point and orientation as the DEF
 gives them, the group's tie cells, and for a flop its clock net. Each group
@@ -587,12 +744,12 @@ takes an input off its tie net and wires it, and wires the output. The XOR2
 is LVT and the rest RVT, and a fix must keep each spare's cell, since a
 swap changes the base layers.
 
-Every function cell lies within 16.2 um of a spare of each gate kind. A
-detour of that length costs a path 69 to 91 ps at SS, so the tightest
-control paths, the register writes from ``axi_clk`` to ``clk`` with 47 ps
-of slack, can take only an inverter within 8.8 um or a NAND2 within 6.7 um
-of the net that the fix cuts (Margay-PQE implementation plan, section Spare
-cells).
+In releases 2.1 and 3.0 every function cell lies within 16.2 um of a spare
+of each gate kind (runs 024 and 037). A detour of that length costs a
+path 69 to 91 ps at SS, so the tightest control paths, the register writes
+from ``axi_clk`` to ``clk`` with 47 ps of slack, can take only an inverter
+within 8.8 um or a NAND2 within 6.7 um of the net that the fix cuts
+(Margay-PQE implementation plan, section Spare cells).
 
 Each spare flop hangs on an ungated leaf of its group's clock, beside one
 of the leaf's registers, so a fix needs no new clock branch. Its D, SE and
@@ -602,9 +759,10 @@ as release 2.2 does. Release 2.2 spends 13 spares of groups 8, 50, 70, 79
 and 82 (two flops, eleven gates); its spare list names each one's use in
 the column ``used``, and the other 1,079 spare gates and flops stay tied as
 release 2.1 left them.
-Every function cell lies within 58.3 um of a spare flop, because the flops
-sit only on the leaves that have room for them within the clock figures
-below. The spare cells add 0.27 uW of leakage at TT.
+Every function cell lies within 58.3 um of a spare flop in release 2.1 and
+within 56.9 um in release 3.0 (run 037), because the flops sit only on the
+leaves that have room for them within the clock figures of section Clocks. The spare cells of release 2.1 add
+0.27 uW of leakage at TT.
 
 Firmware
 --------

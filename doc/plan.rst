@@ -7,9 +7,12 @@ SRAM macros and a datapath that runs at 800 ps (1.25 GHz) at the SS corner
 same outline, pins, supply pins, latency and function, and release 2.1 is
 release 2.0's layout with spare cells added for later fixes in metal and
 vias alone. Release 2.2 is the first such fix: release 2.1's routed layout
-with 13 spare cells rewired by metal and vias for a new STATUS bit. Releases
+with 13 spare cells rewired by metal and vias for a new STATUS bit. Release
+3.0 is a new layout of the base layers with release 2.2's function, which
+clocks each memory only in cycles with an access and reads a map bank only
+for a new word, and takes release 2.2's place on the die. Releases
 1.0 and 1.1 ran at 941 ps and stay as they were, rebuilt from their own
-commits, as releases 2.0 and 2.1 are. This plan gives the
+commits, as releases 2.0, 2.1 and 2.2 are. This plan gives the
 stage schedule, the clocks and constraints, the outline and floorplan, the
 power grid, the scan chains and the spare cells, and tells you how to run
 the layout flow. The function is defined in the specification and the
@@ -17,10 +20,11 @@ ports in the interface description.
 
 Figures marked with a run number come from that run. Runs 016 and 019 to
 022 are release 2.0's, runs 023 and 024 release 2.1's, and the earlier runs
-are those of releases 1.0 and 1.1; runs 027 to 031 belong to release 2.2.
-Run 021 is release 2.0's RTL freeze, and its figures are release 2.0's and,
-except where the sections on spare cells and on the metal-only fix give
-others, release 2.1's and 2.2's.
+are those of releases 1.0 and 1.1; runs 027 to 032 belong to release 2.2,
+and runs 033 to 038 to release 3.0. Run 021 is release 2.0's RTL freeze,
+and its figures are release 2.0's and, except where the sections on spare
+cells and on the metal-only fix give others, release 2.1's and 2.2's.
+Release 3.0's figures are in its own section.
 Timing rests on the memories' typical-only views, so every slack through a
 macro is an estimate.
 
@@ -359,15 +363,18 @@ more than half a buffer delay, one BUFx4 is added after the ``axi_clk``
 port. A delay at the root of the smaller tree scales with the corner as the
 trees themselves do, so the balance holds at FF too.
 
-The memories run on the ungated ``clk``. The tree builder would give them
-a macro tree of their own, so their clock pins are taken off ``clk`` before
-the tree is built. After it, each memory gets a buffer of its own, of the
-same master as the nearest leaf buffer of the register tree and fed from
-the same net, where that leaf's driver reaches the ``clk`` port through
-buffers alone, never through a clock gate. A memory hung straight on a leaf
-net slowed the registers there past the clock slew limit (run 007). In run
-021 each memory's clock pin lies 3.5 to 10.6 um from the leaf buffer that
-its own buffer copies.
+In releases 1.0 to 2.2 the memories run on the ungated ``clk``, as this
+section describes. Release 3.0 clocks each through a gate of its own, fed
+from the same tree two nets above the nearest ungated leaf net (section
+Release 3.0). The tree builder would
+give the memories a macro tree of their own, so their clock pins are taken
+off ``clk`` before the tree is built. After it, each memory gets a buffer of
+its own, of the same master as the nearest leaf buffer of the register tree
+and fed from the same net, where that leaf's driver reaches the ``clk`` port
+through buffers alone, never through a clock gate. A memory hung straight on
+a leaf net slowed the registers there past the clock slew limit (run 007).
+In run 021 each memory's clock pin lies 3.5 to 10.6 um from the leaf buffer
+that its own buffer copies.
 
 In run 007 (release 1.0) the memories were clocked 15 to 27 ps after the
 mean of the registers at SS. Run 021's figures give no arrival for the
@@ -677,7 +684,9 @@ free.
 The sign-off's ``[frozen]`` table compares ports, pins, pin order and the
 outline with release 1.1's final DEF, which ``make signoff`` builds first.
 It compares the M9 layer as well, because the pin comparison leaves out the
-supply pins. All five of its items passed in run 021.
+supply pins. All five of its items passed in run 021. Release 3.0 keeps
+``flow/pins.tcl`` and compares the same items with release 2.2's final DEF
+(section Release 3.0).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -700,7 +709,8 @@ with the stated power at 3.0, 2.0 and 1.0 mW (runs 008 and 014). The
 static drop must stay within 3% of the 0.7 V supply (21 mV) on each rail.
 
 The grid, its straps and the bump feed points are those of releases 1.0 and
-1.1, unchanged. The sign-off's ``[frozen]`` table compares the M9 layer,
+1.1, unchanged in every later release. Release 3.0's power is given in its
+own section. The sign-off's ``[frozen]`` table compares the M9 layer,
 which holds the supply straps and pins, with release 1.1's final DEF.
 
 The three PQ tables set the grid. Each is only 6.08 um wide and drew about
@@ -940,10 +950,12 @@ alone. The spares are added to release 2.0's routed database by a stage of
 their own, so release 2.0's placement, clock tree, Vt assignment, routing
 and views are kept. ``flow/spares_place.tcl`` places the groups and ties
 their inputs, ``flow/spares_route.tcl`` routes what changed and fills again,
-and ``flow/spare_settings.tcl`` holds their settings. The stage starts only
-from a final DEF whose SHA-256 is release 2.0's (d4b0a2a9), and writes
-``build/spares`` (``final.odb``, ``final.def``, ``final.v``, ``final.gds``
-and the spare list ``spares.csv``).
+and ``flow/spare_settings.tcl`` holds their settings. In release 2.1 the
+stage started only from a final DEF whose SHA-256 is release 2.0's
+(d4b0a2a9). Release 3.0 runs it on its own routed layout, at release 2.1's
+places (section Release 3.0). It writes ``build/spares`` (``final.odb``,
+``final.def``, ``final.v``, ``final.gds`` and the spare list
+``spares.csv``).
 
 Each group holds these cells, of types that the design already uses:
 
@@ -1181,8 +1193,11 @@ Release 2.2 adds STATUS bit 13, MAP_STALE (interface, section Frames
 without a new map), to release 2.1 by changing metal and vias alone. No
 cell is added, removed, moved or resized, fill included, so the base layers
 of release 2.1 stay as they are. Release 2.1's RTL, bench, model, scripts
-and sign-off configuration stay unchanged, and ``make signoff`` signs off
-both releases.
+and sign-off configuration stay unchanged, and ``make signoff`` of release
+2.2's commit (6cf1367) signs off both releases. The files named in this
+section are in that commit. Release 3.0 applied the patches in place and
+removed the rest from the tree, and ``make release-2.2`` rebuilds release
+2.2 from its commit.
 
 Sources. ``eco/`` holds the change as patches, which ``make`` applies to a
 copy of the sources in ``build/eco/src``: ``rtl.patch`` (the flag
@@ -1266,27 +1281,508 @@ patch's chain list, clock gating on the patched RTL and the ECO netlist, the
 floorplan check on the routed DEF (``--routed --patch``), Vt mix, leakage,
 the spare check against the patch list, and the hand-off check.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the base layers with release 2.2's function,
+made to draw less power on the workload. Release 2.2's patches of the RTL,
+the model, the testbench and the four-state reset bench are applied in
+place (commit 20709ce, run 033), so the tree builds release 3.0 without
+patches. Two changes lower the power: each memory is clocked through a
+clock gate of its own, and a map bank is read only when a pixel needs a new
+word. The flow is release 2.1's otherwise, with scan, clock trees, routing,
+the Vt recovery to the product's mix and the spare stage run on the new
+layout. The ports, pins, pin order, outline and M9 supply pins are release
+2.2's, the latency stays at 29 cycles, and no cycle of the interface moves.
+
+Every target of release 2.2 stands. Release 3.0 adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Workload power at TT, sign-off ``power_mw``
+     - at most 57.0 mW (release 2.2: 68.87 mW, run 030)
+   * - Memory clocks on the workload
+     - each memory's clock edges reported as a share of the cycles, the
+       map banks' at most 5%
+   * - Memory clocks in vertical blanking
+     - idle in every cycle with no beat and no table access
+   * - Cell leakage at TT after the Vt recovery
+     - at most release 2.2's 83.8 uW plus the leakage of the cells that
+       release 3.0 adds
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The changes rest on this analysis of release 2.2's whole sign-off, which
+counts the block at 68.87 mW at TT on the workload (run 030):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT (mW)
+   * - Nine memories, the kit's views
+     - 31.47
+   * - Nine memories, stated figures that the limits add
+     - 20.04
+   * - Standard cells
+     - 17.36, of which the clock tree 2.98
+   * - Block
+     - 68.87
+
+The kit's view of each memory charges 1.345 pJ on each edge of its clock
+pin, whatever its chip enable, and leaks 0.13 mW. At 1.25 GHz that is
+3.36 mW a memory in every cycle in which its clock runs, 30.3 mW for the
+nine, and in release 2.2 all nine run on the ungated ``clk``, because beats
+and table accesses reach them in blanking. A low chip enable saves nothing
+in these views, while a memory clock that does not toggle saves all of it.
+
+The four map banks are read in every pixel cycle, but a bank's word changes
+only when a line starts, when the tile row steps and where the tile column
+crosses the boundary of the word that the bank holds for its row parity.
+That happens every four tiles (512 pixels), for the even-column banks first
+at tile 3. The interpolator's halves and weights change within a word. The
+workload's lines are 160 pixels wide, so its map banks need one read a line
+where release 2.2 makes 160. Stopping their clocks in all other cycles
+takes about 13 mW from the views, which leaves about 1.5 mW under the
+target. The curve banks and PQ tables are read by data, a pixel's band and
+segment or its code's segment, which neighbouring pixels share only in
+smooth regions.
+
+The sign-off adds each memory's stated figure whatever the memory does, so
+20.04 mW of its figure cannot move, and the target is set on that figure.
+``make memory-power`` gives the block's power with each memory counted
+once, both from the kit's views, which follow the clock, and from the
+stated figures scaled by each memory's clock share. In release 2.2 the
+cells leak 83.8 uW at TT after the recovery and the memories 1.16 mW,
+which no setting of this kit lowers.
+
+Run 037 counts release 3.0 at 50.70 mW on the same workload, against the
+target of 57.0 mW:
+
+.. list-table:: Power at TT on the workload, in mW (runs 030, 036 and 037)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.2
+     - Release 3.0
+   * - Nine memories, the kit's views
+     - 31.47
+     - 13.29
+   * - Nine memories, stated figures that the limits add
+     - 20.04
+     - 20.04
+   * - Clock tree
+     - 2.98
+     - 2.88
+   * - Registers
+     - 7.59
+     - 7.65
+   * - Logic
+     - 6.78
+     - 6.84
+   * - Block, sign-off ``power_mw``
+     - 68.87
+     - 50.70
+   * - Block, each memory once with its kit view
+     - 48.83
+     - 30.66
+   * - Block, each memory once at its stated figure scaled by its clock share
+     - 37.40
+     - 26.16
+
+The views fell by 18.2 mW, more than the map banks alone would give,
+because the curve banks and PQ tables now stop in the cycles without a
+pixel in their read stage. On the workload (43,118 cycles) each map bank
+is clocked in 0.45% of the cycles (195 edges), the curve banks in 71.84%
+and the PQ tables in 71.32% (run 036). Each map bank then draws 0.144 mW
+in the kit's views against 3.49 mW before, and each curve bank and PQ
+table 2.54 to 2.55 mW against 3.49 to 3.51 mW. The cells draw what they
+drew in release 2.2.
+
+The cells leak 129.4 uW at TT before the Vt recovery and 87.9 uW after it
+(release 2.2: 123.9 and 83.8 uW), and the memories 1.16 mW (run 036). The
+target allows release 2.2's 83.8 uW plus the cells that release 3.0 adds:
+nine clock gates of 0.3 nW each in the kit's TT view and the held-word
+logic, while the design has 324 fewer function cells than release 2.2
+(34,096 against 34,420). The target is therefore missed by about 4 uW.
+After routing, release 3.0 left the recovery 3.4 ps less setup slack to
+spend (29.9 against 33.3 ps), so 334 more cells stay SLVT (7,260 against
+6,926).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper (``rtl/margay_sram_256x32.sv``,
+``rtl/margay_sram_256x64.sv`` and ``rtl/margay_sram_32x46.sv``) passes
+``clk`` through its own ``margay_clock_gate u_clock_gate``, whose enable is
+the memory's chip enable register ``ce`` and whose test enable is
+``scan_en``, as for the datapath gates. The macro's ``clk`` is the gate's
+``GCLK``, so the memory sees an edge exactly in the cycles whose ``ce`` is
+1, and every edge in scan shift. The chip enables are release 2.2's, except
+that a map bank's stays low for a pixel whose word the bank already holds
+(section Map word reuse below).
+
+A memory's clock pin is 25 fF. Hung on a leaf net of the register tree it
+slows the leaf's registers past the clock slew limit (run 007), and the
+kit's smallest gate alone on the pin would give about 200 ps of slew at TT
+and put the macro about 70 ps behind the registers that drive its inputs
+at FF. ``flow/cts.tcl`` therefore takes the nine gates off ``clk`` before
+the tree is built and, once both trees stand, feeds each gate from the net
+``memory_gate_levels`` nets above the nearest ungated leaf net of the
+register tree, 2 in ``flow/settings.tcl`` (commit 403446c). The gate is
+placed beside the memory's clock pin, and a buffer of the leaf buffer's
+master drives the pin, so the gate and its buffer take the place of two
+tree buffers. The stage writes each memory's clock arrival and slew, beside
+the mean arrival of the registers that drive its address, enable and data
+pins, to ``build/flow/cts_memory_clocks.txt``. Release 2.2's figures below
+come from the same report on its clock tree database, rebuilt by run 032.
+
+.. list-table:: Memory clock arrival less the driving registers' mean, and slew, in ps (run 035)
+   :header-rows: 1
+
+   * - Memory
+     - SS, 2.2
+     - SS, one net up
+     - SS, two nets up
+     - FF, 2.2
+     - FF, two nets up
+     - Slew, two nets up
+   * - ``u_map.u_map_ee``
+     - +14.1
+     - +43.3
+     - -5.8
+     - +6.5
+     - -6.8
+     - 44.9
+   * - ``u_map.u_map_eo``
+     - +16.2
+     - +42.0
+     - -5.2
+     - +8.1
+     - -6.6
+     - 44.4
+   * - ``u_map.u_map_oe``
+     - +15.5
+     - +40.8
+     - -4.3
+     - +6.8
+     - -4.4
+     - 43.7
+   * - ``u_map.u_map_oo``
+     - +15.1
+     - +43.8
+     - -7.1
+     - +7.0
+     - -10.6
+     - 43.5
+   * - ``u_curve.u_curve_even``
+     - +15.0
+     - +44.3
+     - -6.9
+     - +6.9
+     - -6.4
+     - 44.1
+   * - ``u_curve.u_curve_odd``
+     - +18.8
+     - +44.5
+     - -9.1
+     - +10.1
+     - -7.4
+     - 43.7
+   * - ``u_pq_r.u_table``
+     - +37.6
+     - +40.0
+     - +0.9
+     - +18.9
+     - -2.2
+     - 43.9
+   * - ``u_pq_g.u_table``
+     - +18.4
+     - +47.4
+     - -0.6
+     - +9.0
+     - -3.9
+     - 44.2
+   * - ``u_pq_b.u_table``
+     - +15.6
+     - +39.9
+     - -0.4
+     - +7.2
+     - -4.0
+     - 43.8
+
+The gates were first fed from the net just above the leaf net, the net
+that fed each memory's own buffer in release 2.2 (commits 65a5247 and
+5aefcae). The gate's own delay then put the memories 40 to 47 ps behind
+their registers at SS and 19 to 23 ps at FF, 25 to 29 ps and 11 to 15 ps
+later than in release 2.2. Hold repair at the tree put in 2,766 buffers
+(release 2.2: 2,572), setup before the Vt recovery was 28.2 ps (release
+2.2: 33.3 ps), the recovery ended at 24.0% SLVT, and the cells leaked
+93.8 uW after it. That layout passed a whole sign-off and the spare check,
+but the read paths paid for the late memories in SLVT cells and their
+inputs in hold buffers, so it was left (run 035).
+
+Two nets up, each memory arrives with its registers, -9.1 to +0.9 ps from
+their mean at SS and -10.6 to -2.2 ps at FF, and every memory clock pin
+stays within 44.9 ps of slew, where release 2.2's ``u_pq_r`` table had
+64.3 ps on this estimate. Hold repair at the tree puts in 2,038 buffers,
+setup before the Vt recovery is 29.9 ps, and the recovery ends at 21.3%
+SLVT. After the tree the worst setup is +34.4 ps at SS and the worst hold
++5.1 ps at FF on placement wires (release 2.2: +15.0 and +5.4 ps on the
+same estimate, run 035). The whole sign-off judged the memory pins with the
+rest in ``slack`` and ``clocks``, and both passed, with the worst hold at
+FF +7.7 ps (release 2.2: +5.8 ps) and the worst setup at SS +20.5 ps (run
+037).
+
+After the tree the mean arrival of the ``clk`` registers at SS is 202.6 ps
+on placement wires, and one delay buffer on ``axi_clk`` brings its mean to
+197.2 ps (run 035). Routed and extracted, the mean register arrival at SS
+is 193.93 ps for ``clk`` and 196.68 ps for ``axi_clk`` (release 2.2:
+199.27 and 209.41 ps), with 25.83 ps of clock skew and 16.08 ps of port
+skew (release 2.2: 13.95 and 8.96 ps, run 037). On the flow's extraction
+the latest ``clk`` registers are ``u_core_ctrl.core_rdata`` on one ungated
+leaf at 215.3 ps and the earliest a gated leaf of ``u_luma`` at 187.1 ps.
+The cause of the wider spread was not traced. The memory gates' inputs,
+higher in the tree than the leaf buffers, load its upper nets, which is a
+candidate (run 036). The paths between the clocks are timed with these
+arrivals and met, and the hand-off views carry them to the top level.
+
+Map word reuse
+~~~~~~~~~~~~~~
+
+A pixel reads the map banks in its map read stage (``read_s2``, stage 2).
+That stage clocks a bank only when the bank's word is needed anew, by the
+rule of the interface description (section Memory clocks): the pixel's
+word address differs from that of the bank's last access, the bank has
+been written by a beat or accessed by the table port since its last pixel
+read, no pixel has read it since the core reset, or its last pixel read
+was that of an eol pixel. Otherwise the interpolator uses the word that the
+bank still holds on its output. The corners, the weights and the event of
+MAP_STALE keep their cycles, and a pixel counts as reading the banks
+whether its stage clocks them or not.
+
+In ``rtl/margay_map.sv`` each bank has a flag ``word_held``. A pixel's
+read stage sets it, and an eol pixel's read stage, reset, a beat into the
+bank's row parity and a table access to the bank clear it. ``word_reuse``
+is the flag and the equality of the pixel's address with ``bank_addr``. The bank address registers load only for an
+access to their own bank, so ``bank_addr`` names the word on the bank's
+output. Every line therefore reads each bank at its first pixel, and again
+only where its word changes in mid-line, which takes a line wider than 512
+pixels: at pixels 384 and 896 for the even-column banks, and at 512 and
+1,024 for the odd-column banks.
+
+The first synthesis and placement of release 3.0 (run 034) gave these
+figures against release 2.2's base layout, as rebuilt from its commit
+(run 032):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 3.0
+   * - Synthesized cells
+     - 30,224
+     - 30,155
+   * - Registers
+     - 4,783
+     - 4,789 (``map_fresh``, ``sticky[5]`` and four ``word_held``)
+   * - Clock gates
+     - 4
+     - 13
+   * - Placed cells
+     - 30,863
+     - 31,009
+   * - Worst ``clk`` setup at placement, ideal clocks, SS
+     - +40.3 ps
+     - +34.8 ps
+
+Synthesis gives fewer cells although six registers and nine gates are
+added, because each map bank address register now loads for its own
+bank's accesses alone, which takes a term out of each of its multiplexers.
+The held-word comparison sits in the map read stage with over 300 ps to
+spare, and no path through the new logic is among the 100 worst.
+
+Curve and PQ reuse not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The curve banks and the PQ tables could reuse a held word in the same way
+when a pixel's address repeats the previous read's and nothing else has
+reached the memory since. How often that happens depends on the picture.
+The share was counted on release 3.0's RTL in every run of the locked
+testbench:
+
+.. list-table:: Pixel reads that repeat the memory's previous read address, locked testbench on the RTL (run 036)
+   :header-rows: 1
+
+   * - Run
+     - Curve even
+     - Curve odd
+     - PQ R
+     - PQ G
+     - PQ B
+   * - ``smoke``
+     - 89.2%
+     - 89.4%
+     - 68.5%
+     - 68.2%
+     - 69.7%
+   * - ``extremes``
+     - 8.9%
+     - 8.9%
+     - 9.2%
+     - 9.8%
+     - 10.4%
+   * - ``twomaps``
+     - 86.3%
+     - 86.2%
+     - 73.6%
+     - 74.5%
+     - 73.6%
+   * - ``bigmap``
+     - 90.9%
+     - 91.1%
+     - 75.3%
+     - 77.7%
+     - 76.1%
+   * - ``widemap``
+     - 88.4%
+     - 88.3%
+     - 71.2%
+     - 69.9%
+     - 70.6%
+   * - ``adapt_off``
+     - 10.8%
+     - 10.8%
+     - 6.8%
+     - 6.6%
+     - 6.7%
+   * - ``workload``
+     - 90.6%
+     - 90.4%
+     - 67.1%
+     - 67.7%
+     - 67.0%
+   * - ``blanking``
+     - 89.1%
+     - 89.3%
+     - 68.4%
+     - 68.1%
+     - 69.6%
+   * - ``mapsync``
+     - 75.5%
+     - 75.9%
+     - 55.1%
+     - 56.4%
+     - 60.6%
+   * - ``resets``
+     - 88.6%
+     - 88.6%
+     - 70.6%
+     - 71.7%
+     - 69.5%
+   * - ``axi``
+     - 11.1%
+     - 11.1%
+     - 7.2%
+     - 6.3%
+     - 6.9%
+   * - ``blankcycles``
+     - 90.9%
+     - 98.6%
+     - 96.6%
+     - 97.8%
+     - 98.2%
+
+Pixel reads fill 71% of the workload's cycles, so on the workload the
+reuse would take about 9 mW more off the kit's views (the share times
+3.36 mW times 0.71 for each memory), about 4 mW of it in the curve banks.
+
+Release 3.0 does not take it. The power target is met without it
+(``power_mw`` 50.70 mW against 57.0 mW, run 037). The PQ tables' read
+address is formed in a cycle with only about 84 ps of slack, by a
+leading-one search and two multiplexers (10 to 14 cells), where a
+comparison with the previous address in the same cycle would cost about
+three gate levels. The curve banks' address cycle has about 235 ps, so a
+reuse in the curve banks alone is the first candidate for a later
+revision. The curve banks and PQ tables are therefore read in every pixel
+cycle as in release 2.2, and their clocks stop only in cycles without a
+pixel read or a table access.
+
+Reset synchronizer and spare places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement (``flow/place.tcl``) puts the first stage of the core reset
+synchronizer (``u_rst_sync_core.meta``) and the inverter in front of it
+beside the ``rst_n`` pin after global placement, so that the asynchronous
+input crosses as little of the block as it can. In the first run of
+release 3.0 the placer left the first stage 55 um in from the pin, beside
+the second stage, and no ungated register lay within 60 um of the bottom
+left corner, so the spare check failed with a function flop 63.15 um from
+the nearest spare flop, against its 60 um (run 034). Commit 65a5247 moved
+the first stage alone, and ``rst_n`` then ran 54 um in to its inverter and
+back and became the worst setup path of the ``shift`` mode. Commit 5aefcae
+places the inverter at the pin as well. On the final layout the worst setup
+of ``shift`` at SS is +242.7 ps, where release 2.2's is +223.4 ps (runs 030
+and 037). The AXI reset's first stage lands at its pin unaided.
+
+The spare stage places its 84 groups at release 2.1's places, so that the
+spare map from which metal fixes are planned stays the same from one
+base-layer revision to the next. ``flow/spare_places.txt`` gives the middle
+of each group's gates and tie cells. ``scripts/spare_places.py`` writes it
+from release 2.1's spare list, which the rebuilt tree of release 2.2 holds
+(``make spare-places``), and says so in its first line. A place that now
+falls on a memory, its halo or a busy tile moves to the nearest free place,
+which 9 of the 84 groups do (run 036). The grid rule of release 2.1 alone
+gave 83 groups on the new layout, because one point moved off a memory
+landed 5.96 um from another group, inside half a pitch (5.98 um) (run
+034). With both reset cells beside their pin and the groups at these
+places, the spare check passes with 84 groups, every function cell within
+16.2 um of a spare gate and within 56.9 um of a spare flop (runs 036 and
+037).
+
+Sign-off
+~~~~~~~~
+
+``signoff/margay_pqe.toml`` keeps the locked limits. Its ``[frozen]`` table
+compares the ports, pins, pin order, outline and M9 layer with release
+2.2's final DEF, which ``make`` rebuilds from release 2.2's commit and
+checks by its SHA-256 (8a4e8b56) before the sign-off runs
+(``RELEASE_2_2_CHECKED`` in the Makefile). Placement and clock tree are new
+and are not compared. A goal holds ``power_mw`` at 57.0 mW. The
+configuration plants 24 faults, which the verification plan lists (section
+Release 3.0). Release 2.2's ECO netlist was proved by its sign-off's
+``equiv`` against an incremental reference (run 030), and ``make
+release-2.2-proof`` proves release 2.2's patched RTL EQUIVALENT to that
+reference in 49 s, and NOT-EQUIVALENT with one gate of it changed (run
+032), which closes release 2.2's chain from RTL to layout.
+
 Hand-off views
 --------------
 
-``make handoff`` writes release 2.1's views that the integration notes list
-into ``build/handoff``, from the layout with spares, with the spare list and
-the delays of the spare kinds beside them. Each timing view is written in a session with its
-corner alone, from a copy of the functional constraints without the
-``set_driving_cell`` lines, and with every input of a gate timed alone.
-The router's default takes two inputs that carry one signal and its
-inverse as switching together, which made three AXI valid hold arcs up to
-6.3 ps too demanding in the views of releases 1.0 and 1.1 (run 018). The
-kit has one set of extraction rules, so one SPEF serves every corner. The
-constraints of each mode are written as the timer holds them on the final
-layout, with the port budgets resolved against its clock arrival.
-``reports/`` holds the setup and hold reports of both modes at SS and FF,
-the clock latency and skew, and the Vt mix and typical leakage before and
-after the recovery. In run 021 the hand-off check passed. Every view came
-within 1.32 ps of the netlist timed flat on the hand-off parasitics, and
-the netlist timed flat on the sign-off parasitics repeated the sign-off's
-worst setup and hold at SS, TT and FF to 0.01 ps. Run 024 repeated both on
-release 2.1's views.
+``make handoff`` writes release 3.0's views that the integration notes list
+into ``build/handoff``, from the layout with spares, with the spare list,
+the delays of the spare kinds and the scan chain list beside them. Each
+timing view is written in a session with its corner alone, from a copy of
+the functional constraints without the ``set_driving_cell`` lines, and with
+every input of a gate timed alone. The router's default takes two inputs
+that carry one signal and its inverse as switching together, which made
+three AXI valid hold arcs up to 6.3 ps too demanding in the views of
+releases 1.0 and 1.1 (run 018). The kit has one set of extraction rules, so
+one SPEF serves every corner. The constraints of each mode are written as
+the timer holds them on the final layout, with the port budgets resolved
+against its clock arrival. ``reports/`` holds the setup and hold reports of
+both modes at SS and FF, the clock latency and skew, and the Vt mix and
+typical leakage before and after the recovery. In run 021 the hand-off check
+passed. Every view came within 1.32 ps of the netlist timed flat on the
+hand-off parasitics, and the netlist timed flat on the sign-off parasitics
+repeated the sign-off's worst setup and hold at SS, TT and FF to 0.01 ps.
+Run 024 repeated both on release 2.1's views, and the check passed on
+release 3.0's views (run 037).
 
 Running the flow
 ----------------
@@ -1305,74 +1801,76 @@ the tool behind each target. You run:
    * - ``make floorplan``
      - outline, macros, taps and power grid
    * - ``make place``
-     - scan swap, the pins of ``flow/pins.tcl``, global placement, scan
-       stitch, design repair and detailed placement, with
+     - scan swap, the pins of ``flow/pins.tcl``, global placement, the core
+       reset synchronizer's first stage and its inverter beside ``rst_n``,
+       scan stitch,
+       design repair and detailed placement, with
        ``build/flow/place_report.txt``
    * - ``make ci-flow``
      - all of the above, then the placement checks in both modes, the
        equivalence check of the placed netlist against the RTL and the
        floorplan check
    * - ``make cts``, ``make route``
-     - clock trees with their balance and the memories on the register
-       tree, then setup and hold repair, routing and fill into ``closed``
+     - clock trees with their balance and the memory clock gates fed from
+       the register tree, with ``build/flow/cts_memory_clocks.txt``, then
+       setup and hold repair, routing and fill into ``closed``
    * - ``make vt-recovery``, ``make eco``, ``make final``
      - the Vt recovery, then the ECO, which writes ``final.odb``,
        ``final.def`` and ``final.v``
    * - ``make gds``
      - the GDS with the kit's cells
    * - ``make spares``
-     - the check that ``final.def`` is release 2.0's, the busy tiles of the
-       placement, the spare groups and their routing into
-       ``build/spares``, its GDS, and the clock figures before and after
-   * - ``make eco-sources``
-     - the patched copy of the sources in ``build/eco/src`` and its design
-       description
-   * - ``make eco-layout``
-     - the check that release 2.1's final DEF is ae6f5675, the patch of
-       ``eco/patch.csv`` with its global route and trial timing
-       (``eco-patch``), the detailed route and the GDS in ``build/eco``
-   * - ``make eco-synth``, ``make eco-reference``
-     - the synthesis of the patched sources, and the incremental reference
-       of the equivalence checks built from it and release 2.1's synthesis
-   * - ``make eco-equivalence``
-     - the equivalence proof of the patched netlist, before its detailed
-       route, against that reference
-   * - ``make handoff``, ``make handoff-2.1``
-     - release 2.2's hand-off views, reports, spare list, patch list and
-       chain list in ``build/handoff``, and release 2.1's in
-       ``build/handoff-2.1``
+     - the busy tiles of the placement, the spare groups at the places of
+       ``flow/spare_places.txt`` and their routing into ``build/spares``,
+       its GDS, and the clock figures before and after
+   * - ``make spare-places``
+     - ``flow/spare_places.txt`` from release 2.1's spare list, which the
+       rebuilt tree of release 2.2 holds
+   * - ``make handoff``
+     - release 3.0's hand-off views, reports, spare list and scan chain
+       list in ``build/handoff``
    * - ``make layout``
-     - ``ci-flow``, ``gds``, ``spares``, ``eco-layout``, ``eco-synth``,
-       ``handoff`` and ``handoff-2.1``, which is everything from a clean
-       checkout
+     - ``ci-flow``, ``gds``, ``spares`` and ``handoff``, which is
+       everything of release 3.0 from a clean checkout
+   * - ``make release-2.2-layout``
+     - release 2.2's layout from its commit (6cf1367) in
+       ``build/release-2.2/src``, and the check of its final DEF's SHA-256
+       (8a4e8b56) that the drop-in check needs
    * - ``make signoff``
-     - the layout and the reference, then for release 2.1 the whole
-       sign-off run and ``make own-checks``, and for release 2.2 its whole
-       sign-off run (``signoff/margay_pqe_eco.toml``) and ``make
-       eco-own-checks``
+     - ``release-2.2-layout`` and ``layout``, then the whole sign-off run
+       and ``make own-checks``
    * - ``make own-checks``
      - the four-state reset check, the scan shift, the clock gating check on
        the RTL and the final netlist, the floorplan check, the Vt mix, the
-       leakage before and after the recovery, the spare check and the
-       hand-off check
+       leakage before and after the recovery, the spare check, the hand-off
+       check, the map word reuse bench and the memory clock check on the
+       RTL and the final netlist, and the memory power
+   * - ``make reuse-bench``, ``make reuse-bench-netlist``
+     - the map word reuse bench on the RTL and on the final netlist
+   * - ``make memory-clocks``, ``make memory-clocks-netlist``
+     - the memory clock check on the RTL and on the final netlist
+   * - ``make memory-power``
+     - the last whole sign-off run's power with each memory counted once
+   * - ``make release-2.2-proof``
+     - the proof of release 2.2's patched RTL against the incremental
+       reference of its sign-off's ``equiv``, and with one gate of the
+       reference changed, which must fail
    * - ``make spare-reach``, ``make spare-timing``
      - the reach of each spare kind on the tightest control paths, and the
        delays of the spare kinds at SS and FF
    * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
-       ``make release-2.1``
-     - release 1.0, 1.1, 2.0 or 2.1 extracted from its commit (a126cda,
-       6f05d28, 782ee69, baebb12) into ``build/release-R/src``, where the
-       lines of its own ``make signoff`` recipe and its ``make handoff``
-       run against the lock in force at its release, and its final DEF
-       compared with the release's recorded SHA-256 (364a01a1, f453c8fa,
-       d4b0a2a9, ae6f5675). It fails
-       plainly, before any sign-off, when the commit or that lock is not
-       found.
+       ``make release-2.1``, ``make release-2.2``
+     - release 1.0, 1.1, 2.0, 2.1 or 2.2 extracted from its commit (a126cda,
+       6f05d28, 782ee69, baebb12, 6cf1367) into ``build/release-R/src``,
+       where the lines of its own ``make signoff`` recipe and its ``make
+       handoff`` run against the lock in force at its release, and its
+       final DEF compared with the release's recorded SHA-256 (364a01a1,
+       f453c8fa, d4b0a2a9, ae6f5675, 8a4e8b56). It fails plainly, before
+       any sign-off, when the commit or that lock is not found.
    * - ``make layout-picture``
-     - ``doc/layout.png`` and the close-up ``doc/layout_patch.png``, release
-       2.2 drawn from the GDS with the cell rows and signal wires dimmed,
-       the memories outlined and named, the spare cells marked, and the
-       spares and nets of the patch highlighted
+     - ``doc/layout.png``, release 3.0 drawn from the GDS with the cell rows
+       and signal wires dimmed, the memories outlined and named, and the
+       spare cells and the memory clock gates marked
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
@@ -1398,7 +1896,8 @@ What was run
 
 Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
-it with the record written. Release 2.1's come from runs 023 and 024.
+it with the record written. Release 2.1's come from runs 023 and 024,
+release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 037.
 
 .. list-table::
    :header-rows: 1
@@ -1490,3 +1989,43 @@ it with the record written. Release 2.1's come from runs 023 and 024.
        against release 2.1's final DEF (0 cells added, removed, moved or
        resized, 41 nets routed anew), 11 of 11 planted faults caught;
        ``make eco-own-checks`` and the view comparison passed (run 030)
+   * - release 2.2 rebuilt from its commit for release 3.0's drop-in check,
+       and the proof of its patched RTL
+     - final DEF with the recorded SHA-256 8a4e8b56, both sign-offs passed;
+       the patched RTL EQUIVALENT to the incremental reference in 49 s,
+       NOT-EQUIVALENT with one gate of the reference changed (run 032)
+   * - release 2.2 folded into the sources
+     - lock, design, bench (12 runs), coverage and mutants passed on the
+       folded sources, 66 model tests, four-state reset check with STATUS
+       reading 00002000 after the first sof pixel (run 033)
+   * - first synthesis and placement of release 3.0
+     - 30,155 cells synthesized, 31,009 placed, +34.8 ps of setup at SS
+       with ideal clocks; the spare check failed (a spare flop 63.15 um
+       away) and the spare grid gave 83 groups (run 034)
+   * - clock tree with the memory clock gates
+     - fed one net above the leaf: the memories 40 to 47 ps behind their
+       registers at SS, 2,766 hold buffers, 93.8 uW of cell leakage after
+       the recovery. Fed two nets above: -9 to +1 ps at SS, -11 to -2 ps
+       at FF, every memory clock pin within 44.9 ps of slew, 2,038 hold
+       buffers (run 035)
+   * - routing, Vt recovery, spare stage, memory clocks and power
+     - no router violations, +15.0 ps of setup and +7.8 ps of hold on the
+       flow's extraction; 84 spare groups at release 2.1's places, the
+       spare check passed; map banks clocked in 0.45% of the workload's
+       cycles; cell leakage 87.9 uW after the recovery, about 4 uW over its
+       target (run 036)
+   * - whole sign-off of release 3.0, with ``--record``
+     - SIGNOFF PASS, 30 checks, ``frozen`` against release 2.2's final DEF
+       5 of 5, 50.70 mW at TT on the workload, 2.10% of IR drop, +20.5 ps
+       of setup at SS and +7.7 ps of hold at FF, 21 of 21 planted faults
+       caught (run 037)
+   * - own checks of release 3.0
+     - passed on run 037's layout: four-state reset, scan shift (9 chains,
+       4,785 flops), clock gating on the RTL and the final netlist, the
+       floorplan check, Vt mix (SLVT 21.29%, RVT 37.34%), leakage, the spare
+       check, the hand-off check, the map word reuse bench (13 cases) and
+       the memory clock check (13 runs) on the RTL and the final netlist,
+       and the memory power report
+   * - release run (``signoff run --release``) and clean-clone rebuild of
+       release 3.0, with the 24 planted faults
+     - run 038

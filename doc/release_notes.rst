@@ -1,6 +1,136 @@
 Margay-PQE release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 is a low-power revision of the base layers with release 2.2's
+function, MAP_STALE included. Each of the nine memories is clocked through
+a clock gate of its own, enabled by its chip enable, so its clock runs only
+in cycles in which it is read or written. A map bank is read in a pixel's
+map read stage only when the pixel needs a word that the bank does not
+already hold on its output (interface, section Memory clocks). The curve
+banks and PQ tables are read for every pixel as before. No cycle at the
+ports moves, and firmware sees release 2.2.
+
+The layout is new in every mask, inside release 2.2's outline. Each memory's
+gate is fed from the clock tree two nets above the nearest ungated leaf
+net, so the memories are clocked with the registers that drive them (-11 to
++1 ps from their mean at SS and FF, run 035). The sign-off compares the
+layout with release 2.2's final DEF, which ``make`` rebuilds from commit
+6cf1367 and checks by SHA-256 first, and requires the ports, pins, pin
+order, outline and M9 layer unchanged, and found them so (run 037).
+Release 2.2's patches are applied in place in the RTL, the model, the
+testbench and the four-state reset bench (run 033), and the locked
+testbench is release 2.2's, unchanged. A new bench tests the reuse of a
+held map word on the RTL and the final netlist, and a memory clock check
+counts every memory's clock pulses against the accesses that the model
+needs. The spare stage puts its 84 groups at release 2.1's places.
+
+Release 3.0 changes the GDS, the netlist, the SPEF, the timing views, the
+scan chains, the clock arrival at the registers and the power. The
+abstract's outline, pins and supply pins, the latency of 29 cycles, the
+800 ps grade and the port budgets are release 2.2's. The integration notes
+say what the top level must take in again.
+
+.. list-table:: Figures of release 3.0 (run 037 unless given) against release 2.2 (run 030 unless given)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 2.2
+   * - Setup at SS, ``func`` and ``shift``
+     - +20.5, +242.7 ps
+     - +21.7, +223.4 ps
+   * - Hold at SS, TT and FF
+     - +18.4, +11.2, +7.7 ps
+     - +16.3, +10.9, +5.8 ps
+   * - Latency, throughput on the workload
+     - 29 cycles, 1,247.7 Mpix/s
+     - 29 cycles, 1,247.7 Mpix/s
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 193.93, 196.68 ps
+     - 199.27, 209.41 ps
+   * - Clock skew, port skew
+     - 25.83, 16.08 ps
+     - 13.95, 8.96 ps
+   * - Power at TT on the workload, as the sign-off counts it (estimate)
+     - 50.70 mW (limit 57.0 mW), the memories 33.33 mW of it
+     - 68.87 mW, the memories 51.51 mW of it
+   * - Power at TT, each memory counted once (estimate)
+     - 30.66 mW with the kit views, 26.16 mW with the stated figures
+       scaled by clock share (run 036)
+     - 48.83 mW with the kit views (run 036), 37.40 mW with the stated
+       figures
+   * - Static IR drop on the worse rail (estimate)
+     - 2.10% (14.7 mV)
+     - 2.62% (18.3 mV)
+   * - Memory clocks on the workload, share of cycles
+     - map banks 0.45% each (limit 5%), curve banks 71.84%, PQ tables
+       71.32% (run 036)
+     - every cycle
+   * - Cells placed, cell area, utilization
+     - 35,356, 5,152.9 um2, 58.8%
+     - 35,680, 5,157.4 um2, 58.8%
+   * - Registers
+     - 4,789
+     - 4,785
+   * - SLVT and RVT share of the function's cells
+     - 21.29%, 37.34%
+     - 20.12%, 36.95%
+   * - TT leakage of the cells before and after the recovery
+     - 129.4, 87.9 uW (target missed by about 4 uW)
+     - 123.9, 83.8 uW
+   * - Scan flops
+     - 4,785 in 9 chains
+     - 4,781 in 9 chains, two of them spare flops
+   * - Spare groups, largest distance to a spare gate and a spare flop
+     - 84, 16.2 um, 56.9 um
+     - 84, 16.2 um, 58.3 um
+   * - Coverage of lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants caught, all and control logic
+     - 29 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - ``rtl`` compare points on random cycles
+     - 694 of 14,941
+     - 687 of 14,920
+   * - Own checks planted with faults
+     - 21 of 21 caught; 24 in the configuration, all planted by run 038
+     - 11 of 11
+
+Known limits
+~~~~~~~~~~~~
+
+- The cells leak 87.9 uW at TT after the Vt recovery, against a target of
+  release 2.2's 83.8 uW plus the leakage of the cells that release 3.0
+  adds, which is almost nothing, while the design has 324 fewer function
+  cells. The target is missed by about 4 uW. With 3.4 ps less setup slack
+  after routing than release 2.2, the recovery leaves 334 more cells SLVT
+  (run 036).
+- The sign-off adds each memory's stated figure whatever the memory does,
+  so 20.04 mW of its power figure cannot fall, and it counts the memories
+  twice, as in earlier releases. ``make memory-power`` gives the figure
+  with each memory counted once.
+- The curve banks and PQ tables do not reuse a held word, although their
+  pixel reads repeat the previous address in 67% to 91% of cases on the
+  workload. The power target is met without it, and the PQ tables' address
+  cycle has about 84 ps of slack for the comparison (implementation plan,
+  section Release 3.0).
+- The clock skew grew to 25.83 ps and the port skew to 16.08 ps, and the
+  clocks reach the registers 5.3 ps (``clk``) and 12.7 ps (``axi_clk``)
+  earlier at SS than in release 2.2 (run 037), so the top level must
+  balance its clocks again. The cause of the wider spread was not traced
+  (run 036).
+- Two mutants of the map word reuse logic survive the locked bench (10 and
+  101, run 037). Each only makes the map banks read more often, which no
+  port shows. The memory clock check fails on each, and both are planted
+  faults of the sign-off configuration.
+- The release runs are run 038.
+- The limits of release 2.1 on the spare cells' reach, the DRC windows and
+  the memories' typical-only views and missing layout hold as well.
+
 Release 2.2
 -----------
 
@@ -15,7 +145,8 @@ bits 8 to 12 alone.
 
 The bit was made from release 2.1's spare cells by changing metal and vias
 alone: two spare flops and eleven spare gates of five groups, listed pin by
-pin in ``eco/patch.csv`` and in the hand-off as ``margay_pqe_patch.csv``.
+pin in ``eco/patch.csv`` of commit 6cf1367 and in the hand-off as
+``margay_pqe_patch.csv``.
 No cell was added, removed, moved or resized, fill included: the sign-off
 compared the layout with release 2.1's final DEF and found the ports, pins,
 pin order, outline, base layers, clock tree and M9 layer unchanged, with 41

@@ -10,13 +10,14 @@ macro. Two copies serve one camera processor, and each takes half of a
 7680 x 4320 frame at 72 frames per second, so it must sustain at least
 1,195 Mpix/s.
 
-The function described here is that of release 2.2, which adds the
-STATUS bit MAP_STALE to release 2.1; releases 2.0 and 2.1 have the same
-function without that bit. The figures here are those of release 2.0,
-which releases 2.1 and 2.2 keep. Releases 1.0 and 1.1 run at
-1.0625 GHz for 995 Mpix/s, with the same function, latency and ports,
-except that release 1.0 leaves the pixel outputs unspecified while
-``pix_out_valid`` is 0.
+The function described here is that of releases 2.2 and 3.0. Release 2.2
+adds the STATUS bit MAP_STALE to release 2.1, and release 3.0 keeps release
+2.2's function and lowers its power by clocking each memory only when it is
+accessed. Releases 2.0 and 2.1 have the same function without MAP_STALE. The
+figures here are those of release 2.0, which releases 2.1 to 3.0 keep.
+Releases 1.0 and 1.1 run at 1.0625 GHz for 995 Mpix/s, with the same
+function, latency and ports, except that release 1.0 leaves the pixel
+outputs unspecified while ``pix_out_valid`` is 0.
 
 This document defines the function bit-exactly. The Python reference model
 in ``model/`` implements it, and every rounding point below appears there
@@ -172,7 +173,9 @@ class of (row, column). Corner (r, c) is in bank ``(r mod 2, c mod 2)``, at
 word ``(r >> 1) * bpr + (c >> 2)``, in bits 15:0 when ``(c >> 1) mod 2 = 0``
 and in bits 31:16 otherwise. ``bpr = (cols + 3) >> 2`` is the number of map
 beats in one corner row. Each pixel therefore reads one word of each bank in
-the same cycle.
+the same cycle. In release 3.0 a bank that still holds that word on its
+output from an earlier read of the same line is not read again, which
+changes no result (interface, section Memory clocks).
 
 A map fits when ``((rows + 1) >> 1) * bpr <= 256``. The largest frames are
 listed below. Firmware must not program a geometry whose map does not fit,
@@ -346,10 +349,10 @@ data, the blanking, the table accesses or the map stream.
    * - from the code-out register to the pins
      - 0 cycles (the register drives the pins)
 
-LATENCY is exactly 29 cycles in release 2.0, as in releases 1.0 and 1.1,
-because the top level delays the frame metadata by that count. The stage
-schedule is in the implementation plan. A pixel never waits: the pipeline
-has no stall, and a table or map access never delays a pixel.
+LATENCY is exactly 29 cycles in every release, because the top level delays
+the frame metadata by that count. The stage schedule is in the
+implementation plan. A pixel never waits: the pipeline has no stall, and a
+table or map access never delays a pixel.
 
 In every cycle in which ``pix_out_valid`` is 0, ``pix_out_data``,
 ``pix_out_sof`` and ``pix_out_eol`` are 0 as well, as the interface
@@ -364,7 +367,7 @@ Clocks and throughput
    :header-rows: 1
 
    * - Clock
-     - Release 2.0, at SS (0.63 V, 100 C)
+     - Releases 2.0 to 3.0, at SS (0.63 V, 100 C)
      - Releases 1.0 and 1.1
    * - ``clk``
      - 1.25 GHz, 800 ps
@@ -379,13 +382,22 @@ Clocks and throughput
 
 The testbench's workload run must measure at least 1,195 Mpix/s at 800 ps
 (995 Mpix/s at 941 ps in releases 1.0 and 1.1). Release 2.0 measured
-1,247.7 Mpix/s (run 021).
+1,247.7 Mpix/s (run 021), and release 3.0 the same (run 037).
 
 Power and IR drop analysis adds a stated power for each memory to what the
 kit's typical-only memory views give. It scales with the clock, and at
 1.25 GHz it is 3.53 mW for each 256x64, 2.36 mW for each 256x32 and
 1.18 mW for each 32x46 (3.0, 2.0 and 1.0 mW at 1.0625 GHz). These figures,
-and every result that rests on them, are estimates.
+and every result that rests on them, are estimates. The analysis adds them
+whatever the memories do, while the kit's views charge each edge of a
+memory's clock.
+
+In release 3.0 each memory is clocked only in the cycles in which it is
+read or written, and the block must draw at most 57.0 mW at TT on the
+testbench's workload run, as the sign-off counts it with the stated
+figures added (release 2.2: 68.87 mW). The map banks must be clocked in at
+most 5% of the workload's cycles, and in vertical blanking no memory may
+be clocked except by a map beat or a table access.
 
 Frames and blanking
 -------------------
@@ -464,8 +476,8 @@ stay set until firmware clears them or the core is reset.
    * - MAP_STALE
      - a pixel with sof reads the map banks when no map beat has been
        written into them since the previous sof pixel read them, or since
-       the core reset ended (release 2.2; release 2.1 and earlier lack the
-       bit)
+       the core reset ended (releases 2.2 and 3.0; release 2.1 and earlier
+       lack the bit)
 
 The frame counter counts captured sof pixels, modulo 2^16.
 

@@ -10,11 +10,13 @@ Expected codes come from the reference model, through the vector files in
 The bench needs no parameter override, DPI call, file write or reference into
 the design, so it runs unchanged on the RTL and on netlists.
 
-Release 2.0 runs release 1.1's bench unchanged, and the bench and its
-``tb/pending`` are locked; release 2.1 keeps them, and release 2.2 runs them
-with a patch (section Release 2.2: MAP_STALE). Release 1.1's bench is release
-1.0's with the check of idle pixel outputs added (section Releases 1.0 and
-1.1).
+The bench and its ``tb/pending`` are locked. Release 3.0 runs release
+2.2's bench unchanged, which is release 2.1's bench with the checks of
+MAP_STALE added (section Release 2.2: MAP_STALE), and adds a bench of its
+own for the reuse of a held map word (section Release 3.0). Release 2.0
+runs release 1.1's bench unchanged, and release 2.1 keeps it. Release 1.1's
+bench is release 1.0's with the check of idle pixel outputs added (section
+Releases 1.0 and 1.1).
 
 Running the bench
 -----------------
@@ -505,6 +507,20 @@ and in the netlist, and the check caught all four.
 The earlier rule, no pulse once drained, passed such a widened enable,
 because its extra pulses come while pixels are still in the pipeline.
 
+Release 3.0 adds a rule for the memories. The bench also probes the clock
+pin of each of the nine macros, and from the edge at which the pipeline
+has drained in the vertical blanking after frame 0 until frame 1 starts,
+which holds no beat and no table access, it requires every memory's clock
+to stay low in every high phase and to have no rising edge. It prints one
+count line per memory, and ``tools/gating_check.sh`` fails unless all
+nine lines are there, each judged over at least one edge, with no pulse
+and no rise. On release 3.0's RTL and final netlist every memory stayed
+idle through the 369 rises of that blanking (run 037). A copy with the
+enable of ``u_map.u_map_ee``'s gate tied high fails with
+``u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table
+access``, in the RTL and in the netlist, and run 037 planted both faults
+and the check caught them.
+
 ``make gating-power`` estimates the power of full-rate lines against
 drained blanking. On run 021's layout with its hand-off parasitics, at
 800 ps and TT, it gave 58.6 mW against 34.4 mW, 31.4 mW of it the
@@ -516,10 +532,10 @@ Other own checks
 ----------------
 
 The project's own scripts cover what the sign-off command does not
-measure. ``make own-checks`` runs them all on the final layout, which is
-release 2.1's layout with spares, and every one passed in run 024. The
-checks judge the function's cells and flops and count the spare cells
-apart.
+measure. ``make own-checks`` runs them all on the final layout, the layout
+with spares. The checks judge the function's cells and flops and count the
+spare cells apart. The results in the table are release 2.1's, where every
+one passed in run 024. Release 3.0's follow it.
 
 .. list-table::
    :header-rows: 1
@@ -576,11 +592,31 @@ apart.
        release 2.0. In run 020 it passed only once that was in (commit
        ed8d478).
 
+On release 3.0's layout every own check passed (run 037): the four-state
+reset check (STATUS reads 00002000 after the first sof pixel), the scan
+shift through 9 chains of 4,785 flops, the clock gating check on the RTL
+and the final netlist, the floorplan check, the Vt mix (SLVT 21.29%, RVT
+37.34%), the leakage (129.4 uW before the recovery, 87.9 uW after), the
+spare check (84 groups, gates within 16.2 um and flops within 56.9 um),
+the hand-off check, the map word reuse bench and the memory clock check on
+the RTL and the final netlist, and the memory power report. The leakage
+check requires only that the recovery lowers the leakage. Release 3.0's
+target on the cells' leakage after the recovery, release 2.2's 83.8 uW plus
+the cells that the change adds, is missed by about 4 uW, and no check of
+the project judges it (implementation plan, section Release 3.0). The miss
+stands in ``tb/pending`` as the project's own row
+``leakage_after_recovery``.
+
 Planted faults
 ~~~~~~~~~~~~~~
 
 The sign-off configuration plants a fault for each own check and requires
 the check to fail with a given line. The scripts are in ``tests/faults/``.
+Release 3.0's configuration plants 24: the twelve of release 2.1 below,
+the two of MAP_STALE, the three of the map word reuse bench and seven of
+the memory clocks (section Release 3.0). Run 037 planted 21 of them and
+caught all 21. The other three were added while it ran, and run 038 is the
+first to plant them.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +624,7 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
 
    * - Fault
      - Check
-     - Planted in run 024
+     - Result, in run 024 unless given
    * - every RVT cell of the final DEF made SLVT
      - Vt mix
      - caught
@@ -619,6 +655,16 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
    * - a spare NAND2's output joined to a function net with loads
      - spare cells
      - caught (``is loaded in the netlist``)
+   * - the reset of ``map_fresh`` removed (release 2.2 on)
+     - four-state reset
+     - caught in run 030
+   * - the MAP_STALE event tied to 0 in the RTL (release 3.0)
+     - testbench
+     - caught in run 037
+   * - the enable of ``u_map.u_map_ee``'s clock gate tied high, RTL and
+       netlist (release 3.0)
+     - clock gating
+     - caught in run 037 (two faults)
 
 A die one site wider keeps every pin and macro within the other checks'
 tolerance and the shape 2:1 within a thousandth, so only the exact outline
@@ -633,30 +679,32 @@ tests, the four-state reset check, the sign-off command's ``lock``,
 ``design``, ``bench``, ``coverage`` and ``mutants`` groups, the flow
 through placement with the placement checks in both modes, the equivalence
 check of the placed netlist against the RTL and the floorplan check, the
-early sign-off of the placed design, and the clock gating check on the RTL.
+early sign-off of the placed design, and on the RTL the clock gating check,
+the map word reuse bench and the memory clock check.
 
-``make signoff`` builds release 2.0's layout to GDS, checks that its final
-DEF is release 2.0's (SHA-256 d4b0a2a9), adds the spares, builds the
-hand-off views, then runs the whole sign-off
-(``signoff run signoff/margay_pqe.toml -j 8``) and ``make own-checks``. Run
-024 ran the same sign-off with ``--record`` on release 2.1's layout, then
-``make handoff`` and the own checks. It passed 30 checks, caught the 12
-planted faults and wrote its figures to the record, so its verdict is
-SIGNOFF PASS, and the own checks passed. Release 2.0's own runs are runs
-021 and 022.
+``make signoff`` first rebuilds release 2.2's layout from its commit and
+checks that its final DEF is release 2.2's (SHA-256 8a4e8b56), because the
+sign-off's frozen check compares release 3.0 with it. It then builds release
+3.0's layout to GDS, adds the spares, builds the hand-off views, runs the
+whole sign-off (``signoff run signoff/margay_pqe.toml -j 8``) and ``make
+own-checks``. Run 037 ran that sign-off on release 3.0's layout, with the
+record written: SIGNOFF PASS with 30 checks, and all 21 planted faults
+caught. The own checks passed on that layout. Release 3.0's release run and
+clean-clone rebuild are run 038. Release 2.1's own runs are runs
+024 and 026, release 2.2's runs 030 and 031.
 
 Earlier releases are not built from this tree's sources. ``make
-release-1.0``, ``make release-1.1`` and ``make release-2.0`` extract commit
-a126cda, 6f05d28 or 782ee69 into ``build/release-R/src``, run the lines of
+release-1.0`` to ``make release-2.2`` extract commit a126cda, 6f05d28,
+782ee69, baebb12 or 6cf1367 into ``build/release-R/src``, run the lines of
 that commit's own ``make signoff`` recipe one by one, then its ``make
-handoff``, and compare the final DEF with the one recorded in run 013, 015
-or 022. Each is judged against the lock that was in force at its release,
-which the folder beside the checkout keeps for each release, and each fails
-plainly, before any sign-off, when its commit or its lock is not found. A
-sign-off step counts only with SIGNOFF PASS. Release 2.0's tree is a clone
-at its commit, because its own ``make signoff`` rebuilds release 1.1 from
-git history. In run 025 all three rebuilt their recorded final DEFs with
-every sign-off run and own check passing.
+handoff``, and compare the final DEF with the one recorded in run 013, 015,
+022, 026 or 031. Each is judged against the lock that was in force at its
+release, which the folder beside the checkout keeps for each release, and
+each fails plainly, before any sign-off, when its commit or its lock is not
+found. A sign-off step counts only with SIGNOFF PASS. Release 2.0's tree is
+a clone at its commit, because its own ``make signoff`` rebuilds release 1.1
+from git history. In run 025 all three rebuilt their recorded final DEFs
+with every sign-off run and own check passing.
 
 Releases 1.0 and 1.1
 --------------------
@@ -685,10 +733,13 @@ this tree. ``make release-1.1`` rebuilds them from that commit.
 Release 2.2: MAP_STALE
 ----------------------
 
-Release 2.2 runs the locked bench with ``eco/bench.patch`` applied, and the
-reference model with ``eco/model.patch``. ``make eco-sources`` applies both
-to the copy of the sources in ``build/eco/src``. The release 2.1 bench in
-``tb/`` is unchanged and still runs on release 2.1's RTL.
+In release 2.2 the checks of MAP_STALE stood as a patch of the release 2.1
+bench (``eco/bench.patch``), beside a patch of the reference model
+(``eco/model.patch``), which that commit's ``make eco-sources`` applied to
+a copy of the sources. Release 3.0 applies both in place, so
+``tb/margay_pqe_tb.sv`` is that patched bench and equals the locked one
+(run 033). This section describes it as release 2.2 made it, with the file
+names of release 2.2's commit.
 
 The patched bench keeps a model of MAP_STALE to the cycle, written from the
 interface description (section Frames without a new map). A pixel captured
@@ -901,6 +952,9 @@ unchanged, passes all twelve runs on release 2.1's RTL.
 Equivalence and own checks of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The targets and files named here are those of release 2.2's commit, which
+``make release-2.2`` rebuilds.
+
 The sign-off's ``equiv`` compares the ECO layout's netlist with an
 incremental reference, release 2.1's synthesis with the patched RTL's cones
 of the three registers that the patch adds or changes (implementation
@@ -927,8 +981,206 @@ loaded) and one for the flag (its reset removed), and one taking the RTL
 change back out of the patched copy, on which the bench fails (``after the
 second frame: MAP_STALE 0 ...``). All were caught in run 030.
 
+Release 3.0
+-----------
+
+Release 3.0 runs the locked bench, release 2.2's, unchanged. The sign-off's
+``bench`` and ``gatesim`` checks run its twelve runs on the RTL, on the
+synthesized netlist and on the final netlist, and ``coverage`` and
+``mutants`` judge it. In run 037 every item passed: ``bench`` 16 of 16,
+``gatesim`` 24 of 24, 100% of lines and branches, and 29 of 30 mutants (19
+of 20 in control logic) caught, against bars of 26 and 14. The two survivors
+are listed in What is not covered. The bench drives the ports only, so it
+cannot see whether a memory is clocked, and none of its cases makes a held
+map word stale: a table access in a configured line is refused, and every
+beat arrives before a line start, which reads the banks again anyway. The
+reuse of a held map word (interface, section Memory clocks) therefore has a
+bench of its own, and a check counts every memory's clock pulses.
+
+Map word reuse bench
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/margay_reuse_tb.sv`` drives ``margay_pqe`` through its ports from a
+program of operations, ``tests/cases/reuse/program.hex``, which
+``tests/gen_reuse_cases.py`` writes from fixed seeds with the codes,
+register values and table words of the reference model
+(``tests/cases/reuse/README.rst`` gives the format). ``make reuse-bench``
+runs it in the four-state simulator on the RTL, and ``make
+reuse-bench-netlist`` on the final netlist without delays. The bench checks
+the codes, flags and latency of every pixel, the idle pixel outputs,
+``map_ready`` and every register and table read. It ends with ``REUSE
+PASS``, and the script fails without that line, when the program is
+missing, or when the simulation does not finish in 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - What it holds
+   * - ``setup``
+     - ID read and a full table load
+   * - ``gap beat``
+     - a 64 x 8 frame, then a ninth line with a gap after x = 20 in which
+       blanking opens and the first beat of a new map writes word 0 of banks
+       ee and eo; x = 21 to 63 use the new word
+   * - ``edge beat``
+     - the same beat, transferred at the edge after the capture of x = 21
+   * - ``map read ee``, ``map read oe``
+     - a table read of word 1 of bank ee or oe in the gap, where word 1
+       holds corners of a taller map loaded before the frame's own
+   * - ``map read held``
+     - a table read in the gap of word 0 of bank ee, the word that the bank
+       holds
+   * - ``map read cut``
+     - the read of ``map read ee`` with the AXI domain reset one
+       ``axi_clk`` cycle after its address handshake
+   * - ``curve write``, ``pq write``
+     - a write in the gap to the curve word or the G PQ word that the ninth
+       line reads, undone after the line
+   * - ``wide line``
+     - a 1,100 x 3 frame whose map words all differ, so that every line
+       crosses word boundaries at x = 384, 512, 896 and 1,024
+   * - ``core reset``
+     - a core reset as line 1 of a 1,100 x 2 frame starts, with its first
+       pixel in the map read stage, then a frame at once with no map
+       (MAP_STALE set)
+   * - ``axi reset``
+     - an AXI reset in mid-line, then one in vertical blanking followed at
+       once by the register writes and a frame with no map
+   * - ``no new map``
+     - a frame with no map and no reset (MAP_STALE set)
+
+The generator checks each case that makes a held word stale. It computes
+the codes with the stale word in place and stops unless every pixel after
+the gap differs, or 90% of the pixels past x = 384 in ``wide line``. On
+release 3.0's RTL and final netlist the bench passed all 13 cases (run
+037).
+
+An extra bench does not count for the sign-off's mutants, so each condition
+that makes a bank read again has a planted fault in ``tests/faults/``,
+and the sign-off configuration plants each one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault
+     - Condition dropped
+     - Caught by
+   * - ``reuse_any_address.patch``
+     - the word address comparison: a held word is reused whatever the
+       pixel's address
+     - reuse bench, ``wide line`` (run 037)
+   * - ``reuse_after_beat.patch``
+     - a beat into the bank
+     - reuse bench, ``gap beat`` (run 037)
+   * - ``reuse_unreset.patch``
+     - the reset of ``word_held``
+     - reuse bench, ``core reset`` (run 037)
+   * - ``reuse_after_table_read.patch``
+     - a table access to the bank
+     - memory clock check, the reuse bench's ``map read held`` (first
+       planted by the sign-off in run 038)
+   * - ``keep_map_word_across_lines.patch``
+     - the end of a line
+     - memory clock check (run 037)
+
+The last two change no output. A table read loads the bank's address
+register, so the next pixel's address comparison finds another word unless
+the table read the held word, which leaves the same word on the output.
+A word held across a line end is still the right word whenever its address
+matches. Only the count of clock pulses shows them.
+
+Memory clock check
+~~~~~~~~~~~~~~~~~~
+
+``tools/memory_clock_check.sh`` runs every run of the locked bench in the
+simulator inside ``tests/memclock/margay_memclock_tb.sv``, on the RTL or on
+a netlist, whose registers ``tests/memclock/netlist_probes.py`` finds. The
+wrapper models, cycle by cycle, the accesses that each memory needs: the
+pixel reads from the pixel ports, and the beats, table accesses and frame
+geometry from the beat buffer, the table ports and the shadow registers,
+never from a memory's own enable. It samples each macro's clock pin in the
+middle of every high phase and requires a pulse exactly where an access is
+needed and none elsewhere, with the pin low in every low phase.
+``tests/memclock/tally.py`` then requires every run to end with its
+bench's pass line (``BENCH PASS``, or ``REUSE PASS`` for the reuse bench)
+and its own, nine count lines with no missed and no extra
+pulse, and the map banks clocked in at most 5% of the workload's cycles,
+and writes each memory's share of the workload's cycles. The reuse
+bench's program runs as a 13th run, because only its mid-line gap puts a
+table access between two pixel reads of one word, and there the check
+requires the word to be read again after the access.
+
+``make memory-clocks`` runs the check on the RTL, as CI does, and ``make
+memory-clocks-netlist`` on the final netlist, and ``make own-checks`` runs
+both. On release 3.0 it passed on both, 13 runs each, in 11 minutes on the
+netlist (run 037). The sign-off plants its faults in the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - Check fails with
+     - Result
+   * - ``open_memory_clock_gate.sh``: the enable of ``u_map.u_map_ee``'s
+       gate tied high
+     - ``u_map.u_map_ee.u_macro pulsed with no access needed``
+     - caught in run 037
+   * - ``keep_map_word_across_lines.patch``: a held word kept past a line
+       end
+     - ``did not pulse for a pixel read, the first since a line end``
+     - caught in run 037
+   * - ``reuse_after_table_read.patch``: a table access no longer makes the
+       held word stale
+     - ``did not pulse for a pixel read, the first since a table access in
+       case map read held``
+     - first planted in run 038
+   * - ``keep_map_word_unread.patch``: a pixel read never marks the word as
+       held (mutant 10)
+     - ``u_map.u_map_ee.u_macro pulsed with no access needed in case gap
+       beat``
+     - first planted in run 038
+   * - ``clear_map_word_off_table.patch``: the held word dropped in every
+       cycle without a table access to the bank (mutant 101)
+     - ``u_map.u_map_oe.u_macro pulsed with no access needed in case gap
+       beat``
+     - first planted in run 038
+
+On the workload run (43,118 cycles) the check gave these shares (run 036):
+
+.. list-table:: Memory clocks on the workload (release 3.0)
+   :header-rows: 1
+
+   * - Memory
+     - Share of cycles clocked
+   * - four map banks
+     - 0.45% each, 195 edges (limit 5%)
+   * - two curve banks
+     - 71.84%
+   * - three PQ tables
+     - 71.32%
+
+The clock gating check holds every memory's clock idle in vertical
+blanking with no beat and no table access (section Clock gating check).
+
 What is not covered
 -------------------
+
+* Two mutants of the map word reuse logic survived the locked bench in run
+  037: 10, ``read_s2`` stuck at 0 as the condition that sets
+  ``word_held``, and 101, the table access condition that clears it
+  inverted. Both only make the map banks read more often, so no output
+  changes. The mutants check passed with them. The memory clock check
+  fails on each, and both stand as planted faults (section Memory clock
+  check).
+* The map word reuse bench and the memory clock check run on the final
+  netlist without cell delays, and the sign-off plants the memory clock
+  check's faults in the RTL only.
+* Release 3.0's target on the cells' leakage after the Vt recovery is
+  judged by no check of the project, and is missed by about 4 uW (run 036).
 
 * Release 1.0's bench does not check the idle pixel outputs, so a fault
   that shows only there is not caught on release 1.0. A clock gate that
@@ -949,7 +1201,12 @@ What is not covered
 * The equivalence checker left release 2.2's patched netlist against the
   patched RTL itself INCONCLUSIVE in four job variants (run 028); the
   proof goes through the incremental reference instead, and the ``rtl``
-  check compares with the patched RTL.
+  check compares with the patched RTL. ``make release-2.2-proof`` proves
+  the patched RTL EQUIVALENT to that reference (run 032), which, with the
+  sign-off's ``equiv`` of the ECO netlist against it (run 030), closes
+  release 2.2's chain from RTL to layout. The direct proof of the patched
+  RTL against the ECO netlist stays INCONCLUSIVE on one point
+  (``core_rdata[13]``) and is not needed.
 * Scan shift mode, ``scan_in`` and ``scan_out`` are not exercised by this
   bench, because the chains exist only in the layout. The scan shift check
   (``make scan-shift``, runs 006 and 021) shifts a pattern through every

@@ -1,5 +1,5 @@
 036 Release 3.0: routing, Vt recovery, spares, power and memory clocks
-=====================================================================
+======================================================================
 
 Layout of commit 403446c (the memory gates two nets above the leaf), four
 threads a stage and eight for routing. Release 2.2's figures are those of
@@ -119,3 +119,105 @@ release 2.2 (34,096 against 34,420). The target is missed by about
 against 33.3 ps), so 334 more cells stay SLVT (7,260 against 6,926).
 With the gates one net above the leaf (commit 5aefcae) the cells leaked
 93.8 uW after recovery.
+
+Repeated addresses in the curve banks and PQ tables
+---------------------------------------------------
+
+For the plan's optional reuse in the curve banks and PQ tables, the
+locked testbench's 12 runs were simulated on the RTL of commit 6e1aa92
+with monitors bound to the memories' input registers (nothing of ``rtl/``
+or ``tb/`` edited), counting the pixel reads whose address equals that
+memory's previous pixel read with no table access in between. A second
+count, taken at the address registers, agreed except for one read in the
+resets run.
+
+.. list-table:: Share of pixel reads that repeat the previous read's address
+   :header-rows: 1
+
+   * - Run
+     - Curve even
+     - Curve odd
+     - PQ R
+     - PQ G
+     - PQ B
+   * - smoke
+     - 89.2%
+     - 89.4%
+     - 68.5%
+     - 68.2%
+     - 69.7%
+   * - extremes
+     - 8.9%
+     - 8.9%
+     - 9.2%
+     - 9.8%
+     - 10.4%
+   * - twomaps
+     - 86.3%
+     - 86.2%
+     - 73.6%
+     - 74.5%
+     - 73.6%
+   * - bigmap
+     - 90.9%
+     - 91.1%
+     - 75.3%
+     - 77.7%
+     - 76.1%
+   * - widemap
+     - 88.4%
+     - 88.3%
+     - 71.2%
+     - 69.9%
+     - 70.6%
+   * - adapt_off
+     - 10.8%
+     - 10.8%
+     - 6.8%
+     - 6.6%
+     - 6.7%
+   * - workload
+     - 90.6%
+     - 90.4%
+     - 67.1%
+     - 67.7%
+     - 67.0%
+   * - blanking
+     - 89.1%
+     - 89.3%
+     - 68.4%
+     - 68.1%
+     - 69.6%
+   * - mapsync
+     - 75.5%
+     - 75.9%
+     - 55.1%
+     - 56.4%
+     - 60.6%
+   * - resets
+     - 88.6%
+     - 88.6%
+     - 70.6%
+     - 71.7%
+     - 69.5%
+   * - axi
+     - 11.1%
+     - 11.1%
+     - 7.2%
+     - 6.3%
+     - 6.9%
+   * - blankcycles
+     - 90.9%
+     - 98.6%
+     - 96.6%
+     - 97.8%
+     - 98.2%
+
+Pixel reads fill 71% of the workload's cycles, so the reuse would take
+about 9 mW more off the kit views there (share x 3.36 mW x 0.71 for each
+memory). On release 2.2's hand-off netlist and parasitics at SS, the
+curve banks' read address is formed in stage 10 with about 235 ps of
+slack (6 to 7 cells), the PQ tables' in stage 23 with only 84 to 86 ps (a
+leading-one search, a bit select and two multiplexers, 10 to 14 cells),
+where a same-cycle comparison would add about three gate levels. The
+reuse is not taken in release 3.0: the power goal is met without it.

@@ -5,141 +5,152 @@ processor. It turns merged scene-linear RGB (20 bits a component) into 12-bit
 SMPTE ST 2084 codes at one pixel per cycle, with a gain per pixel taken from
 a bilinearly interpolated adaptation map and a set of firmware-loaded local
 curves. The block `margay_pqe` is hardened as one flat ASAP7 macro with nine
-SRAM macros. Release 2.0 runs at 1.25 GHz (800 ps at SS, 0.63 V, 100 C) and
-takes release 1.1's place on the die unchanged at the top level: the same
-function, ports, pins, pin order, outline, M9 supply pins and latency of 29
-cycles. Release 2.1 is release 2.0 with 84 groups of spare cells in its
-base layers, for later fixes in metal and vias alone. Release 2.2 is the
-first such fix: STATUS bit 13, MAP_STALE, which tells firmware that a frame
-was adapted without a new map, made from 13 of those spares by changing
-metal and vias alone, so the processor's base masks stay as they are.
-Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps).
+SRAM macros, at 1.25 GHz (800 ps at SS, 0.63 V, 100 C).
 
-![Routed layout of release 2.2: memories outlined, spare cells in amber, the patch's used spares in pink and its nets in cyan and green](doc/layout.png)
+Release 3.0 is a low-power revision of the base layers. It has release
+2.2's function, STATUS bit 13 (MAP_STALE) included, now in the RTL itself.
+Each of the nine memories is clocked through a clock gate of its own, so
+its clock runs only in cycles with an access, and a map bank is read only
+when a pixel needs a word that the bank does not already hold on its
+output. Release 3.0 takes release 2.2's place on the die with the same
+ports, pins, pin order, outline, M9 supply pins and latency of 29 cycles,
+and no cycle at the ports moves.
 
-The close-up `doc/layout_patch.png` shows the region of the patch.
+Release 2.2 added MAP_STALE to release 2.1 by changing metal and vias
+alone, release 2.1 is release 2.0 with 84 groups of spare cells in its base
+layers, and release 2.0 is the 1.25 GHz grade of releases 1.0 and 1.1,
+which run at 1.0625 GHz (941 ps). Each earlier release is rebuilt from its
+own commit.
+
+![Routed layout of release 3.0: memories outlined and named, spare cells in amber, memory clock gates in yellow](doc/layout.png)
 
 ## Targets and results
 
-Release 2.2's figures come from its whole sign-off run 030 (ECO layout of
-run 028) and the DRC draws of run 029, release 2.1's from run 024 (repeated
-by the release run and a clean checkout of commit baebb12 in run 026, and
-rebuilt against its own lock in run 027), release 2.0's from run 021. Power,
-IR drop and memory paths rest on the memories' typical-only views and
-stated power, so they are estimates.
+Release 3.0's figures come from its whole sign-off run 037 on the layout of
+commit 403446c and from the project's own checks on that layout, release
+2.2's from its whole sign-off run 030, repeated by the release runs of run
+031. Power, IR drop and the memory paths rest on the memories'
+typical-only views and stated power, so they are estimates.
 
-| Target | Limit | Release 2.2, runs 028 to 030 | Release 2.1, runs 023 and 024 | Release 2.0, run 021 | Source |
-|---|---|---|---|---|---|
-| Setup at SS | slack >= 0 at 800 ps (`func`), 5 ns (`shift`) | +21.7 ps, +223.4 ps | +21.7 ps, +223.4 ps | +21.5 ps, +222.7 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +16.3 ps (SS), +5.8 ps (FF) | +16.9 ps, +5.9 ps | +19.7 ps, +5.9 ps | sign-off `slack` |
-| Latency, pixel-in to code-out | exactly 29 cycles | 29 cycles, spread 0 | the same | the same | bench, sign-off `goals` |
-| Throughput | >= 1,195 Mpix/s at 800 ps | 1,247.7 Mpix/s | 1,247.7 Mpix/s | 1,247.7 Mpix/s | bench `workload` |
-| Function | bit-exact against the model; 2.2: the new bit's tests on RTL and netlist, `equiv` and `rtl` | 12 runs pass on the patched RTL and on both netlists; `equiv` 4,785 of 4,785 registers against the incremental reference; `rtl` passes (687 of 14,920 points on random runs, as in 2.1) | 12 runs; `equiv`, `rtl` pass | the same | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
-| Metal only (2.2) | base layers, clock tree, ports, pins, pin order, outline, M9 as release 2.1's final DEF; 0 cells added, removed, moved or resized | unchanged, 7 of 7 items; 0, 0, 0, 0; 41 nets routed anew, 13 of them new | (2.1 against 2.0: placement and clock tree kept, 1,260 cells added) | | sign-off `frozen`, `goals` |
-| Clock arrival | 2.2: mean register arrival and skew of both clocks at SS and FF within 1 ps of release 2.1's | `clk` 199.3, 113.4 ps (-0.02, -0.01); `axi_clk` 209.4, 121.8 ps (+0.57, +0.29); clock skew 13.95 ps, port skew 8.96 ps | 199.3, 113.4; 208.8, 121.5; 13.97, 8.97 ps | 199.0; 208.7; 14.03, 9.18 ps | sign-off `clocks` |
-| Scan | full scan, every function flop in a chain | 4,781 flops in 9 chains, the two new flops included; chains 4 and 6 from 563 to 564; shift passes | 4,779 flops | 4,779 flops | `make eco-scan-shift` |
-| Spare cells | 2.2: used spares as the patch list, the rest as release 2.1 | 13 of 1,092 used (5 groups), none other loaded; gates still within 16.2 um and flops within 58.3 um of every cell | 84 groups, gates within 16.2 um, flops within 58.3 um | none | `make eco-spare-check` |
-| Timing views | within the read-back check's 2 ps of release 2.1's at every port, or explained | 588 figures a corner; only `s_axi_rdata[13]` moved more (+4.5 ps late at SS), from coupling to a rerouted decode, explained in `eco/view_differences.txt` | up to 4.5 ps from release 2.0's at the pixel outputs and map ports | | `make eco-views` |
-| Static IR drop per rail | <= 3% | 2.62% (18.3 mV) | 2.62% | 2.61% | sign-off `ir` |
-| SLVT, RVT share of cells | <= 32%, >= 35% of the function's cells | 20.12%, 36.95% | the same | the same | `scripts/vt_mix.py` on the final DEF |
-| TT leakage, standard cells | report before and after recovery | 123.9 uW before, 83.8 uW after (memories 1.16 mW) | the same | 123.9 uW, 83.5 uW | `scripts/leakage.py` |
-| Size, outline | at most 100,000 cells; 167.40 x 83.70 um, die <= 14,012 um2 | 35,680 placed cells, 5,157.4 um2, 58.8% of the core; 14,011 um2 | the same | 34,420 cells | sign-off `size`, `placement`, `goals` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 on the patched RTL | the same on release 2.1's | the same | sign-off `coverage`, `mutants` |
-| DRC, LVS, routing | clean | clean; DRC on 36 of 153 windows a draw; five draws cover 23 of the 27 windows that hold wiring of a changed net, and no seed draws the other four, over memories (c05r8, c09r6, c12r8, c13r8; run 029) | clean (36 of 153 windows) | clean | sign-off `drc`, `lvs`, `routing` |
-| Power at TT on the workload | | 68.9 mW counted by the sign-off; 37.4 mW with each memory once | 68.9 mW; 37.4 mW | 68.7 mW; 37.2 mW | sign-off `power`, `make memory-power` |
-| Own checks planted with faults | each caught | 11 of 11 (release 2.2), 12 of 12 (release 2.1) | 12 of 12 | 10 of 10 | sign-off `faults` |
-| Hand-off views read back | Liberty within a few ps of the layout | pass on release 2.2's views and parasitics | within 1.32 ps | within 1.32 ps | `make eco-handoff-check` |
+| Target | Limit | Release 3.0 | Release 2.2, runs 030 and 031 | Source |
+|---|---|---|---|---|
+| Setup at SS | slack >= 0 at 800 ps (`func`), 5 ns (`shift`) | +20.5 ps, +242.7 ps (run 037) | +21.7 ps, +223.4 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +18.4 ps (SS), +7.7 ps (FF) (run 037) | +16.3 ps (SS), +5.8 ps (FF) | sign-off `slack` |
+| Latency, pixel-in to code-out | exactly 29 cycles | 29 cycles, spread 0 (run 037) | 29 cycles, spread 0 | bench, sign-off `goals` |
+| Throughput | >= 1,195 Mpix/s at 800 ps | 1,247.7 Mpix/s (run 037) | 1,247.7 Mpix/s | bench `workload` |
+| Function | bit-exact against the model; the locked bench (release 2.2's) on the RTL and the final netlist; `equiv`, `rtl` | 12 runs pass on the RTL and both netlists; `equiv` and `rtl` pass, `rtl` with 694 of 14,941 points on random cycles (run 037) | 12 runs pass on the RTL and both netlists; `equiv`, `rtl` pass | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Map word reuse | the reuse bench on the RTL and the final netlist; a planted fault for each condition that reads a bank again, caught | 13 cases pass on the RTL and the final netlist; the faults of the address, the beat, the reset and the line end caught (run 037); the table access's fault and the two mutants' faults planted by the release run 038 | (no reuse) | `make reuse-bench`, `make reuse-bench-netlist`, memory clock check, sign-off `faults` |
+| Drop-in | ports, pins, pin order, outline and M9 as release 2.2's final DEF (8a4e8b56) | unchanged, 5 of 5 items (run 037) | (metal only against release 2.1: 0 cells added, removed, moved or resized) | sign-off `frozen` |
+| Power at TT on the workload | at most 57.0 mW (sign-off `power_mw`) | 50.70 mW, the memories 33.33 mW of it (kit views 13.29, stated figures 20.04) (run 037) | 68.87 mW, the memories 51.51 mW | sign-off `power`, `goals` |
+| Power with each memory counted once | report | 30.66 mW with the kit views, 26.16 mW with the stated figures scaled by clock share (run 036) | 48.83 mW with the kit views (run 036), 37.40 mW with the stated figures (run 030) | `make memory-power` |
+| Memory clocks | edges per memory as a share of the workload's cycles; map banks at most 5% | map banks 0.45% each, curve banks 71.84%, PQ tables 71.32% (run 036) | every cycle (ungated `clk`) | `make memory-clocks` |
+| Memory clocks in blanking | every memory's clock idle in vertical blanking with no beat and no table access | idle in all 369 rises, on the RTL and the final netlist (run 037) | (ungated) | `make gating` |
+| Repeated curve and PQ addresses | share of pixel reads that repeat the previous read's address, reported | workload: curve banks 90.6% and 90.4%, PQ tables 67.0% to 67.7%; not used (see Status) | | count on the RTL (run 036) |
+| Static IR drop per rail | <= 3% | 2.10% (14.7 mV) (run 037) | 2.62% (18.3 mV) | sign-off `ir` |
+| SLVT, RVT share of cells | <= 32%, >= 35% of the function's cells | 21.29%, 37.34% (run 037) | 20.12%, 36.95% | `make vt-mix` |
+| TT leakage, standard cells | before and after recovery; after at most 83.8 uW plus the added cells' | missed by about 4 uW: 129.4 uW before, 87.9 uW after (memories 1.16 mW) (runs 036, 037) | 123.9 uW before, 83.8 uW after (memories 1.16 mW) | `make leakage` |
+| Size, outline | at most 100,000 cells; 167.40 x 83.70 um | 35,356 placed cells, 58.8% of the core (run 037); 167.40 x 83.70 um | 35,680 placed cells, 58.8% of the core | sign-off `size`, `placement`, `frozen` |
+| Scan | full scan, every function flop in a chain | 4,785 flops in 9 chains (run 037) | 4,781 flops in 9 chains | `make scan-shift` |
+| Spare cells | 84 groups at release 2.1's places; gates within 17 um, flops within 60 um of every function cell | 84 groups; gates within 16.2 um, flops within 56.9 um (run 037) | 84 groups; gates within 16.2 um, flops within 58.3 um | `make spare-check` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 (run 037) | 100% and 100%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| DRC, LVS, routing | clean | clean, DRC on 36 of 153 windows (run 037) | clean (DRC on 36 of 153 windows a draw) | sign-off `drc`, `lvs`, `routing` |
+| Own checks planted with faults | each caught | 21 of 21 (run 037); 24 in the configuration, all planted by the release run 038 | 11 of 11 | sign-off `faults` |
+| Clock skew, port skew | reported to the top level | 25.83 ps, 16.08 ps (run 037) | 13.95 ps, 8.96 ps | sign-off `clocks` |
+| Hand-off views read back | Liberty within 2 ps of flat timing | pass (run 037) | pass | `make handoff-check` |
 
 ## Status
 
-Release 2.2, commit 6cf1367, adds MAP_STALE to release 2.1 as a change of
-metal and vias. `signoff run --release` on that commit gave SIGNOFF PASS
-with 31 checks and nothing open for both configurations: release 2.2's
-(`signoff/margay_pqe_eco.toml`), whose frozen check holds base layers and
-clock tree against release 2.1's final DEF, and release 2.1's, which the
-same tree still builds (run 031). The whole sign-off run 030 wrote release
-2.2's record, caught its 11 planted faults, and every own check passed on
-the patched sources and the ECO layout. A fresh clone of that commit
-rebuilt release 2.0's, 2.1's and 2.2's final DEFs (d4b0a2a9, ae6f5675,
-8a4e8b56) and netlists bit for bit with `make signoff`, passed both
-sign-offs with their records repeated and every own check, and `make
-handoff` was up to date (run 031). CI (`.ci/run` with an empty HOME)
-passed on a clean clone in 559 s. The
-patch rewires 13 spares (`eco/patch.csv`), each chosen by a timed trial
-before the detailed route (`eco/patch_timing.txt`, run 028), and adds no,
-removes no, moves no and resizes no cell.
+Release 3.0 is not signed off yet. The whole sign-off run 037 on its
+layout gave SIGNOFF PASS with 30 checks, the record written, the power goal
+met (50.70 mW against 57.0 mW) and all 21 planted faults caught, and every
+own check passed on that layout. The cell leakage after the Vt recovery
+misses its target by about 4 uW, and the release run with `--release` and
+the rebuild from a clean clone are run 038.
 
-Release 2.1, commit baebb12, is signed off (runs 024 and 026), and `make
-release-2.1` rebuilt it from its commit against its own lock with its
-final DEF (ae6f5675) bit for bit and every check passing (run 027). `make
-signoff` in this tree still builds and signs off release 2.1 beside
-release 2.2.
-
-Releases 1.0 (commit a126cda), 1.1 (commit 6f05d28) and 2.0 (commit
-782ee69) are rebuilt from their own commits by `make release-1.0`,
-`make release-1.1` and `make release-2.0`, each against the lock in force
-at its release, and each gave its recorded final DEF bit for bit with
-every sign-off run and own check passing (run 025).
+Done for release 3.0:
+- Release 2.2's change is folded into the RTL, the model, the testbench and
+  the four-state reset bench, so the tree's testbench equals the locked
+  one. On the folded sources the lock, design and bench checks, coverage
+  and mutants passed (30 of 30, 20 of 20), with 66 model tests (run 033).
+- Each memory's clock gate is fed from the tree two nets above the nearest
+  ungated leaf net (`memory_gate_levels 2`, commit 403446c) and drives its
+  memory through a buffer of the leaf buffer's size. The memories then
+  arrive with the registers that drive them, -11 to +1 ps from their mean
+  at SS and FF, every memory clock pin has 44.9 ps of slew or less, and
+  hold repair at the tree inserts 2,038 buffers (run 035). Fed one net
+  above the leaf, the gates put the memories 40 to 47 ps behind their
+  registers at SS, took 2,766 hold buffers and left the cells leaking
+  93.8 uW after the recovery, so that layout was left (run 035).
+- The first stage of the core reset synchronizer and the inverter in front
+  of it are placed beside `rst_n` (commit 5aefcae), and the worst setup
+  path of `shift` keeps +242.7 ps (run 037).
+- The spare stage puts its 84 groups at release 2.1's places, and the spare
+  check passes (run 037).
+- `make release-2.2` rebuilt release 2.2 from its commit against its own
+  lock, both of its sign-offs passing and its final DEF bit for bit
+  (8a4e8b56, run 032). Release 3.0's drop-in check against that DEF passed
+  (run 037).
+- Release 2.2's chain from RTL to layout is closed. `make
+  release-2.2-proof` proves release 2.2's patched RTL EQUIVALENT to the
+  incremental reference in 49 s, and NOT-EQUIVALENT with one gate of the
+  reference changed (run 032), and the sign-off's `equiv` proved the ECO
+  netlist against that reference (run 030). The direct proof of the
+  patched RTL against the ECO netlist stays INCONCLUSIVE on one point
+  (`core_rdata[13]`), and is not needed.
+- The map word reuse bench and the memory clock check run in CI on the RTL
+  and in `make own-checks` on the RTL and the final netlist, and passed on
+  both (run 037).
 
 Open, and not hidden by the figures above:
-- The sign-off's `equiv` compares release 2.2's layout with an incremental
-  reference, release 2.1's synthesis with the patched RTL's cones of the
-  three registers that the patch adds or changes, not with a full
-  synthesis of the patched RTL: against the full synthesis the solver left
-  the next state of 97 registers of the curve's products undecided (run
-  028). The `rtl` check compares the layout with the patched RTL itself.
-- The equivalence checker proves the patched netlist before its detailed
-  route against that reference, but against the patched RTL itself it
-  stayed INCONCLUSIVE in four job variants, while the same job proves
-  release 2.1's netlist against release 2.1's RTL in a minute; the cause
-  was not found (run 028).
-- One port of release 2.2's views moved more than 2 ps from release 2.1's:
-  `s_axi_rdata[13]`, +4.5 ps late at SS, from coupling to the rerouted
-  STATUS decode (`eco/view_differences.txt`). The top level should time
-  with release 2.2's views.
-- The bench cannot make a map beat wait in the buffer across a sof
-  pixel's read, which the interface's rules rule out; that case of the
-  plan is shown by an assertion and a directed attempt.
+- The cells leak 87.9 uW at TT after the Vt recovery, and the target is
+  release 2.2's 83.8 uW plus the cells that the change adds. Those add
+  almost nothing (nine clock gates of 0.3 nW each and the held-word logic),
+  and the design has 324 fewer function cells than release 2.2, so the
+  target is missed by about 4 uW. After routing, 3.4 ps less setup slack
+  was left for the recovery to spend (29.9 against 33.3 ps), so 334 more
+  cells stay SLVT (7,260 against 6,926) (run 036). The memories leak
+  1.16 mW, as in release 2.2. The miss stands in `tb/pending`, the list of open items, as the
+  project's own row `leakage_after_recovery`.
+- The release runs are run 038. The three planted faults added after
+  run 037 (`memclock_map_word_after_table_read`,
+  `memclock_map_word_never_held`, `memclock_map_word_cleared_off_table`)
+  are first planted by the sign-off there.
+- The curve banks and PQ tables do not reuse a held word. On the workload
+  their pixel reads repeat the previous read's address in 90.6% and 90.4%
+  (curve) and 67.0% to 67.7% (PQ) of cases, which would take about 9 mW
+  more off the kit views. This is not taken in release 3.0, because the
+  power target is met without it and because the PQ tables' read address
+  is formed in a cycle with only about 84 ps of slack, where a comparison
+  in the same cycle costs about three gate levels. A reuse in the curve
+  banks alone (about 4 mW), whose address cycle has about 235 ps, is the
+  first candidate for a later revision (implementation plan, section
+  Release 3.0).
+- The clock skew grew from 13.95 to 25.83 ps and the port skew from 8.96
+  to 16.08 ps, and the mean register arrival at SS moved from 199.27 to
+  193.93 ps on `clk` and from 209.41 to 196.68 ps on `axi_clk` (run 037),
+  so the top level must balance its clocks again. The cause of the wider
+  spread was not traced (run 036). Timing closes with it.
+- Two mutants of the reuse logic survive the locked bench (10 and 101, run
+  037). Each only makes the map banks read more often, which no port
+  shows. The memory clock check fails on each, and both stand as planted
+  faults (`keep_map_word_unread.patch`, `clear_map_word_off_table.patch`).
+- The kit's memory views carry clock-pin power, and the sign-off adds the
+  specification's stated figures on top whatever the memories do, so its
+  power and IR drop count the memories twice. The stated figures
+  (20.04 mW) cannot move.
 - No grid of spare cells meets the rule that a spare serve a control path
   with 47 ps of slack. The kit's RVT AND2, OR2 and buffer add 43 to 46 ps
-  before any wire, and a NAND2 reaches 6.7 um, an inverter 8.8 um
-  (`make spare-reach`). The groups keep a 12 um pitch, every function cell
-  lies within 16.2 um of a spare gate, where a spare needs 69 to 91 ps of
-  slack, and the tightest paths can take only an inverting spare close to
-  the net that a fix cuts.
-- The spare flops sit only on the 38 ungated leaves with room for them
-  within the clock skew and port skew, so they lie up to 58.3 um from a
-  function cell. Their bound of 60 um is the measured spread, not a
-  derived reach.
-- Release 2.1's timing views differ from release 2.0's by up to 4.5 ps at
-  SS at the pixel outputs and map ports, more than the read-back check's
-  2 ps, because port registers on leaves with spare flops arrive up to
-  2.5 ps later; the port skew stays within release 2.0's (run 025). The
-  top level must be timed again with release 2.1's views.
-- Hold at SS fell by 2.8 ps in release 2.1, on a scan input path whose
-  capturing register's leaf carries three spare flops and arrives 1.4 ps
-  later; the rest of the loss was not traced. The block's worst hold is at
-  FF and unchanged.
-- The kit's memory views carry clock-pin power, and the sign-off command
-  adds the specification's stated figures on top, so its power and IR drop
-  count the memories twice (51.5 mW of the block's 68.9 mW). The
-  integration notes give the block's power with each memory counted once
-  (37.4 mW), derived from the same run.
-- The sign-off's `rtl` check proves all but 690 of 14,914 compare points
-  of the final netlist against the RTL and covers those, in the curve's
-  blend, by 20,000 random cycles. The equivalence check of the placed
-  netlist in CI is a full proof.
-- The layout with the hand-written map products ends with more SLVT cells
-  (20.1% against 17.8%) and more cell leakage after the recovery (83.5
-  against 72.1 uW at TT) than run 020's layout of synthesis's own products
-  (runs 020 and 021).
-- The DRC deck samples 36 of the die's 153 windows a draw, and 17 windows,
-  14 of them over memories, were drawn by none of 62 seeds. Release 2.2's
-  changed nets lie in 27 windows; five draws (seeds 0, 11, 20, 22, 41)
-  checked 23 of them clean, and four, c05r8, c09r6, c12r8 and c13r8, which
-  hold only straight M6 segments of `net361`, `net405` and
-  `u_map.sof_s2_n` over memories, no draw covered (run 029). The memories
+  before any wire (`make spare-reach`), so the tightest paths can take
+  only an inverting spare close to the net that a fix cuts. The spare
+  flops' bound of 60 um is a measured spread, not a derived reach.
+- The sign-off's `rtl` check covers 694 of 14,941 compare points, in the
+  curve's blend, by 20,000 random cycles rather than proof (run 037). The
+  equivalence check of the placed netlist in CI is a full proof.
+- The DRC deck samples 36 of the die's 153 windows a draw. The memories
   have no layout in the kit, so the GDS holds them as empty cells.
+
+Release 2.2's own limits (its equivalence reference and the one port of
+its views that moved) stay with it in the release notes.
 
 ## Releases
 
@@ -149,41 +160,47 @@ Open, and not hidden by the figures above:
 | 1.1 | 6f05d28 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 014, 015, 025 |
 | 2.0 | 782ee69 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 016 to 022, 025 |
 | 2.1 | baebb12 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 023 to 026 |
-| 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open | 027 to 031 |
+| 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open; final DEF 8a4e8b56 rebuilt by `make release-2.2` | 027 to 032 |
+| 3.0 | (to be set) | not yet: SIGNOFF PASS without `--release` (run 037), the cell leakage target missed by about 4 uW; `signoff run --release` and the clean-clone rebuild: run 038 | 033 to 038 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
-Vt mix and leakage before and after the recovery; release 2.1 also hands
-over its spare list and the delays of the spare kinds, and release 2.2 the
-spare list with the used spares marked, the patch list and the scan chain
-list. `make handoff` writes release 2.2's into `build/handoff/` and `make
-handoff-2.1` release 2.1's into `build/handoff-2.1/`, and `make
-release-1.0`, `make release-1.1`, `make release-2.0` and `make
-release-2.1` write the earlier releases' into their own trees under
+Vt mix and leakage before and after the recovery, with the spare list, the
+delays of the spare kinds and the scan chain list. `make handoff` writes
+release 3.0's into `build/handoff/`. `make release-1.0` to `make
+release-2.2` write the earlier releases' into their own trees under
 `build/`. `doc/integration.rst` tells firmware and the top level what
-release 2.2 changes and what it keeps, and `doc/release_notes.rst` lists
+release 3.0 changes and what it keeps, and `doc/release_notes.rst` lists
 the views, how each was made and checked, and the known limits.
 
 ## Using the repository
 
+You build release 3.0 with `make signoff`. It first rebuilds release 2.2's
+layout from its commit and checks its final DEF by SHA-256, because the
+drop-in check compares release 3.0 with it, then builds release 3.0's
+layout from a clean checkout, runs the whole sign-off and the project's
+own checks.
+
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the model's properties, the four-state reset check, the testbench, coverage and mutants through the sign-off command, the flow through placement with equivalence and the floorplan check, the early sign-off of the placed design, and the clock gating check on the RTL; then the same on release 2.2's patched sources (model, four-state reset, bench with coverage and mutants, clock gating) |
-| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, Vt recovery and ECO (release 2.0's layout), GDS, the spare stage (release 2.1's layout), the metal-only patch (release 2.2's layout), the synthesis of the patched RTL, both releases' hand-off views |
-| `make eco-sources`, `make eco-layout`, `make eco-reference`, `make eco-equivalence` | release 2.2: the patched copy of the sources in `build/eco/src`; the patch of `eco/patch.csv` on release 2.1's routed layout with its trial timing, detailed route and GDS; the incremental reference of the equivalence checks; the proof of the patched netlist against it |
-| `make eco-own-checks`, `make eco-views` | the own checks on release 2.2's patched sources and layout; its timing views against release 2.1's, port by port |
-| `make spares` | the spare stage alone on release 2.0's final layout, with the clock figures before and after |
-| `make signoff` | the layouts from a clean checkout, then for release 2.1 and release 2.2 the whole sign-off run and the project's own checks |
-| `make handoff`, `make handoff-2.1` | release 2.2's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, reports, spare, patch and chain lists) in `build/handoff/`, and release 2.1's in `build/handoff-2.1/` |
+| `make test` | what CI runs: the model's properties, the four-state reset check, the testbench with coverage and mutants through the sign-off command, the flow through placement with equivalence and the floorplan check, the early sign-off of the placed design, the clock gating check, the map word reuse bench and the memory clock check on the RTL |
+| `make layout` | synthesis, floorplan, power grid, scan, placement, clock trees with the memory clock gates, routing, Vt recovery and ECO, GDS, the spare stage and the hand-off views |
+| `make signoff` | release 2.2's layout for the drop-in check, release 3.0's layout, the whole sign-off run and `make own-checks` |
+| `make release-2.2-layout` | release 2.2's layout alone from its commit, with its SHA-256 check |
+| `make release-2.2-proof` | the proof of release 2.2's patched RTL against the incremental reference of its sign-off's `equiv`, and the same with one gate of the reference changed, which must fail |
+| `make spare-places` | `flow/spare_places.txt` from release 2.1's spare list, as release 2.2's rebuilt tree holds it |
+| `make reuse-bench`, `make reuse-bench-netlist` | the map word reuse bench on the RTL and on the final netlist |
+| `make memory-clocks`, `make memory-clocks-netlist` | the memory clock check on the RTL and on the final netlist: each memory's clock pulses against the accesses that the model needs, on the 12 runs of the locked bench and on the reuse bench, with each memory's share of the workload's cycles |
+| `make handoff` | release 3.0's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, reports, spare and scan chain lists) in `build/handoff/` |
 | `make handoff-check` | the hand-off views read back as the integrator reads them, against the layout and the last sign-off run's parasitics |
 | `make spare-check` | the spare cells of the final layout against the spare list, with the distance map |
 | `make spare-reach`, `make spare-timing` | the reach of each spare kind on the tightest control paths, and the delays of the spare kinds at SS and FF |
 | `make memory-power` | the last whole sign-off run's power with each memory counted once |
-| `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-2.1` | the earlier releases from their commits against their own locks: layout, sign-off, own checks and hand-off views, and their final DEFs against the recorded ones |
-| `make bench` | the testbench alone, through the sign-off command |
+| `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-2.1`, `make release-2.2` | the earlier releases from their commits against their own locks: layout, sign-off, own checks and hand-off views, and their final DEFs against the recorded ones |
+| `make bench`, `make function` | the testbench alone through the sign-off command, and with coverage and mutants |
 | `make bench-runs` | the testbench runs in Verilator, or those named in `RUNS` (for example `RUNS="smoke resets"`) |
-| `make own-checks` | the project's own checks on the final layout |
-| `make gating`, `make gating-power` | the clock gating check, and the power estimate of blanking against active lines |
+| `make own-checks` | the project's own checks on the final layout, the reuse bench and the memory clock check on the RTL and the final netlist, and the memory power |
+| `make gating`, `make gating-power` | the clock gating check, with the memories' clocks in blanking, and the power estimate of blanking against active lines |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
@@ -204,13 +221,12 @@ rest, and Python 3 runs the reference model.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, implementation plan, integration notes, verification plan, design review record, release notes |
-| `rtl/` | the SystemVerilog of the block, one module per file, as frozen for release 2.0 and kept in release 2.1 |
-| `eco/` | release 2.2's change: patches of the RTL, model, bench and four-state bench, the gate-level patch list with its trial timing, the registers it changes, and the explained view differences |
+| `rtl/` | the SystemVerilog of the block, one module per file |
 | `model/` | the bit-exact reference model and the generator of the constant tables |
-| `tb/`, `tests/` | the top-level testbench, unit benches, vectors (`tests/cases/`, generated by `tests/gen_cases.py`), the four-state, scan shift and clock gating benches, and the faults planted in the own checks (`tests/faults/`) |
+| `tb/`, `tests/` | the top-level testbench, the map word reuse bench, unit benches, vectors (`tests/cases/`, generated by `tests/gen_cases.py` and `tests/gen_reuse_cases.py`), the four-state, scan shift, clock gating and memory clock benches, and the faults planted in the own checks (`tests/faults/`) |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pin file, power grid, scan, placement, clock tree, routing, Vt recovery, ECO, spare and GDS stages |
+| `flow/` | floorplan, pin file, power grid, scan, placement, clock tree, routing, Vt recovery, ECO, spare and GDS stages, and the spare group places |
 | `signoff/` | the sign-off configuration, its locked limits and the open items |
-| `scripts/` | the project's own checks (Vt mix, leakage, floorplan, scan chains, flops behind the clock gates, gating power, hand-off views, spare cells), the spare reach and delays, the memory power, the endpoint table and the rebuild of earlier releases |
+| `scripts/` | the project's own checks (Vt mix, leakage, floorplan, scan chains, flops behind the clock gates, gating power, hand-off views, spare cells), the spare places, reach and delays, the memory power, the endpoint table and the rebuild of earlier releases |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
