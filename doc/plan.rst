@@ -2027,5 +2027,7 @@ release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 037.
        the memory clock check (13 runs) on the RTL and the final netlist,
        and the memory power report
    * - release run (``signoff run --release``) and clean-clone rebuild of
-       release 3.0, with the 24 planted faults
-     - run 038
+       release 3.0 (commit 7eb2d7c), with the 24 planted faults
+     - run 038: SIGNOFF PASS with 31 checks and nothing open, 24 of 24
+       faults caught, record 21 of 21; the clean clone rebuilt both final
+       DEFs bit for bit and passed the sign-off and every own check

@@ -4,7 +4,8 @@ Margay-PQE release notes
 Release 3.0
 -----------
 
-Release 3.0 is a low-power revision of the base layers with release 2.2's
+Release 3.0 (commit 7eb2d7c, signed off with ``--release`` in run 038) is a
+low-power revision of the base layers with release 2.2's
 function, MAP_STALE included. Each of the nine memories is clocked through
 a clock gate of its own, enabled by its chip enable, so its clock runs only
 in cycles in which it is read or written. A map bank is read in a pixel's
@@ -97,7 +98,7 @@ say what the top level must take in again.
      - 694 of 14,941
      - 687 of 14,920
    * - Own checks planted with faults
-     - 21 of 21 caught; 24 in the configuration, all planted by run 038
+     - 24 of 24 caught (run 038)
      - 11 of 11
 
 Known limits
@@ -127,7 +128,6 @@ Known limits
   101, run 037). Each only makes the map banks read more often, which no
   port shows. The memory clock check fails on each, and both are planted
   faults of the sign-off configuration.
-- The release runs are run 038.
 - The limits of release 2.1 on the spare cells' reach, the DRC windows and
   the memories' typical-only views and missing layout hold as well.
 

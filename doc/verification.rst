@@ -615,8 +615,8 @@ the check to fail with a given line. The scripts are in ``tests/faults/``.
 Release 3.0's configuration plants 24: the twelve of release 2.1 below,
 the two of MAP_STALE, the three of the map word reuse bench and seven of
 the memory clocks (section Release 3.0). Run 037 planted 21 of them and
-caught all 21. The other three were added while it ran, and run 038 is the
-first to plant them.
+caught all 21. The other three were added while it ran; run 038 planted
+all 24 and caught them.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +690,10 @@ whole sign-off (``signoff run signoff/margay_pqe.toml -j 8``) and ``make
 own-checks``. Run 037 ran that sign-off on release 3.0's layout, with the
 record written: SIGNOFF PASS with 30 checks, and all 21 planted faults
 caught. The own checks passed on that layout. Release 3.0's release run and
-clean-clone rebuild are run 038. Release 2.1's own runs are runs
+clean-clone rebuild are run 038 on commit 7eb2d7c: SIGNOFF PASS with
+``--release``, 31 checks, nothing open, 24 of 24 faults caught, and a clean
+clone that rebuilt the final DEFs bit for bit and passed every own check.
+Release 2.1's own runs are runs
 024 and 026, release 2.2's runs 030 and 031.
 
 Earlier releases are not built from this tree's sources. ``make

@@ -37,3 +37,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 035-clock-tree,403446c,18,clock tree with the memory gates (release 3.0),34.4,0.0,284.5,5.1,,,,,"gates one net above the leaf: memories 40-47 ps behind their registers at SS; two nets above: -9 to +1 ps at SS, -11 to -2 ps at FF; every memory clock pin within 44.9 ps of slew; 2,038 hold buffers"
 036-route-spares-power,403446c,18,routing Vt recovery spares power and memory clocks (release 3.0),15.0,0.0,,7.8,0,0,,,"84 spare groups at release 2.1's places, spare check pass (flops 56.9 um); map banks clocked in 0.45% of the workload's cycles, curve 71.84%, PQ 71.32%; cells leak 87.9 uW after recovery (target about 83.8, missed by about 4 uW)"
 037-whole-signoff,403446c,18,sign-off (whole) with --record (release 3.0),20.5,0.0,,7.7,0,0,5152.9,58.8,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 2.2, faults 21/21; power 50.70 mW against 57.0; IR 2.10%; clock skew 25.8 ps, port skew 16.1 ps; mutants 29/30 and 19/20, the two survivors caught by the memory clock check; own checks pass"
+038-release-3.0,7eb2d7c,18,release run clean-clone rebuild and CI (release 3.0),20.5,0.0,,7.7,0,0,5152.9,58.8,"signoff --release PASS, 31 checks, nothing open, faults 24/24, record 21/21; clean clone make signoff and make handoff in 49 min: release 2.2's final DEF 8a4e8b56 and release 3.0's d67f0e3e and netlist bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 7 min 40 s"

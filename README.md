@@ -39,7 +39,7 @@ typical-only views and stated power, so they are estimates.
 | Latency, pixel-in to code-out | exactly 29 cycles | 29 cycles, spread 0 (run 037) | 29 cycles, spread 0 | bench, sign-off `goals` |
 | Throughput | >= 1,195 Mpix/s at 800 ps | 1,247.7 Mpix/s (run 037) | 1,247.7 Mpix/s | bench `workload` |
 | Function | bit-exact against the model; the locked bench (release 2.2's) on the RTL and the final netlist; `equiv`, `rtl` | 12 runs pass on the RTL and both netlists; `equiv` and `rtl` pass, `rtl` with 694 of 14,941 points on random cycles (run 037) | 12 runs pass on the RTL and both netlists; `equiv`, `rtl` pass | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
-| Map word reuse | the reuse bench on the RTL and the final netlist; a planted fault for each condition that reads a bank again, caught | 13 cases pass on the RTL and the final netlist; the faults of the address, the beat, the reset and the line end caught (run 037); the table access's fault and the two mutants' faults planted by the release run 038 | (no reuse) | `make reuse-bench`, `make reuse-bench-netlist`, memory clock check, sign-off `faults` |
+| Map word reuse | the reuse bench on the RTL and the final netlist; a planted fault for each condition that reads a bank again, caught | 13 cases pass on the RTL and the final netlist; the faults of the address, the beat, the reset and the line end caught (run 037); the table access's fault and the two mutants' faults caught by the memory clock check (run 038) | (no reuse) | `make reuse-bench`, `make reuse-bench-netlist`, memory clock check, sign-off `faults` |
 | Drop-in | ports, pins, pin order, outline and M9 as release 2.2's final DEF (8a4e8b56) | unchanged, 5 of 5 items (run 037) | (metal only against release 2.1: 0 cells added, removed, moved or resized) | sign-off `frozen` |
 | Power at TT on the workload | at most 57.0 mW (sign-off `power_mw`) | 50.70 mW, the memories 33.33 mW of it (kit views 13.29, stated figures 20.04) (run 037) | 68.87 mW, the memories 51.51 mW | sign-off `power`, `goals` |
 | Power with each memory counted once | report | 30.66 mW with the kit views, 26.16 mW with the stated figures scaled by clock share (run 036) | 48.83 mW with the kit views (run 036), 37.40 mW with the stated figures (run 030) | `make memory-power` |
@@ -54,18 +54,21 @@ typical-only views and stated power, so they are estimates.
 | Spare cells | 84 groups at release 2.1's places; gates within 17 um, flops within 60 um of every function cell | 84 groups; gates within 16.2 um, flops within 56.9 um (run 037) | 84 groups; gates within 16.2 um, flops within 58.3 um | `make spare-check` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 (run 037) | 100% and 100%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | DRC, LVS, routing | clean | clean, DRC on 36 of 153 windows (run 037) | clean (DRC on 36 of 153 windows a draw) | sign-off `drc`, `lvs`, `routing` |
-| Own checks planted with faults | each caught | 21 of 21 (run 037); 24 in the configuration, all planted by the release run 038 | 11 of 11 | sign-off `faults` |
+| Own checks planted with faults | each caught | 24 of 24 (run 038) | 11 of 11 | sign-off `faults` |
 | Clock skew, port skew | reported to the top level | 25.83 ps, 16.08 ps (run 037) | 13.95 ps, 8.96 ps | sign-off `clocks` |
 | Hand-off views read back | Liberty within 2 ps of flat timing | pass (run 037) | pass | `make handoff-check` |
 
 ## Status
 
-Release 3.0 is not signed off yet. The whole sign-off run 037 on its
-layout gave SIGNOFF PASS with 30 checks, the record written, the power goal
-met (50.70 mW against 57.0 mW) and all 21 planted faults caught, and every
-own check passed on that layout. The cell leakage after the Vt recovery
-misses its target by about 4 uW, and the release run with `--release` and
-the rebuild from a clean clone are run 038.
+Release 3.0 is commit 7eb2d7c; later commits record runs only. `signoff
+run signoff/margay_pqe.toml --release` on it gave SIGNOFF PASS with 31
+checks and nothing open, all 24 planted faults caught and the record of
+run 037 repeated (run 038). A clean clone of that commit rebuilt release
+2.2's final DEF and release 3.0's final DEF and netlist bit for bit with
+`make signoff` and `make handoff`, passed the sign-off and every own check
+(run 038), and CI passed 8 of 8 checks in 7 min 40 s. The power goal is
+met (50.70 mW against 57.0 mW). One target is missed: the cells' leakage
+after the Vt recovery, by about 4 uW (below).
 
 Done for release 3.0:
 - Release 2.2's change is folded into the RTL, the model, the testbench and
@@ -111,10 +114,6 @@ Open, and not hidden by the figures above:
   cells stay SLVT (7,260 against 6,926) (run 036). The memories leak
   1.16 mW, as in release 2.2. The miss stands in `tb/pending`, the list of open items, as the
   project's own row `leakage_after_recovery`.
-- The release runs are run 038. The three planted faults added after
-  run 037 (`memclock_map_word_after_table_read`,
-  `memclock_map_word_never_held`, `memclock_map_word_cleared_off_table`)
-  are first planted by the sign-off there.
 - The curve banks and PQ tables do not reuse a held word. On the workload
   their pixel reads repeat the previous read's address in 90.6% and 90.4%
   (curve) and 67.0% to 67.7% (PQ) of cases, which would take about 9 mW
@@ -161,7 +160,7 @@ its views that moved) stay with it in the release notes.
 | 2.0 | 782ee69 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 016 to 022, 025 |
 | 2.1 | baebb12 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 023 to 026 |
 | 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open; final DEF 8a4e8b56 rebuilt by `make release-2.2` | 027 to 032 |
-| 3.0 | (to be set) | not yet: SIGNOFF PASS without `--release` (run 037), the cell leakage target missed by about 4 uW; `signoff run --release` and the clean-clone rebuild: run 038 | 033 to 038 |
+| 3.0 | 7eb2d7c | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (d67f0e3e); the cell leakage target missed by about 4 uW | 033 to 038 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
