@@ -74,15 +74,17 @@ set setup_margin 25
 # Vt recovery. The goal lies five points above the product's RVT floor,
 # because later rounds and the ECO may put some cells back. A cell moves
 # only with a reserve of slack beyond the margin, so that one round cannot
-# spend a path's slack many times over.
+# spend a path's slack many times over. Rounds of 500 cells: with rounds
+# of 3,000, a path that fell under the floor held several of the round's
+# cells, and all of them went back.
 set vt_rvt_floor 35
 set vt_slvt_ceiling 32
 set vt_rvt_goal 40
 set vt_setup_margin 15
 set vt_hold_margin 5
 set vt_cell_reserve 15
-set vt_round_size 3000
-set vt_rounds 12
+set vt_round_size 500
+set vt_rounds 80
 
 # The kit's RVT views of these cells at FF lack an arc that the SS views
 # have, so the timer would skip it at FF. They stay in LVT or SLVT.

@@ -45,8 +45,10 @@ proc swap_cell {cell base vt} {
   dict set ::flavour $cell $vt
 }
 
-# Put back every moved cell on the paths that end under the floor, and
-# bar it from later rounds. Returns the number of cells put back.
+# Put back the moved cells on the paths that end under the floor, and bar
+# them from later rounds. Where a path holds cells of the current round,
+# only those go back: the cells of earlier rounds met the floor before this
+# round moved its own. Returns the number of cells put back.
 proc restore_paths {side floor} {
   set restored 0
   foreach path [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max $floor] {
@@ -59,6 +61,10 @@ proc restore_paths {side floor} {
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
           lappend cells [get_cells -of_objects $load]
         }
+      }
+      set current [lmap cell $cells {expr {[dict exists $::current $cell] ? $cell : [continue]}}]
+      if {[llength $current]} {
+        set cells $current
       }
       foreach cell $cells {
         if {[dict exists $::moved $cell]} {
@@ -97,11 +103,13 @@ proc recover {from to goal} {
       puts "Vt recovery: no cell of [join $from {, }] has slack to spare"
       break
     }
+    set ::current {}
     set chosen [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {min($needed, $vt_round_size) - 1}]]
     foreach item $chosen {
       lassign $item slack cell base vt
       swap_cell $cell $base $to
       dict set moved $cell [list $base $vt]
+      dict set ::current $cell 1
     }
     set restored 0
     for {set pass 0} {$pass < 50 && [worst_slack -max] < $setup_floor} {incr pass} {
@@ -120,6 +128,7 @@ proc recover {from to goal} {
 # SLVT to LVT, where each cell leaks several times less
 set moved {}
 set barred {}
+set current {}
 recover {L SL} R [expr {int(ceil($vt_rvt_goal / 100.0 * $logic_cells))}]
 recover {SL} L $logic_cells
 
