@@ -103,6 +103,11 @@ gating-power:
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
 
+# Release 3.0's ceiling on the cells' TT leakage after the Vt recovery:
+# release 2.2's 83.8 uW (run 030). The cells that release 3.0 adds, nine
+# clock gates and their buffers, leak about 0.003 uW and are not added.
+LEAKAGE_CEILING_UW = 83.8
+
 # Vt mix and typical leakage of the final layout, whose spares are left
 # out of the mix that is judged and given apart in the leakage
 vt-mix:
@@ -110,7 +115,7 @@ vt-mix:
 
 leakage:
 	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
-	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery --ceiling-uw $(LEAKAGE_CEILING_UW)
 
 # Reach of each spare kind on the tightest control paths, from the kit's
 # SS tables
@@ -189,7 +194,7 @@ own-checks:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
 	python3 scripts/vt_mix.py $(SPARE_DIR)/final.def
 	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
-	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery
+	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery --ceiling-uw $(LEAKAGE_CEILING_UW)
 	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --netlist $(SPARE_DIR)/final.v \
 	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
 	  --map $(SPARE_DIR)/distance.png

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--before", help="netlist before the Vt recovery, which must leak more")
     parser.add_argument("--before-label", default="leakage_before")
     parser.add_argument("--spares", action="store_true", help="also give the spare cells' own leakage")
+    parser.add_argument("--ceiling-uw", type=float,
+                        help="highest cell leakage after the recovery, in uW")
     args = parser.parse_args()
 
     after = measure(args.netlist, args.spares)
@@ -92,8 +94,13 @@ def main():
         print(f"leakage: FAIL the recovery did not lower the cell leakage "
               f"({1e3 * before['cells']:.1f} uW before, {1e3 * after['cells']:.1f} uW after)")
         return 1
+    if args.ceiling_uw is not None and 1e3 * after["cells"] > args.ceiling_uw:
+        print(f"leakage: FAIL the cells leak {1e3 * after['cells']:.1f} uW after the recovery, "
+              f"above the ceiling of {args.ceiling_uw:.1f} uW")
+        return 1
+    ceiling = "" if args.ceiling_uw is None else f" (ceiling {args.ceiling_uw:.1f} uW)"
     print(f"leakage: cell leakage {1e3 * before['cells']:.1f} uW before the recovery, "
-          f"{1e3 * after['cells']:.1f} uW after: pass")
+          f"{1e3 * after['cells']:.1f} uW after{ceiling}: pass")
     return 0
 
 

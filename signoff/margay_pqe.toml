@@ -143,6 +143,13 @@ says = "the recovery did not lower the cell leakage"
 needs = ["build/spares/final.v", "build/flow/closed.v"]
 
 [[fault]]
+name = "leakage_over_ceiling"
+build = "bash tests/faults/retype_lvt_cells.sh build/spares/final.v"
+command = "make -s leakage"
+says = "above the ceiling of"
+needs = ["build/spares/final.v", "build/flow/closed.v"]
+
+[[fault]]
 name = "scan_falling_edge_flop"
 build = "python3 tests/faults/falling_edge_flop.py build/spares/final.v"
 command = "make -s scan-shift"
