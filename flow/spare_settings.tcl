@@ -41,9 +41,12 @@ set spare_domain_neighbours 20
 
 # Spare flops on one clock leaf at most, the slack that the leaf's
 # registers must have, and the margin and delay step that give its room,
-# in ps
+# in ps. Three flops move a leaf by 4.2 ps at most, so a setup slack of
+# 10 ps leaves 5.8 ps. At 20 ps, once the Vt recovery had spent most
+# paths down to its 15 ps floor, the leaves of the bottom left corner had
+# no room, and a function flop lay 83.8 um from the nearest spare flop.
 set spare_flops_per_leaf 3
-set spare_leaf_setup_slack 20
+set spare_leaf_setup_slack 10
 set spare_leaf_hold_slack 10
 set spare_leaf_arrival_margin 0.5
 set spare_flop_arrival_step 1.4
