@@ -39,14 +39,19 @@ set spare_busy_limit 0.6
 # Registers around a group that decide its clock domain
 set spare_domain_neighbours 20
 
-# Spare flops on one clock leaf at most, the slack that the leaf's
-# registers must have, and the margin and delay step that give its room,
-# in ps. Three flops move a leaf by 4.2 ps at most, so a setup slack of
-# 10 ps leaves 5.8 ps. At 20 ps, once the Vt recovery had spent most
-# paths down to its 15 ps floor, the leaves of the bottom left corner had
-# no room, and a function flop lay 83.8 um from the nearest spare flop.
+# Spare flops on one clock leaf at most; the setup floor that a leaf's
+# registers keep and the setup slack that each flop costs them; the hold
+# slack that the leaf's registers must have; and the margin and delay step
+# that give its room, in ps. Three flops moved a leaf by 4.35 ps and a path
+# launched from it by 7.1 ps on the flow's extraction, 2.4 ps a flop. The
+# floor is the Vt recovery's 15 ps, so that the spare stage leaves the
+# recovered timing as it was. A flat bar of 20 ps gave the bottom left
+# corner no spare flop within 60 um once the recovery spent most paths down
+# to 15 ps, and a flat bar of 10 ps took the worst setup from 15.2 to
+# 9.1 ps.
 set spare_flops_per_leaf 3
-set spare_leaf_setup_slack 10
+set spare_leaf_setup_slack 15
+set spare_flop_setup_step 2.4
 set spare_leaf_hold_slack 10
 set spare_leaf_arrival_margin 0.5
 set spare_flop_arrival_step 1.4

@@ -228,8 +228,9 @@ dict for {port nets} $leaves {
 # registers) and port skew (the largest offset of a port register from its
 # clock's mean). A leaf takes as many flops as keep both a margin inside
 # their figures of release 2.0 at SS and FF, and at most three. It takes
-# none when one of its registers lacks setup or hold slack or is among the
-# earliest of its clock.
+# none when one of its registers lacks hold slack or is among the earliest
+# of its clock, and no more than keep each register's setup slack above
+# the floor, at a setup cost for each flop.
 set leaf_rows {}
 set bounds {}
 set sums {}
@@ -272,9 +273,10 @@ dict for {port nets} $leaves {
     set free $spare_flops_per_leaf
     foreach fields [dict get $leaf_rows [$net getName]] {
       lassign $fields - - clock slow fast setup hold on_port
-      if {$setup < $spare_leaf_setup_slack || $hold < $spare_leaf_hold_slack} {
+      if {$hold < $spare_leaf_hold_slack} {
         set free 0
       }
+      set free [expr {min($free, int(floor(($setup - $spare_leaf_setup_slack) / $spare_flop_setup_step)))}]
       foreach corner {SS FF} arrival [list $slow $fast] {
         lassign [dict get $bounds $clock $corner] earliest latest
         lassign [dict get $sums $clock $corner] total count
