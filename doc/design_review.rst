@@ -482,7 +482,8 @@ were worked through and not faulted. No target was eased.
      - the fold (run 033: lock, bench, coverage and mutants pass, the
        tree's bench equal to the locked one); the planted fault
        ``bench_map_stale_tied`` (``tests/faults/tie_map_stale.patch``), on
-       which the bench must fail in sign-off ``faults``, caught (run 037)
+       which the bench must fail in sign-off ``faults``, caught (runs 037 and
+       040)
    * - PR2
      - A 64 x 8 frame and a ninth line from the source with a gap after
        x = 20, in which blanking opens. A beat writes word 0 of the
@@ -498,14 +499,15 @@ were worked through and not faulted. No target was eased.
        it. A project check beside the clock gating check counts each
        memory's clock pulses against the accesses that the model needs.
      - map word reuse bench on the RTL and the final netlist (``make
-       reuse-bench``, ``make reuse-bench-netlist``), 13 cases, passed (run
-       037); its faults ``reuse_any_address``, ``reuse_after_beat`` and
-       ``reuse_unreset`` in sign-off ``faults``, all caught (run 037); the
-       memory clock check (``make memory-clocks``,
+       reuse-bench``, ``make reuse-bench-netlist``), 13 cases, passed (runs
+       037 and 040); its faults ``reuse_any_address``, ``reuse_after_beat``
+       and ``reuse_unreset`` in sign-off ``faults``, all caught (runs 037
+       and 040); the memory clock check (``make memory-clocks``,
        ``make memory-clocks-netlist``), passed on the RTL and the final
-       netlist (run 037), with the faults that change no output: the line
-       end (``keep_map_word_across_lines``) caught in run 037, the table
-       access (``reuse_after_table_read``) first planted in run 038
+       netlist (runs 037 and 040), with the faults that change no output:
+       the line end (``keep_map_word_across_lines``) caught in run 037, the
+       table access (``reuse_after_table_read``) first planted in run 038,
+       both caught in run 040
    * - PR3
      - A clock gate placed beside the macro's clock pin and driving it: the
        kit's smallest gate on the 25 fF pin gives about 200 ps of slew at
@@ -524,8 +526,8 @@ were worked through and not faulted. No target was eased.
        slew, the memories -11 to +1 ps from their registers' mean at SS
        and FF, against +6.5 to +37.6 ps in release 2.2); sign-off
        ``clocks`` and ``slack``, which passed with the worst hold at FF
-       +7.7 ps over every endpoint, the memory input pins included (run
-       037)
+       +7.6 ps over every endpoint, the memory input pins included (run
+       040)
    * - PR4
      - The drop-in check names release 2.2's final DEF, which a clean
        checkout of release 3.0 no longer builds once the metal-only
@@ -538,7 +540,7 @@ were worked through and not faulted. No target was eased.
        release 1.1's.
      - the rebuild of release 2.2 against its own lock (run 032: RELEASE
        2.2 PASS, final DEF 8a4e8b56); sign-off ``frozen`` against it, 5 of
-       5 items passed (run 037)
+       5 items passed (runs 037 and 040)
 
 Two minor points were fixed as well. Every line starts at the first word of
 its corner row, so the case of a word boundary is a crossing in mid-line,

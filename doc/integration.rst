@@ -20,7 +20,7 @@ clock gate of its own, only in the cycles in which the memory is read or
 written. The sign-off compares its final layout with release 2.2's final
 DEF, which ``make`` rebuilds from release 2.2's commit and checks by
 SHA-256 first, and requires the ports, pins, pin order, outline and M9
-layer unchanged, and they were (run 037).
+layer unchanged, and they were (runs 037 and 040).
 
 For firmware nothing changes. Every register, bit, reset value, access
 time, table and cycle rule is release 2.2's, MAP_STALE included, and a
@@ -52,29 +52,29 @@ These change, and you must take them in again:
      - Release 3.0
    * - GDS, netlist, SPEF
      - release 2.1's base layers with 41 nets routed anew
-     - a new layout, 35,356 placed cells (run 037)
+     - a new layout, 35,356 placed cells (run 040)
    * - Timing views at SS, TT and FF
      - within 2 ps of release 2.1's but ``s_axi_rdata[13]``
      - new; time the top level again with them
    * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
      - 199.27 and 209.41 ps
-     - 193.93 and 196.68 ps (run 037)
+     - 193.92 and 196.67 ps (run 040)
    * - Clock skew, port skew
      - 13.95, 8.96 ps
-     - 25.83, 16.08 ps (run 037)
+     - 25.77, 16.08 ps (run 040)
    * - Power at TT on the workload, as the sign-off counts it (estimate)
      - 68.87 mW
-     - 50.70 mW (run 037), against a limit of 57.0 mW
+     - 50.58 mW (run 040), against a limit of 57.0 mW
    * - Power at TT with each memory counted once (estimate)
      - 37.40 mW at the stated figures, 48.83 mW with the kit views
-     - 26.16 mW at the stated figures scaled by clock share, 30.66 mW with
-       the kit views (run 036)
+     - 26.05 mW at the stated figures scaled by clock share, 30.54 mW with
+       the kit views (run 040)
    * - Static IR drop on the worse rail (estimate)
      - 2.62%
-     - 2.10% (run 037)
+     - 2.10% (run 040)
    * - Scan chains
      - 4,781 flops, chains 4 and 6 with a spare flop each
-     - 4,785 flops, stitched anew (run 037, section Scan)
+     - 4,785 flops, stitched anew (run 040, section Scan)
    * - Spare cells
      - 13 of 1,092 used by the metal fix
      - 84 groups at release 2.1's places, none used (section Spare cells)
@@ -271,7 +271,7 @@ port by port, so time the top level again with them.
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
-extraction. It passed on release 3.0's views (run 037). On release 2.1's
+extraction. It passed on release 3.0's views (runs 037 and 040). On release 2.1's
 views, in run 024, the flat runs on the sign-off parasitics repeated the
 sign-off's worst slacks at every corner, and every port of each view lay
 within 1.32 ps of the netlist timed flat on the hand-off parasitics, inside
@@ -418,7 +418,7 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
-     - Release 3.0 (run 037)
+     - Release 3.0 (run 040)
      - Release 2.2 (run 030)
      - Release 2.1 (run 024)
      - Release 2.0 (run 021)
@@ -469,13 +469,15 @@ range over all registers and memories as their clock tree paths.
 Release 3.0's clock tree is new, so its arrivals are not bound to release
 2.2's. At SS ``clk`` reaches its registers 5.3 ps earlier than in release
 2.2 and ``axi_clk`` 12.7 ps earlier, 2.8 ps after ``clk`` where release
-2.2 had 10.1 ps. The sign-off reports a clock skew of 25.83 ps and a port
-skew of 16.08 ps (run 037), against 13.95 and 8.96 ps in release 2.2 (run
+2.2 had 10.1 ps. The sign-off reports a clock skew of 25.77 ps and a port
+skew of 16.08 ps (run 040), against 13.95 and 8.96 ps in release 2.2 (run
 030). On the flow's extraction the latest ``clk`` registers are
 ``u_core_ctrl.core_rdata`` on one ungated leaf and the earliest a gated
-leaf of ``u_luma``, and the cause of the wider spread was not traced (run
-036). The block's own paths between the clocks are timed with these
-arrivals and met (run 037).
+leaf of ``u_luma`` (run 036). The spread comes from the feeds of the
+memory clock gates, which load third-level nets of the tree and make
+whole groups of ungated leaves 18 to 22 ps later (run 039). The block's
+own paths between the clocks are timed with these arrivals and met (run
+040).
 
 Release 2.1's sign-off reports a clock skew of 14.0 ps and a skew of 9.0 ps
 at the port registers (run 024), against 14.0 and 9.2 ps in release 2.0
@@ -546,8 +548,8 @@ clock-pin power of their own, and sign-off adds the stated figures on top.
 Release 3.0 clocks each memory only in the cycles in which it is read or
 written, so the kit's views, which charge every clock edge, follow the
 accesses, while the sign-off still adds each memory's stated figure whatever
-the memory does. In run 037 the power and drop analysis count the block at
-50.70 mW at TT on the workload, the memories at 33.33 mW of it (13.29 mW
+the memory does. In run 040 the power and drop analysis count the block at
+50.58 mW at TT on the workload, the memories at 33.33 mW of it (13.29 mW
 from the kit's views and 20.04 mW stated), which gives 2.10% (14.7 mV) of
 drop on the worse rail. Both memory figures are estimates, and counting
 them together is on the safe side, so keep that figure for the grid and
@@ -557,9 +559,9 @@ For your power budget, count each memory once. ``make memory-power``
 reads a whole sign-off run and gives the block's power that way in two
 forms, with the memories at their kit views, which follow the clock, and
 at their stated figures scaled by each memory's share of clocked cycles on
-the workload: 30.66 mW and 26.16 mW for release 3.0 (run 036). On the
+the workload: 30.54 mW and 26.05 mW for release 3.0 (run 040). On the
 workload each map bank is clocked in 0.45% of the cycles, the curve banks
-in 71.84% and the PQ tables in 71.32% (run 036). The workload's lines are
+in 71.84% and the PQ tables in 71.32% (runs 036 and 040). The workload's lines are
 160 pixels wide, and a map bank is clocked about once a line there. Wider
 lines add a read of each map bank every 512 pixels, while the curve banks
 and PQ tables are clocked for every pixel, so the figure depends on the
@@ -602,10 +604,11 @@ Release 3.0's chains are stitched anew on its own placement, by the same
 rule, so their lengths and the order of their flops change. MAP_STALE's
 two registers are ordinary scan flops there, and every spare flop stays
 out of the chains. The chains hold 4,785 flops, and ``make scan-shift``
-passed through all nine on run 037's layout. The hand-off's
+passed through all nine on the layouts of runs 037 and 040, whose
+placement and chains are the same. The hand-off's
 ``margay_pqe_scan_chains.txt`` gives every chain's order.
 
-.. list-table:: Scan chains of the final netlist: release 3.0 (run 037), releases 2.0 and 2.1 (run 021), release 2.2 in brackets
+.. list-table:: Scan chains of the final netlist: release 3.0 (runs 037 and 040), releases 2.0 and 2.1 (run 021), release 2.2 in brackets
    :header-rows: 1
 
    * - Chain
@@ -744,8 +747,8 @@ takes an input off its tie net and wires it, and wires the output. The XOR2
 is LVT and the rest RVT, and a fix must keep each spare's cell, since a
 swap changes the base layers.
 
-In releases 2.1 and 3.0 every function cell lies within 16.2 um of a spare
-of each gate kind (runs 024 and 037). A detour of that length costs a
+In releases 2.1 and 3.0 every function cell lies within 16.2 um and
+16.0 um of a spare of each gate kind (runs 024 and 040). A detour of that length costs a
 path 69 to 91 ps at SS, so the tightest control paths, the register writes
 from ``axi_clk`` to ``clk`` with 47 ps of slack, can take only an inverter
 within 8.8 um or a NAND2 within 6.7 um of the net that the fix cuts
@@ -760,7 +763,7 @@ and 82 (two flops, eleven gates); its spare list names each one's use in
 the column ``used``, and the other 1,079 spare gates and flops stay tied as
 release 2.1 left them.
 Every function cell lies within 58.3 um of a spare flop in release 2.1 and
-within 56.9 um in release 3.0 (run 037), because the flops sit only on the
+within 43.9 um in release 3.0 (run 040), because the flops sit only on the
 leaves that have room for them within the clock figures of section Clocks. The spare cells of release 2.1 add
 0.27 uW of leakage at TT.
 

@@ -21,7 +21,7 @@ ports in the interface description.
 Figures marked with a run number come from that run. Runs 016 and 019 to
 022 are release 2.0's, runs 023 and 024 release 2.1's, and the earlier runs
 are those of releases 1.0 and 1.1; runs 027 to 032 belong to release 2.2,
-and runs 033 to 038 to release 3.0. Run 021 is release 2.0's RTL freeze,
+and runs 033 to 041 to release 3.0. Run 021 is release 2.0's RTL freeze,
 and its figures are release 2.0's and, except where the sections on spare
 cells and on the metal-only fix give others, release 2.1's and 2.2's.
 Release 3.0's figures are in its own section.
@@ -871,16 +871,21 @@ parasitics at SS and FF. It swaps masters between flavours of the same
 cell, which keep the footprint and the pins, so no wire changes.
 
 The recovery never touches the clock network, so that the trees keep
-their balance. It works in rounds of at most 3,000 cells:
+their balance. It works in rounds of at most 500 cells (3,000 up to release
+3.0's first layout, runs 036 to 038):
 
 1. The setup slack of every cell that may move is read at its output, and
    the cells with the most slack are moved first. A cell moves only with
    15 ps of slack beyond the margin, because cells on one path spend the
    same slack.
-2. After each round the timing is read again. Every moved cell on a path
-   under the floor, or on a net of such a path through the load of its
-   input, is put back and is not tried again. The floor is the setup margin
-   of 15 ps, or the slack before recovery if that was less.
+2. After each round the timing is read again. The moved cells on a path
+   under the floor, or on a net of such a path through the load of their
+   input, are put back and are not tried again. Where such a path holds
+   cells of the current round, only those go back, because the cells of
+   earlier rounds met the floor before this round moved its own; up to
+   release 3.0's first layout every moved cell on the path went back. The
+   floor is the setup margin of 15 ps, or the slack before recovery if that
+   was less.
 3. LVT and SLVT cells move to RVT until RVT holds 40% of the cells, five
    points above the product's floor of 35%, so that later rounds and the
    ECO have room. Then SLVT cells with slack move to LVT, where they leak
@@ -1020,9 +1025,11 @@ block's clock skew (the spread from the earliest to the latest register of
 a clock) and port skew (the largest offset of a port register from its
 clock's mean). A leaf therefore takes as many spare flops as keep its
 registers 0.5 ps inside release 2.0's clock skew and port skew at SS and
-FF, and at most three. It takes none where a register has less than 20 ps
-of setup or 10 ps of hold slack, or arrives within 0.5 ps of the earliest
-register of its clock. Of the 77 ungated leaves, 48 of ``clk`` and 11 of
+FF, and at most three. It takes none where a register has less than 10 ps
+of hold slack or arrives within 0.5 ps of the earliest register of its
+clock, and no more than keep each of its registers above 15 ps of setup
+slack, the Vt recovery's floor, at 2.4 ps a flop (up to release 3.0's
+first layout, none where a register had less than 20 ps). Of the 77 ungated leaves, 48 of ``clk`` and 11 of
 ``axi_clk`` have room, for 145 flops. The flops' D, SE and SI are tied low,
 so they stay out of the scan chains, and the scan records count them apart.
 A group takes ``axi_clk`` when most of the 20 registers nearest to it are
@@ -1360,10 +1367,10 @@ stated figures scaled by each memory's clock share. In release 2.2 the
 cells leak 83.8 uW at TT after the recovery and the memories 1.16 mW,
 which no setting of this kit lowers.
 
-Run 037 counts release 3.0 at 50.70 mW on the same workload, against the
-target of 57.0 mW:
+Run 040 counts release 3.0 at 50.58 mW on the same workload, against the
+target of 57.0 mW (release 3.0's first layout: 50.70 mW, run 037):
 
-.. list-table:: Power at TT on the workload, in mW (runs 030, 036 and 037)
+.. list-table:: Power at TT on the workload, in mW (runs 030, 036 and 040)
    :header-rows: 1
 
    * - Part
@@ -1380,19 +1387,19 @@ target of 57.0 mW:
      - 2.88
    * - Registers
      - 7.59
-     - 7.65
+     - 7.63
    * - Logic
      - 6.78
-     - 6.84
+     - 6.75
    * - Block, sign-off ``power_mw``
      - 68.87
-     - 50.70
+     - 50.58
    * - Block, each memory once with its kit view
      - 48.83
-     - 30.66
+     - 30.54
    * - Block, each memory once at its stated figure scaled by its clock share
      - 37.40
-     - 26.16
+     - 26.05
 
 The views fell by 18.2 mW, more than the map banks alone would give,
 because the curve banks and PQ tables now stop in the cycles without a
@@ -1403,15 +1410,27 @@ in the kit's views against 3.49 mW before, and each curve bank and PQ
 table 2.54 to 2.55 mW against 3.49 to 3.51 mW. The cells draw what they
 drew in release 2.2.
 
-The cells leak 129.4 uW at TT before the Vt recovery and 87.9 uW after it
-(release 2.2: 123.9 and 83.8 uW), and the memories 1.16 mW (run 036). The
+The cells leak 129.4 uW at TT before the Vt recovery and 76.1 uW after it
+(release 2.2: 123.9 and 83.8 uW), and the memories 1.16 mW (run 040). The
 target allows release 2.2's 83.8 uW plus the cells that release 3.0 adds:
 nine clock gates of 0.3 nW each in the kit's TT view and the held-word
 logic, while the design has 324 fewer function cells than release 2.2
-(34,096 against 34,420). The target is therefore missed by about 4 uW.
-After routing, release 3.0 left the recovery 3.4 ps less setup slack to
-spend (29.9 against 33.3 ps), so 334 more cells stay SLVT (7,260 against
-6,926).
+(34,096 against 34,420). ``make leakage`` fails above 83.8 uW.
+
+Release 3.0's first layout missed the target: its cells leaked 87.9 uW
+after the recovery (run 036), with 7,260 SLVT cells against release 2.2's
+6,926. In each flavour step a cell leaks about ten times less, so the SLVT
+cells make about 83% of the figure. The recovery, in rounds of 3,000
+cells, put back every moved cell on a path that fell under its floor,
+earlier rounds' too, and barred them; its second phase put back 426, 1,944
+and 3,436 cells in its first three rounds. Trials on the same routed
+database (run 039) showed that putting back only the current round's
+cells on such a path takes the SLVT count to 6,479, and rounds of 500 as
+well to 6,020, while moving SLVT to LVT ahead of the RVT phase or adding a
+pass with a smaller reserve left more SLVT cells. Commit 5ecf758 takes
+both changes. With it the recovery ends at 17.66% SLVT and 38.30% RVT,
+setup +15.2 ps and hold +7.5 ps on the flow's extraction, and the sign-off
+reads +20.2 ps of setup at SS and +7.6 ps of hold at FF (run 040).
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
@@ -1530,26 +1549,42 @@ Two nets up, each memory arrives with its registers, -9.1 to +0.9 ps from
 their mean at SS and -10.6 to -2.2 ps at FF, and every memory clock pin
 stays within 44.9 ps of slew, where release 2.2's ``u_pq_r`` table had
 64.3 ps on this estimate. Hold repair at the tree puts in 2,038 buffers,
-setup before the Vt recovery is 29.9 ps, and the recovery ends at 21.3%
-SLVT. After the tree the worst setup is +34.4 ps at SS and the worst hold
+setup before the Vt recovery is 29.9 ps, and the recovery of the time
+ended at 21.3% SLVT (17.66% with the recovery of commit 5ecf758, run 040). After the tree the worst setup is +34.4 ps at SS and the worst hold
 +5.1 ps at FF on placement wires (release 2.2: +15.0 and +5.4 ps on the
 same estimate, run 035). The whole sign-off judged the memory pins with the
 rest in ``slack`` and ``clocks``, and both passed, with the worst hold at
-FF +7.7 ps (release 2.2: +5.8 ps) and the worst setup at SS +20.5 ps (run
-037).
+FF +7.6 ps (release 2.2: +5.8 ps) and the worst setup at SS +20.2 ps (run
+040).
 
 After the tree the mean arrival of the ``clk`` registers at SS is 202.6 ps
 on placement wires, and one delay buffer on ``axi_clk`` brings its mean to
 197.2 ps (run 035). Routed and extracted, the mean register arrival at SS
-is 193.93 ps for ``clk`` and 196.68 ps for ``axi_clk`` (release 2.2:
-199.27 and 209.41 ps), with 25.83 ps of clock skew and 16.08 ps of port
-skew (release 2.2: 13.95 and 8.96 ps, run 037). On the flow's extraction
+is 193.92 ps for ``clk`` and 196.67 ps for ``axi_clk`` (release 2.2:
+199.27 and 209.41 ps), with 25.77 ps of clock skew and 16.08 ps of port
+skew (release 2.2: 13.95 and 8.96 ps, run 040). On the flow's extraction
 the latest ``clk`` registers are ``u_core_ctrl.core_rdata`` on one ungated
-leaf at 215.3 ps and the earliest a gated leaf of ``u_luma`` at 187.1 ps.
-The cause of the wider spread was not traced. The memory gates' inputs,
-higher in the tree than the leaf buffers, load its upper nets, which is a
-candidate (run 036). The paths between the clocks are timed with these
-arrivals and met, and the hand-off views carry them to the top level.
+leaf at 215.3 ps and the earliest a gated leaf of ``u_luma`` at 187.1 ps
+(run 036). The paths between the clocks are timed with these arrivals and
+met, and the hand-off views carry them to the top level.
+
+The wider spread comes from the feeds of the memory gates (run 039). Right
+after the tree is built, on placement wires, the registers of the ungated
+leaves arrive at 213.2 to 217.6 ps and those of gated leaves at 212.0 to
+221.5 ps. Once the gates are fed, whole groups of ungated leaves arrive
+17.8 to 22.3 ps later, up to 239.0 ps. Two nets above the leaf are the
+tree's third-level nets, each driven by one BUFx4 or BUFx8 for two or
+three tree buffers, and each gate sits beside its memory, so these nets
+now also run to the memories' edge, up to about 70 um. Release 2.2's
+memory buffers, fed one net above the leaf, left its registers within
+223.7 to 234.7 ps at the same point. A tap buffer beside the tree buffer
+that each feed already reached, feeding the gate, with the feed one net
+higher, brought the spread to 18.1 ps and the port skew to 6.1 ps at SS on
+the flow's extraction, and the memories -9.8 to +6.9 ps from their
+registers. The spare stage then found room for only 59 of the 82 spare
+flops of ``clk``, because a leaf takes spare flops only within the block's
+own spread (section Spare cells). That change is left for a later
+revision, with a spare leaf rule that does not depend on the spread.
 
 Map word reuse
 ~~~~~~~~~~~~~~
@@ -1703,7 +1738,7 @@ reuse would take about 9 mW more off the kit's views (the share times
 3.36 mW times 0.71 for each memory), about 4 mW of it in the curve banks.
 
 Release 3.0 does not take it. The power target is met without it
-(``power_mw`` 50.70 mW against 57.0 mW, run 037). The PQ tables' read
+(``power_mw`` 50.58 mW against 57.0 mW, run 040). The PQ tables' read
 address is formed in a cycle with only about 84 ps of slack, by a
 leading-one search and two multiplexers (10 to 14 cells), where a
 comparison with the previous address in the same cycle would cost about
@@ -1741,9 +1776,21 @@ which 9 of the 84 groups do (run 036). The grid rule of release 2.1 alone
 gave 83 groups on the new layout, because one point moved off a memory
 landed 5.96 um from another group, inside half a pitch (5.98 um) (run
 034). With both reset cells beside their pin and the groups at these
-places, the spare check passes with 84 groups, every function cell within
+places, the spare check passed with 84 groups, every function cell within
 16.2 um of a spare gate and within 56.9 um of a spare flop (runs 036 and
-037).
+037). The new Vt recovery (section Release 3.0) spends most paths down to
+its 15 ps floor, and the bar of 20 ps of setup slack on a spare flop's
+leaf then left the leaves of the bottom left corner (16.7 to 18.1 ps)
+without room: a function flop lay 83.8 um from the nearest spare flop
+(run 039). A bar of 10 ps gave them room, but three flops on one leaf
+moved it by 4.35 ps and a path launched from it by 7.1 ps, and the worst
+setup on the flow's extraction fell from 15.15 to 9.10 ps, 9.25 ps under
+the sign-off's on the same path, which the hand-off check fails (run 039).
+A leaf now takes no more spare flops than keep each of its registers above
+the recovery's 15 ps floor at 2.4 ps a flop (commit 0202a58); 35 leaves of
+``clk`` then have room for 87 flops, the flow's worst setup moves by
+0.8 ps, and every function cell lies within 16.0 um of a spare gate and
+43.9 um of a spare flop (run 040).
 
 Sign-off
 ~~~~~~~~
@@ -1782,7 +1829,7 @@ passed. Every view came within 1.32 ps of the netlist timed flat on the
 hand-off parasitics, and the netlist timed flat on the sign-off parasitics
 repeated the sign-off's worst setup and hold at SS, TT and FF to 0.01 ps.
 Run 024 repeated both on release 2.1's views, and the check passed on
-release 3.0's views (run 037).
+release 3.0's views (runs 037 and 040).
 
 Running the flow
 ----------------
@@ -1897,7 +1944,7 @@ What was run
 Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
 it with the record written. Release 2.1's come from runs 023 and 024,
-release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 037.
+release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 040.
 
 .. list-table::
    :header-rows: 1
@@ -2030,4 +2077,25 @@ release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 037.
        release 3.0 (commit 7eb2d7c), with the 24 planted faults
      - run 038: SIGNOFF PASS with 31 checks and nothing open, 24 of 24
        faults caught, record 21 of 21; the clean clone rebuilt both final
-       DEFs bit for bit and passed the sign-off and every own check
+       DEFs bit for bit and passed the sign-off and every own check. That
+       layout missed the cell leakage target and is replaced
+   * - Vt recovery rounds, spare leaves and the clock spread
+     - trials on the routed database: putting back only the current
+       round's cells, in rounds of 500, takes SLVT from 7,260 to 6,020
+       cells and the cells' leakage from 87.6 to 75.8 uW before the ECO;
+       on the full layout 76.1 uW; the spare check failed (83.8 um) with
+       the spare leaves' setup bar at 20 ps, and at 10 ps the hand-off
+       check failed (worst setup 9.53 ps on the hand-off parasitics, 18.78
+       on the sign-off's), so a leaf now keeps its registers above 15 ps
+       at 2.4 ps a spare flop; the wider
+       clock spread traced to the memory gates' feeds on third-level tree
+       nets, and a tap buffer at each tried and left (run 039)
+   * - whole sign-off of release 3.0's layout with the new recovery, with
+       ``--record``
+     - SIGNOFF PASS, 30 checks, ``frozen`` 5 of 5, 50.58 mW at TT on the
+       workload, 2.10% of IR drop, +20.2 ps of setup at SS and +7.6 ps of
+       hold at FF, 25 of 25 planted faults caught (run 040); every own
+       check passed on its layout
+   * - release run (``signoff run --release``) and clean-clone rebuild of
+       release 3.0 with the new recovery
+     - run 041

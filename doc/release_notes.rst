@@ -4,8 +4,8 @@ Margay-PQE release notes
 Release 3.0
 -----------
 
-Release 3.0 (commit 7eb2d7c, signed off with ``--release`` in run 038) is a
-low-power revision of the base layers with release 2.2's
+Release 3.0 (signed off with ``--release`` in run 041) is a low-power
+revision of the base layers with release 2.2's
 function, MAP_STALE included. Each of the nine memories is clocked through
 a clock gate of its own, enabled by its chip enable, so its clock runs only
 in cycles in which it is read or written. A map bank is read in a pixel's
@@ -20,7 +20,7 @@ net, so the memories are clocked with the registers that drive them (-11 to
 +1 ps from their mean at SS and FF, run 035). The sign-off compares the
 layout with release 2.2's final DEF, which ``make`` rebuilds from commit
 6cf1367 and checks by SHA-256 first, and requires the ports, pins, pin
-order, outline and M9 layer unchanged, and found them so (run 037).
+order, outline and M9 layer unchanged, and found them so (run 040).
 Release 2.2's patches are applied in place in the RTL, the model, the
 testbench and the four-state reset bench (run 033), and the locked
 testbench is release 2.2's, unchanged. A new bench tests the reuse of a
@@ -28,39 +28,48 @@ held map word on the RTL and the final netlist, and a memory clock check
 counts every memory's clock pulses against the accesses that the model
 needs. The spare stage puts its 84 groups at release 2.1's places.
 
+Release 3.0's first layout, commit 7eb2d7c (runs 036 to 038), passed its
+sign-off but left the cells leaking 87.9 uW at TT after the Vt recovery,
+over the target. The recovery now puts back only the current round's cells
+on a path that falls under its floor, in rounds of 500, and a leaf takes
+no more spare flops than keep its registers above the recovery's 15 ps
+floor (run 039). The
+layout of this release is the one that those two changes give; the stages
+up to routing are the first layout's, unchanged.
+
 Release 3.0 changes the GDS, the netlist, the SPEF, the timing views, the
 scan chains, the clock arrival at the registers and the power. The
 abstract's outline, pins and supply pins, the latency of 29 cycles, the
 800 ps grade and the port budgets are release 2.2's. The integration notes
 say what the top level must take in again.
 
-.. list-table:: Figures of release 3.0 (run 037 unless given) against release 2.2 (run 030 unless given)
+.. list-table:: Figures of release 3.0 (run 040 unless given) against release 2.2 (run 030 unless given)
    :header-rows: 1
 
    * - Figure
      - Release 3.0
      - Release 2.2
    * - Setup at SS, ``func`` and ``shift``
-     - +20.5, +242.7 ps
+     - +20.2, +242.6 ps
      - +21.7, +223.4 ps
    * - Hold at SS, TT and FF
-     - +18.4, +11.2, +7.7 ps
+     - +20.3, +12.1, +7.6 ps
      - +16.3, +10.9, +5.8 ps
    * - Latency, throughput on the workload
      - 29 cycles, 1,247.7 Mpix/s
      - 29 cycles, 1,247.7 Mpix/s
    * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
-     - 193.93, 196.68 ps
+     - 193.92, 196.67 ps
      - 199.27, 209.41 ps
    * - Clock skew, port skew
-     - 25.83, 16.08 ps
+     - 25.77, 16.08 ps
      - 13.95, 8.96 ps
    * - Power at TT on the workload, as the sign-off counts it (estimate)
-     - 50.70 mW (limit 57.0 mW), the memories 33.33 mW of it
+     - 50.58 mW (limit 57.0 mW), the memories 33.33 mW of it
      - 68.87 mW, the memories 51.51 mW of it
    * - Power at TT, each memory counted once (estimate)
-     - 30.66 mW with the kit views, 26.16 mW with the stated figures
-       scaled by clock share (run 036)
+     - 30.54 mW with the kit views, 26.05 mW with the stated figures
+       scaled by clock share
      - 48.83 mW with the kit views (run 036), 37.40 mW with the stated
        figures
    * - Static IR drop on the worse rail (estimate)
@@ -77,16 +86,16 @@ say what the top level must take in again.
      - 4,789
      - 4,785
    * - SLVT and RVT share of the function's cells
-     - 21.29%, 37.34%
+     - 17.66%, 38.30%
      - 20.12%, 36.95%
    * - TT leakage of the cells before and after the recovery
-     - 129.4, 87.9 uW (target missed by about 4 uW)
+     - 129.4, 76.1 uW (target: at most 83.8 uW and the added cells')
      - 123.9, 83.8 uW
    * - Scan flops
      - 4,785 in 9 chains
      - 4,781 in 9 chains, two of them spare flops
    * - Spare groups, largest distance to a spare gate and a spare flop
-     - 84, 16.2 um, 56.9 um
+     - 84, 16.0 um, 43.9 um
      - 84, 16.2 um, 58.3 um
    * - Coverage of lines and branches
      - 100%, 100%
@@ -98,18 +107,12 @@ say what the top level must take in again.
      - 694 of 14,941
      - 687 of 14,920
    * - Own checks planted with faults
-     - 24 of 24 caught (run 038)
+     - 25 of 25 caught
      - 11 of 11
 
 Known limits
 ~~~~~~~~~~~~
 
-- The cells leak 87.9 uW at TT after the Vt recovery, against a target of
-  release 2.2's 83.8 uW plus the leakage of the cells that release 3.0
-  adds, which is almost nothing, while the design has 324 fewer function
-  cells. The target is missed by about 4 uW. With 3.4 ps less setup slack
-  after routing than release 2.2, the recovery leaves 334 more cells SLVT
-  (run 036).
 - The sign-off adds each memory's stated figure whatever the memory does,
   so 20.04 mW of its power figure cannot fall, and it counts the memories
   twice, as in earlier releases. ``make memory-power`` gives the figure
@@ -119,13 +122,16 @@ Known limits
   workload. The power target is met without it, and the PQ tables' address
   cycle has about 84 ps of slack for the comparison (implementation plan,
   section Release 3.0).
-- The clock skew grew to 25.83 ps and the port skew to 16.08 ps, and the
+- The clock skew grew to 25.77 ps and the port skew to 16.08 ps, and the
   clocks reach the registers 5.3 ps (``clk``) and 12.7 ps (``axi_clk``)
-  earlier at SS than in release 2.2 (run 037), so the top level must
-  balance its clocks again. The cause of the wider spread was not traced
-  (run 036).
+  earlier at SS than in release 2.2 (run 040), so the top level must
+  balance its clocks again. The memory clock gates' feeds load third-level
+  nets of the tree and make whole groups of ungated leaves 18 to 22 ps
+  later (run 039); a tap buffer at each feed halved the spread in a trial
+  but left too few leaves for the spare flops, and waits for a later
+  revision.
 - Two mutants of the map word reuse logic survive the locked bench (10 and
-  101, run 037). Each only makes the map banks read more often, which no
+  101, runs 037 and 040). Each only makes the map banks read more often, which no
   port shows. The memory clock check fails on each, and both are planted
   faults of the sign-off configuration.
 - The limits of release 2.1 on the spare cells' reach, the DRC windows and

@@ -515,7 +515,7 @@ to stay low in every high phase and to have no rising edge. It prints one
 count line per memory, and ``tools/gating_check.sh`` fails unless all
 nine lines are there, each judged over at least one edge, with no pulse
 and no rise. On release 3.0's RTL and final netlist every memory stayed
-idle through the 369 rises of that blanking (run 037). A copy with the
+idle through the 369 rises of that blanking (runs 037 and 040). A copy with the
 enable of ``u_map.u_map_ee``'s gate tied high fails with
 ``u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table
 access``, in the RTL and in the netlist, and run 037 planted both faults
@@ -572,7 +572,8 @@ one passed in run 024. Release 3.0's follow it.
    * - leakage (``make leakage``)
      - TT cell leakage before and after the Vt recovery, which must fall,
        and the spares' own leakage. 123.9 uW before, 83.8 uW after, of which
-       the spares 0.27 uW.
+       the spares 0.27 uW. From release 3.0 on, the cells after the
+       recovery must also stay at or under release 2.2's 83.8 uW.
    * - spare cells (``make spare-check``)
      - Holds the final DEF and netlist to the spare stage's list: every
        group with its planned cells, places and orientations, fixed; every
@@ -592,31 +593,29 @@ one passed in run 024. Release 3.0's follow it.
        release 2.0. In run 020 it passed only once that was in (commit
        ed8d478).
 
-On release 3.0's layout every own check passed (run 037): the four-state
+On release 3.0's layout every own check passed (run 040): the four-state
 reset check (STATUS reads 00002000 after the first sof pixel), the scan
 shift through 9 chains of 4,785 flops, the clock gating check on the RTL
-and the final netlist, the floorplan check, the Vt mix (SLVT 21.29%, RVT
-37.34%), the leakage (129.4 uW before the recovery, 87.9 uW after), the
-spare check (84 groups, gates within 16.2 um and flops within 56.9 um),
-the hand-off check, the map word reuse bench and the memory clock check on
-the RTL and the final netlist, and the memory power report. The leakage
-check requires only that the recovery lowers the leakage. Release 3.0's
-target on the cells' leakage after the recovery, release 2.2's 83.8 uW plus
-the cells that the change adds, is missed by about 4 uW, and no check of
-the project judges it (implementation plan, section Release 3.0). The miss
-stands in ``tb/pending`` as the project's own row
-``leakage_after_recovery``.
+and the final netlist, the floorplan check, the Vt mix (SLVT 17.66%, RVT
+38.30%), the leakage (129.4 uW before the recovery, 76.1 uW after, under
+the ceiling of 83.8 uW), the spare check (84 groups, gates within 16.0 um
+and flops within 43.9 um), the hand-off check, the map word reuse bench
+and the memory clock check on the RTL and the final netlist, and the
+memory power report. On release 3.0's first layout (run 037) the same
+checks passed, but its cells leaked 87.9 uW after the recovery, which the
+ceiling, added since, fails (run 039).
 
 Planted faults
 ~~~~~~~~~~~~~~
 
 The sign-off configuration plants a fault for each own check and requires
 the check to fail with a given line. The scripts are in ``tests/faults/``.
-Release 3.0's configuration plants 24: the twelve of release 2.1 below,
-the two of MAP_STALE, the three of the map word reuse bench and seven of
-the memory clocks (section Release 3.0). Run 037 planted 21 of them and
-caught all 21. The other three were added while it ran; run 038 planted
-all 24 and caught them.
+Release 3.0's configuration plants 25: the twelve of release 2.1 below,
+the two of MAP_STALE, the leakage ceiling's, the three of the map word
+reuse bench and seven of the memory clocks (section Release 3.0). Run 037
+planted 21 of them and caught all 21. Three more were added while it ran,
+and run 038 planted all 24 and caught them; run 040 planted all 25 with
+the leakage ceiling's and caught them.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +630,10 @@ all 24 and caught them.
    * - the netlist before the Vt recovery taken as the final one
      - leakage
      - caught
+   * - every fourth LVT cell of the final netlist made SLVT (119.3 uW, under
+       the leakage before the recovery and over the ceiling; release 3.0)
+     - leakage
+     - caught in run 040
    * - one scan flop made a falling-edge flop
      - scan shift
      - caught
@@ -687,12 +690,15 @@ checks that its final DEF is release 2.2's (SHA-256 8a4e8b56), because the
 sign-off's frozen check compares release 3.0 with it. It then builds release
 3.0's layout to GDS, adds the spares, builds the hand-off views, runs the
 whole sign-off (``signoff run signoff/margay_pqe.toml -j 8``) and ``make
-own-checks``. Run 037 ran that sign-off on release 3.0's layout, with the
-record written: SIGNOFF PASS with 30 checks, and all 21 planted faults
-caught. The own checks passed on that layout. Release 3.0's release run and
-clean-clone rebuild are run 038 on commit 7eb2d7c: SIGNOFF PASS with
-``--release``, 31 checks, nothing open, 24 of 24 faults caught, and a clean
-clone that rebuilt the final DEFs bit for bit and passed every own check.
+own-checks``. Run 037 ran that sign-off on release 3.0's first layout, with
+the record written: SIGNOFF PASS with 30 checks, and all 21 planted faults
+caught, and run 038 was its release run and clean-clone rebuild on commit
+7eb2d7c (SIGNOFF PASS with ``--release``, 31 checks, 24 of 24 faults). That
+layout missed the cell leakage target and was replaced. Run 040 ran the
+sign-off on the layout with the new Vt recovery, with the record written:
+SIGNOFF PASS with 30 checks and all 25 planted faults caught, and the own
+checks passed on that layout. Its release run and clean-clone rebuild are
+run 041.
 Release 2.1's own runs are runs
 024 and 026, release 2.2's runs 030 and 031.
 
@@ -990,7 +996,7 @@ Release 3.0
 Release 3.0 runs the locked bench, release 2.2's, unchanged. The sign-off's
 ``bench`` and ``gatesim`` checks run its twelve runs on the RTL, on the
 synthesized netlist and on the final netlist, and ``coverage`` and
-``mutants`` judge it. In run 037 every item passed: ``bench`` 16 of 16,
+``mutants`` judge it. In runs 037 and 040 every item passed: ``bench`` 16 of 16,
 ``gatesim`` 24 of 24, 100% of lines and branches, and 29 of 30 mutants (19
 of 20 in control logic) caught, against bars of 26 and 14. The two survivors
 are listed in What is not covered. The bench drives the ports only, so it
@@ -1119,7 +1125,7 @@ requires the word to be read again after the access.
 ``make memory-clocks`` runs the check on the RTL, as CI does, and ``make
 memory-clocks-netlist`` on the final netlist, and ``make own-checks`` runs
 both. On release 3.0 it passed on both, 13 runs each, in 11 minutes on the
-netlist (run 037). The sign-off plants its faults in the RTL:
+netlist (runs 037 and 040). The sign-off plants its faults in the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1172,8 +1178,8 @@ blanking with no beat and no table access (section Clock gating check).
 What is not covered
 -------------------
 
-* Two mutants of the map word reuse logic survived the locked bench in run
-  037: 10, ``read_s2`` stuck at 0 as the condition that sets
+* Two mutants of the map word reuse logic survived the locked bench in runs
+  037 and 040: 10, ``read_s2`` stuck at 0 as the condition that sets
   ``word_held``, and 101, the table access condition that clears it
   inverted. Both only make the map banks read more often, so no output
   changes. The mutants check passed with them. The memory clock check
@@ -1182,8 +1188,6 @@ What is not covered
 * The map word reuse bench and the memory clock check run on the final
   netlist without cell delays, and the sign-off plants the memory clock
   check's faults in the RTL only.
-* Release 3.0's target on the cells' leakage after the Vt recovery is
-  judged by no check of the project, and is missed by about 4 uW (run 036).
 
 * Release 1.0's bench does not check the idle pixel outputs, so a fault
   that shows only there is not caught on release 1.0. A clock gate that

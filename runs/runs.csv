@@ -38,3 +38,5 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 036-route-spares-power,403446c,18,routing Vt recovery spares power and memory clocks (release 3.0),15.0,0.0,,7.8,0,0,,,"84 spare groups at release 2.1's places, spare check pass (flops 56.9 um); map banks clocked in 0.45% of the workload's cycles, curve 71.84%, PQ 71.32%; cells leak 87.9 uW after recovery (target about 83.8, missed by about 4 uW)"
 037-whole-signoff,403446c,18,sign-off (whole) with --record (release 3.0),20.5,0.0,,7.7,0,0,5152.9,58.8,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 2.2, faults 21/21; power 50.70 mW against 57.0; IR 2.10%; clock skew 25.8 ps, port skew 16.1 ps; mutants 29/30 and 19/20, the two survivors caught by the memory clock check; own checks pass"
 038-release-3.0,7eb2d7c,18,release run clean-clone rebuild and CI (release 3.0),20.5,0.0,,7.7,0,0,5152.9,58.8,"signoff --release PASS, 31 checks, nothing open, faults 24/24, record 21/21; clean clone make signoff and make handoff in 49 min: release 2.2's final DEF 8a4e8b56 and release 3.0's d67f0e3e and netlist bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 7 min 40 s"
+039-vt-recovery-spares,0202a58,18,Vt recovery rounds spare leaves and clock spread trials (release 3.0),15.2,0.0,,7.5,0,0,,,"recovery putting back only the current round's cells in rounds of 500: SLVT 7260 -> 6020, cell leakage 87.6 -> 75.8 uW before the ECO (76.1 uW final); spare check failed at 83.8 um with the leaf setup bar at 20 ps (sign-off FAIL on faults: the spare check fails without a fault); at 10 ps it passed (43.9 um) and the sign-off passed, but the hand-off check failed (worst setup 9.53 ps on the hand-off parasitics against 18.78 ps); a floor of 15 ps at 2.4 ps a flop keeps the flow's worst setup at 14.38 ps; clock spread traced to the memory gates' feeds on third-level tree nets, tap-buffer trial 18.1 ps spread but room for 59 of 82 spare flops, not taken"
+040-whole-signoff,0202a58,18,sign-off (whole) with --record on the layout with the new Vt recovery (release 3.0),20.2,0.0,,7.6,0,0,5152.9,58.8,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 2.2, faults 25/25; power 50.58 mW against 57.0; IR 2.10%; clock skew 25.8 ps, port skew 16.1 ps; SLVT 17.66% RVT 38.30%; cells leak 76.1 uW after recovery (ceiling 83.8); spare flops within 43.9 um; own checks pass"
