@@ -1944,7 +1944,7 @@ What was run
 Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
 it with the record written. Release 2.1's come from runs 023 and 024,
-release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 040.
+release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 041.
 
 .. list-table::
    :header-rows: 1
@@ -2097,5 +2097,7 @@ release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 040.
        hold at FF, 25 of 25 planted faults caught (run 040); every own
        check passed on its layout
    * - release run (``signoff run --release``) and clean-clone rebuild of
-       release 3.0 with the new recovery
-     - run 041
+       release 3.0 (commit f631fb5), with the 25 planted faults
+     - run 041: SIGNOFF PASS with 31 checks and nothing open, 25 of 25
+       faults caught, record 21 of 21; the clean clone rebuilt both final
+       DEFs bit for bit and passed the sign-off and every own check

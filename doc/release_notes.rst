@@ -4,8 +4,8 @@ Margay-PQE release notes
 Release 3.0
 -----------
 
-Release 3.0 (signed off with ``--release`` in run 041) is a low-power
-revision of the base layers with release 2.2's
+Release 3.0 (commit f631fb5, signed off with ``--release`` in run 041) is a
+low-power revision of the base layers with release 2.2's
 function, MAP_STALE included. Each of the nine memories is clocked through
 a clock gate of its own, enabled by its chip enable, so its clock runs only
 in cycles in which it is read or written. A map bank is read in a pixel's

@@ -698,7 +698,9 @@ layout missed the cell leakage target and was replaced. Run 040 ran the
 sign-off on the layout with the new Vt recovery, with the record written:
 SIGNOFF PASS with 30 checks and all 25 planted faults caught, and the own
 checks passed on that layout. Its release run and clean-clone rebuild are
-run 041.
+run 041 on commit f631fb5: SIGNOFF PASS with ``--release``, 31 checks,
+nothing open, 25 of 25 faults caught, and a clean clone that rebuilt the
+final DEFs bit for bit and passed every own check.
 Release 2.1's own runs are runs
 024 and 026, release 2.2's runs 030 and 031.
 

@@ -60,19 +60,26 @@ typical-only views and stated power, so they are estimates.
 
 ## Status
 
-Release 3.0 is not signed off with `--release` yet. Its first layout
-(commit 7eb2d7c, runs 036 to 038) passed the sign-off but left the cells
-leaking 87.9 uW after the Vt recovery, over the target, and is replaced.
+Release 3.0 is commit f631fb5; later commits record runs only. `signoff
+run signoff/margay_pqe.toml --release` on it gave SIGNOFF PASS with 31
+checks and nothing open, all 25 planted faults caught and the record of
+run 040 repeated (run 041). A clean clone of that commit rebuilt release
+2.2's final DEF and release 3.0's final DEF and netlist bit for bit with
+`make signoff` and `make handoff`, passed the sign-off and every own check
+(run 041), and CI passed 8 of 8 checks in 7 min 22 s. Every target of the
+release is met: the power goal (50.58 mW against 57.0 mW) and the cells'
+leakage after the Vt recovery (76.1 uW against 83.8 uW) among them.
+
+Release 3.0's first layout (commit 7eb2d7c, runs 036 to 038) passed the
+sign-off but left the cells leaking 87.9 uW after the Vt recovery, over
+the target, and is replaced.
 The Vt recovery now puts back only the current round's cells on a path
 that falls under its floor, in rounds of 500 (commit 5ecf758), which takes
 the cells' leakage after the recovery to 76.1 uW, and a leaf takes no more
 spare flops than keep its registers above the recovery's 15 ps floor
 (commit 0202a58). The whole sign-off run 040 on that layout gave SIGNOFF
-PASS with 30 checks,
-the record written, the power goal met (50.58 mW against 57.0 mW) and all
-25 planted faults caught, and every own check passed on that layout. The
-release run with `--release` and the rebuild from a clean clone are run
-041.
+PASS with 30 checks, the record written and all 25 planted faults caught,
+and every own check passed on that layout.
 
 Done for release 3.0:
 - Release 2.2's change is folded into the RTL, the model, the testbench and
@@ -176,7 +183,7 @@ its views that moved) stay with it in the release notes.
 | 2.0 | 782ee69 | SIGNOFF PASS with `--release`, nothing open; rebuilt from this checkout bit for bit against its own lock, every check passing | 016 to 022, 025 |
 | 2.1 | baebb12 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 023 to 026 |
 | 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open; final DEF 8a4e8b56 rebuilt by `make release-2.2` | 027 to 032 |
-| 3.0 | (to be set) | not yet: SIGNOFF PASS without `--release` (run 040); `signoff run --release` and the clean-clone rebuild: run 041. The first layout, commit 7eb2d7c, missed the cell leakage target and is replaced | 033 to 041 |
+| 3.0 | f631fb5 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (5872c5d0). The first layout, commit 7eb2d7c, missed the cell leakage target and is replaced | 033 to 041 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
