@@ -14,17 +14,24 @@ RELEASE_1_1 := 6f05d28
 RELEASE_2_0 := 782ee69
 RELEASE_2_1 := baebb12
 RELEASE_2_2 := 6cf1367
+RELEASE_3_0 := f631fb5
 
-# Release 2.2's final layout, against which the drop-in check of release
-# 3.0 compares ports, pins, pin order, outline and M9: rebuilt from its
-# commit, then checked by its SHA-256 (runs 030 and 031)
+# Release 2.2's final layout, from which the spare places come: rebuilt
+# from its commit, then checked by its SHA-256 (runs 030 and 031)
 RELEASE_2_2_DEF := build/release-2.2/src/build/eco/final.def
 RELEASE_2_2_DEF_SHA256 := 8a4e8b56baa870d8b6f18e198b12cd6cdf885d487edc2c3376a9125550fb7f9b
 RELEASE_2_2_CHECKED := build/release-2.2/final_def.checked
 
+# Release 3.0's final layout, against which the drop-in check of release
+# 3.1 compares ports, pins, pin order, outline and M9: rebuilt from its
+# commit, then checked by its SHA-256 (runs 040 and 041)
+RELEASE_3_0_DEF := build/release-3.0/src/build/spares/final.def
+RELEASE_3_0_DEF_SHA256 := 5872c5d0fcd800a36df0f9ddb7cb2448c7df89ed900bcd5be340dd412c82c58b
+RELEASE_3_0_CHECKED := build/release-3.0/final_def.checked
+
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 \
-  release-2.2-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 \
+  release-2.2-layout release-3.0-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -42,6 +49,18 @@ $(RELEASE_2_2_CHECKED): $(RELEASE_2_2_DEF)
 	@touch $@
 
 release-2.2-layout: $(RELEASE_2_2_CHECKED)
+
+# Release 3.0's layout alone, then its sum
+$(RELEASE_3_0_DEF):
+	scripts/release.sh 3.0 $(RELEASE_3_0) layout
+
+$(RELEASE_3_0_CHECKED): $(RELEASE_3_0_DEF)
+	@echo "== release 3.0's final DEF"
+	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "$$sum  $<"; \
+	if [ "$$sum" != "$(RELEASE_3_0_DEF_SHA256)" ]; then echo "this is not release 3.0's final DEF, whose SHA-256 is $(RELEASE_3_0_DEF_SHA256)"; exit 1; fi
+	@touch $@
+
+release-3.0-layout: $(RELEASE_3_0_CHECKED)
 
 # Equivalence of release 2.2's patched RTL with the incremental reference
 # that its sign-off's equiv compared the ECO netlist against
@@ -77,7 +96,7 @@ reuse-bench:
 	tools/reuse_bench.sh rtl
 
 reuse-bench-netlist:
-	tools/reuse_bench.sh netlist $(SPARE_DIR)/final.v
+	tools/reuse_bench.sh netlist $(FLOW_DIR)/final.v
 
 # Four-state reset check
 xprop:
@@ -85,7 +104,7 @@ xprop:
 
 # Scan shift through every chain of the final netlist
 scan-shift:
-	tools/scan_shift.sh $(SPARE_DIR)/final.v
+	tools/scan_shift.sh $(FLOW_DIR)/final.v
 
 # Clock gating on the RTL and the final netlist, and its power estimate
 gating: gating-rtl gating-netlist
@@ -94,41 +113,41 @@ gating-rtl:
 	tools/gating_check.sh rtl
 
 gating-netlist:
-	tools/gating_check.sh netlist $(SPARE_DIR)/final.v
+	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
 
 gating-power:
-	SPEF=$(HANDOFF_DIR)/margay_pqe.spef tools/gating_check.sh power $(SPARE_DIR)/final.v
+	SPEF=$(HANDOFF_DIR)/margay_pqe.spef tools/gating_check.sh power $(FLOW_DIR)/final.v
 
 # Floorplan and scan targets of the placed design, without rebuilding it
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
 
-# Release 3.0's ceiling on the cells' TT leakage after the Vt recovery:
-# release 2.2's 83.8 uW (run 030). The cells that release 3.0 adds, nine
-# clock gates and their buffers, leak about 0.003 uW and are not added.
+# Ceiling on the cells' TT leakage after the Vt recovery: release 2.2's
+# 83.8 uW (run 030). The cells that releases 3.0 and 3.1 add, nine clock
+# gates and their clock buffers, leak about 0.003 uW and are not added.
 LEAKAGE_CEILING_UW = 83.8
 
 # Vt mix and typical leakage of the final layout, whose spares are left
 # out of the mix that is judged and given apart in the leakage
 vt-mix:
-	python3 scripts/vt_mix.py $(SPARE_DIR)/final.def
+	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
 
 leakage:
-	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
+	python3 scripts/leakage.py $(FLOW_DIR)/final.v --spares --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery --ceiling-uw $(LEAKAGE_CEILING_UW)
 
 # Reach of each spare kind on the tightest control paths, from the kit's
 # SS tables
 spare-reach:
-	@mkdir -p $(SPARE_DIR)/reach
-	REACH_DIR=$(SPARE_DIR)/reach LAYOUT_DEF=$(FLOW_DIR)/final.def $(TIMER) scripts/spare_reach.tcl > $(SPARE_DIR)/reach/reach.log 2>&1
-	@grep "^Reach:" $(SPARE_DIR)/reach/reach.log
+	@mkdir -p $(FLOW_DIR)/reach
+	REACH_DIR=$(FLOW_DIR)/reach LAYOUT_DEF=$(FLOW_DIR)/final.def $(TIMER) scripts/spare_reach.tcl > $(FLOW_DIR)/reach/reach.log 2>&1
+	@grep "^Reach:" $(FLOW_DIR)/reach/reach.log
 
 # Delays of the spare kinds at SS and FF
 spare-timing:
-	@mkdir -p $(SPARE_DIR)
-	SPARE_TIMING=$(SPARE_DIR)/spare_timing.txt $(TIMER) scripts/spare_timing.tcl > $(SPARE_DIR)/spare_timing.log 2>&1
-	@cat $(SPARE_DIR)/spare_timing.txt
+	@mkdir -p $(FLOW_DIR)
+	SPARE_TIMING=$(FLOW_DIR)/spare_timing.txt $(TIMER) scripts/spare_timing.tcl > $(FLOW_DIR)/spare_timing.log 2>&1
+	@cat $(FLOW_DIR)/spare_timing.txt
 
 # Memory clocks against the accesses that the model needs, on every run
 # of the testbench and on the map word reuse bench, on the RTL and on the
@@ -139,7 +158,7 @@ memory-clocks:
 	BUILD_DIR=$(MEMCLOCK_DIR) tools/memory_clock_check.sh rtl
 
 memory-clocks-netlist:
-	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(SPARE_DIR)/final.v
+	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(FLOW_DIR)/final.v
 
 # Workload power of the last whole sign-off run with each memory counted
 # once, in the kit views' form and in the stated figures' form scaled by
@@ -149,14 +168,14 @@ memory-power:
 
 # Spare cells of the final layout against the spare list
 spare-check:
-	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --netlist $(SPARE_DIR)/final.v \
-	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
-	  --map $(SPARE_DIR)/distance.png
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	  --list $(FLOW_DIR)/spares.csv --places flow/spare_places.txt --settings flow/settings.tcl --settings flow/spare_settings.tcl \
+	  --map $(FLOW_DIR)/distance.png
 
 # Hand-off views as the integrator reads them, against the layout and the
 # parasitics of the last whole sign-off run
 handoff-check:
-	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
+	FLOW_DIR=$(FLOW_DIR) scripts/check_handoff.sh
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
@@ -179,30 +198,33 @@ release-2.1:
 release-2.2:
 	scripts/release.sh 2.2 $(RELEASE_2_2)
 
-# The whole sign-off: release 2.2's layout for the drop-in check, release
-# 3.0's layout from a clean checkout, the command, then the project's own
+release-3.0:
+	scripts/release.sh 3.0 $(RELEASE_3_0)
+
+# The whole sign-off: release 3.0's layout for the drop-in check, release
+# 3.1's layout from a clean checkout, the command, then the project's own
 # checks of what the command does not measure
-signoff: $(RELEASE_2_2_CHECKED) layout
+signoff: $(RELEASE_3_0_CHECKED) layout
 	signoff run $(CONFIG) -j 8
 	$(MAKE) own-checks
 
 own-checks:
 	tools/xprop.sh
-	tools/scan_shift.sh $(SPARE_DIR)/final.v
+	tools/scan_shift.sh $(FLOW_DIR)/final.v
 	tools/gating_check.sh rtl
-	tools/gating_check.sh netlist $(SPARE_DIR)/final.v
+	tools/gating_check.sh netlist $(FLOW_DIR)/final.v
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/scan_swap.def --settings flow/settings.tcl
-	python3 scripts/vt_mix.py $(SPARE_DIR)/final.def
-	python3 scripts/leakage.py $(SPARE_DIR)/final.v --spares --label leakage_after_recovery \
+	python3 scripts/vt_mix.py $(FLOW_DIR)/final.def
+	python3 scripts/leakage.py $(FLOW_DIR)/final.v --spares --label leakage_after_recovery \
 	  --before $(FLOW_DIR)/closed.v --before-label leakage_before_recovery --ceiling-uw $(LEAKAGE_CEILING_UW)
-	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --netlist $(SPARE_DIR)/final.v \
-	  --list $(SPARE_DIR)/spares.csv --settings flow/settings.tcl --settings flow/spare_settings.tcl \
-	  --map $(SPARE_DIR)/distance.png
-	FLOW_DIR=$(SPARE_DIR) scripts/check_handoff.sh
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	  --list $(FLOW_DIR)/spares.csv --places flow/spare_places.txt --settings flow/settings.tcl --settings flow/spare_settings.tcl \
+	  --map $(FLOW_DIR)/distance.png
+	FLOW_DIR=$(FLOW_DIR) scripts/check_handoff.sh
 	tools/reuse_bench.sh rtl
-	tools/reuse_bench.sh netlist $(SPARE_DIR)/final.v
+	tools/reuse_bench.sh netlist $(FLOW_DIR)/final.v
 	BUILD_DIR=$(MEMCLOCK_DIR) tools/memory_clock_check.sh rtl
-	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(SPARE_DIR)/final.v
+	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(FLOW_DIR)/final.v
 	python3 scripts/memory_power.py --run $(SIGNOFF_OUT)/margay_pqe --shares $(MEMCLOCK_DIR)/netlist/shares.tsv
 
 # Every check that CI runs, with a closing count

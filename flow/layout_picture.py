@@ -30,11 +30,14 @@ STYLES = {
     "used_ring": (None, 0xff3d7f, 2),
     "gate": (0xffd21f, 0xffd21f, 0),
     "gate_ring": (None, 0xffd21f, 2),
+    "branch": (0x3fdcff, 0x3fdcff, 0),
+    "branch_ring": (None, 0x3fdcff, 2),
     "die": (None, 0x8090a0, 1),
     "backdrop": (BACKGROUND, None, 0),
 }
 KEYS = {"rows": (ROUTING | STYLES["row_n"][0], None, 0), "macro": STYLES["macro"], "spare": STYLES["spare"],
-        "used": STYLES["used"], "added": STYLES["added"], "changed": STYLES["changed"], "gate": STYLES["gate"]}
+        "used": STYLES["used"], "added": STYLES["added"], "changed": STYLES["changed"], "gate": STYLES["gate"],
+        "branch": STYLES["branch"]}
 TEXT = db.TextGenerator.default_generator()
 
 
@@ -96,6 +99,18 @@ def memory_gates(path):
             if match and not match.group(1).startswith("u_clock_gate_g"):
                 gates.append((match.group(1), match.group(2), int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
     return gates
+
+
+def memory_branch(path):
+    """Buffers of the memories' clock branch and each memory's own clock buffer"""
+    cells = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(BUF\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and ("memory_clk" in match.group(1) or match.group(1).endswith("_u_macro_clk")):
+                cells.append((match.group(1), match.group(2), int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
+    return cells
 
 
 def routed_region(design, nets, options, scratch):
@@ -185,7 +200,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--title", default="")
-    parser.add_argument("--memory-gates", action="store_true", help="mark the memories' clock gates")
+    parser.add_argument("--memory-gates", action="store_true", help="mark the memories' clock gates and clock branch")
     parser.add_argument("--close-up", help="second picture of the region of the used spares")
     parser.add_argument("--close-up-width", type=int, default=1200)
     args = parser.parse_args()
@@ -293,6 +308,16 @@ def main():
             top.shapes(layers["gate"]).insert(box.enlarged(0.3, 0.3))
             top.shapes(layers["gate_ring"]).insert(box.enlarged(1.6, 1.6))
         print(f"layout picture: {len(gates)} memory clock gates marked")
+        branch = memory_branch(args.def_path)
+        if not branch:
+            print(f"layout picture: no buffer of the memory clock branch in {args.def_path}")
+            return 1
+        for name, master, x, y in branch:
+            width, height = sizes[master]
+            box = db.DBox(x, y, x + width, y + height)
+            top.shapes(layers["branch"]).insert(box.enlarged(0.3, 0.3))
+            top.shapes(layers["branch_ring"]).insert(box.enlarged(1.6, 1.6))
+        print(f"layout picture: {len(branch)} buffers of the memory clock branch marked")
 
     # Draw the patched nets from their routed wiring
     options = db.LoadLayoutOptions()
@@ -328,7 +353,7 @@ def main():
     # Write the whole block with its legend, then the close-up
     entries = [("rows", "cell rows"), ("macro", "memories"), ("spare", "spare cells")]
     if args.memory_gates:
-        entries += [("gate", "memory clock gates")]
+        entries += [("gate", "memory clock gates"), ("branch", "memory clock branch")]
     if args.patch:
         entries += [("used", "used spares"), ("added", "added nets"), ("changed", "changed nets")]
     key = layout.create_cell("legend")

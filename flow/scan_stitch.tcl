@@ -1,7 +1,7 @@
 # Scan chain stitch for margay_pqe
 
 source flow/settings.tcl
-load_stage global_place
+load_stage spares
 set block [ord::get_db_block]
 
 # Follow a clock pin back through clock gates and buffers to its port
@@ -37,10 +37,11 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock. The spare flops stay out of the chains,
+# with their scan pins tied.
 set flops [dict create clk {} axi_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $flops $root]} {
     error "Scan stitch: [$inst getName] is clocked from '$root', not clk or axi_clk"

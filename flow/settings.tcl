@@ -57,14 +57,22 @@ set place_density 0.62
 # Clock tree and repair
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_max_skew 15
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_estimate 15
 set hold_margin 5
 
-# Each memory's clock gate takes its clock this many nets above the
-# nearest leaf net of the ungated tree
-set memory_gate_levels 2
+# Memory clocks. Each memory's clock gate sits beside the memory's clock
+# pin and drives it through a buffer of its own. How the gate takes its
+# clock: "builder" leaves the gate on clk, so that the tree builder
+# balances the gate and its buffer as a branch of the tree; "root" feeds
+# the gates from a branch of their own at the root, delayed until every
+# memory arrives memory_clock_margin ahead of its earliest driving register
+# at FF.
+set memory_clock_feed root
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_margin 5
+set memory_branch_buffer BUFx12f_ASAP7_75t_L
+set memory_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # Setup repair aims above zero, so that the sign-off extraction, which reads
 # up to 11 ps later at SS, and the Vt recovery, which spends down to its own
@@ -192,11 +200,11 @@ proc report_clock_slack {handle label side} {
 }
 
 # Report each memory's clock pin against the registers that drive its
-# inputs: arrival midway between early and late, and the pin's slew, at
-# each corner that is loaded
+# inputs: arrival midway between early and late, the drivers' mean and
+# earliest, and the pin's slew, at each corner that is loaded
 proc report_memory_clocks {file label} {
   set handle [open $file w]
-  puts $handle "memory gate gate_x_um gate_y_um corner arrival_ps registers_ps difference_ps slew_ps drivers"
+  puts $handle "memory gate gate_x_um gate_y_um corner arrival_ps registers_ps difference_ps earliest_ps lead_ps slew_ps drivers"
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -230,11 +238,16 @@ proc report_memory_clocks {file label} {
       set arrival [memory_pin_arrival $clock_pin $corner]
       set sum 0.0
       set count 0
+      set earliest ""
       foreach register [lsort -unique $registers] {
         set cell [get_cells -of_objects [get_pins $register]]
         set register_clock [get_pins -quiet [get_full_name $cell]/CLK]
         if {$register_clock eq ""} continue
-        set sum [expr {$sum + [memory_pin_arrival $register_clock $corner]}]
+        set value [memory_pin_arrival $register_clock $corner]
+        set sum [expr {$sum + $value}]
+        if {$earliest eq "" || $value < $earliest} {
+          set earliest $value
+        }
         incr count
       }
       if {$count == 0} {
@@ -242,13 +255,108 @@ proc report_memory_clocks {file label} {
       }
       set mean [expr {$sum / $count}]
       set slew [get_property $clock_pin slew_max]
-      puts $handle [format "%s %s %.2f %.2f %s %.1f %.1f %.1f %.1f %d" $name $gate $gx $gy $corner $arrival $mean \
-        [expr {$arrival - $mean}] $slew $count]
-      puts [format "%s: %s at %s arrival %.1f ps, its %d driving registers %.1f ps, slew %.1f ps" $label $name $corner \
-        $arrival $count $mean $slew]
+      puts $handle [format "%s %s %.2f %.2f %s %.1f %.1f %.1f %.1f %.1f %.1f %d" $name $gate $gx $gy $corner $arrival $mean \
+        [expr {$arrival - $mean}] $earliest [expr {$arrival - $earliest}] $slew $count]
+      puts [format "%s: %s at %s arrival %.1f ps, its %d driving registers %.1f ps (%+.1f), earliest %.1f ps (%+.1f), slew %.1f ps" \
+        $label $name $corner $arrival $count $mean [expr {$arrival - $mean}] $earliest [expr {$arrival - $earliest}] $slew]
     }
   }
   close $handle
+}
+
+# Report the worst hold slack at each memory's input pins, and how many of
+# them lie under the hold margin
+proc report_memory_hold {file label} {
+  global hold_margin
+  set handle [open $file w]
+  puts $handle "memory pins worst_hold_ps under_margin"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set pins [get_pins -quiet "$name/ce_in $name/we_in $name/addr_in* $name/wd_in*"]
+    set slacks [lmap pin $pins {get_property $pin slack_min}]
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set under [llength [lmap slack $slacks {expr {$slack < $hold_margin ? $slack : [continue]}}]]
+    puts $handle [format "%s %d %.1f %d" $name [llength $pins] $worst $under]
+    puts [format "%s: %s hold at its %d input pins %.1f ps at worst, %d under %.0f ps" $label $name [llength $pins] $worst $under $hold_margin]
+  }
+  close $handle
+}
+
+# Report every clock sink's arrival at each loaded corner, by leaf net and
+# by group: the ungated and gated registers of each clock and the spare
+# flops, midway between early and late
+proc report_clock_groups {file label} {
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  set leaves {}
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFFHQN* $master]} continue
+    set net [[$inst findITerm CLK] getNet]
+    lassign [clock_path_of $net] port gate
+    if {[string match spare_g* [$inst getName]]} {
+      set group "$port spare flops"
+    } elseif {$gate eq ""} {
+      set group "$port ungated"
+    } else {
+      set group "$port gated"
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set arrivals [lmap corner $corners {memory_pin_arrival $pin $corner}]
+    dict lappend leaves [list $group [$net getName] [expr {$gate eq "" ? "-" : $gate}]] $arrivals
+    dict lappend groups $group $arrivals
+    dict lappend groups "$port all" $arrivals
+  }
+  set handle [open $file w]
+  puts $handle "group net gate sinks [join [lmap corner $corners {list ${corner}_min ${corner}_max}] { }]"
+  foreach key [lsort [dict keys $leaves]] {
+    set rows [dict get $leaves $key]
+    set line [concat $key [llength $rows]]
+    for {set index 0} {$index < [llength $corners]} {incr index} {
+      set values [lmap row $rows {lindex $row $index}]
+      lappend line [format %.2f [tcl::mathfunc::min {*}$values]] [format %.2f [tcl::mathfunc::max {*}$values]]
+    }
+    puts $handle [join $line " "]
+  }
+  close $handle
+  foreach group [lsort [dict keys $groups]] {
+    set rows [dict get $groups $group]
+    set text {}
+    for {set index 0} {$index < [llength $corners]} {incr index} {
+      set values [lmap row $rows {lindex $row $index}]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      lappend text [format "%s %.1f to %.1f ps (%.1f)" [lindex $corners $index] $low $high [expr {$high - $low}]]
+    }
+    puts [format "%s: %-22s %4d sinks, %s" $label $group [llength $rows] [join $text ", "]]
+  }
+}
+
+# Follow a clock net up through buffers and clock gates to its port, and
+# name the first gate on the way
+proc clock_path_of {net} {
+  set gate ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gate]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port above [$net getName]"
 }
 
 proc memory_pin_arrival {pin corner} {

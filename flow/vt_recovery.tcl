@@ -15,8 +15,9 @@ puts [format "Vt recovery: before, setup %.1f ps, hold %.1f ps" $setup_before $h
 set setup_floor [expr {min($setup_before, $vt_setup_margin)}]
 set hold_floor [expr {min($hold_before, $vt_hold_margin)}]
 
-# List the logic cells that may move to RVT, leaving out the clock network,
-# which must keep its balance, and the cells without a data output
+# List the logic cells that may move to RVT, leaving out the spares, the
+# clock network, which must keep its balance, and the cells without a data
+# output
 set flavour {}
 set candidates {}
 set logic_cells 0
@@ -24,6 +25,7 @@ foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} continue
+  if {[string match spare_g* [get_full_name $cell]]} continue
   incr logic_cells
   dict set flavour $cell $vt
   if {$vt eq "R"} continue

@@ -7,22 +7,32 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/margay_pqe.v"
-def = "build/spares/final.def"
-gds = "build/spares/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
-# Release 3.0 takes release 2.2's place on the die. The pin comparison
+# Release 3.1 takes release 3.0's place on the die. The pin comparison
 # leaves out the supply pins, so the M9 layer, which holds the supply
 # straps and their pins, is compared as well.
 [frozen]
-start = "build/release-2.2/src/build/eco/final.def"
+start = "build/release-3.0/src/build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "release 3.0 is a drop-in replacement of release 2.2: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
+reason = "release 3.1 is a drop-in replacement of release 3.0: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
 
 # Workload power of the low-power revision (release 2.2: 68.87 mW)
 [[goal]]
 figure = "power_mw"
 max = 57.0
+
+# Clock and port skew of release 2.2's tree (run 030), which the top level
+# was balanced against
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.01395
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.00896
 
 # Modes
 [[mode]]
@@ -130,31 +140,31 @@ reason = "the beat buffer never fills: beats arrive only in vertical blanking or
 # Faults that the project's own checks must catch
 [[fault]]
 name = "vt_mix_all_slvt"
-build = "bash tests/faults/retype_rvt_cells.sh build/spares/final.def"
+build = "bash tests/faults/retype_rvt_cells.sh build/flow/final.def"
 command = "make -s vt-mix"
 says = "(at least 35.0): FAIL"
-needs = ["build/spares/final.def"]
+needs = ["build/flow/final.def"]
 
 [[fault]]
 name = "leakage_no_recovery"
-build = "bash tests/faults/skip_vt_recovery.sh build/spares build/flow"
+build = "bash tests/faults/skip_vt_recovery.sh build/flow build/flow"
 command = "make -s leakage"
 says = "the recovery did not lower the cell leakage"
-needs = ["build/spares/final.v", "build/flow/closed.v"]
+needs = ["build/flow/final.v", "build/flow/closed.v"]
 
 [[fault]]
 name = "leakage_over_ceiling"
-build = "bash tests/faults/retype_lvt_cells.sh build/spares/final.v"
+build = "bash tests/faults/retype_lvt_cells.sh build/flow/final.v"
 command = "make -s leakage"
 says = "above the ceiling of"
-needs = ["build/spares/final.v", "build/flow/closed.v"]
+needs = ["build/flow/final.v", "build/flow/closed.v"]
 
 [[fault]]
 name = "scan_falling_edge_flop"
-build = "python3 tests/faults/falling_edge_flop.py build/spares/final.v"
+build = "python3 tests/faults/falling_edge_flop.py build/flow/final.v"
 command = "make -s scan-shift"
 says = "mixes clocks"
-needs = ["build/spares/final.v", "build/flow/scan_chains.txt"]
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "xprop_unreset_map_ready"
@@ -177,10 +187,10 @@ says = "g3 pulsed with the pipeline drained"
 
 [[fault]]
 name = "gating_netlist_gate_open"
-build = "bash tests/faults/open_clock_gate.sh build/spares/final.v"
+build = "bash tests/faults/open_clock_gate.sh build/flow/final.v"
 command = "make -s gating-netlist"
 says = "g3 pulsed with the pipeline drained"
-needs = ["build/spares/final.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "floorplan_changed_outline"
@@ -197,24 +207,24 @@ says = "g3 pulsed with no valid pixel entering its stages"
 
 [[fault]]
 name = "gating_netlist_gate_widened"
-build = "bash tests/faults/widen_gate_enable.sh build/spares/final.v"
+build = "bash tests/faults/widen_gate_enable.sh build/flow/final.v"
 command = "make -s gating-netlist"
 says = "g3 pulsed with no valid pixel entering its stages"
-needs = ["build/spares/final.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "spares_group_removed"
-build = "python3 tests/faults/remove_spare_group.py build/spares/final.def build/spares/final.v"
+build = "python3 tests/faults/remove_spare_group.py build/flow/final.def build/flow/final.v"
 command = "make -s spare-check"
 says = "is listed but missing from the DEF"
-needs = ["build/spares/final.def", "build/spares/final.v", "build/spares/spares.csv"]
+needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/spares.csv"]
 
 [[fault]]
 name = "spares_output_loaded"
-build = "python3 tests/faults/drive_from_spare.py build/spares/final.def build/spares/final.v"
+build = "python3 tests/faults/drive_from_spare.py build/flow/final.def build/flow/final.v"
 command = "make -s spare-check"
 says = "is loaded in the netlist"
-needs = ["build/spares/final.def", "build/spares/final.v", "build/spares/spares.csv"]
+needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/spares.csv"]
 
 [[fault]]
 name = "xprop_unreset_map_fresh"
@@ -265,10 +275,10 @@ says = "u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table
 
 [[fault]]
 name = "gating_netlist_memory_gate_open"
-build = "bash tests/faults/open_memory_clock_gate.sh build/spares/final.v u_map.u_map_ee"
+build = "bash tests/faults/open_memory_clock_gate.sh build/flow/final.v u_map.u_map_ee"
 command = "make -s gating-netlist"
 says = "u_map.u_map_ee.u_macro pulsed in vertical blanking with no beat or table access"
-needs = ["build/spares/final.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "memclock_map_word_after_table_read"

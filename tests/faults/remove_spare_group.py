@@ -3,8 +3,8 @@
 import re
 import sys
 
-def_path = sys.argv[1] if len(sys.argv) > 1 else "build/spares/final.def"
-netlist_path = sys.argv[2] if len(sys.argv) > 2 else "build/spares/final.v"
+def_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.def"
+netlist_path = sys.argv[2] if len(sys.argv) > 2 else "build/flow/final.v"
 
 
 def statements(lines, start, end):
