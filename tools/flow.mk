@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
   echo rtl/margay_pkg.sv rtl/margay_tables_pkg.sv $(filter-out rtl/margay_pkg.sv rtl/margay_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = constraints/margay_pqe_func.sdc constraints/margay_pqe_shift.sdc constraints/margay_pqe_ports.sdc
 
-.PHONY: synth floorplan place cts route vt-recovery eco final gds spare-place spares ci-flow eqcheck pictures layout-picture handoff layout feed-points \
+.PHONY: synth floorplan place cts route vt-recovery eco final gds ci-flow clock-figures eqcheck pictures layout-picture handoff layout feed-points \
   bench-four-state flow-clean FORCE
 
 # Write the sums of the inputs, touching the file only when they change
@@ -51,7 +51,8 @@ $(eval $(call layout_stage,floorplan,synth/margay_pqe.v,synth.sha,floorplan))
 $(eval $(call layout_stage,pdn,floorplan.odb,floorplan.sha,pdn))
 $(eval $(call layout_stage,scan_swap,pdn.odb,pdn.sha,scan_swap))
 $(eval $(call layout_stage,global_place,scan_swap.odb,scan_swap.sha,place,flow/pins.tcl))
-$(eval $(call layout_stage,scan_stitch,global_place.odb,global_place.sha,scan_stitch))
+$(eval $(call layout_stage,spares,global_place.odb,global_place.sha,spares,flow/spare_settings.tcl flow/spare_places.txt))
+$(eval $(call layout_stage,scan_stitch,spares.odb,spares.sha,scan_stitch))
 $(eval $(call layout_stage,placed,scan_stitch.odb,scan_stitch.sha,detail))
 $(eval $(call layout_stage,cts,placed.odb,placed.sha,cts))
 
@@ -73,62 +74,24 @@ $(FLOW_DIR)/closed.v: $(FLOW_DIR)/closed.odb
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 	@test -f $@
 
+# The spare list, written when the groups are placed, with the flops'
+# clock leaves filled in once the tree is built
+$(FLOW_DIR)/spares.csv: $(FLOW_DIR)/cts.odb
+	@test -f $@
+
 # GDS with the kit's cell layouts, merged by KLayout
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py
 	@echo "== gds"
 	@python3 flow/gds_merge.py --def $(FLOW_DIR)/final.def --gds $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
-# Spare cells, added to the routed layout by the spare plan of release 2.1
-SPARE_DIR ?= build/spares
-SPARE_BUSY_LIMIT = $(shell awk '$$2 == "spare_busy_limit" {print $$3}' flow/spare_settings.tcl)
+# Clock figures of the final layout on the flow's extraction: spread and
+# port skew of each clock at SS, TT and FF, and each register's arrival
+$(FLOW_DIR)/clock_figures.txt: $(FLOW_DIR)/final.odb flow/clock_figures.tcl
+	@echo "== clock figures"
+	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_OUT=$@ $(ROUTER) -log $(FLOW_DIR)/clock_figures.log flow/clock_figures.tcl > /dev/null || { tail -20 $(FLOW_DIR)/clock_figures.log; exit 1; }
+	@grep "^Clock figures:" $(FLOW_DIR)/clock_figures.log
 
-$(FLOW_DIR)/busy_tiles.sha: $(FLOW_DIR)/placed.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/placed.sha flow/picture.tcl flow/congestion_map.py flow/spare_settings.tcl,busy_tiles)
-
-$(FLOW_DIR)/busy_tiles.txt: $(FLOW_DIR)/busy_tiles.sha
-	@echo "== busy tiles of the placement"
-	@mkdir -p $(FLOW_DIR)/pictures
-	@QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PICTURE_DIR=$(FLOW_DIR)/pictures openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	@python3 flow/congestion_map.py --guides $(FLOW_DIR)/route.guide --def $(FLOW_DIR)/placed.def --png $(FLOW_DIR)/pictures/congestion.png \
-	  --busy $@ --busy-limit $(SPARE_BUSY_LIMIT)
-
-$(SPARE_DIR)/spare_place.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt FORCE
-	$(call hash_inputs,$(FLOW_DIR)/final.sha $(FLOW_DIR)/busy_tiles.txt $(SPARE_DIR)/clock_before.txt.registers flow/spares_place.tcl flow/spare_settings.tcl flow/spare_places.txt $(LAYOUT_COMMON),spare_place)
-
-$(SPARE_DIR)/spare_place.odb: $(SPARE_DIR)/spare_place.sha
-	@echo "== spare groups"
-	@FLOW_DIR=$(FLOW_DIR) SPARE_DIR=$(SPARE_DIR) $(ROUTER) -log $(SPARE_DIR)/spare_place.log flow/spares_place.tcl > /dev/null || { tail -20 $(SPARE_DIR)/spare_place.log; exit 1; }
-	@grep "^Spares:" $(SPARE_DIR)/spare_place.log | grep -v " on clknet"
-
-$(SPARE_DIR)/final.sha: $(SPARE_DIR)/spare_place.odb FORCE
-	$(call hash_inputs,$(SPARE_DIR)/spare_place.sha flow/spares_route.tcl flow/spare_settings.tcl $(LAYOUT_COMMON),spare_route)
-
-$(SPARE_DIR)/final.odb: $(SPARE_DIR)/final.sha
-	@echo "== spare routing"
-	@FLOW_DIR=$(FLOW_DIR) SPARE_DIR=$(SPARE_DIR) $(ROUTER) -log $(SPARE_DIR)/final.log flow/spares_route.tcl > /dev/null || { tail -20 $(SPARE_DIR)/final.log; exit 1; }
-	@grep "^Spares:" $(SPARE_DIR)/final.log
-$(SPARE_DIR)/final.odb: FLOW_THREADS = 8
-
-$(SPARE_DIR)/final.def $(SPARE_DIR)/final.v: $(SPARE_DIR)/final.odb
-	@test -f $@
-
-$(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.odb flow/gds_merge.py
-	@echo "== gds with spares"
-	@python3 flow/gds_merge.py --def $(SPARE_DIR)/final.def --gds $@ > $(SPARE_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/gds.log; exit 1; }
-
-# Clock figures of the layout before and after the spare stage
-$(SPARE_DIR)/clock_before.txt: $(FLOW_DIR)/final.odb flow/clock_figures.tcl
-	@echo "== clock figures before the spare stage"
-	@mkdir -p $(SPARE_DIR)
-	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_OUT=$@ $(ROUTER) -log $(SPARE_DIR)/clock_before.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_before.log; exit 1; }
-
-$(SPARE_DIR)/clock_after.txt: $(SPARE_DIR)/final.odb $(SPARE_DIR)/clock_before.txt flow/clock_figures.tcl
-	@echo "== clock figures with spares"
-	@FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(SPARE_DIR)/final.odb CLOCK_OUT=$@ CLOCK_BEFORE=$(SPARE_DIR)/clock_before.txt $(ROUTER) -log $(SPARE_DIR)/clock_after.log flow/clock_figures.tcl > /dev/null || { tail -20 $(SPARE_DIR)/clock_after.log; exit 1; }
-	@grep "^Clock figures:" $(SPARE_DIR)/clock_after.log
-
-spare-place: $(SPARE_DIR)/spare_place.odb
-spares: $(SPARE_DIR)/final.gds $(SPARE_DIR)/clock_after.txt
+clock-figures: $(FLOW_DIR)/clock_figures.txt
 
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
@@ -191,18 +154,18 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
 
-# Picture of release 3.0 for the README, drawn by KLayout from the GDS:
-# memories, rows, the spare cells and the memories' clock gates
-layout-picture: $(SPARE_DIR)/final.gds $(SPARE_DIR)/final.def $(SPARE_DIR)/spares.csv flow/layout_picture.py
-	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(SPARE_DIR)/final.gds --def $(SPARE_DIR)/final.def \
-	  --spares $(SPARE_DIR)/spares.csv --memory-gates --title "release 3.0" --png doc/layout.png
+# Picture of release 3.1 for the README, drawn by KLayout from the GDS:
+# memories, rows, the spare cells and the memories' clock branch
+layout-picture: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.csv flow/layout_picture.py
+	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
+	  --spares $(FLOW_DIR)/spares.csv --memory-gates --title "release 3.1" --png doc/layout.png
 	@for png in doc/layout.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
 
 # Hand-off views: each timing view in a session with its corner alone,
 # reports at SS and FF in both modes, and the Vt mix and leakage before and
 # after the recovery.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(SPARE_DIR)
+HANDOFF_LAYOUT ?= $(FLOW_DIR)
 HANDOFF_EXTRA ?= $(FLOW_DIR)/scan_chains.txt
 HANDOFF_BEFORE ?= $(FLOW_DIR)
 HANDOFF_VIEWS = margay_pqe.gds margay_pqe.lef margay_pqe_SS.lib margay_pqe_TT.lib margay_pqe_FF.lib \
@@ -255,9 +218,9 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 
 handoff: $(HANDOFF_DIR)/done
 
-# Everything from synthesis to the layout with spares, its GDS and its
+# Everything from synthesis to the final layout, its GDS, clock figures and
 # hand-off views
-layout: ci-flow gds spares handoff
+layout: ci-flow gds $(FLOW_DIR)/spares.csv clock-figures handoff
 
 ci-flow: $(FLOW_DIR)/checks.done $(FLOW_DIR)/equivalence/pass $(FLOW_DIR)/floorplan_check.done
 
