@@ -108,7 +108,7 @@ def memory_branch(path):
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line)
-            if match and ("memory_clk" in match.group(1) or match.group(1).endswith("_u_macro_clk")):
+            if match and ("memory_clk" in match.group(1) or re.search(r"_u_macro_clk\d*$", match.group(1))):
                 cells.append((match.group(1), match.group(2), int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
     return cells
 

@@ -26,10 +26,10 @@ set spare_places flow/spare_places.txt
 
 # Largest distance from a function cell to the nearest spare of each kind
 # that it keeps: one pitch of release 2.1's grid, half a group and 2 um for
-# groups moved off memories and busy tiles. The flop bound is release 3.0's,
-# whose flops sat beside registers of clock leaves.
+# groups moved off memories and busy tiles. The flops sit in their groups,
+# so they keep the gates' bound.
 set spare_distance 17.0
-set spare_flop_distance 60.0
+set spare_flop_distance 17.0
 
 # The gates and ties are packed into the free sites of the row around
 # their place, so the group's middle moves by up to about a cell width. The

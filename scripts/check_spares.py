@@ -407,6 +407,83 @@ def check_list(spares, judge):
     return groups
 
 
+def read_places(path, judge):
+    """Committed middle and clock domain of each group."""
+    places = {}
+    try:
+        with open(path) as handle:
+            lines = list(enumerate(handle, 1))
+    except (OSError, UnicodeDecodeError) as error:
+        judge.check(False, f"cannot read {path}: {error}")
+        return places
+    for number, line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if len(words) != 4 or words[3] not in DOMAINS:
+                raise ValueError
+            group, x, y = int(words[0]), float(words[1]), float(words[2])
+            if not (math.isfinite(x) and math.isfinite(y)):
+                raise ValueError
+        except ValueError:
+            judge.check(False, f"line {number} of {path} is not 'group x_um y_um domain': {line.strip()}")
+            continue
+        if judge.check(group not in places, f"line {number} of {path} commits group {group} a second time"):
+            places[group] = (x, y, words[3])
+    if judge.check(bool(places), f"{path} commits no group"):
+        judge.check(sorted(places) == list(range(len(places))),
+                    f"the groups of {path} are not numbered 0 to {len(places) - 1}")
+    return places
+
+
+def check_places(groups, places, tolerance, flop_reach, judge):
+    for group in sorted(set(groups) - set(places)):
+        judge.check(False, f"group {group} is in the list but has no committed place")
+    for group in sorted(set(places) - set(groups)):
+        judge.check(False, f"group {group} has a committed place but is not in the list")
+
+    # Middle of the gates and ties, and the flop, against the committed place
+    largest_offset = (-1.0, None)
+    largest_flop = (-1.0, None)
+    checked = 0
+    for group in sorted(set(groups) & set(places)):
+        members = groups[group]
+        px, py, domain = places[group]
+        checked += 1
+        domains = sorted({spare["domain"] for spare in members})
+        judge.check(domains == [domain], f"group {group} is on {' and '.join(domains)} in the list, committed to {domain}")
+
+        cells = [spare for spare in members if spare["kind"] != "flop"]
+        if judge.check(bool(cells), f"group {group} has no gates or ties in the list, so its middle is unknown"):
+            x = sum(spare["x"] for spare in cells) / len(cells)
+            y = sum(spare["y"] for spare in cells) / len(cells)
+            offset = abs(x - px) + abs(y - py)
+            largest_offset = max(largest_offset, (offset, group), key=lambda entry: entry[0])
+            judge.check(offset <= tolerance + 1e-9,
+                        f"group {group} has its middle at ({x:.3f}, {y:.3f}) in the list, {offset:.2f} um from its"
+                        f" committed place ({px:.3f}, {py:.3f}), over the tolerance of {tolerance:.2f} um")
+
+        flops = [spare for spare in members if spare["kind"] == "flop"]
+        if judge.check(bool(flops), f"group {group} has no spare flop in the list"):
+            for flop in flops:
+                distance = abs(flop["x"] - px) + abs(flop["y"] - py)
+                largest_flop = max(largest_flop, (distance, flop["instance"]), key=lambda entry: entry[0])
+                judge.check(distance <= flop_reach + 1e-9,
+                            f"{flop['instance']} is at ({flop['x']:.3f}, {flop['y']:.3f}) in the list, {distance:.2f} um"
+                            f" from the committed place ({px:.3f}, {py:.3f}) of group {group}, over {flop_reach:.2f} um")
+
+    committed = [place[2] for place in places.values()]
+    print(f"{checked} groups checked against {len(places)} committed places"
+          f" ({committed.count('clk')} on clk, {committed.count('axi_clk')} on axi_clk)")
+    if largest_offset[1] is not None:
+        print(f"largest middle offset {largest_offset[0]:.2f} um (group {largest_offset[1]}),"
+              f" tolerance {tolerance:.2f} um")
+    if largest_flop[1] is not None:
+        print(f"largest flop distance {largest_flop[0]:.2f} um ({largest_flop[1]}), bound {flop_reach:.2f} um")
+    return largest_offset[0], largest_flop[0]
+
+
 def read_patch(path, spares, masters, judge):
     """Rows of the gate-level patch, keyed by instance and pin."""
     try:
@@ -625,15 +702,24 @@ def check_flops(spares, netlist, design, def_pins, masters, judge):
                                f"{name}: clock net {path[-1]} is driven by {driver} ({master}), not a buffer"):
                 break
             path.append(instances[driver]["pins"]["A"])
+        else:
+            judge.check(False, f"{name}: clock net {net} reaches no port within {len(path) - 1} buffers")
         if source is not None:
             judge.check(source == spare["domain"],
                         f"{name}: clock net {net} comes from port {source}, not {spare['domain']}")
 
-        # A leaf clocks function registers
+        # A leaf clocks function registers or is the last level of the tree.
+        # The tree builder clusters sinks by place, so spare flops away from
+        # the registers can share a leaf buffer of their own.
         registers = [other for other, pin in netlist["nets"].get(net, [])
                      if pin == "CLK" and other not in listed and instances[other]["master"].startswith("SDFH")]
-        judge.check(bool(registers), f"{name}: clock net {net} clocks no function register, so it is not a leaf")
-        if source == spare["domain"] and registers:
+        buffers = [other for other, pin in netlist["nets"].get(net, [])
+                   if pin == "A" and instances[other]["master"].startswith("BUF")]
+        last_level = len(path) > 1 and not buffers
+        if not registers and not last_level and (buffers or source is not None):
+            reason = f"drives buffer {buffers[0]}" if buffers else "is the port net"
+            judge.check(False, f"{name}: clock net {net} clocks no function register and {reason}, so it is not a leaf")
+        if source == spare["domain"] and (registers or last_level):
             leaves.setdefault((source, net, len(path) - 1, len(registers)), []).append(name)
 
     for (source, net, depth, registers), flops in sorted(leaves.items()):
@@ -861,9 +947,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF with the spares")
     parser.add_argument("--netlist", required=True, help="final netlist with the spares")
-    parser.add_argument("--list", dest="list_path", required=True, help="spare list of the spare stage")
+    parser.add_argument("--list", dest="list_path", required=True, help="spare list of the layout")
+    parser.add_argument("--places", required=True, help="committed place and clock domain of each group")
     parser.add_argument("--settings", action="append",
-                        help="flow settings holding spare_distance and spare_flop_distance (may be repeated)")
+                        help="flow settings holding the spare distance and place bounds (may be repeated)")
     parser.add_argument("--patch", help="gate-level patch list of a metal-only change, whose spares are judged"
                                         " by it and all others as the spare stage left them")
     parser.add_argument("--map", help="PNG of the distance to the nearest spare")
@@ -876,21 +963,24 @@ def main():
 
     # Inputs and settings
     judge.start("inputs", "inputs")
-    for path in [args.def_path, args.netlist, args.list_path] + ([args.patch] if args.patch else []) + settings_paths:
+    inputs = [args.def_path, args.netlist, args.list_path, args.places] + ([args.patch] if args.patch else [])
+    for path in inputs + settings_paths:
         judge.check(os.path.isfile(path), f"{path} is missing")
     if judge.failed:
         return finish(judge, figures)
     settings = read_settings(settings_paths)
     bounds = {}
-    for kind, name in (("gate", "spare_distance"), ("flop", "spare_flop_distance")):
+    bound_settings = (("gate", "spare_distance"), ("flop", "spare_flop_distance"),
+                      ("place", "spare_place_tolerance"), ("flop_group", "spare_flop_group_distance"))
+    for kind, name in bound_settings:
         if judge.check(name in settings, f"no {name} in {' or '.join(settings_paths)}"):
             try:
                 bounds[kind] = float(settings[name][0])
             except ValueError:
                 pass
-            if judge.check(bounds.get(kind, 0) > 0, f"{name} '{settings[name][0]}' is no distance"):
+            if judge.check(0 < bounds.get(kind, 0) < math.inf, f"{name} '{settings[name][0]}' is no distance"):
                 print(f"{name} {bounds[kind]:.2f} um from {settings[name][1]}")
-    reach = bounds.get("gate") if len(bounds) == 2 else None
+    reach = bounds.get("gate") if len(bounds) == len(bound_settings) else None
     macro_names = settings.get("macro_masters", ("", ""))[0].split()
     judge.check(bool(macro_names), f"no macro_masters in {' or '.join(settings_paths)}")
     lefs = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
@@ -913,6 +1003,13 @@ def main():
     groups = check_list(spares, judge)
     judge.passed()
 
+    judge.start("places", f"2 group places and domains in {args.places}")
+    places = read_places(args.places, judge)
+    place_offset = flop_offset = None
+    if places:
+        place_offset, flop_offset = check_places(groups, places, bounds["place"], bounds["flop_group"], judge)
+        judge.passed()
+
     patch = None
     if args.patch:
         judge.start("patch", f"patch list {args.patch}")
@@ -924,7 +1021,7 @@ def main():
     design = None
     def_pins = None
     netlist = None
-    judge.start("def", f"2 placement in {args.def_path}")
+    judge.start("def", f"3 placement in {args.def_path}")
     try:
         design = read_def(args.def_path)
     except ParseError as error:
@@ -934,7 +1031,7 @@ def main():
         check_def(spares, design, judge)
         judge.passed()
 
-    judge.start("netlist", f"3 ties{' and patched pins' if patch else ''} in {args.netlist}")
+    judge.start("netlist", f"4 ties{' and patched pins' if patch else ''} in {args.netlist}")
     try:
         netlist = read_verilog(args.netlist)
         print(f"{len(netlist['instances'])} instances, {len(netlist['nets'])} nets, {len(netlist['ports'])} port bits")
@@ -944,17 +1041,17 @@ def main():
         check_netlist(spares, netlist, design, def_pins, masters, judge, patch)
         judge.passed()
 
-    judge.start("flops", "4 spare flops on clock leaves")
+    judge.start("flops", "5 spare flops on clock leaves")
     if judge.check(netlist is not None, "not run without the netlist"):
         check_flops(spares, netlist, design, def_pins, masters, judge)
         judge.passed()
 
-    judge.start("outputs", "5 spare outputs")
+    judge.start("outputs", "6 spare outputs")
     if judge.check(netlist is not None and design is not None, "not run without the DEF and the netlist"):
         check_outputs(spares, netlist, design, masters, judge, patch)
         judge.passed()
 
-    judge.start("distance", "6 distance from function cells to the nearest spare")
+    judge.start("distance", "7 distance from function cells to the nearest spare")
     function_cells = None
     worst = {}
     if judge.check(design is not None and reach is not None, "not run without the DEF and the distance bounds"):
@@ -977,6 +1074,10 @@ def main():
         figures += [("spare_cells_used", len(used)),
                     ("spare_flops_used", sum(spare["kind"] == "flop" and spare["instance"] in used for spare in logic)),
                     ("spare_groups_used", len({spare["group"] for spare in logic if spare["instance"] in used}))]
+    if place_offset is not None and place_offset >= 0:
+        figures.append(("spare_place_max_offset_um", f"{place_offset:.2f}"))
+    if flop_offset is not None and flop_offset >= 0:
+        figures.append(("spare_flop_max_group_distance_um", f"{flop_offset:.2f}"))
     if function_cells is not None:
         figures.append(("function_cells", function_cells))
     if worst:

@@ -227,6 +227,20 @@ says = "is loaded in the netlist"
 needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/spares.csv"]
 
 [[fault]]
+name = "spares_gate_moved"
+build = "python3 tests/faults/move_spare.py build/flow/final.def"
+command = "make -s spare-check"
+says = "FAIL def: spare_g000_inv_0 is at ("
+needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/spares.csv"]
+
+[[fault]]
+name = "spares_group_off_place"
+build = "python3 tests/faults/move_spare_group.py build/flow/final.def build/flow/spares.csv"
+command = "make -s spare-check"
+says = "FAIL places: group 0 has its middle at ("
+needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/spares.csv"]
+
+[[fault]]
 name = "xprop_unreset_map_fresh"
 build = "bash tests/faults/unreset_map_fresh.sh rtl/margay_map.sv"
 command = "make -s xprop"
