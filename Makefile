@@ -31,7 +31,7 @@ RELEASE_3_0_CHECKED := build/release-3.0/final_def.checked
 
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 \
-  release-2.2-layout release-3.0-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout release-3.0-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -160,6 +160,14 @@ memory-clocks:
 memory-clocks-netlist:
 	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(FLOW_DIR)/final.v
 
+# Memory clock arrival against the registers that drive each memory, on
+# the final netlist and the parasitics of the last whole sign-off run
+MEMARRIVAL_DIR := build/memory_arrival
+MEMARRIVAL_PARASITICS ?= $(SIGNOFF_OUT)/margay_pqe/parasitics
+
+memory-arrival:
+	scripts/memory_arrival.sh $(FLOW_DIR)/final.v $(MEMARRIVAL_PARASITICS) $(MEMARRIVAL_DIR)
+
 # Workload power of the last whole sign-off run with each memory counted
 # once, in the kit views' form and in the stated figures' form scaled by
 # each memory's clock share on the final netlist
@@ -225,6 +233,7 @@ own-checks:
 	tools/reuse_bench.sh netlist $(FLOW_DIR)/final.v
 	BUILD_DIR=$(MEMCLOCK_DIR) tools/memory_clock_check.sh rtl
 	BUILD_DIR=$(MEMCLOCK_DIR) LABEL=netlist tools/memory_clock_check.sh netlist $(FLOW_DIR)/final.v
+	scripts/memory_arrival.sh $(FLOW_DIR)/final.v $(MEMARRIVAL_PARASITICS) $(MEMARRIVAL_DIR)
 	python3 scripts/memory_power.py --run $(SIGNOFF_OUT)/margay_pqe --shares $(MEMCLOCK_DIR)/netlist/shares.tsv
 
 # Every check that CI runs, with a closing count

@@ -311,3 +311,12 @@ name = "memclock_map_word_cleared_off_table"
 patch = "tests/faults/clear_map_word_off_table.patch"
 command = "make -s memory-clocks"
 says = "u_map.u_map_oe.u_macro pulsed with no access needed in case gap beat"
+
+# The sign-off run's own parasitics are not in the fault's copy, so this
+# fault times on the hand-off extraction of the same layout
+[[fault]]
+name = "memory_arrival_clock_delayed"
+build = "python3 tests/faults/delay_memory_clock.py build/flow/final.v u_pq_r.u_table.u_macro"
+command = "make -s memory-arrival MEMARRIVAL_PARASITICS=build/handoff/margay_pqe.spef"
+says = "MEMORY ARRIVAL FAIL: u_pq_r.u_table.u_macro"
+needs = ["build/flow/final.v", "build/handoff/margay_pqe.spef"]
