@@ -322,7 +322,7 @@ target was eased. The runs are described in ``runs/``.
        and made dont_touch once connected. A leaf takes only as many spare
        flops as keep the block's clock skew and port skew.
      - sign-off ``constrained`` and ``crossings`` (run 024); spare check
-       item 4 (each flop's leaf walked to its clock port with no gate on the
+       item 5 (each flop's leaf walked to its clock port with no gate on the
        way); scan shift, which counts the 84 spare flops apart and fails on
        one whose SE is on ``scan_en``; clock gating check, which fails on a
        spare flop behind a gate (run 023)
@@ -351,7 +351,7 @@ target was eased. The runs are described in ``runs/``.
        groups keep a pitch of 12 um, the check holds every function cell
        within 17 um of a spare gate, and the plan gives the slack that each
        kind needs there. This finding stays open against its own rule.
-     - plan, section Spare cells (table of added delay); spare check item 6
+     - plan, section Spare cells (table of added delay); spare check item 7
        on the final DEF (run 023)
    * - SP4
      - The kit's RVT XOR2 has an arc in its FF view that its SS view lacks,
@@ -359,7 +359,7 @@ target was eased. The runs are described in ``runs/``.
        layers.
      - minor
      - The XOR2 spares are LVT, the others RVT.
-     - spare check items 1 and 2 (each spare's planned cell); timing of the
+     - spare check items 1 and 3 (each spare's planned cell); timing of the
        spare kinds in the integration notes
    * - SP5
      - The plan's count of groups, cells and area did not add up.
@@ -546,3 +546,106 @@ Two minor points were fixed as well. Every line starts at the first word of
 its corner row, so the case of a word boundary is a crossing in mid-line,
 which takes a line wider than 512 pixels. The leakage bound allows for every
 cell that the change adds, not only the gates.
+
+Release 3.1 clock review
+------------------------
+
+The plan of release 3.1, with the spares placed before the clock tree, the
+memory gates fed anew and release 2.2's skew as goals (Margay-PQE
+implementation plan, section Release 3.1), was reviewed against the
+requirements and the landed design of release 3.0. Cases were worked
+through the tree and spare scripts, the spare check, the run records of
+releases 2.2 and 3.0 and the sign-off's definitions of its clock figures.
+The findings CR1 to CR4 were fixed in the plan, and the table gives each
+fix as it was built. The drop-in reference (release 3.0's final DEF,
+rebuilt from its commit), the placed utilization with the spares in it,
+the memory clock slew and the spares' Vt were worked through and not
+faulted. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - Spare flops made fixed and dont_touch before global placement: the
+       scan stitch is refused on a dont_touch flop (or, without
+       dont_touch, stitches the spares and loads their outputs, which the
+       spare check fails), and the tree builder stops on a dont_touch flop
+       because it must reconnect the clock pin.
+     - major
+     - The spare stage runs after global placement. Gates, ties and tie
+       nets are fixed and dont_touch at once. Each flop is fixed beside its
+       group, clocked from its domain's port net and free of dont_touch
+       until the tree stage has made it a sink of an ungated leaf. The scan
+       stitch leaves every ``spare_g*`` flop out by name.
+     - the tree stage's log, with a line for every spare flop on its leaf
+       and 84 spare flops on 35 ungated leaves (runs 044 and 045), where
+       the stage stops on a spare flop anywhere else; the scan chain list
+       (``build/flow/scan_chains.txt``) with no spare flop, 4,785 flops in
+       9 chains (run 043); the spare check on the final layout (run 045)
+   * - CR2
+     - The tap trial without spares read 18.1 ps of spread at SS and
+       8.9 ps of port skew at FF on the flow's extraction, which with the
+       flow-to-sign-off offsets of releases 2.2 and 3.0 gives 15.7 to
+       18.7 ps of clock skew and 9.1 to 11.5 ps of port skew, over both
+       goals, while the plan quoted only the kinder SS figure and allowed
+       no other tree change.
+     - major
+     - The memory gates are fed from a branch of their own at the root,
+       which the tree builder builds, and the register tree is built with
+       a skew bound of 15 ps, chosen from four attempts by their per-leaf
+       arrivals (run 044). The goals stay at release 2.2's 13.95 and
+       8.96 ps with the three-attempt rule, which was not needed.
+     - sign-off ``clocks`` and ``goals``, ``clock_skew_ns`` 11.57 ps and
+       ``port_skew_ns`` 5.77 ps against the configuration's goals (run
+       045);
+       the tree run record with the per-leaf arrivals of each attempt
+       beside release 3.0's tree (run 044, ``cts_leaves.txt``)
+   * - CR3
+     - A window of plus or minus 10 ps around the drivers' mean at FF lets
+       ``u_pq_r.u_table`` move from 2.2 ps early to 9.9 ps late, which
+       takes 12 ps of hold off each of its input pins before repair,
+       because hold is set by the earliest driver, several ps ahead of the
+       mean.
+     - medium
+     - At FF no memory clock pin later than its earliest driving register,
+       at SS at most 10 ps after the drivers' mean, and every memory clock
+       pin within 60 ps of slew. The tree stage delays the memory branch
+       only while every memory stays 5 ps ahead of its earliest driver at
+       FF and reports the hold at the memory inputs before repair. The
+       memory arrival check measures the rules on the final netlist with
+       the sign-off run's parasitics.
+     - the memory arrival check at SS, TT and FF on the final layout,
+       every memory 11.4 ps or more ahead of its earliest driver at FF,
+       which release 3.0's layout fails; its planted fault
+       ``delay_memory_clock``, not yet planted by a whole sign-off;
+       sign-off ``slack``, hold at FF +6.4 ps (run 045)
+   * - CR4
+     - The spare check demands each flop's clock pin on its listed net and
+       each spare fixed at its listed place, so a list written at placement
+       names the root ``clk`` and fails 84 times after the tree, a list
+       written from the final layout checks the layout against itself, and
+       the committed places gave no domain, which can no longer be chosen
+       from a finished placement when the groups go in.
+     - medium
+     - Each group's domain is committed beside its place in
+       ``flow/spare_places.txt``. The spare list is written when the groups
+       are placed, and the tree stage fills in only the flops' leaf nets.
+       Item 2 of the spare check holds each group's middle within 2.0 um
+       of its committed place, its flop within 6.0 um and its domain to
+       the committed one.
+     - the spare check on the final layout with the committed places, group
+       middles within 0.93 um and flops within 0.94 um, which release
+       3.0's layout fails; its four planted faults (a removed group, a
+       loaded output, a moved spare, a group moved off its place), all
+       caught (run 045)
+
+Release 3.1 replaces the fixes of SP1 and SP2: the spares go in before the
+clock tree, and the spare flops are sinks of the tree rather than hung on
+its leaves after routing. The memory branch of CR2 also replaces the feed
+of PR3 two nets above the leaf. The spare cell finding SP3 stays open.

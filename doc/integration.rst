@@ -4,11 +4,89 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan. The notes describe release 3.0, a
-low-power revision of the base layers with the function of release 2.2.
-Release 2.2 is release 2.1 (release 2.0, the 1.25 GHz grade, with spare
-cells in its base layers) with one STATUS bit added by a change of metal
-and vias. Where earlier releases differ, the text says so.
+budgets in the implementation plan. The notes describe release 3.1, a
+layout revision of release 3.0 with its clock tree balanced again. Release
+3.0 is a low-power revision of the base layers with the function of
+release 2.2. Release 2.2 is release 2.1 (release 2.0, the 1.25 GHz grade,
+with spare cells in its base layers) with one STATUS bit added by a change
+of metal and vias. Where earlier releases differ, the text says so.
+
+Release 3.1 in place of release 3.0
+-----------------------------------
+
+Release 3.1 drops into release 3.0's place on the die. It is a new layout
+of every mask from release 3.0's RTL, drawn inside the same outline with
+every signal pin where release 3.0 has it. Its spare cells go into the
+layout before the clock tree, so the tree builds and balances the spare
+flops with the registers, and the memories' clock gates are fed from a
+branch of the tree of their own, so the register tree is as tight as
+release 2.2's again. The sign-off compares the final layout with release
+3.0's final DEF, which ``make`` rebuilds from release 3.0's commit and
+checks by SHA-256 first, and requires the ports, pins, pin order, outline
+and M9 layer unchanged, and they were (run 045).
+
+For firmware nothing changes. The RTL is release 3.0's, so every register,
+bit, reset value, access time, table and cycle rule is release 3.0's (and
+release 2.2's), and a driver of release 3.0 serves release 3.1 as it is.
+
+These stay as release 3.0 has them:
+
+- the function, bit for bit against the reference model, and the memory
+  clocks of the interface's section Memory clocks
+- the signal pins, their order and layers, the outline of
+  167.40 x 83.70 um and the abstract's pins
+- the VDD and VSS pins on M9, the bump pattern and the feed points of the
+  drop analysis
+- the latency of 29 cycles from the pixel-in register to the code-out
+  register, so your metadata delay stays at 29 cycles
+- the 800 ps grade, the port budgets in ps and the 20 ps allowed between
+  the ``clk`` and ``axi_clk`` pins
+- nine scan chains on the same ports, and the 5 ns shift clock
+- the 84 spare groups at release 2.1's places, none used
+
+These change, and you must take them in again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0 (run 040)
+     - Release 3.1
+   * - GDS, netlist, SPEF
+     - a new layout, 35,356 placed cells
+     - a new layout from the same RTL, 35,491 placed cells (run 045)
+   * - Timing views at SS, TT and FF
+     - release 3.0's
+     - new; time the top level again with them
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 193.92 and 196.67 ps
+     - 216.73 and 224.53 ps (run 045); section Clocks gives every corner
+   * - Clock skew, port skew
+     - 25.77, 16.08 ps
+     - 11.57, 5.77 ps (run 045)
+   * - Spare flops
+     - on ungated leaves that had room for them after routing, up to
+       185.5 um from their groups
+     - each in its group, a sink of an ungated leaf of its domain built by
+       the tree (section Spare cells)
+   * - Scan chains
+     - 4,785 flops, stitched on release 3.0's placement
+     - 4,785 flops, stitched on release 3.1's placement, no spare flop
+       among them (run 043)
+   * - Clock tree power at TT on the workload (estimate)
+     - 2.88 mW of the block's 50.58 mW
+     - 3.41 mW of the block's 51.06 mW (run 045)
+
+Inside the block each memory's gate is now fed from a branch of the
+``clk`` tree that starts beside the root buffer of the registers' tree, so
+no tree net of the registers runs out to a memory. The memories are
+clocked 11.6 to 19.7 ps ahead of the earliest register that drives them
+at FF and 31.9 to 36.6 ps ahead of those registers' mean at SS, with hold
+of 26.4 to 36.0 ps at their inputs at FF after repair (run 045, on the
+sign-off's parasitics). This is internal to the block and timed by its
+sign-off, but the tree of ``clk`` was built anew and its arrival at the
+registers moves with it, so you must balance the top level's clocks again
+with the figures of section Clocks.
 
 Release 3.0 in place of release 2.2
 -----------------------------------
@@ -213,7 +291,7 @@ Everything else stays as release 1.1 has it:
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 3.0 into ``build/handoff/``:
+``make handoff`` writes every view of release 3.1 into ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +318,11 @@ Hand-off views
      - ``margay_pqe_scan_chains.txt``
 
 The earlier releases are rebuilt from their own commits. ``make
-release-1.0`` to ``make release-2.2`` extract commit a126cda, 6f05d28,
-782ee69, baebb12 or 6cf1367 into ``build/release-R/src``, run that commit's
-own ``make signoff`` and ``make handoff`` there against the locked limits of
-that release, and leave its views in the ``build/handoff/`` folder of that
-tree. Release 2.2's tree also holds release 2.1's views in
+release-1.0`` to ``make release-3.0`` extract commit a126cda, 6f05d28,
+782ee69, baebb12, 6cf1367 or f631fb5 into ``build/release-R/src``, run
+that commit's own ``make signoff`` and ``make handoff`` there against the
+locked limits of that release, and leave its views in the
+``build/handoff/`` folder of that tree. Release 2.2's tree also holds release 2.1's views in
 ``build/handoff-2.1/``.
 
 The kit has one set of extraction rules, so one SPEF file serves every
@@ -267,7 +345,8 @@ STATUS answer decode, rerouted to reach the read bit's AND2, now runs
 beside the wire from that bit's register to its output buffer and adds
 0.72 fF of coupling. The AXI read data has hundreds of ps of budget. Release
 3.0's views come from a new layout and are not compared with release 2.2's
-port by port, so time the top level again with them.
+port by port. Release 3.1's views come from a new layout as well, so time
+the top level again with the views of the release that you place.
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
@@ -418,6 +497,7 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
+     - Release 3.1 (run 045)
      - Release 3.0 (run 040)
      - Release 2.2 (run 030)
      - Release 2.1 (run 024)
@@ -425,59 +505,79 @@ range over all registers and memories as their clock tree paths.
      - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
-     - 193.9
-     - 199.3
+     - 216.73
+     - 193.92
+     - 199.27
      - 199.3
      - 199.0
      - 185.3
    * - ``clk``
      - TT
-     - 140.0
-     - 144.2
+     - 157.52
+     - 139.98
+     - 144.24
      - 144.3
      - 144.0
      - 134.8
    * - ``clk``
      - FF
-     - 110.1
-     - 113.4
+     - 124.41
+     - 110.08
+     - 113.43
      - 113.5
      - 113.3
      - 106.7
    * - ``axi_clk``
      - SS
-     - 196.7
-     - 209.4
+     - 224.53
+     - 196.67
+     - 209.41
      - 208.8
      - 208.7
      - 199.2
    * - ``axi_clk``
      - TT
-     - 144.4
-     - 153.6
+     - 166.27
+     - 144.43
+     - 153.56
      - 153.2
      - 153.1
      - 146.5
    * - ``axi_clk``
      - FF
-     - 114.5
-     - 121.8
+     - 132.47
+     - 114.49
+     - 121.79
      - 121.5
      - 121.4
      - 116.3
 
-Release 3.0's clock tree is new, so its arrivals are not bound to release
-2.2's. At SS ``clk`` reaches its registers 5.3 ps earlier than in release
-2.2 and ``axi_clk`` 12.7 ps earlier, 2.8 ps after ``clk`` where release
-2.2 had 10.1 ps. The sign-off reports a clock skew of 25.77 ps and a port
-skew of 16.08 ps (run 040), against 13.95 and 8.96 ps in release 2.2 (run
-030). On the flow's extraction the latest ``clk`` registers are
-``u_core_ctrl.core_rdata`` on one ungated leaf and the earliest a gated
-leaf of ``u_luma`` (run 036). The spread comes from the feeds of the
-memory clock gates, which load third-level nets of the tree and make
-whole groups of ungated leaves 18 to 22 ps later (run 039). The block's
-own paths between the clocks are timed with these arrivals and met (run
-040).
+Release 3.1's clock tree is built anew, so its arrivals are not bound to
+release 3.0's. At SS ``clk`` reaches its registers 22.8 ps later than in
+release 3.0 (17.5 ps later than in release 2.2) and ``axi_clk`` 27.9 ps
+later (15.1 ps later than in release 2.2), 7.8 ps after ``clk``. The
+sign-off reports a clock skew of 11.57 ps and a port skew of 5.77 ps (run
+045), back within release 2.2's 13.95 and 8.96 ps, which the sign-off now
+holds as goals. The port skew of ``clk`` is 5.76, 5.77 and 4.77 ps at SS,
+TT and FF, that of ``axi_clk`` 0.98, 1.19 and 1.32 ps, and the clock slew
+at TT 22.9 ps. The memories are clocked from a branch of their own at the
+root of ``clk``, 11 to 20 ps ahead of their earliest driving register at
+FF, so no net of the registers' tree runs out to a memory. What spread
+remains at FF comes from the branches behind the RTL's clock gates, which
+the tree builder balances at SS and which come out up to 5 ps earlier at
+FF than the buffered ungated ones (run 044). The block's own paths
+between the clocks are timed with these arrivals and met (run 045).
+
+Release 3.0's clock tree was new as well. At SS ``clk`` reached its
+registers 5.3 ps earlier than in release 2.2 and ``axi_clk`` 12.7 ps
+earlier, 2.8 ps after ``clk`` where release 2.2 had 10.1 ps. Its sign-off
+reported a clock skew of 25.77 ps and a port skew of 16.08 ps (run 040),
+against 13.95 and 8.96 ps in release 2.2 (run 030). On the flow's
+extraction the latest ``clk`` registers were ``u_core_ctrl.core_rdata`` on
+one ungated leaf and the earliest a gated leaf of ``u_luma`` (run 036).
+The spread came from the feeds of the memory clock gates, which loaded
+third-level nets of the tree and made whole groups of ungated leaves 18 to
+22 ps later (run 039).
 
 Release 2.1's sign-off reports a clock skew of 14.0 ps and a skew of 9.0 ps
 at the port registers (run 024), against 14.0 and 9.2 ps in release 2.0
@@ -569,6 +669,12 @@ share of cycles that carry a pixel more than on the picture. In vertical
 blanking no memory is clocked except by a beat or a table access. In scan
 shift every memory is clocked.
 
+Release 3.1 clocks its memories in the same cycles as release 3.0. In run
+045 the power and drop analysis count it at 51.06 mW at TT on the
+workload, the memories at 33.33 mW and the clock tree at 3.41 mW of it
+(release 3.0: 2.88 mW), with 2.10% (14.7 mV) of drop on VDD and 1.57% on
+VSS.
+
 Releases 2.1 and 2.2 clock every memory in every cycle. In run 024 the
 power and drop analysis count their memories at 51.5 mW and the block at
 68.9 mW at TT on the workload (68.7 mW in release 2.0, run 021), which
@@ -607,6 +713,11 @@ out of the chains. The chains hold 4,785 flops, and ``make scan-shift``
 passed through all nine on the layouts of runs 037 and 040, whose
 placement and chains are the same. The hand-off's
 ``margay_pqe_scan_chains.txt`` gives every chain's order.
+
+Release 3.1's chains are stitched by the same rule on its own placement,
+after the spare groups are placed, and hold the same 4,785 flops with no
+spare flop among them (run 043). The table below gives release 3.0's
+chains, and release 3.1's hand-off chain list gives its own.
 
 .. list-table:: Scan chains of the final netlist: release 3.0 (runs 037 and 040), releases 2.0 and 2.1 (run 021), release 2.2 in brackets
    :header-rows: 1
@@ -675,17 +786,20 @@ placement and chains are the same. The hand-off's
 Spare cells
 -----------
 
-Release 3.0 holds 84 groups of spare cells for a later fix in metal and
-vias alone, as release 2.1 does, at release 2.1's places. A group whose
-place falls on a memory, its halo or a busy routing tile of the new
-placement moves to the nearest free place (9 of the 84, run 036), so a fix
-planned on release 2.1's spare map finds most groups where that map has
-them, and the spare list gives every one. None is used, since MAP_STALE is built from ordinary
-cells in release 3.0. ``make handoff`` lists every spare in
+Release 3.1 holds 84 groups of spare cells for a later fix in metal and
+vias alone, as releases 2.1 and 3.0 do, at release 2.1's places. The
+groups go into the layout right after global placement, each at its place
+with its clock domain committed beside it (82 on ``clk``, groups 70 and 80
+on ``axi_clk``). None moved, and every group's middle lies within 0.93 um
+of its place (run 043), so a fix planned on release 2.1's spare map finds
+every group where that map has it. In release 3.0 the groups went in after
+routing, and 9 of the 84 moved to the nearest free place (run 036). None
+is used, because MAP_STALE is made of ordinary cells from release 3.0 on.
+``make handoff`` lists every spare in
 ``build/handoff/margay_pqe_spares.csv``, one row per cell: group, kind,
 instance, cell, clock domain, placement point and orientation as the DEF
-gives them, the group's tie cells, and for a flop its clock net. Each group
-holds these cells:
+gives them, the group's tie cells, and for a flop its clock net, the leaf
+that the clock tree gave it. Each group holds these cells:
 
 .. list-table::
    :header-rows: 1
@@ -747,24 +861,32 @@ takes an input off its tie net and wires it, and wires the output. The XOR2
 is LVT and the rest RVT, and a fix must keep each spare's cell, since a
 swap changes the base layers.
 
-In releases 2.1 and 3.0 every function cell lies within 16.2 um and
-16.0 um of a spare of each gate kind (runs 024 and 040). A detour of that length costs a
-path 69 to 91 ps at SS, so the tightest control paths, the register writes
+In release 3.1 every function cell lies within 16.39 um of a spare of
+each gate kind (run 045), in releases 2.1 and 3.0 within 16.2 um and
+16.0 um (runs 024 and 040). A detour of that length costs a path 69 to
+91 ps at SS, so the tightest control paths, the register writes
 from ``axi_clk`` to ``clk`` with 47 ps of slack, can take only an inverter
 within 8.8 um or a NAND2 within 6.7 um of the net that the fix cuts
 (Margay-PQE implementation plan, section Spare cells).
 
-Each spare flop hangs on an ungated leaf of its group's clock, beside one
-of the leaf's registers, so a fix needs no new clock branch. Its D, SE and
-SI are tied low, and it is in no scan chain: a fix that uses one leaves it
-outside the chains, or changes the chain order that the scan notes give,
-as release 2.2 does. Release 2.2 spends 13 spares of groups 8, 50, 70, 79
-and 82 (two flops, eleven gates); its spare list names each one's use in
-the column ``used``, and the other 1,079 spare gates and flops stay tied as
-release 2.1 left them.
-Every function cell lies within 58.3 um of a spare flop in release 2.1 and
-within 43.9 um in release 3.0 (run 040), because the flops sit only on the
-leaves that have room for them within the clock figures of section Clocks. The spare cells of release 2.1 add
+Each group's flop sits in the row next to its gates and is an ordinary
+sink of an ungated leaf of its domain, built and balanced by the clock tree
+with the registers (84 flops on 35 leaves, run 045), so a fix that uses it
+needs no new clock branch. Five of those leaves hold only spare flops, and
+a sixth only spare flops and the first stage of the core reset
+synchronizer. The flop's D, SE and SI are tied low, and it is in no scan
+chain: a fix that uses one leaves it outside the chains, or changes the
+chain order that the scan notes give, as release 2.2 does. Release 2.2
+spends 13 spares of groups 8, 50, 70, 79 and 82 (two flops, eleven gates);
+its spare list names each one's use in the column ``used``, and the other
+1,079 spare gates and flops stay tied as release 2.1 left them.
+
+Every function cell lies within 14.53 um of a spare flop in release 3.1
+(run 045). In releases 2.1 and 3.0 the flops were hung on existing leaves
+after the tree was built, beside one of the leaf's registers, and only on
+the leaves that had room for them within the clock figures of their time,
+so every function cell lay within 58.3 um (release 2.1) and 43.9 um
+(release 3.0, run 040) of a spare flop. The spare cells of release 2.1 add
 0.27 uW of leakage at TT.
 
 Firmware

@@ -10,9 +10,11 @@ vias alone. Release 2.2 is the first such fix: release 2.1's routed layout
 with 13 spare cells rewired by metal and vias for a new STATUS bit. Release
 3.0 is a new layout of the base layers with release 2.2's function, which
 clocks each memory only in cycles with an access and reads a map bank only
-for a new word, and takes release 2.2's place on the die. Releases
+for a new word, and takes release 2.2's place on the die. Release 3.1 is
+release 3.0 in a new layout, with the spare cells placed before the clock
+tree and the clock tree balanced as tightly as release 2.2's. Releases
 1.0 and 1.1 ran at 941 ps and stay as they were, rebuilt from their own
-commits, as releases 2.0, 2.1 and 2.2 are. This plan gives the
+commits, as releases 2.0, 2.1, 2.2 and 3.0 are. This plan gives the
 stage schedule, the clocks and constraints, the outline and floorplan, the
 power grid, the scan chains and the spare cells, and tells you how to run
 the layout flow. The function is defined in the specification and the
@@ -21,12 +23,12 @@ ports in the interface description.
 Figures marked with a run number come from that run. Runs 016 and 019 to
 022 are release 2.0's, runs 023 and 024 release 2.1's, and the earlier runs
 are those of releases 1.0 and 1.1; runs 027 to 032 belong to release 2.2,
-and runs 033 to 041 to release 3.0. Run 021 is release 2.0's RTL freeze,
-and its figures are release 2.0's and, except where the sections on spare
-cells and on the metal-only fix give others, release 2.1's and 2.2's.
-Release 3.0's figures are in its own section.
-Timing rests on the memories' typical-only views, so every slack through a
-macro is an estimate.
+runs 033 to 041 to release 3.0 and runs 042 to 045 to release 3.1. Run
+021 is release 2.0's RTL freeze, and its figures are release 2.0's and,
+except where the sections on spare cells and on the metal-only fix give
+others, release 2.1's and 2.2's. The figures of releases 3.0 and 3.1 are
+in their own sections. Timing rests on the memories' typical-only views,
+so every slack through a macro is an estimate.
 
 Stage schedule
 --------------
@@ -350,7 +352,8 @@ the port budgets count from the mean clock arrival at the registers.
 The datapath registers are clocked through four clock gates (``G1`` to
 ``G4``, wrappers around the kit's ICG cell), with ``scan_en`` as their test
 enable. Both trees are built from BUFx4, BUFx6f and BUFx8 under a BUFx12f
-root, with clock wires estimated on M5 and the skew bounded at 30 ps.
+root, with clock wires estimated on M5 and the skew bounded at 30 ps
+(15 ps from release 3.1, section Release 3.1).
 
 Clock trees
 ~~~~~~~~~~~
@@ -361,12 +364,14 @@ must reach their registers at the same time for hold. The clock tree stage
 each clock at its registers at SS. While ``axi_clk`` arrives earlier by
 more than half a buffer delay, one BUFx4 is added after the ``axi_clk``
 port. A delay at the root of the smaller tree scales with the corner as the
-trees themselves do, so the balance holds at FF too.
+trees themselves do, so the balance holds at FF too. From release 3.1 each
+buffer is kept only if it brings the two means closer.
 
 In releases 1.0 to 2.2 the memories run on the ungated ``clk``, as this
 section describes. Release 3.0 clocks each through a gate of its own, fed
 from the same tree two nets above the nearest ungated leaf net (section
-Release 3.0). The tree builder would
+Release 3.0), and release 3.1 feeds those gates from a branch of their own
+at the root (section Release 3.1). The tree builder would
 give the memories a macro tree of their own, so their clock pins are taken
 off ``clk`` before the tree is built. After it, each memory gets a buffer of
 its own, of the same master as the nearest leaf buffer of the register tree
@@ -960,7 +965,9 @@ stage started only from a final DEF whose SHA-256 is release 2.0's
 (d4b0a2a9). Release 3.0 runs it on its own routed layout, at release 2.1's
 places (section Release 3.0). It writes ``build/spares`` (``final.odb``,
 ``final.def``, ``final.v``, ``final.gds`` and the spare list
-``spares.csv``).
+``spares.csv``). Release 3.1 replaces this stage: its groups go into the
+layout right after global placement, and its spare flops are built into
+the clock tree (section Release 3.1).
 
 Each group holds these cells, of types that the design already uses:
 
@@ -1033,7 +1040,9 @@ first layout, none where a register had less than 20 ps). Of the 77 ungated leav
 ``axi_clk`` have room, for 145 flops. The flops' D, SE and SI are tied low,
 so they stay out of the scan chains, and the scan records count them apart.
 A group takes ``axi_clk`` when most of the 20 registers nearest to it are
-on ``axi_clk``.
+on ``axi_clk``. Release 3.1 has no leaf-room rule, because the tree builder
+balances the spare flops with the registers, and each group's domain is
+committed beside its place.
 
 Pitch of the groups
 ~~~~~~~~~~~~~~~~~~~
@@ -1152,7 +1161,8 @@ that this grid keeps is one pitch, half a group and 2 um for moved groups,
 17 um. At 16 um a spare gate needs 69 to 91 ps of slack (table above), so
 paths with less take only the nearest inverting spares. The spare flops
 follow the leaves with room, and their spread is a measured figure, not a
-derived one: the check holds them to 60 um.
+derived one: the check holds them to 60 um. In release 3.1 each flop sits
+beside its own group, and the check holds the flops to the gates' 17 um.
 
 .. list-table:: Spare figures (run 023)
    :header-rows: 1
@@ -1191,7 +1201,9 @@ violation. The sign-off's ``frozen`` check counts the nets rerouted, the
 extraction (``build/spares/clock_before.txt`` and ``clock_after.txt``), with
 each register's arrival, slack and port flag in a ``.registers`` list
 beside them. The mean register arrival, the spread and the port offset of
-both clocks must stay within 1 ps of release 2.0's.
+both clocks must stay within 1 ps of release 2.0's. Release 3.1 has no
+``make spares``, and ``make clock-figures`` gives the same figures for the
+final layout at SS, TT and FF (section Release 3.1).
 
 Metal-only fix (release 2.2)
 ----------------------------
@@ -1459,6 +1471,8 @@ tree buffers. The stage writes each memory's clock arrival and slew, beside
 the mean arrival of the registers that drive its address, enable and data
 pins, to ``build/flow/cts_memory_clocks.txt``. Release 2.2's figures below
 come from the same report on its clock tree database, rebuilt by run 032.
+Release 3.1 drops ``memory_gate_levels`` and feeds the gates from a branch
+of their own at the root (section Release 3.1).
 
 .. list-table:: Memory clock arrival less the driving registers' mean, and slew, in ps (run 035)
    :header-rows: 1
@@ -1585,6 +1599,8 @@ registers. The spare stage then found room for only 59 of the 82 spare
 flops of ``clk``, because a leaf takes spare flops only within the block's
 own spread (section Spare cells). That change is left for a later
 revision, with a spare leaf rule that does not depend on the spread.
+Release 3.1 goes further and takes the gates off the register tree
+altogether (section Release 3.1).
 
 Map word reuse
 ~~~~~~~~~~~~~~
@@ -1790,7 +1806,9 @@ A leaf now takes no more spare flops than keep each of its registers above
 the recovery's 15 ps floor at 2.4 ps a flop (commit 0202a58); 35 leaves of
 ``clk`` then have room for 87 flops, the flow's worst setup moves by
 0.8 ps, and every function cell lies within 16.0 um of a spare gate and
-43.9 um of a spare flop (run 040).
+43.9 um of a spare flop (run 040). Release 3.1 keeps the places, commits
+each group's domain beside them, and has no leaf rule (section Release
+3.1).
 
 Sign-off
 ~~~~~~~~
@@ -1806,13 +1824,455 @@ Release 3.0). Release 2.2's ECO netlist was proved by its sign-off's
 ``equiv`` against an incremental reference (run 030), and ``make
 release-2.2-proof`` proves release 2.2's patched RTL EQUIVALENT to that
 reference in 49 s, and NOT-EQUIVALENT with one gate of it changed (run
-032), which closes release 2.2's chain from RTL to layout.
+032), which closes release 2.2's chain from RTL to layout. Release 3.1's
+configuration compares the same items with release 3.0's final DEF instead
+(section Release 3.1).
+
+Release 3.1
+-----------
+
+Release 3.1 is a layout revision of release 3.0 (commit f631fb5). The RTL,
+function, bench, pins, pin order, outline, M9 supply pins and the latency
+of 29 cycles are release 3.0's, and no cycle of the interface moves.
+Release 3.0 met every target, but its clock tree spread wider than release
+2.2's, and the top level balances its own tree against the block's clock
+skew and port skew. Release 3.1 balances the tree as tightly as release
+2.2's, so that the top level can take the low-power block and keep its
+own clock margin.
+
+.. list-table:: Sign-off clock figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (run 030)
+     - Release 3.0 (run 040)
+     - Release 3.1 (run 045)
+   * - Clock skew (``clock_skew_ns``)
+     - 13.95 ps
+     - 25.77 ps
+     - 11.57 ps
+   * - Port skew (``port_skew_ns``)
+     - 8.96 ps
+     - 16.08 ps
+     - 5.77 ps
+
+Release 3.0's wider spread came from the feeds of its memory gates on
+third-level tree nets, and a tap at each feed did not bring it back to
+release 2.2's (section Release 3.0). Release 3.1 changes three things and
+nothing else by intent:
+
+1. The spare groups go into the layout right after global placement, and
+   the spare flops become ordinary sinks of the clock tree.
+2. Each memory clock gate is fed from a branch of its own at the root of
+   the ``clk`` tree, and the register tree is built with a skew bound of
+   15 ps.
+3. The sign-off configuration holds the clock and port skew to release
+   2.2's figures and compares the drop-in items with release 3.0's final
+   DEF.
+
+Targets
+~~~~~~~
+
+Every target of release 3.0 stands, and release 3.0's figures are the
+comparison: the locked limits, the locked bench and the map word reuse
+bench on the RTL and the final netlist, the memory clock and clock gating
+checks, ``power_mw`` at most 57.0 mW, the cells' TT leakage after the
+recovery at most 83.8 uW, the spare check and the hand-off read-back.
+Release 3.1 adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Clock skew, sign-off ``clock_skew_ns``
+     - at most 13.95 ps, release 2.2's (run 030)
+   * - Port skew, sign-off ``port_skew_ns``
+     - at most 8.96 ps, release 2.2's (run 030)
+   * - Memory clock arrival at FF
+     - no memory clock pin later than the earliest register that drives
+       the memory's address, enable or data pins, because that register
+       sets the hold at those pins
+   * - Memory clock arrival at SS
+     - no memory clock pin more than 10 ps after the mean of those
+       registers, which the memory's read path can spend
+   * - Memory clock slew
+     - every memory clock pin within the clock slew limit of 60 ps at SS,
+       TT and FF
+   * - Hold at the memory input pins before repair
+     - reported beside release 3.0's
+   * - Spare flops
+     - every spare flop a sink of an ungated leaf of its domain, built and
+       balanced by the tree, so that the skew figures include it
+   * - Drop-in
+     - ports, pins, pin order, outline and M9 as release 3.0's final DEF
+       (SHA-256 5872c5d0), which ``make`` rebuilds from release 3.0's
+       commit and checks before the frozen check
+   * - Reported beside release 3.0's
+     - mean register arrival of each clock at SS, TT and FF, hold buffers,
+       clock tree power and the whole power split, cell leakage before and
+       after the recovery, SLVT and RVT counts
+
+The memory arrival check measures the memory rules on the final layout
+(verification plan, section Memory arrival check). If three different,
+well-founded attempts at the tree leave either skew over its goal, the
+best figure and its cause go into the pending list and the README, and
+the release goes on with it. Release 3.1 meets both goals (run 045), so no
+skew stands there.
+
+Spares before the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs between global placement and
+the scan stitch. It reads the 84 groups of ``flow/spare_places.txt``, one
+line a group with its middle and its clock domain (``group x_um y_um
+domain``), which ``scripts/spare_places.py`` writes from release 2.1's
+spare list (``make spare-places``). The places are release 2.1's, as in
+release 3.0. The domain is committed beside the place because it can no
+longer be chosen from a finished placement: 82 groups are on ``clk``, and
+groups 70 and 80 on ``axi_clk`` (run 043). The stage packs each group's 12
+gates and two tie cells into the free sites of the row that holds its
+place, centred on it, and puts the group's flop in the next row.
+
+Gates, ties and tie nets are fixed and dont_touch at once. The flop is
+fixed, with its clock pin on its domain's port net, and stays free of
+dont_touch until the tree is built, because the tree builder must
+reconnect its clock pin and stops on a dont_touch flop. The scan stitch
+leaves every ``spare_g*`` flop out by name. The tree builder then makes
+each spare flop an ordinary sink of an ungated leaf of its domain, and the
+tree stage stops with an error if it finds one anywhere else. After the
+tree every spare is dont_touch, so timing repair, hold repair and the Vt
+recovery leave it alone.
+
+The spare list keeps its columns. The spare stage writes it when the
+groups are placed (``build/flow/spares_placed.csv``), with the flops'
+clock nets empty, and the tree stage fills in only those
+(``build/flow/spares.csv``). The spare check therefore still shows that
+placement, scan and the tree left every spare where the list put it, and
+it also holds each group to its committed place and domain. The
+post-route spare stage (``flow/spares_place.tcl`` and
+``flow/spares_route.tcl``) and its leaf-room rules are gone, and the final
+layout is the flow's own: ``build/flow/final.def``, ``final.v`` and
+``final.gds``, with no ``build/spares``.
+
+``flow/spare_settings.tcl`` holds the limits that the spare check applies
+to the new placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Rule
+   * - ``spare_place_tolerance``
+     - 2.0 um
+     - each group's middle from its committed place. The gates and ties
+       are packed into the free sites around the place, which moves the
+       middle by up to about a cell width.
+   * - ``spare_flop_group_distance``
+     - 6.0 um
+     - each flop from its group's place, one row away
+   * - ``spare_flop_distance``
+     - 17 um (60 um up to release 3.0)
+     - every function cell from the nearest spare flop. The flops sit in
+       their groups now, so they keep the gates' bound
+       (``spare_distance``).
+
+Run 043 placed every group's middle within 0.93 um of its place. Release
+3.0's figures below come from its own build, whose spares went in after
+routing, and both placements start from the same synthesis, floorplan and
+global placement:
+
+.. list-table:: Detailed placement (run 043)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.0
+   * - Cells (flops), without taps and memories
+     - 32,214 (4,873)
+     - 30,924 (4,789)
+   * - Cell area
+     - 4,852.0 um2
+     - 4,714.9 um2
+   * - Utilization of the core
+     - 57%
+     - 56%
+   * - Worst setup at SS, ``clk``
+     - +37.6 ps
+     - +38.8 ps
+   * - Tiles over 60% of their tracks
+     - 21, the worst at 72%
+     - 23, the worst at 72%
+   * - Scan flops in 9 chains
+     - 4,785
+     - 4,785
+
+The 1,260 spare cells cost 1.2 ps of placement slack and one point of
+utilization, and moved no congestion. After the tree the 84 spare flops sit
+on 35 ungated leaves (runs 044 and 045). The tree builder clusters sinks
+by place, so five of these leaves hold only spare flops, and a sixth only
+spare flops and the core reset synchronizer's first stage. The spare check
+takes such a leaf as the last level of the tree.
+
+Memory clock branch
+~~~~~~~~~~~~~~~~~~~
+
+With ``memory_clock_feed`` set to ``root`` in ``flow/settings.tcl``, the
+tree stage takes the nine memory gates off ``clk`` before the trees are
+built. Once they stand, a buffer beside the register tree's root buffer,
+on the ``clk`` port net, drives a branch of its own, which the tree
+builder builds as a tree to the nine gates. The branch's buffers are sized
+to BUFx12f (``memory_branch_buffer``), and a BUFx12f behind each gate
+drives its memory's clock pin (``memory_clock_buffer``). The stage then
+tries delay buffers at the branch's root, from ``memory_delay_buffers``,
+and keeps one only while every memory stays ``memory_clock_margin``
+(5 ps) ahead of its earliest driving register at FF. None fits in release
+3.1 (run 044). No net of the register tree runs out to a memory any more.
+
+The register trees are built with a skew bound of 15 ps
+(``clock_max_skew``, 30 ps up to release 3.0). Delay buffers then go in
+after the ``axi_clk`` port one at a time, and each is kept only if it
+brings the mean arrivals of the two clocks at SS closer. In run 044 one
+was kept, which took ``axi_clk`` from 198.2 to 224.5 ps against 223.7 ps
+for ``clk``.
+
+The stage reports every sink's arrival by leaf net and by group
+(``build/flow/cts_leaves.txt``), each memory's clock pin against the
+registers that drive it (``cts_memory_clocks_built.txt``), and the hold at
+the memory input pins before repair (``cts_memory_hold.txt``).
+
+Tree attempts
+~~~~~~~~~~~~~
+
+Run 044 tried four trees on the placed database of run 043, each stopped
+once the trees were built, and timed them on the placement's estimate.
+A negative figure is a memory ahead of its driver.
+
+.. list-table:: Tree attempts on the placement's estimate, in ps (run 044)
+   :header-rows: 1
+
+   * - Tree
+     - Spread of the ``clk`` sinks, SS and FF
+     - Memory against its earliest driver at FF
+     - Largest memory clock slew
+   * - release 3.0 (gates fed two nets up)
+     - 27.0, 19.6
+     - not measured (against the mean: -3.2 to -11.4)
+     - 41.8
+   * - A: gates left on ``clk`` for the builder to balance; bound 30 ps
+     - 8.6, 9.4
+     - +1.8 to +7.9
+     - 26.8
+   * - B: A with a bound of 15 ps
+     - 8.5, 11.4
+     - -1.6 to +5.6
+     - 26.9
+   * - C: gates on a branch of their own at the root, memory buffer
+       BUFx4; bound 30 ps
+     - 9.8, 13.1
+     - -11.2 to -16.7
+     - 65.0
+   * - D: C with a bound of 15 ps and memory buffer BUFx12f, no delay
+       buffer (taken)
+     - 7.5, 10.6
+     - -11.6 to -19.9
+     - 27.8
+
+A and B were left because memories came after their earliest driver at FF
+(all nine in A, seven in B), which the arrival rule forbids, and because
+the builder's result moved by several ps with the placement of the gate
+and its buffer. C met the arrival rules but passed 65.0 ps of slew on to
+the memories. D meets every rule and both skew goals.
+
+In release 3.0 the ungated registers spread over 22.1 ps at SS, because
+each memory gate hung on a third-level net that then ran to the memory's
+edge. The tap trial of run 039 took the feeds off those nets but still
+joined the tree at a tree buffer, and its ungated leaves spread over
+12.8 ps, because the feeds still loaded a tree that the builder had
+balanced without them. With the gates off the register tree (C and D) the
+ungated leaves spread over 3.8 ps at SS, within the 4.4 ps of release 3.0
+before its gates were fed. What remains at FF are the gated branches: the
+builder balances at SS, and the branches behind the RTL's clock gates come
+out up to 5 ps earlier at FF than the buffered ungated branches.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+Skew bound of 15 ps. With a bound of 30 ps (C) the ``clk`` sinks spread
+over 13.1 ps at FF on the placement's estimate, within 1 ps of the clock
+skew goal before routing and extraction have moved anything. A bound of
+15 ps (D) takes that to 10.6 ps, and the ungated registers from 7.0 to
+3.8 ps at SS (run 044). The sign-off reads 11.57 ps on the final layout
+(run 045).
+
+Memory clock margin of 5 ps. The rule at FF allows no memory after its
+earliest driver on the final layout, but the tree stage judges it on the
+placement's estimate, and routing and extraction move the arrivals after
+that. The stage therefore keeps 5 ps in hand, the hold margin that the
+flow keeps on every path. In release 3.1 the leads at FF moved from 11.6
+to 19.9 ps on the estimate (run 044) to 11.6 to 19.7 ps on the sign-off's
+parasitics of the final layout (run 045). The delay step, a
+buffer ahead of the branch's root, is about 14 ps at FF, coarser than the
+6.6 ps between the latest memory's lead and the margin, and none of the
+delay buffers fits (run 044).
+
+Memory buffer BUFx12f. The tree builder leaves about 87 ps of slew at the
+gates' clock pins, and a BUFx4 behind the gate passed 65.0 ps on to the
+memory, over the 60 ps limit. A BUFx8 gave 37.3 ps and a BUFx12f 27.8 ps
+(run 044). The strong buffer also makes each memory earlier, and the
+memories lead the mean of their drivers by 30.5 to 38.1 ps at SS. Their
+read paths and input paths have over 300 ps of setup slack at SS (run
+040), so the lead costs no timing.
+
+Hold at the memory input pins before repair is -4.0 to -14.2 ps in
+release 3.1, with 5 to 52 pins of a memory under the 5 ps margin, and
+-4.6 to -15.1 ps with 9 to 50 pins in release 3.0 (run 044). The macro's
+50 ps hold time dominates these figures, so the lead of 10 to 16 ps at FF
+moves them little. After repair the memory inputs keep 26.4 to 36.0 ps of
+hold at FF on the sign-off's parasitics of the final layout (run
+045).
+
+Results
+~~~~~~~
+
+Run 045 built the layout of commit 0295867 from synthesis (final DEF
+94ee1259, netlist 6e59f484) and ran the whole sign-off on it with the
+record written. The router ended with no global route overflow and a clean
+detailed route, and the ECO found nothing to repair (setup +15.05 ps, hold
++6.59 ps on the flow's extraction). ``make clock-figures`` times the final
+layout on the flow's extraction:
+
+.. list-table:: Clock figures of the final layout on the flow's extraction, in ps (run 045)
+   :header-rows: 1
+
+   * - Clock and figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, spread
+     - 10.39
+     - 11.58
+     - 11.35
+   * - ``clk``, port skew
+     - 5.16
+     - 6.02
+     - 5.39
+   * - ``axi_clk``, spread
+     - 1.76
+     - 2.08
+     - 2.41
+   * - ``axi_clk``, port skew
+     - 0.92
+     - 1.14
+     - 1.34
+
+Release 3.0 as built gave a ``clk`` spread of 28.2 and 19.0 ps and a port
+skew of 13.5 and 12.8 ps at SS and FF on the same kind of extraction (run
+039). The
+sign-off read a port skew of 5.76, 5.77 and 4.77 ps for ``clk`` at SS, TT
+and FF, 0.98, 1.19 and 1.32 ps for ``axi_clk``, and a clock slew of
+22.9 ps at TT.
+
+.. list-table:: Release 3.1 beside release 3.0 (runs 045 and 040)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.0
+   * - Mean register arrival of ``clk`` at SS, TT, FF
+     - 216.73, 157.52, 124.41 ps
+     - 193.92, 139.98, 110.08 ps
+   * - Mean register arrival of ``axi_clk`` at SS, TT, FF
+     - 224.53, 166.27, 132.47 ps
+     - 196.67, 144.43, 114.49 ps
+   * - Setup at SS, ``func`` and ``shift``
+     - +20.9, +244.5 ps
+     - +20.2, +242.6 ps
+   * - Hold at SS, TT, FF
+     - +20.4, +11.8, +6.4 ps
+     - +20.3, +12.1, +7.6 ps
+   * - Setup at SS after routing, before the recovery, flow's extraction
+     - +38.2 ps
+     - +29.9 ps
+   * - Hold buffers
+     - 2,697
+     - 2,580
+   * - SLVT and RVT after the recovery, of the function's cells
+     - 5,720 (16.71%) and 13,087 (38.23%) of 34,231
+     - 6,020 (17.66%) and 38.30% of 34,096
+   * - Cells' TT leakage before and after the recovery
+     - 117.7 and 71.4 uW
+     - 129.4 and 76.1 uW
+   * - ``power_mw`` at TT on the workload
+     - 51.06 mW
+     - 50.58 mW
+   * - Memories, clock tree, registers, logic
+     - 33.33, 3.41, 7.60, 6.71 mW
+     - 33.33, 2.88, 7.63, 6.75 mW
+   * - IR drop
+     - 2.10% (14.7 mV) on VDD, 1.57% on VSS
+     - 2.10%
+   * - Utilization, placed cells
+     - 58.9%, 35,491 (34,231 function and 1,260 spare)
+     - 58.8%, 35,356
+
+The tighter tree takes 117 more hold buffers, but leaves 8.3 ps more setup
+before the recovery, which ends with 300 fewer SLVT cells. The clock tree
+draws 0.53 mW more. The mean arrival of ``clk`` at SS is 22.8 ps later
+than release 3.0's and 17.5 ps later than release 2.2's (199.27 ps, run
+030), and that of ``axi_clk`` 27.9 ps later than release 3.0's and 15.1 ps
+later than release 2.2's (209.41 ps). ``axi_clk`` follows ``clk`` by 7.8 ps
+at SS (release 3.0: 2.8 ps, release 2.2: 10.1 ps). The top level
+therefore balances its tree against the block again, as it had to for
+release 3.0, and the hand-off views carry the new arrivals.
+
+Sign-off
+~~~~~~~~
+
+``signoff/margay_pqe.toml`` keeps the locked limits. Its ``[frozen]`` table
+compares the ports, pins, pin order, outline and M9 layer with release
+3.0's final DEF, which ``make`` rebuilds from release 3.0's commit and
+checks by its SHA-256 (5872c5d0) before the sign-off runs
+(``RELEASE_3_0_CHECKED`` in the Makefile). Goals hold ``power_mw`` at
+57.0 mW, ``clock_skew_ns`` at 0.01395 ns and ``port_skew_ns`` at
+0.00896 ns. The configuration plants 28 faults, which the verification plan
+lists (section Planted faults). ``make release-3.0`` rebuilds the whole of
+release 3.0 from its commit against its own lock: in run 042 it gave
+release 2.2's final DEF (8a4e8b56) inside the rebuild, release 3.0's final
+DEF (5872c5d0) and netlist (bd050f48) bit for bit, SIGNOFF PASS with 31
+checks and every own check passing.
+
+Run 045 gave SIGNOFF PASS with 30 checks, ``frozen`` 5 of 5, ``goals`` 9
+of 9 and ``faults`` 27 of 27. The memory arrival check's fault was added
+after that run had started. The design has 30,135 cells with buffers and
+ties aside (at most 100,000), the latency is 29 cycles and the workload
+runs at 1,247.7 Mpix/s. Coverage is 100% of lines and branches, and 29 of
+30 mutants and 19 of 20 in control logic are caught, with the same two
+survivors as in release 3.0, which the memory clock check catches. The
+``rtl`` check leaves 696 of 14,941 points on random cycles.
+
+These remain open:
+
+- The memories lead their drivers by 30 to 38 ps at SS, so they are not
+  centred in their window, because the delay step is coarser than the
+  room that the margin leaves at FF. Their read and input paths
+  keep over 300 ps of setup at SS, so the lead costs nothing measurable.
+- The mean register arrival is later than release 3.0's, and the clock
+  tree draws 0.53 mW more.
+- Carried from release 3.0: the sign-off counts the memories' power twice
+  (the stated figures, 20.04 mW, fixed), the spare reach rule stays open
+  (design review, finding SP3), DRC runs on a sample of windows, the
+  memories have no GDS, the ``rtl`` check rests partly on random cycles,
+  and the reuse of curve and PQ words (about 9 mW) is not taken.
 
 Hand-off views
 --------------
 
-``make handoff`` writes release 3.0's views that the integration notes list
-into ``build/handoff``, from the layout with spares, with the spare list,
+``make handoff`` writes the views that the integration notes list into
+``build/handoff``, from the final layout with its spares (the flow's own
+from release 3.1, the post-route spare stage's up to release 3.0), with the
+spare list,
 the delays of the spare kinds and the scan chain list beside them. Each
 timing view is written in a session with its corner alone, from a copy of
 the functional constraints without the ``set_driving_cell`` lines, and with
@@ -1850,48 +2310,60 @@ the tool behind each target. You run:
    * - ``make place``
      - scan swap, the pins of ``flow/pins.tcl``, global placement, the core
        reset synchronizer's first stage and its inverter beside ``rst_n``,
-       scan stitch,
-       design repair and detailed placement, with
-       ``build/flow/place_report.txt``
+       the spare groups at the places and domains of
+       ``flow/spare_places.txt`` with the spare list
+       ``build/flow/spares_placed.csv``, scan stitch, design repair and
+       detailed placement, with ``build/flow/place_report.txt``
    * - ``make ci-flow``
      - all of the above, then the placement checks in both modes, the
        equivalence check of the placed netlist against the RTL and the
        floorplan check
    * - ``make cts``, ``make route``
-     - clock trees with their balance and the memory clock gates fed from
-       the register tree, with ``build/flow/cts_memory_clocks.txt``, then
-       setup and hold repair, routing and fill into ``closed``
+     - clock trees with the spare flops as sinks, the memory clock gates
+       fed from a branch of their own at the root, the balance of the two
+       clocks, the reports of the leaves, memory clocks and memory hold,
+       and the spare list ``build/flow/spares.csv`` with the flops' leaves,
+       then setup and hold repair, routing and fill into ``closed``
    * - ``make vt-recovery``, ``make eco``, ``make final``
      - the Vt recovery, then the ECO, which writes ``final.odb``,
        ``final.def`` and ``final.v``
    * - ``make gds``
      - the GDS with the kit's cells
-   * - ``make spares``
-     - the busy tiles of the placement, the spare groups at the places of
-       ``flow/spare_places.txt`` and their routing into ``build/spares``,
-       its GDS, and the clock figures before and after
+   * - ``make clock-figures``
+     - the spread and port skew of each clock and each register's arrival
+       on the final layout at SS, TT and FF, on the flow's extraction, in
+       ``build/flow/clock_figures.txt``
    * - ``make spare-places``
      - ``flow/spare_places.txt`` from release 2.1's spare list, which the
-       rebuilt tree of release 2.2 holds
+       rebuilt tree of release 2.2 holds, with each group's domain
    * - ``make handoff``
-     - release 3.0's hand-off views, reports, spare list and scan chain
-       list in ``build/handoff``
+     - the hand-off views, reports, spare list and scan chain list in
+       ``build/handoff``
    * - ``make layout``
-     - ``ci-flow``, ``gds``, ``spares`` and ``handoff``, which is
-       everything of release 3.0 from a clean checkout
+     - ``ci-flow``, ``gds``, the spare list, ``clock-figures`` and
+       ``handoff``, which is everything of release 3.1 from a clean
+       checkout
+   * - ``make release-3.0-layout``
+     - release 3.0's layout from its commit (f631fb5) in
+       ``build/release-3.0/src``, and the check of its final DEF's SHA-256
+       (5872c5d0) that the drop-in check needs
    * - ``make release-2.2-layout``
      - release 2.2's layout from its commit (6cf1367) in
        ``build/release-2.2/src``, and the check of its final DEF's SHA-256
-       (8a4e8b56) that the drop-in check needs
+       (8a4e8b56), for the spare places and the proof of release 2.2
    * - ``make signoff``
-     - ``release-2.2-layout`` and ``layout``, then the whole sign-off run
+     - ``release-3.0-layout`` and ``layout``, then the whole sign-off run
        and ``make own-checks``
    * - ``make own-checks``
      - the four-state reset check, the scan shift, the clock gating check on
        the RTL and the final netlist, the floorplan check, the Vt mix, the
        leakage before and after the recovery, the spare check, the hand-off
        check, the map word reuse bench and the memory clock check on the
-       RTL and the final netlist, and the memory power
+       RTL and the final netlist, the memory arrival check and the memory
+       power
+   * - ``make memory-arrival``
+     - the memory arrival check on the final netlist and the parasitics of
+       the last whole sign-off run
    * - ``make reuse-bench``, ``make reuse-bench-netlist``
      - the map word reuse bench on the RTL and on the final netlist
    * - ``make memory-clocks``, ``make memory-clocks-netlist``
@@ -1906,18 +2378,19 @@ the tool behind each target. You run:
      - the reach of each spare kind on the tightest control paths, and the
        delays of the spare kinds at SS and FF
    * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
-       ``make release-2.1``, ``make release-2.2``
-     - release 1.0, 1.1, 2.0, 2.1 or 2.2 extracted from its commit (a126cda,
-       6f05d28, 782ee69, baebb12, 6cf1367) into ``build/release-R/src``,
-       where the lines of its own ``make signoff`` recipe and its ``make
-       handoff`` run against the lock in force at its release, and its
-       final DEF compared with the release's recorded SHA-256 (364a01a1,
-       f453c8fa, d4b0a2a9, ae6f5675, 8a4e8b56). It fails plainly, before
-       any sign-off, when the commit or that lock is not found.
+       ``make release-2.1``, ``make release-2.2``, ``make release-3.0``
+     - release 1.0, 1.1, 2.0, 2.1, 2.2 or 3.0 extracted from its commit
+       (a126cda, 6f05d28, 782ee69, baebb12, 6cf1367, f631fb5) into
+       ``build/release-R/src``, where the lines of its own ``make signoff``
+       recipe and its ``make handoff`` run against the lock in force at its
+       release, and its final DEF compared with the release's recorded
+       SHA-256 (364a01a1, f453c8fa, d4b0a2a9, ae6f5675, 8a4e8b56,
+       5872c5d0). It fails plainly, before any sign-off, when the commit or
+       that lock is not found.
    * - ``make layout-picture``
-     - ``doc/layout.png``, release 3.0 drawn from the GDS with the cell rows
+     - ``doc/layout.png``, release 3.1 drawn from the GDS with the cell rows
        and signal wires dimmed, the memories outlined and named, and the
-       spare cells and the memory clock gates marked
+       spare cells and the memories' clock branch marked
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
@@ -1944,7 +2417,8 @@ What was run
 Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
 it with the record written. Release 2.1's come from runs 023 and 024,
-release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 041.
+release 2.2's from runs 028 to 032, release 3.0's from runs 033 to 041 and
+release 3.1's from runs 042 to 045.
 
 .. list-table::
    :header-rows: 1
@@ -2101,3 +2575,26 @@ release 2.2's from runs 028 to 032 and release 3.0's from runs 033 to 041.
      - run 041: SIGNOFF PASS with 31 checks and nothing open, 25 of 25
        faults caught, record 21 of 21; the clean clone rebuilt both final
        DEFs bit for bit and passed the sign-off and every own check
+   * - release 3.0 rebuilt from its commit (``make release-3.0``) for
+       release 3.1's drop-in check
+     - release 2.2's final DEF inside the rebuild, release 3.0's final DEF
+       (5872c5d0) and netlist (bd050f48) bit for bit, SIGNOFF PASS with 31
+       checks against release 3.0's lock, every own check passed (run 042)
+   * - placement of release 3.1 with the spare groups in it
+     - 84 groups at their places and domains, middles within 0.93 um,
+       32,214 cells, 57% utilization, +37.6 ps of setup at SS, spare flops
+       out of the 9 scan chains (run 043)
+   * - clock tree attempts of release 3.1
+     - four trees on the placement's estimate; D taken, the memory gates
+       on a branch of their own at the root and a skew bound of 15 ps, the
+       ``clk`` sinks within 7.5 and 10.6 ps at SS and FF, every memory
+       11.6 ps or more ahead of its earliest driver at FF (run 044)
+   * - routing, Vt recovery, ECO and whole sign-off of release 3.1, with
+       ``--record``
+     - SIGNOFF PASS, 30 checks, ``frozen`` 5 of 5 against release 3.0's
+       final DEF, ``goals`` 9 of 9 with 11.57 ps of clock skew and 5.77 ps
+       of port skew, 51.06 mW at TT on the workload, +20.9 ps of setup at
+       SS and +6.4 ps of hold at FF, 27 of 27 planted faults caught (run
+       045). The spare check passed on this layout, and the memory arrival
+       check on the flow's extraction of it; no run record yet holds the
+       whole of ``make own-checks`` on it

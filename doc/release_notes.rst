@@ -1,6 +1,200 @@
 Margay-PQE release notes
 ========================
 
+Release 3.1
+-----------
+
+Release 3.1 is a layout revision of release 3.0 (commit f631fb5), with
+release 3.0's RTL, function, bench, ports, pins, pin order, outline, M9
+supply pins and latency of 29 cycles. Firmware sees release 3.0, and so
+release 2.2. The layout is new in every mask and differs from release
+3.0's in two ways: the spare cells go in before the clock tree, and the
+memories' clock gates are fed from a branch of the tree of their own. Its
+clock tree is as tight as release 2.2's again, which the sign-off
+configuration now demands with release 2.2's clock skew and port skew as
+goals. The whole sign-off run 045 with ``--record`` on the layout of
+commit 0295867 gave SIGNOFF PASS with 30 checks, every goal met and all 27
+planted faults caught. The 28th, the memory arrival check's, was added
+after the run began.
+
+The 84 spare groups go into the layout right after global placement, at
+release 2.1's places, with each group's clock domain committed beside its
+place in ``flow/spare_places.txt`` (82 on ``clk``, groups 70 and 80 on
+``axi_clk``), because a domain can no longer be chosen from a finished
+placement. Gates and tie cells are fixed and dont_touch at once. Each
+group's flop is fixed in the row next to its gates and clocked from its
+domain's port, so the tree builder makes it an ordinary sink of an ungated
+leaf and balances it with the registers (84 flops on 35 leaves). The scan
+stitch leaves the spare flops out by name, and every spare is dont_touch
+once the tree stands. No group moved from its place, and every group's
+middle lies within 0.93 um of it (run 043). Release 3.0's post-route spare
+stage and its leaf-room rules are gone, so the final layout is the flow's
+own.
+
+Each memory's clock gate is fed from a branch of the ``clk`` tree that
+starts at a buffer beside the register tree's root buffer, on the port's
+net. The tree builder builds that branch as a tree of its own to the nine
+gates, its buffers are sized to BUFx12f, and a BUFx12f behind each gate
+drives its memory. No tree net of the registers runs out to a memory any
+more, and the register tree is built with a skew bound of 15 ps (release
+3.0: 30 ps). Of four attempts this is the one taken (run 044). With the
+gates left on ``clk`` for the builder to balance, the register tree was as
+tight, but all nine memories (seven with the 15 ps bound) came after their
+earliest driving register at FF. The memories now arrive 11.6 to 19.7 ps
+ahead of their earliest driving register at FF and 31.9 to 36.6 ps ahead of
+their drivers' mean at SS, with at most 27.8 ps of slew (run 045).
+
+The sign-off compares the layout with release 3.0's final DEF, which
+``make`` rebuilds from commit f631fb5 and checks by SHA-256 first, and
+requires the ports, pins, pin order, outline and M9 layer unchanged, and
+found them so (run 045). ``make release-3.0`` rebuilt release 3.0 from its
+commit against its own lock, with its final DEF and netlist bit for bit
+(5872c5d0, bd050f48), and its sign-off and every own check passed (run
+042).
+
+Release 3.1 changes the GDS, the netlist, the SPEF, the timing views, the
+clock arrival at the registers, the places of the spare flops and the
+clock tree power. The abstract's outline, pins and supply pins, the scan
+ports and the 5 ns shift clock, the latency of 29 cycles, the 800 ps grade
+and the port budgets are release 3.0's. The integration notes say what the
+top level must take in again.
+
+.. list-table:: Figures of release 3.1 (run 045 unless given) against release 3.0 (run 040 unless given)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.0
+   * - Setup at SS, ``func`` and ``shift``
+     - +20.9, +244.5 ps
+     - +20.2, +242.6 ps
+   * - Hold at SS, TT and FF
+     - +20.4, +11.8, +6.4 ps
+     - +20.3, +12.1, +7.6 ps
+   * - Latency, throughput on the workload
+     - 29 cycles, 1,247.7 Mpix/s
+     - 29 cycles, 1,247.7 Mpix/s
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 216.73, 224.53 ps
+     - 193.92, 196.67 ps
+   * - Clock skew, port skew (goals: at most 13.95, 8.96 ps)
+     - 11.57, 5.77 ps
+     - 25.77, 16.08 ps
+   * - Spread and port skew of ``clk`` at SS and FF on the flow's
+       extraction
+     - 10.39, 11.35 ps; 5.16, 5.39 ps
+     - 28.2, 19.0 ps; 13.5, 12.8 ps (run 039)
+   * - Memory clock pins against their earliest driving register at FF
+     - 11.6 to 19.7 ps ahead, on the sign-off's parasitics
+     - ``u_pq_b`` 1.18 ps after, on the sign-off's parasitics
+   * - Power at TT on the workload, as the sign-off counts it (estimate)
+     - 51.06 mW (limit 57.0 mW), the memories 33.33 mW of it
+     - 50.58 mW, the memories 33.33 mW of it
+   * - Clock tree, registers and logic at TT on the workload (estimate)
+     - 3.41, 7.60, 6.71 mW
+     - 2.88, 7.63, 6.75 mW
+   * - Static IR drop on VDD and VSS (estimate)
+     - 2.10% (14.7 mV), 1.57%
+     - 2.10% (14.7 mV) on the worse rail
+   * - Cells placed, utilization
+     - 35,491 (34,231 and 1,260 spares), 58.9%
+     - 35,356 (34,096 and 1,260 spares), 58.8%
+   * - Hold buffers
+     - 2,697
+     - 2,580 (run 039)
+   * - SLVT and RVT share of the function's cells
+     - 16.71%, 38.23%
+     - 17.66%, 38.30%
+   * - TT leakage of the cells before and after the recovery
+     - 117.7, 71.4 uW (ceiling 83.8 uW)
+     - 129.4, 76.1 uW
+   * - Scan flops
+     - 4,785 in 9 chains, no spare flop (run 043)
+     - 4,785 in 9 chains
+   * - Spare groups, largest distance to a spare gate and a spare flop
+     - 84, 16.39 um, 14.53 um
+     - 84, 16.0 um, 43.9 um
+   * - Spare flops
+     - each in its group, on 35 ungated leaves built by the tree
+     - on leaves with room for them after routing, up to 185.5 um from
+       their groups
+   * - Coverage of lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants caught, all and control logic
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ``rtl`` compare points on random cycles
+     - 696 of 14,941
+     - 694 of 14,941
+   * - Own checks planted with faults
+     - 27 of 27 caught
+     - 25 of 25 caught
+
+Views
+~~~~~
+
+``make handoff`` writes the same views as release 3.0 into
+``build/handoff/``, by the same scripts (section Release 2.0, Views), from
+the flow's final layout (``build/flow/final.def``, ``final.v`` and
+``final.gds``) rather than from a spare stage's. Two are made differently.
+The spare list is written when the groups are placed
+(``build/flow/spares_placed.csv``), and the clock tree stage fills in only
+each flop's clock net, its leaf (``build/flow/spares.csv``), with the same
+columns as before. The scan chain list comes from the stitch, which now
+runs with the spare flops already placed and leaves them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked on release 3.1 by
+   * - Layout (GDS)
+     - sign-off ``drc`` on a sample of windows and ``lvs`` (run 045)
+   * - Abstract
+     - sign-off ``frozen`` for the layout's pins and M9 against release
+       3.0 (run 045)
+   * - Netlist
+     - sign-off ``equiv``, ``rtl``, ``gatesim`` and ``lvs`` (run 045)
+   * - Spare list
+     - ``make spare-check`` on the final layout, with every spare at its
+       listed place and net and each group's middle at its committed place
+       (run 045)
+   * - Scan chain list
+     - no spare flop in it (``build/flow/scan_chains.txt``, run 043)
+   * - Timing views, parasitics and constraints
+     - ``make handoff-check`` passed on the final layout and the parasitics
+       of run 045
+   * - Vt mix and leakage
+     - the recovery's figures above; ``make vt-mix`` and ``make leakage``
+       each failed on their planted faults (run 045)
+
+Known limits
+~~~~~~~~~~~~
+
+- The memories lead the mean of the registers that drive them by 31.9 to
+  36.6 ps at SS and are not centred on them. A buffer ahead of their
+  branch, the only delay step, adds about 14 ps at FF and would leave a
+  memory less than 5 ps ahead of its earliest driver there, so none is
+  added. Their read and input paths have over 300 ps of setup slack at SS
+  (run 040), so the lead costs nothing measurable.
+- The clocks reach the registers later than in release 3.0, ``clk`` by
+  22.8 ps and ``axi_clk`` by 27.9 ps at SS (run 045), so the top level must
+  balance its clocks again, as it had to for release 3.0.
+- The clock tree draws 0.53 mW more than release 3.0's, 3.41 against
+  2.88 mW at TT on the workload (run 045).
+- At FF the branches behind the RTL's clock gates come out up to 5 ps
+  earlier than the buffered ungated ones, because the tree builder
+  balances at SS (run 044). This is what remains of the ``clk`` spread at
+  FF.
+- The limits of release 3.0 hold: the sign-off counts the memories twice,
+  the curve banks and PQ tables do not reuse a held word, mutants 10 and
+  101 survive the locked bench and are caught by the memory clock check,
+  and the limits of release 2.1 on the spare cells' reach, the DRC windows
+  and the memories' typical-only views and missing layout hold as well.
+  The spare check's bound of 17 um, for the flops now as for the gates, is
+  not a reach derived from timing.
+
 Release 3.0
 -----------
 

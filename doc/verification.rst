@@ -10,7 +10,9 @@ Expected codes come from the reference model, through the vector files in
 The bench needs no parameter override, DPI call, file write or reference into
 the design, so it runs unchanged on the RTL and on netlists.
 
-The bench and its ``tb/pending`` are locked. Release 3.0 runs release
+The bench and its ``tb/pending`` are locked. Release 3.1 has release 3.0's
+RTL and runs its benches unchanged, and adds a check of each memory's clock
+arrival on the final layout (section Release 3.1). Release 3.0 runs release
 2.2's bench unchanged, which is release 2.1's bench with the checks of
 MAP_STALE added (section Release 2.2: MAP_STALE), and adds a bench of its
 own for the reuse of a held map word (section Release 3.0). Release 2.0
@@ -532,10 +534,13 @@ Other own checks
 ----------------
 
 The project's own scripts cover what the sign-off command does not
-measure. ``make own-checks`` runs them all on the final layout, the layout
-with spares. The checks judge the function's cells and flops and count the
-spare cells apart. The results in the table are release 2.1's, where every
-one passed in run 024. Release 3.0's follow it.
+measure. ``make own-checks`` runs them all on the final layout with its
+spares, which up to release 3.0 came from the post-route spare stage and
+from release 3.1 is the flow's own (``build/flow``). The checks judge the
+function's cells and flops and count the spare cells apart. The results in
+the table are release 2.1's, where every one passed in run 024. Release
+3.0's follow it, and release 3.1 adds the memory arrival check and changes
+the spare check (section Release 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +586,8 @@ one passed in run 024. Release 3.0's follow it.
        its domain, walked up to the clock pin; no load on any spare output;
        and every function cell within 17 um of a spare of each gate kind
        and 60 um of a spare flop. Draws the distance map. 84 groups, gates
-       within 16.2 um, flops within 58.3 um, ``SPARES PASS``.
+       within 16.2 um, flops within 58.3 um, ``SPARES PASS``. Release 3.1
+       adds the committed places and holds the flops to 17 um.
    * - hand-off views (``make handoff-check``)
      - Reads the views back as the integrator does, checks the abstract
        against the layout and the constraints from a folder of their own,
@@ -610,12 +616,16 @@ Planted faults
 
 The sign-off configuration plants a fault for each own check and requires
 the check to fail with a given line. The scripts are in ``tests/faults/``.
-Release 3.0's configuration plants 25: the twelve of release 2.1 below,
-the two of MAP_STALE, the leakage ceiling's, the three of the map word
-reuse bench and seven of the memory clocks (section Release 3.0). Run 037
-planted 21 of them and caught all 21. Three more were added while it ran,
-and run 038 planted all 24 and caught them; run 040 planted all 25 with
-the leakage ceiling's and caught them.
+Release 3.1's configuration plants 28: the 25 of release 3.0, two more of
+the spare check and one of the memory arrival check. Release 3.0's 25 are
+the twelve of release 2.1 below, the two of MAP_STALE, the leakage
+ceiling's, the three of the map word reuse bench and seven of the memory
+clocks (section Release 3.0). Run 037 planted 21 of them and caught all 21.
+Three more were added while it ran, and run 038 planted all 24 and caught
+them; run 040 planted all 25 with the leakage ceiling's and caught them.
+Run 045 planted 27 and caught all 27. It had started before the memory
+arrival check's fault was added, so that fault has not yet been planted by
+a whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +664,24 @@ the leakage ceiling's and caught them.
      - caught (two faults)
    * - the first spare group taken out of the final DEF and netlist
      - spare cells
-     - caught (``is listed but missing from the DEF``)
+     - caught (``is listed but missing from the DEF``), and in run 045
    * - a spare NAND2's output joined to a function net with loads
      - spare cells
-     - caught (``is loaded in the netlist``)
+     - caught (``is loaded in the netlist``), and in run 045
+   * - one spare inverter moved along its row by four sites in the final
+       DEF, still fixed (``spares_gate_moved``, release 3.1)
+     - spare cells, item 3
+     - caught in run 045 (``spare_g000_inv_0 is at (...``)
+   * - every cell of a spare group moved by about 5 um in the final DEF
+       and in the spare list alike (``spares_group_off_place``, release 3.1)
+     - spare cells, item 2
+     - caught in run 045 (``group 0 has its middle at (...``)
+   * - the buffer on ``u_pq_r``'s memory clock pin turned into a hold
+       buffer (``HB1xp67``) in the final netlist
+       (``memory_arrival_clock_delayed``, release 3.1)
+     - memory arrival
+     - fails with ``MEMORY ARRIVAL FAIL: u_pq_r.u_table.u_macro``; not in
+       run 045
    * - the reset of ``map_fresh`` removed (release 2.2 on)
      - four-state reset
      - caught in run 030
@@ -685,24 +709,28 @@ check of the placed netlist against the RTL and the floorplan check, the
 early sign-off of the placed design, and on the RTL the clock gating check,
 the map word reuse bench and the memory clock check.
 
-``make signoff`` first rebuilds release 2.2's layout from its commit and
-checks that its final DEF is release 2.2's (SHA-256 8a4e8b56), because the
-sign-off's frozen check compares release 3.0 with it. It then builds release
-3.0's layout to GDS, adds the spares, builds the hand-off views, runs the
-whole sign-off (``signoff run signoff/margay_pqe.toml -j 8``) and ``make
-own-checks``. Run 037 ran that sign-off on release 3.0's first layout, with
-the record written: SIGNOFF PASS with 30 checks, and all 21 planted faults
-caught, and run 038 was its release run and clean-clone rebuild on commit
-7eb2d7c (SIGNOFF PASS with ``--release``, 31 checks, 24 of 24 faults). That
-layout missed the cell leakage target and was replaced. Run 040 ran the
-sign-off on the layout with the new Vt recovery, with the record written:
-SIGNOFF PASS with 30 checks and all 25 planted faults caught, and the own
-checks passed on that layout. Its release run and clean-clone rebuild are
-run 041 on commit f631fb5: SIGNOFF PASS with ``--release``, 31 checks,
-nothing open, 25 of 25 faults caught, and a clean clone that rebuilt the
-final DEFs bit for bit and passed every own check.
-Release 2.1's own runs are runs
-024 and 026, release 2.2's runs 030 and 031.
+``make signoff`` first rebuilds release 3.0's layout from its commit and
+checks that its final DEF is release 3.0's (SHA-256 5872c5d0), because the
+sign-off's frozen check compares release 3.1 with it. It then builds
+release 3.1's layout to GDS with the spares in it, the clock figures and
+the hand-off views, runs the whole sign-off (``signoff run
+signoff/margay_pqe.toml -j 8``) and ``make own-checks``. Up to release 3.0
+the same target rebuilt release 2.2's layout (SHA-256 8a4e8b56) for the
+frozen check and added the spares after routing. Run 037 ran that sign-off
+on release 3.0's first layout, with the record written: SIGNOFF PASS with
+30 checks, and all 21 planted faults caught, and run 038 was its release
+run and clean-clone rebuild on commit 7eb2d7c (SIGNOFF PASS with
+``--release``, 31 checks, 24 of 24 faults). That layout missed the cell
+leakage target and was replaced. Run 040 ran the sign-off on the layout
+with the new Vt recovery, with the record written: SIGNOFF PASS with 30
+checks and all 25 planted faults caught, and the own checks passed on that
+layout. Its release run and clean-clone rebuild are run 041 on commit
+f631fb5: SIGNOFF PASS with ``--release``, 31 checks, nothing open, 25 of 25
+faults caught, and a clean clone that rebuilt the final DEFs bit for bit
+and passed every own check. Run 045 ran the whole sign-off on release 3.1's
+layout (commit 0295867), with the record written: SIGNOFF PASS with 30
+checks, ``goals`` 9 of 9 and 27 of 27 planted faults caught. Release 2.1's
+own runs are runs 024 and 026, release 2.2's runs 030 and 031.
 
 Earlier releases are not built from this tree's sources. ``make
 release-1.0`` to ``make release-2.2`` extract commit a126cda, 6f05d28,
@@ -715,7 +743,11 @@ each fails plainly, before any sign-off, when its commit or its lock is not
 found. A sign-off step counts only with SIGNOFF PASS. Release 2.0's tree is
 a clone at its commit, because its own ``make signoff`` rebuilds release 1.1
 from git history. In run 025 all three rebuilt their recorded final DEFs
-with every sign-off run and own check passing.
+with every sign-off run and own check passing. ``make release-3.0`` does the
+same for commit f631fb5 against run 041's final DEF. In run 042 it rebuilt
+release 2.2's final DEF inside it and release 3.0's final DEF and netlist
+bit for bit, with SIGNOFF PASS (31 checks, 25 of 25 faults) and every own
+check passing.
 
 Releases 1.0 and 1.1
 --------------------
@@ -1177,6 +1209,157 @@ On the workload run (43,118 cycles) the check gave these shares (run 036):
 The clock gating check holds every memory's clock idle in vertical
 blanking with no beat and no table access (section Clock gating check).
 
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of release 3.0's RTL, so the locked bench, the
+map word reuse bench, the memory clock check and the clock gating check
+run as in release 3.0. In run 045 the sign-off's bench, coverage and
+mutants checks passed on release 3.1: a latency of 29 cycles and
+1,247.7 Mpix/s on the workload, 100% of lines and branches, and 29 of 30
+mutants (19 of 20 in control logic) caught, with mutants 10 and 101 as
+the survivors, as in release 3.0. The new layout brings a check of each
+memory's clock arrival, a stricter spare check and the sign-off's skew
+goals.
+
+Memory arrival check
+~~~~~~~~~~~~~~~~~~~~
+
+In release 3.1 each memory is clocked from a branch of its own at the root
+of the ``clk`` tree (implementation plan, section Release 3.1), so its
+clock no longer follows the registers that drive it. The memory arrival
+check (``make memory-arrival``, ``scripts/memory_arrival.sh``) measures it
+on the final layout, and ``make own-checks`` runs it. It reads the final
+netlist and the parasitics of the last whole sign-off run
+(``build/signoff/margay_pqe/parasitics``, a file for each corner), and
+times SS, TT and FF in a session each, with the committed functional
+constraints and propagated clocks. For each of the nine memories it finds
+the registers at the start of every path into the address, enable and
+data pins, takes each clock arrival midway between early and late, and
+applies these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rule
+   * - FF
+     - the memory's clock pin no later than the earliest of those
+       registers, which sets the hold at the memory's inputs
+   * - SS
+     - the memory's clock pin at most 10 ps after the mean of those
+       registers
+   * - SS, TT and FF
+     - the slew at the memory's clock pin within 60 ps
+
+The check also reports the worst hold at each memory's input pins. It
+prints a line for each memory and corner, names every memory that breaks a
+rule, and ends with ``MEMORY ARRIVAL PASS`` or ``MEMORY ARRIVAL FAIL``. It
+also fails when the netlist or a corner's parasitics are missing, when a
+driven net has no parasitics, when a timing session stops with an error
+or does not write its table, and when it finds other than nine memories
+at a corner.
+
+On release 3.1's layout, timed on the parasitics of run 045, every
+memory arrives 11.6 to 19.7 ps ahead of its earliest driver at FF and 31.9
+to 36.6 ps ahead of its drivers' mean at SS, with at most 27.8 ps of slew
+at SS and 26.4 to 36.0 ps of hold at its inputs at FF, and the check
+passes. Release 3.0's final netlist on the parasitics of its sign-off run 040
+fails it: ``u_pq_b`` arrives 1.18 ps after its earliest driver
+(``u_pq_b.ram_addr[1]``) at FF.
+
+The planted fault ``tests/faults/delay_memory_clock.py`` turns the buffer
+on ``u_pq_r``'s memory clock pin into a hold buffer (``HB1xp67``), which
+keeps every net of the parasitics, and the check then fails with
+``MEMORY ARRIVAL FAIL: u_pq_r.u_table.u_macro``. A fault's copy of the
+project does not hold the sign-off run's own parasitics, so in the
+sign-off's ``faults`` check this fault is timed on the hand-off
+parasitics of the same layout (``build/handoff/margay_pqe.spef``).
+
+Spare check
+~~~~~~~~~~~
+
+From release 3.1 the spare groups go into the layout right after global
+placement, at committed places and domains (implementation plan, section
+Release 3.1). ``make spare-check`` (``scripts/check_spares.py``) holds the
+final DEF and netlist to the spare list, which the flow writes when the
+groups are placed and completes with the flops' leaves after the tree, and
+holds the list to the committed places of ``flow/spare_places.txt``. It
+reports on seven items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it requires
+   * - 1 list
+     - every group with its planned cells and masters, one domain, its own
+       tie cells, and a clock net for each flop alone
+   * - 2 places
+     - every group of the list committed and every committed group in the
+       list, each group on its committed domain, the middle of its gates
+       and ties within ``spare_place_tolerance`` (2.0 um) of its committed
+       place, and its flop within ``spare_flop_group_distance`` (6.0 um) of
+       that place
+   * - 3 placement
+     - every spare in the final DEF with its listed master, place and
+       orientation, and fixed
+   * - 4 ties
+     - every input of a spare on its own group's tie cell in the netlist
+   * - 5 flops
+     - every flop's clock pin on its listed leaf net, which reaches the
+       port of the flop's domain through buffers alone. The leaf must clock
+       function registers or be the last level of the tree, so that a leaf
+       that holds only spare flops passes, and a walk that reaches no port
+       fails.
+   * - 6 outputs
+     - no load on any spare output
+   * - 7 distance
+     - every function cell within 17 um of a spare of each gate kind and
+       within 17 um of a spare flop (``spare_flop_distance``, 60 um up to
+       release 3.0), with the distance map
+
+Distances are Manhattan distances. The leaf rule of item 5 is new, because
+the tree builder clusters sinks by place, and on release 3.1 five leaves
+hold only spare flops and a sixth only spare flops and the core reset
+synchronizer's first stage. On release 3.1's final layout (run 045) the
+check passes: group middles lie within 0.93 um and flops within 0.94 um of
+their places, every function cell within 16.39 um of a spare gate and
+14.53 um of a spare flop, and the 84 spare flops sit on 35 ungated leaves.
+Release 3.0's layout fails item 2, because its spare flops sat up to
+185.5 um from their groups.
+
+The spare faults now take the flow's final layout. Two are new, so that
+items 2 and 3 are seen to fail. ``tests/faults/move_spare.py`` moves one
+spare inverter along its row by four sites in the final DEF and leaves the
+list as it is, which item 3 fails (``spare_g000_inv_0 is at (...``).
+``tests/faults/move_spare_group.py`` moves a whole group by about 5 um in
+the final DEF and in the spare list alike, so that the layout and the list
+agree and only the committed place shows the move, which item 2 fails
+(``group 0 has its middle at (...``). It moves the group towards the
+nearest edge of the die on which it stays, so that the distance item does
+not fail as well. Both were caught in run 045, with the removed group and
+the loaded output of release 2.1.
+
+Clock figures and skew goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-figures``, part of ``make layout``, times the final layout on
+the flow's extraction at SS, TT and FF and writes each clock's mean
+arrival, spread and port skew to ``build/flow/clock_figures.txt``, with
+every register's arrival in ``clock_figures.txt.registers``. It fails when
+a register has no clock arrival. Its figures are a report for the
+designers and judge nothing. The judgement is the sign-off's: the
+configuration's goals hold ``clock_skew_ns`` at 0.01395 ns and
+``port_skew_ns`` at 0.00896 ns, release 2.2's figures. In run 045 the
+sign-off read 11.57 ps of clock skew and 5.77 ps of port skew, and the
+flow's figures on the same layout were a ``clk`` spread of 10.39, 11.58 and
+11.35 ps and a port skew of 5.16, 6.02 and 5.39 ps at SS, TT and FF.
+
+No run record yet holds the whole of ``make own-checks`` on release 3.1's
+layout. The spare check and the memory arrival check above were run on
+it.
+
 What is not covered
 -------------------
 
@@ -1190,6 +1373,12 @@ What is not covered
 * The map word reuse bench and the memory clock check run on the final
   netlist without cell delays, and the sign-off plants the memory clock
   check's faults in the RTL only.
+* The memory arrival check's planted fault is timed on the hand-off
+  parasitics, so the sign-off's ``faults`` check shows that the rules
+  catch a late memory, not that the check reads the sign-off run's own
+  files. Run 045 did not plant it. Release 3.1's arrival figures come from
+  the flow's extraction, and no run record gives the check on run 045's
+  sign-off parasitics.
 
 * Release 1.0's bench does not check the idle pixel outputs, so a fault
   that shows only there is not caught on release 1.0. A clock gate that

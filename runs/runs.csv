@@ -41,3 +41,7 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 039-vt-recovery-spares,0202a58,18,Vt recovery rounds spare leaves and clock spread trials (release 3.0),15.2,0.0,,7.5,0,0,,,"recovery putting back only the current round's cells in rounds of 500: SLVT 7260 -> 6020, cell leakage 87.6 -> 75.8 uW before the ECO (76.1 uW final); spare check failed at 83.8 um with the leaf setup bar at 20 ps (sign-off FAIL on faults: the spare check fails without a fault); at 10 ps it passed (43.9 um) and the sign-off passed, but the hand-off check failed (worst setup 9.53 ps on the hand-off parasitics against 18.78 ps); a floor of 15 ps at 2.4 ps a flop keeps the flow's worst setup at 14.38 ps; clock spread traced to the memory gates' feeds on third-level tree nets, tap-buffer trial 18.1 ps spread but room for 59 of 82 spare flops, not taken"
 040-whole-signoff,0202a58,18,sign-off (whole) with --record on the layout with the new Vt recovery (release 3.0),20.2,0.0,,7.6,0,0,5152.9,58.8,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 2.2, faults 25/25; power 50.58 mW against 57.0; IR 2.10%; clock skew 25.8 ps, port skew 16.1 ps; SLVT 17.66% RVT 38.30%; cells leak 76.1 uW after recovery (ceiling 83.8); spare flops within 43.9 um; own checks pass"
 041-release-3.0,f631fb5,18,release run clean-clone rebuild and CI (release 3.0),20.2,0.0,,7.6,0,0,5152.9,58.8,"signoff --release PASS, 31 checks, nothing open, faults 25/25, record 21/21; clean clone make signoff and make handoff in 47 min: release 2.2's final DEF 8a4e8b56 and release 3.0's 5872c5d0 and netlist bd050f48 bit for bit, SIGNOFF PASS, own checks pass (leakage 76.1 uW under 83.8); CI 8/8 in 7 min 22 s"
+042-release-3.0-rebuild,f631fb5,18,release 3.0 rebuilt from its commit against its own lock,20.2,0.0,,7.6,0,0,5152.9,58.8,"make release-3.0: release 2.2's final DEF 8a4e8b56 and release 3.0's 5872c5d0 and netlist bd050f48 bit for bit; SIGNOFF PASS 31 checks (faults 25/25, record 21/21); own checks and hand-off pass; RELEASE 3.0 PASS"
+043-placement-with-spares,d9e2160,18,placement with the spare groups after global placement (release 3.1),37.6,0.0,355.2,,0,,4852.0,57,"84 groups at release 2.1's places with committed domains, middles within 0.93 um; 32214 cells (release 3.0 30924); 21 tiles over 60% of tracks (release 3.0 23), worst 72% in both"
+044-clock-tree-attempts,d9e2160,18,clock tree attempts on the placement (release 3.1),,,,,,,,,"four trees on the placement's estimate; taken: memory gates on a branch of their own at the root and a 15 ps skew bound: clk spread 7.5/10.6 ps at SS/FF (release 3.0 27.0/19.6), memories 11.6-19.9 ps ahead of their earliest driver at FF, slew 27.8 ps; gates left to the builder put every memory after its earliest driver at FF"
+045-whole-signoff,0295867,18,sign-off (whole) with --record (release 3.1),20.9,0.0,,6.4,0,0,5170.0,58.9,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 3.0, goals 9/9, faults 27/27; clock skew 11.57 ps and port skew 5.77 ps (goals 13.95 and 8.96; release 3.0 25.77 and 16.08); power 51.06 mW against 57.0; IR 2.10%; SLVT 16.71% RVT 38.23%; cells leak 71.4 uW after recovery (ceiling 83.8)"

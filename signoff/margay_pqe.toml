@@ -14,7 +14,7 @@ gds = "build/flow/final.gds"
 # leaves out the supply pins, so the M9 layer, which holds the supply
 # straps and their pins, is compared as well.
 [frozen]
-start = "build/release-3.0/src/build/flow/final.def"
+start = "build/release-3.0/src/build/spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
 reason = "release 3.1 is a drop-in replacement of release 3.0: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
