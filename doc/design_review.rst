@@ -623,7 +623,8 @@ faulted. No target was eased.
      - the memory arrival check at SS, TT and FF on the final layout,
        every memory 11.4 ps or more ahead of its earliest driver at FF,
        which release 3.0's layout fails; its planted fault
-       ``delay_memory_clock``, not yet planted by a whole sign-off;
+       ``delay_memory_clock``, caught by the sign-off's faults check (run
+       046);
        sign-off ``slack``, hold at FF +6.4 ps (run 045)
    * - CR4
      - The spare check demands each flop's clock pin on its listed net and

@@ -23,7 +23,7 @@ branch of the tree of their own, so the register tree is as tight as
 release 2.2's again. The sign-off compares the final layout with release
 3.0's final DEF, which ``make`` rebuilds from release 3.0's commit and
 checks by SHA-256 first, and requires the ports, pins, pin order, outline
-and M9 layer unchanged, and they were (run 045).
+and M9 layer unchanged, and they were (run 046).
 
 For firmware nothing changes. The RTL is release 3.0's, so every register,
 bit, reset value, access time, table and cycle rule is release 3.0's (and

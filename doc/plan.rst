@@ -2245,7 +2245,11 @@ checks and every own check passing.
 
 Run 045 gave SIGNOFF PASS with 30 checks, ``frozen`` 5 of 5, ``goals`` 9
 of 9 and ``faults`` 27 of 27. The memory arrival check's fault was added
-after that run had started. The design has 30,135 cells with buffers and
+after that run had started, and run 045's drop-in comparison named release
+3.0's routed layout before its spare stage. The release run 046 on commit
+4dc377c gave SIGNOFF PASS with ``--release``, 31 checks, ``frozen`` 5 of 5
+against release 3.0's final DEF, 28 of 28 faults and the record repeated,
+and a clean clone rebuilt the final DEF bit for bit. The design has 30,135 cells with buffers and
 ties aside (at most 100,000), the latency is 29 cycles and the workload
 runs at 1,247.7 Mpix/s. Coverage is 100% of lines and branches, and 29 of
 30 mutants and 19 of 20 in control logic are caught, with the same two

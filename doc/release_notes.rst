@@ -128,7 +128,7 @@ top level must take in again.
      - 696 of 14,941
      - 694 of 14,941
    * - Own checks planted with faults
-     - 27 of 27 caught
+     - 28 of 28 caught (run 046)
      - 25 of 25 caught
 
 Views

@@ -729,7 +729,11 @@ f631fb5: SIGNOFF PASS with ``--release``, 31 checks, nothing open, 25 of 25
 faults caught, and a clean clone that rebuilt the final DEFs bit for bit
 and passed every own check. Run 045 ran the whole sign-off on release 3.1's
 layout (commit 0295867), with the record written: SIGNOFF PASS with 30
-checks, ``goals`` 9 of 9 and 27 of 27 planted faults caught. Release 2.1's
+checks, ``goals`` 9 of 9 and 27 of 27 planted faults caught. Its release
+run and clean-clone rebuild are run 046 on commit 4dc377c: SIGNOFF PASS
+with ``--release``, 31 checks, nothing open, 28 of 28 faults caught, and a
+clean clone that rebuilt release 3.0's and release 3.1's final DEFs bit for
+bit and passed every own check. Release 2.1's
 own runs are runs 024 and 026, release 2.2's runs 030 and 031.
 
 Earlier releases are not built from this tree's sources. ``make

@@ -45,3 +45,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 043-placement-with-spares,d9e2160,18,placement with the spare groups after global placement (release 3.1),37.6,0.0,355.2,,0,,4852.0,57,"84 groups at release 2.1's places with committed domains, middles within 0.93 um; 32214 cells (release 3.0 30924); 21 tiles over 60% of tracks (release 3.0 23), worst 72% in both"
 044-clock-tree-attempts,d9e2160,18,clock tree attempts on the placement (release 3.1),,,,,,,,,"four trees on the placement's estimate; taken: memory gates on a branch of their own at the root and a 15 ps skew bound: clk spread 7.5/10.6 ps at SS/FF (release 3.0 27.0/19.6), memories 11.6-19.9 ps ahead of their earliest driver at FF, slew 27.8 ps; gates left to the builder put every memory after its earliest driver at FF"
 045-whole-signoff,0295867,18,sign-off (whole) with --record (release 3.1),20.9,0.0,,6.4,0,0,5170.0,58.9,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 3.0, goals 9/9, faults 27/27; clock skew 11.57 ps and port skew 5.77 ps (goals 13.95 and 8.96; release 3.0 25.77 and 16.08); power 51.06 mW against 57.0; IR 2.10%; SLVT 16.71% RVT 38.23%; cells leak 71.4 uW after recovery (ceiling 83.8)"
+046-release-3.1,4dc377c,18,release run clean-clone rebuild and CI (release 3.1),20.9,0.0,,6.4,0,0,5170.0,58.9,"signoff --release PASS, 31 checks, nothing open, faults 28/28, record 21/21, frozen 5/5 against release 3.0's final DEF 5872c5d0; clean clone make signoff and make handoff in 51 min: release 3.0's final DEF 5872c5d0 and release 3.1's 94ee1259 and netlist 6e59f484 bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 7 min 22 s"

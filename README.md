@@ -48,7 +48,7 @@ typical-only views and stated power, so they are estimates.
 | Throughput | >= 1,195 Mpix/s at 800 ps | 1,247.7 Mpix/s (run 045) | 1,247.7 Mpix/s (run 040) | bench `workload` |
 | Function | bit-exact against the model; the locked bench (release 2.2's) on the RTL and the final netlist; `equiv`, `rtl` | 12 runs pass on the RTL and both netlists; `equiv` and `rtl` pass, `rtl` with 696 of 14,941 points on random cycles (run 045) | 12 runs pass on the RTL and both netlists; `equiv` and `rtl` pass, `rtl` with 694 of 14,941 points on random cycles (run 040) | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 | Map word reuse | the reuse bench on the RTL and the final netlist; a planted fault for each condition that reads a bank again, caught | 13 cases pass on the RTL and the final netlist; the planted faults caught (run 045) | 13 cases pass on the RTL and the final netlist (run 040); the faults of the address, the beat, the reset and the line end caught (runs 037 and 040); the table access's fault and the two mutants' faults caught by the memory clock check (runs 038 and 040) | `make reuse-bench`, `make reuse-bench-netlist`, memory clock check, sign-off `faults` |
-| Drop-in | ports, pins, pin order, outline and M9 as the previous release's final DEF: release 3.0's (5872c5d0) for release 3.1, release 2.2's (8a4e8b56) for release 3.0 | unchanged, 5 of 5 items (run 045) | unchanged, 5 of 5 items (run 040) | sign-off `frozen` |
+| Drop-in | ports, pins, pin order, outline and M9 as the previous release's final DEF: release 3.0's (5872c5d0) for release 3.1, release 2.2's (8a4e8b56) for release 3.0 | unchanged against release 3.0's final DEF, 5 of 5 items (run 046) | unchanged, 5 of 5 items (run 040) | sign-off `frozen` |
 | Power at TT on the workload | at most 57.0 mW (sign-off `power_mw`) | 51.06 mW, the memories 33.33 mW and the clock tree 3.41 mW of it (run 045) | 50.58 mW, the memories 33.33 mW (kit views 13.29, stated figures 20.04) and the clock tree 2.88 mW of it (run 040) | sign-off `power`, `goals` |
 | Power with each memory counted once | report | 31.02 mW with the kit views, 26.52 mW with the stated figures scaled by clock share (run 045) | 30.54 mW with the kit views, 26.05 mW with the stated figures scaled by clock share (run 040) | `make memory-power` |
 | Memory clocks | edges per memory as a share of the workload's cycles; map banks at most 5% | map banks 0.45% each, curve banks 71.84%, PQ tables 71.32%, on the RTL and the final netlist (run 045) | map banks 0.45% each, curve banks 71.84%, PQ tables 71.32% (runs 036 and 040) | `make memory-clocks` |
@@ -65,15 +65,27 @@ typical-only views and stated power, so they are estimates.
 | Port skew | at most 8.96 ps (release 2.2's) from release 3.1 on | 5.77 ps; `clk` 5.76, 5.77, 4.77 ps at SS, TT, FF (run 045) | 16.08 ps (run 040), reported only | sign-off `clocks`, `goals` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 (run 045) | 100% and 100%; 29 of 30, 19 of 20 (run 040) | sign-off `coverage`, `mutants` |
 | DRC, LVS, routing | clean | clean, DRC on a sample of windows as in release 3.0 (run 045) | clean, DRC on 36 of 153 windows (run 040) | sign-off `drc`, `lvs`, `routing` |
-| Own checks planted with faults | each caught | 27 of 27 (run 045); 28 planted, the memory arrival fault added after run 045 began | 25 of 25 (run 040) | sign-off `faults` |
+| Own checks planted with faults | each caught | 28 of 28 (run 046) | 25 of 25 (run 040) | sign-off `faults` |
 | Hand-off views read back | Liberty within 2 ps of flat timing | pass (run 045) | pass (run 040) | `make handoff-check` |
 
 ## Status
 
+Release 3.1 is commit 4dc377c; later commits record runs only. `signoff
+run signoff/margay_pqe.toml --release` on it gave SIGNOFF PASS with 31
+checks and nothing open, all 28 planted faults caught, the drop-in items
+unchanged against release 3.0's final DEF and the record of run 045
+repeated (run 046). A clean clone of that commit rebuilt release 3.0's
+final DEF and release 3.1's final DEF and netlist bit for bit with `make
+signoff` and `make handoff`, passed the sign-off and every own check (run
+046), and CI passed 8 of 8 checks in 7 min 22 s. Every target of the
+release is met, the clock skew and port skew goals among them.
+
 The whole sign-off run 045 with `--record` on the layout of commit 0295867
 gave SIGNOFF PASS with 30 checks, the record written and all 27 planted
 faults caught. The layout kept release 3.0's ports, pins, pin order,
-outline and M9 (5 of 5 items), and it met all 9 goals, the power (51.06 mW
+outline and M9 (5 of 5 items, compared in that run with release 3.0's
+routed layout before its spare stage, and in run 046 with its final DEF),
+and it met all 9 goals, the power (51.06 mW
 against 57.0 mW) and the clock and port skew of release 2.2's tree (11.57
 and 5.77 ps against 13.95 and 8.96 ps) among them. The spare check and the
 memory arrival check passed on that layout, and so did every other own
@@ -185,7 +197,7 @@ cell leakage target, stay with those releases in the release notes.
 | 2.1 | baebb12 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF | 023 to 026 |
 | 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open; final DEF 8a4e8b56 rebuilt by `make release-2.2` | 027 to 032 |
 | 3.0 | f631fb5 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (5872c5d0), which `make release-3.0` rebuilds bit for bit (run 042). The first layout, commit 7eb2d7c, missed the cell leakage target and is replaced | 033 to 041 |
-| 3.1 | (release commit) | SIGNOFF PASS with `--record` on the layout of commit 0295867, goals met, clock skew 11.57 ps and port skew 5.77 ps | 042 to 046 |
+| 3.1 | 4dc377c | SIGNOFF PASS with `--release`, nothing open, the skew goals met (11.57 and 5.77 ps); clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (94ee1259) | 042 to 046 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
