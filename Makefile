@@ -15,6 +15,7 @@ RELEASE_2_0 := 782ee69
 RELEASE_2_1 := baebb12
 RELEASE_2_2 := 6cf1367
 RELEASE_3_0 := f631fb5
+RELEASE_3_1 := 4dc377c
 
 # Release 2.2's final layout, from which the spare places come: rebuilt
 # from its commit, then checked by its SHA-256 (runs 030 and 031)
@@ -30,7 +31,7 @@ RELEASE_3_0_DEF_SHA256 := 5872c5d0fcd800a36df0f9ddb7cb2448c7df89ed900bcd5be340dd
 RELEASE_3_0_CHECKED := build/release-3.0/final_def.checked
 
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
-  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 \
+  floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1 \
   release-2.2-layout release-3.0-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
@@ -208,6 +209,9 @@ release-2.2:
 
 release-3.0:
 	scripts/release.sh 3.0 $(RELEASE_3_0)
+
+release-3.1:
+	scripts/release.sh 3.1 $(RELEASE_3_1)
 
 # The whole sign-off: release 3.0's layout for the drop-in check, release
 # 3.1's layout from a clean checkout, the command, then the project's own

@@ -14,7 +14,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # Look up the release's final layout and its sum.
 # Runs 013 and 015 give the first eight digits, runs 017 and 026 the
 # whole sums; release 2.2's is that of runs 030 and 031, release 3.0's
-# that of runs 040 and 041.
+# that of runs 040 and 041, release 3.1's that of runs 045 and 046.
 case $release in
   1.0)
     final_def=build/flow/final.def
@@ -46,8 +46,13 @@ case $release in
     recorded=5872c5d0fcd800a36df0f9ddb7cb2448c7df89ed900bcd5be340dd412c82c58b
     record=041
     ;;
+  3.1)
+    final_def=build/flow/final.def
+    recorded=94ee12594eb7694a72f69af2d3f73b0f0fb033d4096aa8108ecb0c039d73b60f
+    record=045
+    ;;
   *)
-    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 have one" >&2
+    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 have one" >&2
     exit 2
     ;;
 esac
@@ -78,14 +83,14 @@ full_commit=$(git -C "$root" rev-parse "$commit^{commit}")
 echo "== release $release from commit $full_commit"
 
 # Extract a fresh tree.
-# The own sign-offs of releases 2.0 and 3.0 rebuild releases 1.1 and 2.2
-# from git history, so their trees are clones that share this checkout's
+# The own sign-offs of releases 2.0, 3.0 and 3.1 rebuild releases 1.1,
+# 2.2 and 3.0 from git history, so their trees are clones that share this checkout's
 # objects, with the commit's files checked out unchanged.
 release_dir=$root/build/release-$release
 tree=$release_dir/src
 rm -rf "$release_dir"
 mkdir -p "$release_dir"
-if [ "$release" = 2.0 ] || [ "$release" = 3.0 ]; then
+if [ "$release" = 2.0 ] || [ "$release" = 3.0 ] || [ "$release" = 3.1 ]; then
   git clone -q --shared --no-checkout "$root" "$tree" && git -C "$tree" checkout -q --detach "$full_commit" \
     || { echo "release $release: extraction failed" >&2; exit 1; }
 else
@@ -95,12 +100,12 @@ fi
 echo "extracted into $tree ($(find "$tree" -path "$tree/.git" -prune -o -type f -print | wc -l) files)"
 
 # Link the release's lock beside the tree. Where the release's own sign-off
-# rebuilds an earlier release (3.0 rebuilds 2.2), that rebuild looks for
+# rebuilds an earlier release (3.0 rebuilds 2.2, 3.1 rebuilds 3.0), that rebuild looks for
 # its lock beside the release's tree in turn, so the folder beside the tree
 # holds the release's lock and a link to the holder's earlier releases.
 name=${lock_links[0]%%=*}
 target=${lock_links[0]#*=}
-if [ "$release" = 3.0 ]; then
+if [ "$release" = 3.0 ] || [ "$release" = 3.1 ]; then
   mkdir -p "$release_dir/$name"
   ln -sfn "$target/lock" "$release_dir/$name/lock"
   ln -sfn "$(cd "$target/.." && pwd -P)" "$release_dir/$name/releases"
@@ -139,6 +144,7 @@ if [ "$scope" = all ]; then
     2.2) steps=("make layout" "make eco-reference" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks"
                 "signoff run signoff/margay_pqe_eco.toml -j 8" "make eco-own-checks") ;;
     3.0) steps=("make release-2.2-layout" "make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
+    3.1) steps=("make release-3.0-layout" "make layout" "signoff run signoff/margay_pqe.toml -j 8" "make own-checks") ;;
   esac
   prerequisites=$(grep -m1 '^signoff:' Makefile | wc -w)
   recipe=$(sed -n '/^signoff:/,/^$/p' Makefile | grep -c $'^\t')
