@@ -1,4 +1,4 @@
-# Margay-PQE sign-off limits, 1.25 GHz grade (release 2.0)
+# Margay-PQE sign-off limits, 1.25 GHz grade (release 2.0) in the smaller outline (release 4.0)
 
 kind = "block"
 kit = "asap7"
@@ -59,10 +59,11 @@ modes = ["func"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
 
-# Outline of releases 1.0 and 1.1, 167.40 x 83.70 um, kept for a drop-in replacement
+# Outline of the area derivative (release 4.0): 15% below the 14,011.4 um2
+# (167.40 x 83.70 um) of releases 1.0 to 3.1
 [[goal]]
 figure = "die_area_um2"
-max = 14012.0
+max = 11910.0
 
 # Nine SRAM macros at their full size
 [[goal]]
