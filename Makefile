@@ -23,16 +23,23 @@ RELEASE_2_2_DEF := build/release-2.2/src/build/eco/final.def
 RELEASE_2_2_DEF_SHA256 := 8a4e8b56baa870d8b6f18e198b12cd6cdf885d487edc2c3376a9125550fb7f9b
 RELEASE_2_2_CHECKED := build/release-2.2/final_def.checked
 
-# Release 3.0's final layout, against which the drop-in check of release
-# 3.1 compares ports, pins, pin order, outline and M9: rebuilt from its
-# commit, then checked by its SHA-256 (runs 040 and 041)
+# Release 3.0's final layout, rebuilt from its commit, then checked by its
+# SHA-256 (runs 040 and 041)
 RELEASE_3_0_DEF := build/release-3.0/src/build/spares/final.def
 RELEASE_3_0_DEF_SHA256 := 5872c5d0fcd800a36df0f9ddb7cb2448c7df89ed900bcd5be340dd412c82c58b
 RELEASE_3_0_CHECKED := build/release-3.0/final_def.checked
 
+# Release 3.1's final layout, from which release 4.0's pins take their
+# edges and order, and against which its sign-off compares ports and pin
+# order: rebuilt from its commit, then checked by its SHA-256 (runs 045
+# and 046)
+RELEASE_3_1_DEF := build/release-3.1/src/build/flow/final.def
+RELEASE_3_1_DEF_SHA256 := 94ee12594eb7694a72f69af2d3f73b0f0fb033d4096aa8108ecb0c039d73b60f
+RELEASE_3_1_CHECKED := build/release-3.1/final_def.checked
+
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1 \
-  release-2.2-layout release-3.0-layout release-2.2-proof spare-places memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout release-3.0-layout release-3.1-layout release-2.2-proof pin-places spare-grid ir-trial memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -63,15 +70,45 @@ $(RELEASE_3_0_CHECKED): $(RELEASE_3_0_DEF)
 
 release-3.0-layout: $(RELEASE_3_0_CHECKED)
 
+# Release 3.1's layout alone, then its sum
+$(RELEASE_3_1_DEF):
+	scripts/release.sh 3.1 $(RELEASE_3_1) layout
+
+$(RELEASE_3_1_CHECKED): $(RELEASE_3_1_DEF)
+	@echo "== release 3.1's final DEF"
+	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "$$sum  $<"; \
+	if [ "$$sum" != "$(RELEASE_3_1_DEF_SHA256)" ]; then echo "this is not release 3.1's final DEF, whose SHA-256 is $(RELEASE_3_1_DEF_SHA256)"; exit 1; fi
+	@touch $@
+
+release-3.1-layout: $(RELEASE_3_1_CHECKED)
+
 # Equivalence of release 2.2's patched RTL with the incremental reference
 # that its sign-off's equiv compared the ECO netlist against
 release-2.2-proof: $(RELEASE_2_2_CHECKED)
 	tools/eqcheck_release22.sh
 
-# Places of the spare groups, from release 2.1's spare list in release
-# 2.2's rebuilt tree
-spare-places: $(RELEASE_2_2_CHECKED)
-	python3 scripts/spare_places.py build/release-2.2/src/build/spares/spares.csv --release 2.1 --out flow/spare_places.txt
+# Signal pins on release 3.1's edges and in its order, spread for this
+# floorplan, for placement to source
+pin-places: $(RELEASE_3_1_CHECKED) $(FLOW_DIR)/floorplan.odb
+	python3 flow/pin_places.py --reference $(RELEASE_3_1_DEF) --source "release 3.1's final DEF" \
+	  --floorplan $(FLOW_DIR)/floorplan.def -o flow/pins.tcl
+
+# Places and clocks of the spare groups on the grid of this outline, from
+# its global placement
+spare-grid: $(FLOW_DIR)/global_place.odb
+	python3 scripts/spare_grid.py --placement $(FLOW_DIR)/global_place.def --halo 2.0 -o flow/spare_places.txt
+
+# Static IR drop of the placed design on its grid and feed points, with each
+# instance's power from the sign-off run in IR_POWER and the stated memory
+# power of the limits
+IR_POWER ?= $(SIGNOFF_OUT)/margay_pqe/power/instances.tsv
+IR_MEMORY_MW = fakeram_256x64 3.53 fakeram7_256x32 2.36 fakeram_32x46 1.18
+ir-trial: $(FLOW_DIR)/placed.odb
+	@mkdir -p $(FLOW_DIR)/ir
+	@IR_DB=$(FLOW_DIR)/placed.odb IR_POWER=$(IR_POWER) IR_MEMORY_MW="$(IR_MEMORY_MW)" FEED_POINTS=flow/power_sources.toml \
+	  IR_OUT=$(FLOW_DIR)/ir FLOW_DIR=$(FLOW_DIR) $(ROUTER) -log $(FLOW_DIR)/ir/ir.log flow/ir_trial.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/ir/ir.log; exit 1; }
+	@grep -E "^IR trial|Percentage drop" $(FLOW_DIR)/ir/ir.log
 
 # Reference model and vectors
 model-test:
@@ -213,10 +250,10 @@ release-3.0:
 release-3.1:
 	scripts/release.sh 3.1 $(RELEASE_3_1)
 
-# The whole sign-off: release 3.0's layout for the drop-in check, release
-# 3.1's layout from a clean checkout, the command, then the project's own
+# The whole sign-off: release 3.1's layout for the pin comparison, release
+# 4.0's layout from a clean checkout, the command, then the project's own
 # checks of what the command does not measure
-signoff: $(RELEASE_3_0_CHECKED) layout
+signoff: $(RELEASE_3_1_CHECKED) layout
 	signoff run $(CONFIG) -j 8
 	$(MAKE) own-checks
 

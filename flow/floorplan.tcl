@@ -33,9 +33,8 @@ set scan_delta [expr {([$scan_master getWidth] - [$flop_master getWidth]) * [$sc
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
 
-# The outline is fixed, since release 2.0 takes release 1.1's place on the
-# die. Starting utilization is a result, reported against the 53% that set
-# the outline.
+# The outline is fixed by the processor's floorplan. Starting utilization
+# is a result, reported against the 53% target.
 set core_width $die_width
 set core_height $die_height
 set rows [expr {$core_height / $row_height}]
@@ -43,7 +42,7 @@ set taps [expr {$rows * ($core_width / (2 * $tap_distance) + 2) + 42.0 / $row_he
 set total [expr {$cell_area + $flops * $scan_delta + $taps * $tap_area + $macro_area}]
 puts [format "Floorplan: cells %.1f um2, %d flops (+%.1f um2 as scan), about %.0f taps, macros %.1f um2" \
   $cell_area $flops [expr {$flops * $scan_delta}] $taps $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um at %.1f%%, against the %.0f%% that set the outline" \
+puts [format "Floorplan: core %.3f x %.3f um at %.1f%%, against the %.0f%% target" \
   $core_width $core_height [expr {100.0 * $total / ($core_width * $core_height)}] [expr {100.0 * $target_utilization}]]
 
 # Make the die, with the core at its edge
@@ -87,19 +86,21 @@ proc put_macro {inst x y pins} {
 }
 
 set channel [expr {$channel_rows + 2 * $macro_halo}]
+set map_channel [expr {$map_channel_rows + 2 * $macro_halo}]
 set m4_pitch 0.048
 
 # Every macro stands on the north edge, west to east in the order of the
-# data flow. With the core only about twice a macro's height, macros on
-# both edges would leave no band clear from west to east, so the south half
-# is kept free for the datapath. Facing pairs share a pin channel, and
-# backs abut.
+# data flow. With the core less than twice a macro's height, macros on both
+# edges would leave no band clear from west to east, so the south band is
+# kept free for the datapath. Facing pairs share a pin channel, and backs
+# abut. A map channel serves about 150 pins and the curve channel 278, so
+# only the map channels are narrower than the curve channel.
 set x [expr {$channel_rows + $macro_halo}]
 
 # Map banks, two facing pairs
 foreach {left right} $map_banks {
   put_macro $left $x [expr {$core_height - [height_of $left]}] east
-  set x [expr {$x + [width_of $left] + $channel}]
+  set x [expr {$x + [width_of $left] + $map_channel}]
   put_macro $right $x [expr {$core_height - [height_of $right]}] west
   set x [expr {$x + [width_of $right]}]
 }

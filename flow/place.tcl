@@ -5,8 +5,7 @@ load_stage scan_swap
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Put every signal pin where release 1.1 has it, so that the top level
-# routes to the same places
+# Put every signal pin on its release 3.1 edge, in release 3.1's order
 source flow/pins.tcl
 
 # Place timing-driven, with the pins fixed

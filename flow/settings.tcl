@@ -15,16 +15,19 @@ set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_32x46}
 set library_vts {L SL R}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* ICG* DHL* DLL*}
 
-# Floorplan. The outline is release 1.1's, which 53% starting utilization
-# fixed at release 1.0's RTL freeze.
-set die_width 167.400
-set die_height 83.700
+# Floorplan. Release 4.0's outline: the largest 2:1 outline on whole rows
+# and sites under 11,910 um2, 285 rows of 2,850 sites. The 53% starting
+# utilization that fixed releases 1.0 to 3.1's outline stays the target
+# that the floorplan check reports against.
+set die_width 153.900
+set die_height 76.950
 set target_utilization 0.53
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set macro_halo 2.0
 set channel_rows 14.0
+set map_channel_rows 11.47
 set macro_stack_gap 0.2
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
