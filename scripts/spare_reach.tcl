@@ -372,9 +372,12 @@ set row_height 0.270
 set site_width 0.054
 set row_area 0.0
 set rows 0
+set die_area 0.0
 set handle [open $::env(LAYOUT_DEF)]
 while {[gets $handle line] >= 0} {
-  if {[regexp {^ROW \S+ \S+ \S+ \S+ \S+ DO (\d+) BY (\d+)} $line -> across up]} {
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+    set die_area [expr {($x1 - $x0) * ($y1 - $y0) / 1e6}]
+  } elseif {[regexp {^ROW \S+ \S+ \S+ \S+ \S+ DO (\d+) BY (\d+)} $line -> across up]} {
     set row_area [expr {$row_area + $across * $up * $site_width * $row_height}]
     incr rows
   } elseif {[string match COMPONENTS* $line]} {
@@ -382,8 +385,8 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-if {$rows == 0} {
-  error "no rows found in $::env(LAYOUT_DEF)"
+if {$rows == 0 || $die_area == 0.0} {
+  error "no rows or no DIEAREA found in $::env(LAYOUT_DEF)"
 }
 set group {
   INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
@@ -423,7 +426,6 @@ puts [format "Reach: %d row segments, %.0f um2 of rows; a group is %.2f um of ro
 
 # Work out the groups and the slack that each pitch asks for. The worst
 # cell lies the pitch away from the nearest group centre, plus half a group.
-set die_area [expr {167.40 * 83.70}]
 set placed_cells 34420
 set margin 2.0
 puts "Reach: pitch (um), worst distance with a $margin um margin, slack the slowest kind needs, groups, spare and tie cells, share of cells, share of die area"
