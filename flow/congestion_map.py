@@ -81,15 +81,21 @@ def main():
                     length = (right - left) if horizontal else (top - bottom)
                     demand[row][column] += length
 
-    # Tracks per tile, less the memories' blocked layers
+    # Tracks per tile, less the memories' blocked layers over the part of
+    # the tile that a memory covers
     for row in range(rows):
         for column in range(columns):
-            cx, cy = (column + 0.5) * args.tile, (row + 0.5) * args.tile
-            over_macro = any(m[0] <= cx <= m[2] and m[1] <= cy <= m[3] for m in macros)
+            x0, y0 = column * args.tile, row * args.tile
+            covered = 0.0
+            for m in macros:
+                overlap_x = min(x0 + args.tile, m[2]) - max(x0, m[0])
+                overlap_y = min(y0 + args.tile, m[3]) - max(y0, m[1])
+                if overlap_x > 0 and overlap_y > 0:
+                    covered += overlap_x * overlap_y
+            free = max(0.0, 1.0 - covered / (args.tile * args.tile))
             for layer, pitch in PITCH.items():
-                if over_macro and layer in MACRO_LAYERS:
-                    continue
-                capacity[row][column] += (args.tile / pitch) * args.tile
+                share = free if layer in MACRO_LAYERS else 1.0
+                capacity[row][column] += (args.tile / pitch) * args.tile * share
 
     layout = db.Layout()
     layout.dbu = 0.001
