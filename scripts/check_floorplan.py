@@ -33,20 +33,25 @@ SPARE_CELL = re.compile(r"^spare_g\d+_")
 SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
 PATCH_COLUMNS = ["function", "instance", "pin", "net", "leaves"]
 
-# The specification's outline is 2:1 with the long axis east-west
+# The specification's outline is 2:1 with the long axis east-west. Release
+# 4.0's is the largest such outline on whole rows and sites under the
+# 11,910 um2 goal: 285 rows of 2,850 sites.
 OUTLINE_RATIO = 2.0
+OUTLINE_UM = (153.900, 76.950)
 
-# The router's global route of run 016 (55.2% placed) stays free of overflow
-# with 24% of the track capacity taken away. Since run 005 the track demand
-# grew 8% for 4% more cell area, so the cells can grow by 15% and the final
-# layout still routes at 60%.
-ROUTABLE_LIMIT = 0.60
+# The chosen floorplan's trial (run 048) starts at 64.9% and places at
+# 66.6%, with no global route overflow. The bounds leave 0.6 points for a
+# netlist that gains a few dozen cells.
+START_LIMIT = 0.655
+PLACED_LIMIT = 0.672
 
-# Release 1.1 grew 2.8 points from its start to its final layout
-START_LIMIT = ROUTABLE_LIMIT - 0.028
+# Release 3.1 grew 1.9 points from placement to its routed layout, with its
+# tree, repair and hold buffers
+ROUTABLE_LIMIT = PLACED_LIMIT + 0.019
 
-# Run 016's placement added 1.2 points to its start
-PLACED_LIMIT = START_LIMIT + 0.012
+# The three pixel-in controls follow the data bus north along the west edge
+PIXEL_CONTROLS = ["pix_in_valid", "pix_in_eol", "pix_in_sof"]
+PIXEL_CONTROL_REACH = 2.0
 
 
 class Failures:
@@ -228,7 +233,9 @@ def check_outline(design, settings, failures):
     die = design["die"]
     width = float(settings["die_width"])
     height = float(settings["die_height"])
-    print(f"settings outline {width:.3f} x {height:.3f} um")
+    print(f"settings outline {width:.3f} x {height:.3f} um, {width * height:.1f} um2")
+    failures.check((width, height) == OUTLINE_UM,
+                   f"die_width x die_height {width:.3f} x {height:.3f} um is not {OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f} um")
     failures.check(abs(width - OUTLINE_RATIO * height) < 1e-6,
                    f"die_width x die_height {width:.3f} x {height:.3f} um is not {OUTLINE_RATIO:.0f}:1 east-west")
 
@@ -319,8 +326,8 @@ def check_utilization(design, start, settings, masters, width, height, failures,
         print(f"{label} utilization {100 * utilization:.1f}% (cells {areas['cells']:.1f}, taps {areas['taps']:.1f},"
               f" macros {areas['macros']:.1f} um2), at most {100 * limit:.1f}%")
         if label == "start":
-            print(f"start utilization against the {100 * target:.0f}% that set the outline:"
-                  f" {100 * (utilization - target):+.1f} points")
+            print(f"start utilization against the {100 * target:.0f}% target: {100 * (utilization - target):+.1f} points"
+                  + (", missed by the smaller outline" if utilization > target else ", met"))
         failures.check(utilization <= limit + 1e-9,
                        f"{label} utilization {100 * utilization:.1f}% is over {100 * limit:.1f}%")
 
@@ -328,6 +335,8 @@ def check_utilization(design, start, settings, masters, width, height, failures,
 def check_macros(design, settings, masters, width, height, failures):
     halo = float(settings["macro_halo"])
     channel = float(settings["channel_rows"]) + 2 * halo
+    map_channel = float(settings["map_channel_rows"]) + 2 * halo
+    map_master = settings["macro_masters"].split()[0]
     macros = []
     for name, comp in design["components"].items():
         master = masters.get(comp["master"])
@@ -337,7 +346,7 @@ def check_macros(design, settings, masters, width, height, failures):
             continue
         x, y, orient, status = comp["place"]
         w, h = master["size"]
-        macros.append((unescape(name), x, y, x + w, y + h))
+        macros.append((unescape(name), x, y, x + w, y + h, comp["master"]))
         failures.check(ORIENT_NAMES.get(orient) in ("R0", "MY"),
                        f"macro {unescape(name)} is in {ORIENT_NAMES.get(orient, orient)}, not R0 or MY")
         failures.check(status == "FIXED", f"macro {unescape(name)} is {status}, not fixed")
@@ -349,6 +358,8 @@ def check_macros(design, settings, masters, width, height, failures):
                            f"macro {unescape(name)} leaves {gap:.2f} um to the {edge} edge, under {edge_channel:.0f} um")
     print(f"{len(macros)} macros")
     failures.check(len(macros) == 9, f"{len(macros)} macros placed, not 9")
+    failures.check(all(m[5] == map_master for m in macros if "u_map" in m[0]),
+                   f"the map banks are not {map_master}, the first of macro_masters")
 
     # Flush with the north or south edge, or stacked on one that is
     stack = float(settings["macro_stack_gap"]) + 0.05
@@ -376,8 +387,9 @@ def check_macros(design, settings, masters, width, height, failures):
             failures.check(not (overlap_x and overlap_y), f"{a[0]} overlaps {b[0]}")
             if overlap_y and not overlap_x:
                 gap = max(b[1] - a[3], a[1] - b[3])
-                failures.check(gap < 0.05 or gap >= channel - 0.01,
-                               f"{a[0]} and {b[0]} leave a {gap:.2f} um channel, under {channel:.0f} um")
+                least = map_channel if a[5] == map_master and b[5] == map_master else channel
+                failures.check(gap < 0.05 or gap >= least - 0.01,
+                               f"{a[0]} and {b[0]} leave a {gap:.2f} um channel, under {least:.2f} um")
 
     # Keep-outs: no cell inside a macro's halo
     intruders = 0
@@ -394,10 +406,12 @@ def check_macros(design, settings, masters, width, height, failures):
                 if intruders <= 5:
                     print(f"  {unescape(name)} lies in the halo of {macro[0]}")
     failures.check(intruders == 0, f"{intruders} cells inside macro halos")
+    return macros
 
 
-def check_pins(design, width, height, failures):
+def check_pins(design, width, height, macros, halo, failures):
     placed = 0
+    west = []
     for name, pin in design["pins"].items():
         if pin["special"]:
             continue
@@ -413,7 +427,35 @@ def check_pins(design, width, height, failures):
             failures.check(edges[side], f"pin {plain} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
         for layer in pin["layers"]:
             failures.check(layer in SIGNAL_LAYERS, f"pin {plain} is on {layer}")
+        if edges["west"]:
+            west.append((y, plain))
+
+        # No pin where a memory and its halo meet the pin's edge
+        for macro in macros:
+            along = {"north": (x, macro[1], macro[3], abs(macro[4] - height) < 0.05),
+                     "south": (x, macro[1], macro[3], abs(macro[2]) < 0.05),
+                     "west": (y, macro[2], macro[4], abs(macro[1]) < 0.05),
+                     "east": (y, macro[2], macro[4], abs(macro[3] - width) < 0.05)}
+            for edge, (position, low, high, meets) in along.items():
+                if edges[edge] and meets:
+                    failures.check(not (low - halo < position < high + halo),
+                                   f"pin {plain} at ({x:.2f}, {y:.2f}) stands where {macro[0]} meets the {edge} edge")
     print(f"{placed} signal pins")
+
+    # The pixel-in controls next north of the data bus, in order
+    west.sort()
+    names = [name for _, name in west]
+    data = [index for index, name in enumerate(names) if name.startswith("pix_in_data[")]
+    if failures.check(bool(data), "no pix_in_data pin on the west edge"):
+        top = max(data)
+        following = names[top + 1:top + 1 + len(PIXEL_CONTROLS)]
+        failures.check(following == PIXEL_CONTROLS,
+                       f"the pins north of pix_in_data are {', '.join(following) or 'none'}, not {', '.join(PIXEL_CONTROLS)}")
+        if following == PIXEL_CONTROLS:
+            reach = west[top + len(PIXEL_CONTROLS)][0] - west[top][0]
+            print(f"pixel-in controls {', '.join(PIXEL_CONTROLS)} within {reach:.3f} um north of pix_in_data")
+            failures.check(reach <= PIXEL_CONTROL_REACH,
+                           f"the pixel-in controls reach {reach:.2f} um north of pix_in_data, over {PIXEL_CONTROL_REACH:.1f} um")
 
 
 def check_layers(design, settings, failures):
@@ -570,7 +612,7 @@ def main():
             print(f"FAIL {path} is missing")
             return 1
     settings = read_settings(args.settings)
-    needed = ("target_utilization", "die_width", "die_height", "row_height", "tap_master", "macro_halo", "channel_rows",
+    needed = ("target_utilization", "die_width", "die_height", "row_height", "tap_master", "macro_halo", "channel_rows", "map_channel_rows",
               "macro_stack_gap", "macro_masters", "signal_layers", "clock_layers", "core_chains", "axi_chains",
               "synchronizer_pattern", "synchronizer_count")
     missing = [key for key in needed if key not in settings]
@@ -610,9 +652,9 @@ def main():
     print("== utilization")
     check_utilization(design, start, settings, masters, width, height, failures, fill)
     print("== macros and keep-outs")
-    check_macros(design, settings, masters, width, height, failures)
+    macros = check_macros(design, settings, masters, width, height, failures)
     print("== pins")
-    check_pins(design, width, height, failures)
+    check_pins(design, width, height, macros, float(settings["macro_halo"]), failures)
     print("== routing layers")
     check_layers(design, settings, failures)
     print("== scan chains")

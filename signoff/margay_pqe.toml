@@ -10,22 +10,20 @@ synth = "build/flow/synth/margay_pqe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 3.1 takes release 3.0's place on the die. The pin comparison
-# leaves out the supply pins, so the M9 layer, which holds the supply
-# straps and their pins, is compared as well.
+# Release 4.0 keeps release 3.1's ports and the order of the pins along
+# each edge
 [frozen]
-start = "build/release-3.0/src/build/spares/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["M9"]
-reason = "release 3.1 is a drop-in replacement of release 3.0: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
+start = "build/release-3.1/src/build/flow/final.def"
+keep = ["ports", "pin_order"]
+reason = "release 4.0 is release 3.1 in an outline 15% smaller for a smaller slot in the processor's floorplan: the ports and the order of the pins along each edge stay, while the pins' places, the outline and the M9 supply straps, which follow the outline, change with the new abstract"
 
 # Workload power of the low-power revision (release 2.2: 68.87 mW)
 [[goal]]
 figure = "power_mw"
 max = 57.0
 
-# Clock and port skew of release 2.2's tree (run 030), which the top level
-# was balanced against
+# Clock and port skew of release 2.2's tree (run 030), which releases 3.1
+# and 4.0 keep
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.01395
@@ -191,6 +189,20 @@ build = "bash tests/faults/open_clock_gate.sh build/flow/final.v"
 command = "make -s gating-netlist"
 says = "g3 pulsed with the pipeline drained"
 needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "floorplan_pin_over_memory"
+build = "python3 tests/faults/move_pin_over_memory.py build/flow/placed.def"
+command = "make -s floorplan-check"
+says = "stands where u_map.u_map_eo.u_macro meets the north edge"
+needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
+
+[[fault]]
+name = "floorplan_pixel_control_apart"
+build = "python3 tests/faults/move_pixel_control.py build/flow/placed.def"
+command = "make -s floorplan-check"
+says = "the pixel-in controls reach"
+needs = ["build/flow/placed.def", "build/flow/scan_swap.def"]
 
 [[fault]]
 name = "floorplan_changed_outline"
