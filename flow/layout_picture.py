@@ -32,6 +32,11 @@ STYLES = {
     "gate_ring": (None, 0xffd21f, 2),
     "branch": (0x3fdcff, 0x3fdcff, 0),
     "branch_ring": (None, 0x3fdcff, 2),
+    "pix_in": (0x4be38a, 0x4be38a, 0),
+    "pix_out": (0xc58cff, 0xc58cff, 0),
+    "map": (0xff9a3c, 0xff9a3c, 0),
+    "axi": (0x3f8cff, 0x3f8cff, 0),
+    "control": (0xf4f4f4, 0xf4f4f4, 0),
     "die": (None, 0x8090a0, 1),
     "backdrop": (BACKGROUND, None, 0),
 }
@@ -39,6 +44,18 @@ KEYS = {"rows": (ROUTING | STYLES["row_n"][0], None, 0), "macro": STYLES["macro"
         "used": STYLES["used"], "added": STYLES["added"], "changed": STYLES["changed"], "gate": STYLES["gate"],
         "branch": STYLES["branch"]}
 TEXT = db.TextGenerator.default_generator()
+
+# Signal pins by interface, with the legend text of each
+INTERFACES = (
+    ("pix_in", "pixel in pins", re.compile(r"pix_in_\w+")),
+    ("pix_out", "pixel out pins", re.compile(r"pix_out_\w+")),
+    ("map", "map stream pins", re.compile(r"map_\w+")),
+    ("axi", "AXI4-Lite pins", re.compile(r"s_axi_\w+|axi_clk|axi_rst_n")),
+    ("control", "clock, reset and scan pins", re.compile(r"clk|rst_n|scan_\w+")),
+)
+KEYS.update((name, STYLES[name]) for name, _, _ in INTERFACES)
+PIN_MARK = 0.5
+PIN_DEPTH = 1.6
 
 
 def lef_sizes(paths):
@@ -111,6 +128,51 @@ def memory_branch(path):
             if match and ("memory_clk" in match.group(1) or re.search(r"_u_macro_clk\d*$", match.group(1))):
                 cells.append((match.group(1), match.group(2), int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0))
     return cells
+
+
+def signal_pins(path):
+    """Place of every signal pin, from the PINS section"""
+    pins = []
+    section = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("PINS"):
+                section = True
+            elif line.startswith("END PINS"):
+                break
+            elif section:
+                statement += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                text = " ".join(statement.split())
+                statement = ""
+                if not re.search(r"\+ USE SIGNAL\b", text):
+                    continue
+                name = text.split()[1].replace("\\", "")
+                match = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", text)
+                if not match:
+                    raise ValueError(f"signal pin {name} has no place in {path}")
+                pins.append((name, int(match.group(1)) / 1000.0, int(match.group(2)) / 1000.0))
+    if not section:
+        raise ValueError(f"no PINS section in {path}")
+    return pins
+
+
+def pin_mark(die, x, y):
+    """Edge of the pin and a bar outside the die at its place"""
+    sides = {"west": x - die.left, "east": die.right - x, "south": y - die.bottom, "north": die.top - y}
+    edge = min(sides, key=sides.get)
+    if not 0 <= sides[edge] <= 0.5:
+        return None, None
+    half = PIN_MARK / 2
+    if edge == "west":
+        return edge, db.DBox(die.left - PIN_DEPTH, y - half, die.left, y + half)
+    if edge == "east":
+        return edge, db.DBox(die.right, y - half, die.right + PIN_DEPTH, y + half)
+    if edge == "south":
+        return edge, db.DBox(x - half, die.bottom - PIN_DEPTH, x + half, die.bottom)
+    return edge, db.DBox(x - half, die.top, x + half, die.top + PIN_DEPTH)
 
 
 def routed_region(design, nets, options, scratch):
@@ -201,6 +263,7 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--title", default="")
     parser.add_argument("--memory-gates", action="store_true", help="mark the memories' clock gates and clock branch")
+    parser.add_argument("--pins", action="store_true", help="mark the signal pins, coloured by interface")
     parser.add_argument("--close-up", help="second picture of the region of the used spares")
     parser.add_argument("--close-up-width", type=int, default=1200)
     args = parser.parse_args()
@@ -319,6 +382,43 @@ def main():
             top.shapes(layers["branch_ring"]).insert(box.enlarged(1.6, 1.6))
         print(f"layout picture: {len(branch)} buffers of the memory clock branch marked")
 
+    # Mark the signal pins by interface. The bars stand outside the die edge
+    # because the memories reach the north edge, where a bar inside would
+    # cover their outline.
+    if args.pins:
+        try:
+            pins = signal_pins(args.def_path)
+        except ValueError as error:
+            print(f"layout picture: {error}")
+            return 1
+        if not pins:
+            print(f"layout picture: no signal pin in {args.def_path}")
+            return 1
+        marked = {name: [] for name, _, _ in INTERFACES}
+        unknown = []
+        for name, x, y in pins:
+            base = re.sub(r"\[\d+\]$", "", name)
+            interface = next((key for key, _, pattern in INTERFACES if pattern.fullmatch(base)), None)
+            if interface is None:
+                unknown.append(name)
+                continue
+            edge, box = pin_mark(die, x, y)
+            if box is None:
+                print(f"layout picture: signal pin {name} at ({x:.3f}, {y:.3f}) is not on the die edge")
+                return 1
+            top.shapes(layers[interface]).insert(box)
+            marked[interface].append(edge)
+        if unknown:
+            print(f"layout picture: {len(unknown)} of {len(pins)} signal pins in {args.def_path} match no interface: "
+                  f"{', '.join(unknown[:5])}")
+            return 1
+        for key, text, _ in INTERFACES:
+            if not marked[key]:
+                print(f"layout picture: no {text} in {args.def_path}")
+                return 1
+            edges = ", ".join(sorted(set(marked[key])))
+            print(f"layout picture: {len(marked[key])} {text} marked ({edges})")
+
     # Draw the patched nets from their routed wiring
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -354,11 +454,14 @@ def main():
     entries = [("rows", "cell rows"), ("macro", "memories"), ("spare", "spare cells")]
     if args.memory_gates:
         entries += [("gate", "memory clock gates"), ("branch", "memory clock branch")]
+    if args.pins:
+        entries += [(key, text) for key, text, _ in INTERFACES]
     if args.patch:
         entries += [("used", "used spares"), ("added", "added nets"), ("changed", "changed nets")]
     key = layout.create_cell("legend")
     top.insert(db.CellInstArray(key.cell_index(), db.Trans()))
-    window = die.enlarged(1, 1)
+    margin = 1 + (PIN_DEPTH if args.pins else 0)
+    window = die.enlarged(margin, margin)
     save(view, args.png, legend(key, keys, layers["backdrop"], dbu, window, entries, args.title), args.width)
     if args.close_up:
         spots = db.DBox()
