@@ -154,11 +154,12 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 	@FLOW_DIR=$(FLOW_DIR) FEED_POINTS=flow/power_sources.toml $(ROUTER) -log $(FLOW_DIR)/feed_points.log flow/feed_points.tcl > /dev/null || { tail -20 $(FLOW_DIR)/feed_points.log; exit 1; }
 	@grep "Feed points:" $(FLOW_DIR)/feed_points.log
 
-# Picture of release 3.1 for the README, drawn by KLayout from the GDS:
-# memories, rows, the spare cells and the memories' clock branch
+# Picture of release 4.0 for the README, drawn by KLayout from the GDS:
+# memories, rows, the spare cells, the memories' clock branch and the
+# signal pins by interface
 layout-picture: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.csv flow/layout_picture.py
 	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
-	  --spares $(FLOW_DIR)/spares.csv --memory-gates --title "release 3.1" --png doc/layout.png
+	  --spares $(FLOW_DIR)/spares.csv --memory-gates --pins --title "release 4.0" --png doc/layout.png
 	@for png in doc/layout.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
 
 # Hand-off views: each timing view in a session with its corner alone,
