@@ -39,7 +39,7 @@ RELEASE_3_1_CHECKED := build/release-3.1/final_def.checked
 
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1 \
-  release-2.2-layout release-3.0-layout release-3.1-layout release-2.2-proof pin-places spare-grid ir-trial memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout release-3.0-layout release-3.1-layout release-2.2-proof pin-places pin-table spare-grid ir-trial memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -92,6 +92,10 @@ release-2.2-proof: $(RELEASE_2_2_CHECKED)
 pin-places: $(RELEASE_3_1_CHECKED) $(FLOW_DIR)/floorplan.odb
 	python3 flow/pin_places.py --reference $(RELEASE_3_1_DEF) --source "release 3.1's final DEF" \
 	  --floorplan $(FLOW_DIR)/floorplan.def -o flow/pins.tcl
+
+# Signal pin table of the final layout for the integration notes
+pin-table: $(FLOW_DIR)/final.def
+	python3 scripts/pin_table.py $(FLOW_DIR)/final.def -o doc/pins.rst
 
 # Places and clocks of the spare groups on the grid of this outline, from
 # its global placement
