@@ -17,8 +17,9 @@ RELEASE_2_2 := 6cf1367
 RELEASE_3_0 := f631fb5
 RELEASE_3_1 := 4dc377c
 
-# Release 2.2's final layout, from which the spare places come: rebuilt
-# from its commit, then checked by its SHA-256 (runs 030 and 031)
+# Release 2.2's final layout, against which the proof of its patched RTL
+# runs: rebuilt from its commit, then checked by its SHA-256 (runs 030 and
+# 031)
 RELEASE_2_2_DEF := build/release-2.2/src/build/eco/final.def
 RELEASE_2_2_DEF_SHA256 := 8a4e8b56baa870d8b6f18e198b12cd6cdf885d487edc2c3376a9125550fb7f9b
 RELEASE_2_2_CHECKED := build/release-2.2/final_def.checked

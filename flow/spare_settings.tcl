@@ -19,15 +19,14 @@ set spare_kinds {
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 
-# Places and clock domains of the groups: release 2.1's 84, so that the
-# spare map from which metal fixes are planned stays the same across
-# base-layer revisions
+# Places and clock domains of the groups, on the grid of the outline that
+# scripts/spare_grid.py derives from the global placement
 set spare_places flow/spare_places.txt
 
 # Largest distance from a function cell to the nearest spare of each kind
 # that it keeps: one pitch of release 2.1's grid, half a group and 2 um for
-# groups moved off memories and busy tiles. The flops sit in their groups,
-# so they keep the gates' bound.
+# groups moved off memories and busy tiles, kept for release 4.0's finer
+# grid. The flops sit in their groups, so they keep the gates' bound.
 set spare_distance 17.0
 set spare_flop_distance 17.0
 
