@@ -46,3 +46,7 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 044-clock-tree-attempts,d9e2160,18,clock tree attempts on the placement (release 3.1),,,,,,,,,"four trees on the placement's estimate; taken: memory gates on a branch of their own at the root and a 15 ps skew bound: clk spread 7.5/10.6 ps at SS/FF (release 3.0 27.0/19.6), memories 11.6-19.9 ps ahead of their earliest driver at FF, slew 27.8 ps; gates left to the builder put every memory after its earliest driver at FF"
 045-whole-signoff,0295867,18,sign-off (whole) with --record (release 3.1),20.9,0.0,,6.4,0,0,5170.0,58.9,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 3.0, goals 9/9, faults 27/27; clock skew 11.57 ps and port skew 5.77 ps (goals 13.95 and 8.96; release 3.0 25.77 and 16.08); power 51.06 mW against 57.0; IR 2.10%; SLVT 16.71% RVT 38.23%; cells leak 71.4 uW after recovery (ceiling 83.8)"
 046-release-3.1,4dc377c,18,release run clean-clone rebuild and CI (release 3.1),20.9,0.0,,6.4,0,0,5170.0,58.9,"signoff --release PASS, 31 checks, nothing open, faults 28/28, record 21/21, frozen 5/5 against release 3.0's final DEF 5872c5d0; clean clone make signoff and make handoff in 51 min: release 3.0's final DEF 5872c5d0 and release 3.1's 94ee1259 and netlist 6e59f484 bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 7 min 22 s"
+047-release-3.1-rebuild,4dc377c,18,release 3.1 rebuilt from its commit against its own lock,20.9,0.0,,6.4,0,0,5170.0,58.9,"make release-3.1: release 3.0's final DEF 5872c5d0 and release 3.1's 94ee1259 bit for bit; SIGNOFF PASS 31 checks; own checks and hand-off pass; RELEASE 3.1 PASS"
+048-floorplan-trials,8866bc8,18,floorplan trials in the 153.90 x 76.95 um outline (release 4.0),34.6,0.0,360.5,,0,,4809.5,66.6,"trials A B C at placement and global route; C chosen: no overflow, 28 tiles over 60% (release 3.1 20), busiest 86%, IR estimate 2.57% VDD 1.35% VSS; start utilization 64.9% against the 53% target; A's pins on the supply left 123 router violations"
+049-tree-route-recovery,e69f897,18,clock tree routing Vt recovery and ECO (release 4.0),15.3,0.0,107.1,7.3,0,0,5177.5,69.7,"clk tree 8 levels, memory branch with 2 delay buffers; 3215 hold buffers (release 3.1 2697); routing 0 violations; SLVT 15.92% RVT 38.62%; cells leak 133.4 to 72.0 uW (ceiling 83.8); 60 spare groups"
+050-whole-signoff,e69f897,18,sign-off (whole) with --record (release 4.0),20.5,0.0,,7.2,0,0,5177.5,69.7,"SIGNOFF PASS, 30 checks, frozen 2/2 (ports, pin order) against release 3.1's 94ee1259, goals 9/9 (die area 11843 of 11910), faults 30/30; clock skew 12.08 ps and port skew 6.39 ps; power 51.10 mW against 57.0; IR 2.50% VDD 1.04% VSS; memory arrival pass"
