@@ -650,3 +650,121 @@ Release 3.1 replaces the fixes of SP1 and SP2: the spares go in before the
 clock tree, and the spare flops are sinks of the tree rather than hung on
 its leaves after routing. The memory branch of CR2 also replaces the feed
 of PR3 two nets above the leaf. The spare cell finding SP3 stays open.
+
+Release 4.0 area review
+-----------------------
+
+The plan of release 4.0, release 3.1 in an outline 15% smaller
+(Margay-PQE implementation plan, section Release 4.0), was reviewed
+against the requirements and the landed design of release 3.1 by a reader
+with no part in it. Cases were worked through the outline, the memory row,
+the kit's memory views, the floorplan, pin and feed point scripts and the
+placement record of release 3.1. The findings AR1 to AR5 were fixed in the
+plan, and the table gives each fix as it was built. The outline (285 rows,
+11,842.6 um2, the largest 2:1 outline on whole rows under the goal), the
+memory row's length at release 3.1's rules (158.96 um), the pins on each
+edge (183 north, 21 south, 63 west and 39 east), the memories' y on the M4
+pitch, the curve channel's tracks for its 278 pins, a spare grid within
+the 17 um reach and the independence of the clock, port, latency, power
+and leakage goals from the outline were worked through and not faulted.
+No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR1
+     - The feed point generator placed its bumps from fixed origins (VDD
+       at x = 8.7 + 60 i, VSS at 38.7 + 60 i), which centre the pattern
+       only on a 167.40 um die. On 153.90 um the third VSS column (x
+       158.7 um) falls off the block and leaves the east 55.2 um, with the
+       PQ tables, without a VSS bump. That is the pattern of run 008, which
+       measured 6.38% on VSS at the PQ tables.
+     - major
+     - ``flow/feed_points.tcl`` derives the pattern from the outline.
+       Columns stand 30 um apart with the rails in turn and rows 60 um
+       apart, each starting with the other rail, as many as the outline
+       holds, centred and then moved east by the least step that puts
+       three straps of the bump's rail under every pad. The generator
+       fails unless each rail has a bump in every quarter. Static IR drop
+       is estimated in every floorplan trial (``make ir-trial``).
+     - the IR estimate of each trial (run 048: 2.57% on VDD and 1.35% on
+       VSS in trials A, B and C, 2.86% on VDD for the centred pattern
+       before the shift, release 3.1's placement 2.16% and 1.66% on the
+       same estimate); sign-off ``ir`` on release 4.0, 2.50% (17.5 mV) on
+       VDD at the PQ tables and 1.04% (7.27 mV) on VSS (run 050)
+   * - AR2
+     - The plan offered to move the PQ tables to the north end of the east
+       edge. Their pins would then face west into a channel of their own
+       (14 um of rows and two halos), so the memory row grows to 160.96 um
+       instead of shrinking, and the stack (y 42.9 to 76.9 um) covers the
+       M4 pins ``pix_out_data[23:12]``, ``pix_out_valid``, ``pix_out_sof``
+       and ``pix_out_eol``, which a proportional spread puts at y 51.9 to
+       61.4 um.
+     - major
+     - The option is dropped. The PQ tables stay stacked against the odd
+       curve bank's back with their pins east, and the 5.06 um come from
+       the two map channels (18 to 15.47 um each), which serve about 150
+       pins each, about 9.2 um of M5 tracks. The curve channel keeps
+       18 um.
+     - the global route of the trials beside release 3.1's placement (run
+       048: no overflow, 28 tiles over 60% in the chosen floorplan against
+       release 3.1's 20); the floorplan check's pin-side and macro items
+       (channels, margins, orientation, halos), passed on the final layout
+       (run 049)
+   * - AR3
+     - Release 3.1 has ``pix_in_valid``, ``pix_in_eol`` and ``pix_in_sof``
+       at y 70.6 to 81.9 um, above the map banks' lower edge. A
+       proportional spread puts them at y 64.9 to 75.3 um, where a map
+       bank moved into the west margin would stand at the edge.
+     - minor
+     - No pin stands where a memory and its halo meet an edge. The three
+       controls keep release 3.1's order as the next pins north of
+       ``pix_in_data``, within 2 um of its top pin (``flow/pin_places.py``
+       places them 4 tracks apart, all three within 0.58 um in run 048).
+       The floorplan check holds both rules.
+     - the floorplan check on the final layout (run 049) and its planted
+       faults ``floorplan_pin_over_memory`` and
+       ``floorplan_pixel_control_apart`` in sign-off ``faults``,
+       both caught (run 050); sign-off ``frozen`` with ports and pin_order
+       against release 3.1's final DEF (94ee1259), passed with 2 of 2 items
+       (run 050)
+   * - AR4
+     - The plan's south band (34.95 um) left out the halos. With the
+       memories at y 34.944 um and 2 um halos the band holds 122 rows
+       (32.94 um) against release 3.1's 146. Free row area falls by a
+       factor of about 1.28 and horizontal demand in the band rises by
+       about 1.2, so the worst tiles were to be expected near 90%, not 85%,
+       with roughly 80 to 150 tiles over 60% against release 3.1's 21.
+     - minor
+     - The band and the forecast are corrected. The curve channel stays at
+       18 um, because its mouth was expected to be the hottest area, and
+       each floorplan trial is judged by its global route before the tree
+       is built.
+     - the global route of each trial (run 048): no overflow, 32, 35 and
+       28 tiles over 60% in trials A, B and C against release 3.1's 20,
+       the busiest at 77, 84 and 86% against 72%, so the forecast was not
+       reached
+   * - AR5
+     - The plan called the 53% starting utilization a result that release
+       4.0 gives up. The netlist with scan flops, taps and memories
+       (7,681.7 um2) starts near 65% of 11,842.6 um2, so the target is
+       missed, and calling it a result relaxes it.
+     - minor
+     - The target stands. The floorplan check reports the starting
+       utilization against 53%, and ``signoff/pending`` (a row of the
+       project's own key) and the README list it as missed, with its
+       figure and its cause, the smaller outline.
+     - the floorplan check's output in run 048 (start 64.9%, +11.9 points
+       against 53%); the row ``floorplan:start_utilization`` of
+       ``signoff/pending``; the README's pending list
+
+The spare cell finding SP3 stays open. Release 4.0's grid keeps every
+function cell within 15.20 um of a spare gate of each kind (run 049),
+inside the 17 um that release 2.1 set, and the reach on the tightest
+control paths is still not met by any grid.

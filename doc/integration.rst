@@ -4,12 +4,241 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan. The notes describe release 3.1, a
-layout revision of release 3.0 with its clock tree balanced again. Release
-3.0 is a low-power revision of the base layers with the function of
+budgets in the implementation plan. The notes describe release 4.0, which
+is release 3.1 in an outline 15% smaller, with a new abstract. Release 3.1
+is a layout revision of release 3.0 with its clock tree balanced again.
+Release 3.0 is a low-power revision of the base layers with the function of
 release 2.2. Release 2.2 is release 2.1 (release 2.0, the 1.25 GHz grade,
 with spare cells in its base layers) with one STATUS bit added by a change
 of metal and vias. Where earlier releases differ, the text says so.
+
+Release 4.0 in place of release 3.1
+-----------------------------------
+
+Release 4.0 is not a drop-in for release 3.1. It is release 3.1's design
+in an outline of 153.90 x 76.95 um (285 rows of 2,850 sites,
+11,842.6 um2) for a processor floorplan that gives each copy a smaller
+slot, where release 3.1 is 167.40 x 83.70 um (14,011.4 um2). The outline
+keeps the 2:1 shape and is the largest on whole rows and sites within the
+specification's outline goal of 11,910 um2. Its abstract LEF, the places of
+its signal pins and its supply pattern are new, and you must take all
+three in together with the new views. Every signal pin stays on its edge
+and layer and in its order along the edge. The sign-off's ``frozen`` check
+compares the final layout with release 3.1's final DEF, which ``make``
+rebuilds from commit 4dc377c and checks by SHA-256 first, and requires the
+ports and the pin order along each edge unchanged. In run 050 both items
+passed, with no change to a port or to the order of the pins, against
+release 3.1's final DEF as run 047 rebuilt it.
+
+For firmware nothing changes. The RTL is release 3.1's, which is release
+3.0's, so a driver of release 3.0 or 3.1 serves release 4.0 as it is.
+
+These stay as release 3.1 has them:
+
+- the function, bit for bit against the reference model, and the memory
+  clocks of the interface's section Memory clocks
+- the port names, and the edge, layer and order along the edge of every
+  signal pin
+- the latency of 29 cycles from the pixel-in register to the code-out
+  register, so your metadata delay stays at 29 cycles
+- the clocks (``clk`` at 800 ps and ``axi_clk`` at 1,600 ps divided from
+  it), the 20 ps allowed between the two pins, and the uncertainty of
+  28 ps for setup and 8 ps for hold
+- the port budgets, in ps
+- the functional and scan shift modes, the nine scan chains on the same
+  ports and the 5 ns shift clock
+- the format of the spare list, column for column
+
+These change, and you must take them in again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.1 (run 045)
+     - Release 4.0
+   * - Outline and abstract LEF
+     - 167.40 x 83.70 um, 310 rows
+     - 153.90 x 76.95 um, 285 rows, a new abstract (section Abstract)
+   * - Signal pin places
+     - release 1.1's
+     - new places on the same edges, in the same order (section Signal
+       pins below)
+   * - M9 supply pins
+     - 28 straps each of VDD and VSS
+     - 26 VDD and 25 VSS straps on the same pitch (run 049)
+   * - Bumps and feed points of the drop analysis
+     - six bumps a rail, 90 feed points a rail
+     - five bumps a rail on a pattern derived from the outline, 75 feed
+       points a rail (section Supply pattern below)
+   * - GDS, netlist, SPEF
+     - 35,491 placed cells
+     - a new layout, 35,591 placed cells, 900 of them spares (run 049)
+   * - Timing views at SS, TT and FF
+     - release 3.1's
+     - new; time the top level again with them
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 216.73 and 224.53 ps
+     - 237.41 and 248.75 ps (run 050), section Clocks gives every
+       corner
+   * - Clock skew, port skew
+     - 11.57, 5.77 ps
+     - 12.08, 6.39 ps (run 050)
+   * - Power at TT on the workload, as the sign-off counts it (estimate)
+     - 51.06 mW
+     - 51.10 mW (run 050)
+   * - Static IR drop on VDD and VSS (estimate)
+     - 2.10%, 1.57%
+     - 2.50%, 1.04% (run 050)
+   * - Spare groups
+     - 84 at release 2.1's places
+     - 60 on a grid of the outline, 3 of them on ``axi_clk`` (section
+       Spare cells)
+   * - Scan chains
+     - 4,785 flops, stitched on release 3.1's placement
+     - the same 4,785 flops, stitched on release 4.0's placement (run
+       049)
+
+Inside the block the nine memories keep their row along the north edge in
+data-flow order, with narrower channels between the map banks. The ``clk``
+tree keeps release 3.1's structure, with the memories' clock gates on a
+branch of their own at the root. On the flow's extraction the memories
+are clocked 5.8 to 15.2 ps ahead of their earliest driving register at FF
+and 20.1 to 29.7 ps ahead of those registers' mean at SS (run 049). On
+the sign-off's parasitics the memory arrival check passed, with the
+memories 6.6 to 17.6 ps ahead of their earliest driver at FF and 20.4 to
+30.3 ps ahead of their drivers' mean at SS, at most 27.6 ps of slew at
+their clock pins and 32.8 to 46.3 ps of hold at their inputs at FF after
+repair (run 050). This is internal to the block and timed by its sign-off.
+
+Supply pattern
+~~~~~~~~~~~~~~
+
+The power grid has release 3.1's layers and pitches, laid out for the
+new outline, with VDD and VSS as M9 pins (section Abstract). Release 3.1's
+bump origins centre its pattern only on a 167.40 um die. On 153.90 um its
+third VSS column would fall off the block and leave the east 55 um without
+a VSS bump, so release 4.0's bumps are placed from the outline by this
+rule:
+
+- a column every 30 um, with VDD and VSS in turn along each row
+- a row every 60 um, each row starting with the other rail, so that the
+  two rails form a checkerboard and each has a bump in every quarter of
+  the block
+- as many columns and rows as the outline holds (five and two), centred
+  on it
+- the whole pattern shifted east by the least step that puts three M9
+  straps of the bump's own rail under every pad, each at least 0.5 um
+  inside it (0.75 um here)
+
+Each bump is a 16 um pad over the M9 straps. Measured from the block's
+lower left corner, the bump centres are:
+
+.. list-table:: Bump centres of release 4.0, in um
+   :header-rows: 1
+
+   * - Rail
+     - South row, y = 8.475
+     - North row, y = 68.475
+   * - VDD
+     - x = 17.70, 77.70, 137.70
+     - x = 47.70, 107.70
+   * - VSS
+     - x = 47.70, 107.70
+     - x = 17.70, 77.70, 137.70
+
+The drop analysis feeds each rail at the three M9 straps of its own rail
+under each of its pads, at points 4 um apart along each strap within 8 um
+of the bump's centre, 75 points for each rail. ``flow/feed_points.tcl``
+writes them from the power grid into ``flow/power_sources.toml`` (``make
+feed-points``), and it fails when a rail lacks a bump in a quarter of the
+block or a pad lacks three straps of its own rail.
+
+The block was judged with these feed points, and its static drop of at most
+3% per rail holds for them alone (the sign-off's figures are in the table
+above). The estimate on the placed design read 2.57% on VDD and 1.35% on
+VSS (run 048), and an earlier centred pattern with only two VDD straps
+under each VDD pad read 2.86% on VDD. The requirements share the drop limit
+out between the levels of the hierarchy, because their drops add, so the 3%
+is the block's own share, measured from these pads, and the drop of your
+grid comes on top of it. Place the block so that your bumps fall on this
+pattern. A pattern of yours that differs must still keep a bump of each
+rail in every quarter of the block and each pad over three straps of its
+own rail, and the block's drop must then be judged again with its feed
+points. Note that the pattern has no room along x. Moved east, a VSS pad
+keeps only two VSS straps at least 0.5 um inside it, and moved west, a VDD
+pad keeps only two VDD straps.
+
+Clock figures
+~~~~~~~~~~~~~
+
+The clock trees of release 4.0 are built anew. On the flow's extraction
+(``make clock-figures``) the registers see these mean arrivals, beside
+release 3.1's on the same extraction:
+
+.. list-table:: Mean register arrival from the clock pin on the flow's extraction, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 4.0 (run 049)
+     - Release 3.1 (run 045's layout)
+   * - ``clk``
+     - SS
+     - 239.14
+     - 217.97
+   * - ``clk``
+     - TT
+     - 174.13
+     - 158.24
+   * - ``clk``
+     - FF
+     - 137.45
+     - 124.79
+   * - ``axi_clk``
+     - SS
+     - 250.72
+     - 225.88
+   * - ``axi_clk``
+     - TT
+     - 184.30
+     - 167.14
+   * - ``axi_clk``
+     - FF
+     - 146.01
+     - 133.05
+
+The smaller outline holds the same sinks closer together, but the ``clk``
+tree came out one level deeper (8 levels, 347 buffers for 4,573 sinks,
+against 7 levels in release 3.1) and reaches the registers about 21 ps
+later at SS. The ``axi_clk`` tree has 9 levels against 8 and arrives about
+25 ps later at SS. On the same extraction the ``clk`` spread is 10.12,
+9.81 and 11.46 ps and its port skew 5.79, 5.11 and 4.54 ps at SS, TT and
+FF (run 049). You must therefore balance the top level's clocks again,
+with the sign-off's figures of section Clocks and the new timing views.
+
+Signal pins
+~~~~~~~~~~~
+
+``flow/pin_places.py`` places the 306 signal pins from release 3.1's final
+DEF and release 4.0's power grid (``make pin-places``). Each pin keeps its
+release 3.1 edge and layer and its place in the order along that edge. A
+north pin stays in the same free stretch between memories, at the same
+share of its length: 62 pins in the first map channel, 5 in the second,
+111 in the curve channel and 5 east of the PQ tables. The nine AXI pins
+that release 3.1 has over the even curve bank (x = 85.5 to 94.7 um there)
+move to the next stretch east, the curve channel, beside the other AXI
+pins. The south, west and east pins are scaled along their edges. Every
+pin keeps 2 um from a memory's side and two tracks from its neighbour,
+and stands clear of the supply straps and vias at the edge, and
+``pix_in_valid``, ``pix_in_eol`` and ``pix_in_sof`` follow the top
+``pix_in_data`` pin within 0.58 um (run 048).
+
+``scripts/pin_table.py`` writes the tables below from the final DEF
+(``make pin-table``). Each gives the centre of a pin's shape, in um from
+the block's lower left corner.
+
+.. include:: pins.rst
 
 Release 3.1 in place of release 3.0
 -----------------------------------
@@ -291,7 +520,8 @@ Everything else stays as release 1.1 has it:
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 3.1 into ``build/handoff/``:
+``make handoff`` writes every view of release 4.0 into ``build/handoff/``,
+with the same files as release 3.1:
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +548,12 @@ Hand-off views
      - ``margay_pqe_scan_chains.txt``
 
 The earlier releases are rebuilt from their own commits. ``make
-release-1.0`` to ``make release-3.0`` extract commit a126cda, 6f05d28,
-782ee69, baebb12, 6cf1367 or f631fb5 into ``build/release-R/src``, run
-that commit's own ``make signoff`` and ``make handoff`` there against the
-locked limits of that release, and leave its views in the
-``build/handoff/`` folder of that tree. Release 2.2's tree also holds release 2.1's views in
-``build/handoff-2.1/``.
+release-1.0`` to ``make release-3.1`` extract commit a126cda, 6f05d28,
+782ee69, baebb12, 6cf1367, f631fb5 or 4dc377c into ``build/release-R/src``,
+run that commit's own ``make signoff`` and ``make handoff`` there against
+the locked limits of that release, and leave its views in the
+``build/handoff/`` folder of that tree. Release 2.2's tree also holds
+release 2.1's views in ``build/handoff-2.1/``.
 
 The kit has one set of extraction rules, so one SPEF file serves every
 corner. Each timing view is written in a session of its own with one corner
@@ -345,16 +575,24 @@ STATUS answer decode, rerouted to reach the read bit's AND2, now runs
 beside the wire from that bit's register to its output buffer and adds
 0.72 fF of coupling. The AXI read data has hundreds of ps of budget. Release
 3.0's views come from a new layout and are not compared with release 2.2's
-port by port. Release 3.1's views come from a new layout as well, so time
-the top level again with the views of the release that you place.
+port by port. Release 3.1's and release 4.0's views come from new
+layouts as well, so time the top level again with the views of the release
+that you place.
 
 ``make handoff-check`` reads the views back as you would and times the
 netlist flat on the hand-off parasitics and on the sign-off's own
-extraction. It passed on release 3.0's views (runs 037 and 040). On release 2.1's
-views, in run 024, the flat runs on the sign-off parasitics repeated the
-sign-off's worst slacks at every corner, and every port of each view lay
-within 1.32 ps of the netlist timed flat on the hand-off parasitics, inside
-the check's 2 ps. The two extractions gave the netlist these worst slacks:
+extraction. It passed on release 3.0's views (runs 037 and 040). On release
+4.0's views, on the hand-off parasitics and those of run 050, it passed,
+with every timing view within the check's 2.0 ps of the netlist timed
+flat on the hand-off parasitics. Run 050's record does not give the
+largest gap of a view. With the hand-off constraints the netlist has
+15.64 ps of setup and 20.63 ps of hold at SS, and 167.35 ps of setup and
+7.33 ps of hold at FF, and the constraints' clock reference registers lie
+within 0.18 ps of the mean arrival. On release 2.1's views, in run 024,
+the flat runs on the sign-off parasitics repeated the sign-off's worst slacks at
+every corner, and every port of each view lay within 1.32 ps of the netlist
+timed flat on the hand-off parasitics, inside the check's 2 ps. The two
+extractions gave the netlist these worst slacks:
 
 .. list-table:: Worst slack of release 2.1's netlist timed flat, in ps (run 024)
    :header-rows: 1
@@ -440,9 +678,10 @@ covers.
 Abstract
 --------
 
-The abstract is 167.40 x 83.70 um, the outline of the die. Signal pins are
-on the edges that the floorplan gives them, on M4 at the west and east
-edges and on M5 at the north and south edges:
+Up to release 3.1 the abstract is 167.40 x 83.70 um, the outline of the
+die, and release 4.0's is 153.90 x 76.95 um. Signal pins are on the edges
+that the floorplan gives them, the same in every release, on M4 at the west
+and east edges and on M5 at the north and south edges:
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +712,15 @@ reach up to 9 nm past the outline and the obstructions 23 nm, so keep other
 metal and other copies at least the layer's spacing beyond that. Two copies
 must not abut.
 
+Release 4.0's abstract has the same layers and obstructions over its own
+outline. Its M9 pins stand on the same pitch, 26 VDD straps from
+x = 1.2 um and 25 VSS straps from x = 4.2 um (run 049), and section Signal
+pins gives every signal pin's place. The hand-off check read the abstract
+back at 153.900 x 76.950 um with 26 VDD and 25 VSS shapes on M9 and its
+obstructions at most 23 nm past the outline (run 050). The reach of the
+rail and strap ends was not measured on release 4.0's abstract, so read it
+from that abstract and keep the same spacing beyond it.
+
 Clocks
 ------
 
@@ -497,6 +745,7 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
+     - Release 4.0 (run 050)
      - Release 3.1 (run 045)
      - Release 3.0 (run 040)
      - Release 2.2 (run 030)
@@ -505,6 +754,7 @@ range over all registers and memories as their clock tree paths.
      - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
+     - 237.41
      - 216.73
      - 193.92
      - 199.27
@@ -513,6 +763,7 @@ range over all registers and memories as their clock tree paths.
      - 185.3
    * - ``clk``
      - TT
+     - 173.01
      - 157.52
      - 139.98
      - 144.24
@@ -521,6 +772,7 @@ range over all registers and memories as their clock tree paths.
      - 134.8
    * - ``clk``
      - FF
+     - 136.70
      - 124.41
      - 110.08
      - 113.43
@@ -529,6 +781,7 @@ range over all registers and memories as their clock tree paths.
      - 106.7
    * - ``axi_clk``
      - SS
+     - 248.75
      - 224.53
      - 196.67
      - 209.41
@@ -537,6 +790,7 @@ range over all registers and memories as their clock tree paths.
      - 199.2
    * - ``axi_clk``
      - TT
+     - 183.05
      - 166.27
      - 144.43
      - 153.56
@@ -545,12 +799,23 @@ range over all registers and memories as their clock tree paths.
      - 146.5
    * - ``axi_clk``
      - FF
+     - 145.11
      - 132.47
      - 114.49
      - 121.79
      - 121.5
      - 121.4
      - 116.3
+
+Release 4.0's clock trees are built anew in the smaller outline, with
+release 3.1's structure, and their arrivals are not bound to release 3.1's
+(section Release 4.0 in place of release 3.1 compares the two on the
+flow's extraction). At SS ``clk`` reaches its registers 20.7 ps later
+than in release 3.1 and ``axi_clk`` 24.2 ps later. The sign-off reports a
+clock skew of 12.08 ps and a port skew of 6.39 ps (run 050), against the
+goals of 13.95 and 8.96 ps. The port skew of ``clk`` is 4.95, 6.16 and
+6.39 ps at SS, TT and FF, that of ``axi_clk`` 0.65, 0.80 and 0.95 ps, and
+the clock slew at most 21.4 ps.
 
 Release 3.1's clock tree is built anew, so its arrivals are not bound to
 release 3.0's. At SS ``clk`` reaches its registers 22.8 ps later than in
@@ -626,18 +891,20 @@ block.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V typical. The grid is
-fed from the processor's bumps on M9, which the plan assumes at a pitch of
-60 um in both directions for each rail, each bump a 16 um pad over the M9
-straps. Measured from the block's lower left corner, the VDD bumps are at
-x = 8.7 + 60 i, y = 11.85 + 60 j and the VSS bumps at x = 38.7 + 60 i,
-y = 11.85 + 60 j, so each rail has three columns and two rows over the
-block. The drop analysis feeds each rail at its own M9 straps under each
-pad, at points 4 um apart along each strap within 8 um of the bump's
-center (90 points for each rail). Place the block so that the processor's
-bumps fall there. The static drop limit of 3% is the block's own share,
-measured from those pads. A different bump pattern needs the drop analysis
-to be run again, and the drop of the top level's own grid adds to it.
+The block has one supply pair, VDD and VSS, at 0.7 V typical. Up to release
+3.1 the grid is fed from the processor's bumps on M9, which the plan
+assumes at a pitch of 60 um in both directions for each rail, each bump a
+16 um pad over the M9 straps. Measured from the block's lower left corner,
+the VDD bumps are at x = 8.7 + 60 i, y = 11.85 + 60 j and the VSS bumps at
+x = 38.7 + 60 i, y = 11.85 + 60 j, so each rail has three columns and two
+rows over the block. The drop analysis feeds each rail at its own M9 straps
+under each pad, at points 4 um apart along each strap within 8 um of the
+bump's center (90 points for each rail). Place the block so that the
+processor's bumps fall there. The static drop limit of 3% is the block's
+own share, measured from those pads. A different bump pattern needs the
+drop analysis to be run again, and the drop of the top level's own grid
+adds to it. Release 4.0 is fed from five bumps a rail on a pattern derived
+from its outline, at 75 points a rail (section Supply pattern).
 
 The specification states a power for each memory, which scales with the
 clock. At 1.25 GHz it is 3.53 mW for each 256x64 bank, 2.36 mW for each
@@ -674,6 +941,15 @@ Release 3.1 clocks its memories in the same cycles as release 3.0. In run
 workload, the memories at 33.33 mW and the clock tree at 3.41 mW of it
 (release 3.0: 2.88 mW), with 2.10% (14.7 mV) of drop on VDD and 1.57% on
 VSS.
+
+Release 4.0 clocks its memories in the same cycles. In run 050 the power
+and drop analysis count it at 51.10 mW at TT on the workload, the memories
+at 33.34 mW (13.30 mW from the kit's views and 20.04 mW stated) and the
+clock tree at 3.42 mW of it, with 2.50% (17.5 mV) of drop on VDD and
+1.04% (7.27 mV) on VSS from the feed points of section Supply pattern.
+Counted once, the memories make the block 31.06 mW at their kit views and
+26.56 mW at their stated figures scaled by their share of clocked cycles
+(``make memory-power``, run 050).
 
 Releases 2.1 and 2.2 clock every memory in every cycle. In run 024 the
 power and drop analysis count their memories at 51.5 mW and the block at
@@ -718,6 +994,13 @@ Release 3.1's chains are stitched by the same rule on its own placement,
 after the spare groups are placed, and hold the same 4,785 flops with no
 spare flop among them (run 043). The table below gives release 3.0's
 chains, and release 3.1's hand-off chain list gives its own.
+
+Release 4.0's chains are stitched by the same rule on its own placement
+and hold the same 4,785 flops, eight chains on ``clk`` of 564 or 565 flops
+and one on ``axi_clk`` of 271. ``make scan-shift``, which also requires
+every spare flop to stay out of the chains, passed through all nine (run
+049). Release 4.0's hand-off chain list gives the order and the length of
+each chain.
 
 .. list-table:: Scan chains of the final netlist: release 3.0 (runs 037 and 040), releases 2.0 and 2.1 (run 021), release 2.2 in brackets
    :header-rows: 1
@@ -785,6 +1068,23 @@ chains, and release 3.1's hand-off chain list gives its own.
 
 Spare cells
 -----------
+
+Release 4.0 holds 60 groups of the same cells, on a grid of its own
+outline. ``scripts/spare_grid.py`` derives the grid from the global
+placement (``make spare-grid``): 13 columns and 7 rows at 11.84 by
+10.99 um, places clear of the memories and their halos by 2 um, and a
+column down the curve channel at x = 106.1 um, where no grid column fits.
+Every free point of the core lies within 9.76 um of a group's middle.
+``flow/spare_places.txt`` commits each group's place and clock domain.
+Groups 48, 53 and 58, in the curve channel nearest the AXI flops, are on
+``axi_clk``, in proportion to that clock's 273 of the 4,789 flops, and the
+other 57 on ``clk``. As in release 3.1 the groups go into the layout right
+after global placement, and each flop is an ordinary sink of an ungated
+leaf of its domain, 60 flops on 26 leaves, each within 0.92 um of its
+group (run 049). A fix planned on release 3.1's spare map does not carry
+over to release 4.0. Plan it on release 4.0's own list,
+``margay_pqe_spares.csv`` of its hand-off, which has the columns given
+below.
 
 Release 3.1 holds 84 groups of spare cells for a later fix in metal and
 vias alone, as releases 2.1 and 3.0 do, at release 2.1's places. The
@@ -861,13 +1161,14 @@ takes an input off its tie net and wires it, and wires the output. The XOR2
 is LVT and the rest RVT, and a fix must keep each spare's cell, since a
 swap changes the base layers.
 
-In release 3.1 every function cell lies within 16.39 um of a spare of
-each gate kind (run 045), in releases 2.1 and 3.0 within 16.2 um and
-16.0 um (runs 024 and 040). A detour of that length costs a path 69 to
-91 ps at SS, so the tightest control paths, the register writes
-from ``axi_clk`` to ``clk`` with 47 ps of slack, can take only an inverter
-within 8.8 um or a NAND2 within 6.7 um of the net that the fix cuts
-(Margay-PQE implementation plan, section Spare cells).
+In release 4.0 every function cell lies within 15.20 um of a spare of each
+gate kind (run 049), in release 3.1 within 16.39 um (run 045), and in
+releases 2.1 and 3.0 within 16.2 um and 16.0 um (runs 024 and 040). A
+detour of about 16 um costs a path 69 to 91 ps at SS, so the tightest
+control paths, the register writes from ``axi_clk`` to ``clk`` with 47 ps
+of slack, can take only an inverter within 8.8 um or a NAND2 within 6.7 um
+of the net that the fix cuts (Margay-PQE implementation plan, section Spare
+cells).
 
 Each group's flop sits in the row next to its gates and is an ordinary
 sink of an ungated leaf of its domain, built and balanced by the clock tree
@@ -881,13 +1182,13 @@ spends 13 spares of groups 8, 50, 70, 79 and 82 (two flops, eleven gates);
 its spare list names each one's use in the column ``used``, and the other
 1,079 spare gates and flops stay tied as release 2.1 left them.
 
-Every function cell lies within 14.53 um of a spare flop in release 3.1
-(run 045). In releases 2.1 and 3.0 the flops were hung on existing leaves
-after the tree was built, beside one of the leaf's registers, and only on
-the leaves that had room for them within the clock figures of their time,
-so every function cell lay within 58.3 um (release 2.1) and 43.9 um
-(release 3.0, run 040) of a spare flop. The spare cells of release 2.1 add
-0.27 uW of leakage at TT.
+Every function cell lies within 13.28 um of a spare flop in release 4.0
+(run 049) and within 14.53 um in release 3.1 (run 045). In releases 2.1 and
+3.0 the flops were hung on existing leaves after the tree was built, beside
+one of the leaf's registers, and only on the leaves that had room for them
+within the clock figures of their time, so every function cell lay within
+58.3 um (release 2.1) and 43.9 um (release 3.0, run 040) of a spare flop.
+The spare cells of release 2.1 add 0.27 uW of leakage at TT.
 
 Firmware
 --------

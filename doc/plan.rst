@@ -12,9 +12,12 @@ with 13 spare cells rewired by metal and vias for a new STATUS bit. Release
 clocks each memory only in cycles with an access and reads a map bank only
 for a new word, and takes release 2.2's place on the die. Release 3.1 is
 release 3.0 in a new layout, with the spare cells placed before the clock
-tree and the clock tree balanced as tightly as release 2.2's. Releases
+tree and the clock tree balanced as tightly as release 2.2's. Release 4.0
+is release 3.1 in an outline 15% smaller, 153.90 x 76.95 um, with its pins
+on the same edges and in the same order at new places, a new supply
+pattern and a new spare grid, so it is not a drop-in replacement. Releases
 1.0 and 1.1 ran at 941 ps and stay as they were, rebuilt from their own
-commits, as releases 2.0, 2.1, 2.2 and 3.0 are. This plan gives the
+commits, as releases 2.0, 2.1, 2.2, 3.0 and 3.1 are. This plan gives the
 stage schedule, the clocks and constraints, the outline and floorplan, the
 power grid, the scan chains and the spare cells, and tells you how to run
 the layout flow. The function is defined in the specification and the
@@ -23,11 +26,11 @@ ports in the interface description.
 Figures marked with a run number come from that run. Runs 016 and 019 to
 022 are release 2.0's, runs 023 and 024 release 2.1's, and the earlier runs
 are those of releases 1.0 and 1.1; runs 027 to 032 belong to release 2.2,
-runs 033 to 041 to release 3.0 and runs 042 to 045 to release 3.1. Run
-021 is release 2.0's RTL freeze, and its figures are release 2.0's and,
-except where the sections on spare cells and on the metal-only fix give
-others, release 2.1's and 2.2's. The figures of releases 3.0 and 3.1 are
-in their own sections. Timing rests on the memories' typical-only views,
+runs 033 to 041 to release 3.0, runs 042 to 046 to release 3.1 and runs
+047 to 051 to release 4.0. Run 021 is release 2.0's RTL freeze, and its
+figures are release 2.0's and, except where the sections on spare cells
+and on the metal-only fix give others, release 2.1's and 2.2's. The
+figures of releases 3.0, 3.1 and 4.0 are in their own sections. Timing rests on the memories' typical-only views,
 so every slack through a macro is an estimate.
 
 Stage schedule
@@ -568,6 +571,10 @@ so a final layout of up to 60% still routes. Release 1.1 grew
 016's placement added 1.2 points to its start, which gives 58.4%. The check
 passed in run 021.
 
+Releases 2.0 to 3.1 keep this outline. Release 4.0 has an outline of its
+own, 153.90 x 76.95 um, and the floorplan check holds it exactly, with
+bounds of 65.5% at the start and 67.2% placed (section Release 4.0).
+
 Floorplan
 ---------
 
@@ -651,6 +658,11 @@ bank, 0.2 um apart, with their pins facing east into the rows where their
 evaluators and the code-out registers are placed. Abutted, their edge
 supply shapes on M4 broke the spacing rule (four router markers).
 
+The places in the table are those of release 3.1. Release 4.0 keeps the
+row, its order and these rules in its smaller outline, with map channels
+of 15.47 um and 16 um from the PQ tables to the east edge (section Release
+4.0).
+
 Pins
 ~~~~
 
@@ -684,14 +696,17 @@ placement, so a new netlist moves no pin. In releases 1.0 and 1.1 the pins
 were placed after a first global placement, within their edge, near the
 cells that each serves, which is why a new netlist would have moved them.
 Pins above a macro reach the rows on M5 and above, which the macros leave
-free.
+free. Release 4.0 places every pin anew on its release 3.1 edge and in
+release 3.1's order, from ``flow/pin_places.py``, with no pin where a
+memory meets an edge (section Release 4.0).
 
 The sign-off's ``[frozen]`` table compares ports, pins, pin order and the
 outline with release 1.1's final DEF, which ``make signoff`` builds first.
 It compares the M9 layer as well, because the pin comparison leaves out the
 supply pins. All five of its items passed in run 021. Release 3.0 keeps
 ``flow/pins.tcl`` and compares the same items with release 2.2's final DEF
-(section Release 3.0).
+(section Release 3.0). Release 4.0 compares only the ports and the pin
+order, with release 3.1's final DEF.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -713,10 +728,14 @@ left out. Releases 1.0 and 1.1 drew 57.6 mW, 43.9 mW of it in the SRAMs,
 with the stated power at 3.0, 2.0 and 1.0 mW (runs 008 and 014). The
 static drop must stay within 3% of the 0.7 V supply (21 mV) on each rail.
 
-The grid, its straps and the bump feed points are those of releases 1.0 and
-1.1, unchanged in every later release. Release 3.0's power is given in its
-own section. The sign-off's ``[frozen]`` table compares the M9 layer,
-which holds the supply straps and pins, with release 1.1's final DEF.
+The grid and its straps are those of releases 1.0 and 1.1, unchanged in
+every later release, and so are the bump feed points up to release 3.1.
+Release 4.0 derives its bumps from its outline (section Release 4.0).
+Release 3.0's power is given in its own section. Up to release 3.1 the
+sign-off's ``[frozen]`` table compares the M9 layer, which holds the
+supply straps and pins, with the previous layout's final DEF (release
+1.1's for release 2.0). Release 4.0's does not, because its M9 follows
+the new outline.
 
 The three PQ tables set the grid. Each is only 6.08 um wide and drew about
 4 mW at 1.0625 GHz, so 5.7 mA on each rail entered through its M4 pins,
@@ -802,7 +821,9 @@ from an M9 strap of its rail, so three straps of its rail run under every
 pad. ``make feed-points`` writes these points from the built grid into
 ``flow/power_sources.toml``, a ``[power]`` table that the sign-off
 configuration includes as its ``sources``. The integration notes must state
-the same bump pattern for the top level.
+the same bump pattern for the top level. On release 4.0's outline these
+fixed origins leave the east 55.2 um without a VSS bump, so its pattern is
+derived from the outline (section Release 4.0).
 
 The sign-off command measured this drop:
 
@@ -967,7 +988,9 @@ places (section Release 3.0). It writes ``build/spares`` (``final.odb``,
 ``final.def``, ``final.v``, ``final.gds`` and the spare list
 ``spares.csv``). Release 3.1 replaces this stage: its groups go into the
 layout right after global placement, and its spare flops are built into
-the clock tree (section Release 3.1).
+the clock tree (section Release 3.1). Release 4.0 keeps release 3.1's
+stage and puts its groups on a grid of its own outline (section Release
+4.0).
 
 Each group holds these cells, of types that the design already uses:
 
@@ -1808,7 +1831,8 @@ the recovery's 15 ps floor at 2.4 ps a flop (commit 0202a58); 35 leaves of
 0.8 ps, and every function cell lies within 16.0 um of a spare gate and
 43.9 um of a spare flop (run 040). Release 3.1 keeps the places, commits
 each group's domain beside them, and has no leaf rule (section Release
-3.1).
+3.1). Release 4.0 replaces the places with a grid of its outline, which
+``scripts/spare_grid.py`` writes (section Release 4.0).
 
 Sign-off
 ~~~~~~~~
@@ -1930,7 +1954,9 @@ domain``), which ``scripts/spare_places.py`` writes from release 2.1's
 spare list (``make spare-places``). The places are release 2.1's, as in
 release 3.0. The domain is committed beside the place because it can no
 longer be chosen from a finished placement: 82 groups are on ``clk``, and
-groups 70 and 80 on ``axi_clk`` (run 043). The stage packs each group's 12
+groups 70 and 80 on ``axi_clk`` (run 043). Release 4.0 keeps the stage and
+the file's format, with 60 groups on a grid of its outline (section
+Release 4.0). The stage packs each group's 12
 gates and two tie cells into the free sites of the row that holds its
 place, centred on it, and puts the group's flop in the next row.
 
@@ -2270,6 +2296,684 @@ These remain open:
   memories have no GDS, the ``rtl`` check rests partly on random cycles,
   and the reuse of curve and PQ words (about 9 mW) is not taken.
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1 in a smaller outline, for a processor floorplan
+that gives each of the block's two instances a smaller slot. The RTL,
+function, locked bench, clocks, port budgets and the latency of 29 cycles
+are those of release 3.1 (commit 4dc377c), and no cycle of the interface
+moves. The block measures 153.90 x 76.95 um, 15% less area than release
+3.1's 167.40 x 83.70 um, with the same 2:1 shape. It is not a drop-in
+replacement, because the top level takes a new abstract, new pin places and
+a new supply pattern. Every signal pin stays on its release 3.1 edge and
+layer, in release 3.1's order along that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.1
+     - Release 4.0
+   * - Outline
+     - 167.40 x 83.70 um, 310 rows, 14,011.4 um2
+     - 153.90 x 76.95 um, 285 rows of 2,850 sites, 11,842.6 um2
+   * - Memory row
+     - north edge, three pin channels of 18 um, 24 um east of the PQ tables
+     - north edge, map channels of 15.47 um, curve channel of 18 um, 16 um
+       east of the PQ tables
+   * - Signal pins
+     - release 1.1's places
+     - release 3.1's edges, layers and order, at new places
+   * - Supply
+     - straps of ``flow/pdn.tcl``, bumps from fixed origins, 6 a rail
+     - the same straps, bumps derived from the outline, 5 a rail
+   * - Spare groups
+     - 84 at release 2.1's places
+     - 60 on a grid of the outline
+   * - Clock tree
+     - memory branch at the root, 15 ps bound
+     - the same
+   * - Drop-in comparison
+     - ports, pins, pin order, outline and M9 as release 3.0's final DEF
+     - ports and pin order as release 3.1's final DEF
+
+Targets
+~~~~~~~
+
+Every target of release 3.1 stands, and release 3.1's figures are the
+comparison. That covers the locked limits, the locked bench and the map
+word reuse bench on the RTL and the final netlist, the memory clock, memory
+arrival and clock gating checks, ``power_mw`` at most 57.0 mW, clock skew
+at most 13.95 ps and port skew at most 8.96 ps, the cells' TT leakage after
+the recovery at most 83.8 uW, the spare check and the hand-off read-back.
+Release 4.0 changes these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Outline, sign-off ``die_area_um2`` in the locked limits
+     - at most 11,910 um2, 15% below release 3.1's 14,011.4 um2
+   * - Pins, sign-off ``frozen``
+     - ports and the order of the pins along each edge as in release 3.1's
+       final DEF (SHA-256 94ee1259), which ``make`` rebuilds from release
+       3.1's commit and checks before the frozen check
+   * - Static IR drop, sign-off ``ir``
+     - at most 3% on each rail, as before, fed at the bumps of the new
+       pattern
+   * - Starting utilization
+     - the 53% target, reported by the floorplan check and missed by
+       design (see Utilization bounds below)
+
+Outline
+~~~~~~~
+
+The outline is the largest 2:1 rectangle on whole rows and sites under the
+locked goal of 11,910 um2. A row is 0.270 um high and a site 0.054 um wide,
+so a 2:1 outline of n rows is 0.540 n um wide, which is 10 n sites, and
+every row count gives whole sites. 285 rows give 153.90 x 76.95 um with
+2,850 sites a row, 11,842.6 um2. At 286 rows the outline would be 154.44 x
+77.22 um, 11,925.9 um2, over the goal. ``die_width`` and ``die_height`` in
+``flow/settings.tcl`` hold the outline, and the floorplan check holds the
+die to exactly 153.900 x 76.950 um at the origin, with the rows filling it.
+
+285 is an odd number of rows, so the outer rail of the top row is VDD,
+where release 3.1's 310 rows ended on VSS. That decides which supply
+shapes reach the north edge (see Pins below).
+
+Memory row
+~~~~~~~~~~
+
+The nine memories stand in one row on the north edge, west to east in the
+order of the data flow, as in release 3.1. The core is less than twice a
+memory's height (42.0 of 76.95 um), so memories on both edges would leave
+no clear band from west to east. Each map and curve bank stands at
+y = 34.944 um, the highest place on the M4 pitch (0.048 um) at which it
+fits, 0.006 um below the edge.
+
+At release 3.1's rules the row does not fit:
+
+.. list-table:: Memory row from west to east, in um
+   :header-rows: 1
+
+   * - Part
+     - Release 3.1's rules
+     - Release 4.0
+   * - West margin (14 um of rows and one halo)
+     - 16
+     - 16
+   * - Four map banks of 8.36, two curve banks of 16.72 and the PQ table
+       stack of 6.08
+     - 72.96
+     - 72.96
+   * - Two map channels
+     - 2 x 18
+     - 2 x 15.47
+   * - Curve channel
+     - 18
+     - 18
+   * - East margin (14 um of rows and one halo)
+     - 16
+     - 16
+   * - Row
+     - 158.96
+     - 153.90
+
+The 5.06 um missing are taken from the two map channels, 2.53 um from
+each, which leaves 11.47 um of rows between the halos
+(``map_channel_rows`` in ``flow/settings.tcl``). The channels are sized by
+the pins that they serve, rather than all narrowed alike. A map bank has 75
+signal pins on its 42 um edge, so a map channel serves about 150 pins,
+which need about 9.2 um of M5 tracks. A curve bank has 139, so the curve
+channel serves 278, and its mouth, where the curve read data turn into the
+datapath, was expected to be the hottest area (it held the busiest tiles
+of trial A, run 048). The curve channel therefore keeps its 18 um
+(``channel_rows`` of 14 um and two halos), as do the margins.
+
+The PQ tables stay stacked against the back of the odd curve bank, 0.2 um
+apart, with their pins east. Moved to the east edge, their pins would face
+a channel of their own and lengthen the row by 2 um instead of shortening
+it, and the stack would cover the M4 pixel-out pins (design review, finding
+AR2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - x (um)
+     - Orientation
+     - Pins face
+   * - ``u_map.u_map_ee.u_macro``
+     - ``fakeram7_256x32``
+     - 16.00
+     - MY
+     - east
+   * - ``u_map.u_map_eo.u_macro``
+     - ``fakeram7_256x32``
+     - 39.83
+     - R0
+     - west
+   * - ``u_map.u_map_oe.u_macro``
+     - ``fakeram7_256x32``
+     - 48.19
+     - MY
+     - east
+   * - ``u_map.u_map_oo.u_macro``
+     - ``fakeram7_256x32``
+     - 72.02
+     - R0
+     - west
+   * - ``u_curve.u_curve_even.u_macro``
+     - ``fakeram_256x64``
+     - 80.38
+     - MY
+     - east
+   * - ``u_curve.u_curve_odd.u_macro``
+     - ``fakeram_256x64``
+     - 115.10
+     - R0
+     - west
+   * - ``u_pq_r.u_table.u_macro``, ``u_pq_g``, ``u_pq_b``
+     - ``fakeram_32x46``
+     - 131.82, at y 42.86, 54.29 and 65.71
+     - MY
+     - east
+
+The PQ tables end at x 137.90 um, 16 um from the east edge. Below the
+memories and their 2 um halos the south band is 32.94 um high, 122 rows
+against release 3.1's 146. The datapath's demand for tracks from west to
+east stays, so horizontal track use in the band rises by about 1.2 while
+its free row area falls by about 1.28. From release 3.1's placement (21
+tiles over 60% of their tracks, the worst at 72%, run 043) the forecast
+was roughly 80 to 150 tiles over 60%, the worst near 90%, with overflow
+starting at the channel mouths (design review, finding AR4). The trials
+stayed well under it.
+
+Floorplan trials
+~~~~~~~~~~~~~~~~
+
+Three floorplans went from synthesis to detailed placement with release
+3.1's settings, then through the global route of ``make pictures``, the
+congestion map and the static IR estimate of ``make ir-trial`` (run 048):
+
+- A is the memory row above, with the pins of the first version of
+  ``flow/pin_places.py``.
+- B is A with 2 um moved from the west margin to the curve channel (14 and
+  20 um), to relieve the curve channel's mouth.
+- C is A with the pins kept clear of the supply at the edges (see Pins
+  below).
+
+The congestion map was corrected first. It takes a memory's blocked M2 to
+M4 tracks off a tile by the area that the memory covers, where it used to
+drop them whenever the tile's centre lay over a memory, which read 138% on
+a tile across a curve bank's corner. On the corrected map release 3.1's
+placement has 20 tiles over 60% (run 043 read 21).
+
+.. list-table:: Floorplan trials (run 048)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (run 043)
+     - A
+     - B
+     - C
+   * - Start utilization
+     - 55.0%
+     - 64.9%
+     - 64.9%
+     - 64.9%
+   * - Placed utilization
+     - 57%
+     - 66.8%
+     - 66.6%
+     - 66.6%
+   * - Global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Tiles over 60% of their tracks
+     - 20
+     - 32
+     - 35
+     - 28
+   * - Busiest tile
+     - 72%
+     - 77%
+     - 84%
+     - 86%
+   * - Worst setup at SS after placement, ``clk``
+     - +37.6 ps
+     - +54.8 ps
+     - +31.2 ps
+     - +34.6 ps
+   * - Static IR estimate, VDD and VSS
+     - 2.16%, 1.66%
+     - 2.57%, 1.35%
+     - 2.57%, 1.35%
+     - 2.57%, 1.35%
+
+C is taken. It has no overflow and the fewest busy tiles, and its layout
+routed with no violation (run 049). Its busy tiles lie at the channel
+mouths along the memories' lower edge, one at 86% on the west side of the
+second map channel (x 61.6 um) and 79% on both sides of the curve channel.
+B's 2 um did not relieve the curve channel's mouth, whose busiest tiles
+stayed at the even curve bank's lower corner (84% and 79%), and more tiles
+of the band under the map banks passed 60%, so B was dropped. No trial
+changed the memories' order or put a memory on the south edge, which the
+core's height rules out.
+
+Pins
+~~~~
+
+``flow/pin_places.py`` writes ``flow/pins.tcl`` (``make pin-places``), one
+placement command for each of the 306 signal pins, which placement sources
+before global placement as in release 3.1. It reads release 3.1's final
+DEF, which ``make release-3.1-layout`` rebuilds and checks, and the DEF of
+the new floorplan with its power grid. The pin file is generated, committed
+with its generator, and names its reference's SHA-256 in its head. Each pin
+keeps its release 3.1 edge and layer and its place in release 3.1's order
+along that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placed
+   * - north
+     - M5
+     - 183
+     - in the free stretch between memories that held it in release 3.1,
+       at the same share of the stretch: 62 in the first map channel, 5 in
+       the second, 111 in the curve channel and 5 in the east margin
+   * - south
+     - M5
+     - 21
+     - scaled along the edge by 153.90 / 167.40
+   * - west
+     - M4
+     - 63
+     - scaled along the edge by 76.95 / 83.70, the pixel-in controls aside
+   * - east
+     - M4
+     - 39
+     - scaled along the edge by 76.95 / 83.70
+
+Nine AXI pins (``s_axi_rdata[25]`` and others) stood over the even curve
+bank in release 3.1, at x 85.5 to 94.7 um. They move to the next stretch
+east, the curve channel, which holds the other AXI pins. A pin keeps 2 um
+from a memory's side and 0.5 um from the die's corners, and two tracks
+(0.096 um) from the next pin. It also keeps 0.1 um clear of any supply
+strap on its own layer that reaches within 0.5 um of its edge, and 0.08 um
+clear of any supply via within 1.0 um of it. A pin that falls on the supply
+steps to the next free track, in order.
+
+The supply clearances come from trial A. Its layout was routed in full and
+left 123 violations after four rounds of detailed routing, every one at a
+signal pin on the die edge (run 048). With the top rail on VDD, VDD's M5
+straps run to the north edge, and a north pin on M5 within a strap's width
+shorts it. On the west edge the first M5 strap, at x 0.3 um, is VSS, with a
+via stack down to every VSS rail, and an M4 pin within 0.04 um of such a
+rail has no room for its access. Release 3.1's pins, first placed by the
+pin placer, stood clear of both. With the clearances 159 of the 306 pins
+moved, by at most 3.4 um, and trial C routed with no violation.
+
+The pixel-in controls (``pix_in_valid``, ``pix_in_eol`` and
+``pix_in_sof``, in release 3.1's order) stood above the map banks' lower
+edge in release 3.1, and a proportional spread would have put them where a
+memory could meet the edge (design review, finding AR3). The generator
+therefore places them in that order, 4 tracks apart, just north of the top
+``pix_in_data`` pin, and like every pin they step over the supply. All
+three lie within 0.58 um of that pin (run 048).
+
+The clocks and resets show how far the pins moved. ``clk`` stands on M5 at
+(85.596, 0.042) um, where release 3.1 had it at (93.084, 0.042), ``rst_n``
+at (66.252, 0.042) and ``axi_clk`` at (108.540, 76.908). ``make pin-table``
+writes every signal pin's edge, layer and place from the final DEF into
+``doc/pins.rst`` (``scripts/pin_table.py``), for the integration notes.
+
+The floorplan check holds two pin rules beyond the sides of section
+Floorplan. No pin stands where a memory and its 2 um halo meet the pin's
+edge, and the three pixel-in controls are the next three pins north of
+``pix_in_data``, within 2 um of its top pin. The sign-off configuration
+plants a fault for each (``floorplan_pin_over_memory`` and
+``floorplan_pixel_control_apart``).
+
+Supply feed points
+~~~~~~~~~~~~~~~~~~
+
+The power grid of ``flow/pdn.tcl`` is unchanged (section Power grid), with
+M9 straps 1.8 um wide every 6 um for each rail, VDD at x = 1.2 + 6 i and VSS
+3 um east, and the M9 supply pins. The bumps that feed it change. Release
+3.1's feed points came from fixed origins (VDD at x = 8.7 + 60 i, VSS at
+38.7 + 60 i, y = 11.85 and 71.85 um, six bumps a rail), which centre the
+pattern only on a 167.40 um die. On 153.90 um the third VSS column, at x
+158.7 um, falls off the block, and the east 55.2 um with the PQ tables have
+no VSS bump. That is the pattern of run 008, which measured 6.38% on VSS
+(design review, finding AR1).
+
+``flow/feed_points.tcl`` (``make feed-points``) derives the pattern from
+the outline and writes ``flow/power_sources.toml``, which it marks as
+generated:
+
+1. Bumps stand in columns 30 um apart, VDD and VSS in turn along a row, and
+   in rows 60 um apart, each row starting with the other rail. Each rail's
+   bumps are thus 60 um apart along a row, in a checkerboard.
+2. The pattern takes as many columns and rows as the outline holds with
+   a whole 16 um pad, here 5 columns ((153.90 - 16) / 30 + 1, rounded
+   down) and 2 rows ((76.95 - 16) / 60 + 1, rounded down). It is centred
+   on the die, from x = 16.95 and y = 8.475 um.
+3. It then moves east by the least step that puts three M9 straps of the
+   bump's own rail under every pad, each at least 0.5 um inside it, here
+   0.75 um.
+4. The generator fails unless each rail has a bump in every quarter of
+   the block.
+
+Each bump is a 16 um pad that feeds the M9 straps of its rail under it,
+every 4 um along each strap, which gives 75 feed points a rail.
+
+.. list-table:: Bumps, in um from the block's lower left corner
+   :header-rows: 1
+
+   * - Rail
+     - South row (y 8.475)
+     - North row (y 68.475)
+   * - VDD
+     - x 17.70, 77.70, 137.70
+     - x 47.70, 107.70
+   * - VSS
+     - x 47.70, 107.70
+     - x 17.70, 77.70, 137.70
+
+``make ir-trial`` (``flow/ir_trial.tcl``) estimates the static drop of a
+placed database. It solves both rails from the committed feed points, with
+each instance at its power in release 3.1's sign-off run and the memories'
+stated power added, and spreads the power of instances that release 3.1's
+run lacks over the other cells by area. On release 3.1's own placement it
+reads 2.16% on VDD and 1.66% on VSS, where that release's sign-off read
+2.10% and 1.57% (runs 048 and 045), so it serves to compare floorplans and
+does not replace the sign-off.
+
+Centred without the shift, a pad covered only two straps of its rail, and
+the estimate read 2.86% on VDD. With the shift every trial reads 2.57% on
+VDD and 1.35% on VSS (run 048). The worst VDD point lies at the PQ tables,
+30 um from the nearest VDD bump of the north row, while VSS has a bump
+over them. The sign-off measured 2.50% (17.5 mV) on VDD, worst at
+``u_pq_b.u_table.u_macro`` (134.86, 71.136 um), and 1.04% (7.27 mV) on
+VSS, worst at ``u_pq_r`` (run 050). The integration notes must state the
+same bump pattern for the top level.
+
+Spare grid
+~~~~~~~~~~
+
+Release 2.1's places were laid out for the larger outline, so release 4.0
+puts its spare groups on a grid of its own. ``scripts/spare_grid.py``
+writes ``flow/spare_places.txt`` from the global placement (``make
+spare-grid``), in release 3.1's format of one group a line with its middle
+and its clock domain, and marks it as generated. It replaces
+``scripts/spare_places.py`` and ``make spare-places``. The spare stage,
+the group contents and the spare check are release 3.1's, and the spare
+flops are built into the clock tree as in release 3.1. The grid follows
+these rules:
+
+- The core is cut into tiles of at most 12 um in both directions, here 13
+  by 7 tiles of 11.84 by 10.99 um, with a group in the middle of each.
+- A point within 2 um of a memory's halo is dropped, so that each group and
+  its flop pack into the rows beside it.
+- A channel between memories that no grid column reaches gets a column of
+  its own on the grid's rows, here the curve channel at x 106.1 um.
+- Every free point of the core must lie within 14 um of a group's middle,
+  which leaves 3 um of the 17 um bound for a group's own spread. The
+  generator fails otherwise.
+- ``axi_clk`` gets groups in proportion to its flops, at least one, chosen
+  by the share of ``axi_clk`` flops among each group's 12 nearest and then
+  by distance to those flops' middle. The rest are on ``clk``.
+
+.. list-table:: Spare figures (run 049 unless given)
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 3.1 (runs 043 to 045)
+   * - Groups
+     - 60, of them 3 on ``axi_clk`` (groups 48, 53 and 58, all in the curve
+       channel), 57 on ``clk``
+     - 84 at release 2.1's places, 2 on ``axi_clk``
+   * - Spare cells
+     - 900
+     - 1,260
+   * - Largest distance from a free point to a group's middle
+     - 9.76 um, at most 14 (run 048)
+     - no such rule
+   * - Spare flops on ungated leaves
+     - 60 on 26 leaves
+     - 84 on 35 leaves
+   * - Spare flops from their group's place
+     - at most 0.92 um
+     - at most 0.94 um
+   * - Largest distance from a function cell to a spare gate of each kind,
+       and to a spare flop
+     - 15.20 um and 13.28 um, at most 17
+     - 16.39 um and 14.53 um
+
+The ``axi_clk`` share is 273 of 4,789 flops, which gives 3 of the 60
+groups. A majority vote among each group's nearest flops, which release
+2.1's rule used, had given 1 or 2 depending on the placement (run 048).
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has release 3.1's structure: the memory clock gates on a branch of
+their own at the root with BUFx12f buffers, the register trees built with a
+skew bound of 15 ps, and the spare flops as sinks of ungated leaves. The
+tree stage's settings are release 3.1's. ``make layout`` built the tree,
+routed and ran the Vt recovery and the ECO on trial C (run 049):
+
+.. list-table:: Clock tree on the placement's estimate (run 049)
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 3.1 (runs 044 and 045)
+   * - ``clk`` sinks, buffers, levels
+     - 4,573, 347, 8
+     - 4,598, 354, 7
+   * - ``axi_clk`` sinks, buffers, levels
+     - 276, 64, 9
+     - 275, 59, 8
+   * - Memory branch
+     - 7 buffers and 2 BUFx4 delay buffers
+     - 8 buffers, no delay buffer
+   * - Memories against their earliest driver at FF (flow estimate)
+     - -5.8 to -15.2 ps
+     - -11.6 to -19.9 ps
+   * - Memories against their drivers' mean at SS (flow estimate)
+     - -20.1 to -29.7 ps
+     - -30.5 to -38.1 ps
+   * - Hold at the memory input pins before repair, worst
+     - -21.9 ps
+     - -14.2 ps
+   * - Hold buffers from the tree stage and routing
+     - 2,646 and 569, 3,215 in all
+     - 2,154 and 543, 2,697 in all
+
+The smaller outline holds the same sinks closer together, but the tree
+builder made each tree one level deeper. The memory branch came out
+36.6 ps ahead of the earliest driving register at FF, so the delay loop
+kept two BUFx4 at its root and stopped with the latest memory 5.8 ps
+ahead, just over the 5 ps margin. The memories now lead their drivers'
+mean at SS by 20 to 30 ps instead of 30 to 38 ps, and their input hold
+before repair reads down to -21.9 ps. The tree and routing stages put in
+518 more hold buffers than release 3.1's. How many of them serve the
+memory inputs was not counted.
+
+.. list-table:: Final layout on the flow's extraction (run 049)
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 3.1 (run 045)
+   * - Mean register arrival of ``clk`` at SS, TT, FF
+     - 239.14, 174.13, 137.45 ps
+     - 217.97, 158.24, 124.79 ps
+   * - ``clk`` spread and port skew at SS
+     - 10.12 and 5.79 ps
+     - 10.39 and 5.16 ps
+   * - Mean register arrival of ``axi_clk`` at SS, TT, FF
+     - 250.72, 184.30, 146.01 ps
+     - 225.88, 167.14, 133.05 ps
+   * - Signal wire and vias
+     - 175,475 um, 326,768
+     - 172,096 um, 323,949
+   * - Setup at SS after routing, ``clk`` and ``axi_clk``
+     - +31.2, +232.2 ps
+     - +38.2, +280.6 ps
+   * - Hold after routing at SS and FF, ``clk``
+     - +19.9, +6.9 ps
+     - +20.0, +6.6 ps
+   * - Setup at SS and hold at FF after the recovery and the ECO
+     - +15.3, +7.3 ps
+     - +15.05, +6.59 ps
+   * - SLVT, LVT and RVT of the function's cells after the recovery
+     - 15.92%, 45.46%, 38.62% of 34,691
+     - 16.71%, 45.06%, 38.23% of 34,231
+   * - Cells' TT leakage before and after the recovery
+     - 133.4 and 72.0 uW (71.8 without spares)
+     - 117.7 and 71.4 uW
+
+The mean ``clk`` arrival at SS is about 21 ps later than release 3.1's,
+from the extra tree level. The top level balances its tree against the new
+abstract in any case, and the hand-off views carry the new arrivals. The
+ECO found nothing to repair. The final DEF has 35,591 placed cells (34,691
+function and 900 spare), its SHA-256 is 9871176a and the netlist's
+8c5757e6. The scan stitch built 9 chains of 4,785 flops, 8 on ``clk`` of
+564 or 565 and one on ``axi_clk`` of 271.
+
+Utilization bounds
+~~~~~~~~~~~~~~~~~~
+
+The 53% starting utilization target set the outline of releases 1.0 to
+3.1, and it stays a target. Release 4.0 misses it by design. The
+synthesized cells with their scan flops (4,603.0 um2), the taps
+(65.5 um2) and the memories (3,013.2 um2) fill 64.9% of 11,842.6 um2 (run
+048), and a 53% start would need about 14,490 um2, more than release
+3.1's outline. The
+floorplan check reports the start against 53% (+11.9 points, run 048),
+``signoff/pending`` holds the row ``floorplan:start_utilization`` (a row
+of the project's own key), and the README lists it as missed with its
+figure and its cause, the smaller outline.
+
+The floorplan check (``scripts/check_floorplan.py``) bounds utilization by
+the chosen trial's figures, so that a change that crowds the floorplan
+fails in CI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - Start, the netlist after the scan swap with taps and memories
+     - at most 65.5%
+     - trial C's 64.9% and 0.6 points for a netlist that gains a few dozen
+       cells
+   * - Placed
+     - at most 67.2%
+     - trial C's 66.6% and the same 0.6 points
+   * - Routed, with spares and without fill (``--routed`` only)
+     - at most 70.3%
+     - run 049's routed layout, 69.7% with its spares, and the same
+       0.6 points
+
+The macro rules of section Floorplan hold with the new widths, which are a
+map channel of at least 15.47 um between memory edges, a curve channel of
+at least 18 um, and 16 um from the west and east edges. The check passed
+on the layout of run 049.
+
+The routed bound comes from release 4.0's own routed layout. The router
+reports 8,256 um2 after routing, 69.7% of the core (run 049, release 3.1:
+8,253 um2 at 58.9%). From placement to routing release 4.0 grew by about
+370 um2, 3.1 points of its core, where release 3.1's 1.9 points were about
+270 um2 of a larger one, so a bound of the placed bound plus release 3.1's
+growth would sit under the layout that routed with no violation. ``make
+own-checks`` runs the check on the placed DEF, and the routed bound applies
+only when you give ``--routed``.
+
+Sign-off
+~~~~~~~~
+
+``signoff/margay_pqe.toml`` keeps the locked limits, whose outline goal is
+now ``die_area_um2`` at most 11,910 um2. Its ``[frozen]`` table compares
+the ports and the pin order with release 3.1's final DEF, which ``make``
+rebuilds from commit 4dc377c and checks by its SHA-256 (94ee1259) before
+the sign-off runs (``RELEASE_3_1_CHECKED`` in the Makefile). The pins'
+places, the outline and the M9 straps change by design, and the table
+gives that reason. Goals hold ``power_mw`` at 57.0 mW, ``clock_skew_ns`` at
+0.01395 ns and ``port_skew_ns`` at 0.00896 ns. The configuration adds the
+two pin faults of the floorplan check (verification plan, section Planted
+faults).
+
+Run 050 is the whole sign-off of release 4.0 with the record written, on
+the layout of commit e69f897 and the configuration of commit a41c7ec. It
+gave SIGNOFF PASS with 30 checks passed, and all 30 planted faults were
+caught, the two pin faults among them. The antenna, rebuilt and levels
+checks do not apply, and the record wrote 19 figures to
+``runs/signoff.csv`` without comparing them.
+
+.. list-table:: Release 4.0 beside release 3.1 (runs 050 and 045)
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 3.1
+   * - ``frozen``, ports and pin order against release 3.1's final DEF
+     - 2 of 2, no change to the ports or the pin order (against the DEF
+       rebuilt in run 047)
+     - ports, pins, pin order, outline and M9 against release 3.0's final
+       DEF, 5 of 5
+   * - Outline, ``die_area_um2``
+     - 11,842.6 um2
+     - 14,011.4 um2
+   * - Setup at SS, ``func`` and ``shift``
+     - +20.5, +242.8 ps
+     - +20.9, +244.5 ps
+   * - Hold at SS, TT, FF
+     - +20.3, +11.2, +7.2 ps
+     - +20.4, +11.8, +6.4 ps
+   * - Clock skew and port skew
+     - 12.08 and 6.39 ps
+     - 11.57 and 5.77 ps
+   * - ``power_mw`` at TT on the workload
+     - 51.10 mW
+     - 51.06 mW
+   * - IR drop, VDD and VSS
+     - 2.50% and 1.04%
+     - 2.10% and 1.57%
+
+These remain open:
+
+- The starting utilization of 64.9% misses the 53% target, by design.
+- No make target applies the floorplan check's routed bound of 70.3%
+  (see Utilization bounds).
+- The mean ``clk`` arrival is about 21 ps later than release 3.1's, from
+  one more tree level. On the sign-off's parasitics ``clk`` arrives
+  20.7 ps later at SS and ``axi_clk`` 24.2 ps later (runs 050 and 045).
+- The tree and routing put in 3,215 hold buffers against 2,697, and the
+  cells leak 133.4 uW before the recovery against 117.7 uW.
+- The memories lead their drivers' mean at SS by 20 to 30 ps on the
+  flow's estimate and by 20.4 to 30.3 ps on the sign-off's parasitics (run
+  050), while the rule at FF leaves no room to delay them further.
+- Carried from release 3.1: the sign-off counts the memories' power twice,
+  the spare reach rule stays open (design review, finding SP3), DRC runs on
+  a sample of windows, the memories have no GDS, the ``rtl`` check rests
+  partly on random cycles, and the reuse of curve and PQ words is not
+  taken.
+
 Hand-off views
 --------------
 
@@ -2337,26 +3041,41 @@ the tool behind each target. You run:
      - the spread and port skew of each clock and each register's arrival
        on the final layout at SS, TT and FF, on the flow's extraction, in
        ``build/flow/clock_figures.txt``
-   * - ``make spare-places``
-     - ``flow/spare_places.txt`` from release 2.1's spare list, which the
-       rebuilt tree of release 2.2 holds, with each group's domain
+   * - ``make pin-places``
+     - ``flow/pins.tcl`` from release 3.1's final DEF, which it rebuilds and
+       checks first, and the DEF of the floorplan with its power grid
+   * - ``make spare-grid``
+     - ``flow/spare_places.txt`` from the global placement, the groups on a
+       grid of the outline clear of the memories, with each group's domain
+   * - ``make ir-trial``
+     - the static IR estimate of the placed design on its grid and feed
+       points, with each instance's power from the sign-off run in
+       ``IR_POWER`` and the memories' stated power, in ``build/flow/ir``
+   * - ``make pin-table``
+     - ``doc/pins.rst``, the edge, layer and place of every signal pin of
+       the final DEF, for the integration notes
    * - ``make handoff``
      - the hand-off views, reports, spare list and scan chain list in
        ``build/handoff``
    * - ``make layout``
      - ``ci-flow``, ``gds``, the spare list, ``clock-figures`` and
-       ``handoff``, which is everything of release 3.1 from a clean
+       ``handoff``, which is everything of release 4.0 from a clean
        checkout
+   * - ``make release-3.1-layout``
+     - release 3.1's layout from its commit (4dc377c) in
+       ``build/release-3.1/src``, and the check of its final DEF's SHA-256
+       (94ee1259) that the pin places and the pin comparison need
    * - ``make release-3.0-layout``
      - release 3.0's layout from its commit (f631fb5) in
        ``build/release-3.0/src``, and the check of its final DEF's SHA-256
-       (5872c5d0) that the drop-in check needs
+       (5872c5d0), which release 3.1's drop-in check compared with
    * - ``make release-2.2-layout``
      - release 2.2's layout from its commit (6cf1367) in
        ``build/release-2.2/src``, and the check of its final DEF's SHA-256
-       (8a4e8b56), for the spare places and the proof of release 2.2
+       (8a4e8b56), for the proof of release 2.2 (and, up to release 3.1,
+       the spare places)
    * - ``make signoff``
-     - ``release-3.0-layout`` and ``layout``, then the whole sign-off run
+     - ``release-3.1-layout`` and ``layout``, then the whole sign-off run
        and ``make own-checks``
    * - ``make own-checks``
      - the four-state reset check, the scan shift, the clock gating check on
@@ -2382,31 +3101,35 @@ the tool behind each target. You run:
      - the reach of each spare kind on the tightest control paths, and the
        delays of the spare kinds at SS and FF
    * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
-       ``make release-2.1``, ``make release-2.2``, ``make release-3.0``
-     - release 1.0, 1.1, 2.0, 2.1, 2.2 or 3.0 extracted from its commit
-       (a126cda, 6f05d28, 782ee69, baebb12, 6cf1367, f631fb5) into
-       ``build/release-R/src``, where the lines of its own ``make signoff``
-       recipe and its ``make handoff`` run against the lock in force at its
-       release, and its final DEF compared with the release's recorded
-       SHA-256 (364a01a1, f453c8fa, d4b0a2a9, ae6f5675, 8a4e8b56,
-       5872c5d0). It fails plainly, before any sign-off, when the commit or
-       that lock is not found.
+       ``make release-2.1``, ``make release-2.2``, ``make release-3.0``,
+       ``make release-3.1``
+     - release 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 or 3.1 extracted from its
+       commit (a126cda, 6f05d28, 782ee69, baebb12, 6cf1367, f631fb5,
+       4dc377c) into ``build/release-R/src``, where the lines of its own
+       ``make signoff`` recipe and its ``make handoff`` run against the
+       lock in force at its release, and its final DEF compared with the
+       release's recorded SHA-256 (364a01a1, f453c8fa, d4b0a2a9, ae6f5675,
+       8a4e8b56, 5872c5d0, 94ee1259). It fails plainly, before any
+       sign-off, when the commit or that lock is not found.
    * - ``make layout-picture``
-     - ``doc/layout.png``, release 3.1 drawn from the GDS with the cell rows
-       and signal wires dimmed, the memories outlined and named, and the
-       spare cells and the memories' clock branch marked
+     - ``doc/layout.png``, release 4.0 drawn from the GDS with the cell rows
+       and signal wires dimmed, the memories outlined and named, the spare
+       cells and the memories' clock branch marked, and the signal pins
+       marked by interface on their edges
    * - ``make pictures``
      - the placement picture and the congestion map in
        ``build/flow/pictures``
    * - ``make feed-points``
-     - ``flow/power_sources.toml`` from the built grid
+     - ``flow/power_sources.toml`` from the built grid, on the bump pattern
+       that it derives from the outline
 
 A stage is redone only when the content of its inputs changes, and
 placement is redone when ``flow/pins.tcl`` changes. Add
 ``POLY_ARG_WIDTH=N`` to try another polynomial argument width without
 changing the RTL's default. In run 007 (release 1.0), ``make layout`` took
 4 min 41 s from a clean build folder, with four threads for each stage and
-eight for routing and the ECO.
+eight for routing and the ECO. Release 4.0's layout, its GDS, clock
+figures and hand-off views took 8 min 38 s (run 049).
 
 The placement checks fail on a warning while the constraints are read
 (such as a name that matches nothing), on any problem that ``check_setup``
@@ -2421,8 +3144,9 @@ What was run
 Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
 it with the record written. Release 2.1's come from runs 023 and 024,
-release 2.2's from runs 028 to 032, release 3.0's from runs 033 to 041 and
-release 3.1's from runs 042 to 045.
+release 2.2's from runs 028 to 032, release 3.0's from runs 033 to 041,
+release 3.1's from runs 042 to 046 and release 4.0's from runs 047 to
+050.
 
 .. list-table::
    :header-rows: 1
@@ -2600,5 +3324,35 @@ release 3.1's from runs 042 to 045.
        of port skew, 51.06 mW at TT on the workload, +20.9 ps of setup at
        SS and +6.4 ps of hold at FF, 27 of 27 planted faults caught (run
        045). The spare check passed on this layout, and the memory arrival
-       check on the flow's extraction of it; no run record yet holds the
-       whole of ``make own-checks`` on it
+       check on the flow's extraction of it. ``make own-checks`` passed in
+       whole on its rebuild from commit 4dc377c, which gave the same final
+       DEF (run 047)
+   * - release 3.1 rebuilt from its commit (``make release-3.1``) for
+       release 4.0's pin places and pin comparison
+     - release 3.0's final DEF (5872c5d0) inside the rebuild and release
+       3.1's (94ee1259) bit for bit, SIGNOFF PASS with 31 checks against
+       release 3.1's lock, ``make own-checks`` and ``make handoff`` passed
+       (run 047). The pin file names its reference's SHA-256, 94ee1259,
+       release 3.1's
+   * - floorplan trials of release 4.0, from synthesis to detailed
+       placement, with the global route, congestion map and IR estimate
+     - three trials; C taken with no overflow, 28 tiles over 60% (the
+       busiest 86%), +34.6 ps of setup at SS and an IR estimate of 2.57%
+       on VDD; trial A's full layout left 123 router violations at edge
+       pins, which the pin clearances removed (run 048)
+   * - clock tree, routing, Vt recovery and ECO of release 4.0
+     - no router violations, +15.3 ps of setup at SS and +7.3 ps of hold
+       at FF on the flow's extraction after the ECO, 15.92% SLVT and
+       38.62% RVT, 72.0 uW of cell leakage; xprop, scan shift, clock
+       gating, floorplan, Vt mix, leakage, spare, reuse bench and memory
+       clock checks passed by hand; the memory arrival and hand-off checks
+       need the sign-off's parasitics and were left to run 050 (run 049)
+   * - whole sign-off of release 4.0, with ``--record``
+     - SIGNOFF PASS, 30 checks, ``frozen`` 2 of 2 against release 3.1's
+       final DEF, ``goals`` 9 of 9 with 11,843 um2 of die area, 12.08 ps of
+       clock skew and 6.39 ps of port skew, 51.10 mW at TT on the workload,
+       2.50% of IR drop on VDD and 1.04% on VSS, +20.5 ps of setup at SS
+       and +7.2 ps of hold at FF, 30 of 30 planted faults caught (run
+       050). The memory arrival, hand-off and memory power checks passed
+       on its parasitics, and the other own checks on the same layout in
+       run 049

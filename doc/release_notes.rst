@@ -1,6 +1,349 @@
 Margay-PQE release notes
 ========================
 
+Release 4.0
+-----------
+
+Release 4.0 is an area derivative of release 3.1 (commit 4dc377c). It has
+release 3.1's RTL, function, locked bench, clocks, uncertainty, port
+budgets, latency of 29 cycles and targets, in a 2:1 outline of
+153.90 x 76.95 um, 285 rows of 2,850 sites and 11,842.6 um2, 15% smaller
+than release 3.1's 167.40 x 83.70 um. That outline is the largest on whole
+rows and sites within the specification's outline goal of 11,910 um2,
+which the locked limits now hold. Firmware sees release 3.1, and so
+release 2.2. Release 4.0 is not a drop-in for release 3.1. Its abstract,
+its pin places and its supply pattern are new, while every signal pin
+keeps its edge, its layer and its order along the edge. The integration
+notes say what the top level must take in again. The whole sign-off run
+050 with ``--record`` on the layout of commit e69f897 gave SIGNOFF PASS
+with 30 checks. The ``frozen`` check passed with 2 of 2 items against
+release 3.1's final DEF, all 9 goals were met (11,843 um2 of die area
+against 11,910 um2) and all 30 planted faults were caught.
+
+Floorplan
+~~~~~~~~~
+
+The nine memories stand in one row on the north edge, flush with it
+(y = 34.94 um, on the M4 pitch), in data-flow order from west to east: the
+four map banks in pairs, the two curve banks, and the three PQ tables
+stacked against the odd curve bank's back with their pins east. At release
+3.1's rules the row sums to 158.96 um (a 16 um west margin, 72.96 um of
+memories, three 18 um pin channels and 16 um east of the PQ tables) against
+153.90 um. The 5.06 um comes from the two map channels, which narrow from
+18 to 15.47 um, 2.53 um each. A map channel serves about 150 pins, which
+need about 9.2 um of M5 tracks, and the curve channel 278, at a mouth that
+was expected to be the busiest, so the curve channel keeps 18 um. Moving
+the PQ tables to the east edge would lengthen the row by 2 um and cover the
+M4 pixel-out pins, so they stay where they are. Below the memories and
+their 2 um halos the band for the datapath holds 122 rows (32.94 um), where
+release 3.1 has 146.
+
+Three floorplans were taken through synthesis, detailed placement, the
+global route of ``make pictures``, the congestion map and a static IR
+estimate (run 048). Trial A is the floorplan above with the first pin
+generator, trial B moves 2 um from the west margin to the curve channel,
+and trial C is A with the pins kept clear of the supply at the edges.
+Trial A's full layout left 123 router violations, all at edge pins: with
+285 rows the top rail is VDD and VDD's M5 straps reach the north edge, and
+the first M5 strap near the west edge is VSS with via stacks to every VSS
+rail. C routed with none and was chosen. B gave more busy tiles and less
+slack than A and C. The congestion map now takes a memory's blocked M2 to
+M4 tracks off a tile by the area that the memory covers. The plan
+forecast 80 to 150 tiles over 60% of their tracks and the busiest near
+90%, which the trials stayed well under:
+
+.. list-table:: Floorplan trials at placement (run 048)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (run 043's placement)
+     - A
+     - B
+     - C (chosen)
+   * - Start utilization
+     - 55.0%
+     - 64.9%
+     - 64.9%
+     - 64.9%
+   * - Placed utilization
+     - 57%
+     - 66.8%
+     - 66.6%
+     - 66.6%
+   * - Global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Tiles over 60% of their tracks, busiest tile
+     - 20, 72%
+     - 32, 77%
+     - 35, 84%
+     - 28, 86%
+   * - Worst setup at SS after placement, ``clk``
+     - +37.6 ps
+     - +54.8 ps
+     - +31.2 ps
+     - +34.6 ps
+   * - Static IR estimate, VDD and VSS
+     - 2.16%, 1.66%
+     - 2.57%, 1.35%
+     - 2.57%, 1.35%
+     - 2.57%, 1.35%
+
+C's busiest tiles lie at the channel mouths along the memories' lower
+edge, one tile at 86% at x = 61.6 um beside the second map channel and
+79% at the curve channel. The floorplan check holds the outline to
+exactly 153.900 x 76.950 um and bounds the start at 65.5% and the
+placement at 67.2%, C's figures plus 0.6 points for a netlist that gains a
+few dozen cells.
+
+Pins, supply and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pin_places.py`` writes ``flow/pins.tcl`` from release 3.1's final
+DEF and the new power grid (``make pin-places``). Each of the 306 signal
+pins keeps its release 3.1 edge and layer (183 north and 21 south on M5, 63
+west and 39 east on M4) and its place in the order along the edge. North
+pins stay in their free stretch between memories, at the same share of it,
+and the nine AXI pins that release 3.1 had over the even curve bank move to
+the curve channel. The other edges are scaled. Pins keep 2 um from a
+memory's side and two tracks apart. They stand 0.1 um clear of supply
+straps on their layer that reach within 0.5 um of the edge and 0.08 um
+clear of supply vias within 1 um of it, which moved 159 pins by at most
+3.4 um against trial A. ``pix_in_valid``, ``pix_in_eol`` and ``pix_in_sof``
+follow the top ``pix_in_data`` pin within 0.58 um. ``scripts/pin_table.py``
+writes the integration notes' pin table, ``doc/pins.rst``, from the final
+DEF (``make pin-table``).
+
+``flow/pdn.tcl`` is unchanged and lays out release 3.1's grid over the new
+outline, with 26 VDD and 25 VSS straps on M9 (run 049).
+``flow/feed_points.tcl`` derives the bumps from the outline: a column
+every 30 um with the rails in turn, a row every 60 um starting with the
+other rail, five columns and two rows centred, then shifted east by
+0.75 um, the least step that puts three straps of its own rail under every
+16 um pad. Each rail has five bumps, one or more in every quarter of the
+block, and 75 feed points in ``flow/power_sources.toml``. A first centred
+pattern without that shift covered only two VDD straps a pad and read
+2.86% on VDD. ``flow/ir_trial.tcl`` (``make ir-trial``) solves both rails
+on a placed database with a sign-off run's instance powers and the stated
+memory power. It reads 2.16% and 1.66% on release 3.1's placement, whose
+sign-off read 2.10%, and 2.57% and 1.35% on release 4.0's, with the worst
+VDD point at the PQ tables, 30 um from the nearest VDD bump of the north
+row (run 048).
+
+``scripts/spare_grid.py`` writes ``flow/spare_places.txt`` from the global
+placement (``make spare-grid``): 60 groups on a 13 by 7 grid of 11.84 by
+10.99 um, clear of the memories and their halos by 2 um, and a column down
+the curve channel at x = 106.1 um, with every free point of the core
+within 9.76 um of a group's middle (the script's bound is 14 um). The
+AXI clock has 273 of the 4,789 flops and gets 3 groups in proportion
+(48, 53 and 58, in the curve channel nearest the AXI flops), and ``clk``
+the other 57. The groups are built into the tree as in release 3.1, 60
+flops on 26 ungated leaves (run 049).
+
+Clock tree, routing and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's stages and settings are release 3.1's (run 049). The ``clk``
+tree came out one level deeper, and its mean register arrival at SS rose
+by about 21 ps on the flow's extraction. The memory branch came out
+36.6 ps ahead of the earliest driving register at FF, so the delay loop
+kept two BUFx4 at its root and stopped with the latest memory 5.8 ps
+ahead, against a margin of 5 ps. The memories' input hold before repair
+fell to -21.9 ps (release 3.1: -14.2 ps). Routing closed with no violation.
+The Vt recovery took setup at SS from +31.2 to +15.3 ps, its floor being
+15 ps, and the ECO stage found nothing to repair.
+
+.. list-table:: Figures of release 4.0 (run 050 unless given) against release 3.1 (run 045 unless given)
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 3.1
+   * - Outline
+     - 153.90 x 76.95 um, 11,842.6 um2, 285 rows
+     - 167.40 x 83.70 um, 14,011.4 um2, 310 rows
+   * - Setup at SS, ``func`` and ``shift``
+     - +20.5, +242.8 ps
+     - +20.9, +244.5 ps
+   * - Hold at SS, TT and FF
+     - +20.3, +11.2, +7.2 ps
+     - +20.4, +11.8, +6.4 ps
+   * - Latency, throughput on the workload
+     - 29 cycles, 1,247.7 Mpix/s
+     - 29 cycles, 1,247.7 Mpix/s
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 237.41, 248.75 ps
+     - 216.73, 224.53 ps
+   * - Clock skew, port skew (goals: at most 13.95, 8.96 ps)
+     - 12.08, 6.39 ps
+     - 11.57, 5.77 ps
+   * - Mean, spread and port skew of ``clk`` at SS on the flow's
+       extraction
+     - 239.14, 10.12, 5.79 ps (run 049)
+     - 217.97, 10.39, 5.16 ps
+   * - ``clk`` tree: sinks, buffers, levels
+     - 4,573, 347, 8 (run 049)
+     - 4,598, 354, 7
+   * - ``axi_clk`` tree: sinks, buffers, levels
+     - 276, 64, 9 (run 049)
+     - 275, 59, 8
+   * - Memory branch
+     - 7 buffers and 2 delay buffers (run 049)
+     - 8 buffers
+   * - Memory clock pins against their earliest driving register at FF
+     - 5.8 to 15.2 ps ahead on the flow's extraction (run 049), 6.6 to
+       17.6 ps ahead on the sign-off's parasitics
+     - 11.6 to 19.7 ps ahead, on the sign-off's parasitics
+   * - Power at TT on the workload, as the sign-off counts it (estimate)
+     - 51.10 mW, the memories 33.34 mW of it (limit 57.0 mW)
+     - 51.06 mW, the memories 33.33 mW of it
+   * - Static IR drop on VDD and VSS (estimate)
+     - 2.50% (17.5 mV), 1.04%
+     - 2.10% (14.7 mV), 1.57%
+   * - Utilization at the start, placed, after routing as the router
+       reports it
+     - 64.9%, 66.6% (run 048), 70% (run 049)
+     - 55.0%, 57% (run 043), 59%
+   * - Cells placed
+     - 35,591 (34,691 and 900 spares) (run 049)
+     - 35,491 (34,231 and 1,260 spares)
+   * - Hold buffers
+     - 3,215 (run 049)
+     - 2,697
+   * - Signal wire, vias
+     - 175,475 um, 326,768 (run 049)
+     - 172,096 um, 323,949
+   * - SLVT and RVT share of the function's cells
+     - 15.92%, 38.62% (run 049)
+     - 16.71%, 38.23%
+   * - TT leakage of the cells before and after the recovery
+     - 133.4, 72.0 uW (ceiling 83.8 uW) (run 049)
+     - 117.7, 71.4 uW
+   * - Scan flops
+     - 4,785 in 9 chains (run 049)
+     - 4,785 in 9 chains
+   * - Spare groups, largest distance to a spare gate and a spare flop
+     - 60, 15.20 um, 13.28 um (run 049)
+     - 84, 16.39 um, 14.53 um
+   * - Coverage of lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants caught, all and control logic
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ``rtl`` compare points on random cycles
+     - 695 of 14,941
+     - 696 of 14,941
+   * - Own checks planted with faults
+     - 30 of 30 caught
+     - 28 of 28 caught (run 046)
+
+Tools
+~~~~~
+
+Release 4.0 adds these targets. Each generator's output is committed with
+it and says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make pin-places``
+     - ``flow/pin_places.py`` writes ``flow/pins.tcl`` from release 3.1's
+       final DEF and the floorplan's power grid
+   * - ``make pin-table``
+     - ``scripts/pin_table.py`` writes ``doc/pins.rst`` from the final DEF
+   * - ``make spare-grid``
+     - ``scripts/spare_grid.py`` writes ``flow/spare_places.txt`` from the
+       global placement
+   * - ``make ir-trial``
+     - ``flow/ir_trial.tcl`` estimates the static IR drop of a placed
+       database on the committed feed points
+   * - ``make release-3.1``
+     - rebuilds release 3.1 from commit 4dc377c against its own lock and
+       compares its final DEF with the recorded one (SHA-256 94ee1259).
+       ``make release-3.1-layout`` builds that layout alone, for the
+       ``frozen`` check and the pin generator.
+
+``flow/feed_points.tcl`` writes ``flow/power_sources.toml`` from the power
+grid (``make feed-points``).
+
+Views
+~~~~~
+
+``make handoff`` writes the same views as release 3.1 into
+``build/handoff/``, by the same scripts, from the flow's final layout. The
+abstract has the new outline, pins and M9 straps, the spare list holds 60
+groups, and the integration notes carry the pin table. The sign-off's
+``frozen`` check compares the layout with release 3.1's final DEF, which
+``make`` rebuilds from commit 4dc377c and checks by SHA-256 first, and
+keeps only the ports and the pin order, because the pin shapes, the
+outline and M9 change by design. In run 050 the ``frozen`` check passed
+with no change to the ports or the pin order, and ``make handoff-check``
+passed on release 4.0's views, each timing view within 2.0 ps of the
+netlist timed flat on the hand-off parasitics.
+
+Missed by design
+~~~~~~~~~~~~~~~~
+
+Requirement 9's starting utilization of 53%, which set the outline of
+releases 1.0 to 3.1, stays a target, and release 4.0 misses it. The
+outline gives release 3.1's cells, taps and memories (7,682 um2) 64.9% at
+the start, 11.9 points over the target (run 048). The floorplan check
+reports the figure against 53%, and ``signoff/pending`` lists it under
+``floorplan:start_utilization``.
+
+Known limits
+~~~~~~~~~~~~
+
+- The ``clk`` tree is one level deeper than release 3.1's and reaches the
+  registers about 21 ps later at SS on the flow's extraction (run 049)
+  and 20.7 ps later on the sign-off's parasitics (run 050), so
+  the top level must balance its clocks again, as it must anyway for the
+  new abstract.
+- The tree and routing stages put in 3,215 hold buffers against release
+  3.1's 2,697, and the cells leak 133.4 uW before the recovery against
+  117.7 uW (run 049). How many of the added buffers serve the memory
+  inputs was not counted, and the causes of the higher leakage were not
+  split up. After the recovery the cells leak 72.0 uW, under the ceiling.
+- The memories still lead the mean of the registers that drive them, by
+  20.1 to 29.7 ps at SS on the flow's extraction (run 049) and 20.4 to
+  30.3 ps on the sign-off's parasitics (run 050), and are not centred on
+  them.
+- The floorplan trials varied the channel widths only. None changed the
+  memories' order or put memories on the south edge.
+- The limits of release 3.1 carry over: the sign-off counts the memories'
+  power twice, no spare grid meets the plan's reach for the tightest
+  control paths, the DRC deck samples windows of the die, the memories have
+  no layout in the GDS, the ``rtl`` check covers part of its compare
+  points by random cycles rather than by proof, and the curve banks and PQ
+  tables do not reuse a held word.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it did
+   * - 047
+     - rebuilt release 3.1 from commit 4dc377c (``make release-3.1``),
+       its final DEF bit for bit, with SIGNOFF PASS against its own lock
+   * - 048
+     - floorplan trials A, B and C through placement, C chosen
+   * - 049
+     - clock tree, routing, Vt recovery and ECO on trial C, and the own
+       checks on the final layout
+   * - 050
+     - the whole sign-off with ``--record`` on release 4.0's layout
+   * - 051
+     - the release run with ``--release`` on the release commit, the
+       rebuild from a clean clone and CI, still to come
+
 Release 3.1
 -----------
 

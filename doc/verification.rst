@@ -10,9 +10,16 @@ Expected codes come from the reference model, through the vector files in
 The bench needs no parameter override, DPI call, file write or reference into
 the design, so it runs unchanged on the RTL and on netlists.
 
-The bench and its ``tb/pending`` are locked. Release 3.1 has release 3.0's
-RTL and runs its benches unchanged, and adds a check of each memory's clock
-arrival on the final layout (section Release 3.1). Release 3.0 runs release
+The bench is locked. From release 2.0 to release 3.1 the locked
+``tb/pending`` beside it held one row, ``*``, which let any item stand
+open. Release 4.0 drops that file, because the sign-off reads one list of
+open items, and ``signoff/pending`` holds them alone. Release 4.0 has
+release 3.1's RTL and runs its benches and checks unchanged on a layout in a smaller
+outline, with two more items in the floorplan check and failure checks in
+the scripts that derive its pins, feed points and spare grid (section
+Release 4.0). Release 3.1 has release 3.0's RTL and runs its benches
+unchanged, and adds a check of each memory's clock arrival on the final
+layout (section Release 3.1). Release 3.0 runs release
 2.2's bench unchanged, which is release 2.1's bench with the checks of
 MAP_STALE added (section Release 2.2: MAP_STALE), and adds a bench of its
 own for the reuse of a held map word (section Release 3.0). Release 2.0
@@ -539,8 +546,9 @@ spares, which up to release 3.0 came from the post-route spare stage and
 from release 3.1 is the flow's own (``build/flow``). The checks judge the
 function's cells and flops and count the spare cells apart. The results in
 the table are release 2.1's, where every one passed in run 024. Release
-3.0's follow it, and release 3.1 adds the memory arrival check and changes
-the spare check (section Release 3.1).
+3.0's follow it, release 3.1 adds the memory arrival check and changes
+the spare check (section Release 3.1), and release 4.0 adds two pin items
+to the floorplan check and moves its bounds (section Release 4.0).
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +632,10 @@ clocks (section Release 3.0). Run 037 planted 21 of them and caught all 21.
 Three more were added while it ran, and run 038 planted all 24 and caught
 them; run 040 planted all 25 with the leakage ceiling's and caught them.
 Run 045 planted 27 and caught all 27. It had started before the memory
-arrival check's fault was added, so that fault has not yet been planted by
-a whole sign-off.
+arrival check's fault was added, so that fault was first planted by a
+whole sign-off in run 046. Release 4.0's configuration plants 30, release
+3.1's 28 and two of the floorplan check's pin items, and run 050 planted
+all 30 and caught them.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +669,17 @@ a whole sign-off.
    * - the east edge of the outline moved out by one site
      - floorplan
      - caught
+   * - ``map_data[0]`` moved along the north edge to a track about 3 um
+       east of ``u_map.u_map_eo``'s west side, in the placed DEF
+       (``floorplan_pin_over_memory``, release 4.0)
+     - floorplan, pins
+     - fails with ``stands where u_map.u_map_eo.u_macro meets the north
+       edge``; caught in run 050
+   * - ``pix_in_sof`` moved 20.16 um north along the west edge in the
+       placed DEF (``floorplan_pixel_control_apart``, release 4.0)
+     - floorplan, pins
+     - fails with ``the pixel-in controls reach ... um north of
+       pix_in_data, over 2.0 um``; caught in run 050
    * - group 3 clock gate enable widened by one stage, RTL and netlist
      - clock gating
      - caught (two faults)
@@ -681,7 +702,7 @@ a whole sign-off.
        (``memory_arrival_clock_delayed``, release 3.1)
      - memory arrival
      - fails with ``MEMORY ARRIVAL FAIL: u_pq_r.u_table.u_macro``; not in
-       run 045
+       run 045, caught in run 050
    * - the reset of ``map_fresh`` removed (release 2.2 on)
      - four-state reset
      - caught in run 030
@@ -707,16 +728,23 @@ tests, the four-state reset check, the sign-off command's ``lock``,
 through placement with the placement checks in both modes, the equivalence
 check of the placed netlist against the RTL and the floorplan check, the
 early sign-off of the placed design, and on the RTL the clock gating check,
-the map word reuse bench and the memory clock check.
+the map word reuse bench and the memory clock check. From release 4.0 the
+flow runs on the new outline, so the floorplan check holds the placement
+to 153.90 x 76.95 um with its pin items, and the early sign-off
+(``signoff run --early`` on ``build/flow/placed.def``) judges that
+placement.
 
-``make signoff`` first rebuilds release 3.0's layout from its commit and
-checks that its final DEF is release 3.0's (SHA-256 5872c5d0), because the
-sign-off's frozen check compares release 3.1 with it. It then builds
-release 3.1's layout to GDS with the spares in it, the clock figures and
-the hand-off views, runs the whole sign-off (``signoff run
-signoff/margay_pqe.toml -j 8``) and ``make own-checks``. Up to release 3.0
-the same target rebuilt release 2.2's layout (SHA-256 8a4e8b56) for the
-frozen check and added the spares after routing. Run 037 ran that sign-off
+``make signoff`` first rebuilds release 3.1's layout from commit 4dc377c
+and checks that its final DEF is release 3.1's (SHA-256 94ee1259), because
+the sign-off's frozen check compares release 4.0's ports and pin order
+with it and ``flow/pin_places.py`` takes the pins' edges and order from
+it. It then builds release 4.0's layout to GDS with the spares in it, the
+clock figures and the hand-off views, runs the whole sign-off (``signoff
+run signoff/margay_pqe.toml -j 8``) and ``make own-checks``. For release
+3.1 the same target rebuilt release 3.0's layout (SHA-256 5872c5d0) for
+the frozen check, and up to release 3.0 it rebuilt release 2.2's layout
+(SHA-256 8a4e8b56) for the frozen check and added the spares after
+routing. Run 037 ran that sign-off
 on release 3.0's first layout, with the record written: SIGNOFF PASS with
 30 checks, and all 21 planted faults caught, and run 038 was its release
 run and clean-clone rebuild on commit 7eb2d7c (SIGNOFF PASS with
@@ -733,8 +761,13 @@ checks, ``goals`` 9 of 9 and 27 of 27 planted faults caught. Its release
 run and clean-clone rebuild are run 046 on commit 4dc377c: SIGNOFF PASS
 with ``--release``, 31 checks, nothing open, 28 of 28 faults caught, and a
 clean clone that rebuilt release 3.0's and release 3.1's final DEFs bit for
-bit and passed every own check. Release 2.1's
-own runs are runs 024 and 026, release 2.2's runs 030 and 031.
+bit and passed every own check. Run 050 ran the whole sign-off on release
+4.0's layout (commit e69f897), with the record written: SIGNOFF PASS with
+30 checks, ``frozen`` 2 of 2 against release 3.1's final DEF, ``goals`` 9 of
+9 and 30 of 30 planted faults caught. Run 051, still to come, is release
+4.0's release run with ``--release`` on the release commit, its
+clean-clone rebuild and CI. Release 2.1's own runs are runs
+024 and 026, release 2.2's runs 030 and 031.
 
 Earlier releases are not built from this tree's sources. ``make
 release-1.0`` to ``make release-2.2`` extract commit a126cda, 6f05d28,
@@ -751,7 +784,11 @@ with every sign-off run and own check passing. ``make release-3.0`` does the
 same for commit f631fb5 against run 041's final DEF. In run 042 it rebuilt
 release 2.2's final DEF inside it and release 3.0's final DEF and netlist
 bit for bit, with SIGNOFF PASS (31 checks, 25 of 25 faults) and every own
-check passing.
+check passing. ``make release-3.1`` does the same for commit 4dc377c
+against the final DEF of runs 045 and 046 (SHA-256 94ee1259). In run 047
+it rebuilt release 3.0's final DEF inside it and release 3.1's final DEF
+bit for bit, with SIGNOFF PASS (31 checks against release 3.1's lock) and
+``make own-checks`` and ``make handoff`` passing.
 
 Releases 1.0 and 1.1
 --------------------
@@ -1360,13 +1397,198 @@ sign-off read 11.57 ps of clock skew and 5.77 ps of port skew, and the
 flow's figures on the same layout were a ``clk`` spread of 10.39, 11.58 and
 11.35 ps and a port skew of 5.16, 6.02 and 5.39 ps at SS, TT and FF.
 
-No run record yet holds the whole of ``make own-checks`` on release 3.1's
-layout. The spare check and the memory arrival check above were run on
-it.
+Run 047 ran the whole of ``make own-checks`` on release 3.1's layout,
+rebuilt from commit 4dc377c with the same final DEF, and every check
+passed. The spare check and the memory arrival check above were run on
+the layout of run 045 itself.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's RTL in an outline of 153.90 x 76.95 um, so
+the locked bench and every check of release 3.1 run on it unchanged, on
+the RTL and on the new layout's netlists. What is new is checked by two
+more items of the floorplan check and by the scripts that derive the pins,
+the feed points and the spare grid, each of which fails on its own output
+where that breaks the rule it implements. These checks are run on release
+4.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Check
+     - Design
+     - Result
+   * - locked bench, coverage and mutants (sign-off ``bench``,
+       ``coverage``, ``mutants``)
+     - RTL
+     - 12 runs passed, 29 cycles of latency and 1,247.7 Mpix/s, 100% of
+       737 lines and 250 branches, 29 of 30 mutants and 19 of 20 in
+       control logic caught (run 050)
+   * - locked bench (sign-off ``gatesim``)
+     - synthesized and final netlist
+     - 12 runs on each netlist, 24 items, passed (run 050)
+   * - map word reuse bench (``make reuse-bench``, ``make
+       reuse-bench-netlist``)
+     - RTL and final netlist
+     - passed (run 049)
+   * - memory clock check (``make memory-clocks``, ``make
+       memory-clocks-netlist``)
+     - RTL and final netlist
+     - passed (run 049)
+   * - clock gating check (``make gating``)
+     - RTL and final netlist
+     - passed (run 049)
+   * - equivalence (sign-off ``equiv`` and ``rtl``, and the equivalence
+       check of the placed netlist against the RTL in the flow and CI)
+     - synthesized, placed and final netlist
+     - ``equiv`` passed with 4,798 of 4,798 registers, and ``rtl`` with
+       4,103 of 4,798 registers' next states proved and 695 of 14,941
+       compare points on 20,000 random cycles of the curve blend (run
+       050). The flow's check proved the placed netlist equivalent to the
+       RTL (run 049).
+   * - scan shift (``make scan-shift``)
+     - every chain of the final netlist
+     - 9 chains, 4,785 flops, passed (run 049)
+   * - four-state reset (``make xprop``)
+     - RTL
+     - passed (run 049)
+   * - floorplan check (``make floorplan-check``), below
+     - placed design
+     - passed (run 049)
+   * - Vt mix and leakage (``make vt-mix``, ``make leakage``)
+     - final layout
+     - SLVT 15.92%, RVT 38.62%, cells 133.4 uW before the recovery and
+       72.0 uW after, passed (run 049)
+   * - spare check (``make spare-check``), below
+     - final layout
+     - passed (run 049)
+   * - memory arrival check (``make memory-arrival``), below
+     - final netlist on the sign-off's parasitics
+     - passed (run 050)
+   * - hand-off check (``make handoff-check``)
+     - hand-off views
+     - passed on the hand-off parasitics and those of run 050, every
+       view within 2.0 ps of flat timing (run 050)
+   * - planted faults (sign-off ``faults``)
+     - 30 faults
+     - 30 of 30 caught (run 050)
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` holds release 4.0's placed design to its
+own outline and floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - What it requires
+   * - outline
+     - exactly 153.900 x 76.950 um at the origin, 2:1 east-west, with
+       rows filling the die
+   * - utilization
+     - at most 65.5% at the start and 67.2% placed, the chosen floorplan's
+       64.9% and 66.6% (run 048) plus 0.6 points for a netlist that gains
+       a few dozen cells. The start is reported against requirement 9's
+       53%. With ``--routed`` a routed DEF is held to 70.3%, run 049's
+       routed layout (69.7% with its spares) plus the same 0.6 points.
+   * - macros and keep-outs
+     - every memory flush with an edge, in R0 or MY, and no cell in a halo.
+       Two memories side by side either abut or leave a channel of at
+       least 18 um, or 15.47 um between two map banks.
+   * - pins, new
+     - no signal pin where a memory and its 2 um halo meet the pin's edge
+   * - pins, new
+     - ``pix_in_valid``, ``pix_in_eol`` and ``pix_in_sof``, in that order,
+       the next three pins north of the top ``pix_in_data`` pin on the
+       west edge, all within 2 um of it
+   * - pins, layers, chains
+     - as in release 3.1: every pin on its interface's edge and on M1 to
+       M7, signals routed on M1 to M7, nine scan chains
+
+On release 4.0's placement (run 049) the check passes and reports the start
+11.9 points over 53%, a miss that ``signoff/pending`` lists by design.
+The two pin items have planted faults of their own:
+``tests/faults/move_pin_over_memory.py`` (``floorplan_pin_over_memory``)
+moves ``map_data[0]`` along the north edge to a track about 3 um east of
+``u_map.u_map_eo``'s west side, and ``tests/faults/move_pixel_control.py``
+(``floorplan_pixel_control_apart``) moves ``pix_in_sof`` 20.16 um north,
+which keeps the order and breaks the 2 um reach (section Planted faults).
+
+Generators
+~~~~~~~~~~
+
+The pins, the feed points and the spare places are derived by committed
+scripts, and each fails on its own output rather than writing a file that
+breaks its rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Fails when
+   * - ``flow/pin_places.py`` (``flow/pins.tcl``)
+     - a pin stands within 2 um of where a memory meets the north edge, a
+       pin stands on the supply at its edge, an edge loses release 3.1's
+       order or two pins share a track, the pins of a stretch do not fit
+       beside the supply, the pixel-in controls do not follow
+       ``pix_in_data`` in the reference, or the pins written are not as
+       many as the reference holds
+   * - ``flow/feed_points.tcl`` (``flow/power_sources.toml``)
+     - a rail has no bump in one of the four quarters of the block, no
+       shift of the pattern puts three straps of each rail under every
+       pad, or a rail has no M9 strap under any bump
+   * - ``scripts/spare_grid.py`` (``flow/spare_places.txt``)
+     - a free point of the core lies over 14 um from the nearest group's
+       middle, the placement has other than nine memories, or a clock
+       domain has no flops
+   * - ``scripts/pin_table.py`` (``doc/pins.rst``)
+     - a pin lies more than 0.5 um off every edge of the die or within
+       0.5 um of two, the DEF holds other than 306 signal pins, or a pin
+       has other than one shape and one placement
+
+Spare check
+~~~~~~~~~~~
+
+``make spare-check`` judges release 4.0's spares by the seven items of
+release 3.1 (section Release 3.1, Spare check), against the committed
+places and domains of ``flow/spare_places.txt``, now 60 groups on the grid
+of the outline. On the final layout (run 049) the check passes: the 60
+groups stand at their committed places, every flop lies within 0.92 um of
+its group, and every function cell lies within 15.20 um of each spare gate
+kind and within 13.28 um of a spare flop, against the bound of 17 um. The
+60 spare flops sit on 26 ungated leaves.
+
+Memory arrival check
+~~~~~~~~~~~~~~~~~~~~
+
+The memory arrival check applies release 3.1's rules (section Release 3.1,
+Memory arrival check) to release 4.0's final netlist on the parasitics of
+the whole sign-off run 050. On the flow's extraction the memories lead
+their earliest driving register at FF by 5.8 to 15.2 ps and their drivers'
+mean at SS by 20.1 to 29.7 ps, and their input hold before repair reads
+down to -21.9 ps (run 049). On the sign-off's parasitics every memory
+arrives 6.6 to 17.6 ps ahead of its earliest driver at FF and 20.4 to
+30.3 ps ahead of its drivers' mean at SS, with at most 27.6 ps of slew and
+32.8 to 46.3 ps of hold at its inputs at FF after repair, and the check
+ends with ``MEMORY ARRIVAL PASS`` (run 050).
 
 What is not covered
 -------------------
 
+* No run record shows the failure checks of ``flow/pin_places.py``,
+  ``flow/feed_points.tcl``, ``scripts/spare_grid.py`` and
+  ``scripts/pin_table.py`` failing on a bad input. Run 048 ran the
+  generators on good inputs only.
+* The floorplan check's routed bound (70.3%) runs only with ``--routed``,
+  which no ``make`` target passes. It was set 0.6 points above run 049's
+  routed layout, which fills 69.7% with its spares, and no run record holds
+  the check with ``--routed`` at that bound.
 * Two mutants of the map word reuse logic survived the locked bench in runs
   037 and 040: 10, ``read_s2`` stuck at 0 as the condition that sets
   ``word_held``, and 101, the table access condition that clears it

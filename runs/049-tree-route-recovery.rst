@@ -129,7 +129,10 @@ netlist 8c5757e6... (SHA-256).
 Own checks on this layout
 -------------------------
 
-Run by hand before the whole sign-off: xprop, scan shift (9 chains, 4,785
+The layout's own ``ci-flow`` passed the placement checks in both modes,
+the equivalence check of the placed netlist against the RTL (EQUIVALENT,
+exit 0) and the floorplan check. Run by hand before the whole sign-off:
+xprop, scan shift (9 chains, 4,785
 flops), gating on the RTL and the final netlist, the floorplan check, the
 Vt mix, the leakage ceiling, the spare check (60 groups at their committed
 places, flops at most 0.92 um from their groups, every function cell within
