@@ -341,8 +341,10 @@ Runs
    * - 050
      - the whole sign-off with ``--record`` on release 4.0's layout
    * - 051
-     - the release run with ``--release`` on the release commit, the
-       rebuild from a clean clone and CI, still to come
+     - the release run with ``--release`` on commit 3b37d0f (SIGNOFF PASS,
+       31 checks, record repeated), the rebuild from a clean clone (release
+       3.1's and release 4.0's final DEFs bit for bit, every own check
+       passing, 52 min) and CI (8 of 8 in 7 min 46 s)
 
 Release 3.1
 -----------

@@ -764,9 +764,11 @@ clean clone that rebuilt release 3.0's and release 3.1's final DEFs bit for
 bit and passed every own check. Run 050 ran the whole sign-off on release
 4.0's layout (commit e69f897), with the record written: SIGNOFF PASS with
 30 checks, ``frozen`` 2 of 2 against release 3.1's final DEF, ``goals`` 9 of
-9 and 30 of 30 planted faults caught. Run 051, still to come, is release
-4.0's release run with ``--release`` on the release commit, its
-clean-clone rebuild and CI. Release 2.1's own runs are runs
+9 and 30 of 30 planted faults caught. Run 051 is release 4.0's release
+run on commit 3b37d0f: SIGNOFF PASS with ``--release``, 31 checks, the
+record repeated, and a clean clone that rebuilt release 3.1's and release
+4.0's final DEFs bit for bit and passed every own check; CI passed 8 of 8
+checks in 7 min 46 s. Release 2.1's own runs are runs
 024 and 026, release 2.2's runs 030 and 031.
 
 Earlier releases are not built from this tree's sources. ``make

@@ -34,8 +34,8 @@ every figure of run 045 holds for the release: setup +20.9 ps at SS, hold
 Clean-clone rebuild
 -------------------
 
-A clone of commit 4dc377c in a new folder beside the lock's holder
-(``/work/clone31``, its own ``build/``), with ``make
+A clone of commit 4dc377c in a new folder beside the folder that holds
+the locks, with a ``build/`` of its own, with ``make
 build/release-3.0/final_def.checked layout`` (16 min on 4 threads, run
 beside the release run), then ``make signoff`` and ``make handoff``:
 

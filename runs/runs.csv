@@ -50,3 +50,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 048-floorplan-trials,8866bc8,18,floorplan trials in the 153.90 x 76.95 um outline (release 4.0),34.6,0.0,360.5,,0,,4809.5,66.6,"trials A B C at placement and global route; C chosen: no overflow, 28 tiles over 60% (release 3.1 20), busiest 86%, IR estimate 2.57% VDD 1.35% VSS; start utilization 64.9% against the 53% target; A's pins on the supply left 123 router violations"
 049-tree-route-recovery,e69f897,18,clock tree routing Vt recovery and ECO (release 4.0),15.3,0.0,107.1,7.3,0,0,5177.5,69.7,"clk tree 8 levels, memory branch with 2 delay buffers; 3215 hold buffers (release 3.1 2697); routing 0 violations; SLVT 15.92% RVT 38.62%; cells leak 133.4 to 72.0 uW (ceiling 83.8); 60 spare groups"
 050-whole-signoff,e69f897,18,sign-off (whole) with --record (release 4.0),20.5,0.0,,7.2,0,0,5177.5,69.7,"SIGNOFF PASS, 30 checks, frozen 2/2 (ports, pin order) against release 3.1's 94ee1259, goals 9/9 (die area 11843 of 11910), faults 30/30; clock skew 12.08 ps and port skew 6.39 ps; power 51.10 mW against 57.0; IR 2.50% VDD 1.04% VSS; memory arrival pass"
+051-release-4.0,3b37d0f,18,release run clean-clone rebuild and CI (release 4.0),20.5,0.0,,7.2,0,0,5177.5,69.7,"signoff --release PASS, 31 checks, nothing open but the project's own start utilization row, faults 30/30, record 21/21, frozen 2/2 against release 3.1's final DEF 94ee1259; clean clone make signoff and make handoff in 52 min: release 3.1's final DEF 94ee1259 and release 4.0's 9871176a and netlist 8c5757e6 bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 7 min 46 s"

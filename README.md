@@ -79,7 +79,13 @@ final DEF, rebuilt by run 047), fits the outline goal (11,843 of
 11,910 um2) and met all 9 goals, the power (51.10 mW against 57.0 mW) and
 the clock and port skew (12.08 and 6.39 ps against 13.95 and 8.96 ps)
 among them. The memory arrival check, the hand-off check and every other
-own check passed on that layout (runs 049 and 050). `make release-3.1`
+own check passed on that layout (runs 049 and 050). Release 4.0 is commit
+3b37d0f, and later commits record runs only. `signoff run
+signoff/margay_pqe.toml --release` on it gave SIGNOFF PASS with 31 checks
+and the record of run 050 repeated, and a clean clone of it rebuilt
+release 3.1's final DEF and release 4.0's final DEF and netlist bit for bit
+with `make signoff` and `make handoff` and passed every own check (run
+051). `make release-3.1`
 rebuilt release 3.1 from its commit against its own lock, with its final
 DEF bit for bit (run 047). The one target that release 4.0 misses is the
 53% starting utilization, by design (below).
@@ -164,7 +170,7 @@ Open, and not hidden by the figures above:
 | 2.2 | 6cf1367 | SIGNOFF PASS with `--release` for release 2.2 and release 2.1, nothing open; final DEF 8a4e8b56 rebuilt by `make release-2.2` | 027 to 032 |
 | 3.0 | f631fb5 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (5872c5d0), which `make release-3.0` rebuilds bit for bit (run 042). The first layout, commit 7eb2d7c, missed the cell leakage target and is replaced | 033 to 041 |
 | 3.1 | 4dc377c | SIGNOFF PASS with `--release`, nothing open, the skew goals met (11.57 and 5.77 ps); clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (94ee1259), which `make release-3.1` rebuilds bit for bit (run 047) | 042 to 047 |
-| 4.0 | (release commit) | SIGNOFF PASS with `--record` on the layout of commit e69f897, goals met in the outline of 11,843 um2, clock skew 12.08 ps and port skew 6.39 ps; the 53% starting utilization missed by design (64.9%) | 047 to 051 |
+| 4.0 | 3b37d0f | SIGNOFF PASS with `--release`, nothing open but the project's own row for the 53% starting utilization, missed by design (64.9%); the outline goal met (11,843 of 11,910 um2), clock skew 12.08 ps and port skew 6.39 ps; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (9871176a) | 047 to 051 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
