@@ -30,8 +30,9 @@ A. The plan's floorplan. Memories in one row on the north edge in data-flow
    pins in the same free stretch between memories, the rest scaled along
    their edge (``build/t1``).
 B. A with 2 um moved from the west margin to the curve channel (14 and
-   20 um). The curve channel's mouth, where the curve read data turn into
-   the datapath, held the busiest tiles of A (``build/t2``).
+   20 um). Two of A's four busiest tiles (77% and 74%) lay under the even
+   curve bank's lower corner beside the curve channel's mouth, at x 89 to
+   98 um (``build/t2``, with C's pin rule).
 C. A with the pins kept clear of the supply at the edges (below). Chosen
    (``build/flow``).
 
@@ -82,7 +83,8 @@ C. A with the pins kept clear of the supply at the edges (below). Chosen
 The plan forecast 80 to 150 tiles over 60% and the busiest near 90%; the
 trials stay well under it. Their maps (``runs/048-trial-a-congestion.png``,
 ``-b-``, ``-c-`` and ``runs/048-release-3.1-congestion.png``, with the same
-buckets as run 016) show the busy tiles at the mouths of the channels,
+buckets as run 016; the placements are ``runs/048-trial-a-placement.png``,
+``-b-`` and ``-c-``) show the busy tiles at the mouths of the channels,
 along the memories' lower edge: in C the west side of the second map
 channel (one tile at 86%, at x 61.6 um, 5 um east of the second map pair)
 and both sides of the curve channel (79%). In B the 2 um
