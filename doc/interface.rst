@@ -259,9 +259,15 @@ the table read as 0 and ignore writes, with an OKAY response.
      - 0
      - bits 63:32 of a table word
 
+Bits outside the fields read as 0 and ignore writes. A write to a read-only
+register (ID, MAP_GEOMETRY, FRAME_COUNT) is ignored with OKAY, also while the
+core is in reset.
+
 STATUS and FRAME_COUNT live in the core domain and are reached through the
 core access path described below, like the tables. Every other register is
-in the AXI domain.
+in the AXI domain. A register of the AXI domain answers at the first
+``axi_clk`` edge after its handshake, once the response of every access
+ahead of it has been taken (see Requests that meet).
 
 Tables
 ~~~~~~
@@ -296,9 +302,10 @@ Tables
      - read only, in vertical blanking
 
 A table word is written in two steps. A write to TABLE_DATA_LO only loads
-the low half of the staging register (response OKAY at once). A write to
-TABLE_DATA_HI loads the high half and writes the whole staging register into
-word INDEX of table TABLE. Bits above the table's width are ignored.
+the low half of the staging register (response OKAY at once, as for every
+register of the AXI domain). A write to TABLE_DATA_HI loads the high half and
+writes the whole staging register into word INDEX of table TABLE. Bits above
+the table's width are ignored.
 
 A table word is read by reading TABLE_DATA_LO, which reads word INDEX of
 table TABLE, returns bits 31:0 and keeps bits 63:32 in the read-back
@@ -315,13 +322,21 @@ leaves INDEX unchanged when
 - the core is not in vertical blanking (and TABLE_BLANK is set),
 - TABLE is not in the list, INDEX is 32 or more for a PQ table, or the
   access is a write to a map bank,
-- the core is in reset, or enters reset before the access is made.
+- the core is in reset in any cycle from d to d + 1 for a table write, or to
+  d + 3 for a table read (to g + 2 for a map bank read made in cycle g), with
+  d the cycle in which the access is decided (see Cycles of vertical
+  blanking).
+
+TABLE_BLANK is set only for an access that the second rule does not refuse.
+A STATUS or FRAME_COUNT access completes with SLVERR when the core is in
+reset in cycle d.
 
 SLVERR means that no table word changed, and OKAY that the word was
 written (or read) exactly once. The response is decided by one flag in the
 core that is set at the clock edge that writes the memory, so the two can
-never disagree, whichever reset comes in between. A refused read returns 0
-and clears the read-back register.
+never disagree, whichever reset comes in between. Every read that completes
+with SLVERR returns 0, and a refused table read also clears the read-back
+register.
 
 Core access path
 ~~~~~~~~~~~~~~~~
@@ -334,14 +349,19 @@ AXI domain is a level that stays steady for at least two ``clk`` cycles, so
 nothing depends on which ``clk`` edge an ``axi_clk`` edge coincides with.
 
 A core access takes at most 8 ``axi_clk`` cycles from the handshake of the
-AXI address (and data) to the response, and a table load of one word (two
-writes) at most 12 with a bus that answers at once. A full load of 608
-words therefore takes at most 7,296 ``axi_clk`` cycles, or 14,592 ``clk``
-cycles, within the minimum vertical blanking.
+AXI address (and data) to the response, except a map bank read, which first
+waits one ``clk`` cycle for each edge from d + 1 that takes a beat, up to the
+first edge that takes none. A table load of one word (two writes) takes at
+most 12 with a bus that answers at once. A full load of 608 words therefore
+takes at most 7,296 ``axi_clk`` cycles, or 14,592 ``clk`` cycles, within the
+minimum vertical blanking.
 
 A map bank read waits until the beat buffer is empty, because beats come
-first. If vertical blanking ends while it waits, the read completes with
-SLVERR.
+first. A read decided in cycle d is made in the first cycle from d + 1 in
+which the buffer is empty, that is after the first edge from d + 1 that
+takes no beat. It returns every beat transferred before that cycle and none
+transferred later. If vertical blanking ends while it waits, the read
+completes with SLVERR.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -359,7 +379,7 @@ Requests that meet
        time), so the staging register cannot change under a pending write
    * - a map bank: pixel read, buffered beat and AXI read in one cycle
      - the pixel reads, the beat waits, the AXI read waits
-   * - a map bank: beat and AXI read-back in one cycle
+   * - a map bank: a beat in the buffer when a map bank read is due
      - the beat is written first, and the read returns the new word
    * - curve or PQ table: pixel read and AXI access
      - cannot meet, because AXI accesses them only in vertical blanking
@@ -398,7 +418,8 @@ A core access (a table access, a STATUS read or write, a FRAME_COUNT read)
 is decided in the cycle that follows the second ``clk`` edge after its AXI
 handshake, when no earlier response is waiting. A STATUS read returns the
 VBLANK of its decision cycle and the sticky bits of the events up to the
-cycle before it. The handshake of a write is
+cycle before it. A FRAME_COUNT read decided in cycle d returns the count of
+sof pixels captured up to edge d - 1. The handshake of a write is
 the later of its AW and W handshakes, and that of a read is its AR
 handshake. A TABLE_DATA_HI write whose handshake is at edge 23 or later is
 therefore written, and one whose handshake is at edge 22 or earlier is

@@ -214,6 +214,8 @@ The statistics block sends a map as ``rows * bpr`` beats of four 16-bit
 entries, corner row by corner row. Each row starts with a new beat, so beat
 j of row r carries corners (r, 4j) to (r, 4j + 3), entry 0 in bits 15:0.
 Entries past the last column are padding. ``map_last`` marks the last beat.
+A map cut by a sof goes on with the next beat. Only ``map_last`` or a core
+reset ends a map.
 
 One beat writes one word in each of the two banks of its row parity: entries
 0 and 2 into the even-column bank, entries 1 and 3 into the odd-column bank.
@@ -310,6 +312,13 @@ A 46-bit PQ word holds c0 in bits 45:30 (unsigned, 16 bits), c1 in bits
 29:14 (signed, 16 bits) and c2 in bits 13:0 (signed, 14 bits), all with an
 LSB of 1/16 code. Segments 0 and 1 cover 0 to 15 and 16 to 31, and every
 other segment covers half an octave.
+
+The PQ tables belong to firmware and set the linear scale. With 2^20 - 1
+taken as 10,000 cd/m2 and each segment fitted through its ends and middle,
+the segmentation keeps the codes within about one code of SMPTE ST 2084 from
+input 16 up. Segment 0 (inputs 0 to 15, codes 0 to about 304) is off the
+standard by up to about 50 codes. These bounds are a property of the
+segmentation for any P from 14 to 18.
 
 Constant tables
 ---------------
@@ -418,7 +427,8 @@ PQ table read. Vertical blanking ends when a valid pixel is captured, whether
 it starts a frame or not. After lines past the configured last one it starts
 again once they have drained, since the last configured line stays captured
 until the next sof. After a core reset the core is in vertical blanking
-until the first valid pixel.
+until the first valid pixel. Pixels before the first sof count as lines past
+the configured frame, so blanking starts again once they have drained.
 
 In vertical blanking, and only then, the curve and PQ tables can be accessed
 over AXI. The map stream is accepted in vertical blanking too, with
@@ -458,7 +468,8 @@ stay set until firmware clears them or the core is reset.
    * - MAP_CUT
      - a pixel with sof is captured while a map is in transfer (at least one
        beat accepted since the last ``map_last`` or reset, and no
-       ``map_last`` yet)
+       ``map_last`` yet). A beat transferred at the sof's capture edge counts
+       as accepted before the sof, and one at the next edge does not.
    * - SHORT_FRAME
      - a pixel with sof is captured before the last line of the previous
        configured frame has been captured (never for the first sof after a
@@ -500,8 +511,9 @@ running.
    * - ``rst_n`` alone
      - 16 cycles of ``clk`` (8 of ``axi_clk``)
      - the pixel pipeline's valid, sof and eol bits, frame tracking, sticky
-       status, frame counter, shadow registers, the map writer and its buffer,
-       the table engine
+       status, frame counter, shadow registers (to the registers' reset
+       values, which pixels before the first sof use), the map writer and its
+       buffer, the table engine
    * - ``axi_rst_n`` alone
      - 8 cycles of ``axi_clk`` (16 of ``clk``)
      - the AXI slave, the register file, the staging register and the
