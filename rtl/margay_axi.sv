@@ -76,6 +76,9 @@ module margay_axi (
   logic        aw_full;
   logic        w_full;
   logic        ar_full;
+  logic        aw_open;
+  logic        w_open;
+  logic        ar_open;
   logic        aw_full_next;
   logic        w_full_next;
   logic        ar_full_next;
@@ -124,17 +127,26 @@ module margay_axi (
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      aw_open <= 1'b0;
+      w_open <= 1'b0;
+      ar_open <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      s_axi_awready <= !aw_full_next & (write_part_next | !ar_full_next);
-      s_axi_wready <= !w_full_next & (write_part_next | !ar_full_next);
-      s_axi_arready <= !ar_full_next & !write_part_next;
+      aw_open <= !aw_full_next & (write_part_next | !ar_full_next);
+      w_open <= !w_full_next & (write_part_next | !ar_full_next);
+      ar_open <= !ar_full_next & !write_part_next;
     end
+  end
+
+  // Close the channels while the synchronized reset is high
+  // The registers clear only at the first edge in reset, one cycle after
+  // axi_rst rises, so the gates keep that edge from taking a request.
+  always_comb begin
+    s_axi_awready = aw_open & !axi_rst;
+    s_axi_wready = w_open & !axi_rst;
+    s_axi_arready = ar_open & !axi_rst;
   end
 
   // Capture address and data

@@ -49,6 +49,7 @@ module margay_map_writer (
   logic        row_end;
   logic        map_end;
   logic        in_transfer;
+  logic        port_open;
 
   // Capture beats at the pins in a two-entry buffer
   // The free entry follows the pins every cycle and is kept when a transfer
@@ -173,11 +174,16 @@ module margay_map_writer (
   // at this edge, so map_valid stays out of this path.
   always_ff @(posedge clk) begin
     if (rst) begin
-      map_ready <= 1'b0;
+      port_open <= 1'b0;
     end else begin
-      map_ready <= vblank && !v_s0 && ((fill + 2'(map_ready) - 2'(pop)) <= 2'd1);
+      port_open <= vblank && !v_s0 && ((fill + 2'(port_open) - 2'(pop)) <= 2'd1);
     end
   end
+
+  // Close the port while the synchronized reset is high
+  // The register clears only at the first edge in reset, one cycle after
+  // rst rises, so the gate keeps that edge from taking a beat.
+  assign map_ready = port_open & !rst;
 
   // Address the head beat and split it into even and odd columns
   always_comb begin

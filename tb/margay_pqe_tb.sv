@@ -880,18 +880,25 @@ module margay_pqe_tb;
       return;
     end
 
-    // Follow vertical blanking one cycle late
-    if (map_ready === 1'b1 && vblank_history[(cycle - 1) % 4096] == 0) begin
-      ready_violations++;
-      if (ready_violations <= 3)
-        note($sformatf("map_ready is 1 in cycle %0d after a cycle outside vertical blanking (last pixel captured at %0d)",
-                       cycle, capture_at(cycle)));
-    end
-    if (map_ready === 1'b0 && vblank_history[(cycle - 1) % 4096] == 1) begin
-      ready_violations++;
-      if (ready_violations <= 3)
-        note($sformatf("map_ready is 0 in cycle %0d after a cycle of vertical blanking (last pixel captured at %0d)",
-                       cycle, capture_at(cycle)));
+    // Close the map port before the first edge in reset
+    // The synchronizer output is high in this cycle, so the next edge is in reset and must take no beat.
+    if (!core_sync[1]) begin
+      if (map_ready !== 1'b0)
+        fail($sformatf("map_ready is 1 in cycle %0d, before the first edge in core reset", cycle));
+    end else begin
+      // Follow vertical blanking one cycle late
+      if (map_ready === 1'b1 && vblank_history[(cycle - 1) % 4096] == 0) begin
+        ready_violations++;
+        if (ready_violations <= 3)
+          note($sformatf("map_ready is 1 in cycle %0d after a cycle outside vertical blanking (last pixel captured at %0d)",
+                         cycle, capture_at(cycle)));
+      end
+      if (map_ready === 1'b0 && vblank_history[(cycle - 1) % 4096] == 1) begin
+        ready_violations++;
+        if (ready_violations <= 3)
+          note($sformatf("map_ready is 0 in cycle %0d after a cycle of vertical blanking (last pixel captured at %0d)",
+                         cycle, capture_at(cycle)));
+      end
     end
 
     if (pix_out_valid === 1'b0)
@@ -1412,6 +1419,10 @@ module margay_pqe_tb;
           fail("an AXI channel is ready in reset");
         if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
           fail("an AXI response is valid in reset");
+      end else if (!axi_sync[1]) begin
+        // The synchronizer output rose at the last edge, so this edge is the first in reset and takes no request
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail("an AXI channel is ready into the first edge in AXI reset");
       end else if (axi_sync[1]) begin
         if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
           fail("AXI handshake output unknown");
