@@ -144,15 +144,15 @@ proc read_physical {} {
 }
 
 # Read the functional constraints with scan_en left free, so that the flow
-# times and repairs shift paths too. The sign-off modes hold it by case
-# analysis.
+# times and repairs shift paths too, as the sign-off's shift mode does.
 proc read_constraints {} {
   read_sdc constraints/margay_pqe_func.sdc
   unset_case_analysis [get_ports scan_en]
-  # With scan_en free, its setup paths would be timed at the functional
-  # period, where no mode has them: the functional mode holds scan_en at 0
-  # and the shift mode times it at 5 ns. Left in, the path into the first
-  # clock gate's test enable is the worst end and stops setup repair.
+  # Cut the setup paths from scan_en, which switches only at the shift
+  # clock. The sign-off's shift mode times them at 5 ns against the port's
+  # 470 ps, while the functional mode holds scan_en at 0. Timed here at
+  # 800 ps, the path into the first clock gate's test enable is the worst
+  # end and stops setup repair. Their hold paths stay timed and repaired.
   set_false_path -setup -from [get_ports scan_en]
   source $::platform/setRC.tcl
 }

@@ -5,29 +5,10 @@ set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
 set out_dir $::env(HANDOFF_DIR)
 
-# Read the kit's views of the corner. In shift mode the clock gates' SE is
-# 1, and the timer then passes no rising edge through the kit's ICG view,
-# whose clock arc carries a when condition, so that every gated register
-# would go untimed. Shift mode reads run-time copies of the sequential views
-# without that condition on the gate's clock arc.
-set copy_dir $build_dir/shift_views
-file mkdir $copy_dir
+# Read the kit's views of the corner
 foreach vt $library_vts {
   foreach file [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*] {
     if {[string match *DFFHQN* $file] || [string match *250407* $file]} continue
-    if {$mode eq "shift" && [string match *_SEQ_* $file]} {
-      set handle [open $file]
-      set text [read $handle]
-      close $handle
-      set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-      if {!$count} {
-        error "no clock gate condition in $file"
-      }
-      set file $copy_dir/[file tail $file]
-      set handle [open $file w]
-      puts -nonewline $handle $text
-      close $handle
-    }
     read_liberty $file
   }
 }

@@ -144,10 +144,6 @@ def main():
         if not resolved["references"]:
             findings.append(f"{mode} at {corner}: no reference pin in the hand-off constraints")
         for clock, pin, arrival in resolved["references"]:
-            if arrival is None and mode == "shift":
-                print(f"hand-off constraints of {mode} at {corner}: {clock} counts from {pin}, which the kit's "
-                      f"clock gate view leaves without a rising edge in this mode; not compared")
-                continue
             if arrival is None:
                 findings.append(f"{mode} at {corner}: no rising {clock} edge at the reference {pin}")
                 continue
