@@ -16,6 +16,7 @@ RELEASE_2_1 := baebb12
 RELEASE_2_2 := 6cf1367
 RELEASE_3_0 := f631fb5
 RELEASE_3_1 := 4dc377c
+RELEASE_4_0 := 3b37d0f
 
 # Release 2.2's final layout, against which the proof of its patched RTL
 # runs: rebuilt from its commit, then checked by its SHA-256 (runs 030 and
@@ -30,17 +31,24 @@ RELEASE_3_0_DEF := build/release-3.0/src/build/spares/final.def
 RELEASE_3_0_DEF_SHA256 := 5872c5d0fcd800a36df0f9ddb7cb2448c7df89ed900bcd5be340dd412c82c58b
 RELEASE_3_0_CHECKED := build/release-3.0/final_def.checked
 
-# Release 3.1's final layout, from which release 4.0's pins take their
-# edges and order, and against which its sign-off compares ports and pin
-# order: rebuilt from its commit, then checked by its SHA-256 (runs 045
-# and 046)
+# Release 3.1's final layout, from which the pins take their edges and
+# order (make pin-places): rebuilt from its commit, then checked by its
+# SHA-256 (runs 045 and 046)
 RELEASE_3_1_DEF := build/release-3.1/src/build/flow/final.def
 RELEASE_3_1_DEF_SHA256 := 94ee12594eb7694a72f69af2d3f73b0f0fb033d4096aa8108ecb0c039d73b60f
 RELEASE_3_1_CHECKED := build/release-3.1/final_def.checked
 
+# Release 4.0's final layout, in whose place this release drops: its sign-off
+# compares ports, pins, outline and M9 with it. Rebuilt from its commit, then
+# checked by its SHA-256 (runs 050 and 051 give the first eight digits, run
+# 052 the whole sum)
+RELEASE_4_0_DEF := build/release-4.0/src/build/flow/final.def
+RELEASE_4_0_DEF_SHA256 := 9871176a67215e47c26ab16c95bab4d9fcf07c94a138df13ce45fce5bf0ee69f
+RELEASE_4_0_CHECKED := build/release-4.0/final_def.checked
+
 ALL_PHONY := all test model-test cases bench bench-runs function xprop scan-shift gating gating-rtl gating-netlist gating-power \
   floorplan-check vt-mix leakage handoff-check early signoff own-checks release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1 \
-  release-2.2-layout release-3.0-layout release-3.1-layout release-2.2-proof pin-places pin-table spare-grid ir-trial memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
+  release-2.2-layout release-3.0-layout release-3.1-layout release-4.0-layout release-2.2-proof pin-places pin-table spare-grid ir-trial memory-clocks memory-clocks-netlist memory-arrival reuse-bench reuse-bench-netlist spare-reach spare-check memory-power spare-timing clean
 .PHONY: $(ALL_PHONY)
 
 all: test
@@ -82,6 +90,18 @@ $(RELEASE_3_1_CHECKED): $(RELEASE_3_1_DEF)
 	@touch $@
 
 release-3.1-layout: $(RELEASE_3_1_CHECKED)
+
+# Release 4.0's layout alone, then its sum
+$(RELEASE_4_0_DEF):
+	scripts/release.sh 4.0 $(RELEASE_4_0) layout
+
+$(RELEASE_4_0_CHECKED): $(RELEASE_4_0_DEF)
+	@echo "== release 4.0's final DEF"
+	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "$$sum  $<"; \
+	if [ "$$sum" != "$(RELEASE_4_0_DEF_SHA256)" ]; then echo "this is not release 4.0's final DEF, whose SHA-256 is $(RELEASE_4_0_DEF_SHA256)"; exit 1; fi
+	@touch $@
+
+release-4.0-layout: $(RELEASE_4_0_CHECKED)
 
 # Equivalence of release 2.2's patched RTL with the incremental reference
 # that its sign-off's equiv compared the ECO netlist against
@@ -255,10 +275,10 @@ release-3.0:
 release-3.1:
 	scripts/release.sh 3.1 $(RELEASE_3_1)
 
-# The whole sign-off: release 3.1's layout for the pin comparison, release
-# 4.0's layout from a clean checkout, the command, then the project's own
-# checks of what the command does not measure
-signoff: $(RELEASE_3_1_CHECKED) layout
+# The whole sign-off: release 4.0's layout for the drop-in comparison, this
+# release's layout from a clean checkout, the command, then the project's
+# own checks of what the command does not measure
+signoff: $(RELEASE_4_0_CHECKED) layout
 	signoff run $(CONFIG) -j 8
 	$(MAKE) own-checks
 

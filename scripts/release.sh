@@ -15,6 +15,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # Runs 013 and 015 give the first eight digits, runs 017 and 026 the
 # whole sums; release 2.2's is that of runs 030 and 031, release 3.0's
 # that of runs 040 and 041, release 3.1's that of runs 045 and 046.
+# Runs 050 and 051 give release 4.0's first eight digits, and run 052,
+# which rebuilt it from its commit, the whole sum.
 case $release in
   1.0)
     final_def=build/flow/final.def
@@ -51,11 +53,20 @@ case $release in
     recorded=94ee12594eb7694a72f69af2d3f73b0f0fb033d4096aa8108ecb0c039d73b60f
     record=045
     ;;
+  4.0)
+    final_def=build/flow/final.def
+    recorded=9871176a67215e47c26ab16c95bab4d9fcf07c94a138df13ce45fce5bf0ee69f
+    record=051
+    ;;
   *)
-    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 have one" >&2
+    echo "release $release: no recorded layout, only 1.0, 1.1, 2.0, 2.1, 2.2, 3.0, 3.1 and 4.0 have one" >&2
     exit 2
     ;;
 esac
+if [ "$release" = 4.0 ] && [ "$scope" != layout ]; then
+  echo "release 4.0: only its layout is rebuilt here, because no lock of release 4.0 is kept beside the checkout for its sign-off" >&2
+  exit 2
+fi
 
 # Find the lock in force at the release.
 # A folder beside the checkout that keeps the locks of earlier releases
@@ -69,7 +80,9 @@ for lock in "$root"/../*/releases/"$release"/lock; do
   [ "$holder" = "$(cd "$root" && pwd -P)" ] && continue
   lock_links+=("$(basename "$holder")=$(cd "$lock/.." && pwd -P)")
 done
-if [ ${#lock_links[@]} -ne 1 ]; then
+if [ "$scope" = layout ] && [ ${#lock_links[@]} -eq 0 ]; then
+  echo "release $release: no lock of this release beside the checkout, and the layout alone needs none"
+elif [ ${#lock_links[@]} -ne 1 ]; then
   echo "release $release: ${#lock_links[@]} locks of this release found beside the checkout, not one, so nothing was built" >&2
   exit 1
 fi
@@ -103,16 +116,18 @@ echo "extracted into $tree ($(find "$tree" -path "$tree/.git" -prune -o -type f 
 # rebuilds an earlier release (3.0 rebuilds 2.2, 3.1 rebuilds 3.0), that rebuild looks for
 # its lock beside the release's tree in turn, so the folder beside the tree
 # holds the release's lock and a link to the holder's earlier releases.
-name=${lock_links[0]%%=*}
-target=${lock_links[0]#*=}
-if [ "$release" = 3.0 ] || [ "$release" = 3.1 ]; then
-  mkdir -p "$release_dir/$name"
-  ln -sfn "$target/lock" "$release_dir/$name/lock"
-  ln -sfn "$(cd "$target/.." && pwd -P)" "$release_dir/$name/releases"
-  echo "lock: $release_dir/$name/lock -> $target/lock, earlier releases: $release_dir/$name/releases"
-else
-  ln -sfn "$target" "$release_dir/$name"
-  echo "lock: $release_dir/$name -> $target"
+if [ ${#lock_links[@]} -eq 1 ]; then
+  name=${lock_links[0]%%=*}
+  target=${lock_links[0]#*=}
+  if [ "$release" = 3.0 ] || [ "$release" = 3.1 ]; then
+    mkdir -p "$release_dir/$name"
+    ln -sfn "$target/lock" "$release_dir/$name/lock"
+    ln -sfn "$(cd "$target/.." && pwd -P)" "$release_dir/$name/releases"
+    echo "lock: $release_dir/$name/lock -> $target/lock, earlier releases: $release_dir/$name/releases"
+  else
+    ln -sfn "$target" "$release_dir/$name"
+    echo "lock: $release_dir/$name -> $target"
+  fi
 fi
 
 # Keep the outer make's flags and jobs out of the old tree's build.

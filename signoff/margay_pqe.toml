@@ -10,12 +10,12 @@ synth = "build/flow/synth/margay_pqe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 4.0 keeps release 3.1's ports and the order of the pins along
-# each edge
+# This release drops into release 4.0's place
 [frozen]
-start = "build/release-3.1/src/build/flow/final.def"
-keep = ["ports", "pin_order"]
-reason = "release 4.0 is release 3.1 in an outline 15% smaller for a smaller slot in the processor's floorplan: the ports and the order of the pins along each edge stay, while the pins' places, the outline and the M9 supply straps, which follow the outline, change with the new abstract"
+start = "build/release-4.0/src/build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "release 4.1 mends release 4.0's port readys at reset and is a drop-in replacement of it: the top level keeps its routing to the signal pins, its supply connection on M9 and the outline"
 
 # Workload power of the low-power revision (release 2.2: 68.87 mW)
 [[goal]]
