@@ -47,6 +47,13 @@ if {$poly_width ne ""} {
 }
 read_sdc -read_dir /opt/signoff constraints/margay_pqe_func.sdc
 
+# Give the clocks the layout's mean register arrival at SS. The port budgets
+# count from that arrival once the tree is built, whereas the estimate of an
+# unbuilt tree counts them from the clock's source, which takes the tree's
+# depth off every output path and adds it to every input path.
+set_clock_latency 230 [get_clocks clk]
+set_clock_latency 245 [get_clocks axi_clk]
+
 # Build against a late derate 5% above the layout's, so that the placed
 # netlist keeps room for the repair margin, the sign-off extraction and
 # the Vt recovery
