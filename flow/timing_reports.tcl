@@ -40,3 +40,17 @@ sta::redirect_file_begin ${prefix}_clocks.txt
 report_clock_latency
 report_clock_skew
 sta::redirect_file_end
+
+# Report the switching of scan_en into the scan flops and clock gates
+if {$mode eq "shift"} {
+  if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay min_max]] == 0} {
+    error "no timed path from scan_en in shift mode"
+  }
+  sta::redirect_file_begin ${prefix}_scan_en.txt
+  puts "$design, mode $mode, corner $corner, paths from scan_en, hand-off netlist and parasitics"
+  foreach side {max min} {
+    report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 5 -format end
+    report_checks -from [get_ports scan_en] -path_delay $side
+  }
+  sta::redirect_file_end
+}
