@@ -203,6 +203,10 @@ $(HANDOFF_DIR)/done: $(HANDOFF_LAYOUT)/handoff.sha
 	    grep -q "^worst slack" $(HANDOFF_DIR)/reports/timing_$${mode}_$${corner}_$$name.txt 2> /dev/null || \
 	      { grep -v "^Warning" $(HANDOFF_DIR)/logs/reports_$${mode}_$$corner.log | tail -20; exit 1; }; \
 	  done; \
+	  if [ $$mode = shift ]; then \
+	    grep -q "slack" $(HANDOFF_DIR)/reports/timing_shift_$${corner}_scan_en.txt 2> /dev/null || \
+	      { grep -v "^Warning" $(HANDOFF_DIR)/logs/reports_shift_$$corner.log | tail -20; exit 1; }; \
+	  fi; \
 	done; done
 	@echo "Vt mix and leakage before and after the recovery"
 	@{ python3 scripts/vt_mix.py $(HANDOFF_BEFORE)/closed.def || true; } > $(HANDOFF_DIR)/reports/vt_mix_before.txt
