@@ -159,7 +159,7 @@ feed-points: $(FLOW_DIR)/pdn.odb flow/feed_points.tcl
 # signal pins by interface
 layout-picture: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.csv flow/layout_picture.py
 	@QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
-	  --spares $(FLOW_DIR)/spares.csv --memory-gates --pins --title "release 4.0" --png doc/layout.png
+	  --spares $(FLOW_DIR)/spares.csv --memory-gates --pins --title "release 4.1" --png doc/layout.png
 	@for png in doc/layout.png; do size=$$(stat -c %s $$png); echo "$$png: $$size bytes"; [ $$size -lt 300000 ] || exit 1; done
 
 # Hand-off views: each timing view in a session with its corner alone,
