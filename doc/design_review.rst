@@ -768,3 +768,63 @@ The spare cell finding SP3 stays open. Release 4.0's grid keeps every
 function cell within 15.20 um of a spare gate of each kind (run 049),
 inside the 17 um that release 2.1 set, and the reach on the tightest
 control paths is still not met by any grid.
+
+Release 4.1 reset and scan review
+---------------------------------
+
+The changes of release 4.1, a gate after each ready register and a shift
+mode that leaves ``scan_en`` free (Margay-PQE implementation plan, sections
+Clocks and Port budgets, and the interface description, section Resets),
+were reviewed against the requirements by a reader with no part in them.
+Cases were worked through both resets alone and together in each phase of
+the 2:1 clock ratio, their release, a map beat held through a core reset,
+the map writer's room count around the reset, the four-state power-up,
+scan shift, the output budgets of the gated readys, the crossing rules and
+the shift mode with ``scan_en`` free. The readys differed from release
+4.0's only in cycles with a synchronizer output high, where they were 0,
+and rose in the same cycle after a reset. The findings V1 and V2 were fixed
+in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``axi_rst_n`` falls and the master is not reset with it. A write's
+       AW is taken at the edge at which the synchronizer output rises, and
+       its W is offered from the next cycle. ``s_axi_wready`` is 0 from
+       then on, the first edge in reset drops the AW, and after the reset
+       the W is taken alone and no response comes. The master's next AW
+       then pairs with the old W, so BAND_SCALE receives the data meant
+       for BAND_OFFSET with an OKAY. Release 4.0 took such a W at the
+       first edge in reset and lost it, and paired a W offered later in
+       the same way. The interface's sentence that a request waits and is
+       taken after the reset was therefore not true of AXI.
+     - major
+     - The block cannot tell the other half of a dropped write from a new
+       write, so the RTL stays. The interface's Resets table states that a
+       write of which only AW or only W was taken is dropped and that the
+       master must not offer its other half after the reset, the sentence
+       on waiting requests speaks of map beats alone, and the integration
+       notes, section Resets, give the master's duty.
+     - reading of ``rtl/margay_axi.sv`` and a simulation of both orders
+       made for the review outside the project; no committed test, since
+       the locked bench drops every valid when ``axi_rst_n`` falls
+       (verification plan, section What is not covered)
+   * - V2
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` have no gate. A response
+       that is valid in the cycle before the first edge in reset is taken
+       at that edge if the master raises its ready, so "no transfer is
+       made at an edge in reset" was not true. The response belongs to an
+       access that was made, so nothing is lost.
+     - minor
+     - The interface states that no beat or request is taken at an edge in
+       reset, and that a response valid in the cycle before can still be
+       taken at that edge.
+     - the locked bench's response checks, which accept such a handshake
+       in its ``resets`` and ``axi`` runs (run 053)

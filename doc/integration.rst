@@ -4,13 +4,74 @@ Margay-PQE integration notes
 These notes are for the owner of the camera processor's top level, who
 places two copies of ``margay_pqe``. The function is in the specification,
 the ports and registers in the interface description, and the floorplan and
-budgets in the implementation plan. The notes describe release 4.0, which
-is release 3.1 in an outline 15% smaller, with a new abstract. Release 3.1
-is a layout revision of release 3.0 with its clock tree balanced again.
-Release 3.0 is a low-power revision of the base layers with the function of
-release 2.2. Release 2.2 is release 2.1 (release 2.0, the 1.25 GHz grade,
-with spare cells in its base layers) with one STATUS bit added by a change
-of metal and vias. Where earlier releases differ, the text says so.
+budgets in the implementation plan. The notes describe release 4.1, which
+is release 4.0 with its readys closed in the cycle before the first edge in
+reset and with ``scan_en`` timed in the shift mode. Release 4.0 is release
+3.1 in an outline 15% smaller, with a new abstract. Release 3.1 is a layout
+revision of release 3.0 with its clock tree balanced again. Release 3.0 is
+a low-power revision of the base layers with the function of release 2.2.
+Release 2.2 is release 2.1 (release 2.0, the 1.25 GHz grade, with spare
+cells in its base layers) with one STATUS bit added by a change of metal
+and vias. Where earlier releases differ, the text says so.
+
+Release 4.1 in place of release 4.0
+-----------------------------------
+
+Release 4.1 is a drop-in for release 4.0. Its outline, signal pins, M9
+supply pins and ports are release 4.0's, so your floorplan, your routing to
+the pins and your supply connection stay. The sign-off's ``frozen`` check
+compares the final layout with release 4.0's final DEF, which ``make``
+rebuilds from commit 3b37d0f and checks by SHA-256 first, and in run 053 it
+found no change to the ports, the pins, their order, the outline or M9.
+
+For firmware one thing changes. No ready of a domain is 1 in the cycle
+before the first edge in that domain's reset (interface description,
+section Resets), so a map beat or an AXI request offered there waits and is
+not lost. A control master that is not reset with ``axi_rst_n`` must drop a
+write of which only AW or only W was taken before the reset (section Resets
+below).
+
+These change, and you must take them in again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0 (run 050)
+     - Release 4.1 (run 053)
+   * - ``map_ready``, ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_arready``
+     - from a register
+     - from their register through a gate with the domain's synchronized
+       reset, within the same output budgets
+   * - Shift mode constraints
+     - ``scan_en`` at 1 by case analysis
+     - ``scan_en`` free, its switching timed against 470 ps at 5 ns
+   * - GDS, netlist, SPEF
+     - 35,591 placed cells
+     - a new layout in the same floorplan, 35,601 placed cells, 900 of
+       them spares
+   * - Timing views at SS, TT and FF
+     - release 4.0's
+     - new; time the top level again with them
+   * - Mean register arrival of ``clk`` and ``axi_clk`` at SS
+     - 237.41 and 248.75 ps
+     - 208.71 and 224.19 ps, section Clocks gives every corner
+   * - Clock skew, port skew
+     - 12.08, 6.39 ps
+     - 13.05, 6.82 ps
+   * - Power at TT on the workload, as the sign-off counts it (estimate)
+     - 51.10 mW
+     - 51.11 mW
+   * - Static IR drop on VDD and VSS (estimate)
+     - 2.50%, 1.04%
+     - 2.50%, 1.04%
+   * - Scan chains
+     - 4,785 flops, stitched on release 4.0's placement
+     - the same 4,785 flops, stitched on release 4.1's placement
+
+The spare groups keep release 4.0's places and domains, and the spare list
+keeps its format.
 
 Release 4.0 in place of release 3.1
 -----------------------------------
@@ -520,7 +581,7 @@ Everything else stays as release 1.1 has it:
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 4.0 into ``build/handoff/``,
+``make handoff`` writes every view of release 4.1 into ``build/handoff/``,
 with the same files as release 3.1:
 
 .. list-table::
@@ -575,7 +636,7 @@ STATUS answer decode, rerouted to reach the read bit's AND2, now runs
 beside the wire from that bit's register to its output buffer and adds
 0.72 fF of coupling. The AXI read data has hundreds of ps of budget. Release
 3.0's views come from a new layout and are not compared with release 2.2's
-port by port. Release 3.1's and release 4.0's views come from new
+port by port. The views of releases 3.1, 4.0 and 4.1 come from new
 layouts as well, so time the top level again with the views of the release
 that you place.
 
@@ -642,12 +703,10 @@ The constraints of each mode are plain SDC that reads without this project
 or its tools. Their port budgets count from one register of each clock
 whose arrival lies near the mean register arrival at SS, TT and FF
 (``-reference_pin``), so one file serves every corner, and the hand-off
-check holds that register within 2 ps of the mean. In shift mode, OpenSTA
-with the kit's clock gate view passes no rising edge through a gate whose
-``SE`` is 1, so the ``clk`` reference register and every gated register
-lose their clock there. Time shift mode with a copy of the sequential view
-whose ICG clock arc has no ``when`` condition, as the hand-off's shift
-reports are made.
+check holds that register within 2 ps of the mean. The shift mode's
+constraints leave ``scan_en`` free, so your timer times its switching into
+the scan flops and clock gates at the shift clock, with the kit's views as
+they are.
 
 Views of releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,7 +772,8 @@ metal and other copies at least the layer's spacing beyond that. Two copies
 must not abut.
 
 Release 4.0's abstract has the same layers and obstructions over its own
-outline. Its M9 pins stand on the same pitch, 26 VDD straps from
+outline, and release 4.1's is release 4.0's, as the ``frozen`` check holds
+for the pins, the outline and M9 (run 053). Its M9 pins stand on the same pitch, 26 VDD straps from
 x = 1.2 um and 25 VSS straps from x = 4.2 um (run 049), and section Signal
 pins gives every signal pin's place. The hand-off check read the abstract
 back at 153.900 x 76.950 um with 26 VDD and 25 VSS shapes on M9 and its
@@ -745,6 +805,7 @@ range over all registers and memories as their clock tree paths.
 
    * - Clock
      - Corner
+     - Release 4.1 (run 053)
      - Release 4.0 (run 050)
      - Release 3.1 (run 045)
      - Release 3.0 (run 040)
@@ -754,6 +815,7 @@ range over all registers and memories as their clock tree paths.
      - Releases 1.0 and 1.1 (runs 011 and 014)
    * - ``clk``
      - SS
+     - 208.71
      - 237.41
      - 216.73
      - 193.92
@@ -763,6 +825,7 @@ range over all registers and memories as their clock tree paths.
      - 185.3
    * - ``clk``
      - TT
+     - 151.84
      - 173.01
      - 157.52
      - 139.98
@@ -772,6 +835,7 @@ range over all registers and memories as their clock tree paths.
      - 134.8
    * - ``clk``
      - FF
+     - 119.61
      - 136.70
      - 124.41
      - 110.08
@@ -781,6 +845,7 @@ range over all registers and memories as their clock tree paths.
      - 106.7
    * - ``axi_clk``
      - SS
+     - 224.19
      - 248.75
      - 224.53
      - 196.67
@@ -790,6 +855,7 @@ range over all registers and memories as their clock tree paths.
      - 199.2
    * - ``axi_clk``
      - TT
+     - 166.36
      - 183.05
      - 166.27
      - 144.43
@@ -799,6 +865,7 @@ range over all registers and memories as their clock tree paths.
      - 146.5
    * - ``axi_clk``
      - FF
+     - 132.89
      - 145.11
      - 132.47
      - 114.49
@@ -806,6 +873,17 @@ range over all registers and memories as their clock tree paths.
      - 121.5
      - 121.4
      - 116.3
+
+Release 4.1's clock trees are built anew for its netlist, in release
+4.0's floorplan and with its structure, and their arrivals are not bound to
+release 4.0's. The ``clk`` tree has 7 levels, one fewer than release 4.0's,
+so at SS ``clk`` reaches its registers 28.7 ps earlier and ``axi_clk``
+24.6 ps earlier. The sign-off reports a clock skew of 13.05 ps and a port
+skew of 6.82 ps (run 053), against the goals of 13.95 and 8.96 ps. In the
+functional mode the port skew of ``clk`` is 5.14, 5.76 and 5.77 ps at SS,
+TT and FF, and that of ``axi_clk`` 0.73, 0.63 and 0.65 ps. The shift mode,
+in which every scan flop behind ``scan_en`` is a port register, gives
+5.26, 6.01 and 6.82 ps on ``clk``. The clock slew is at most 22.5 ps.
 
 Release 4.0's clock trees are built anew in the smaller outline, with
 release 3.1's structure, and their arrivals are not bound to release 3.1's
@@ -873,6 +951,16 @@ clock running. Hold each reset low for at least 16 ``clk`` cycles
 (``rst_n``) or 8 ``axi_clk`` cycles (``axi_rst_n``) with both clocks running.
 The resets may be applied alone or together.
 
+No ready of a domain is 1 in the cycle before its first edge in reset, so
+the map source and the control master may keep their valids up through a
+reset, and a map beat then waits for the reset to end. A control master
+that is not reset with ``axi_rst_n`` must drop a write of which only AW or
+only W was taken before the reset, because the block drops it and would
+pair the other half with the next write. Each ready comes from its
+register through a gate with the synchronized reset, so it can pulse
+within the cycle in which the synchronizer output rises. Sample it at the
+clock edge only, as the interface's handshakes do.
+
 Port timing
 -----------
 
@@ -880,7 +968,11 @@ Port budgets count from the mean arrival of the port's clock at the block's
 registers, as the implementation plan derives. The latency of the clock
 trees is in the timing views. Every input is captured in a register near its
 pin and every output leaves from a register, so the block adds no
-combinational path between ports.
+combinational path between ports. The four readys (``map_ready``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) pass a gate after
+their register that holds them at 0 while their domain's reset
+synchronizer output is high, so their output paths also start at the
+synchronizer's output stage, within the same budget.
 
 The budgets outside the block are the same in ps in every release: 425 ps
 on the pixel inputs, 375 ps on the pixel outputs, 470 ps on the map stream
@@ -903,8 +995,9 @@ bump's center (90 points for each rail). Place the block so that the
 processor's bumps fall there. The static drop limit of 3% is the block's
 own share, measured from those pads. A different bump pattern needs the
 drop analysis to be run again, and the drop of the top level's own grid
-adds to it. Release 4.0 is fed from five bumps a rail on a pattern derived
-from its outline, at 75 points a rail (section Supply pattern).
+adds to it. Releases 4.0 and 4.1 are fed from five bumps a rail on a
+pattern derived from the outline, at 75 points a rail (section Supply
+pattern).
 
 The specification states a power for each memory, which scales with the
 clock. At 1.25 GHz it is 3.53 mW for each 256x64 bank, 2.36 mW for each
@@ -947,6 +1040,9 @@ and drop analysis count it at 51.10 mW at TT on the workload, the memories
 at 33.34 mW (13.30 mW from the kit's views and 20.04 mW stated) and the
 clock tree at 3.42 mW of it, with 2.50% (17.5 mV) of drop on VDD and
 1.04% (7.27 mV) on VSS from the feed points of section Supply pattern.
+Release 4.1 does too, and run 053 counts 51.11 mW, the memories at
+33.34 mW and the clock tree at 3.34 mW of it, with 2.50% (17.5 mV) of drop
+on VDD and 1.04% (7.26 mV) on VSS.
 Counted once, the memories make the block 31.06 mW at their kit views and
 26.56 mW at their stated figures scaled by their share of clocked cycles
 (``make memory-power``, run 050).
@@ -971,8 +1067,10 @@ VDD and 1.66% on VSS (runs 011 and 014).
 Scan
 ----
 
-Nine chains are stitched in the layout. ``scan_en`` is 1 in shift mode,
-where both clocks run at 5 ns. Each ASAP7 scan flop drives its next stage
+Nine chains are stitched in the layout. ``scan_en`` is 1 while a pattern
+shifts and 0 for capture, with both clocks at 5 ns, and the shift mode's
+constraints time its switching against the 470 ps budget of the scan
+ports. Each ASAP7 scan flop drives its next stage
 from QN, so a chain with an odd number of flops delivers its pattern
 inverted at ``scan_out``. ``make scan-shift`` shifts a pattern through
 every chain of the final netlist and prints the same table. The chains are
@@ -999,8 +1097,10 @@ Release 4.0's chains are stitched by the same rule on its own placement
 and hold the same 4,785 flops, eight chains on ``clk`` of 564 or 565 flops
 and one on ``axi_clk`` of 271. ``make scan-shift``, which also requires
 every spare flop to stay out of the chains, passed through all nine (run
-049). Release 4.0's hand-off chain list gives the order and the length of
-each chain.
+049). Release 4.1's chains are stitched anew on its own placement by the
+same rule, with the same flops and lengths, and ``make scan-shift`` passed
+through all nine (run 053). Each release's hand-off chain list gives the
+order and the length of each chain.
 
 .. list-table:: Scan chains of the final netlist: release 3.0 (runs 037 and 040), releases 2.0 and 2.1 (run 021), release 2.2 in brackets
    :header-rows: 1
@@ -1082,9 +1182,10 @@ other 57 on ``clk``. As in release 3.1 the groups go into the layout right
 after global placement, and each flop is an ordinary sink of an ungated
 leaf of its domain, 60 flops on 26 leaves, each within 0.92 um of its
 group (run 049). A fix planned on release 3.1's spare map does not carry
-over to release 4.0. Plan it on release 4.0's own list,
-``margay_pqe_spares.csv`` of its hand-off, which has the columns given
-below.
+over to release 4.0. Plan it on the own list of the release that you
+place, ``margay_pqe_spares.csv`` of its hand-off, which has the columns
+given below. Release 4.1's groups stand at release 4.0's places with the
+same domains, but its cells are placed anew.
 
 Release 3.1 holds 84 groups of spare cells for a later fix in metal and
 vias alone, as releases 2.1 and 3.0 do, at release 2.1's places. The
@@ -1161,8 +1262,8 @@ takes an input off its tie net and wires it, and wires the output. The XOR2
 is LVT and the rest RVT, and a fix must keep each spare's cell, since a
 swap changes the base layers.
 
-In release 4.0 every function cell lies within 15.20 um of a spare of each
-gate kind (run 049), in release 3.1 within 16.39 um (run 045), and in
+In release 4.1 every function cell lies within 15.04 um of a spare of each
+gate kind (run 053), in release 4.0 within 15.20 um (run 049), in release 3.1 within 16.39 um (run 045), and in
 releases 2.1 and 3.0 within 16.2 um and 16.0 um (runs 024 and 040). A
 detour of about 16 um costs a path 69 to 91 ps at SS, so the tightest
 control paths, the register writes from ``axi_clk`` to ``clk`` with 47 ps
@@ -1182,8 +1283,8 @@ spends 13 spares of groups 8, 50, 70, 79 and 82 (two flops, eleven gates);
 its spare list names each one's use in the column ``used``, and the other
 1,079 spare gates and flops stay tied as release 2.1 left them.
 
-Every function cell lies within 13.28 um of a spare flop in release 4.0
-(run 049) and within 14.53 um in release 3.1 (run 045). In releases 2.1 and
+Every function cell lies within 13.28 um of a spare flop in releases 4.0
+and 4.1 (runs 049 and 053) and within 14.53 um in release 3.1 (run 045). In releases 2.1 and
 3.0 the flops were hung on existing leaves after the tree was built, beside
 one of the leaf's registers, and only on the leaves that had room for them
 within the clock figures of their time, so every function cell lay within

@@ -138,7 +138,11 @@ Ports
 
 Every input is captured in a register next to its pin, and every output
 leaves from a register, so each port has one cycle of its clock to the
-neighbouring block's register, less the budgets in the plan.
+neighbouring block's register, less the budgets in the plan. The four
+readys (``map_ready``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``) are the exception: each passes a gate after its register
+that holds it at 0 while its domain's reset synchronizer output is high
+(see Resets).
 
 Pixel streams
 -------------
@@ -165,7 +169,7 @@ Map stream
 ----------
 
 A beat is transferred at a rising edge of ``clk`` at which ``map_valid`` and
-``map_ready`` are both 1. ``map_ready`` leaves a register, so it follows
+``map_ready`` are both 1. ``map_ready`` comes from a register, so it follows
 vertical blanking one cycle late. It rises in the cycle after vertical
 blanking starts, and it falls at the edge after the one that captures a valid
 pixel into the pixel-in register. A beat can therefore be transferred at that
@@ -536,6 +540,13 @@ the input falls, and its inputs are ignored at those edges. The first edge of
 normal operation is the third after the input rises. The minimum lengths are
 in the specification.
 
+Every ready of the domain is 0 from the cycle before the first edge in
+reset, in which the synchronizer output is already high, up to the first
+edge of normal operation, so no beat or request is taken at an edge in
+reset. A map beat that the source offers then waits, and it is taken after
+the reset. A write or read response that is valid in the cycle before the
+first edge in reset can still be taken at that edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -547,17 +558,22 @@ in the specification.
      - pixels at the input in reset are dropped; ``pix_out_valid``,
        ``pix_out_sof``, ``pix_out_eol`` and ``pix_out_data`` are 0 from the
        first edge in reset until the first captured pixel comes out
-     - ``map_ready`` is 0; beats accepted and not yet written are
-       discarded; the next beat starts a new map
+     - ``map_ready`` is 0 from the cycle before the first edge in reset;
+       beats accepted and not yet written are discarded; the next beat
+       starts a new map
      - stays live; table, STATUS and FRAME_COUNT accesses complete with
        SLVERR, other registers as usual
    * - ``axi_rst_n`` alone
      - stay live
      - stays live
-     - no channel is ready; a transaction in progress is dropped without a
-       response; registers return to their reset values, which the core
-       takes at the next sof; a table write that the core had already taken
-       is either made whole or not at all
+     - no channel is ready from the cycle before the first edge in reset;
+       a transaction in progress is dropped without a
+       response, also a write of which only AW or only W was taken, and
+       the master must then not offer its other half after the reset,
+       because the block would pair it with the next write; registers
+       return to their reset values, which the core takes at the next sof;
+       a table write that the core had already taken is either made whole
+       or not at all
    * - both
      - as ``rst_n`` alone
      - as ``rst_n`` alone

@@ -337,18 +337,22 @@ The two modes differ only in their clocks and in ``scan_en``:
      - 0 by case analysis
    * - ``shift``
      - ``constraints/margay_pqe_shift.sdc``
-     - 1 by case analysis
+     - free, timed from its port
 
 Both source ``constraints/margay_pqe_ports.sdc``, which holds the margins,
-derates, port budgets, drivers, loads and the reset exceptions. The layout
-flow reads the functional SDC with the case analysis on ``scan_en`` undone,
-so that shift paths are timed and repaired for hold as well. It then cuts
-the setup paths from ``scan_en`` (``read_constraints`` in
-``flow/settings.tcl``), because no mode times them at 800 ps. The
-functional mode holds ``scan_en`` at 0, and the shift mode times it at
-5,000 ps. Left in, the path into the first clock gate's test enable was the
-worst end of the block and stopped setup repair with the datapath at a few
-ps (run 016). Its hold paths are still timed and repaired. After the clock
+derates, port budgets, drivers, loads and the reset exceptions. A scan test
+switches ``scan_en`` between shift and capture at the shift clock, so the
+shift mode leaves it free. That mode times the shift paths, the capture
+paths and the paths from ``scan_en`` into the SE pins of the scan flops and
+the test enables of the clock gates, for setup and hold, at 5,000 ps
+against the port's 470 ps. The layout flow reads the functional SDC with
+the case analysis on ``scan_en`` undone, so that shift paths are timed and
+repaired for hold as well. It then cuts the setup paths from ``scan_en``
+(``read_constraints`` in ``flow/settings.tcl``), because they switch only
+at the shift clock and the shift mode times them. Timed at 800 ps, the
+path into the first clock gate's test enable was the worst end of the block
+and stopped setup repair with the datapath at a few ps (run 016). Their
+hold paths are still timed and repaired. After the clock
 tree the flow sets ``::clock_tree_built`` and reads the SDC again, so that
 the port budgets count from the mean clock arrival at the registers.
 
@@ -438,7 +442,12 @@ Port budgets, drivers and loads
 
 Every input is captured in a register next to its pin, and every output
 leaves from one, so the budget outside the block leaves the rest of the
-cycle for the wire and buffers inside it. Delays count from the mean clock
+cycle for the wire and buffers inside it. The four readys (``map_ready``
+and the AXI ``awready``, ``wready`` and ``arready``) each pass an AND gate
+after their register with the inverse of their domain's synchronized
+reset, which holds them at 0 in the cycle before the first edge in reset.
+Their output paths therefore start at two registers, the ready's own and
+the synchronizer's output stage, and both meet the port's budget. Delays count from the mean clock
 arrival at the registers of the port's clock, and every minimum delay is 0.
 
 .. list-table::
@@ -508,8 +517,8 @@ block. At 941 and 1,882 ps every port therefore had 141 ps more inside on
 
 The scan ports have no budget of their own. They get the map stream's
 470 ps, which is far more than a shift at 5,000 ps needs. In sign-off
-``scan_en`` is timed only in the shift mode, and in the layout flow only
-for hold (see Clocks).
+``scan_en`` is timed in the shift mode, for setup and hold, and in the
+layout flow only for hold (see Clocks).
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and both clocks by
 ``BUFx8_ASAP7_75t_L``. The top is expected to buffer each block pin within
@@ -2974,6 +2983,71 @@ These remain open:
   partly on random cycles, and the reuse of curve and PQ words is not
   taken.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 in the same floorplan, with two mends. Each
+ready (``map_ready`` and the AXI ``awready``, ``wready`` and ``arready``)
+passes an AND gate after its register with the inverse of the domain's
+synchronized reset (section Port budgets, drivers and loads), and the
+shift mode leaves ``scan_en`` free (section Clocks). Nothing else in the
+RTL, the floorplan, the pins, the power grid, the spare places or the
+clock structure changes, and the ``frozen`` check holds the ports, pins,
+pin order, outline and M9 to release 4.0's final DEF.
+
+The gate's output path starts at the synchronizer's output stage, which
+also drives the domain's whole reset tree, and ends at the port with the
+port's budget. ``map_ready`` has 800 - 470 - 28 = 302 ps from the mean
+register arrival to the port, less the setup derates. At SS the
+synchronizer's clock-to-output, one buffer off the reset tree, the gate and
+the output buffer take 207 ps of it, with +97.2 ps to spare on the hand-off
+netlist (run 053). The AXI readys have
+1,600 - 940 - 28 = 632 ps and at least +411 ps to spare.
+
+Synthesis times the port budgets before any tree exists. Its estimate then
+counted them from the clock's source, so each output path lost the
+estimated tree depth, and ``map_ready``'s gated path read as 24 ps short.
+Synthesis therefore gives each clock a latency equal to the layout's mean
+register arrival at SS (230 ps on ``clk`` and 245 ps on ``axi_clk``, from
+the first layout of run 053), so that port paths count from the registers'
+clock as in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.1 (run 053)
+     - Release 4.0 (run 050)
+   * - ``frozen`` against release 4.0's final DEF
+     - ports, pins, pin order, outline and M9, 5 of 5
+     - ports and pin order against release 3.1's, 2 of 2
+   * - Setup at SS, ``func`` and ``shift``
+     - +21.9, +240.3 ps
+     - +20.5, +242.8 ps
+   * - Hold at SS, TT, FF
+     - +17.5, +10.4, +5.4 ps
+     - +20.3, +11.2, +7.2 ps
+   * - Clock skew and port skew
+     - 13.05 and 6.82 ps
+     - 12.08 and 6.39 ps
+   * - ``power_mw`` at TT on the workload
+     - 51.11 mW
+     - 51.10 mW
+   * - Cell leakage after the recovery
+     - 72.2 uW
+     - 72.0 uW
+
+These remain open:
+
+- The starting utilization of 65.0% misses the 53% target, by design.
+- The clock skew is 0.9 ps under its goal of 13.95 ps, and the cause of
+  its rise from 12.08 ps was not traced.
+- Carried from release 4.0: the memories lead their drivers' mean at SS
+  (9.5 to 23.4 ps, run 053), the sign-off counts the memories' power
+  twice, the spare reach rule stays open, DRC runs on a sample of windows,
+  the memories have no GDS, the ``rtl`` check rests partly on random
+  cycles, and the reuse of curve and PQ words is not taken.
+
 Hand-off views
 --------------
 
@@ -3145,8 +3219,8 @@ Release 2.0's figures come from run 021, which built the layout of the RTL
 freeze (commit b5f8a44) from synthesis to GDS and ran the whole sign-off on
 it with the record written. Release 2.1's come from runs 023 and 024,
 release 2.2's from runs 028 to 032, release 3.0's from runs 033 to 041,
-release 3.1's from runs 042 to 046 and release 4.0's from runs 047 to
-050.
+release 3.1's from runs 042 to 046, release 4.0's from runs 047 to 050
+and release 4.1's from runs 052 and 053.
 
 .. list-table::
    :header-rows: 1

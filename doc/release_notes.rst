@@ -1,6 +1,149 @@
 Margay-PQE release notes
 ========================
 
+Release 4.1
+-----------
+
+Release 4.1 mends two faults of release 4.0 (commit 3b37d0f) and drops into
+its place. Its outline, signal pins, M9 supply pins, ports, function,
+clocks, port budgets, latency of 29 cycles and targets are release 4.0's.
+The whole sign-off run 053 with ``--record`` on the layout of commit
+b07044a gave SIGNOFF PASS with 30 checks. The ``frozen`` check passed with
+5 of 5 items against release 4.0's final DEF, all 9 goals were met and all
+30 planted faults were caught.
+
+Readys at reset
+~~~~~~~~~~~~~~~
+
+In release 4.0 ``map_ready`` and the AXI ``awready``, ``wready`` and
+``arready`` could be 1 in the cycle before the first edge in reset of their
+domain, because their registers were cleared at that edge like the rest of
+the domain. A beat or request then completed its handshake at an edge whose
+logic ignored it: a map was written one beat out of place, and an AXI
+master waited for a response that never came. In release 4.1 each ready
+leaves its register through a gate with the domain's synchronized reset,
+so it is 0 in every cycle in which the synchronizer output is high. The
+synchronizer and the reset timing are unchanged, and every ready rises in
+the same cycle after a reset as before. The locked bench checks both
+rules, and its run ``resets`` failed on release 4.0's RTL (run 052) and
+passes on release 4.1's RTL and netlists (run 053). The four readys are the
+only outputs that do not leave straight from a register. Their output paths
+also start at the synchronizer's output stage and have +97.2 ps
+(``map_ready``) and at least +411 ps (AXI) of setup at SS on the hand-off
+netlist and parasitics.
+
+The review of the change found that an AXI reset also drops a write of
+which only AW or only W was taken, and that the block pairs the other half,
+if the master offers it after the reset, with the next write. This is
+release 4.0's behaviour too. The interface and the integration notes state
+it and the duty of a master that is not reset with ``axi_rst_n``.
+
+scan_en in sign-off
+~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's sign-off held ``scan_en`` at 0 in the functional mode and at 1
+in the shift mode by case analysis, so no mode timed its paths into the SE
+pins of the 4,785 scan flops or into the clock gates' test enables. Release
+4.1's shift mode leaves it free, so the sign-off times its switching at the
+5 ns shift clock against its 470 ps budget, with the shift and capture
+paths. The worst of those paths have +3,072 ps of setup at SS and +31.2 ps
+of hold at FF on the hand-off netlist and parasitics (run 053), and the
+hand-off's shift-mode reports list them. The shift mode's constraints in
+the hand-off views leave ``scan_en`` free as well.
+
+Synthesis
+~~~~~~~~~
+
+With the gate after ``map_ready``, the synthesis estimate, which counted
+the port budgets from the clock's source rather than from the mean register
+arrival, took that output path as missed by 24 ps and built a slower
+datapath. Its layout passed the whole sign-off but leaked 82.0 uW after the
+recovery, with 6,527 SLVT cells (run 053, first layout). The synthesis
+script now gives the clocks the layout's mean register arrival at SS, so the
+port paths are judged as after the tree, and the final layout leaks 72.2 uW
+with 5,558 SLVT cells, as release 4.0 does.
+
+.. list-table:: Release 4.1 against release 4.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.1 (run 053)
+     - Release 4.0 (run 050)
+   * - Setup at SS, ``func`` and ``shift``
+     - +21.9, +240.3 ps
+     - +20.5, +242.8 ps
+   * - Hold at SS, TT, FF
+     - +17.5, +10.4, +5.4 ps
+     - +20.3, +11.2, +7.2 ps
+   * - Clock skew and port skew
+     - 13.05 and 6.82 ps
+     - 12.08 and 6.39 ps
+   * - Mean ``clk`` arrival at SS, tree levels
+     - 208.71 ps, 7
+     - 237.41 ps, 8
+   * - ``power_mw`` at TT on the workload
+     - 51.11 mW
+     - 51.10 mW
+   * - IR drop, VDD and VSS
+     - 2.50% and 1.04%
+     - 2.50% and 1.04%
+   * - SLVT and RVT share, cell leakage after the recovery
+     - 16.02%, 38.64%, 72.2 uW
+     - 15.92%, 38.62%, 72.0 uW
+   * - Placed cells
+     - 35,601
+     - 35,591
+   * - Memories ahead of their drivers' mean at SS
+     - 9.5 to 23.4 ps
+     - 20.4 to 30.3 ps
+
+Views
+~~~~~
+
+``make handoff`` writes the same views as release 4.0 into
+``build/handoff/``, by the same scripts, with the shift-mode reports of the
+paths from ``scan_en`` added. The abstract and the spare groups' places are
+release 4.0's, and ``make handoff-check`` passed on release 4.1's views
+(run 053). ``make release-4.0-layout`` rebuilds release 4.0's final DEF from
+its commit and checks its SHA-256 (9871176a), for the ``frozen`` check.
+
+Known limits
+~~~~~~~~~~~~
+
+- The starting utilization is 65.0% against requirement 9's 53%, by the
+  smaller outline, as in release 4.0.
+- The clock skew of 13.05 ps is 0.9 ps under its goal, and the hold slack
+  at FF is 5.4 ps. The tree was built anew for the new netlist, and the
+  causes of the change from release 4.0 were not split up.
+- No committed test offers the other half of a write that an AXI reset
+  dropped (design review, finding V1).
+- The limits of release 4.0 carry over: the sign-off counts the memories'
+  power twice, no spare grid meets the plan's reach for the tightest
+  control paths, the DRC deck samples windows of the die, the memories have
+  no layout in the GDS, the ``rtl`` check covers part of its compare points
+  by random cycles, the memories lead their drivers' mean at SS, and the
+  curve banks and PQ tables do not reuse a held word.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it did
+   * - 052
+     - rebuilt release 3.1's and release 4.0's final DEFs from their
+       commits, ran the locked bench on release 4.0's RTL (``resets``
+       fails), and timed the new shift mode on release 3.1's layout
+   * - 053
+     - two layouts of release 4.1, the first with the old synthesis
+       estimate, the whole sign-off with ``--record`` on each, and the own
+       checks on the second, which is release 4.1's
+   * - 054
+     - the release run with ``--release``, the rebuild from a clean clone
+       and CI
+
 Release 4.0
 -----------
 

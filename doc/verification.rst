@@ -202,7 +202,10 @@ Runs
        (pixels go on, registers return to reset values); a write in the
        first cycle after the AXI reset; core, AXI and both resets in each of
        26 cycles of a table write, and a core reset in each of 20 cycles of a
-       table read, each followed by a read-back.
+       table read, each followed by a read-back. Beats and AXI requests are
+       offered around the resets, so the bench's ready checks (section
+       Readings of the documents) fail where a ready is 1 into the first
+       edge in reset.
      - R2, R11, S2, S5
    * - ``+test=blankcycles``
      - blankcycles
@@ -269,7 +272,11 @@ accepts only the outcomes listed here.
 * A reset acts as the interface description (section Resets) states edge by
   edge. The edge at which the synchronizer output rises is still a normal
   edge, so a pixel due at that edge must come out, and ``pix_out_valid``
-  must be 0 from the next edge on. A pixel at the pins at the normal edge is
+  must be 0 from the next edge on. In the cycle after that edge, the last
+  before the first edge in reset, ``map_ready`` must be 0 in core reset and
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` must be 0 in
+  AXI reset. The bench follows each synchronizer with two flip-flops of its
+  own and checks this in every run. A pixel at the pins at the normal edge is
   captured and then cleared, so it is not expected.
 * A map beat transferred at the same edge as the sof's capture counts as
   transferred before the sof, as the interface's table "Requests that meet"
@@ -1580,9 +1587,32 @@ arrives 6.6 to 17.6 ps ahead of its earliest driver at FF and 20.4 to
 32.8 to 46.3 ps of hold at its inputs at FF after repair, and the check
 ends with ``MEMORY ARRIVAL PASS`` (run 050).
 
+Release 4.1
+-----------
+
+Release 4.1 runs the locked bench of release 4.1, which is release 4.0's
+with two more checks (section Readings of the documents): ``map_ready``
+is 0 in the cycle before the first edge in core reset, and no AXI channel
+is ready into the first edge in AXI reset. Its run ``resets`` failed on
+release 4.0's RTL at three core resets and two AXI resets, and the run
+``axi`` passed there (run 052). On release 4.1 the sign-off's ``bench``
+and ``gatesim`` checks passed all twelve runs on the RTL, on the
+synthesized netlist and on the final netlist, ``coverage`` gave 100% of
+lines and branches, and ``mutants`` caught 29 of 30 (19 of 20 in control
+logic), with the survivors 10 and 99 listed below (run 053). Every other
+check of release 4.0 ran on release 4.1 unchanged and passed (run 053).
+The four-state reset check's planted fault, an unreset ready register,
+still fails that check.
+
 What is not covered
 -------------------
 
+* No committed test offers the other half of a write that an AXI reset
+  dropped after only AW or only W was taken. The interface states that the
+  block pairs it with the next write, from a reading of the RTL and a
+  simulation made outside the project for the review of release 4.1
+  (design review, finding V1). The locked bench drops every valid when
+  ``axi_rst_n`` falls.
 * No run record shows the failure checks of ``flow/pin_places.py``,
   ``flow/feed_points.tcl``, ``scripts/spare_grid.py`` and
   ``scripts/pin_table.py`` failing on a bad input. Run 048 ran the
@@ -1592,9 +1622,10 @@ What is not covered
   routed layout, which fills 69.7% with its spares, and no run record holds
   the check with ``--routed`` at that bound.
 * Two mutants of the map word reuse logic survived the locked bench in runs
-  037 and 040: 10, ``read_s2`` stuck at 0 as the condition that sets
-  ``word_held``, and 101, the table access condition that clears it
-  inverted. Both only make the map banks read more often, so no output
+  037, 040 and 053: 10, ``read_s2`` stuck at 0 as the condition that sets
+  ``word_held``, and the table access condition that clears it inverted,
+  numbered 101 in runs 037 to 050 and 99 in run 053, whose RTL changed
+  elsewhere. Both only make the map banks read more often, so no output
   changes. The mutants check passed with them. The memory clock check
   fails on each, and both stand as planted faults (section Memory clock
   check).

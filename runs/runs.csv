@@ -51,3 +51,6 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 049-tree-route-recovery,e69f897,18,clock tree routing Vt recovery and ECO (release 4.0),15.3,0.0,107.1,7.3,0,0,5177.5,69.7,"clk tree 8 levels, memory branch with 2 delay buffers; 3215 hold buffers (release 3.1 2697); routing 0 violations; SLVT 15.92% RVT 38.62%; cells leak 133.4 to 72.0 uW (ceiling 83.8); 60 spare groups"
 050-whole-signoff,e69f897,18,sign-off (whole) with --record (release 4.0),20.5,0.0,,7.2,0,0,5177.5,69.7,"SIGNOFF PASS, 30 checks, frozen 2/2 (ports, pin order) against release 3.1's 94ee1259, goals 9/9 (die area 11843 of 11910), faults 30/30; clock skew 12.08 ps and port skew 6.39 ps; power 51.10 mW against 57.0; IR 2.50% VDD 1.04% VSS; memory arrival pass"
 051-release-4.0,3b37d0f,18,release run clean-clone rebuild and CI (release 4.0),20.5,0.0,,7.2,0,0,5177.5,69.7,"signoff --release PASS, 31 checks, nothing open but the project's own start utilization row, faults 30/30, record 21/21, frozen 2/2 against release 3.1's final DEF 94ee1259; clean clone make signoff and make handoff in 52 min: release 3.1's final DEF 94ee1259 and release 4.0's 9871176a and netlist 8c5757e6 bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 7 min 46 s"
+052-release-4.0-rebuild-and-faults,3a500d7 35a8fc1,18,release 3.1 and 4.0 layouts rebuilt; locked bench on release 4.0's RTL; shift mode trial on release 3.1's layout,,,,,,,,,"release 3.1 DEF 94ee1259 and release 4.0 DEF 9871176a67215e47 rebuilt; resets fails on release 4.0's RTL (map_ready at 3 core resets, AXI readys at 2 AXI resets) and passes on 11b27e4; shift mode with scan_en free on release 3.1's layout: slack clocks sdc constrained exceptions pass, shift setup +244.5 ps"
+053-release-4.1-layouts,35a8fc1,18,first layout of release 4.1 and whole sign-off with --record (not taken),20.5,0.0,,6.2,0,0,5217.1,70.1,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 4.0's DEF, goals 9/9; synthesis estimate read map_ready's gated path 24 ps short and built a slower datapath (WNS -69.7 TNS -12582 ps ideal); SLVT 18.58%, cells leak 142.1 to 82.0 uW"
+053-release-4.1-layouts,b07044a,18,second layout of release 4.1 and whole sign-off with --record,21.9,0.0,,5.4,0,0,5175.4,69.7,"SIGNOFF PASS, 30 checks, frozen 5/5 (ports pins pin order outline M9) against release 4.0's 9871176a, goals 9/9, faults 30/30; synthesis with the clocks at the mean register arrival (WNS -58.8 TNS -5645 ps ideal); clk tree 7 levels, mean 208.71 ps at SS; clock skew 13.05 ps, port skew 6.82 ps; power 51.11 mW; IR 2.50% VDD 1.04% VSS; SLVT 16.02% RVT 38.64%; cells leak 130.3 to 72.2 uW; scan_en setup +3072 ps SS hold +31.2 ps FF; own checks pass"

@@ -4,20 +4,20 @@ margay_pqe,bench_latency_cycles,29
 margay_pqe,bench_max_latency_cycles,29
 margay_pqe,bench_min_latency_cycles,29
 margay_pqe,bench_mpix_per_s,1247.7
-margay_pqe,cell_area_um2,5177.55
+margay_pqe,cell_area_um2,5175.45
 margay_pqe,core_area_um2,11842.6
 margay_pqe,die_area_um2,11842.6
 margay_pqe,excepted_endpoints,8
-margay_pqe,exceptions,6
-margay_pqe,hold_slack_ns,0.007179
+margay_pqe,exceptions,5
+margay_pqe,hold_slack_ns,0.005421
 margay_pqe,latency_spread_cycles,0
 margay_pqe,max_delays_ns,0.3
 margay_pqe,period_ns,0.8
-margay_pqe,power_mw,51.0956
-margay_pqe,setup_slack_ns,0.02053
-margay_pqe,synth_cells,30146
-margay_pqe,timed_endpoints,20258
-margay_pqe,wire_length_um,175475
+margay_pqe,power_mw,51.1058
+margay_pqe,setup_slack_ns,0.021891
+margay_pqe,synth_cells,30308
+margay_pqe,timed_endpoints,25056
+margay_pqe,wire_length_um,177530
 margay_pqe_eco,bench_cycles,43118
 margay_pqe_eco,bench_latency_cycles,29
 margay_pqe_eco,bench_max_latency_cycles,29
