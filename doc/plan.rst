@@ -3430,3 +3430,21 @@ and release 4.1's from runs 052 and 053.
        050). The memory arrival, hand-off and memory power checks passed
        on its parasitics, and the other own checks on the same layout in
        run 049
+   * - release 4.0 rebuilt from its commit, the locked bench on its RTL,
+       and the shift mode with ``scan_en`` free on release 3.1's layout
+     - final DEF 9871176a bit for bit; ``resets`` fails on release 4.0's
+       RTL and passes on release 4.1's; the shift mode's timing checks pass
+       (run 052)
+   * - two layouts of release 4.1 and the whole sign-off with ``--record``
+       on each
+     - both SIGNOFF PASS with 30 checks and ``frozen`` 5 of 5 against
+       release 4.0's final DEF; the first leaked 82.0 uW after the
+       recovery, from a synthesis that read the gated ``map_ready`` path as
+       24 ps short; the second, with the clocks' latencies in synthesis,
+       72.2 uW, 13.05 ps of clock skew and 6.82 ps of port skew, +21.9 ps
+       of setup at SS and +5.4 ps of hold at FF, every own check passing
+       (run 053)
+   * - release run of release 4.1, clean-clone rebuild and CI
+     - SIGNOFF PASS with ``--release`` and 31 checks; the clean clone
+       rebuilt release 4.0's and release 4.1's final DEFs bit for bit and
+       passed every own check; CI 8 of 8 (run 054)

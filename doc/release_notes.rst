@@ -23,8 +23,9 @@ logic ignored it: a map was written one beat out of place, and an AXI
 master waited for a response that never came. In release 4.1 each ready
 leaves its register through a gate with the domain's synchronized reset,
 so it is 0 in every cycle in which the synchronizer output is high. The
-synchronizer and the reset timing are unchanged, and every ready rises in
-the same cycle after a reset as before. The locked bench checks both
+synchronizer and the reset timing are unchanged. In a simulation of both
+RTLs side by side, made for the review of the change, every ready rose in
+the same cycle after a reset as in release 4.0. The locked bench checks both
 rules, and its run ``resets`` failed on release 4.0's RTL (run 052) and
 passes on release 4.1's RTL and netlists (run 053). The four readys are the
 only outputs that do not leave straight from a register. Their output paths

@@ -54,3 +54,4 @@ run,rtl,poly_arg_width,stage,clk_wns_ps,clk_tns_ps,axi_clk_wns_ps,hold_wns_ps,ov
 052-release-4.0-rebuild-and-faults,3a500d7 35a8fc1,18,release 3.1 and 4.0 layouts rebuilt; locked bench on release 4.0's RTL; shift mode trial on release 3.1's layout,,,,,,,,,"release 3.1 DEF 94ee1259 and release 4.0 DEF 9871176a67215e47 rebuilt; resets fails on release 4.0's RTL (map_ready at 3 core resets, AXI readys at 2 AXI resets) and passes on 11b27e4; shift mode with scan_en free on release 3.1's layout: slack clocks sdc constrained exceptions pass, shift setup +244.5 ps"
 053-release-4.1-layouts,35a8fc1,18,first layout of release 4.1 and whole sign-off with --record (not taken),20.5,0.0,,6.2,0,0,5217.1,70.1,"SIGNOFF PASS, 30 checks, frozen 5/5 against release 4.0's DEF, goals 9/9; synthesis estimate read map_ready's gated path 24 ps short and built a slower datapath (WNS -69.7 TNS -12582 ps ideal); SLVT 18.58%, cells leak 142.1 to 82.0 uW"
 053-release-4.1-layouts,b07044a,18,second layout of release 4.1 and whole sign-off with --record,21.9,0.0,,5.4,0,0,5175.4,69.7,"SIGNOFF PASS, 30 checks, frozen 5/5 (ports pins pin order outline M9) against release 4.0's 9871176a, goals 9/9, faults 30/30; synthesis with the clocks at the mean register arrival (WNS -58.8 TNS -5645 ps ideal); clk tree 7 levels, mean 208.71 ps at SS; clock skew 13.05 ps, port skew 6.82 ps; power 51.11 mW; IR 2.50% VDD 1.04% VSS; SLVT 16.02% RVT 38.64%; cells leak 130.3 to 72.2 uW; scan_en setup +3072 ps SS hold +31.2 ps FF; own checks pass"
+054-release-4.1,b322ee2,18,release run clean-clone rebuild and CI (release 4.1),21.9,0.0,,5.4,0,0,5175.4,69.7,"signoff --release PASS, 31 checks, nothing open but the project's own start utilization row, faults 30/30, record 21/21, frozen 5/5 against release 4.0's final DEF 9871176a; clean clone make signoff and make handoff in 72 min (7 min of it paused): release 4.0's final DEF 9871176a and release 4.1's ab101932 and netlist 838f2bb3 bit for bit, SIGNOFF PASS, own checks pass; CI 8/8 in 8 min 43 s"

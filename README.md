@@ -80,8 +80,14 @@ bench, which now checks the readys into the first edge in reset, passes
 on the RTL and on both netlists. The shift mode times `scan_en`, and its
 worst paths from that port have +3,072 ps of setup at SS and +31.2 ps of
 hold at FF on the hand-off netlist and parasitics. Every own check passed
-on that layout (run 053). The one target that release 4.1 misses is the
-53% starting utilization, by design (below).
+on that layout (run 053). Release 4.1 is commit b322ee2, and later commits
+change documents and run records only. `signoff run
+signoff/margay_pqe.toml --release` on it gave SIGNOFF PASS with 31 checks
+and the record of run 053 repeated, and a clean clone of it rebuilt
+release 4.0's final DEF and release 4.1's final DEF and netlist bit for
+bit with `make signoff` and `make handoff` and passed every own check
+(run 054). The one target that release 4.1 misses is the 53% starting
+utilization, by design (below).
 
 Done for release 4.1:
 - Each ready leaves its register through a gate with its domain's
@@ -158,7 +164,7 @@ Open, and not hidden by the figures above:
 | 3.0 | f631fb5 | SIGNOFF PASS with `--release`, nothing open; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (5872c5d0), which `make release-3.0` rebuilds bit for bit (run 042). The first layout, commit 7eb2d7c, missed the cell leakage target and is replaced | 033 to 041 |
 | 3.1 | 4dc377c | SIGNOFF PASS with `--release`, nothing open, the skew goals met (11.57 and 5.77 ps); clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (94ee1259), which `make release-3.1` rebuilds bit for bit (run 047) | 042 to 047 |
 | 4.0 | 3b37d0f | SIGNOFF PASS with `--release`, nothing open but the project's own row for the 53% starting utilization, missed by design (64.9%); the outline goal met (11,843 of 11,910 um2), clock skew 12.08 ps and port skew 6.39 ps; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (9871176a), which `make release-4.0-layout` rebuilds bit for bit (run 052) | 047 to 051 |
-| 4.1 | (release commit) | SIGNOFF PASS with `--record` on the layout of commit b07044a, a drop-in for release 4.0 (ports, pins, pin order, outline and M9 unchanged), goals met, clock skew 13.05 ps and port skew 6.82 ps; the 53% starting utilization missed by design (65.0%) | 052 to 054 |
+| 4.1 | b322ee2 | SIGNOFF PASS with `--release`, nothing open but the project's own row for the 53% starting utilization, missed by design (65.0%); a drop-in for release 4.0 (ports, pins, pin order, outline and M9 unchanged), clock skew 13.05 ps and port skew 6.82 ps; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (ab101932) | 052 to 054 |
 
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
