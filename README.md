@@ -166,6 +166,13 @@ Open, and not hidden by the figures above:
 | 4.0 | 3b37d0f | SIGNOFF PASS with `--release`, nothing open but the project's own row for the 53% starting utilization, missed by design (64.9%); the outline goal met (11,843 of 11,910 um2), clock skew 12.08 ps and port skew 6.39 ps; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (9871176a), which `make release-4.0-layout` rebuilds bit for bit (run 052) | 047 to 051 |
 | 4.1 | b322ee2 | SIGNOFF PASS with `--release`, nothing open but the project's own row for the 53% starting utilization, missed by design (65.0%); a drop-in for release 4.0 (ports, pins, pin order, outline and M9 unchanged), clock skew 13.05 ps and port skew 6.82 ps; clean-checkout `make signoff` and `make handoff` reproduce its figures and final DEF (ab101932) | 052 to 054 |
 
+Release 4.1 is a new layout and needs no ECO. The ECO scripts and patches
+of release 1.1 (commit 6f05d28) and of release 2.2's metal-only fix (commit
+6cf1367) run at those commits, where `make release-1.1` and `make
+release-2.2` take them from git history. The present tree holds release
+2.2's patches folded into its sources, and neither make nor CI runs an ECO
+script of an earlier release.
+
 Each release hands over the GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF, constraints by mode, timing reports at SS and FF, and the
 Vt mix and leakage before and after the recovery, with the spare list, the
